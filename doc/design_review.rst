@@ -1,0 +1,203 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan reviews and their cover
+.. ============================================================================
+
+=======================
+Kereru-DCMP plan review
+=======================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading of the plan and the
+requirements added R16 to R19. Each row below gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it. Test names are runs of the top-level testbench (``tb/top``), the lane
+testbench (``tb/lane``), the Murphi models (``model/murphi``) and the
+directed cases (``tests/cases``).
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 4 words of packer buffer per lane, a lane waits 7 cycles for
+       credits after each beat and sends 4.6 B/cycle, so four lanes give
+       18.3 B/cycle against a bound of 27.1.
+     - serious
+     - The packer holds 12 words (three beats) per lane, from the 7-cycle
+       credit loop plus 3 cycles of round-robin wait.
+     - Top run ``workload`` (``egress_bytes_per_cycle``); lane output at
+       8 B/cycle with immediate credits in the lane runs.
+   * - R2
+     - A reset of one side moves its Gray pointer by several bits in one
+       edge, so the other side can sample a pointer that was never held and
+       write stale beats into a slot. The core also entered reset while
+       ``fin_tready`` was still high.
+     - serious
+     - Flush handshake: each reset is synchronized into both domains, each
+       side stops using the other's pointer, both pointers are cleared only
+       after both sides have seen the flush, and the release is acknowledged
+       in both domains. The core reset passes five stages, so
+       ``fin_tready`` is low before the core logic is in reset.
+     - Murphi reassembly model; top runs ``reset_flash`` and
+       ``reset_core`` with an ingress beat in the first cycle after each
+       reset ends.
+   * - R3
+     - A fragment in the FIFO is flushed by a flash reset, the extent's
+       count stops short of its length, and dispatch in command order waits
+       behind it forever.
+     - serious
+     - A clk_flash reset completes every open, incomplete extent with the
+       status ingress abort; later fragments of those tags are dropped
+       (see R16 for when dropping ends).
+     - Top run ``reset_flash``: every open tag returns 256 beats with
+       ingress abort and later traffic completes.
+   * - R4
+     - A core reset leaves tags in flight with no outcome, and stale
+       fragments of a tag could join a later command with the same tag.
+     - serious
+     - The specification states that a core reset loses every open extent
+       and partly sent block; the integration notes require the scheduler,
+       the back end and the host DMA to treat outstanding tags as lost and
+       the back end to be reset or drained before those tags are reused.
+     - Top run ``reset_core``: new commands with new tags complete, and a
+       command is offered in the first cycle after the reset.
+   * - R5
+     - With a synchronizer on ``rst_fab_n``, a write in the first cycle
+       after release completes while the slave is still in reset and is
+       lost.
+     - serious
+     - ``rst_fab_n`` is synchronous to clk_fab and resets the AHB slave
+       directly; ``ahb_hreadyout`` is high during reset.
+     - Top run ``reset_fab``: write and read-back in the first cycles after
+       release.
+   * - R6
+     - A fragment with no open command stalls the FIFO and deadlocks an open
+       extent behind it; a fragment past its extent's length reaches a line
+       of the next slot.
+     - serious
+     - The scheduler starts flash reads only after the command is accepted.
+       The tracker drops a fragment of an unknown tag up to its last beat,
+       drops a fragment with bytes past the length, counts both, and ends
+       the latter's extent with ingress abort.
+     - Cases ``unknown_tag``, ``excess_bytes``, ``length_1``,
+       ``length_8192``.
+   * - R7
+     - A match of offset 1 after one literal in the same cycle needs a byte
+       that is in neither the banks nor the bypass.
+     - serious
+     - A cycle carries the literals or the match bytes of one sequence,
+       never both. The cycle bound still holds when the parser leaves no
+       idle cycle between sequences.
+     - Lane run ``offsets``: every offset from 1 to 9 after 0 to 8
+       literals, with the cycle bound checked per sequence.
+   * - R8
+     - Fragment X1 ends inside line 0 of extent X, a one-beat fragment Y1
+       of another extent follows, and X2 completes line 0. X2's merge read
+       is issued before X1's write reaches the bank and overwrites X1's
+       bytes.
+     - serious
+     - Every merge read is compared with every write still in flight, by
+       slot and line, and takes the newer data or waits.
+     - Murphi line-writer model; case ``x1_y1_x2``.
+   * - R9
+     - Each of the top's 2,128 bank inputs needs 50 ps of hold; at about
+       five buffers a pin this is near 20% of the top's cell area.
+     - serious
+     - Write data and address are shared nets, so hold delay is added once
+       ahead of the fanout, and the banks are clocked early against their
+       driving registers as a scheduled offset.
+     - Hold-buffer area at the first clock tree run of the top (not run
+       yet).
+   * - R10
+     - 320 ps to a lane port plus 280 ps in a lane use the whole 600 ps
+       insertion limit, so any late offset breaks it.
+     - moderate
+     - The top's tree reaches the lane ports at about 200 ps, which leaves
+       120 ps for late offsets.
+     - Insertion measured at the first clock tree run of each level (not
+       run yet).
+   * - R11
+     - About 960 nets cross the spine just west of its centre, against
+       about 910 M4 and M6 tracks in 25 um.
+     - moderate
+     - Write data and the banks' read data run over the bank row on M5 to
+       M7, which leaves about 440 nets in the spine.
+     - The top's first global route and its congestion map (not run yet).
+   * - R12
+     - With one extent's fragments at a time, lanes start 256 cycles apart
+       and a first-to-last measurement reads about 26.1 B/cycle before any
+       restart cost.
+     - moderate
+     - The figure is measured while all four lanes are busy, the first four
+       extents' fragments are interleaved, and a lane takes its next extent
+       as soon as the bus has sent the last line of its current one.
+     - Top run ``workload``.
+   * - R13
+     - Case analysis on ``scan_en`` in the flow stops clock edges through
+       the gates, so gated registers are neither timed nor hold-repaired in
+       shift.
+     - moderate
+     - The flow's constraints leave ``scan_en`` free; only the sign-off
+       constraints hold it.
+     - Shift-mode hold at FF in the first full sign-off of each level (not
+       run yet).
+   * - R14
+     - "Oldest complete extent" lets a younger complete extent pass an
+       older incomplete one, against command order.
+     - minor
+     - Dispatch takes the oldest command once its extent is complete.
+     - Reference model's block order; case ``x1_y1_x2`` and the
+       ``workload`` run check completion order per tag.
+   * - R15
+     - Setting ``OUT_FIFO_DEPTH`` to approach 22,000 cells could read as
+       logic added to reach a size.
+     - minor
+     - No change: the requirements name the depth and its range as the
+       lane's sizing parameter, every entry is functional buffering, and
+       throughput must hold from 8 to 24.
+     - Make target ``bench-depth`` runs the workload at depths 8 and 24.
+   * - R16
+     - After an ingress abort the scheduler reuses the tag, and an old
+       fragment still in the back end is taken as data of the new extent,
+       which completes with 2 KB missing. After a flash reset the plan's
+       "later fragments are dropped" has no end.
+     - serious
+     - Dropping ends when a new command with that tag is accepted; until
+       then a fragment of the tag is dropped as unknown. The integration
+       notes require the back end to deliver or cancel every fragment of an
+       aborted extent before its tag is reused.
+     - Case ``late_fragment`` (late fragment before the new command is
+       dropped, the new extent completes).
+   * - R17
+     - After a core reset with the port idle after ``fin_tlast``, the flush
+       drops the whole first fragment of the next extent up to its
+       ``fin_tlast``, that extent never completes and dispatch hangs.
+     - serious
+     - The write side keeps a mid-packet flag in clk_flash. After a flush
+       it drops beats up to the next ``fin_tlast`` only if a packet was cut.
+       A new packet is required after ``rst_flash_n``.
+     - Murphi reassembly model; top run ``reset_core`` with the port idle
+       at the reset.
+   * - R18
+     - The top's IR budget of 2.0% carried only the banks' 64 mW, while
+       the lanes draw 48 mW in SRAMs alone and hold most of the cells; each
+       level could pass while the drop at a lane's cells exceeds 3%.
+     - moderate
+     - The top's IR analysis loads each lane's supply pins with that lane's
+       full power from its own analysis, cells and SRAMs included.
+     - The top's power and IR run (not run yet).
+   * - R19
+     - A damaged block whose first match reaches before the block's start
+       copies bytes of the previous block to the host under the new tag.
+     - serious
+     - An offset greater than the bytes already produced in the current
+       block is a format error, checked before any byte of the match is
+       output.
+     - Lane run ``format_errors``; case ``offset_beyond_produced``.

@@ -1,0 +1,547 @@
+.. ============================================================================
+.. spec.rst : Kereru-DCMP block specification
+.. ============================================================================
+
+================================================
+Kereru-DCMP inline decompression read aggregator
+================================================
+
+1 Design
+========
+
+Kereru-DCMP is one of the two inline decompression read aggregators of the
+all-flash array controller, one for each host port. Compressed 8 KB blocks
+are stored on flash as extents of at most 8 KB that straddle flash pages, and
+the flash back end returns each extent as fragments in any order. The block
+collects the fragments of up to eight extents in an on-chip reassembly
+buffer, sends each complete extent in command order to one of four decoder
+lanes, and returns the expanded 8 KB blocks to the host DMA.
+
+The design has two levels. ``dcmp_top`` holds the ingress FIFO, the
+reassembly buffer, the extent tracker, the command queue, dispatch, the
+packer and the registers. ``dcmp_lane`` is a hardened partition placed four
+times, as ``u_lane0`` to ``u_lane3``. The target is ASAP7 at 1.0 GHz on
+clk_core. Every memory is a kit macro behind a wrapper: eight
+``fakeram7_256x256`` at the top and four ``fakeregfile_128x64`` in each lane,
+24 in all.
+
+The ports, the register map and the outcome wherever requests meet are given
+in the interface specification (*Kereru-DCMP interface*). This document gives
+the function, the sizes and margins, the floorplan and the clocking.
+
+2 Units
+=======
+
+2.1 Top level
+-------------
+
+The units of the top level are listed in the following table. The top's own
+estimate is 18,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 42 18
+
+   * - Unit
+     - Instance
+     - Function
+     - Storage
+   * - reset control
+     - ``u_reset``
+     - core reset pipeline, cross-domain reset notices
+     - flops
+   * - ingress FIFO
+     - ``u_ingress``
+     - clk_flash to clk_core, Gray pointers, flushed by a handshake
+     - 16 beats, flops
+   * - line writer
+     - ``u_reasm``
+     - places fragment bytes at their extent offset in 32-byte lines, by
+       read, merge and write where a line is partly filled
+     - one line register
+   * - extent tracker
+     - ``u_reasm``
+     - tag to slot, byte count for each slot, completion and drops
+     - 8 counters of 14 bits
+   * - command queue
+     - ``u_reasm``
+     - accepts commands, allocates slots, keeps command order
+     - 8 entries
+   * - reassembly buffer
+     - ``u_reasm``
+     - eight ``fakeram7_256x256`` banks, 64 KB
+     - 8 macros
+   * - dispatch and read bus
+     - ``u_reasm``
+     - oldest complete command to the next free lane, 256-bit bus
+     - 2 register stages
+   * - packer
+     - ``u_packer``
+     - four 8-byte words of one lane to one 256-bit host beat
+     - 12 words for each lane
+   * - registers
+     - ``u_regs``
+     - AHB-Lite slave on clk_fab, control, status and counters
+     - flops
+
+2.2 Lane
+--------
+
+The units of a lane are listed in the following table. The lane's estimate
+is 22,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Unit
+     - Function
+     - Storage
+   * - input FIFO
+     - read-bus lines, one credit returned for each line taken
+     - 8 lines of 256 bits
+   * - byte window
+     - the compressed stream at any byte position
+     - 64 bytes
+   * - sequence parser
+     - token, length extensions and offset, decoded ahead of the copier
+     -
+   * - match copier
+     - up to 8 output bytes a cycle, from literals, history or bypass
+     -
+   * - history
+     - four ``fakeregfile_128x64`` banks, 4 KB, interleaved by word
+     - 4 macros
+   * - bypass
+     - the 32 bytes produced in the last four cycles
+     - 256 flops
+   * - output aligner and CRC
+     - 8-byte words and CRC-32C of the 8,192 expanded bytes
+     -
+   * - output FIFO
+     - words with tag, last and status toward the packer
+     - ``OUT_FIFO_DEPTH`` entries
+
+``OUT_FIFO_DEPTH`` is the lane's sizing parameter. It is 16 in the plan and
+may be set from 8 to 24 after the first synthesis, to bring the lane nearest
+22,000 cells. Throughput holds over the whole range, because the output FIFO
+is outside the packer's credit loop.
+
+3 Data formats
+==============
+
+3.1 Extents and sequences
+-------------------------
+
+An extent is a sequence stream followed by a 4-byte trailer that holds the
+CRC-32C of the expanded block, least significant byte first. Each sequence
+has the layout of the LZ4 block format. A token byte holds the literal count
+in its high nibble and the match length minus 4 in its low nibble. A nibble
+of 15 is followed by extension bytes, each adding its value, and a byte of
+255 continues the run. The literals follow, then a 16-bit little-endian
+offset and the match extension bytes. The last sequence has literals only,
+and is recognized because the stream ends right after its literals.
+
+A block expands to exactly 8,192 bytes. The CRC is CRC-32C (Castagnoli,
+reflected polynomial 0x82F63B78, initial value and final XOR 0xFFFFFFFF).
+
+A stream is a format error when any of the following holds:
+
+- an offset is 0, above 4,095, or greater than the number of bytes already
+  produced in the current block;
+- the output would pass 8,192 bytes;
+- the stream ends inside a token, an extension run, a literal run or an
+  offset;
+- the stream ends with fewer than 8,192 bytes produced;
+- the extent is shorter than its 4-byte trailer.
+
+The offset check against the bytes produced is made before any byte of the
+match is output, so history left from an earlier block never leaves the lane.
+After a format error the lane outputs zero bytes up to 8,192 and the block's
+status is format error. A format error takes precedence over a CRC mismatch.
+
+3.2 Commands and fragments
+--------------------------
+
+A command is one 64-bit word: the tag in bits 7:0 and the extent length in
+bytes (1 to 8,192) in bits 21:8. The other bits are reserved and ignored.
+The read scheduler starts the flash reads of an extent only after its command
+has been accepted.
+
+Each fragment is one AXI4-Stream packet of 16-byte beats. ``fin_tid``
+carries the tag and ``fin_tuser`` the byte offset of the fragment's first
+byte in its extent, constant through the packet. ``fin_tkeep`` is all ones
+except on the last beat, where it is contiguous from byte 0. Beat k of a
+fragment at offset O carries bytes O + 16k to O + 16k + 15 of the extent.
+
+3.3 Host blocks
+---------------
+
+Every block leaves as exactly 256 beats of 32 bytes with ``hst_tid`` equal
+to its tag, ``hst_tlast`` on the 256th beat and the block's status on
+``hst_tuser`` of that beat. The status codes are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Code
+     - Status
+     - Meaning
+   * - 0
+     - ok
+     - the block expanded and its CRC matched
+   * - 1
+     - CRC mismatch
+     - the block expanded, the CRC differs from the trailer
+   * - 2
+     - format error
+     - the stream broke a rule of section 3.1; zero fill after the fault
+   * - 3
+     - ingress abort
+     - the extent was aborted at ingress; 8,192 zero bytes
+
+Beats of different blocks may interleave. The beats of one block are in
+order.
+
+4 Operation
+===========
+
+4.1 Commands and slots
+----------------------
+
+The reassembly buffer holds eight slots of 8 KB. Line L (0 to 255) of slot
+S is in bank L mod 8 at row 32S + L/8, so consecutive lines of an extent
+fall in consecutive banks and dispatch can read one line each cycle. A slot
+is allocated when its command is accepted and released when dispatch has
+sent its last line. A command is accepted while a slot is free and no slot
+holds the same tag.
+
+4.2 Line writer and tracker
+---------------------------
+
+The line writer takes one ingress beat each cycle and places its bytes at
+their extent offset. A beat at any byte offset can straddle two lines. A
+line that a fragment covers entirely is written directly. A line that it
+covers in part (the first and last line of a fragment) is written by read,
+merge and write, because the 256x256 macro has no write mask. Each merge
+read is compared with every write still in flight, by slot and line, and
+takes the newer data or waits.
+
+The tracker maps the tag to its slot and adds the beat's byte count to the
+slot's count. The add, the compare with the extent length and the
+forwarding of the previous cycle's count complete in one cycle, so one beat
+of the same extent is accepted every cycle. An extent is complete only once
+its count equals its length and its last line write has reached the bank,
+so dispatch never reads a line before it is written.
+
+4.3 Dispatch and read bus
+-------------------------
+
+Dispatch takes the oldest command once its extent is complete and gives it
+to the next free lane, round robin. A lane is free once the bus has sent
+the last line of its current extent, so it queues the next extent in its
+input FIFO behind the current one. The read bus is 256 bits wide, with tag,
+length, first, last and abort, and one valid for each lane. It has a
+register after the 8-to-1 bank select and one at each lane's pins. Flow
+control is by credits, one for each line of the lane's input FIFO.
+
+4.4 Lanes
+---------
+
+A lane parses the sequence stream and builds up to eight output bytes each
+cycle. A cycle carries the literals or the match bytes of one sequence,
+never both, because a match may copy bytes that its own literals produce.
+History position p is in bank (p/8) mod 4 at row (p/32) mod 128. Bytes
+written in cycle t are read from the banks from cycle t+4 on, and the bypass
+serves the last four cycles. A match with an offset under 8 repeats bytes.
+The output aligner packs the bytes into 8-byte words, the CRC is computed
+over them, and each block leaves as 1,024 words with the status on the last.
+
+4.5 Packer
+----------
+
+The packer holds 12 words for each lane. It takes four consecutive words of
+one block from one lane and sends them as one host beat. Lanes with a full
+beat are served round robin. Each freed word returns a credit to its lane.
+
+5 Errors and special cases
+==========================
+
+A fragment whose tag has no open command is dropped up to its last beat and
+counted. A fragment with a byte at or past its extent's length is dropped
+from that beat on, counted, and its extent completes with ingress abort.
+After an extent completes, fragments of its tag are dropped as unknown until
+a new command with that tag is accepted. An aborted extent is sent to a
+lane as one line marked first, last and abort, and the lane sends 8,192
+zero bytes with the status ingress abort.
+
+A tag may be reused once its block's last beat has been sent. After an
+ingress abort, the flash back end must have delivered or cancelled every
+fragment of the old extent before the tag is reused, because a late
+fragment cannot be told from one of the new extent. This is an integration
+rule.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 14 30
+
+   * - Clock
+     - Period
+     - Shift
+     - Setup unc.
+     - Hold unc.
+     - Source
+   * - clk_core
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 10 ps
+     - chip clock network, south edge centre
+   * - clk_flash
+     - 1.25 ns
+     - 10 ns
+     - 25 ps
+     - 10 ps
+     - flash back end, asynchronous
+   * - clk_fab
+     - 4.0 ns
+     - 10 ns
+     - 100 ps
+     - 10 ps
+     - fabric, asynchronous
+
+clk_core drives the top and each lane through that lane's own ``clk_core``
+port. The modes are ``func`` and ``shift``.
+
+6.2 Resets
+----------
+
+Every flop has a synchronous reset or none. Each reset port is asserted and
+released synchronously to its own clock. No port accepts a transfer while
+the logic behind it is in reset.
+
+- ``rst_fab_n`` resets the AHB slave and the registers directly, so an access
+  in the first cycle after release is served. During reset
+  ``ahb_hreadyout`` is high. Traffic keeps running with the registers at their
+  defaults, because core status is mirrored into clk_fab continuously.
+- ``rst_core_n`` passes five pipeline stages in clk_core before the core
+  logic enters reset. It is synchronized into clk_flash, where it drops
+  ``fin_tready`` before the core logic is in reset and starts the ingress
+  flush. ``cmd_ready`` and ``hst_tvalid`` are low while the core logic is
+  in reset. Every open extent and every partly sent block is lost with no
+  further host beats.
+- ``rst_flash_n`` drops ``fin_tready`` at once and is synchronized into
+  clk_core. Every extent that is open but not complete then completes with
+  the status ingress abort.
+
+6.3 Ingress flush
+-----------------
+
+A reset of either side flushes the ingress FIFO by a handshake. Each side
+stops using the other's pointer, both pointers are cleared only after both
+sides have seen the flush, and the release is acknowledged in both domains.
+``fin_tready`` stays low until then. The write side keeps a mid-packet flag,
+set by an accepted beat without ``fin_tlast`` and cleared by an accepted
+``fin_tlast`` or by ``rst_flash_n``. After a flush the write side drops
+beats up to the next ``fin_tlast`` only if the flag was set, so a whole new
+fragment is never lost. The back end must start a new packet after
+``rst_flash_n``.
+
+7 Throughput
+============
+
+Each lane produces 8 bytes per cycle. A sequence of L literals and M match
+bytes takes ceil(L/8) + ceil(M/8) cycles, which is within the bound of
+ceil(n/8) + 1 cycles for n output bytes when the parser leaves no idle cycle
+between sequences. Four lanes give up to 32 bytes a cycle, one host beat
+each cycle. At 2.5:1 they need 12.8 bytes per ns of compressed data, which
+ingress delivers at 16 bytes per clk_flash cycle of 1.25 ns.
+
+Both credit loops are sized from their registers. On the read bus a lane
+needs at most one line every 4 cycles (literal runs at 8 bytes a cycle)
+against a loop of about 7 cycles, so two lines are in flight and 8 lines of
+input FIFO leave room for the next extent's first lines. At the packer the
+loop from a lane's word to its returned credit is about 7 cycles, and a lane
+can wait up to 3 more cycles for its turn, so 10 words are needed to keep a
+lane at one word a cycle; the packer holds 12, three whole beats.
+
+The throughput workload sends 64 blocks at 2.5:1 with sequences of 64 output
+bytes on average, the fragments of the first four extents interleaved and
+all fragments of 256 B to 2 KB out of order at the full ingress rate, with
+``hst_tready`` held high. The goal is at least 26.0 bytes a cycle while all
+four lanes are busy.
+
+8 Timing budgets
+================
+
+8.1 Ports
+---------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, because the flash back end and the host DMA are balanced to the
+same chip latency. The budgets are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 14 14 30
+
+   * - Prefix
+     - Interface
+     - Clock
+     - Input
+     - Output
+     - Edge
+   * - ``fin_``
+     - flash ingress
+     - clk_flash
+     - 560 ps
+     - 560 ps
+     - west
+   * - ``cmd_``
+     - extent commands
+     - clk_core
+     - 450 ps
+     - 450 ps
+     - north
+   * - ``hst_``
+     - host egress
+     - clk_core
+     - 500 ps
+     - 500 ps
+     - east
+   * - ``ahb_``
+     - registers
+     - clk_fab
+     - 2.0 ns
+     - 1.6 ns
+     - north
+   * - ``scan_``, ``rst_``
+     - scan and resets
+     - own clock
+     - 30%
+     - 30%
+     - south
+
+Every input is driven by ``BUFx2_ASAP7_75t_R``. Every output loads 4 fF,
+except the host egress outputs, which load 10 fF.
+
+8.2 Critical loops
+------------------
+
+The history loop sets the lane's clock. The read address is registered at
+the bank. The 218 ps access, with the 10% derate of a typical-only view, is
+240 ps. Of the 1,000 ps period, 30 ps are setup uncertainty and about 60 ps
+go to clock-to-output and setup, which leaves about 670 ps for the bank
+select, the byte rotate by (P minus offset) mod 8, the bypass select and the
+literal select into the output register that feeds the next write.
+
+The tracker loop accepts one beat of the same extent each cycle. The count
+add (14 bits), the compare with the extent length and the forwarding of the
+previous cycle's count are one cycle.
+
+9 Floorplan
+===========
+
+9.1 Top
+-------
+
+The top is about 372 by 233 um (1.6:1), in two rows along a central spine.
+The sizes follow from the macros, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width
+     - Height
+   * - bank pair (two banks facing a 15 um pin channel)
+     - 2 x 33.25 + 15 = 81.5 um
+     - 84 um
+   * - bank row (four pairs)
+     - 326 um and gaps
+     - 84 um
+   * - lane row (four lanes, 12 um channels)
+     - 4 x 78 + 3 x 12 = 348 um
+     - 100 um
+   * - spine
+     - full width
+     - 25 um
+   * - north strip, edges
+     - full width
+     - 24 um
+   * - die
+     - 372 um
+     - 233 um
+
+The north row holds the eight banks as four mirrored pairs whose pin edges
+face a 15 um channel. The spine below it carries the read bus from the bank
+select to the lanes and the lane outputs to the packer. A 25 um spine has
+520 M4 tracks (48 nm pitch) and 390 M6 tracks (64 nm pitch), 910 in all,
+against about 440 nets at its busiest cut, because the write data and the
+banks' read data run over the bank row on M5 to M7, which the banks leave
+free. The south row holds the four lanes side by side, portrait. Ingress
+logic is at the west end of the spine, the packer at the east end, and the
+command queue and registers in a strip along the north edge.
+
+9.2 Lane
+--------
+
+A lane is about 78 by 100 um (1.3:1). The four history banks, each 8.36 by
+33.6 um, stand as two mirrored pairs along the south edge with the copier
+between them, and the pins are on the north edge facing the spine. At the
+plan's estimate the cells and macros fill 54% of the core.
+
+10 Clock and power
+==================
+
+10.1 Clock tree
+---------------
+
+clk_core enters at the south edge centre and runs up the channel between
+``u_lane1`` and ``u_lane2`` to the spine. The insertion limit is 600 ps from
+the block port to any clock pin. The top's tree reaches each lane port at
+about 200 ps and a lane adds at most 280 ps, which leaves 120 ps for late
+offsets. The top's own registers are balanced to the lanes' mean arrival.
+Skew is at most 80 ps within a lane and on clk_flash and clk_fab, and 100 ps
+across the hierarchy. Scheduled offsets are each at most 120 ps and built
+within 15 ps of the schedule.
+
+Each of the top's 2,128 bank inputs (8 banks of 256 data, 8 address, write
+enable and chip enable) needs about 50 ps of hold. The write data and
+address are shared nets, so the hold delay is added once ahead of the
+fanout, and the banks are clocked early against the registers that drive
+them, as a scheduled offset.
+
+10.2 Power
+----------
+
+The top's grid uses M8 and M9 above the M1 and M2 rails, with M5 straps over
+the banks' M4 supply pins. The lane's grid ends at M6. The static drop limit
+of 3% per rail is split as 2.0% for the top and 1.0% for a lane, because the
+drops add. The SRAMs are assumed to draw 8 mW per 256x256 and 3 mW per
+128x64, which is 64 mW in the banks and 48 mW in the lanes' history. The
+top's IR analysis loads each lane's supply pins with that lane's full power
+from its own analysis, cells and SRAMs included.
+
+11 Scan and test
+================
+
+Every flop is a scan flop, and every clock gate is an ``ICGx1_ASAP7_75t_R``
+behind a wrapper whose test enable is ``scan_en``. The flow's constraints
+leave ``scan_en`` free, so that shift paths get hold repair and gated
+registers stay timed. The sign-off constraints hold it at 0 in ``func`` and
+1 in ``shift``. Chains are at most about 600 flops, each in one clock
+domain, so no lockup latch is needed, and no chain ends on a
+synchronizer's first stage. Each lane has 12 scan ports, and its chains reach
+the top's scan ports.
