@@ -1,0 +1,67 @@
+# ============================================================================
+# load.tcl : kit views, design and constraints of one stage
+# ============================================================================
+
+set_thread_count $::env(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Views and design
+# ----------------------------------------------------------------------------
+
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+
+if {[info exists ::env(STAGE_INPUT)]} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN_NAME)
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# A query in the SDC that matches nothing stops the stage, because the
+# constraint it carries would silently time nothing.
+set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $sdc_queries {
+  rename $query ::sdc_query_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [::sdc_query_QUERY {*}$args]
+    if {![llength $found] && "-quiet" ni $args} {
+      error "constraint query 'QUERY $args' matches nothing"
+    }
+    return $found
+  }]
+}
+set sdc_file $::env(SDC_FILE)
+if {[info exists ::env(STAGE_SDC)]} {
+  set sdc_file $::env(STAGE_SDC)
+}
+read_sdc $sdc_file
+foreach query $sdc_queries {
+  rename $query {}
+  rename ::sdc_query_$query $query
+}
+
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Layers need tracks, which the floorplan makes
+proc set_flow_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                     -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+  set_flow_layers
+}

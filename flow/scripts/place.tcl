@@ -1,0 +1,54 @@
+# ============================================================================
+# place.tcl : global placement, scan chains, repair and legal placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# A fanout limit has repair build trees for scan_en and the resets
+set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Chains follow the first placement, then the cells settle with them
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Supplies and constraints
+# ============================================================================
+
+global_connect
+set unpowered {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unpowered]} {
+  error "[llength $unpowered] supply pins are unconnected, such as [lrange $unpowered 0 4]"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+with_output_to_variable setup_gaps { check_setup -verbose -unconstrained_endpoints }
+if {[string trim $setup_gaps] ne ""} {
+  puts $setup_gaps
+  error "unconstrained endpoints after placement"
+}
+
+source $::env(FLOW_DIR)/scripts/report_placed.tcl
+source $::env(FLOW_DIR)/scripts/save.tcl

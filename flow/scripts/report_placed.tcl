@@ -1,0 +1,81 @@
+# ============================================================================
+# report_placed.tcl : placed timing, worst paths and area
+# ============================================================================
+
+set stage_reports $::env(REPORTS_DIR)/$::env(STAGE_NAME)
+estimate_parasitics -placement
+
+report_checks -path_delay max -group_path_count $::env(REPORT_PATH_COUNT) \
+  -fields {fanout capacitance slew} -digits 1 > ${stage_reports}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > ${stage_reports}_hold.rpt
+
+# ============================================================================
+# Worst paths by clock
+# ============================================================================
+
+# One line a path: slack, cells between launch and capture (buffers among
+# them), the distance between its ends and its two ends. The JSON form of
+# the path report is read line by line.
+with_output_to_variable paths_json {
+  report_checks -path_delay max -group_path_count $::env(REPORT_PATH_COUNT) -format json
+}
+set path_lines {}
+set worst_by_clock {}
+foreach check [lrange [split [string map [list {"type": "check"} \x01] $paths_json] \x01] 1 end] {
+  regexp {"path_group": "([^"]*)"} $check -> group
+  regexp {"startpoint": "([^"]*)"} $check -> startpoint
+  regexp {"endpoint": "([^"]*)"} $check -> endpoint
+  regexp {"slack": ([-0-9.e+]+)} $check -> slack
+  set slack_ps [expr {$slack * 1e12}]
+  if {![dict exists $worst_by_clock $group]} {
+    dict set worst_by_clock $group $slack_ps
+  }
+
+  set data [string range $check [string first {"source_path"} $check] [string first {"data_arrival_time"} $check]]
+  set cells {}
+  set buffers 0
+  set points {}
+  foreach {- instance cell} [regexp -all -inline {"instance": "([^"]*)",\s*"cell": "([^"]*)"} $data] {
+    if {$instance ne "" && $instance ni $cells} {
+      lappend cells $instance
+      if {[string match BUF* $cell]} {
+        incr buffers
+      }
+    }
+  }
+  foreach {- x y} [regexp -all -inline {"x": ([-0-9.e+]+),\s*"y": ([-0-9.e+]+)} $data] {
+    lappend points [list $x $y]
+  }
+  set distance 0.0
+  if {[llength $points] > 1} {
+    lassign [lindex $points 0] x0 y0
+    lassign [lindex $points end] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) * 1e6}]
+  }
+  set depth [expr {max(0, [llength $cells] - 1)}]
+  lappend path_lines [format "%-10s %8.1f %6d %8d %9.1f  %s -> %s" \
+    $group $slack_ps $depth $buffers $distance $startpoint $endpoint]
+}
+
+set paths_file [open ${stage_reports}_paths.rpt w]
+puts $paths_file [format "%-10s %8s %6s %8s %9s  %s" clock "slack ps" cells buffers "span um" "start -> end"]
+puts $paths_file [join $path_lines \n]
+close $paths_file
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+with_output_to_variable summary {
+  report_wns -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_design_area
+}
+dict for {group slack_ps} $worst_by_clock {
+  append summary [format "worst slack %-10s %8.1f ps\n" $group $slack_ps]
+}
+set summary_file [open ${stage_reports}_summary.rpt w]
+puts $summary_file $summary
+close $summary_file
+puts $summary
