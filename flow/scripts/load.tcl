@@ -32,14 +32,26 @@ if {[info exists ::env(STAGE_INPUT)]} {
 # ----------------------------------------------------------------------------
 
 # A query in the SDC that matches nothing stops the stage, because the
-# constraint it carries would silently time nothing.
+# constraint it carries would silently time nothing. Each name of a list is
+# held to this on its own.
 set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $sdc_queries {
   rename $query ::sdc_query_$query
   proc $query {args} [string map [list QUERY $query] {
     set found [::sdc_query_QUERY {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
-      error "constraint query 'QUERY $args' matches nothing"
+    if {"-quiet" in $args} {
+      return $found
+    }
+    if {"-of_objects" in $args || "-filter" in $args} {
+      if {![llength $found]} {
+        error "constraint query 'QUERY $args' matches nothing"
+      }
+      return $found
+    }
+    foreach name [lindex $args end] {
+      if {![llength [::sdc_query_QUERY {*}[lrange $args 0 end-1] [list $name]]]} {
+        error "constraint query 'QUERY $name' matches nothing"
+      }
     }
     return $found
   }]

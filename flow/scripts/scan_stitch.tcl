@@ -109,29 +109,60 @@ set free_ports [lsort -integer -index 1 $free_ports]
 # Chains per domain
 # ============================================================================
 
-# Each domain gets enough chains to stay within SCAN_MAX_CHAIN flops, and
-# spare ports go to the domain whose chains are longest.
+# Where the settings give each scan port its domain (SCAN_PORT_DOMAINS, a
+# list of port indices and clocks, as the constraints time them), a domain
+# gets exactly those ports. Else each domain gets enough chains to stay
+# within SCAN_MAX_CHAIN flops, and spare ports go to the domain whose chains
+# are longest.
 set limit $::env(SCAN_MAX_CHAIN)
 array set chain_count {}
-set needed 0
-foreach domain [array names domain_flops] {
-  set chain_count($domain) [expr {max(1, int(ceil([llength $domain_flops($domain)] / double($limit))))}]
-  incr needed $chain_count($domain)
-}
-if {$needed > [llength $free_ports]} {
-  error "scan: $needed chains needed, [llength $free_ports] free scan ports"
-}
-for {set spare [expr {[llength $free_ports] - $needed}]} {$spare > 0} {incr spare -1} {
-  set longest ""
-  set longest_length 0
-  foreach domain [array names domain_flops] {
-    set length [expr {double([llength $domain_flops($domain)]) / $chain_count($domain)}]
-    if {$length > $longest_length} {
-      set longest $domain
-      set longest_length $length
+array set domain_ports {}
+if {[info exists ::env(SCAN_PORT_DOMAINS)] && $::env(SCAN_PORT_DOMAINS) ne ""} {
+  foreach port $free_ports {
+    set index [lindex $port 0]
+    if {![dict exists $::env(SCAN_PORT_DOMAINS) $index]} {
+      error "scan: free port scan_in\[$index\] has no domain in SCAN_PORT_DOMAINS"
     }
+    lappend domain_ports([dict get $::env(SCAN_PORT_DOMAINS) $index]) $port
   }
-  incr chain_count($longest)
+  foreach domain [array names domain_flops] {
+    if {![info exists domain_ports($domain)]} {
+      error "scan: no scan port is given to $domain"
+    }
+    set chain_count($domain) [llength $domain_ports($domain)]
+  }
+} else {
+  set needed 0
+  foreach domain [array names domain_flops] {
+    set chain_count($domain) [expr {max(1, int(ceil([llength $domain_flops($domain)] / double($limit))))}]
+    incr needed $chain_count($domain)
+  }
+  if {$needed > [llength $free_ports]} {
+    error "scan: $needed chains needed, [llength $free_ports] free scan ports"
+  }
+  for {set spare [expr {[llength $free_ports] - $needed}]} {$spare > 0} {incr spare -1} {
+    set longest ""
+    set longest_length 0
+    foreach domain [array names domain_flops] {
+      set length [expr {double([llength $domain_flops($domain)]) / $chain_count($domain)}]
+      if {$length > $longest_length} {
+        set longest $domain
+        set longest_length $length
+      }
+    }
+    incr chain_count($longest)
+  }
+  set taken 0
+  foreach domain [lsort [array names domain_flops]] {
+    set domain_ports($domain) [lrange $free_ports $taken [expr {$taken + $chain_count($domain) - 1}]]
+    incr taken $chain_count($domain)
+  }
+}
+foreach domain [array names domain_flops] {
+  set length [expr {int(ceil([llength $domain_flops($domain)] / double($chain_count($domain))))}]
+  if {$length > $limit} {
+    error "scan: $domain chains reach $length flops, above $limit"
+  }
 }
 
 # Within a domain the flops are cut into columns of equal count from west to
@@ -143,16 +174,16 @@ foreach domain [lsort [array names domain_flops]] {
   set flops [lsort -integer -index 1 $domain_flops($domain)]
   set count $chain_count($domain)
   set total [llength $flops]
+  set ports [lsort -integer -index 1 $domain_ports($domain)]
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last  [expr {($chain + 1) * $total / $count - 1}]
     set column [lrange $flops $first $last]
     set half [expr {[llength $column] / 2}]
-    lappend chains [list $domain [lrange $column 0 [expr {$half - 1}]] [lrange $column $half end] \
-      [lindex $column 0 1]]
+    lappend chains [list $domain [lrange $column 0 [expr {$half - 1}]] \
+      [lrange $column $half end] [lindex $ports $chain]]
   }
 }
-set chains [lsort -integer -index 3 $chains]
 
 # ============================================================================
 # Stitching
@@ -196,8 +227,8 @@ proc remove_tie {net} {
 file mkdir $::env(REPORTS_DIR)
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-10s %6s  %-s" chain domain flops "first / last"]
-foreach chain $chains port $free_ports {
-  lassign $chain domain down up
+foreach chain $chains {
+  lassign $chain domain down up port
   lassign $port index
   set south_ports [expr {[lindex $port 2] < $die_middle_y}]
   set order [concat \
