@@ -34,10 +34,13 @@ module dcmp_block_check (
   logic [7:0]  check_tag;
   logic [31:0] crc;
   logic [31:0] crc_start;
+  logic [31:0] crc_state_part;
+  logic [31:0] crc_data_part;
+  logic [31:0] crc_next;
   logic        crc_match;
 
   // CRC-32C, reflected, 64 bits a cycle with byte 0 first
-  function automatic logic [31:0] crc_update(input logic [31:0] crc_in, input logic [63:0] data);
+  function automatic logic [31:0] crc_serial(input logic [31:0] crc_in, input logic [63:0] data);
     logic [31:0] value;
     value = crc_in;
     for (int b = 0; b < 64; b++) begin
@@ -51,7 +54,38 @@ module dcmp_block_check (
     return value;
   endfunction
 
-  assign crc_start = word_first ? CRC_INIT : crc;
+  // The update is linear, so each bit is an XOR over a fixed set of state
+  // and data bits. The sets are worked out at elaboration, which gives
+  // balanced trees instead of a 64-step chain.
+  function automatic logic [3071:0] crc_matrix();
+    logic [3071:0] matrix;
+    logic [31:0]   column;
+    matrix = '0;
+    for (int j = 0; j < 96; j++) begin
+      if (j < 32) begin
+        column = crc_serial(32'(1) << j, 64'd0);
+      end
+      else begin
+        column = crc_serial(32'd0, 64'(1) << (j - 32));
+      end
+      for (int i = 0; i < 32; i++) begin
+        matrix[96*i + j] = column[i];
+      end
+    end
+    return matrix;
+  endfunction
+
+  localparam logic [3071:0] CRC_MATRIX = crc_matrix();
+  localparam logic [31:0]   CRC_FIRST  = crc_serial(CRC_INIT, 64'd0);
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      crc_state_part[i] = ^(crc & CRC_MATRIX[96*i +: 32]);
+      crc_data_part[i]  = ^(word_data & CRC_MATRIX[96*i + 32 +: 64]);
+    end
+    crc_start = word_first ? CRC_FIRST : crc_state_part;
+    crc_next  = crc_start ^ crc_data_part;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,7 +101,7 @@ module dcmp_block_check (
       check_data  <= word_data;
       check_final <= word_final;
       check_tag   <= word_tag;
-      crc         <= crc_update(crc_start, word_data);
+      crc         <= crc_next;
     end
   end
 

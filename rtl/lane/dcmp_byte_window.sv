@@ -9,12 +9,12 @@ module dcmp_byte_window (
   input  logic         load_half,
   input  logic [255:0] load_data,
   input  logic [5:0]   position,
-  output logic [87:0]  window_bytes
+  output logic [175:0] window_bytes
 );
 
   logic [511:0] window;
-  logic [2:0]   word_index [3];
-  logic [191:0] word_span;
+  logic [2:0]   word_index [4];
+  logic [255:0] word_span;
   
   // Line storage, line k in half k mod 2
   for (genvar h = 0; h < 2; h++) begin : g_half
@@ -35,13 +35,13 @@ module dcmp_byte_window (
     assign window[256*h +: 256] = stored;
   end
 
-  // Three words from the current one, then the byte shift
+  // Four words from the current one, then the byte shift
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       word_index[k] = position[5:3] + 3'(k);
       word_span[64*k +: 64] = window[64*word_index[k] +: 64];
     end
-    window_bytes = 88'(word_span >> {position[2:0], 3'b000});
+    window_bytes = 176'(word_span >> {position[2:0], 3'b000});
   end
 
 endmodule

@@ -70,15 +70,20 @@ module dcmp_copier (
   logic        complete_final;
   logic [7:0]  complete_tag;
 
-  // Repeat position for an offset under 8
+  // Repeat position for an offset under 8, as a table
   function automatic logic [2:0] repeat_lane(input logic [2:0] lane, input logic [2:0] period);
     logic [2:0] result;
     result = lane;
-    for (int step = 0; step < 7; step++) begin
-      if (result >= period) begin
-        result = result - period;
-      end
-    end
+    case (period)
+      3'd1:    result = 3'd0;
+      3'd2:    result = {2'd0, lane[0]};
+      3'd3:    result = (lane >= 3'd6) ? lane - 3'd6 : ((lane >= 3'd3) ? lane - 3'd3 : lane);
+      3'd4:    result = {1'b0, lane[1:0]};
+      3'd5:    result = (lane >= 3'd5) ? lane - 3'd5 : lane;
+      3'd6:    result = (lane >= 3'd6) ? lane - 3'd6 : lane;
+      3'd7:    result = (lane == 3'd7) ? 3'd0 : lane;
+      default: result = lane;
+    endcase
     return result;
   endfunction
 

@@ -45,15 +45,18 @@ module dcmp_parser #(
   localparam logic [3:0] ST_ERROR       = 4'd7;
   localparam logic [3:0] ST_DRAIN       = 4'd8;
 
-  // An extension run of eight bytes of 255 adds this much
-  localparam logic [13:0] EXT_RUN      = 14'd2040;
-  localparam logic [13:0] EXT_RUN_MAX  = 14'd6152;
+  // Eight extension bytes of 255 add this much, and a run that is still
+  // open above the limit cannot fit in the block
+  localparam logic [13:0] EXT_RUN   = 14'd2040;
+  localparam logic [13:0] EXT_LIMIT = 14'd6152;
 
   logic [3:0]  state;
   logic [12:0] position;
-  logic [12:0] stream_end;
   logic [8:0]  lines_loaded;
   logic        last_loaded;
+  logic [8:0]  lines_seen;
+  logic        last_seen;
+  logic [87:0] head;
   logic [3:0]  match_nibble;
   logic [13:0] literal_left;
   logic        literal_first;
@@ -62,8 +65,8 @@ module dcmp_parser #(
   logic [7:0]  block_tag;
 
   logic [3:0]  state_next;
-  logic [12:0] position_next;
-  logic [12:0] stream_end_next;
+  logic [3:0]  advance;
+  logic [12:0] remaining_next;
   logic [8:0]  lines_loaded_next;
   logic        last_loaded_next;
   logic [3:0]  match_nibble_next;
@@ -81,38 +84,33 @@ module dcmp_parser #(
   logic [63:0] emit_data;
   logic [7:0]  emit_tag;
 
-  logic [87:0] window_bytes;
-  logic [13:0] available;
-  logic        bytes_ready;
-  logic [12:0] remaining;
-  logic        queue_space;
-  logic        parse_go;
-  logic        parse_state;
-  logic        refill;
-  logic        start_load;
-  logic        drain_pop;
-  logic        start_pop;
-  logic        window_load;
-  logic        window_half;
+  logic [175:0] window_bytes;
+  logic [13:0]  seen_ahead;
+  logic         bytes_ready;
+  logic [12:0]  remaining;
+  logic         queue_space;
+  logic         parse_go;
+  logic         parse_state;
+  logic         refill;
+  logic         start_load;
+  logic         drain_pop;
+  logic         start_pop;
+  logic         window_load;
+  logic         window_half;
 
   logic [3:0]  token_literal;
   logic [3:0]  token_match;
   logic [13:0] token_literal_total;
-  logic [15:0] offset_token;
-  logic [15:0] offset_plain;
-  logic [63:0] literal_token;
-  logic [63:0] literal_extended;
-  logic [63:0] literal_plain;
-
-  logic [1:0]  ext_start;
-  logic [63:0] ext_window;
-  logic [12:0] ext_limit;
-  logic        ext_found;
-  logic [2:0]  ext_index;
-  logic [7:0]  ext_last_byte;
-  logic [10:0] ext_value;
-  logic        ext_cut;
   logic [13:0] literal_ext_total;
+  logic [13:0] run_total;
+
+  logic [11:0] remaining_above;
+  logic [10:0] byte_full;
+  logic [3:0]  ext_found;
+  logic [2:0]  ext_index [4];
+  logic [7:0]  ext_byte [4];
+  logic [10:0] ext_value [4];
+  logic [3:0]  ext_cut;
 
   // Byte window
   dcmp_byte_window u_window (
@@ -125,10 +123,17 @@ module dcmp_parser #(
     .window_bytes (window_bytes)
   );
 
+  // The head bytes are registered: each cycle they are picked by the
+  // advance out of 22 bytes that the window extracted at the old
+  // position, so the wide extraction stays out of the parser loop. A line
+  // loaded in the same cycle is seen by the head one cycle later.
+  always_ff @(posedge clk) begin
+    head <= 88'(window_bytes >> {advance, 3'b000});
+  end
+
   // Window and stream bookkeeping
-  assign available   = {lines_loaded, 5'd0} - {1'b0, position};
-  assign bytes_ready = last_loaded || (available >= 14'd11);
-  assign remaining   = stream_end - position;
+  assign seen_ahead  = {lines_seen, 5'd0} - {1'b0, position};
+  assign bytes_ready = last_seen || (seen_ahead >= 14'd11);
   assign queue_space = ({1'b0, queue_count} + {3'd0, entry_valid}) < 4'(QUEUE_DEPTH);
   assign parse_go    = bytes_ready && queue_space;
 
@@ -145,50 +150,49 @@ module dcmp_parser #(
   assign line_pop    = refill || start_pop || drain_pop;
 
   // Fields at the current byte
-  assign token_literal       = window_bytes[7:4];
-  assign token_match         = window_bytes[3:0];
+  assign token_literal       = head[7:4];
+  assign token_match         = head[3:0];
   assign token_literal_total = {10'd0, token_literal};
-  assign offset_token        = window_bytes[8 +: 16];
-  assign offset_plain        = window_bytes[0 +: 16];
-  assign literal_token       = window_bytes[8 +: 64];
-  assign literal_extended    = window_bytes[16 +: 64];
-  assign literal_plain       = window_bytes[0 +: 64];
+  assign literal_ext_total   = 14'd15 + {3'd0, ext_value[1]};
+  assign run_total           = accumulator + {3'd0, ext_value[0]};
 
-  // Extension run decoder
+  // Extension run decoders over up to eight head bytes, one for each place
+  // that a run can start: 0 in the extension states, 1 after a literal
+  // nibble of 15, 2 after an offset and 3 after a token with no literals.
   always_comb begin
-    if (state == ST_TOKEN) begin
-      ext_start = (token_literal == 4'd0) ? 2'd3 : 2'd1;
+    for (int i = 0; i < 12; i++) begin
+      remaining_above[i] = (remaining > 13'(i));
     end
-    else if (state == ST_OFFSET) begin
-      ext_start = 2'd2;
-    end
-    else begin
-      ext_start = 2'd0;
+    for (int i = 0; i < 11; i++) begin
+      byte_full[i] = (head[8*i +: 8] == 8'hFF);
     end
 
-    ext_window = 64'(window_bytes >> {ext_start, 3'b000});
-    ext_limit  = remaining - {11'd0, ext_start};
-
-    ext_found = 1'b0;
-    ext_index = 3'd0;
-    for (int k = 7; k >= 0; k--) begin
-      if ((ext_window[8*k +: 8] != 8'hFF) && (ext_limit > 13'(k))) begin
-        ext_found = 1'b1;
-        ext_index = 3'(k);
+    for (int s = 0; s < 4; s++) begin
+      ext_found[s] = 1'b0;
+      ext_index[s] = 3'd0;
+      for (int k = 7; k >= 0; k--) begin
+        if (!byte_full[s + k] && remaining_above[s + k]) begin
+          ext_found[s] = 1'b1;
+          ext_index[s] = 3'(k);
+        end
       end
+      ext_byte[s] = 8'd0;
+      for (int k = 0; k < 8; k++) begin
+        if (ext_index[s] == 3'(k)) begin
+          ext_byte[s] = head[8*(s + k) +: 8];
+        end
+      end
+      ext_value[s] = {ext_index[s], 8'd0} - {8'd0, ext_index[s]} + {3'd0, ext_byte[s]};
+      ext_cut[s]   = !ext_found[s] && !remaining_above[s + 8];
     end
-
-    ext_last_byte     = ext_window[{ext_index, 3'b000} +: 8];
-    ext_value         = {ext_index, 8'd0} - {8'd0, ext_index} + {3'd0, ext_last_byte};
-    ext_cut           = !ext_found && (ext_limit <= 13'd8);
-    literal_ext_total = 14'd15 + {3'd0, ext_value};
   end
+
+  assign remaining_next = remaining - {9'd0, advance};
 
   // Parser state machine
   always_comb begin
     state_next         = state;
-    position_next      = position;
-    stream_end_next    = stream_end;
+    advance            = 4'd0;
     lines_loaded_next  = lines_loaded;
     last_loaded_next   = last_loaded;
     match_nibble_next  = match_nibble;
@@ -203,7 +207,7 @@ module dcmp_parser #(
     emit_count  = 4'd8;
     emit_first  = 1'b0;
     emit_length = 14'd0;
-    emit_data   = literal_plain;
+    emit_data   = head[63:0];
     emit_tag    = block_tag;
 
     start_load = 1'b0;
@@ -229,20 +233,16 @@ module dcmp_parser #(
             emit       = 1'b1;
             emit_kind  = KIND_END;
             emit_count = END_ABORT;
-            emit_data  = 64'd0;
             state_next = line_last ? ST_START : ST_DRAIN;
           end
           else if (line_length < 14'd4) begin
             emit       = 1'b1;
             emit_kind  = KIND_END;
             emit_count = END_FORMAT;
-            emit_data  = 64'd0;
             state_next = line_last ? ST_START : ST_DRAIN;
           end
           else begin
             start_load        = 1'b1;
-            position_next     = 13'd0;
-            stream_end_next   = 13'(line_length - 14'd4);
             lines_loaded_next = 9'd1;
             state_next        = ST_TOKEN;
           end
@@ -251,6 +251,7 @@ module dcmp_parser #(
 
       ST_TOKEN: begin
         if (parse_go) begin
+          match_nibble_next = token_match;
           if (remaining == 13'd0) begin
             state_next = ST_ERROR;
           end
@@ -259,41 +260,40 @@ module dcmp_parser #(
               emit       = 1'b1;
               emit_kind  = KIND_END;
               emit_count = END_NORMAL;
-              emit_data  = {32'd0, window_bytes[8 +: 32]};
+              emit_data  = {32'd0, head[8 +: 32]};
               state_next = ST_DRAIN;
             end
             else if (remaining < 13'd3) begin
               state_next = ST_ERROR;
             end
             else if (token_match != 4'd15) begin
-              emit          = 1'b1;
-              emit_kind     = KIND_MATCH;
-              emit_length   = {10'd0, token_match} + 14'd4;
-              emit_data     = {48'd0, offset_token};
-              position_next = position + 13'd3;
+              emit        = 1'b1;
+              emit_kind   = KIND_MATCH;
+              emit_length = {10'd0, token_match} + 14'd4;
+              emit_data   = {48'd0, head[8 +: 16]};
+              advance     = 4'd3;
             end
             else if (remaining < 13'd4) begin
               state_next = ST_ERROR;
             end
-            else if (ext_found) begin
-              emit          = 1'b1;
-              emit_kind     = KIND_MATCH;
-              emit_length   = 14'd19 + {3'd0, ext_value};
-              emit_data     = {48'd0, offset_token};
-              position_next = position + 13'd4 + {10'd0, ext_index};
+            else if (ext_found[3]) begin
+              emit        = 1'b1;
+              emit_kind   = KIND_MATCH;
+              emit_length = 14'd19 + {3'd0, ext_value[3]};
+              emit_data   = {48'd0, head[8 +: 16]};
+              advance     = 4'd4 + {1'b0, ext_index[3]};
             end
-            else if (ext_cut) begin
+            else if (ext_cut[3]) begin
               state_next = ST_ERROR;
             end
             else begin
               accumulator_next  = 14'd19 + EXT_RUN;
-              offset_saved_next = offset_token;
-              position_next     = position + 13'd11;
+              offset_saved_next = head[8 +: 16];
+              advance           = 4'd11;
               state_next        = ST_MATCH_EXT;
             end
           end
           else if (token_literal != 4'd15) begin
-            match_nibble_next = token_match;
             if ({1'b0, remaining} < (token_literal_total + 14'd1)) begin
               state_next = ST_ERROR;
             end
@@ -301,19 +301,19 @@ module dcmp_parser #(
               emit               = 1'b1;
               emit_first         = 1'b1;
               emit_length        = token_literal_total;
-              emit_data          = literal_token;
-              position_next      = position + 13'd9;
+              emit_data          = head[8 +: 64];
+              advance            = 4'd9;
               literal_left_next  = token_literal_total - 14'd8;
               literal_first_next = 1'b0;
               state_next         = ST_LITERAL;
             end
             else begin
-              emit          = 1'b1;
-              emit_count    = token_literal;
-              emit_first    = 1'b1;
-              emit_length   = token_literal_total;
-              emit_data     = literal_token;
-              position_next = position + 13'd1 + {9'd0, token_literal};
+              emit        = 1'b1;
+              emit_count  = token_literal;
+              emit_first  = 1'b1;
+              emit_length = token_literal_total;
+              emit_data   = head[8 +: 64];
+              advance     = 4'd1 + token_literal;
               if (remaining == (13'd1 + {9'd0, token_literal})) begin
                 state_next = ST_TRAILER;
               end
@@ -323,11 +323,10 @@ module dcmp_parser #(
             end
           end
           else begin
-            match_nibble_next = token_match;
             if (remaining < 13'd2) begin
               state_next = ST_ERROR;
             end
-            else if (ext_found && (ext_index == 3'd0)) begin
+            else if (ext_found[1] && (ext_index[1] == 3'd0)) begin
               if ({1'b0, remaining} < (literal_ext_total + 14'd2)) begin
                 state_next = ST_ERROR;
               end
@@ -335,25 +334,25 @@ module dcmp_parser #(
                 emit               = 1'b1;
                 emit_first         = 1'b1;
                 emit_length        = literal_ext_total;
-                emit_data          = literal_extended;
-                position_next      = position + 13'd10;
-                literal_left_next  = literal_ext_total - 14'd8;
+                emit_data          = head[16 +: 64];
+                advance            = 4'd10;
+                literal_left_next  = {6'd0, head[15:8]} + 14'd7;
                 literal_first_next = 1'b0;
                 state_next         = ST_LITERAL;
               end
             end
-            else if (ext_found) begin
-              position_next      = position + 13'd2 + {10'd0, ext_index};
+            else if (ext_found[1]) begin
+              advance            = 4'd2 + {1'b0, ext_index[1]};
               literal_left_next  = literal_ext_total;
               literal_first_next = 1'b1;
               state_next         = ST_LITERAL;
             end
-            else if (ext_cut) begin
+            else if (ext_cut[1]) begin
               state_next = ST_ERROR;
             end
             else begin
               accumulator_next = 14'd15 + EXT_RUN;
-              position_next    = position + 13'd9;
+              advance          = 4'd9;
               state_next       = ST_LITERAL_EXT;
             end
           end
@@ -369,16 +368,16 @@ module dcmp_parser #(
             emit               = 1'b1;
             emit_first         = literal_first;
             emit_length        = literal_left;
-            position_next      = position + 13'd8;
+            advance            = 4'd8;
             literal_left_next  = literal_left - 14'd8;
             literal_first_next = 1'b0;
           end
           else begin
-            emit          = 1'b1;
-            emit_count    = literal_left[3:0];
-            emit_first    = literal_first;
-            emit_length   = literal_left;
-            position_next = position + literal_left[12:0];
+            emit        = 1'b1;
+            emit_count  = literal_left[3:0];
+            emit_first  = literal_first;
+            emit_length = literal_left;
+            advance     = literal_left[3:0];
             if ({1'b0, remaining} == literal_left) begin
               state_next = ST_TRAILER;
             end
@@ -395,31 +394,31 @@ module dcmp_parser #(
             state_next = ST_ERROR;
           end
           else if (match_nibble != 4'd15) begin
-            emit          = 1'b1;
-            emit_kind     = KIND_MATCH;
-            emit_length   = {10'd0, match_nibble} + 14'd4;
-            emit_data     = {48'd0, offset_plain};
-            position_next = position + 13'd2;
-            state_next    = ST_TOKEN;
+            emit        = 1'b1;
+            emit_kind   = KIND_MATCH;
+            emit_length = {10'd0, match_nibble} + 14'd4;
+            emit_data   = {48'd0, head[0 +: 16]};
+            advance     = 4'd2;
+            state_next  = ST_TOKEN;
           end
           else if (remaining < 13'd3) begin
             state_next = ST_ERROR;
           end
-          else if (ext_found) begin
-            emit          = 1'b1;
-            emit_kind     = KIND_MATCH;
-            emit_length   = 14'd19 + {3'd0, ext_value};
-            emit_data     = {48'd0, offset_plain};
-            position_next = position + 13'd3 + {10'd0, ext_index};
-            state_next    = ST_TOKEN;
+          else if (ext_found[2]) begin
+            emit        = 1'b1;
+            emit_kind   = KIND_MATCH;
+            emit_length = 14'd19 + {3'd0, ext_value[2]};
+            emit_data   = {48'd0, head[0 +: 16]};
+            advance     = 4'd3 + {1'b0, ext_index[2]};
+            state_next  = ST_TOKEN;
           end
-          else if (ext_cut) begin
+          else if (ext_cut[2]) begin
             state_next = ST_ERROR;
           end
           else begin
             accumulator_next  = 14'd19 + EXT_RUN;
-            offset_saved_next = offset_plain;
-            position_next     = position + 13'd10;
+            offset_saved_next = head[0 +: 16];
+            advance           = 4'd10;
             state_next        = ST_MATCH_EXT;
           end
         end
@@ -427,38 +426,38 @@ module dcmp_parser #(
 
       ST_LITERAL_EXT: begin
         if (parse_go) begin
-          if (ext_found) begin
-            position_next      = position + 13'd1 + {10'd0, ext_index};
-            literal_left_next  = accumulator + {3'd0, ext_value};
+          if (ext_found[0]) begin
+            advance            = 4'd1 + {1'b0, ext_index[0]};
+            literal_left_next  = run_total;
             literal_first_next = 1'b1;
             state_next         = ST_LITERAL;
           end
-          else if (ext_cut || (accumulator > EXT_RUN_MAX)) begin
+          else if (ext_cut[0] || (accumulator > EXT_LIMIT)) begin
             state_next = ST_ERROR;
           end
           else begin
             accumulator_next = accumulator + EXT_RUN;
-            position_next    = position + 13'd8;
+            advance          = 4'd8;
           end
         end
       end
 
       ST_MATCH_EXT: begin
         if (parse_go) begin
-          if (ext_found) begin
-            emit          = 1'b1;
-            emit_kind     = KIND_MATCH;
-            emit_length   = accumulator + {3'd0, ext_value};
-            emit_data     = {48'd0, offset_saved};
-            position_next = position + 13'd1 + {10'd0, ext_index};
-            state_next    = ST_TOKEN;
+          if (ext_found[0]) begin
+            emit        = 1'b1;
+            emit_kind   = KIND_MATCH;
+            emit_length = run_total;
+            emit_data   = {48'd0, offset_saved};
+            advance     = 4'd1 + {1'b0, ext_index[0]};
+            state_next  = ST_TOKEN;
           end
-          else if (ext_cut || (accumulator > EXT_RUN_MAX)) begin
+          else if (ext_cut[0] || (accumulator > EXT_LIMIT)) begin
             state_next = ST_ERROR;
           end
           else begin
             accumulator_next = accumulator + EXT_RUN;
-            position_next    = position + 13'd8;
+            advance          = 4'd8;
           end
         end
       end
@@ -468,7 +467,7 @@ module dcmp_parser #(
           emit       = 1'b1;
           emit_kind  = KIND_END;
           emit_count = END_NORMAL;
-          emit_data  = {32'd0, window_bytes[0 +: 32]};
+          emit_data  = {32'd0, head[0 +: 32]};
           state_next = ST_DRAIN;
         end
       end
@@ -478,7 +477,6 @@ module dcmp_parser #(
           emit       = 1'b1;
           emit_kind  = KIND_END;
           emit_count = END_FORMAT;
-          emit_data  = 64'd0;
           state_next = ST_DRAIN;
         end
       end
@@ -502,8 +500,12 @@ module dcmp_parser #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= ST_START;
+      position     <= 13'd0;
+      remaining    <= 13'd0;
       lines_loaded <= 9'd0;
       last_loaded  <= 1'b0;
+      lines_seen   <= 9'd0;
+      last_seen    <= 1'b0;
       entry_valid  <= 1'b0;
     end
     else begin
@@ -511,12 +513,26 @@ module dcmp_parser #(
       lines_loaded <= lines_loaded_next;
       last_loaded  <= last_loaded_next;
       entry_valid  <= emit;
+      if (start_load) begin
+        position  <= 13'd0;
+        remaining <= 13'(line_length - 14'd4);
+      end
+      else begin
+        position  <= position + {9'd0, advance};
+        remaining <= remaining_next;
+      end
+      if (state == ST_START) begin
+        lines_seen <= 9'd0;
+        last_seen  <= 1'b0;
+      end
+      else begin
+        lines_seen <= lines_loaded;
+        last_seen  <= last_loaded;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    position      <= position_next;
-    stream_end    <= stream_end_next;
     match_nibble  <= match_nibble_next;
     literal_left  <= literal_left_next;
     literal_first <= literal_first_next;
