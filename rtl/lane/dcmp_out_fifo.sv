@@ -29,6 +29,7 @@ module dcmp_out_fifo #(
   logic [4:0]       write_pointer;
   logic [4:0]       read_pointer;
   logic [5:0]       count;
+  logic [5:0]       count_next;
   logic [WIDTH-1:0] entry [DEPTH];
   logic [WIDTH-1:0] head;
   logic             credit_pin;
@@ -54,8 +55,9 @@ module dcmp_out_fifo #(
     assign entry[e] = stored;
   end
 
-  // Pointers, count and credits
-  assign full = (count == 6'(DEPTH));
+  // Pointers, count and credits. Full is a flop because it heads the stall
+  // tree of the copier.
+  assign count_next = count + {5'd0, push} - {5'd0, send};
   assign send = (count != 6'd0) && (credits != 4'd0);
 
   always_ff @(posedge clk) begin
@@ -63,6 +65,7 @@ module dcmp_out_fifo #(
       write_pointer <= 5'd0;
       read_pointer  <= 5'd0;
       count         <= 6'd0;
+      full          <= 1'b0;
       credit_pin    <= 1'b0;
       credits       <= PACKER_CREDITS;
     end
@@ -73,7 +76,8 @@ module dcmp_out_fifo #(
       if (send) begin
         read_pointer <= (read_pointer == LAST_ENTRY) ? 5'd0 : read_pointer + 5'd1;
       end
-      count      <= count + {5'd0, push} - {5'd0, send};
+      count      <= count_next;
+      full       <= (count_next == 6'(DEPTH));
       credit_pin <= lout_credit;
       credits    <= credits + {3'd0, credit_pin} - {3'd0, send};
     end
