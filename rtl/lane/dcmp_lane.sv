@@ -32,6 +32,8 @@ module dcmp_lane #(
   localparam int QUEUE_DEPTH = 4;
   localparam int ENTRY_WIDTH = 93;
 
+  logic         rst_n;
+
   // Line FIFO head
   logic         line_valid;
   logic         line_first;
@@ -98,6 +100,13 @@ module dcmp_lane #(
 
   assign scan_out = 12'd0;
 
+  // Local reset stage. The lane's logic follows the reset port one cycle
+  // later, so the port's budget covers one flop only; the pin registers stay
+  // on the port, so a line offered in the first cycle after release is kept.
+  always_ff @(posedge clk_core) begin
+    rst_n <= rst_core_n;
+  end
+
   // Every copier stage holds while the output FIFO is full or the last word
   // of a block waits for its result.
   assign stall = out_full || final_wait;
@@ -105,7 +114,8 @@ module dcmp_lane #(
   // Input FIFO
   dcmp_line_fifo u_line_fifo (
     .clk         (clk_core),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_n),
+    .pin_rst_n   (rst_core_n),
     .scan_en     (scan_en),
     .rbus_valid  (rbus_valid),
     .rbus_first  (rbus_first),
@@ -130,7 +140,7 @@ module dcmp_lane #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_parser (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .line_valid   (line_valid),
     .line_first   (line_first),
@@ -154,7 +164,7 @@ module dcmp_lane #(
     .WIDTH (ENTRY_WIDTH)
   ) u_queue (
     .clk        (clk_core),
-    .rst_n      (rst_core_n),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .push       (entry_valid),
     .push_data  ({entry_kind, entry_count, entry_first, entry_length, entry_data, entry_tag}),
@@ -167,7 +177,7 @@ module dcmp_lane #(
   // Command expander
   dcmp_expander u_expander (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_n),
     .stall            (stall),
     .head_valid       (head_valid),
     .head_kind        (head_entry[92:91]),
@@ -240,7 +250,7 @@ module dcmp_lane #(
   // Match copier and word aligner
   dcmp_copier u_copier (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .stall            (stall),
     .command_valid    (command_valid),
@@ -267,7 +277,7 @@ module dcmp_lane #(
   // CRC and status
   dcmp_block_check u_check (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_n),
     .stall          (stall),
     .word_valid     (word_valid),
     .word_data      (word_data),
@@ -291,7 +301,8 @@ module dcmp_lane #(
     .DEPTH (OUT_FIFO_DEPTH)
   ) u_out_fifo (
     .clk         (clk_core),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_n),
+    .pin_rst_n   (rst_core_n),
     .scan_en     (scan_en),
     .push        (push),
     .push_data   (push_data),

@@ -5,6 +5,7 @@
 module dcmp_line_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
   input  logic         rbus_valid,
   input  logic         rbus_first,
@@ -39,7 +40,7 @@ module dcmp_line_fifo (
 
   // Pin register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       pin_valid <= 1'b0;
     end
     else begin

@@ -7,6 +7,7 @@ module dcmp_out_fifo #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
   input  logic        scan_en,
   input  logic        push,
   input  logic [63:0] push_data,
@@ -66,7 +67,6 @@ module dcmp_out_fifo #(
       read_pointer  <= 5'd0;
       count         <= 6'd0;
       full          <= 1'b0;
-      credit_pin    <= 1'b0;
       credits       <= PACKER_CREDITS;
     end
     else begin
@@ -78,7 +78,6 @@ module dcmp_out_fifo #(
       end
       count      <= count_next;
       full       <= (count_next == 6'(DEPTH));
-      credit_pin <= lout_credit;
       credits    <= credits + {3'd0, credit_pin} - {3'd0, send};
     end
   end
@@ -89,6 +88,16 @@ module dcmp_out_fifo #(
       if (read_pointer == 5'(e)) begin
         head = entry[e];
       end
+    end
+  end
+
+  // Credit pin register
+  always_ff @(posedge clk) begin
+    if (!pin_rst_n) begin
+      credit_pin <= 1'b0;
+    end
+    else begin
+      credit_pin <= lout_credit;
     end
   end
 
