@@ -261,7 +261,7 @@ module dcmp_parser #(
               emit_kind  = KIND_END;
               emit_count = END_NORMAL;
               emit_data  = {32'd0, head[8 +: 32]};
-              state_next = ST_DRAIN;
+              state_next = last_loaded ? ST_START : ST_DRAIN;
             end
             else if (remaining < 13'd3) begin
               state_next = ST_ERROR;
@@ -468,7 +468,7 @@ module dcmp_parser #(
           emit_kind  = KIND_END;
           emit_count = END_NORMAL;
           emit_data  = {32'd0, head[0 +: 32]};
-          state_next = ST_DRAIN;
+          state_next = last_loaded ? ST_START : ST_DRAIN;
         end
       end
 
