@@ -16,48 +16,54 @@ module dcmp_seq_queue #(
   output logic [2:0]       count
 );
 
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
-  logic [WIDTH-1:0] entry [4];
+  logic [2:0]       push_index;
+  logic [WIDTH-1:0] entry [5];
+
+  // Entries move one place towards the head on a pop, so the head that the
+  // expander decodes comes straight from flops.
+  assign push_index = pop ? count - 3'd1 : count;
+  assign entry[4]   = '0;
 
   // Entry storage
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic             entry_clk;
+    logic             take_push;
+    logic             take_next;
     logic [WIDTH-1:0] stored;
+
+    assign take_push = push && (push_index == 3'(e));
+    assign take_next = pop && (count > 3'(e + 1));
 
     dcmp_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && (write_pointer == 2'(e))),
+      .enable      (take_push || take_next),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= push_data;
+      if (take_push) begin
+        stored <= push_data;
+      end
+      else begin
+        stored <= entry[e + 1];
+      end
     end
 
     assign entry[e] = stored;
   end
 
-  // Pointers and count
+  // Count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      count         <= 3'd0;
+      count <= 3'd0;
     end
     else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
-      end
       count <= count + {2'd0, push} - {2'd0, pop};
     end
   end
 
   assign head_valid = (count != 3'd0);
-  assign head_data  = entry[read_pointer];
+  assign head_data  = entry[0];
 
 endmodule
