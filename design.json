@@ -1,6 +1,6 @@
 {
   "top": "dcmp_top",
-  "files": ["rtl/common/dcmp_sync.sv", "rtl/common/dcmp_clock_gate.sv"],
+  "files": ["rtl/common/dcmp_clock_gate.sv", "rtl/common/dcmp_sync.sv", "rtl/lane/dcmp_block_check.sv", "rtl/lane/dcmp_byte_window.sv", "rtl/lane/dcmp_copier.sv", "rtl/lane/dcmp_expander.sv", "rtl/lane/dcmp_hist_bank.sv", "rtl/lane/dcmp_lane.sv", "rtl/lane/dcmp_line_fifo.sv", "rtl/lane/dcmp_out_fifo.sv", "rtl/lane/dcmp_parser.sv", "rtl/lane/dcmp_seq_queue.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
@@ -12,7 +12,18 @@
     {"port": "rst_flash_n", "active": "low", "sync": true},
     {"port": "rst_fab_n", "active": "low", "sync": true}
   ],
-  "bench": null,
+  "bench": {"top": "dcmp_top_tb",
+            "files": ["tb/top/dcmp_tb_pkg.sv", "tb/top/dcmp_top_tb.sv"],
+            "inc": [], "data": ["tests/cases"], "seconds": 20, "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload",
+                         "+test=backpressure +seed=2",
+                         "+test=reset_flash +seed=3",
+                         "+test=reset_core +seed=4",
+                         "+test=reset_fab +seed=5",
+                         "+test=cases +case=x1_y1_x2,all_slots_full",
+                         "+test=cases +case=unknown_tag,excess_bytes,late_fragment",
+                         "+test=cases +case=length_1,length_8192",
+                         "+test=cases +case=crc_mismatch,format_error,offset_beyond_produced"]},
   "spec": "doc/spec.rst",
   "model": "model/dcmp_ref.py",
   "macros": ["fakeram7_256x256", "fakeregfile_128x64"],

@@ -1,0 +1,1503 @@
+// ============================================================================
+// dcmp_top_tb.sv : self-checking testbench of the aggregator top
+// ============================================================================
+
+module dcmp_top_tb;
+
+  import dcmp_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam bit [11:0] REG_ID          = 12'h000;
+  localparam bit [11:0] REG_CTRL        = 12'h004;
+  localparam bit [11:0] REG_STATUS      = 12'h008;
+  localparam bit [11:0] REG_SCRATCH     = 12'h00C;
+  localparam bit [11:0] REG_COUNT_OK    = 12'h010;
+  localparam bit [11:0] REG_COUNT_CRC   = 12'h014;
+  localparam bit [11:0] REG_COUNT_FMT   = 12'h018;
+  localparam bit [11:0] REG_COUNT_ABORT = 12'h01C;
+  localparam bit [11:0] REG_DROP_UNKNOWN = 12'h020;
+  localparam bit [11:0] REG_DROP_EXCESS = 12'h024;
+  localparam bit [11:0] REG_UNMAPPED    = 12'hFF0;
+
+  localparam bit [31:0] ID_VALUE        = 32'h0000_0000;
+  localparam bit [31:0] CTRL_DEFAULT    = 32'h0000_0000;
+  localparam bit [31:0] SCRATCH_DEFAULT = 32'h0000_0000;
+  localparam int        COUNTER_BITS    = 32;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic clk_core  = 1'b0;
+  logic clk_flash = 1'b0;
+  logic clk_fab   = 1'b0;
+  real  core_period_ns = 1.0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      $display("INFO clk_core period %0.3f ns", core_period_ns);
+    #0.100ns;
+    forever #(core_period_ns / 2.0 * 1ns) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.370ns;
+    forever #0.625ns clk_flash = ~clk_flash;
+  end
+
+  initial begin
+    #0.830ns;
+    forever #2.000ns clk_fab = ~clk_fab;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         rst_core_n  = 1'b0;
+  logic         rst_flash_n = 1'b0;
+  logic         rst_fab_n   = 1'b0;
+
+  logic         fin_tvalid  = 1'b0;
+  wire          fin_tready;
+  logic [127:0] fin_tdata   = '0;
+  logic [15:0]  fin_tkeep   = '0;
+  logic         fin_tlast   = 1'b0;
+  logic [7:0]   fin_tid     = '0;
+  logic [12:0]  fin_tuser   = '0;
+
+  logic         cmd_valid   = 1'b0;
+  wire          cmd_ready;
+  logic [63:0]  cmd_data    = '0;
+
+  wire          hst_tvalid;
+  logic         hst_tready  = 1'b0;
+  wire  [255:0] hst_tdata;
+  wire          hst_tlast;
+  wire  [7:0]   hst_tid;
+  wire  [1:0]   hst_tuser;
+
+  logic         ahb_hsel    = 1'b0;
+  logic [11:0]  ahb_haddr   = '0;
+  logic [1:0]   ahb_htrans  = 2'b00;
+  logic         ahb_hwrite  = 1'b0;
+  logic [2:0]   ahb_hsize   = 3'b010;
+  logic [31:0]  ahb_hwdata  = '0;
+  wire          ahb_hready;
+  wire          ahb_hreadyout;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hresp;
+
+  logic         scan_en     = 1'b0;
+  logic [63:0]  scan_in     = '0;
+  wire  [63:0]  scan_out;
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  dcmp_top dut (
+    .clk_core      (clk_core),
+    .clk_flash     (clk_flash),
+    .clk_fab       (clk_fab),
+    .rst_core_n    (rst_core_n),
+    .rst_flash_n   (rst_flash_n),
+    .rst_fab_n     (rst_fab_n),
+    .fin_tvalid    (fin_tvalid),
+    .fin_tready    (fin_tready),
+    .fin_tdata     (fin_tdata),
+    .fin_tkeep     (fin_tkeep),
+    .fin_tlast     (fin_tlast),
+    .fin_tid       (fin_tid),
+    .fin_tuser     (fin_tuser),
+    .cmd_valid     (cmd_valid),
+    .cmd_ready     (cmd_ready),
+    .cmd_data      (cmd_data),
+    .hst_tvalid    (hst_tvalid),
+    .hst_tready    (hst_tready),
+    .hst_tdata     (hst_tdata),
+    .hst_tlast     (hst_tlast),
+    .hst_tid       (hst_tid),
+    .hst_tuser     (hst_tuser),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  random_source  rng;
+  string         test_name;
+  int            errors = 0;
+  longint        core_cycle = 0;
+  longint        flash_cycle = 0;
+  realtime       last_progress_time = 0;
+
+  // scoreboard
+  expected_block expected_by_tag [256][$];
+  expected_block current_by_tag [256];
+  expected_block finished_blocks [$];
+  int            outstanding_blocks = 0;
+  longint        beat_cycles [$];
+
+  // expected counter values since the last counter snapshot
+  int            model_status_count [4];
+  int            model_drop_unknown = 0;
+  int            model_drop_excess  = 0;
+
+  // command driver
+  extent_item    command_queue [$];
+  extent_item    command_current;
+  extent_item    issued_commands [$];
+  extent_item    tag_owner [256];
+  bit            command_hold = 0;
+  int            command_window = 8;
+
+  // ingress driver
+  fragment_item  ingress_queue [$];
+  fragment_item  ingress_current;
+  int            ingress_beat = 0;
+  int            ingress_gap_left = -1;
+  int            ingress_beat_gap_left = 0;
+  bit            ingress_hold = 0;
+  int            ingress_stall_percent = 0;
+  bit            ingress_midpacket = 0;
+  realtime       ingress_first_offer_time = 0;
+
+  // host sink
+  int            ready_percent = 100;
+  int            ready_run_left = 0;
+  bit            ready_state = 1;
+
+  // resets in traffic
+  int            core_reset_left = 20;
+  longint        core_reset_assert_cycle = -1000;
+  longint        core_reset_release_cycle = -1000;
+  realtime       core_reset_assert_time = -1.0;
+  bit            core_reset_window = 0;
+  bit            core_loss_pending = 0;
+  bit            core_release_check = 0;
+  fragment_item  core_reset_held_packet;
+  int            core_reset_held_beats = -1;
+  bit            core_reset_held_sampled = 0;
+
+  int            flash_reset_left = 12;
+  bit            flash_reset_in_traffic = 0;
+  realtime       flash_reset_assert_time = -1.0;
+  bit            flash_release_offer = 0;
+  bit            flash_release_offered = 0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0t: %s", $realtime, message);
+    if (errors == 1)
+      $display("BENCH FAIL first error in run %s", test_name);
+    if (errors >= 20) begin
+      $display("ERROR too many errors, run stopped");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  function automatic void expect_block(expected_block block);
+    expected_by_tag[block.tag].push_back(block);
+    outstanding_blocks++;
+  endfunction
+
+  function automatic expected_block block_of_extent(extent_item item, string origin);
+    expected_block block;
+    block = new(item.tag, origin);
+    block.data = item.block;
+    block.status = item.status;
+    block.source = item;
+    item.expected = block;
+    return block;
+  endfunction
+
+  function automatic bit extent_settled(extent_item item);
+    if (item == null)
+      return 1;
+    if (item.lost)
+      return 1;
+    // fragments taken at the port must have left the ingress FIFO
+    return item.block_done && (item.cancelled || (item.fragments_taken >= item.fragments_total &&
+                                                  $realtime - item.last_taken_time > 100.0));
+  endfunction
+
+  function automatic void take_beat(bit [255:0] data, bit last, bit [7:0] tag, bit [1:0] user);
+    expected_block block;
+    bit [255:0]    reference;
+    int            index;
+    bit            verdict;
+
+    last_progress_time = $realtime;
+    beat_cycles.push_back(core_cycle);
+    if (current_by_tag[tag] == null) begin
+      if (expected_by_tag[tag].size() == 0) begin
+        fail($sformatf("host beat of tag %02h with no block expected", tag));
+        return;
+      end
+      current_by_tag[tag] = expected_by_tag[tag].pop_front();
+      current_by_tag[tag].first_cycle = core_cycle;
+    end
+    block = current_by_tag[tag];
+    index = block.beats_seen;
+
+    // beat against both outcomes that the block may have
+    reference = block.beat(index);
+    if (block.normal_allowed && block.matches_normal && data != reference) begin
+      block.matches_normal = 0;
+      if (!block.abort_allowed)
+        fail($sformatf("tag %02h (%s) beat %0d data\n  got      %064h\n  expected %064h",
+                       tag, block.origin, index, data, reference));
+    end
+    if (block.abort_allowed && block.matches_abort && data != '0) begin
+      block.matches_abort = 0;
+      if (!block.normal_allowed)
+        fail($sformatf("tag %02h (%s) beat %0d of an aborted block is not zero: %064h",
+                       tag, block.origin, index, data));
+    end
+    if (last != (index == BLOCK_BEATS - 1))
+      fail($sformatf("tag %02h beat %0d has tlast %0b", tag, index, last));
+    if (index != BLOCK_BEATS - 1 && user != 2'd0)
+      fail($sformatf("tag %02h beat %0d has tuser %0d before the last beat", tag, index, user));
+
+    block.beats_seen++;
+    if (index != BLOCK_BEATS - 1 && !last)
+      return;
+
+    // block verdict on its last beat
+    verdict = 0;
+    if (user == STATUS_ABORT && block.abort_allowed)
+      verdict = block.matches_abort;
+    else if (block.normal_allowed && user == block.status)
+      verdict = block.matches_normal;
+    if (!verdict)
+      fail($sformatf("tag %02h (%s) ended with status %0d (expected %0d%s), data %s",
+                     tag, block.origin, user, block.status,
+                     block.abort_allowed ? " or abort" : "",
+                     (user == STATUS_ABORT ? block.matches_abort : block.matches_normal) ? "equal" : "differs"));
+    model_status_count[user]++;
+    if (user != STATUS_OK) $display("INFO block tag %02h (%s) status %0d", tag, block.origin, user);
+    block.last_cycle = core_cycle;
+    finished_blocks.push_back(block);
+    current_by_tag[tag] = null;
+    outstanding_blocks--;
+    if (block.source != null)
+      block.source.block_done = 1;
+  endfunction
+
+  // A core reset loses every block in flight and every open extent
+  function automatic void lose_everything();
+    int lost_blocks;
+    lost_blocks = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      if (current_by_tag[tag] != null) begin
+        lost_blocks++;
+        current_by_tag[tag] = null;
+      end
+      lost_blocks += expected_by_tag[tag].size();
+      expected_by_tag[tag].delete();
+    end
+    foreach (issued_commands[index])
+      issued_commands[index].lost = 1;
+    issued_commands.delete();
+    outstanding_blocks = 0;
+    $display("INFO core reset lost %0d blocks", lost_blocks);
+
+    // counters restart with the core logic
+    model_status_count = '{0, 0, 0, 0};
+    model_drop_unknown = 0;
+    model_drop_excess = 0;
+    counter_base = '{0, 0, 0, 0, 0, 0};
+  endfunction
+
+  // ==========================================================================
+  // Command driver and core reset
+  // ==========================================================================
+
+  function automatic bit command_may_issue(extent_item item);
+    int open_commands;
+    if (command_hold)
+      return 0;
+    if (item.from_case)
+      return 1;
+    if (!item.from_case && !extent_settled(tag_owner[item.tag]))
+      return 0;
+    open_commands = 0;
+    foreach (issued_commands[index])
+      if (!issued_commands[index].block_done)
+        open_commands++;
+    return open_commands < command_window;
+  endfunction
+
+  // Slots that cannot have been released yet: the extent is not complete.
+  function automatic int slots_surely_held();
+    int held;
+    held = 0;
+    foreach (issued_commands[index]) begin
+      extent_item item;
+      item = issued_commands[index];
+      if (item.accepted && !item.from_case && !item.cancelled && !item.excess_sent &&
+          item.fragments_taken < item.fragments_total)
+        held++;
+    end
+    return held;
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+
+    // slot limit, judged before this edge's handshake
+    if (cmd_ready && rst_core_n && !core_reset_window && slots_surely_held() >= 8)
+      fail("cmd_ready high while eight slots hold incomplete extents");
+
+    // handshake
+    if (cmd_valid && cmd_ready) begin
+      if (command_current == null)
+        fail("command taken while none was offered");
+      else begin
+        command_current.accepted = 1;
+        command_current.accepted_cycle = core_cycle;
+        last_progress_time = $realtime;
+      end
+      command_current = null;
+    end
+
+
+    // core reset, driven here so that a command follows its release at once
+    if (core_reset_left > 0) begin
+      if (rst_core_n) begin
+        core_reset_assert_cycle = core_cycle + 1;
+        core_reset_assert_time = $realtime;
+        core_reset_window = 1;
+        core_loss_pending = 1;
+        core_reset_held_packet = ingress_current;
+        core_reset_held_beats = -1;
+        core_reset_held_sampled = 0;
+      end
+      rst_core_n <= 1'b0;
+      core_reset_left--;
+      command_current = null;
+      cmd_valid <= 1'b0;
+    end
+    else begin
+      if (!rst_core_n && core_reset_window) begin
+        core_reset_release_cycle = core_cycle + 1;
+        core_release_check = 1;
+      end
+      rst_core_n <= 1'b1;
+
+      // next command
+      if (command_current == null)
+        if (command_queue.size() > 0 && command_may_issue(command_queue[0])) begin
+          command_current = command_queue.pop_front();
+          if (!command_current.from_case)
+            command_current.command_length = command_current.length;
+          issued_commands.push_back(command_current);
+          tag_owner[command_current.tag] = command_current;
+        end
+      cmd_valid <= (command_current != null);
+      if (command_current != null)
+        cmd_data <= {42'd0, 14'(command_current.command_length), command_current.tag};
+      if (core_release_check) begin
+        core_release_check = 0;
+        if (command_current == null)
+          fail("no command offered in the first cycle after the core reset");
+      end
+    end
+
+    // blocks in flight are lost once the core logic is in reset
+    if (core_loss_pending && core_cycle >= core_reset_assert_cycle + 6) begin
+      core_loss_pending = 0;
+      lose_everything();
+    end
+    if (core_reset_window && rst_core_n && core_reset_release_cycle > 0 &&
+        core_cycle > core_reset_release_cycle + 8)
+      core_reset_window = 0;
+  end
+
+  // ==========================================================================
+  // Host sink and port checks in clk_core
+  // ==========================================================================
+
+  logic         previous_valid = 1'b0;
+  logic         previous_ready = 1'b0;
+  logic [255:0] previous_data;
+  logic         previous_last;
+  logic [7:0]   previous_tid;
+  logic [1:0]   previous_user;
+  bit           host_started = 0;
+
+  always @(posedge clk_core) begin
+    // judged only once the first reset has acted
+    if (host_started) begin
+      if ($isunknown({hst_tvalid, cmd_ready}))
+        fail("hst_tvalid or cmd_ready unknown");
+
+      // core logic in reset
+      if (core_cycle >= core_reset_assert_cycle + 6 && core_cycle <= core_reset_release_cycle + 3 &&
+          core_reset_release_cycle >= core_reset_assert_cycle) begin
+        if (cmd_ready)
+          fail("cmd_ready high while the core logic is in reset");
+        if (hst_tvalid)
+          fail("hst_tvalid high while the core logic is in reset");
+      end
+      else if (core_reset_window && core_cycle >= core_reset_assert_cycle + 6 &&
+               core_reset_release_cycle < core_reset_assert_cycle) begin
+        if (cmd_ready)
+          fail("cmd_ready high while the core logic is in reset");
+        if (hst_tvalid)
+          fail("hst_tvalid high while the core logic is in reset");
+      end
+
+      // a beat once offered stays until taken
+      if (previous_valid && !previous_ready && !core_reset_window) begin
+        if (!hst_tvalid)
+          fail("hst_tvalid fell before the beat was taken");
+        else if (hst_tdata != previous_data || hst_tlast != previous_last ||
+                 hst_tid != previous_tid || hst_tuser != previous_user)
+          fail("host beat changed before it was taken");
+      end
+
+      if (hst_tvalid && hst_tready)
+        take_beat(hst_tdata, hst_tlast, hst_tid, hst_tuser);
+    end
+
+    previous_valid <= hst_tvalid;
+    previous_ready <= hst_tready;
+    previous_data  <= hst_tdata;
+    previous_last  <= hst_tlast;
+    previous_tid   <= hst_tid;
+    previous_user  <= hst_tuser;
+
+    // ready pattern: runs of random length
+    if (ready_percent >= 100)
+      hst_tready <= 1'b1;
+    else begin
+      if (ready_run_left == 0) begin
+        ready_state = rng.chance(ready_percent);
+        ready_run_left = ready_state ? rng.range(1, 24) : rng.range(1, 12);
+      end
+      ready_run_left--;
+      hst_tready <= ready_state;
+    end
+  end
+
+  // ==========================================================================
+  // Ingress driver and flash reset
+  // ==========================================================================
+
+  function automatic bit fragment_may_start(fragment_item item);
+    if (item.owner == null)
+      return 1;
+    return item.owner.accepted && !item.owner.lost;
+  endfunction
+
+  function automatic bit fragment_cancelled(fragment_item item);
+    if (item.owner == null)
+      return 0;
+    return item.owner.cancelled || (item.owner.lost && item.kind != FRAGMENT_CASE);
+  endfunction
+
+  always @(posedge clk_flash) begin
+    flash_cycle <= flash_cycle + 1;
+
+    // port checks
+    if (host_started) begin
+      if (!rst_flash_n && fin_tready)
+        fail("fin_tready high while rst_flash_n is low");
+      if (core_reset_window && core_reset_assert_time >= 0 &&
+          $realtime >= core_reset_assert_time + 6.0 * core_period_ns && !rst_core_n && fin_tready)
+        fail("fin_tready high while the core logic is in reset");
+      if ($isunknown(fin_tready))
+        fail("fin_tready unknown");
+    end
+
+    // beats of the held packet taken before the flush began
+    if (core_reset_window && !core_reset_held_sampled && core_reset_assert_time >= 0 &&
+        $realtime >= core_reset_assert_time + 6.0 * core_period_ns) begin
+      core_reset_held_sampled = 1;
+      if (core_reset_held_packet == null)
+        core_reset_held_beats = -1;
+      else if (core_reset_held_packet != ingress_current)
+        core_reset_held_packet = null;
+      else
+        core_reset_held_beats = ingress_beat;
+    end
+
+    // handshake
+    if (fin_tvalid && fin_tready) begin
+      if (ingress_current == null) begin
+        fail("ingress beat taken with no fragment offered");
+        ingress_current = new(FRAGMENT_UNKNOWN, null, 8'd0, 0);
+      end
+      last_progress_time = $realtime;
+      if (ingress_current.kind == FRAGMENT_EXCESS)
+        ingress_current.owner.excess_sent = 1;
+      if (flash_release_offer) begin
+        flash_release_offer = 0;
+        $display("INFO first beat after the flash reset taken at %0t", $realtime);
+      end
+      ingress_midpacket = !fin_tlast;
+      ingress_beat++;
+      ingress_current.beats_taken = ingress_beat;
+      if (fin_tlast) begin
+        if (ingress_current.owner != null) begin
+          ingress_current.owner.fragments_taken++;
+          ingress_current.owner.last_taken_time = $realtime;
+        end
+        // a packet that was cut by a core reset but not begun is stored whole
+        if (ingress_current == core_reset_held_packet && core_reset_held_sampled) begin
+          if (core_reset_held_beats == 0)
+            model_drop_unknown++;
+          core_reset_held_packet = null;
+        end
+        ingress_current = null;
+        ingress_beat = 0;
+        ingress_gap_left = -1;
+      end
+      else
+        ingress_beat_gap_left = ingress_current.beat_gap(ingress_beat);
+    end
+
+    // flash reset: the back end restarts with a new packet
+    if (flash_reset_left > 0) begin
+      if (rst_flash_n)
+        flash_reset_assert_time = $realtime;
+      rst_flash_n <= 1'b0;
+      flash_reset_left--;
+      if (ingress_current != null)
+        if (ingress_current.owner != null)
+          if (ingress_beat > 0)
+            ingress_current.owner.cut_by_reset = 1;
+      ingress_current = null;
+      ingress_beat = 0;
+      ingress_midpacket = 0;
+      fin_tvalid <= 1'b0;
+      if (flash_reset_left == 0 && flash_reset_in_traffic)
+        flash_release_offer = 1;
+    end
+    else begin
+      rst_flash_n <= 1'b1;
+
+      // drop fragments whose extent was lost or aborted
+      while (ingress_queue.size() > 0 && fragment_cancelled(ingress_queue[0]))
+        void'(ingress_queue.pop_front());
+
+      // next fragment: its command first, then its idle cycles
+      if (ingress_current == null)
+        if (!ingress_hold && ingress_queue.size() > 0)
+          if (fragment_may_start(ingress_queue[0])) begin
+            if (ingress_gap_left < 0)
+              ingress_gap_left = ingress_queue[0].gap_cycles;
+            if (ingress_gap_left > 0)
+              ingress_gap_left--;
+            else begin
+              ingress_current = ingress_queue.pop_front();
+              ingress_beat = 0;
+              ingress_gap_left = -1;
+            end
+          end
+
+      if (flash_release_offer) begin
+        flash_release_offered = (ingress_current != null);
+        if (ingress_current == null)
+          fail("no fragment ready to offer in the first cycle after the flash reset");
+      end
+
+      // drive the beat; it stays until taken
+      if (ingress_current != null) begin
+        if (!fin_tvalid || fin_tready || !rst_flash_n) begin
+          if (ingress_beat_gap_left > 0) begin
+            ingress_beat_gap_left--;
+            fin_tvalid <= 1'b0;
+          end
+          else if (ingress_beat > 0 && ingress_stall_percent > 0 && rng.chance(ingress_stall_percent))
+            fin_tvalid <= 1'b0;
+          else begin
+            fin_tvalid <= 1'b1;
+            fin_tdata  <= ingress_current.beat_data(ingress_beat);
+            fin_tkeep  <= ingress_current.beat_keep(ingress_beat);
+            fin_tlast  <= (ingress_beat == ingress_current.beat_count() - 1);
+            fin_tid    <= ingress_current.tag;
+            fin_tuser  <= 13'(ingress_current.offset);
+          end
+        end
+      end
+      else
+        fin_tvalid <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  // The test thread drives the bus 0.2 ns after a clk_fab edge and reads
+  // what was sampled at the edge, so that it never races the slave.
+  logic        fab_hreadyout;
+  logic [31:0] fab_hrdata;
+  logic        fab_hresp;
+
+  always @(posedge clk_fab) begin
+    fab_hreadyout <= ahb_hreadyout;
+    fab_hrdata    <= ahb_hrdata;
+    fab_hresp     <= ahb_hresp;
+  end
+
+  task automatic fab_cycle();
+    @(posedge clk_fab);
+    #0.2ns;
+  endtask
+
+  // Each task starts in a clk_fab cycle and ends 0.2 ns after an edge
+  task automatic ahb_transfer(input bit [11:0] address, input bit write,
+                              input bit [31:0] write_value, output bit [31:0] read_value);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'b010;
+    do
+      fab_cycle();
+    while (!fab_hreadyout);
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    if (write)
+      ahb_hwdata = write_value;
+    do
+      fab_cycle();
+    while (!fab_hreadyout);
+    read_value = fab_hrdata;
+    if (!write && $isunknown(fab_hrdata))
+      fail($sformatf("AHB read of %03h returned unknown bits", address));
+    if (fab_hresp !== 1'b0)
+      fail($sformatf("AHB access to %03h ended with hresp %b", address, fab_hresp));
+  endtask
+
+  task automatic ahb_write(input bit [11:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    ahb_transfer(address, 1'b1, value, unused);
+  endtask
+
+  task automatic ahb_read(input bit [11:0] address, output bit [31:0] value);
+    ahb_transfer(address, 1'b0, 32'd0, value);
+  endtask
+
+  always @(posedge clk_fab) begin
+    if (host_started) begin
+      if (ahb_hresp !== 1'b0)
+        fail("ahb_hresp not OKAY");
+      if (!rst_fab_n && ahb_hreadyout !== 1'b1)
+        fail("ahb_hreadyout low while rst_fab_n is low");
+    end
+  end
+
+  // ==========================================================================
+  // Register checks
+  // ==========================================================================
+
+  bit [31:0] counter_base [6];
+
+  task automatic read_counters(output bit [31:0] values [6]);
+    ahb_read(REG_COUNT_OK, values[0]);
+    ahb_read(REG_COUNT_CRC, values[1]);
+    ahb_read(REG_COUNT_FMT, values[2]);
+    ahb_read(REG_COUNT_ABORT, values[3]);
+    ahb_read(REG_DROP_UNKNOWN, values[4]);
+    ahb_read(REG_DROP_EXCESS, values[5]);
+  endtask
+
+  // Counters read now less the snapshot must equal the model's counts
+  task automatic check_counters(string where);
+    bit [31:0] values [6];
+    int        expected [6];
+    string     names [6];
+
+    names = '{"blocks ok", "CRC mismatch", "format error", "ingress abort",
+              "dropped unknown", "dropped excess"};
+    expected[0] = model_status_count[0];
+    expected[1] = model_status_count[1];
+    expected[2] = model_status_count[2];
+    expected[3] = model_status_count[3];
+    expected[4] = model_drop_unknown;
+    expected[5] = model_drop_excess;
+
+    // the mirror into clk_fab trails the core's counters
+    repeat (16) fab_cycle();
+    read_counters(values);
+    for (int index = 0; index < 6; index++) begin
+      bit [31:0] delta;
+      delta = (values[index] - counter_base[index]) & ((COUNTER_BITS >= 32) ? 32'hFFFF_FFFF : ((32'd1 << COUNTER_BITS) - 1));
+      if (delta != 32'(expected[index]))
+        fail($sformatf("%s: counter %s is %0d, expected %0d", where, names[index], delta, expected[index]));
+      else
+        $display("INFO %s: counter %s %0d", where, names[index], delta);
+    end
+  endtask
+
+  task automatic snapshot_counters();
+    repeat (16) fab_cycle();
+    read_counters(counter_base);
+    model_status_count = '{0, 0, 0, 0};
+    model_drop_unknown = 0;
+    model_drop_excess = 0;
+  endtask
+
+  task automatic check_identity();
+    bit [31:0] value;
+    ahb_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %08h, expected %08h", value, ID_VALUE));
+    ahb_read(REG_UNMAPPED, value);
+    if (value != 32'd0)
+      fail($sformatf("unmapped address reads %08h", value));
+    ahb_write(REG_SCRATCH, 32'h5A5A_1234);
+    ahb_read(REG_SCRATCH, value);
+    if (value != 32'h5A5A_1234)
+      fail($sformatf("SCRATCH reads %08h after a write of 5a5a1234", value));
+  endtask
+
+  // ==========================================================================
+  // Traffic building
+  // ==========================================================================
+
+  int extent_number = 0;
+
+  function automatic extent_item new_extent(bit [7:0] tag, block_profile profile);
+    extent_item item;
+    item = new(extent_number, tag);
+    extent_number++;
+    item.generate_stream(rng, profile);
+    return item;
+  endfunction
+
+  // Queues commands, fragments and expected blocks. The first `interleaved`
+  // extents send their fragments mixed, the rest one extent after another.
+  function automatic void queue_traffic(extent_item items [$], int interleaved,
+                                        int size_min, int size_max, int gap_max);
+    fragment_item per_extent [$][$];
+    fragment_item pieces [$];
+    int           pick;
+    int           remaining;
+
+    foreach (items[index]) begin
+      pieces.delete();
+      split_extent(rng, items[index], size_min, size_max, pieces);
+      foreach (pieces[piece])
+        pieces[piece].gap_cycles = (gap_max > 0) ? rng.range(0, gap_max) : 0;
+      per_extent.push_back(pieces);
+      command_queue.push_back(items[index]);
+      expect_block(block_of_extent(items[index], $sformatf("extent %0d", items[index].number)));
+    end
+
+    // first extents mixed at packet boundaries
+    if (interleaved > per_extent.size())
+      interleaved = per_extent.size();
+    remaining = 0;
+    for (int index = 0; index < interleaved; index++)
+      remaining += per_extent[index].size();
+    while (remaining > 0) begin
+      pick = rng.range(0, interleaved - 1);
+      if (per_extent[pick].size() > 0) begin
+        ingress_queue.push_back(per_extent[pick].pop_front());
+        remaining--;
+      end
+    end
+    for (int index = interleaved; index < per_extent.size(); index++)
+      foreach (per_extent[index][piece])
+        ingress_queue.push_back(per_extent[index][piece]);
+  endfunction
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  function automatic bit traffic_done();
+    if (command_current != null)
+      return 0;
+    if (ingress_current != null)
+      return 0;
+    return outstanding_blocks == 0 && command_queue.size() == 0 && ingress_queue.size() == 0;
+  endfunction
+
+  task automatic wait_traffic_done(string where);
+    while (!traffic_done()) begin
+      @(posedge clk_core);
+      if ($realtime - last_progress_time > 20000.0) begin
+        fail($sformatf("%s: no progress for 20 us; %0d blocks outstanding, %0d commands and %0d fragments queued",
+                       where, outstanding_blocks, command_queue.size(), ingress_queue.size()));
+        report_outstanding();
+        finish_run();
+      end
+    end
+    repeat (20) @(posedge clk_core);
+  endtask
+
+  function automatic void report_outstanding();
+    for (int tag = 0; tag < 256; tag++) begin
+      if (current_by_tag[tag] != null)
+        $display("INFO tag %02h (%s): %0d beats received", tag, current_by_tag[tag].origin,
+                 current_by_tag[tag].beats_seen);
+      foreach (expected_by_tag[tag][index])
+        $display("INFO tag %02h (%s): no beat received", tag, expected_by_tag[tag][index].origin);
+    end
+    if (command_current != null)
+      $display("INFO command of tag %02h offered, not taken", command_current.tag);
+    foreach (issued_commands[index])
+      if (!issued_commands[index].block_done)
+        $display("INFO extent %0d tag %02h: accepted %0b, %0d of %0d fragments taken",
+                 issued_commands[index].number, issued_commands[index].tag,
+                 issued_commands[index].accepted, issued_commands[index].fragments_taken,
+                 issued_commands[index].fragments_total);
+    if (command_queue.size() > 0)
+      $display("INFO next command: tag %02h of extent %0d", command_queue[0].tag, command_queue[0].number);
+    if (ingress_queue.size() > 0)
+      $display("INFO next fragment: tag %02h at offset %0d, kind %s, extent %0d",
+               ingress_queue[0].tag, ingress_queue[0].offset, ingress_queue[0].kind.name(),
+               ingress_queue[0].owner == null ? -1 : ingress_queue[0].owner.number);
+    if (ingress_current != null)
+      $display("INFO fragment of tag %02h at offset %0d: %0d beats taken",
+               ingress_current.tag, ingress_current.offset, ingress_beat);
+  endfunction
+
+  task automatic wait_blocks_started(extent_item items [$], int count);
+    int started;
+    do begin
+      @(posedge clk_core);
+      started = 0;
+      foreach (items[index])
+        if (items[index].expected != null)
+          if (items[index].expected.beats_seen > 0)
+            started++;
+    end while (started < count);
+  endtask
+
+  function automatic bit inside_packet();
+    if (ingress_current == null)
+      return 0;
+    return ingress_beat > 0 && ingress_beat < ingress_current.beat_count() - 1;
+  endfunction
+
+  task automatic wait_midpacket();
+    do
+      @(posedge clk_flash);
+    while (!inside_packet());
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Sustained workload: 64 blocks at about 2.5:1, egress figure
+  task automatic run_workload();
+    extent_item    items [$];
+    block_profile  profile;
+    longint        firsts [$];
+    longint        lasts [$];
+    longint        window_start;
+    longint        window_end;
+    int            window_beats;
+    longint        bound_cycles;
+    longint        stream_bytes;
+    longint        sequences;
+    real           figure;
+
+    profile = new();
+    for (int index = 0; index < 64; index++)
+      items.push_back(new_extent(8'(index * 3 + 1), profile));
+    bound_cycles = 0;
+    stream_bytes = 0;
+    sequences = 0;
+    foreach (items[index]) begin
+      bound_cycles += items[index].bound_cycles;
+      stream_bytes += items[index].length;
+      sequences += items[index].sequences;
+    end
+    $display("INFO workload: 64 blocks, ratio %0.2f, %0.1f output bytes per sequence",
+             64.0 * BLOCK_BYTES / real'(stream_bytes), 64.0 * BLOCK_BYTES / real'(sequences));
+    queue_traffic(items, 4, 256, 2048, 0);
+    snapshot_counters();
+    wait_traffic_done("workload");
+
+    // window while all four lanes are busy
+    foreach (finished_blocks[index]) begin
+      firsts.push_back(finished_blocks[index].first_cycle);
+      lasts.push_back(finished_blocks[index].last_cycle);
+    end
+    firsts.sort();
+    lasts.sort();
+    window_start = firsts[3];
+    window_end = lasts[lasts.size() - 4];
+    window_beats = 0;
+    foreach (beat_cycles[index])
+      if (beat_cycles[index] >= window_start && beat_cycles[index] <= window_end)
+        window_beats++;
+    figure = real'(window_beats) * BEAT_BYTES / real'(window_end - window_start + 1);
+    $display("INFO egress window: cycles %0d to %0d, %0d beats", window_start, window_end, window_beats);
+    $display("FIGURE egress_bytes_per_cycle %0.2f", figure);
+    $display("FIGURE format_bound_bytes_per_cycle %0.2f",
+             4.0 * 64.0 * BLOCK_BYTES / real'(bound_cycles));
+    $display("FIGURE cycles %0d", lasts[lasts.size() - 1] - firsts[0]);
+    check_counters("workload");
+  endtask
+
+  // Host back-pressure, damaged blocks, dropped fragments and tag reuse
+  task automatic run_backpressure();
+    extent_item    items [$];
+    extent_item    item;
+    block_profile  profiles [3];
+    damage_t       damages [$];
+    fragment_item  piece;
+    fragment_item  pieces [$];
+    fragment_item  excess;
+    bit [7:0]      tag_pool [10];
+    int            position;
+    int            excess_extent;
+
+    profiles[0] = new();
+    profiles[1] = new(40, 120, 4, 20, 20);
+    profiles[2] = new(0, 6, 60, 400, 30);
+    foreach (tag_pool[index])
+      tag_pool[index] = 8'(8'hA0 + index * 5);
+    damages = '{DAMAGE_CRC, DAMAGE_OFFSET_ZERO, DAMAGE_OFFSET_FAR, DAMAGE_OFFSET_BEYOND,
+                DAMAGE_TRUNCATED, DAMAGE_CRC};
+
+    ready_percent = 55;
+    ingress_stall_percent = 10;
+    command_window = 8;
+
+    for (int index = 0; index < 28; index++) begin
+      item = new_extent(tag_pool[index % 10], profiles[index % 3]);
+      if (index >= 3 && index < 3 + damages.size() * 3 && (index % 3) == 0)
+      begin
+        item.apply_damage(rng, damages[(index - 3) / 3]);
+        $display("INFO extent %0d: %s, status %0d", item.number, item.damage.name(), item.status);
+      end
+      items.push_back(item);
+    end
+    $display("INFO backpressure: 28 blocks, lengths %0d to %0d", items[1].length, items[2].length);
+
+    snapshot_counters();
+    foreach (items[index]) begin
+      item = items[index];
+      pieces.delete();
+      split_extent(rng, item, (index % 2) ? 1 : 200, (index % 2) ? 300 : 2048, pieces);
+      foreach (pieces[number])
+        pieces[number].gap_cycles = rng.chance(30) ? rng.range(1, 12) : 0;
+      command_queue.push_back(item);
+
+      // extent 9 gets a fragment past its length in the middle of its fragments
+      excess_extent = 10;
+      if (index == excess_extent) begin
+        excess = new(FRAGMENT_EXCESS, item, item.tag, item.length + rng.range(0, 40));
+        excess.bytes = new[48];
+        foreach (excess.bytes[number])
+          excess.bytes[number] = 8'(rng.next());
+        position = pieces.size() / 2;
+        pieces.insert(position, excess);
+        item.fragments_total++;
+        model_drop_excess++;
+        model_drop_unknown += pieces.size() - position - 1;
+        item.status = STATUS_ABORT;
+        item.block = new[BLOCK_BYTES];
+        foreach (item.block[number])
+          item.block[number] = 0;
+        for (int later = position + 1; later < pieces.size(); later++)
+          pieces[later].kind = FRAGMENT_STALE;
+      end
+      expect_block(block_of_extent(item, $sformatf("extent %0d", item.number)));
+      foreach (pieces[number])
+        ingress_queue.push_back(pieces[number]);
+
+      // a fragment of a tag that no command holds
+      if (index == 14) begin
+        piece = new(FRAGMENT_UNKNOWN, null, 8'h3C, 100);
+        piece.bytes = new[70];
+        foreach (piece.bytes[number])
+          piece.bytes[number] = 8'(rng.next());
+        ingress_queue.push_back(piece);
+        model_drop_unknown++;
+      end
+    end
+
+    wait_traffic_done("backpressure");
+    check_counters("backpressure");
+  endtask
+
+  // Flash reset alone in mid-traffic
+  task automatic run_reset_flash();
+    extent_item    first_items [$];
+    extent_item    later_items [$];
+    extent_item    item;
+    block_profile  profile;
+    realtime       reset_time;
+    int            aborted;
+    int            either;
+
+    profile = new();
+    command_window = 6;
+    for (int index = 0; index < 12; index++)
+      first_items.push_back(new_extent(8'(8'h10 + index), profile));
+    for (int index = 0; index < 8; index++)
+      later_items.push_back(new_extent(8'(8'h40 + index), profile));
+
+    snapshot_counters();
+    queue_traffic(first_items, 4, 256, 2048, 0);
+    wait_blocks_started(first_items, 3);
+
+    // no command in flight around the reset
+    command_hold = 1;
+    while (command_current != null)
+      @(posedge clk_core);
+    repeat (12) @(posedge clk_core);
+    wait_midpacket();
+
+    // outcome of every issued extent at the reset
+    reset_time = $realtime;
+    aborted = 0;
+    either = 0;
+    foreach (issued_commands[index]) begin
+      item = issued_commands[index];
+      if (item.block_done)
+        continue;
+      if (item.fragments_taken < item.fragments_total) begin
+        item.cancelled = 1;
+        aborted++;
+        mark_abort(item, 0);
+      end
+      else if (reset_time - item.last_taken_time < 150.0) begin
+        either++;
+        mark_abort(item, 1);
+      end
+    end
+    $display("INFO flash reset at %0t: %0d extents must abort, %0d may", reset_time, aborted, either);
+    flash_reset_in_traffic = 1;
+    flash_reset_left = 16;
+
+    // a new command during the reset, its first beat right after release
+    #14ns;
+    @(posedge clk_core);
+    queue_traffic(later_items, 1, 256, 2048, 0);
+    command_window = 7;
+    command_hold = 0;
+    while (flash_reset_left > 0)
+      @(posedge clk_flash);
+    @(posedge clk_flash);
+    @(posedge clk_flash);
+    if (!flash_release_offered)
+      fail("no beat offered in the first cycle after the flash reset");
+    command_window = 8;
+
+    // rest of the first extents after the reset
+    wait_traffic_done("reset_flash");
+    check_counters("reset_flash");
+  endtask
+
+  function automatic void mark_abort(extent_item item, bit either);
+    for (int tag = 0; tag < 256; tag++)
+      if (current_by_tag[tag] != null)
+        if (current_by_tag[tag].source == item) begin
+          if (!either)
+            fail($sformatf("tag %02h started before its extent was complete", tag));
+          return;
+        end
+    for (int tag = 0; tag < 256; tag++)
+      foreach (expected_by_tag[tag][index])
+        if (expected_by_tag[tag][index].source == item) begin
+          expected_by_tag[tag][index].abort_allowed = 1;
+          expected_by_tag[tag][index].normal_allowed = either;
+          expected_by_tag[tag][index].origin = {expected_by_tag[tag][index].origin,
+                                                 either ? ", complete near the flash reset" : ", cut by the flash reset"};
+        end
+  endfunction
+
+  // Core reset alone in mid-traffic, once with the ingress port idle after
+  // a packet and once in the middle of a packet. The next commands are
+  // queued during the reset, so that one is offered at its release.
+  task automatic run_reset_core();
+    extent_item    items [$];
+    block_profile  profile;
+
+    profile = new();
+    command_window = 8;
+    snapshot_counters();
+    for (int index = 0; index < 10; index++)
+      items.push_back(new_extent(8'(index + 1), profile));
+    queue_traffic(items, 4, 256, 2048, 0);
+
+    for (int phase = 1; phase <= 2; phase++) begin
+      wait_blocks_started(items, 2);
+      while (command_queue.size() > 0)
+        @(posedge clk_core);
+      if (phase == 1) begin
+        ingress_hold = 1;
+        while (ingress_current != null)
+          @(posedge clk_flash);
+        repeat (3) @(posedge clk_flash);
+      end
+      else
+        wait_midpacket();
+      @(posedge clk_core);
+      $display("INFO core reset %0d at %0t, ingress %s", phase, $realtime,
+               ingress_current == null ? "idle after a packet" : "inside a packet");
+      core_reset_left = 12;
+      @(posedge clk_core);
+      while (core_loss_pending)
+        @(posedge clk_core);
+
+      // new tags, queued while the core logic is in reset
+      items.delete();
+      for (int index = 0; index < 10; index++)
+        items.push_back(new_extent(8'(phase * 8'h40 + index + 1), profile));
+      queue_traffic(items, 4, 256, 2048, 0);
+      ingress_hold = 0;
+      if (core_reset_left == 0)
+        fail("core reset ended before the next commands were queued");
+      while (core_reset_left > 0)
+        @(posedge clk_core);
+    end
+    wait_traffic_done("reset_core");
+    check_counters("reset_core");
+  endtask
+
+  // Register reset alone in mid-traffic
+  task automatic run_reset_fab();
+    extent_item    items [$];
+    block_profile  profile;
+    bit [31:0]     value;
+
+    profile = new();
+    for (int index = 0; index < 12; index++)
+      items.push_back(new_extent(8'(8'h80 + index), profile));
+    snapshot_counters();
+    check_identity();
+    ahb_write(REG_SCRATCH, 32'hC0DE_0001);
+    queue_traffic(items, 4, 256, 2048, 0);
+    wait_blocks_started(items, 3);
+
+    // reset, with an access attempted while it is held
+    fab_cycle();
+    rst_fab_n = 1'b0;
+    fab_cycle();
+    ahb_write(REG_SCRATCH, 32'hBAD0_0002);
+    repeat (3) fab_cycle();
+
+    // release and access in the first cycle
+    rst_fab_n = 1'b1;
+    ahb_write(REG_SCRATCH, 32'hC0DE_0003);
+    ahb_read(REG_SCRATCH, value);
+    if (value != 32'hC0DE_0003)
+      fail($sformatf("SCRATCH reads %08h after the first write following rst_fab_n", value));
+    ahb_read(REG_CTRL, value);
+    if (value != CTRL_DEFAULT)
+      fail($sformatf("CTRL reads %08h after rst_fab_n, default %08h", value, CTRL_DEFAULT));
+
+    // second reset, read of the default first
+    fab_cycle();
+    rst_fab_n = 1'b0;
+    repeat (2) fab_cycle();
+    rst_fab_n = 1'b1;
+    ahb_read(REG_SCRATCH, value);
+    if (value != SCRATCH_DEFAULT)
+      fail($sformatf("SCRATCH reads %08h in the first access after rst_fab_n, default %08h",
+                     value, SCRATCH_DEFAULT));
+
+    wait_traffic_done("reset_fab");
+    check_counters("reset_fab");
+  endtask
+
+  // ==========================================================================
+  // Directed cases
+  // ==========================================================================
+
+  task automatic run_case(string name);
+    int            file;
+    string         path;
+    string         line;
+    string         keyword;
+    int            line_number;
+    int            fields;
+    bit [7:0]      tag;
+    bit [15:0]     length;
+    bit [15:0]     offset;
+    bit [15:0]     keep;
+    bit [3:0]      last;
+    bit [127:0]    data;
+    bit [15:0]     cycles;
+    bit [3:0]      status;
+    bit [255:0]    beat;
+    bit [7:0]      drop_unknown;
+    bit [7:0]      drop_excess;
+    bit            drop_given;
+    int            pending_gap;
+    extent_item    commands [$];
+    extent_item    item;
+    fragment_item  fragment;
+    fragment_item  fragments [$];
+    expected_block block;
+    expected_block blocks [$];
+
+    path = {"tests/cases/", name, ".case"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s cannot be opened", path));
+      return;
+    end
+
+    line_number = 0;
+    pending_gap = 0;
+    drop_given = 0;
+    fragment = null;
+    block = null;
+    while ($fgets(line, file) != 0) begin
+      line_number++;
+      keyword = "";
+      fields = $sscanf(line, "%s", keyword);
+      if (fields < 1 || keyword.len() == 0 || keyword.substr(0, 0) == "#")
+        continue;
+      if (block != null)
+        if (block.beats_seen < BLOCK_BEATS && keyword != "HB") begin
+          fail($sformatf("%s line %0d: %s inside an EXP block", path, line_number, keyword));
+          break;
+        end
+
+      if (keyword == "CMD") begin
+        fields = $sscanf(line, "CMD %h %h", tag, length);
+        if (fields != 2) begin
+          fail($sformatf("%s line %0d: bad CMD", path, line_number));
+          break;
+        end
+        item = new(extent_number, tag);
+        extent_number++;
+        item.from_case = 1;
+        item.command_length = length;
+        item.length = length;
+        commands.push_back(item);
+      end
+      else if (keyword == "BEAT") begin
+        fields = $sscanf(line, "BEAT %h %h %h %h %h", tag, offset, keep, last, data);
+        if (fields != 5) begin
+          fail($sformatf("%s line %0d: bad BEAT", path, line_number));
+          break;
+        end
+        if (fragment == null) begin
+          fragment = new(FRAGMENT_CASE, null, tag, offset);
+          fragment.gap_cycles = pending_gap;
+          pending_gap = 0;
+          // the command with its tag: the latest before, else the first after
+          for (int index = commands.size() - 1; index >= 0; index--)
+            if (commands[index].tag == tag) begin
+              fragment.owner = commands[index];
+              break;
+            end
+          if (fragment.owner == null)
+            fragment.wait_command = 1;
+          fragments.push_back(fragment);
+        end
+        fragment.raw_data.push_back(data);
+        fragment.raw_keep.push_back(keep);
+        fragment.raw_gap.push_back(pending_gap);
+        pending_gap = 0;
+        if (last != 0)
+          fragment = null;
+      end
+      else if (keyword == "WAIT") begin
+        fields = $sscanf(line, "WAIT %h", cycles);
+        if (fields != 1) begin
+          fail($sformatf("%s line %0d: bad WAIT", path, line_number));
+          break;
+        end
+        pending_gap += cycles;
+      end
+      else if (keyword == "EXP") begin
+        fields = $sscanf(line, "EXP %h %h", tag, status);
+        if (fields != 2 || status > 3) begin
+          fail($sformatf("%s line %0d: bad EXP", path, line_number));
+          break;
+        end
+        block = new(tag, $sformatf("case %s block %0d", name, blocks.size()));
+        block.status = status[1:0];
+        block.data = new[BLOCK_BYTES];
+        block.beats_seen = 0;
+        blocks.push_back(block);
+      end
+      else if (keyword == "HB") begin
+        fields = $sscanf(line, "HB %h", beat);
+        if (block == null) begin
+          fail($sformatf("%s line %0d: HB outside an EXP block", path, line_number));
+          break;
+        end
+        if (fields != 1 || block.beats_seen >= BLOCK_BEATS) begin
+          fail($sformatf("%s line %0d: HB outside an EXP block", path, line_number));
+          break;
+        end
+        for (int lane = 0; lane < BEAT_BYTES; lane++)
+          block.data[BEAT_BYTES * block.beats_seen + lane] = beat[8 * lane +: 8];
+        block.beats_seen++;
+      end
+      else if (keyword == "DROP") begin
+        fields = $sscanf(line, "DROP %h %h", drop_unknown, drop_excess);
+        if (fields != 2) begin
+          fail($sformatf("%s line %0d: bad DROP", path, line_number));
+          break;
+        end
+        drop_given = 1;
+      end
+      else begin
+        fail($sformatf("%s line %0d: unknown record %s", path, line_number, keyword));
+        break;
+      end
+    end
+    $fclose(file);
+
+    // consistency of the file
+    if (fragment != null)
+      fail($sformatf("%s: last fragment has no last beat", path));
+    if (block != null)
+      if (block.beats_seen != BLOCK_BEATS)
+        fail($sformatf("%s: EXP block with %0d HB lines", path, block.beats_seen));
+    if (!drop_given)
+      fail($sformatf("%s: no DROP record", path));
+    if (commands.size() == 0 && fragments.size() == 0)
+      fail($sformatf("%s: no traffic", path));
+    if (errors > 0)
+      return;
+
+    // fragments with no CMD of their tag before them wait for the first after
+    foreach (fragments[index])
+      if (fragments[index].wait_command == 1) begin
+        fragments[index].wait_command = -1;
+        foreach (commands[number])
+          if (commands[number].tag == fragments[index].tag) begin
+            fragments[index].owner = commands[number];
+            break;
+          end
+      end
+
+    $display("INFO case %s: %0d commands, %0d fragments, %0d blocks", name,
+             commands.size(), fragments.size(), blocks.size());
+    snapshot_counters();
+    foreach (blocks[index]) begin
+      blocks[index].beats_seen = 0;
+      expect_block(blocks[index]);
+    end
+    model_drop_unknown = drop_unknown;
+    model_drop_excess = drop_excess;
+    foreach (commands[index])
+      command_queue.push_back(commands[index]);
+    foreach (fragments[index])
+      ingress_queue.push_back(fragments[index]);
+    wait_traffic_done({"case ", name});
+    check_counters({"case ", name});
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  real watchdog_us = 200.0;
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1us);
+    fail($sformatf("watchdog: run not finished after %0.1f us", watchdog_us));
+    report_outstanding();
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  initial begin
+    int    seed;
+    string case_list;
+    string case_name;
+
+    $timeformat(-9, 1, " ns", 10);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(64'(seed));
+    $display("INFO run %s, seed %0d", test_name, seed);
+
+    // every reset from the start; rst_fab_n is released here, the others by
+    // their interface drivers
+    repeat (5) fab_cycle();
+    rst_fab_n = 1'b1;
+    repeat (2) @(posedge clk_core);
+    host_started = 1;
+    repeat (20) @(posedge clk_core);
+    last_progress_time = $realtime;
+
+    case (test_name)
+      "workload":     run_workload();
+      "backpressure": run_backpressure();
+      "reset_flash":  run_reset_flash();
+      "reset_core":   run_reset_core();
+      "reset_fab":    run_reset_fab();
+      "cases": begin
+        if (!$value$plusargs("case=%s", case_list))
+          fail("run cases needs +case=NAME[,NAME]");
+        while (case_list.len() > 0 && errors == 0) begin
+          int comma;
+          comma = -1;
+          for (int index = 0; index < case_list.len(); index++)
+            if (case_list[index] == ",") begin
+              comma = index;
+              break;
+            end
+          if (comma < 0) begin
+            case_name = case_list;
+            case_list = "";
+          end
+          else begin
+            case_name = case_list.substr(0, comma - 1);
+            case_list = case_list.substr(comma + 1, case_list.len() - 1);
+          end
+          run_case(case_name);
+        end
+      end
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
