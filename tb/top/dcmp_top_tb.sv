@@ -840,7 +840,7 @@ module dcmp_top_tb;
       end
     end
     for (int index = interleaved; index < per_extent.size(); index++)
-      foreach (per_extent[index][piece])
+      for (int piece = 0; piece < per_extent[index].size(); piece++)
         ingress_queue.push_back(per_extent[index][piece]);
   endfunction
 
@@ -874,7 +874,7 @@ module dcmp_top_tb;
       if (current_by_tag[tag] != null)
         $display("INFO tag %02h (%s): %0d beats received", tag, current_by_tag[tag].origin,
                  current_by_tag[tag].beats_seen);
-      foreach (expected_by_tag[tag][index])
+      for (int index = 0; index < expected_by_tag[tag].size(); index++)
         $display("INFO tag %02h (%s): no beat received", tag, expected_by_tag[tag][index].origin);
     end
     if (command_current != null)
@@ -1138,7 +1138,7 @@ module dcmp_top_tb;
           return;
         end
     for (int tag = 0; tag < 256; tag++)
-      foreach (expected_by_tag[tag][index])
+      for (int index = 0; index < expected_by_tag[tag].size(); index++)
         if (expected_by_tag[tag][index].source == item) begin
           expected_by_tag[tag][index].abort_allowed = 1;
           expected_by_tag[tag][index].normal_allowed = either;
