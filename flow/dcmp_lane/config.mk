@@ -40,6 +40,10 @@ export PDN_M5_PITCH       = 5.4
 export PDN_M6_PITCH       = 5.4
 export PDN_MACRO_M5_PITCH = 2.16
 
+# Macro grids reach closer to a macro than the rows, so that the rail
+# beside its halo still meets a strap
+export PDN_MACRO_HALO     = 0.54
+
 # ============================================================================
 # Routing
 # ============================================================================
@@ -54,6 +58,7 @@ export MAX_ROUTING_LAYER     = M5
 
 export PLACE_DENSITY      = 0.62
 export PLACE_MAX_FANOUT   = 24
+export PLACE_SETUP_MARGIN = 0
 export REPORT_PATH_COUNT  = 20
 export SCAN_MAX_CHAIN     = 600
 export SCAN_FIRST_STAGE   = *stage1*

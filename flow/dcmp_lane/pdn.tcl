@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Each bank's supply pins are M4 bars across its full width, so M5 straps
 # over the bank take them up to the M6 straps of the rows.
 define_pdn_grid -name banks -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo $::env(MACRO_HALO)
+  -halo $::env(PDN_MACRO_HALO)
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_MACRO_M5_PITCH) \
   -offset 0.6
 add_pdn_connect -grid banks -layers {M4 M5}

@@ -19,8 +19,13 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
+# Slew, load and fanout first, then setup on the placed wires. Hold waits
+# for the clock tree.
 estimate_parasitics -placement
 repair_design
+set report_name $::env(STAGE_NAME)_before_repair
+source $::env(FLOW_DIR)/scripts/report_placed.tcl
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 
@@ -50,5 +55,6 @@ if {[string trim $setup_gaps] ne ""} {
   error "unconstrained endpoints after placement"
 }
 
+set report_name $::env(STAGE_NAME)
 source $::env(FLOW_DIR)/scripts/report_placed.tcl
 source $::env(FLOW_DIR)/scripts/save.tcl

@@ -2,7 +2,7 @@
 # report_placed.tcl : placed timing, worst paths and area
 # ============================================================================
 
-set stage_reports $::env(REPORTS_DIR)/$::env(STAGE_NAME)
+set stage_reports $::env(REPORTS_DIR)/$report_name
 estimate_parasitics -placement
 
 report_checks -path_delay max -group_path_count $::env(REPORT_PATH_COUNT) \

@@ -1,0 +1,86 @@
+# ============================================================================
+# config.mk : aggregator top layout settings
+# ============================================================================
+
+export DESIGN_NAME = dcmp_top
+export NETLIST    ?= build/dcmp_top/synth/dcmp_top.v
+export SDC_FILE   ?= constraints/dcmp_top.sdc
+
+# The lanes come in as the abstract and timing views of the placed lane
+lane_views         = build/dcmp_lane/pnr
+LANE_VIEW_FILES    = $(lane_views)/dcmp_lane.lef \
+                     $(foreach corner,slow typical fast,$(lane_views)/dcmp_lane_$(corner).lib)
+
+export ADDITIONAL_LEFS    = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(lane_views)/dcmp_lane.lef
+export SLOW_LIB_FILES    += $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(lane_views)/dcmp_lane_slow.lib
+export TYPICAL_LIB_FILES += $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(lane_views)/dcmp_lane_typical.lib
+export FAST_LIB_FILES    += $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(lane_views)/dcmp_lane_fast.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Rows from south to north: lanes, spine, banks, north strip
+export CORE_MARGIN        = 2.16
+export LANE_CHANNEL       = 12
+export LANE_EDGE_STRIP    = 12
+export SPINE_HEIGHT       = 25
+export NORTH_STRIP_HEIGHT = 24
+export BANK_PIN_CHANNEL   = 15
+
+# Halo free of rows around banks and lanes
+export MACRO_HALO   = 1.08
+export TAP_DISTANCE = 25
+
+# Regions: spine ends and north strip, and the cells that they hold
+export REGION_SPINE_END_WIDTH = 120
+export REGION_INGRESS_CELLS  ?= u_ingress.*
+export REGION_PACKER_CELLS   ?= u_packer.*
+export REGION_NORTH_CELLS    ?= u_reasm.u_cmd_queue.* u_regs.*
+
+# Pins: the side edges' span either side of the spine's middle
+export PIN_LAYER            = M5
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_MIN_DISTANCE     = 2
+export PIN_SIDE_SPAN        = 40
+export PIN_CORNER_AVOIDANCE = 2
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+export PDN_M5_PITCH       = 10.8
+export PDN_M6_PITCH       = 10.8
+export PDN_M7_PITCH       = 21.6
+export PDN_M8_PITCH       = 43.2
+export PDN_M9_PITCH       = 43.2
+export PDN_MACRO_M5_PITCH = 4.32
+
+# Macro grids reach closer to a macro than the rows, so that the rail
+# beside its halo still meets a strap
+export PDN_MACRO_HALO     = 0.54
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ============================================================================
+# Placement and scan
+# ============================================================================
+
+export PLACE_DENSITY     = 0.55
+export PLACE_MAX_FANOUT  = 24
+export PLACE_SETUP_MARGIN = 0
+export REPORT_PATH_COUNT = 20
+export SCAN_MAX_CHAIN    = 600
+export SCAN_FIRST_STAGE  = *stage1*
+
+# Each of the top's own chains in the clock domain that the constraints give
+# its port; bits 47:0 are the lanes' chains
+export SCAN_PORT_DOMAINS = 48 clk_fab \
+                           49 clk_flash 50 clk_flash 51 clk_flash 52 clk_flash 53 clk_flash \
+                           $(foreach bit,54 55 56 57 58 59 60 61 62 63,$(bit) clk_core)
