@@ -14,14 +14,16 @@ ifeq ($(LEVEL),)
 # ============================================================================
 
 # Each level runs in a make of its own, because both levels' settings use
-# the same variable names.
-flow_make = $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(1) $(2)
+# the same variable names. Settings given on the command line reach no
+# level; LANE_FLOW_ARGS and TOP_FLOW_ARGS carry them to one.
+MAKEOVERRIDES :=
+flow_make = $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(1) $(2) $(3)
 
 .PHONY: lane-floorplan lane-scan lane-place lane-views top-floorplan top-scan top-place
 lane-floorplan lane-scan lane-place lane-views:
-	@$(call flow_make,dcmp_lane,$(@:lane-%=%))
+	@$(call flow_make,dcmp_lane,$(@:lane-%=%),$(LANE_FLOW_ARGS))
 top-floorplan top-scan top-place:
-	@$(call flow_make,dcmp_top,$(@:top-%=%))
+	@$(call flow_make,dcmp_top,$(@:top-%=%),$(TOP_FLOW_ARGS))
 
 top-floorplan top-scan top-place: lane-views
 
