@@ -233,14 +233,17 @@ package dcmp_tb_pkg;
     int match_min   = 24;
     int match_max   = 62;
     int near_percent = 10;
+    int granule = 1;
 
     function new(int literal_min = 12, int literal_max = 30,
-                 int match_min = 24, int match_max = 62, int near_percent = 10);
+                 int match_min = 24, int match_max = 62, int near_percent = 10,
+                 int granule = 1);
       this.literal_min  = literal_min;
       this.literal_max  = literal_max;
       this.match_min    = match_min;
       this.match_max    = match_max;
       this.near_percent = near_percent;
+      this.granule      = granule;
     endfunction
   endclass
 
@@ -309,6 +312,8 @@ package dcmp_tb_pkg;
       forever begin
         literals = rng.range(profile.literal_min, profile.literal_max);
         match_length = rng.range(profile.match_min, profile.match_max);
+        literals = (literals + profile.granule - 1) / profile.granule * profile.granule;
+        match_length = (match_length + profile.granule - 1) / profile.granule * profile.granule;
         if (match_length < 4)
           match_length = 4;
         if (produced == 0 && literals == 0)

@@ -265,6 +265,10 @@ module dcmp_top_tb;
 
     last_progress_time = $realtime;
     beat_cycles.push_back(core_cycle);
+    if ($isunknown({data, last, tag, user})) begin
+      fail($sformatf("host beat with unknown bits, tag %02h", tag));
+      return;
+    end
     if (current_by_tag[tag] == null) begin
       if (expected_by_tag[tag].size() == 0) begin
         fail($sformatf("host beat of tag %02h with no block expected", tag));
@@ -278,13 +282,13 @@ module dcmp_top_tb;
 
     // beat against both outcomes that the block may have
     reference = block.beat(index);
-    if (block.normal_allowed && block.matches_normal && data != reference) begin
+    if (block.normal_allowed && block.matches_normal && data !== reference) begin
       block.matches_normal = 0;
       if (!block.abort_allowed)
         fail($sformatf("tag %02h (%s) beat %0d data\n  got      %064h\n  expected %064h",
                        tag, block.origin, index, data, reference));
     end
-    if (block.abort_allowed && block.matches_abort && data != '0) begin
+    if (block.abort_allowed && block.matches_abort && data !== '0) begin
       block.matches_abort = 0;
       if (!block.normal_allowed)
         fail($sformatf("tag %02h (%s) beat %0d of an aborted block is not zero: %064h",
@@ -408,6 +412,10 @@ module dcmp_top_tb;
         core_reset_held_packet = ingress_current;
         core_reset_held_beats = -1;
         core_reset_held_sampled = 0;
+
+        // the back end starts no further fragment of an outstanding tag
+        foreach (issued_commands[index])
+          issued_commands[index].lost = 1;
       end
       rst_core_n <= 1'b0;
       core_reset_left--;
@@ -488,8 +496,8 @@ module dcmp_top_tb;
       if (previous_valid && !previous_ready && !core_reset_window) begin
         if (!hst_tvalid)
           fail("hst_tvalid fell before the beat was taken");
-        else if (hst_tdata != previous_data || hst_tlast != previous_last ||
-                 hst_tid != previous_tid || hst_tuser != previous_user)
+        else if (hst_tdata !== previous_data || hst_tlast !== previous_last ||
+                 hst_tid !== previous_tid || hst_tuser !== previous_user)
           fail("host beat changed before it was taken");
       end
 
@@ -624,8 +632,10 @@ module dcmp_top_tb;
           if (fragment_may_start(ingress_queue[0])) begin
             if (ingress_gap_left < 0)
               ingress_gap_left = ingress_queue[0].gap_cycles;
-            if (ingress_gap_left > 0)
+            if (ingress_gap_left > 0) begin
               ingress_gap_left--;
+              last_progress_time = $realtime;
+            end
             else begin
               ingress_current = ingress_queue.pop_front();
               ingress_beat = 0;
@@ -859,8 +869,8 @@ module dcmp_top_tb;
   task automatic wait_traffic_done(string where);
     while (!traffic_done()) begin
       @(posedge clk_core);
-      if ($realtime - last_progress_time > 20000.0) begin
-        fail($sformatf("%s: no progress for 20 us; %0d blocks outstanding, %0d commands and %0d fragments queued",
+      if ($realtime - last_progress_time > 5000.0) begin
+        fail($sformatf("%s: no progress for 5 us; %0d blocks outstanding, %0d commands and %0d fragments queued",
                        where, outstanding_blocks, command_queue.size(), ingress_queue.size()));
         report_outstanding();
         finish_run();
@@ -975,6 +985,40 @@ module dcmp_top_tb;
              4.0 * 64.0 * BLOCK_BYTES / real'(bound_cycles));
     $display("FIGURE cycles %0d", lasts[lasts.size() - 1] - firsts[0]);
     check_counters("workload");
+  endtask
+
+  // One block at a time: a lane alone against the packer's credit loop.
+  // Sequences are whole multiples of 8 bytes, so the lane's bound is 8 B a
+  // cycle; the rate is taken from each block's first to its last beat.
+  task automatic run_single_lane();
+    extent_item    items [$];
+    block_profile  profile;
+    real           rate;
+    real           bound;
+    real           worst;
+
+    profile = new(8, 24, 16, 64, 10, 8);
+    for (int index = 0; index < 6; index++)
+      items.push_back(new_extent(8'(8'hE0 + index), profile));
+    command_window = 1;
+    snapshot_counters();
+    queue_traffic(items, 1, 256, 2048, 0);
+    wait_traffic_done("single_lane");
+
+    worst = 100.0;
+    foreach (items[index]) begin
+      rate = real'((BLOCK_BEATS - 1) * BEAT_BYTES) /
+             real'(items[index].expected.last_cycle - items[index].expected.first_cycle);
+      bound = real'(BLOCK_BYTES) / real'(items[index].bound_cycles);
+      $display("INFO tag %02h alone: %0.2f B/cycle, format bound %0.2f", items[index].tag, rate, bound);
+      if (rate < 0.95 * bound)
+        fail($sformatf("tag %02h alone leaves at %0.2f B/cycle, below 95%% of its bound %0.2f",
+                       items[index].tag, rate, bound));
+      if (rate < worst)
+        worst = rate;
+    end
+    $display("FIGURE single_lane_bytes_per_cycle %0.2f", worst);
+    check_counters("single_lane");
   endtask
 
   // Host back-pressure, damaged blocks, dropped fragments and tag reuse
@@ -1431,7 +1475,7 @@ module dcmp_top_tb;
   // Watchdog
   // ==========================================================================
 
-  real watchdog_us = 200.0;
+  real watchdog_us = 100.0;
 
   initial begin
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
@@ -1470,6 +1514,7 @@ module dcmp_top_tb;
     case (test_name)
       "workload":     run_workload();
       "backpressure": run_backpressure();
+      "single_lane":  run_single_lane();
       "reset_flash":  run_reset_flash();
       "reset_core":   run_reset_core();
       "reset_fab":    run_reset_fab();
