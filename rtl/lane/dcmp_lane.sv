@@ -101,8 +101,9 @@ module dcmp_lane #(
   assign scan_out = 12'd0;
 
   // Local reset stage. The lane's logic follows the reset port one cycle
-  // later, so the port's budget covers one flop only; the pin registers stay
-  // on the port, so a line offered in the first cycle after release is kept.
+  // later, so the port's budget covers one flop only. The pin and output
+  // registers stay on the port, so a line offered in the first cycle after
+  // release is kept and the outputs are idle from the port's first edge.
   always_ff @(posedge clk_core) begin
     rst_n <= rst_core_n;
   end

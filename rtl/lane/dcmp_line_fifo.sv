@@ -110,13 +110,15 @@ module dcmp_line_fifo (
   assign head_length = read_meta[13:0];
   assign head_data   = entry_data[read_pointer];
 
-  // One credit for each line taken
+  // One credit for each line taken. The flop is on the port's reset and
+  // is masked while the local reset is still high, so no credit from before
+  // a reset leaves after it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       rbus_credit <= 1'b0;
     end
     else begin
-      rbus_credit <= pop;
+      rbus_credit <= pop && rst_n;
     end
   end
 

@@ -101,16 +101,17 @@ module dcmp_out_fifo #(
     end
   end
 
-  // Output register
+  // Output register, on the port's reset and masked like the read bus
+  // credit, so no word from before a reset leaves after it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pin_rst_n) begin
       lout_valid  <= 1'b0;
       lout_last   <= 1'b0;
       lout_status <= 2'd0;
       lout_tag    <= 8'd0;
     end
     else begin
-      lout_valid <= send;
+      lout_valid <= send && rst_n;
       if (send) begin
         lout_last   <= head[74];
         lout_status <= head[73:72];
