@@ -8,6 +8,7 @@
 -include tools/bench.mk
 -include model/model.mk
 include tools/flow.mk
+include flow/check/check.mk
 
 .PHONY: help
 help:

@@ -96,7 +96,7 @@ set pair_width [expr {2 * $bank_width + $::env(BANK_PIN_CHANNEL)}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set centre [expr {[lindex $lane_west $pair] + $lane_width / 2.0}]
   set west_x [on_grid [expr {$centre - $pair_width / 2.0}]]
-  set east_x [on_grid [expr {$west_x + $bank_width + $::env(BANK_PIN_CHANNEL)}]]
+  set east_x [expr {ceil(($west_x + $bank_width + $::env(BANK_PIN_CHANNEL)) / 0.432 - 1e-6) * 0.432}]
   place_macro -macro_name [[lindex $banks [expr {2 * $pair}]] getName] \
     -location [list $west_x $bank_south] -orientation MY -exact
   place_macro -macro_name [[lindex $banks [expr {2 * $pair + 1}]] getName] \
