@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dcmp_lane #(
-  parameter int OUT_FIFO_DEPTH = 16
+  parameter int OUT_FIFO_DEPTH = 24
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
