@@ -169,6 +169,8 @@ module dcmp_top_tb;
   extent_item    tag_owner [256];
   bit            command_hold = 0;
   int            command_window = 8;
+  bit            command_noise = 0;
+  int            command_wait = 0;
 
   // ingress driver
   fragment_item  ingress_queue [$];
@@ -368,6 +370,17 @@ module dcmp_top_tb;
     return open_commands < command_window;
   endfunction
 
+  // Commands whose block has not left: an upper bound of the slots in use,
+  // because a slot is released before its block's first beat.
+  function automatic int blocks_open();
+    int open;
+    open = 0;
+    foreach (issued_commands[index])
+      if (issued_commands[index].accepted && !issued_commands[index].block_done)
+        open++;
+    return open;
+  endfunction
+
   // Slots that cannot have been released yet: the extent is not complete.
   function automatic int slots_surely_held();
     int held;
@@ -389,6 +402,12 @@ module dcmp_top_tb;
     if (cmd_ready && rst_core_n && !core_reset_window && slots_surely_held() >= 8)
       fail("cmd_ready high while eight slots hold incomplete extents");
 
+    // a generated command waits only while every slot may be in use
+    command_wait = (cmd_valid && !cmd_ready) ? command_wait + 1 : 0;
+    if (command_wait == 4 && command_current != null && !core_reset_window)
+      if (!command_current.from_case && blocks_open() < 8)
+        fail($sformatf("cmd_ready low for tag %02h with %0d blocks open", command_current.tag, blocks_open()));
+
     // handshake
     if (cmd_valid && cmd_ready) begin
       if (command_current == null)
@@ -406,6 +425,7 @@ module dcmp_top_tb;
     if (core_reset_left > 0) begin
       if (rst_core_n) begin
         core_reset_assert_cycle = core_cycle + 1;
+        core_reset_release_cycle = -1000;
         core_reset_assert_time = $realtime;
         core_reset_window = 1;
         core_loss_pending = 1;
@@ -439,8 +459,13 @@ module dcmp_top_tb;
           tag_owner[command_current.tag] = command_current;
         end
       cmd_valid <= (command_current != null);
-      if (command_current != null)
+      if (command_current != null) begin
         cmd_data <= {42'd0, 14'(command_current.command_length), command_current.tag};
+        if (command_noise)
+          cmd_data[63:22] <= {rng.next(), 10'(rng.next())};
+      end
+      else if (command_noise)
+        cmd_data <= {rng.next(), rng.next()};
       if (core_release_check) begin
         core_release_check = 0;
         if (command_current == null)
@@ -1045,6 +1070,7 @@ module dcmp_top_tb;
     ready_percent = 55;
     ingress_stall_percent = 10;
     command_window = 8;
+    command_noise = 1;
 
     for (int index = 0; index < 28; index++) begin
       item = new_extent(tag_pool[index % 10], profiles[index % 3]);
