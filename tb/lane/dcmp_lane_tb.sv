@@ -332,7 +332,10 @@ module dcmp_lane_tb;
       drive_line = 0;
     end
     if (input_gaps)
-      drive_gap = stimulus.random_percent(70) ? 0 : (stimulus.random_percent(85) ? stimulus.random_range(1, 3) : stimulus.random_range(4, 20));
+      drive_gap = stimulus.random_percent(70) ? 0
+                : stimulus.random_percent(75) ? stimulus.random_range(1, 3)
+                : stimulus.random_percent(90) ? stimulus.random_range(4, 20)
+                : stimulus.random_range(30, 120);
   endtask
 
   // ==========================================================================
@@ -511,7 +514,7 @@ module dcmp_lane_tb;
         host_stalls = 1'b1;
         stimulus.build_random_block("random mixed sequences", PROFILE_MIXED);
         stimulus.build_abort_line("abort line");
-        stimulus.build_random_block("random short sequences", PROFILE_SHORT);
+        stimulus.build_random_block("random long sequences", PROFILE_LONG);
       end
 
       "reset": begin

@@ -234,7 +234,8 @@ package dcmp_lane_tb_pkg;
         if (roll < 60) return random_range(1, 14);
         if (roll < 80) return random_range(15, 40);
         if (roll < 90) return 15 + 255 * random_range(0, 2) + random_range(0, 2);
-        return random_range(200, 900);
+        if (roll < 97) return random_range(200, 900);
+        return random_range(1000, 2500);
       end
       if (roll < 35) return 0;
       if (roll < 70) return random_range(1, 8);
@@ -286,8 +287,8 @@ package dcmp_lane_tb_pkg;
         match_length = pick_match(profile);
         if (gen_produced == 0 && literals == 0)
           literals = random_range(1, 16);
-        if (gen_stream > 6000)
-          literals = 0;
+        if (literals > 6000 - gen_stream)
+          literals = (gen_stream < 6000) ? 6000 - gen_stream : 0;
         if (literals > remaining - 4)
           literals = remaining - 4;
         if (literals + match_length > remaining)
@@ -430,9 +431,10 @@ package dcmp_lane_tb_pkg;
       add_sequence(15, 19, 15);
       add_sequence(7, 300, gen_produced + 7);
       add_sequence(270, 274, 1);
-      add_sequence(525, 4000, 3);
-      add_sequence(0, 23, 4095);
+      add_sequence(525, 2000, 3);
       add_sequence(2, 19 + 255 * 5, 2);
+      add_sequence(0, 23, 4095);
+      add_sequence(15 + 255 * 9 + 3, 40, 4095);
       add_random_sequences(BLOCK_BYTES - 30, PROFILE_LONG);
       add_last_sequence(30);
       finish_valid_extent(1'b1);
@@ -463,6 +465,23 @@ package dcmp_lane_tb_pkg;
       put_stream(8'(offset >> 8));
       if (match_length >= 19)
         put_extension(match_length - 19);
+    endfunction
+
+    // Adds one sequence so that the stream, with tail_bytes more, ends at
+    // byte residue of a line. A stream that ends in the last bytes of a line
+    // puts the trailer, or part of it, into one more line.
+    function void align_stream(int tail_bytes, int residue);
+      int size;
+      for (int literals = 0; literals <= 40; literals++) begin
+        for (int extended = 0; extended < 2; extended++) begin
+          size = 3 + literals + ((literals >= 15) ? 1 : 0) + extended;
+          if ((gen_stream + size + tail_bytes) % LINE_BYTES == residue) begin
+            add_sequence(literals, extended ? 19 : 4, 1);
+            return;
+          end
+        end
+      end
+      generator_fault("no sequence aligns the stream");
     endfunction
 
     function void build_format_block(string label, fault_t fault);
@@ -530,11 +549,13 @@ package dcmp_lane_tb_pkg;
 
         FAULT_ENDS_AFTER_TOKEN: begin
           add_random_sequences(random_range(2000, 4000), PROFILE_MIXED);
-          put_token(3, 9);
+          align_stream(1, 31);
+          put_token(0, 9);
         end
 
         FAULT_ENDS_IN_LITERALS: begin
           add_random_sequences(random_range(2000, 4000), PROFILE_MIXED);
+          align_stream(9, 0);
           put_token(20, 4);
           put_extension(20 - 15);
           put_literals(7, 1'b1);
@@ -542,6 +563,7 @@ package dcmp_lane_tb_pkg;
 
         FAULT_ENDS_IN_OFFSET: begin
           add_random_sequences(random_range(500, 2000), PROFILE_MIXED);
+          align_stream(6, 0);
           put_token(4, 8);
           put_literals(4, 1'b1);
           put_stream(8'h03);
@@ -549,15 +571,17 @@ package dcmp_lane_tb_pkg;
 
         FAULT_ENDS_IN_LITERAL_EXTENSION: begin
           add_random_sequences(random_range(500, 2000), PROFILE_MIXED);
-          put_token(600, 4);
-          put_stream(8'hFF);
-          put_stream(8'hFF);
+          align_stream(6, 30);
+          put_token(15 + 255 * 7 + 9, 4);
+          for (int index = 0; index < 5; index++)
+            put_stream(8'hFF);
         end
 
         FAULT_ENDS_IN_MATCH_EXTENSION: begin
           add_random_sequences(random_range(500, 2000), PROFILE_MIXED);
-          put_refused_match(2, 19 + 600, 2);
-          gen_stream = gen_stream - 1;
+          align_stream(11, 0);
+          put_refused_match(2, 19 + 255 * 8 + 1, 2);
+          gen_stream = gen_stream - 3;
         end
 
         FAULT_SHORT_EXTENT: begin
