@@ -6,33 +6,34 @@ module dcmp_buf_bank (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [7:0]   bank_access,
-  input  logic [7:0]   bank_write,
-  input  logic [63:0]  bank_row,
-  input  logic         write_load,
+  input  logic [7:0]   write_bank,
+  input  logic [7:0]   write_row,
   input  logic [255:0] write_data,
   output logic [255:0] write_held,
-  input  logic [7:0]   read_pick,
+  input  logic [7:0]   read_bank,
+  input  logic [7:0]   read_row,
   output logic [255:0] read_data
 );
 
   logic [7:0]   access_q;
   logic [7:0]   write_q;
-  logic [63:0]  row_q;
+  logic [7:0]   write_row_q;
+  logic [7:0]   read_row_q;
   logic [255:0] data_q;
   logic         data_clk;
   logic [7:0]   pick_access;
   logic [7:0]   pick_output;
+  logic [7:0]   bank_row [8];
   logic [255:0] bank_out [8];
 
   // ==========================================================================
   // Bank input registers
   // ==========================================================================
 
-  // The macro inputs come straight from flops so that the 218 ps access and
-  // the macro's setup each have a cycle of their own. The write data is one
-  // register shared by all banks, so hold delay can be added ahead of its
-  // fanout.
+  // At most one write and one read reach the banks in a cycle, so the write
+  // data and the two rows are single registers shared by all banks. Hold
+  // delay is then added once ahead of each fanout. The macro's 218 ps
+  // access and its setup each get a cycle of their own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_q    <= '0;
@@ -40,20 +41,21 @@ module dcmp_buf_bank (
       pick_output <= '0;
     end
     else begin
-      access_q    <= bank_access;
-      pick_access <= read_pick;
+      access_q    <= write_bank | read_bank;
+      pick_access <= read_bank;
       pick_output <= pick_access;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_q <= bank_write;
-    row_q   <= bank_row;
+    write_q     <= write_bank;
+    write_row_q <= write_row;
+    read_row_q  <= read_row;
   end
 
   dcmp_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (write_load),
+    .enable      (|write_bank),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -64,6 +66,11 @@ module dcmp_buf_bank (
 
   assign write_held = data_q;
 
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      bank_row[k] = write_q[k] ? write_row_q : read_row_q;
+  end
+
   // ==========================================================================
   // Banks
   // ==========================================================================
@@ -72,7 +79,7 @@ module dcmp_buf_bank (
     .clk     (clk),
     .ce_in   (access_q[0]),
     .we_in   (write_q[0]),
-    .addr_in (row_q[7:0]),
+    .addr_in (bank_row[0]),
     .wd_in   (data_q),
     .rd_out  (bank_out[0])
   );
@@ -81,7 +88,7 @@ module dcmp_buf_bank (
     .clk     (clk),
     .ce_in   (access_q[1]),
     .we_in   (write_q[1]),
-    .addr_in (row_q[15:8]),
+    .addr_in (bank_row[1]),
     .wd_in   (data_q),
     .rd_out  (bank_out[1])
   );
@@ -90,7 +97,7 @@ module dcmp_buf_bank (
     .clk     (clk),
     .ce_in   (access_q[2]),
     .we_in   (write_q[2]),
-    .addr_in (row_q[23:16]),
+    .addr_in (bank_row[2]),
     .wd_in   (data_q),
     .rd_out  (bank_out[2])
   );
@@ -99,7 +106,7 @@ module dcmp_buf_bank (
     .clk     (clk),
     .ce_in   (access_q[3]),
     .we_in   (write_q[3]),
-    .addr_in (row_q[31:24]),
+    .addr_in (bank_row[3]),
     .wd_in   (data_q),
     .rd_out  (bank_out[3])
   );
@@ -108,7 +115,7 @@ module dcmp_buf_bank (
     .clk     (clk),
     .ce_in   (access_q[4]),
     .we_in   (write_q[4]),
-    .addr_in (row_q[39:32]),
+    .addr_in (bank_row[4]),
     .wd_in   (data_q),
     .rd_out  (bank_out[4])
   );
@@ -117,7 +124,7 @@ module dcmp_buf_bank (
     .clk     (clk),
     .ce_in   (access_q[5]),
     .we_in   (write_q[5]),
-    .addr_in (row_q[47:40]),
+    .addr_in (bank_row[5]),
     .wd_in   (data_q),
     .rd_out  (bank_out[5])
   );
@@ -126,7 +133,7 @@ module dcmp_buf_bank (
     .clk     (clk),
     .ce_in   (access_q[6]),
     .we_in   (write_q[6]),
-    .addr_in (row_q[55:48]),
+    .addr_in (bank_row[6]),
     .wd_in   (data_q),
     .rd_out  (bank_out[6])
   );
@@ -135,7 +142,7 @@ module dcmp_buf_bank (
     .clk     (clk),
     .ce_in   (access_q[7]),
     .we_in   (write_q[7]),
-    .addr_in (row_q[63:56]),
+    .addr_in (bank_row[7]),
     .wd_in   (data_q),
     .rd_out  (bank_out[7])
   );

@@ -15,8 +15,6 @@ module dcmp_cmd_queue (
   output logic [7:0]     slot_alloc,
   output logic [63:0]    slot_tag,
   output logic [111:0]   slot_length,
-  output logic           alloc_valid,
-  output logic [2:0]     alloc_slot,
   input  logic [7:0]     slot_release,
 
   output logic           head_valid,
@@ -35,6 +33,7 @@ module dcmp_cmd_queue (
   logic [13:0]    length_field;
   logic [13:0]    length_value;
   logic [7:0]     slot_load;
+  logic [2:0]     alloc_slot;
 
   logic [2:0]     order [8];
   logic [2:0]     head_ptr;
@@ -77,8 +76,6 @@ module dcmp_cmd_queue (
         alloc_slot = 3'(s);
     end
   end
-
-  assign alloc_valid = accept;
 
   // A length of 0 or above 8,192 is taken as 8,192
   assign length_field = cmd_data[21:8];

@@ -18,9 +18,8 @@ module dcmp_dispatch (
 
   input  logic [7:0]     bank_busy,
   input  logic           read_busy,
-  output logic [7:0]     bank_access,
-  output logic [7:0]     bank_row,
-  output logic [7:0]     read_pick,
+  output logic [7:0]     read_bank,
+  output logic [7:0]     read_row,
   input  logic [255:0]   read_data,
 
   output logic [3:0]     rbus_valid,
@@ -44,13 +43,15 @@ module dcmp_dispatch (
   logic [7:0]     lane_end [4];
   logic [3:0]     lane_credit [4];
 
+  logic [3:0]     credit_q;
   logic [1:0]     assign_ptr;
   logic [3:0]     assign_pick;
   logic [1:0]     assign_lane;
-  logic [12:0]    head_length;
+  logic [7:0]     slot_end [8];
   logic [7:0]     head_end;
 
   logic [1:0]     issue_ptr;
+  logic [3:0]     lane_final;
   logic [3:0]     eligible;
   logic [3:0]     issue_pick;
   logic [1:0]     issue_lane;
@@ -113,17 +114,14 @@ module dcmp_dispatch (
   assign assign_lane = encode(assign_pick);
   assign head_pop    = head_valid && slot_complete[head_slot] && (lane_active != 4'hf);
 
+  // Last line of each slot is ceil(length / 32) - 1. A length of 8,192 has
+  // zero in its low 13 bits and wraps to 255.
   always_comb begin
-    head_length = '0;
-    for (int s = 0; s < 8; s++) begin
-      if (head_slot == 3'(s))
-        head_length = slot_length[14*s +: 13];
-    end
+    for (int s = 0; s < 8; s++)
+      slot_end[s] = slot_length[14*s+5 +: 8] - {7'd0, slot_length[14*s +: 5] == 5'd0};
   end
 
-  // Last line is ceil(length / 32) - 1; a length of 8,192 has zero in its
-  // line bits and wraps to 255
-  assign head_end = head_length[12:5] - {7'd0, head_length[4:0] == 5'd0};
+  assign head_end = slot_end[head_slot];
 
   // ==========================================================================
   // Line issue
@@ -133,30 +131,39 @@ module dcmp_dispatch (
   // use that bank or the read select in this cycle. An aborted extent sends
   // one line without a bank access.
   always_comb begin
-    for (int k = 0; k < 4; k++)
-      eligible[k] = lane_active[k] && (lane_credit[k] != 4'd0) && !read_busy
-                    && (lane_abort[k] || !bank_busy[lane_line[k][2:0]]);
+    for (int k = 0; k < 4; k++) begin
+      lane_final[k] = lane_abort[k] || (lane_line[k] == lane_end[k]);
+      eligible[k]   = lane_active[k] && (lane_credit[k] != 4'd0) && !read_busy
+                      && (lane_abort[k] || !bank_busy[lane_line[k][2:0]]);
+    end
   end
 
   assign issue_pick  = next_after(eligible, issue_ptr);
   assign issue_lane  = encode(issue_pick);
   assign issue       = eligible != 4'd0;
-  assign issue_abort = lane_abort[issue_lane];
+  assign issue_abort = |(issue_pick & lane_abort);
+  assign issue_final = |(issue_pick & lane_final);
   assign issue_slot  = lane_slot[issue_lane];
   assign issue_line  = lane_line[issue_lane];
-  assign issue_final = issue_abort || (issue_line == lane_end[issue_lane]);
 
   always_comb begin
     for (int k = 0; k < 8; k++)
-      bank_access[k] = issue && !issue_abort && (issue_line[2:0] == 3'(k));
+      read_bank[k] = issue && !issue_abort && (issue_line[2:0] == 3'(k));
   end
 
-  assign bank_row  = {issue_slot, issue_line[7:3]};
-  assign read_pick = bank_access;
+  assign read_row = {issue_slot, issue_line[7:3]};
 
   // ==========================================================================
   // Lane state
   // ==========================================================================
+
+  // Credits are registered on entry, as the lane's side is
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit_q <= '0;
+    else
+      credit_q <= rbus_credit;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,16 +180,20 @@ module dcmp_dispatch (
           lane_active[k] <= 1'b1;
         else if (issue && issue_pick[k] && issue_final)
           lane_active[k] <= 1'b0;
-        lane_credit[k] <= lane_credit[k] - {3'd0, issue && issue_pick[k]} + {3'd0, rbus_credit[k]};
+        lane_credit[k] <= lane_credit[k] - {3'd0, issue && issue_pick[k]} + {3'd0, credit_q[k]};
       end
       if (head_pop)
         assign_ptr <= assign_lane;
       if (issue)
         issue_ptr <= issue_lane;
 
-      slot_release <= '0;
-      if (issue && issue_final)
-        slot_release[issue_slot] <= 1'b1;
+      for (int t = 0; t < 8; t++) begin
+        slot_release[t] <= 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          if (issue && issue_pick[k] && lane_final[k] && (lane_slot[k] == 3'(t)))
+            slot_release[t] <= 1'b1;
+        end
+      end
     end
   end
 

@@ -17,13 +17,12 @@ module dcmp_line_writer (
   input  logic [127:0]   beat_data,
   input  logic [47:0]    beat_mask,
 
-  output logic [7:0]     bank_access,
-  output logic [7:0]     bank_write,
-  output logic [63:0]    bank_row,
-  output logic           write_load,
+  output logic [7:0]     write_bank,
+  output logic [7:0]     write_row,
   output logic [255:0]   write_data,
   input  logic [255:0]   write_held,
-  output logic [7:0]     read_pick,
+  output logic [7:0]     read_bank,
+  output logic [7:0]     read_row,
   input  logic [255:0]   read_data,
 
   output logic [7:0]     bank_busy,
@@ -84,6 +83,7 @@ module dcmp_line_writer (
   logic [255:0]   merge_base;
   logic [255:0]   merge_data;
 
+  logic           write_load;
   logic           held_valid;
   logic [2:0]     held_slot;
 
@@ -257,24 +257,20 @@ module dcmp_line_writer (
   // Bank requests
   // ==========================================================================
 
+  // A merge write and a full line never issue in the same cycle, so there
+  // is one write row and one read row.
   assign write_load = second_valid || (issue && request_full);
   assign write_data = second_valid ? merge_data : request_data;
+  assign write_row  = second_valid ? {second_slot, second_line[7:3]} : {request_slot, request_line[7:3]};
+  assign read_row   = {request_slot, request_line[7:3]};
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      if (second_valid && (second_bank == 3'(k))) begin
-        bank_access[k]       = 1'b1;
-        bank_write[k]        = 1'b1;
-        bank_row[8*k +: 8]   = {second_slot, second_line[7:3]};
-      end
-      else begin
-        bank_access[k]       = issue && (request_bank == 3'(k));
-        bank_write[k]        = issue && request_full && (request_bank == 3'(k));
-        bank_row[8*k +: 8]   = {request_slot, request_line[7:3]};
-      end
-      read_pick[k] = issue_read && (request_bank == 3'(k));
-      bank_busy[k] = (request_valid && (request_bank == 3'(k)))
-                     || (second_valid && (second_bank == 3'(k)));
+      write_bank[k] = (second_valid && (second_bank == 3'(k)))
+                      || (issue && request_full && (request_bank == 3'(k)));
+      read_bank[k]  = issue_read && (request_bank == 3'(k));
+      bank_busy[k]  = (request_valid && (request_bank == 3'(k)))
+                      || (second_valid && (second_bank == 3'(k)));
     end
   end
 

@@ -44,8 +44,6 @@ module dcmp_reasm (
   logic [7:0]     slot_complete;
   logic [7:0]     slot_aborted;
   logic [7:0]     slot_release;
-  logic           alloc_valid;
-  logic [2:0]     alloc_slot;
   logic           head_valid;
   logic [2:0]     head_slot;
   logic           head_pop;
@@ -61,21 +59,19 @@ module dcmp_reasm (
   logic [47:0]    beat_mask;
   logic [7:0]     pending;
 
-  logic [7:0]     writer_access;
-  logic [7:0]     writer_write;
-  logic [63:0]    writer_row;
-  logic [7:0]     writer_pick;
+  logic [7:0]     writer_read_bank;
+  logic [7:0]     writer_read_row;
   logic [7:0]     bank_busy;
   logic           read_busy;
-  logic [7:0]     dispatch_access;
-  logic [7:0]     dispatch_row;
-  logic [7:0]     dispatch_pick;
+  logic [7:0]     dispatch_read_bank;
+  logic [7:0]     dispatch_read_row;
 
-  logic [7:0]     bank_access;
-  logic [63:0]    bank_row;
-  logic           write_load;
+  logic [7:0]     write_bank;
+  logic [7:0]     write_row;
   logic [255:0]   write_data;
   logic [255:0]   write_held;
+  logic [7:0]     read_bank;
+  logic [7:0]     read_row;
   logic [255:0]   read_data;
 
   assign slots_busy = slot_alloc;
@@ -93,8 +89,6 @@ module dcmp_reasm (
     .slot_alloc   (slot_alloc),
     .slot_tag     (slot_tag),
     .slot_length  (slot_length),
-    .alloc_valid  (alloc_valid),
-    .alloc_slot   (alloc_slot),
     .slot_release (slot_release),
     .head_valid   (head_valid),
     .head_slot    (head_slot),
@@ -116,8 +110,6 @@ module dcmp_reasm (
     .slot_alloc       (slot_alloc),
     .slot_tag         (slot_tag),
     .slot_length      (slot_length),
-    .alloc_valid      (alloc_valid),
-    .alloc_slot       (alloc_slot),
     .pending          (pending),
     .slot_complete    (slot_complete),
     .slot_aborted     (slot_aborted),
@@ -147,13 +139,12 @@ module dcmp_reasm (
     .beat_upper  (beat_upper),
     .beat_data   (beat_data),
     .beat_mask   (beat_mask),
-    .bank_access (writer_access),
-    .bank_write  (writer_write),
-    .bank_row    (writer_row),
-    .write_load  (write_load),
+    .write_bank  (write_bank),
+    .write_row   (write_row),
     .write_data  (write_data),
     .write_held  (write_held),
-    .read_pick   (writer_pick),
+    .read_bank   (writer_read_bank),
+    .read_row    (writer_read_row),
     .read_data   (read_data),
     .bank_busy   (bank_busy),
     .read_busy   (read_busy),
@@ -174,9 +165,8 @@ module dcmp_reasm (
     .slot_release  (slot_release),
     .bank_busy     (bank_busy),
     .read_busy     (read_busy),
-    .bank_access   (dispatch_access),
-    .bank_row      (dispatch_row),
-    .read_pick     (dispatch_pick),
+    .read_bank     (dispatch_read_bank),
+    .read_row      (dispatch_read_row),
     .read_data     (read_data),
     .rbus_valid    (rbus_valid),
     .rbus_first    (rbus_first),
@@ -192,27 +182,22 @@ module dcmp_reasm (
   // Bank arbitration
   // ==========================================================================
 
-  // Dispatch keeps off every bank and read select that the line writer may
-  // use, so the two never meet on a bank and the requests simply merge.
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      bank_access[k]     = writer_access[k] || dispatch_access[k];
-      bank_row[8*k +: 8] = writer_access[k] ? writer_row[8*k +: 8] : dispatch_row;
-    end
-  end
+  // Dispatch keeps off every bank and the read select that the line writer
+  // may use, so the requests never meet and simply merge.
+  assign read_bank = writer_read_bank | dispatch_read_bank;
+  assign read_row  = (writer_read_bank != 8'd0) ? writer_read_row : dispatch_read_row;
 
   dcmp_buf_bank u_buf (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .bank_access (bank_access),
-    .bank_write  (writer_write),
-    .bank_row    (bank_row),
-    .write_load  (write_load),
-    .write_data  (write_data),
-    .write_held  (write_held),
-    .read_pick   (writer_pick | dispatch_pick),
-    .read_data   (read_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .write_bank (write_bank),
+    .write_row  (write_row),
+    .write_data (write_data),
+    .write_held (write_held),
+    .read_bank  (read_bank),
+    .read_row   (read_row),
+    .read_data  (read_data)
   );
 
 endmodule

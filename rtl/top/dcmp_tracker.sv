@@ -19,8 +19,6 @@ module dcmp_tracker (
   input  logic [7:0]     slot_alloc,
   input  logic [63:0]    slot_tag,
   input  logic [111:0]   slot_length,
-  input  logic           alloc_valid,
-  input  logic [2:0]     alloc_slot,
   input  logic [7:0]     pending,
   output logic [7:0]     slot_complete,
   output logic [7:0]     slot_aborted,
@@ -66,7 +64,7 @@ module dcmp_tracker (
   logic [14:0]    in_end;
   logic           in_over;
   logic [13:0]    in_room;
-  logic [6:0]     in_shift;
+  logic [3:0]     in_source;
   logic [127:0]   in_rotated;
   logic [47:0]    in_mask;
 
@@ -210,8 +208,12 @@ module dcmp_tracker (
 
   // Line byte j takes beat byte (j - offset) mod 16, so one rotation by the
   // fragment's offset serves both lines that a beat may touch.
-  assign in_shift   = {in_pos[3:0], 3'b000};
-  assign in_rotated = (in_data << in_shift) | (in_data >> (8'd128 - {1'b0, in_shift}));
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      in_source = 4'(j) - in_pos[3:0];
+      in_rotated[8*j +: 8] = in_data[8*in_source +: 8];
+    end
+  end
   assign in_mask    = {32'd0, in_keep} << in_pos[4:0];
 
   always_ff @(posedge clk) begin
@@ -310,7 +312,7 @@ module dcmp_tracker (
     end
     else begin
       for (int s = 0; s < 8; s++) begin
-        if (alloc_valid && (alloc_slot == 3'(s))) begin
+        if (!slot_alloc[s]) begin
           slot_closed[s]  <= 1'b0;
           slot_aborted[s] <= 1'b0;
         end
@@ -332,9 +334,11 @@ module dcmp_tracker (
     end
   end
 
+  // A free slot holds a zero count, so allocation, which follows the
+  // command port closely, has nothing to clear
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (alloc_valid && (alloc_slot == 3'(s)))
+      if (!slot_alloc[s])
         slot_count[s] <= '0;
       else if (beat_load && look_slot[s])
         slot_count[s] <= look_sum;
