@@ -349,9 +349,11 @@ module dcmp_tracker (
   // Beat register towards the line writer
   // ==========================================================================
 
+  // The payload loads on every move, dropped beats too, to keep the accept
+  // decision off the clock gate's enable; beat_valid marks a real beat.
   dcmp_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (beat_load),
+    .enable      (look_move),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
