@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/scripts/load.tcl
+check_constrained
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

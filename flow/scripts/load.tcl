@@ -66,6 +66,15 @@ foreach query $sdc_queries {
   rename ::sdc_query_$query $query
 }
 
+# An endpoint without a constraint stops the floorplan and the placement
+proc check_constrained {} {
+  with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints }
+  if {[string trim $gaps] ne ""} {
+    puts $gaps
+    error "unconstrained endpoints"
+  }
+}
+
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -49,11 +49,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-with_output_to_variable setup_gaps { check_setup -verbose -unconstrained_endpoints }
-if {[string trim $setup_gaps] ne ""} {
-  puts $setup_gaps
-  error "unconstrained endpoints after placement"
-}
+check_constrained
 
 set report_name $::env(STAGE_NAME)
 source $::env(FLOW_DIR)/scripts/report_placed.tcl
