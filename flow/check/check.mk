@@ -1,16 +1,19 @@
 # ============================================================================
-# check.mk : settings check of the placed levels
+# check.mk : settings check and pictures of the placed levels
 # ============================================================================
 
 CHECK_TOOL ?= openroad -no_splash -threads 4 -exit
 
 ifeq ($(LEVEL),)
 
-.PHONY: check-lane check-top check-lane-turned
+.PHONY: check-lane check-top check-lane-turned pictures
 check-lane check-lane-turned:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_lane $(@:check-lane%=check%)
 check-top:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_top check
+pictures:
+	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_lane picture
+	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_top picture
 
 else
 
@@ -38,5 +41,13 @@ check-turned:
 	  echo "the settings check passed a turned bank"; exit 1; fi
 	@grep '^FAIL orientation' $(check_dir)/turned.log
 	@echo "settings check failed on the turned bank, as it must"
+
+# A picture of the placed level, 0.1 um a pixel for the lane and 0.4 um
+# for the top
+PICTURE_RESOLUTION ?= $(if $(filter dcmp_lane,$(LEVEL)),0.1,0.4)
+picture:
+	DEF=$(PLACED_DEF) PICTURE=build/$(LEVEL)/pnr/3_place.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen $(CHECK_TOOL) flow/scripts/picture.tcl > build/$(LEVEL)/pnr/logs/picture.log 2>&1
+	@echo "picture: build/$(LEVEL)/pnr/3_place.png"
 
 endif
