@@ -28,7 +28,7 @@ export TAP_DISTANCE      = 25
 # Pins on the north edge; the centre group spans this far either side
 export PIN_LAYER             = M5
 export PIN_LAYER_HORIZONTAL  = M4
-export PIN_MIN_DISTANCE      = 1
+export PIN_MIN_DISTANCE      = 2
 export PIN_CENTRE_HALF_WIDTH = 5
 export PIN_CORNER_AVOIDANCE  = 2
 

@@ -72,6 +72,17 @@ with_output_to_variable summary {
   report_worst_slack -min -digits 1
   report_design_area
 }
+set cell_count 0
+set flop_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cell_count
+  if {[string match SDF* [$master getName]]} {
+    incr flop_count
+  }
+}
+append summary "cells $cell_count, of which scan flops $flop_count, taps and macros left out\n"
 dict for {group slack_ps} $worst_by_clock {
   append summary [format "worst slack %-10s %8.1f ps\n" $group $slack_ps]
 }
