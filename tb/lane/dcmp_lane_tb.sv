@@ -506,6 +506,7 @@ module dcmp_lane_tb;
         bus_junk = 1'b1;
         stimulus.build_extension_block("extension edges and long runs");
         stimulus.build_random_block("random long sequences", PROFILE_LONG);
+        stimulus.build_format_block("stream ends after a match", FAULT_ENDS_AFTER_MATCH);
       end
 
       "stall": begin

@@ -37,6 +37,7 @@ package dcmp_lane_tb_pkg;
     FAULT_ENDS_IN_OFFSET,
     FAULT_ENDS_IN_LITERAL_EXTENSION,
     FAULT_ENDS_IN_MATCH_EXTENSION,
+    FAULT_ENDS_AFTER_MATCH,
     FAULT_SHORT_EXTENT,
     FAULT_EMPTY_STREAM
   } fault_t;
@@ -50,17 +51,9 @@ package dcmp_lane_tb_pkg;
   // every call site.
   class dcmp_lane_stimulus;
 
-    function new(int seed);
-      random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
-      void'(random_next());
-      extent_total = 0;
-      for (int index = 0; index < MAX_EXTENTS; index++)
-        extent_tag[index] = 8'h00;
-    endfunction
-
-    // ==========================================================================
+    // ========================================================================
     // Pseudo-random numbers
-    // ==========================================================================
+    // ========================================================================
 
     // Own generator, so that a run repeats from its seed whatever $urandom does
     logic [63:0] random_state;
@@ -82,9 +75,9 @@ package dcmp_lane_tb_pkg;
       return random_range(0, 99) < percent;
     endfunction
 
-    // ==========================================================================
+    // ========================================================================
     // CRC-32C
-    // ==========================================================================
+    // ========================================================================
 
     function logic [31:0] crc_byte(logic [31:0] crc, logic [7:0] value);
       crc = crc ^ {24'd0, value};
@@ -93,9 +86,9 @@ package dcmp_lane_tb_pkg;
       return crc;
     endfunction
 
-    // ==========================================================================
+    // ========================================================================
     // Extents and expected blocks
-    // ==========================================================================
+    // ========================================================================
 
     logic [7:0]  extent_bytes  [MAX_EXTENTS][BLOCK_BYTES];
     logic [7:0]  expect_bytes  [MAX_EXTENTS][BLOCK_BYTES];
@@ -118,6 +111,14 @@ package dcmp_lane_tb_pkg;
     int gen_produced;
     int gen_stream;
 
+    function new(int seed);
+      random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'hD1B54A32D192ED03);
+      void'(random_next());
+      extent_total = 0;
+      for (int index = 0; index < MAX_EXTENTS; index++)
+        extent_tag[index] = 8'h00;
+    endfunction
+
     function int extent_lines(int extent);
       if (extent_abort[extent])
         return 1;
@@ -131,9 +132,9 @@ package dcmp_lane_tb_pkg;
       $finish;
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Stream and output bytes
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     function void put_stream(logic [7:0] value);
       if (gen_stream >= STREAM_LIMIT)
@@ -192,9 +193,9 @@ package dcmp_lane_tb_pkg;
       sequence_count[gen_extent]           = count + 1;
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Sequences
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     function void add_sequence(int literals, int match_length, int offset);
       if (match_length < 4 || offset < 1 || offset > 4095 || offset > gen_produced + literals
@@ -220,9 +221,9 @@ package dcmp_lane_tb_pkg;
       record_sequence(literals, 0, 0);
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Random choices
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     function int pick_literals(int profile);
       int roll;
@@ -303,9 +304,9 @@ package dcmp_lane_tb_pkg;
       end
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Extent framing
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     function void begin_extent(string label);
       logic [7:0] tag;
@@ -373,9 +374,9 @@ package dcmp_lane_tb_pkg;
         put_stream(8'(random_next()));
     endfunction
 
-    // ==========================================================================
+    // ========================================================================
     // Block builders
-    // ==========================================================================
+    // ========================================================================
 
     function void build_random_block(string label, int profile);
       int last_literals;
@@ -453,9 +454,9 @@ package dcmp_lane_tb_pkg;
       expect_status[gen_extent] = STATUS_ABORT;
     endfunction
 
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
     // Format errors
-    // --------------------------------------------------------------------------
+    // ------------------------------------------------------------------------
 
     // Literals and offset of a sequence whose match is then refused
     function void put_refused_match(int literals, int match_length, int offset);
@@ -555,10 +556,10 @@ package dcmp_lane_tb_pkg;
 
         FAULT_ENDS_IN_LITERALS: begin
           add_random_sequences(random_range(2000, 4000), PROFILE_MIXED);
-          align_stream(9, 0);
+          align_stream(4, 0);
           put_token(20, 4);
           put_extension(20 - 15);
-          put_literals(7, 1'b1);
+          put_literals(2, 1'b1);
         end
 
         FAULT_ENDS_IN_OFFSET: begin
@@ -582,6 +583,18 @@ package dcmp_lane_tb_pkg;
           align_stream(11, 0);
           put_refused_match(2, 19 + 255 * 8 + 1, 2);
           gen_stream = gen_stream - 3;
+        end
+
+        // A whole sequence, then the stream ends with no literal-only one
+        FAULT_ENDS_AFTER_MATCH: begin
+          add_random_sequences(random_range(3000, 6000), PROFILE_MIXED);
+          align_stream(6, 31);
+          put_token(0, 19 + 255 * 2 + 7);
+          put_stream(8'h01);
+          put_stream(8'h00);
+          put_extension(255 * 2 + 7);
+          for (int index = 0; index < 19 + 255 * 2 + 7; index++)
+            put_output(expect_bytes[gen_extent][gen_produced - 1], 1'b1);
         end
 
         FAULT_SHORT_EXTENT: begin
