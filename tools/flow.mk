@@ -19,13 +19,18 @@ ifeq ($(LEVEL),)
 MAKEOVERRIDES :=
 flow_make = $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(1) $(2) $(3)
 
-.PHONY: lane-floorplan lane-scan lane-place lane-views top-floorplan top-scan top-place
-lane-floorplan lane-scan lane-place lane-views:
+.PHONY: lane-floorplan lane-scan lane-place lane-views lane-run
+.PHONY: top-floorplan top-scan top-place top-run
+lane-floorplan lane-scan lane-place lane-views lane-run:
 	@$(call flow_make,dcmp_lane,$(@:lane-%=%),$(LANE_FLOW_ARGS))
-top-floorplan top-scan top-place:
+top-floorplan top-scan top-place top-run:
 	@$(call flow_make,dcmp_top,$(@:top-%=%),$(TOP_FLOW_ARGS))
 
 top-floorplan top-scan top-place: lane-views
+
+# lane-run and top-run open a saved stage with the level's settings and run
+# a script of one's own on it, for a look at a stage: RUN_SCRIPT=file and
+# RUN_STAGE=3_place in the level's FLOW_ARGS.
 
 else
 
@@ -141,5 +146,14 @@ $(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/views.sig
 
 $(RESULTS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/views.sig $(RESULTS_DIR)/views.sdc
 	$(call run_stage,4_view_$*,3_place,flow/scripts/write_views.tcl,VIEW_KIND=liberty CORNER=$* STAGE_SDC=$(RESULTS_DIR)/views.sdc)
+
+# ----------------------------------------------------------------------------
+# A script of one's own on a saved stage
+# ----------------------------------------------------------------------------
+
+RUN_STAGE ?= 3_place
+.PHONY: run
+run:
+	STAGE_NAME=$(RUN_STAGE)_run STAGE_INPUT=$(RESULTS_DIR)/$(RUN_STAGE).odb $(PNR_TOOL) -exit $(RUN_SCRIPT)
 
 endif
