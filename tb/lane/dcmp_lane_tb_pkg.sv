@@ -425,8 +425,9 @@ package dcmp_lane_tb_pkg;
       finish_valid_extent(1'b1);
     endfunction
 
-    // Extension edges: 15, 270 and 525 literals, matches of 19, 274 and 4,000
-    // bytes, offset 4,095 and a whole-history offset.
+    // Extension edges: runs of 15, 270, 525 and 2,313 literals, matches of
+    // 19, 274 and 1,294 bytes, offset 4,095, a whole-history offset, and a
+    // one-literal last sequence right after a match extension.
     function void build_extension_block(string label);
       begin_extent(label);
       add_sequence(15, 19, 15);
@@ -436,8 +437,9 @@ package dcmp_lane_tb_pkg;
       add_sequence(2, 19 + 255 * 5, 2);
       add_sequence(0, 23, 4095);
       add_sequence(15 + 255 * 9 + 3, 40, 4095);
-      add_random_sequences(BLOCK_BYTES - 30, PROFILE_LONG);
-      add_last_sequence(30);
+      add_random_sequences(BLOCK_BYTES - 301, PROFILE_LONG);
+      add_sequence(0, 300, 5);
+      add_last_sequence(1);
       finish_valid_extent(1'b1);
     endfunction
 
