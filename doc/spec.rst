@@ -157,8 +157,20 @@ A stream is a format error when any of the following holds:
 
 The offset check against the bytes produced is made before any byte of the
 match is output, so history left from an earlier block never leaves the lane.
-After a format error the lane outputs zero bytes up to 8,192 and the block's
-status is format error. A format error takes precedence over a CRC mismatch.
+A literal run is checked as a whole before its first byte: all its literals
+must be in the stream and must not pass 8,192 bytes. A match is checked the
+same way: its offset and extension bytes must be in the stream, the offset
+must be valid and the match must not pass 8,192 bytes. Every literal run or
+match that passed its checks is output in full, the failing one outputs
+nothing, and zero bytes follow up to 8,192. The block's status is then
+format error, which takes precedence over a CRC mismatch.
+
+The end of the stream is judged as follows. The stream must end right after
+the literals of a sequence. A stream that ends right after a match, where a
+token should follow, is a format error even when 8,192 bytes were produced.
+The low nibble of the last sequence's token is ignored, and a last token with
+a literal count of 0 is a valid end. An extent of exactly 4 bytes has an
+empty stream, and gives a format error with 8,192 zero bytes.
 
 3.2 Commands and fragments
 --------------------------
