@@ -23,7 +23,6 @@ proc net_driver {net} {
 # through clock gates, buffers and inverters.
 proc clock_port {net} {
   global clock_port_of
-  set start $net
   set path {}
   while {$net ne "NULL"} {
     set name [$net getName]
