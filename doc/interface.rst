@@ -1,0 +1,406 @@
+.. ============================================================================
+.. interface.rst : ports, registers and ordering rules
+.. ============================================================================
+
+=====================
+Kereru-DCMP interface
+=====================
+
+1 Top-level ports
+=================
+
+The block has three clock domains and five interfaces. Bytes are little
+endian everywhere: byte 0 of a beat, line or word is in bits 7:0. The ports
+of ``dcmp_top`` are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 12 57
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.0 ns
+   * - ``clk_flash``
+     - in
+     - 1
+     -
+     - flash back-end clock, 1.25 ns, asynchronous
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - fabric clock, 4.0 ns, asynchronous
+   * - ``rst_core_n``
+     - in
+     - 1
+     - clk_core
+     - core reset, active low, synchronous
+   * - ``rst_flash_n``
+     - in
+     - 1
+     - clk_flash
+     - ingress reset, active low, synchronous
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - clk_fab
+     - register reset, active low, synchronous
+   * - ``fin_tvalid``
+     - in
+     - 1
+     - clk_flash
+     - ingress beat valid
+   * - ``fin_tready``
+     - out
+     - 1
+     - clk_flash
+     - ingress ready; low while ``rst_flash_n`` is low and until a flush
+       completes
+   * - ``fin_tdata``
+     - in
+     - 128
+     - clk_flash
+     - 16 bytes of the fragment
+   * - ``fin_tkeep``
+     - in
+     - 16
+     - clk_flash
+     - byte enables; all ones except on the last beat, contiguous from
+       byte 0
+   * - ``fin_tlast``
+     - in
+     - 1
+     - clk_flash
+     - last beat of the fragment
+   * - ``fin_tid``
+     - in
+     - 8
+     - clk_flash
+     - command tag
+   * - ``fin_tuser``
+     - in
+     - 13
+     - clk_flash
+     - byte offset of the fragment's first byte, constant in the packet
+   * - ``cmd_valid``
+     - in
+     - 1
+     - clk_core
+     - command valid
+   * - ``cmd_ready``
+     - out
+     - 1
+     - clk_core
+     - command ready; low while the core logic is in reset
+   * - ``cmd_data``
+     - in
+     - 64
+     - clk_core
+     - tag in 7:0, extent length in 21:8, others reserved
+   * - ``hst_tvalid``
+     - out
+     - 1
+     - clk_core
+     - host beat valid; low while the core logic is in reset
+   * - ``hst_tready``
+     - in
+     - 1
+     - clk_core
+     - host ready
+   * - ``hst_tdata``
+     - out
+     - 256
+     - clk_core
+     - 32 bytes of the block
+   * - ``hst_tlast``
+     - out
+     - 1
+     - clk_core
+     - beat 256 of a block
+   * - ``hst_tid``
+     - out
+     - 8
+     - clk_core
+     - tag of the block
+   * - ``hst_tuser``
+     - out
+     - 2
+     - clk_core
+     - status on the last beat, 0 on the others
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - clk_fab
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - clk_fab
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - clk_fab
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - clk_fab
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - clk_fab
+     - transfer size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - clk_fab
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - clk_fab
+     - previous transfer done
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - clk_fab
+     - always high (zero wait states), high in reset
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - clk_fab
+     - read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - clk_fab
+     - always OKAY (0)
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 64
+     -
+     - chain inputs; bits 12k+11 to 12k go to lane k, bits 63 to 48 are
+       the top's own chains
+   * - ``scan_out``
+     - out
+     - 64
+     -
+     - chain outputs, split as ``scan_in``
+
+2 Lane ports
+============
+
+The ports of ``dcmp_lane`` are listed in the following table. All are timed
+on the lane's ``clk_core``. The lane registers every input at its pins and
+drives every output from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 7 67
+
+   * - Port
+     - Dir
+     - Bits
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     - the lane's clock port
+   * - ``rst_core_n``
+     - in
+     - 1
+     - from the top's core reset pipeline, synchronous
+   * - ``rbus_valid``
+     - in
+     - 1
+     - a line for this lane
+   * - ``rbus_first``
+     - in
+     - 1
+     - line 0 of an extent
+   * - ``rbus_last``
+     - in
+     - 1
+     - the extent's last line
+   * - ``rbus_abort``
+     - in
+     - 1
+     - the extent was aborted; with first and last on its only line
+   * - ``rbus_tag``
+     - in
+     - 8
+     - tag, on every line
+   * - ``rbus_length``
+     - in
+     - 14
+     - extent length in bytes, on every line
+   * - ``rbus_data``
+     - in
+     - 256
+     - 32 bytes of the extent
+   * - ``rbus_credit``
+     - out
+     - 1
+     - one pulse for each line taken from the input FIFO
+   * - ``lout_valid``
+     - out
+     - 1
+     - an output word; sent only while the lane holds a credit
+   * - ``lout_last``
+     - out
+     - 1
+     - word 1,023 of the block
+   * - ``lout_tag``
+     - out
+     - 8
+     - tag, on every word
+   * - ``lout_status``
+     - out
+     - 2
+     - status with ``lout_last``, else 0
+   * - ``lout_data``
+     - out
+     - 64
+     - 8 bytes of the expanded block
+   * - ``lout_credit``
+     - in
+     - 1
+     - one pulse for each word the packer has freed; 12 after reset
+   * - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in/out
+     - 25
+     - scan
+
+The parameter ``OUT_FIFO_DEPTH`` (8 to 24) sets the output FIFO depth.
+
+3 Transfers
+===========
+
+3.1 Commands
+------------
+
+A command is taken in a cycle with ``cmd_valid`` and ``cmd_ready`` high.
+``cmd_ready`` is high while a slot is free, no slot holds the same tag and
+the core logic is out of reset. A command whose tag is still held by a slot
+waits until that slot is released. A length of 0 or above 8,192 is taken as
+8,192. The read scheduler never sends either.
+
+3.2 Ingress
+-----------
+
+A beat is taken in a cycle with ``fin_tvalid`` and ``fin_tready`` high. The
+scheduler sends a fragment only after its command was accepted. A fragment
+may follow another of any tag on the next cycle, and fragments of several
+extents may alternate at packet boundaries.
+
+3.3 Host egress
+---------------
+
+A beat is sent in a cycle with ``hst_tvalid`` and ``hst_tready`` high.
+``hst_tvalid``, once high, stays high with its beat unchanged until it is
+taken. Each block is 256 beats with ``hst_tlast`` on the 256th.
+
+4 Where requests meet
+=====================
+
+The outcome wherever two requests meet on one address or resource is listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - a bank written by the line writer and read by dispatch in one cycle
+     - the two never reach the bank together: one waits a cycle. Dispatch
+       reads only lines of complete extents, and the line writer writes only
+       lines of open extents, so they never meet on one line
+   * - a merge read of a line that a write in flight has not reached yet
+     - the merge takes the newer data (or waits for the write), so the line
+       holds the bytes of both fragments
+   * - two fragments on one line (one ends, the next starts inside it)
+     - both fragments' bytes are kept, in any arrival order, also with
+       fragments of other extents in between
+   * - the same byte written by two fragments
+     - the byte count passes the length and the extent completes with
+       ingress abort (the back end never sends overlapping fragments)
+   * - a fragment whose tag has no open command
+     - dropped up to its last beat and counted once as unknown
+   * - a fragment with a byte at or past the extent's length
+     - dropped from that beat, counted once as excess, extent completes with
+       ingress abort
+   * - a fragment of a tag whose extent has completed
+     - dropped and counted as unknown, until a new command with that tag is
+       accepted
+   * - a command with a tag that a slot still holds
+     - waits with ``cmd_ready`` low until that slot is released
+   * - all eight slots in use
+     - ``cmd_ready`` low until dispatch releases a slot
+   * - host back-pressure (``hst_tready`` low)
+     - the packer holds its beat; the lanes stop when their credits run out,
+       then dispatch, then ingress; nothing is lost
+   * - several lanes with a full beat
+     - served round robin, one beat a cycle
+   * - several complete extents and one free lane
+     - the oldest command goes first
+
+5 Resets
+========
+
+5.1 Each reset alone
+--------------------
+
+The effect of each reset alone is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - During reset
+     - After release
+   * - ``rst_fab_n``
+     - registers at their defaults, ``ahb_hreadyout`` high, no access
+       taken; traffic runs
+     - an access in the first cycle is served
+   * - ``rst_core_n``
+     - ``fin_tready`` low from before the core logic is in reset;
+       ``cmd_ready`` and ``hst_tvalid`` low; every open extent and partly
+       sent block is lost, with no further host beats
+     - a command offered in the first cycle with ``cmd_ready`` high is
+       taken; ``fin_tready`` rises once the ingress flush has completed
+   * - ``rst_flash_n``
+     - ``fin_tready`` low in every cycle that ``rst_flash_n`` is low; every
+       open extent that is not complete completes with ingress abort and
+       leaves as 256 beats of zeros with status 3
+     - a beat offered in the first cycle with ``fin_tready`` high is
+       taken; it must start a new packet
+
+5.2 Integration rules
+---------------------
+
+After ``rst_core_n``, the read scheduler, the flash back end and the host
+DMA treat every outstanding tag as lost, and the back end is reset or
+drained before those tags are used again. After an ingress abort, the back
+end delivers or cancels every fragment of the old extent before the tag is
+reused. After ``rst_flash_n``, the back end starts with a new packet.
+
+6 Registers
+===========
+
+The register map is given in section 6.1 below.
