@@ -403,4 +403,76 @@ reused. After ``rst_flash_n``, the back end starts with a new packet.
 6 Registers
 ===========
 
-The register map is given in section 6.1 below.
+The registers sit behind an AHB-Lite slave on clk_fab with no wait states.
+Every access ends with OKAY. Addresses are byte addresses of 32-bit words,
+and a byte or halfword read returns the whole word. Unmapped addresses read
+0, and writes to read-only registers are ignored. The registers are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44434D50
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0: write 1 to clear every counter; clears itself
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bits 7:0 slots in use, bits 11:8 lanes busy, bit 12 ingress flush
+       in progress
+   * - 0x00C
+     - ``SCRATCH``
+     - RW
+     - 0
+     - free for software
+   * - 0x010
+     - ``BLOCKS_OK``
+     - RO
+     - 0
+     - blocks sent with status ok
+   * - 0x014
+     - ``BLOCKS_CRC``
+     - RO
+     - 0
+     - blocks sent with status CRC mismatch
+   * - 0x018
+     - ``BLOCKS_FORMAT``
+     - RO
+     - 0
+     - blocks sent with status format error
+   * - 0x01C
+     - ``BLOCKS_ABORT``
+     - RO
+     - 0
+     - blocks sent with status ingress abort
+   * - 0x020
+     - ``DROP_UNKNOWN``
+     - RO
+     - 0
+     - fragments dropped for a tag with no open command
+   * - 0x024
+     - ``DROP_EXCESS``
+     - RO
+     - 0
+     - fragments dropped for bytes past their extent's length
+
+The counters are 32 bits wide and stop at all ones. They are kept in
+clk_core, reset by ``rst_core_n``, and mirrored into clk_fab continuously by
+a request and acknowledge handshake, so a read never waits on another clock
+and returns a value at most a few clk_fab cycles old. A counter clear crosses
+into clk_core by the same kind of handshake. ``rst_fab_n`` returns ``CTRL``
+and ``SCRATCH`` to 0 and leaves the counters in clk_core as they are.
