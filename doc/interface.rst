@@ -299,6 +299,13 @@ the core logic is out of reset. A command whose tag is still held by a slot
 waits until that slot is released. A length of 0 or above 8,192 is taken as
 8,192. The read scheduler never sends either.
 
+``cmd_ready`` is computed from the command offered in the previous cycle,
+because the 450 ps budgets leave no time for the tag compare in one cycle.
+It therefore rises at the earliest in the cycle after ``cmd_valid`` rises,
+and is low for one cycle after every accepted command. As valid and ready
+require, ``cmd_data`` stays unchanged while ``cmd_valid`` is high and
+``cmd_ready`` is low.
+
 3.2 Ingress
 -----------
 
