@@ -60,5 +60,6 @@ export PLACE_DENSITY      = 0.62
 export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
 export REPORT_PATH_COUNT  = 20
+export REPORT_SKIP_FROM   = scan_en
 export SCAN_MAX_CHAIN     = 600
 export SCAN_FIRST_STAGE   = *stage1*

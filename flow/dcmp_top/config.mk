@@ -72,12 +72,13 @@ export MAX_ROUTING_LAYER     = M7
 # Placement and scan
 # ============================================================================
 
-export PLACE_DENSITY     = 0.55
-export PLACE_MAX_FANOUT  = 24
+export PLACE_DENSITY      = 0.55
+export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
-export REPORT_PATH_COUNT = 20
-export SCAN_MAX_CHAIN    = 600
-export SCAN_FIRST_STAGE  = *stage1*
+export REPORT_PATH_COUNT  = 20
+export REPORT_SKIP_FROM   = scan_en
+export SCAN_MAX_CHAIN     = 600
+export SCAN_FIRST_STAGE   = *stage1*
 
 # Each of the top's own chains in the clock domain that the constraints give
 # its port; bits 47:0 are the lanes' chains

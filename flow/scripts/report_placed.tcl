@@ -15,9 +15,18 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > ${stage_reports}_h
 
 # One line a path: slack, cells between launch and capture (buffers among
 # them), the distance between its ends and its two ends. The JSON form of
-# the path report is read line by line.
+# the path report is read line by line. Paths from the ports named in
+# REPORT_SKIP_FROM (scan_en, a static input in functional mode, which the
+# flow's constraints leave free) are cut for this list alone, so that they
+# do not hide the logic's own paths. The summary below still counts them.
+foreach port $::env(REPORT_SKIP_FROM) {
+  set_false_path -from [get_ports $port]
+}
 with_output_to_variable paths_json {
   report_checks -path_delay max -group_path_count $::env(REPORT_PATH_COUNT) -format json
+}
+foreach port $::env(REPORT_SKIP_FROM) {
+  unset_path_exceptions -from [get_ports $port]
 }
 set path_lines {}
 set worst_by_clock {}
@@ -84,7 +93,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 append summary "cells $cell_count, of which scan flops $flop_count, taps and macros left out\n"
 dict for {group slack_ps} $worst_by_clock {
-  append summary [format "worst slack %-10s %8.1f ps\n" $group $slack_ps]
+  append summary [format "worst slack %-10s %8.1f ps, paths from %s left out\n" $group $slack_ps $::env(REPORT_SKIP_FROM)]
 }
 set summary_file [open ${stage_reports}_summary.rpt w]
 puts $summary_file $summary
