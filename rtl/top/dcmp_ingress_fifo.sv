@@ -3,6 +3,8 @@
 // ============================================================================
 
 module dcmp_ingress_fifo (
+  input  logic           scan_en,
+
   input  logic           clk_flash,
   input  logic           flash_rst_n,
   input  logic           flash_core_rst_n,
@@ -175,9 +177,23 @@ module dcmp_ingress_fifo (
     write_ready   <= run_next & ~full_next;
   end
 
-  always_ff @(posedge clk_flash) begin
-    if (store)
-      storage[write_ptr[3:0]] <= {fin_tuser, fin_tid, fin_tlast, fin_tkeep, fin_tdata};
+  // Storage, one clock gate per entry
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic                  entry_clk;
+    logic [BEAT_WIDTH-1:0] entry_beat;
+
+    dcmp_clock_gate u_gate (
+      .clk         (clk_flash),
+      .enable      (store && (write_ptr[3:0] == 4'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_beat <= {fin_tuser, fin_tid, fin_tlast, fin_tkeep, fin_tdata};
+    end
+
+    assign storage[entry] = entry_beat;
   end
 
   // ==========================================================================
@@ -254,9 +270,17 @@ module dcmp_ingress_fifo (
   end
 
   // Output beat
-  always_ff @(posedge clk_core) begin
-    if (read_load)
-      out_beat <= storage[read_ptr[3:0]];
+  logic out_clk;
+
+  dcmp_clock_gate u_out_gate (
+    .clk         (clk_core),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_beat <= storage[read_ptr[3:0]];
   end
 
   assign ing_valid  = out_valid;
