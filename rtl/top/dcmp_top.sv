@@ -125,6 +125,7 @@ module dcmp_top (
   );
 
   dcmp_ingress_fifo u_ingress (
+    .scan_en          (scan_en),
     .clk_flash        (clk_flash),
     .flash_rst_n      (rst_flash_n),
     .flash_core_rst_n (flash_core_rst_n),
