@@ -20,15 +20,16 @@ module dcmp_top_tb;
   localparam bit [11:0] REG_COUNT_OK    = 12'h010;
   localparam bit [11:0] REG_COUNT_CRC   = 12'h014;
   localparam bit [11:0] REG_COUNT_FMT   = 12'h018;
-  localparam bit [11:0] REG_COUNT_ABORT = 12'h01C;
+  localparam bit [11:0] REG_COUNT_ABORT  = 12'h01C;
   localparam bit [11:0] REG_DROP_UNKNOWN = 12'h020;
-  localparam bit [11:0] REG_DROP_EXCESS = 12'h024;
+  localparam bit [11:0] REG_DROP_EXCESS  = 12'h024;
   localparam bit [11:0] REG_UNMAPPED    = 12'hFF0;
 
-  localparam bit [31:0] ID_VALUE        = 32'h0000_0000;
+  localparam bit [31:0] ID_VALUE        = 32'h4443_4D50;
   localparam bit [31:0] CTRL_DEFAULT    = 32'h0000_0000;
+  localparam bit [31:0] CTRL_CLEAR      = 32'h0000_0001;
   localparam bit [31:0] SCRATCH_DEFAULT = 32'h0000_0000;
-  localparam int        COUNTER_BITS    = 32;
+  localparam bit [31:0] STATUS_IDLE     = 32'h0000_0000;
 
   // ==========================================================================
   // Clocks
@@ -450,22 +451,21 @@ module dcmp_top_tb;
       rst_core_n <= 1'b1;
 
       // next command
-      if (command_current == null)
+      // data holds while a command waits
+      if (command_current == null) begin
         if (command_queue.size() > 0 && command_may_issue(command_queue[0])) begin
           command_current = command_queue.pop_front();
           if (!command_current.from_case)
             command_current.command_length = command_current.length;
           issued_commands.push_back(command_current);
           tag_owner[command_current.tag] = command_current;
+          cmd_data <= {command_noise ? {rng.next(), 10'(rng.next())} : 42'd0,
+                       14'(command_current.command_length), command_current.tag};
         end
-      cmd_valid <= (command_current != null);
-      if (command_current != null) begin
-        cmd_data <= {42'd0, 14'(command_current.command_length), command_current.tag};
-        if (command_noise)
-          cmd_data[63:22] <= {rng.next(), 10'(rng.next())};
+        else if (command_noise)
+          cmd_data <= {rng.next(), rng.next()};
       end
-      else if (command_noise)
-        cmd_data <= {rng.next(), rng.next()};
+      cmd_valid <= (command_current != null);
       if (core_release_check) begin
         core_release_check = 0;
         if (command_current == null)
@@ -721,18 +721,21 @@ module dcmp_top_tb;
 
   // Each task starts in a clk_fab cycle and ends 0.2 ns after an edge
   task automatic ahb_transfer(input bit [11:0] address, input bit write,
-                              input bit [31:0] write_value, output bit [31:0] read_value);
+                              input bit [31:0] write_value, output bit [31:0] read_value,
+                              input bit [2:0] size = 3'b010);
     ahb_hsel   = 1'b1;
     ahb_htrans = 2'b10;
     ahb_haddr  = address;
     ahb_hwrite = write;
-    ahb_hsize  = 3'b010;
+    ahb_hsize  = size;
     do
       fab_cycle();
     while (!fab_hreadyout);
     ahb_hsel   = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
+    ahb_haddr  = 12'(rng.next());
+    ahb_hsize  = 3'b010;
     if (write)
       ahb_hwdata = write_value;
     do
@@ -798,7 +801,7 @@ module dcmp_top_tb;
     read_counters(values);
     for (int index = 0; index < 6; index++) begin
       bit [31:0] delta;
-      delta = (values[index] - counter_base[index]) & ((COUNTER_BITS >= 32) ? 32'hFFFF_FFFF : ((32'd1 << COUNTER_BITS) - 1));
+      delta = values[index] - counter_base[index];
       if (delta != 32'(expected[index]))
         fail($sformatf("%s: counter %s is %0d, expected %0d", where, names[index], delta, expected[index]));
       else
@@ -814,18 +817,76 @@ module dcmp_top_tb;
     model_drop_excess = 0;
   endtask
 
+  // Constant, unmapped, read-only and scratch behaviour of the map
   task automatic check_identity();
     bit [31:0] value;
+    bit [31:0] unused;
+
     ahb_read(REG_ID, value);
     if (value != ID_VALUE)
       fail($sformatf("ID reads %08h, expected %08h", value, ID_VALUE));
+    ahb_transfer(REG_ID + 12'd1, 1'b0, 32'd0, value, 3'b000);
+    if (value != ID_VALUE)
+      fail($sformatf("byte read of ID reads %08h, expected the whole word %08h", value, ID_VALUE));
+    ahb_transfer(REG_ID + 12'd2, 1'b0, 32'd0, value, 3'b001);
+    if (value != ID_VALUE)
+      fail($sformatf("halfword read of ID reads %08h, expected the whole word %08h", value, ID_VALUE));
+    ahb_write(REG_ID, ~ID_VALUE);
+    ahb_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %08h after a write", value));
     ahb_read(REG_UNMAPPED, value);
     if (value != 32'd0)
       fail($sformatf("unmapped address reads %08h", value));
+    ahb_read(REG_CTRL, value);
+    if (value != CTRL_DEFAULT)
+      fail($sformatf("CTRL reads %08h, default %08h", value, CTRL_DEFAULT));
     ahb_write(REG_SCRATCH, 32'h5A5A_1234);
     ahb_read(REG_SCRATCH, value);
     if (value != 32'h5A5A_1234)
       fail($sformatf("SCRATCH reads %08h after a write of 5a5a1234", value));
+    ahb_write(REG_SCRATCH, 32'hA5A5_EDCB);
+    ahb_read(REG_SCRATCH, value);
+    if (value != 32'hA5A5_EDCB)
+      fail($sformatf("SCRATCH reads %08h after a write of a5a5edcb", value));
+    ahb_transfer(REG_UNMAPPED, 1'b1, 32'hFFFF_FFFF, unused);
+  endtask
+
+  // STATUS once the traffic has drained, and while blocks are in flight
+  task automatic check_status_idle(string where);
+    bit [31:0] value;
+    repeat (16) fab_cycle();
+    ahb_read(REG_STATUS, value);
+    if (value != STATUS_IDLE)
+      fail($sformatf("%s: STATUS reads %08h with no traffic", where, value));
+  endtask
+
+  task automatic check_status_busy(string where);
+    bit [31:0] value;
+    ahb_read(REG_STATUS, value);
+    $display("INFO %s: STATUS %08h in traffic", where, value);
+    if (value[7:0] == 8'd0 || value[11:8] == 4'd0)
+      fail($sformatf("%s: STATUS reads %08h while slots and lanes are busy", where, value));
+  endtask
+
+  // Clear by CTRL, which clears itself; the counters must read 0 after it
+  task automatic check_counter_clear(string where);
+    bit [31:0] values [6];
+    bit [31:0] value;
+    ahb_write(REG_CTRL, CTRL_CLEAR);
+    repeat (16) fab_cycle();
+    ahb_read(REG_CTRL, value);
+    if (value != CTRL_DEFAULT)
+      fail($sformatf("%s: CTRL reads %08h after a counter clear", where, value));
+    read_counters(values);
+    foreach (values[index])
+      if (values[index] != 32'd0)
+        fail($sformatf("%s: counter at %03h reads %0d after a clear", where, REG_COUNT_OK + 12'(4 * index),
+                       values[index]));
+    counter_base = '{0, 0, 0, 0, 0, 0};
+    model_status_count = '{0, 0, 0, 0};
+    model_drop_unknown = 0;
+    model_drop_excess = 0;
   endtask
 
   // ==========================================================================
@@ -986,8 +1047,10 @@ module dcmp_top_tb;
     end
     $display("INFO workload: 64 blocks, ratio %0.2f, %0.1f output bytes per sequence",
              64.0 * BLOCK_BYTES / real'(stream_bytes), 64.0 * BLOCK_BYTES / real'(sequences));
-    queue_traffic(items, 4, 256, 2048, 0);
     snapshot_counters();
+    queue_traffic(items, 4, 256, 2048, 0);
+    wait_blocks_started(items, 8);
+    check_status_busy("workload");
     wait_traffic_done("workload");
 
     // window while all four lanes are busy
@@ -1276,7 +1339,6 @@ module dcmp_top_tb;
     for (int index = 0; index < 12; index++)
       items.push_back(new_extent(8'(8'h80 + index), profile));
     snapshot_counters();
-    check_identity();
     ahb_write(REG_SCRATCH, 32'hC0DE_0001);
     queue_traffic(items, 4, 256, 2048, 0);
     wait_blocks_started(items, 3);
@@ -1310,6 +1372,7 @@ module dcmp_top_tb;
 
     wait_traffic_done("reset_fab");
     check_counters("reset_fab");
+    check_counter_clear("reset_fab");
   endtask
 
   // ==========================================================================
@@ -1536,6 +1599,7 @@ module dcmp_top_tb;
     host_started = 1;
     repeat (20) @(posedge clk_core);
     last_progress_time = $realtime;
+    check_identity();
 
     case (test_name)
       "workload":     run_workload();
@@ -1568,6 +1632,7 @@ module dcmp_top_tb;
       end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
+    check_status_idle(test_name);
     finish_run();
   end
 
