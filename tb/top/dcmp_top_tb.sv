@@ -4,10 +4,10 @@
 
 module dcmp_top_tb;
 
-  import dcmp_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import dcmp_tb_pkg::*;
 
   // ==========================================================================
   // Register map
@@ -159,6 +159,7 @@ module dcmp_top_tb;
   longint        beat_cycles [$];
 
   // expected counter values since the last counter snapshot
+  bit [31:0]     counter_base [6];
   int            model_status_count [4];
   int            model_drop_unknown = 0;
   int            model_drop_excess  = 0;
@@ -224,6 +225,7 @@ module dcmp_top_tb;
   endfunction
 
   function automatic void finish_run();
+    $display("INFO run %s ended at %0t, core cycle %0d", test_name, $realtime, core_cycle);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -769,8 +771,6 @@ module dcmp_top_tb;
   // ==========================================================================
   // Register checks
   // ==========================================================================
-
-  bit [31:0] counter_base [6];
 
   task automatic read_counters(output bit [31:0] values [6]);
     ahb_read(REG_COUNT_OK, values[0]);
