@@ -43,8 +43,9 @@ module dcmp_ingress_fifo (
   // Read side request (clk_core, read_state):
   //   RUN   00  reads; any flush cause moves to REQ
   //   REQ   01  read_req high, reading stopped; waits for write_ack
-  //   CLEAR 11  read pointer cleared; held while a cause remains and for
-  //             two cycles, so the new pointer settles before the release
+  //   CLEAR 11  read pointer cleared; held while a cause remains and for at
+  //             least three cycles, so the new pointer settles before the
+  //             release
   //   REL   10  read_req low; waits for write_ack low, then RUN.  A new
   //             cause goes straight back to REQ
   // A cause is a core reset anywhere in its pipeline, rst_flash_n seen in
