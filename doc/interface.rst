@@ -398,6 +398,15 @@ The effect of each reset alone is listed in the following table.
      - a beat offered in the first cycle with ``fin_tready`` high is
        taken; it must start a new packet
 
+At power-up, ``rst_core_n`` and ``rst_flash_n`` must be low together for at
+least 10 clk_flash cycles, so that the ingress flush handshake starts from a
+known state in both domains. ``fin_tready`` rises only when the flush
+handshake has completed, about 17 clk_flash cycles after a short
+``rst_flash_n``; a beat offered in the first cycle after release waits for it
+and is then taken. ``flash_abort`` reaches the tracker 3 to 4 clk_core cycles
+after ``rst_flash_n`` falls. Two ``rst_flash_n`` pulses less than 3 clk_flash
+cycles apart count as one.
+
 5.2 Integration rules
 ---------------------
 
