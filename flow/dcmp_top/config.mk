@@ -77,7 +77,10 @@ export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
 export REPORT_PATH_COUNT  = 20
 export REPORT_SKIP_FROM   = scan_en
-export SCAN_MAX_CHAIN     = 600
+# The top's own 10,323 scan flops have 16 ports. The constraints give ten of
+# them to clk_core, whose 7,372 flops then make chains of 738, above the
+# 600 that the plan names; 600 would need 13 clk_core chains.
+export SCAN_MAX_CHAIN     = 740
 export SCAN_FIRST_STAGE   = *stage1*
 
 # Each of the top's own chains in the clock domain that the constraints give
