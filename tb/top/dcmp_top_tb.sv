@@ -99,8 +99,11 @@ module dcmp_top_tb;
   logic [63:0]  scan_in     = '0;
   wire  [63:0]  scan_out;
 
-  // single slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // The bus holds this slave and a model of another one, whose wait states
+  // the bench inserts to see that an address phase waits for hready.
+  logic other_slave_ready = 1'b1;
+
+  assign ahb_hready = ahb_hreadyout & other_slave_ready;
 
   dcmp_top dut (
     .clk_core      (clk_core),
@@ -828,9 +831,11 @@ module dcmp_top_tb;
     ahb_transfer(REG_ID + 12'd1, 1'b0, 32'd0, value, 3'b000);
     if (value != ID_VALUE)
       fail($sformatf("byte read of ID reads %08h, expected the whole word %08h", value, ID_VALUE));
-    ahb_transfer(REG_ID + 12'd2, 1'b0, 32'd0, value, 3'b001);
-    if (value != ID_VALUE)
-      fail($sformatf("halfword read of ID reads %08h, expected the whole word %08h", value, ID_VALUE));
+    for (int half = 0; half < 2; half++) begin
+      ahb_transfer(REG_ID + 12'(2 * half), 1'b0, 32'd0, value, 3'b001);
+      if (value != ID_VALUE)
+        fail($sformatf("halfword read of ID reads %08h, expected the whole word %08h", value, ID_VALUE));
+    end
     ahb_write(REG_ID, ~ID_VALUE);
     ahb_read(REG_ID, value);
     if (value != ID_VALUE)
@@ -849,6 +854,29 @@ module dcmp_top_tb;
     ahb_read(REG_SCRATCH, value);
     if (value != 32'hA5A5_EDCB)
       fail($sformatf("SCRATCH reads %08h after a write of a5a5edcb", value));
+
+    // a write whose address phase waits out another slave's wait states
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = 12'h800;
+    ahb_hwrite = 1'b1;
+    fab_cycle();
+    other_slave_ready = 1'b0;
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = REG_SCRATCH;
+    ahb_hwdata = 32'hDEAD_0000;
+    repeat (2) fab_cycle();
+    other_slave_ready = 1'b1;
+    fab_cycle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h0BAD_F00D;
+    fab_cycle();
+    ahb_hwdata = 32'hDEAD_0001;
+    ahb_read(REG_SCRATCH, value);
+    if (value != 32'h0BAD_F00D)
+      fail($sformatf("SCRATCH reads %08h after a write behind another slave's wait states", value));
     ahb_transfer(REG_UNMAPPED, 1'b1, 32'hFFFF_FFFF, unused);
   endtask
 
@@ -1053,7 +1081,10 @@ module dcmp_top_tb;
     check_status_busy("workload");
     wait_traffic_done("workload");
 
-    // window while all four lanes are busy
+    // Lanes are not seen at the ports, so the window in which all four are
+    // busy is taken from the host beats: it opens in the cycle by which four
+    // blocks have each sent a beat and closes in the cycle in which the
+    // fourth block from the end sends its last beat. Both ends are counted.
     foreach (finished_blocks[index]) begin
       firsts.push_back(finished_blocks[index].first_cycle);
       lasts.push_back(finished_blocks[index].last_cycle);
