@@ -134,7 +134,7 @@ set_input_delay {*}$fab   -min 0                             [get_ports rst_fab_
 
 # Each chain stays in one clock domain. Bits 47:0 are the lanes' chains on
 # clk_core; of the top's own, bit 48 is on clk_fab, bits 49 to 53 on
-# clk_flash and bits 54 to 63 on clk_core. scan_en reaches every domain.
+# clk_flash and bits 54 to 63 on clk_core.
 set chain_inputs  {core {} flash {} fab {}}
 set chain_outputs {core {} flash {} fab {}}
 for {set bit 0} {$bit < 64} {incr bit} {
@@ -149,12 +149,11 @@ for {set bit 0} {$bit < 64} {incr bit} {
   dict lappend chain_outputs $domain "scan_out\[$bit\]"
 }
 
-set_input_delay {*}$core  -max [expr {0.30 * $core_period}]  [get_ports scan_en]
-set_input_delay {*}$core  -min 0                             [get_ports scan_en]
-set_input_delay {*}$flash -max [expr {0.30 * $flash_period}] -add_delay [get_ports scan_en]
-set_input_delay {*}$flash -min 0                             -add_delay [get_ports scan_en]
-set_input_delay {*}$fab   -max [expr {0.30 * $fab_period}]   -add_delay [get_ports scan_en]
-set_input_delay {*}$fab   -min 0                             -add_delay [get_ports scan_en]
+# scan_en reaches every domain but is timed on clk_core alone; the bounds
+# between the clocks below cover its paths into the other two. Delays on
+# all three would time it from clk_fab into clk_flash as one clock.
+set_input_delay {*}$core -max [expr {0.30 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core -min 0                            [get_ports scan_en]
 
 foreach {domain clock period} [list core $core $core_period flash $flash $flash_period fab $fab $fab_period] {
   set inputs  [get_ports [dict get $chain_inputs $domain]]
