@@ -79,6 +79,11 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# Port budgets count from the mean clock arrival at the registers, so the
+# ports see no tree. A latency of zero keeps gatesyn from adding its tree
+# estimate to every input and taking it off every output.
+set_clock_latency 0 [all_clocks]
+
 # ============================================================================
 # Synthesis and results
 # ============================================================================
@@ -87,6 +92,7 @@ synthesize -stages $out/stages
 
 write_netlist $out/$top.v
 report_results          > $out/results.txt
+report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage       > $out/cells.txt
 report_checks -path_count 20 > $out/timing.txt
 report_check_types      > $out/electrical.txt
