@@ -1224,10 +1224,10 @@ module dcmp_top_tb;
     check_counters("backpressure");
   endtask
 
-  // Flash reset alone in mid-traffic
+  // Flash reset alone in mid-traffic, first inside a packet, then with the
+  // port idle between packets while extents are still open
   task automatic run_reset_flash();
-    extent_item    first_items [$];
-    extent_item    later_items [$];
+    extent_item    items [$];
     extent_item    item;
     block_profile  profile;
     realtime       reset_time;
@@ -1236,59 +1236,74 @@ module dcmp_top_tb;
 
     profile = new();
     command_window = 6;
-    for (int index = 0; index < 12; index++)
-      first_items.push_back(new_extent(8'(8'h10 + index), profile));
-    for (int index = 0; index < 8; index++)
-      later_items.push_back(new_extent(8'(8'h40 + index), profile));
-
+    for (int index = 0; index < 10; index++)
+      items.push_back(new_extent(8'(8'h10 + index), profile));
     snapshot_counters();
-    queue_traffic(first_items, 4, 256, 2048, 0);
-    wait_blocks_started(first_items, 3);
+    queue_traffic(items, 4, 256, 2048, 0);
 
-    // no command in flight around the reset
-    command_hold = 1;
-    while (command_current != null)
+    for (int pulse = 1; pulse <= 2; pulse++) begin
+      wait_blocks_started(items, 3);
+
+      // no command in flight around the reset
+      command_hold = 1;
+      while (command_current != null)
+        @(posedge clk_core);
+      repeat (12) @(posedge clk_core);
+      if (pulse == 1)
+        wait_midpacket();
+      else begin
+        ingress_hold = 1;
+        while (ingress_current != null)
+          @(posedge clk_flash);
+        repeat (4) @(posedge clk_flash);
+      end
+
+      // outcome of every issued extent at the reset
+      reset_time = $realtime;
+      aborted = 0;
+      either = 0;
+      foreach (issued_commands[index]) begin
+        item = issued_commands[index];
+        if (item.block_done)
+          continue;
+        if (item.fragments_taken < item.fragments_total) begin
+          item.cancelled = 1;
+          aborted++;
+          mark_abort(item, 0);
+        end
+        else if (reset_time - item.last_taken_time < 150.0) begin
+          either++;
+          mark_abort(item, 1);
+        end
+      end
+      $display("INFO flash reset %0d at %0t, ingress %s: %0d extents must abort, %0d may", pulse,
+               reset_time, ingress_current == null ? "idle" : "inside a packet", aborted, either);
+      if (aborted == 0)
+        fail("flash reset with no open extent");
+      flash_reset_in_traffic = 1;
+      flash_reset_left = 16;
+
+      // a new command during the reset, its first beat right after release
+      #14ns;
       @(posedge clk_core);
-    repeat (12) @(posedge clk_core);
-    wait_midpacket();
-
-    // outcome of every issued extent at the reset
-    reset_time = $realtime;
-    aborted = 0;
-    either = 0;
-    foreach (issued_commands[index]) begin
-      item = issued_commands[index];
-      if (item.block_done)
-        continue;
-      if (item.fragments_taken < item.fragments_total) begin
-        item.cancelled = 1;
-        aborted++;
-        mark_abort(item, 0);
-      end
-      else if (reset_time - item.last_taken_time < 150.0) begin
-        either++;
-        mark_abort(item, 1);
-      end
-    end
-    $display("INFO flash reset at %0t: %0d extents must abort, %0d may", reset_time, aborted, either);
-    flash_reset_in_traffic = 1;
-    flash_reset_left = 16;
-
-    // a new command during the reset, its first beat right after release
-    #14ns;
-    @(posedge clk_core);
-    queue_traffic(later_items, 1, 256, 2048, 0);
-    command_window = 7;
-    command_hold = 0;
-    while (flash_reset_left > 0)
+      items.delete();
+      for (int index = 0; index < 6; index++)
+        items.push_back(new_extent(8'(8'h20 * pulse + 8'h10 + index), profile));
+      queue_traffic(items, 1, 256, 2048, 0);
+      command_window = 7;
+      command_hold = 0;
+      ingress_hold = 0;
+      while (flash_reset_left > 0)
+        @(posedge clk_flash);
       @(posedge clk_flash);
-    @(posedge clk_flash);
-    @(posedge clk_flash);
-    if (!flash_release_offered)
-      fail("no beat offered in the first cycle after the flash reset");
-    command_window = 8;
+      @(posedge clk_flash);
+      if (!flash_release_offered)
+        fail("no beat offered in the first cycle after the flash reset");
+      flash_release_offered = 0;
+      command_window = 6;
+    end
 
-    // rest of the first extents after the reset
+    // the extents queued behind the resets complete normally
     wait_traffic_done("reset_flash");
     check_counters("reset_flash");
   endtask
