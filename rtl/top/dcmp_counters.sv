@@ -40,33 +40,57 @@ module dcmp_counters (
   logic                      req_sync;
   logic                      clear_sync;
   logic                      capture;
+  logic                      clear;
   logic                      snap_clk;
 
   // ==========================================================================
   // Event counters
   // ==========================================================================
 
-  // Order of the register map: ok, CRC, format, abort, unknown, excess
-  always_comb begin
-    event_hit    = '0;
-    event_hit[0] = done_valid && (done_status == 2'd0);
-    event_hit[1] = done_valid && (done_status == 2'd1);
-    event_hit[2] = done_valid && (done_status == 2'd2);
-    event_hit[3] = done_valid && (done_status == 2'd3);
-    event_hit[4] = drop_unknown;
-    event_hit[5] = drop_excess;
+  // Order of the register map: ok, CRC, format, abort, unknown, excess.
+  // Events are registered here, away from the packer and the tracker.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_hit <= '0;
+    end
+    else begin
+      event_hit[0] <= done_valid && (done_status == 2'd0);
+      event_hit[1] <= done_valid && (done_status == 2'd1);
+      event_hit[2] <= done_valid && (done_status == 2'd2);
+      event_hit[3] <= done_valid && (done_status == 2'd3);
+      event_hit[4] <= drop_unknown;
+      event_hit[5] <= drop_excess;
+    end
   end
 
-  // Counters stop at all ones
+  // Counters stop at all ones. Each is two 16-bit halves: the carry into the
+  // upper half and the stop are flags computed a cycle ahead, so no path
+  // runs through more than one 16-bit increment.
   for (genvar c = 0; c < COUNTERS; c++) begin : g_count
+    logic [15:0] lower;
+    logic [15:0] upper;
+    logic        lower_max;
+    logic        full;
+    logic        step;
+
+    assign step = event_hit[c] && !full;
+
     always_ff @(posedge clk) begin
-      if (!rst_n || (capture && clear_sync)) begin
-        count[c] <= 32'd0;
+      if (!rst_n || clear) begin
+        lower     <= 16'd0;
+        upper     <= 16'd0;
+        lower_max <= 1'b0;
+        full      <= 1'b0;
       end
-      else begin
-        count[c] <= count[c] + {31'd0, event_hit[c] && !(&count[c])};
+      else if (step) begin
+        lower     <= lower + 16'd1;
+        upper     <= upper + {15'd0, lower_max};
+        lower_max <= (lower == 16'hFFFE);
+        full      <= (lower == 16'hFFFE) && (upper == 16'hFFFF);
       end
     end
+
+    assign count[c] = {upper, lower};
   end
 
   // ==========================================================================
@@ -111,9 +135,12 @@ module dcmp_counters (
 
   // The acknowledge has no reset: it follows the request, so a core reset
   // never ends a handshake early or retakes a snapshot that the register
-  // side may be loading.
+  // side may be loading. The clear reaches the counters a cycle after the
+  // snapshot of zeros, from a flop of its own because it fans out to every
+  // counter bit.
   always_ff @(posedge clk) begin
     snap_ack <= req_sync;
+    clear    <= capture && clear_sync;
   end
 
   dcmp_clock_gate u_snap_gate (

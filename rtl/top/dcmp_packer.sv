@@ -68,6 +68,8 @@ module dcmp_packer (
     logic [1:0]          write_word;
     logic [1:0]          read_slot;
     logic [1:0]          full_beats;
+    logic [1:0]          beats_next;
+    logic                ready;
     logic [3:0]          owed;
     logic                credit;
     logic                beat_done;
@@ -133,7 +135,8 @@ module dcmp_packer (
     end
 
     // Pointers and beat count
-    assign beat_done = in_valid && (write_word == 2'd3);
+    assign beat_done  = in_valid && (write_word == 2'd3);
+    assign beats_next = full_beats + {1'b0, beat_done} - {1'b0, take[k]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -141,6 +144,7 @@ module dcmp_packer (
         write_word <= 2'd0;
         read_slot  <= 2'd0;
         full_beats <= 2'd0;
+        ready      <= 1'b0;
       end
       else begin
         if (in_valid) begin
@@ -152,11 +156,13 @@ module dcmp_packer (
         if (take[k]) begin
           read_slot <= (read_slot == 2'(SLOTS - 1)) ? 2'd0 : read_slot + 2'd1;
         end
-        full_beats <= full_beats + {1'b0, beat_done} - {1'b0, take[k]};
+        full_beats <= beats_next;
+        ready      <= (beats_next != 2'd0);
       end
     end
 
-    assign beat_ready[k] = (full_beats != 2'd0);
+    // Held as a flop of its own because it starts the round robin
+    assign beat_ready[k] = ready;
 
     // Credit return. A taken beat frees four words at once, and the credit
     // wire carries one a cycle, so the rest wait in the owed count.

@@ -33,8 +33,12 @@ module dcmp_regs (
   localparam logic [9:0]  ADDR_CTRL          = 10'h001;
   localparam logic [9:0]  ADDR_STATUS        = 10'h002;
   localparam logic [9:0]  ADDR_SCRATCH       = 10'h003;
-  localparam logic [9:0]  ADDR_COUNT_FIRST   = 10'h004;
-  localparam logic [9:0]  ADDR_COUNT_LAST    = 10'h009;
+  localparam logic [9:0]  ADDR_BLOCKS_OK     = 10'h004;
+  localparam logic [9:0]  ADDR_BLOCKS_CRC    = 10'h005;
+  localparam logic [9:0]  ADDR_BLOCKS_FORMAT = 10'h006;
+  localparam logic [9:0]  ADDR_BLOCKS_ABORT  = 10'h007;
+  localparam logic [9:0]  ADDR_DROP_UNKNOWN  = 10'h008;
+  localparam logic [9:0]  ADDR_DROP_EXCESS   = 10'h009;
   localparam logic [31:0] ID_VALUE           = 32'h4443_4D50;
   localparam logic [1:0]  TRANS_NONSEQ       = 2'b10;
   localparam logic [1:0]  TRANS_SEQ          = 2'b11;
@@ -58,6 +62,7 @@ module dcmp_regs (
   logic                 idle;
   logic                 start;
   logic                 load;
+  logic                 mirror_clear;
   logic                 mirror_clk;
   logic [5:0][31:0]     mirror_counts;
   logic [12:0]          mirror_status;
@@ -161,16 +166,22 @@ module dcmp_regs (
     end
   end
 
-  // Mirrors, cleared with the registers and then refreshed by the next load
+  // Mirrors, cleared after the reset and then refreshed by the next load.
+  // The clear comes from a flop so that the reset port does not fan out to
+  // every mirror bit.
+  always_ff @(posedge clk) begin
+    mirror_clear <= !rst_n;
+  end
+
   dcmp_clock_gate u_mirror_gate (
     .clk         (clk),
-    .enable      (load || !rst_n),
+    .enable      (load || mirror_clear),
     .test_enable (scan_en),
     .gated_clk   (mirror_clk)
   );
 
   always_ff @(posedge mirror_clk) begin
-    if (!rst_n) begin
+    if (mirror_clear) begin
       mirror_counts <= '0;
       mirror_status <= 13'd0;
     end
@@ -185,17 +196,18 @@ module dcmp_regs (
   // ==========================================================================
 
   always_comb begin
-    read_value = 32'd0;
     case (phase_addr)
-      ADDR_ID:      read_value = ID_VALUE;
-      ADDR_CTRL:    read_value = {31'd0, clear_pending || snap_clear};
-      ADDR_STATUS:  read_value = {19'd0, mirror_status};
-      ADDR_SCRATCH: read_value = scratch;
-      default: begin
-        if (phase_addr >= ADDR_COUNT_FIRST && phase_addr <= ADDR_COUNT_LAST) begin
-          read_value = mirror_counts[phase_addr[2:0] - 3'd4];
-        end
-      end
+      ADDR_ID:            read_value = ID_VALUE;
+      ADDR_CTRL:          read_value = {31'd0, clear_pending || snap_clear};
+      ADDR_STATUS:        read_value = {19'd0, mirror_status};
+      ADDR_SCRATCH:       read_value = scratch;
+      ADDR_BLOCKS_OK:     read_value = mirror_counts[0];
+      ADDR_BLOCKS_CRC:    read_value = mirror_counts[1];
+      ADDR_BLOCKS_FORMAT: read_value = mirror_counts[2];
+      ADDR_BLOCKS_ABORT:  read_value = mirror_counts[3];
+      ADDR_DROP_UNKNOWN:  read_value = mirror_counts[4];
+      ADDR_DROP_EXCESS:   read_value = mirror_counts[5];
+      default:            read_value = 32'd0;
     endcase
   end
 
