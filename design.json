@@ -27,7 +27,7 @@
                          "+test=cases +case=crc_mismatch,format_error,offset_beyond_produced"]},
   "spec": "doc/spec.rst",
   "model": "model/dcmp_ref.py",
-  "macros": ["fakeram7_256x256", "fakeregfile_128x64"],
+  "macros": ["fakeram7_256x256", "fakeregfile_128x64", "dcmp_lane"],
   "platform": "asap7",
   "flow": {"config": "flow/dcmp_top/config.mk", "sdc": ["constraints/dcmp_top.sdc"]},
   "goal": {"figure": "bench_egress_bytes_per_cycle", "claimed": null},
