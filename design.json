@@ -21,6 +21,7 @@
                          "+test=reset_core +seed=4",
                          "+test=reset_fab +seed=5",
                          "+test=single_lane +seed=6",
+                         "+test=streams +seed=7",
                          "+test=cases +case=x1_y1_x2,all_slots_full",
                          "+test=cases +case=unknown_tag,excess_bytes,late_fragment",
                          "+test=cases +case=length_1,length_8192",

@@ -23,7 +23,13 @@ package dcmp_tb_pkg;
     DAMAGE_OFFSET_ZERO,
     DAMAGE_OFFSET_FAR,
     DAMAGE_OFFSET_BEYOND,
-    DAMAGE_TRUNCATED
+    DAMAGE_TRUNCATED,
+    DAMAGE_CUT_LITERALS,
+    DAMAGE_CUT_OFFSET,
+    DAMAGE_CUT_LITERAL_EXTENSION,
+    DAMAGE_CUT_MATCH_EXTENSION,
+    DAMAGE_OVERRUN,
+    DAMAGE_TINY
   } damage_t;
 
   typedef enum int {
@@ -234,16 +240,26 @@ package dcmp_tb_pkg;
     int match_max   = 62;
     int near_percent = 10;
     int granule = 1;
+    bit edge_extensions = 0;
 
     function new(int literal_min = 12, int literal_max = 30,
                  int match_min = 24, int match_max = 62, int near_percent = 10,
-                 int granule = 1);
-      this.literal_min  = literal_min;
-      this.literal_max  = literal_max;
-      this.match_min    = match_min;
-      this.match_max    = match_max;
-      this.near_percent = near_percent;
-      this.granule      = granule;
+                 int granule = 1, bit edge_extensions = 0);
+      this.literal_min     = literal_min;
+      this.literal_max     = literal_max;
+      this.match_min       = match_min;
+      this.match_max       = match_max;
+      this.near_percent    = near_percent;
+      this.granule         = granule;
+      this.edge_extensions = edge_extensions;
+    endfunction
+
+    // An extension run ending in 255 with one bit cleared, so that a
+    // misread bit makes the run look longer
+    function int edge_length(random_source rng, int base);
+      int value;
+      value = 8'hFF ^ (8'd1 << rng.range(0, 7));
+      return base + 15 + (rng.chance(30) ? 255 : 0) + value;
     endfunction
   endclass
 
@@ -258,9 +274,13 @@ package dcmp_tb_pkg;
     int           bound_cycles;
     int           sequences;
 
-    // positions inside the stream, for damage
+    // layout of each sequence inside the stream, for damage
     int           offset_positions [$];
     int           sequence_ends [$];
+    int           token_positions [$];
+    int           literal_positions [$];
+    int           literal_counts [$];
+    int           match_lengths [$];
 
     // bench state
     int           command_length;
@@ -300,6 +320,7 @@ package dcmp_tb_pkg;
       int           match_length;
       int           offset;
       int           reach;
+      int           tail;
       bit [31:0]    crc;
 
       plain = new[BLOCK_BYTES];
@@ -308,10 +329,18 @@ package dcmp_tb_pkg;
       sequences = 0;
       offset_positions.delete();
       sequence_ends.delete();
+      token_positions.delete();
+      literal_positions.delete();
+      literal_counts.delete();
+      match_lengths.delete();
 
       forever begin
         literals = rng.range(profile.literal_min, profile.literal_max);
         match_length = rng.range(profile.match_min, profile.match_max);
+        if (profile.edge_extensions && rng.chance(50))
+          literals = rng.chance(50) ? profile.edge_length(rng, 0) : rng.range(0, 12);
+        if (profile.edge_extensions && rng.chance(50))
+          match_length = profile.edge_length(rng, 4);
         literals = (literals + profile.granule - 1) / profile.granule * profile.granule;
         match_length = (match_length + profile.granule - 1) / profile.granule * profile.granule;
         if (match_length < 4)
@@ -319,12 +348,22 @@ package dcmp_tb_pkg;
         if (produced == 0 && literals == 0)
           literals = 1;
 
+        // now and then a match that leaves a last run of 1 to 6 literals
+        tail = rng.range(1, 6);
+        if (profile.granule == 1 && produced + literals + match_length >= BLOCK_BYTES - tail &&
+            BLOCK_BYTES - tail - produced - literals >= 4 && rng.chance(40))
+          match_length = BLOCK_BYTES - tail - produced - literals;
+
         // last sequence
         if (produced + literals + match_length >= BLOCK_BYTES) begin
           literals = BLOCK_BYTES - produced;
+          token_positions.push_back(stream.size());
+          literal_counts.push_back(literals);
+          match_lengths.push_back(0);
           stream.push_back(8'((literals >= 15 ? 15 : literals) << 4));
           if (literals >= 15)
             append_length(stream, literals - 15);
+          literal_positions.push_back(stream.size());
           for (int index = 0; index < literals; index++) begin
             plain[produced] = 8'(rng.next());
             stream.push_back(plain[produced]);
@@ -336,10 +375,14 @@ package dcmp_tb_pkg;
         end
 
         // token, literals
+        token_positions.push_back(stream.size());
+        literal_counts.push_back(literals);
+        match_lengths.push_back(match_length);
         stream.push_back(8'(((literals >= 15 ? 15 : literals) << 4) |
                             (match_length - 4 >= 15 ? 15 : match_length - 4)));
         if (literals >= 15)
           append_length(stream, literals - 15);
+        literal_positions.push_back(stream.size());
         for (int index = 0; index < literals; index++) begin
           plain[produced] = 8'(rng.next());
           stream.push_back(plain[produced]);
@@ -383,12 +426,44 @@ package dcmp_tb_pkg;
         $fatal(1, "bench generator: stream %0d does not expand to its block", number);
     endfunction
 
+    // A sequence between the first and the last whose layout allows the
+    // damage; -1 if none
+    function int pick_sequence(random_source rng, int literal_min, int match_min);
+      int candidates [$];
+      for (int index = 1; index < literal_counts.size() - 1; index++)
+        if (literal_counts[index] >= literal_min && match_lengths[index] >= match_min)
+          candidates.push_back(index);
+      if (candidates.size() == 0)
+        $fatal(1, "bench generator: stream %0d has no sequence for the damage", number);
+      return candidates[rng.range(0, candidates.size() - 1)];
+    endfunction
+
+    // The literals of a failing sequence are zeroed, so the expected block
+    // does not depend on whether they leave before the fault is found.
+    function void zero_literals(int failing);
+      for (int index = 0; index < literal_counts[failing]; index++)
+        bytes[literal_positions[failing] + index] = 8'd0;
+    endfunction
+
+    // Keeps the first `cut` bytes of the stream and adds a trailer
+    function void cut_stream(random_source rng, int cut);
+      byte unsigned shortened [];
+      shortened = new[cut + 4];
+      for (int index = 0; index < cut; index++)
+        shortened[index] = bytes[index];
+      for (int index = cut; index < cut + 4; index++)
+        shortened[index] = 8'(rng.next());
+      bytes = shortened;
+      length = bytes.size();
+    endfunction
+
     // Breaks the stream as a damaged flash page would, and expands it again
     // to get the block and status the lane must return.
     function void apply_damage(random_source rng, damage_t kind);
       int pick;
-      int cut;
-      byte unsigned shortened [];
+      int failing;
+      int last;
+      byte unsigned stream [$];
 
       damage = kind;
       case (kind)
@@ -397,27 +472,68 @@ package dcmp_tb_pkg;
           bytes[pick] = bytes[pick] ^ 8'(1 << rng.range(0, 7));
         end
         DAMAGE_OFFSET_ZERO: begin
-          pick = offset_positions[rng.range(1, offset_positions.size() - 1)];
+          failing = pick_sequence(rng, 0, 4);
+          zero_literals(failing);
+          pick = offset_positions[failing];
           bytes[pick] = 0;
           bytes[pick + 1] = 0;
         end
         DAMAGE_OFFSET_FAR: begin
-          pick = offset_positions[rng.range(1, offset_positions.size() - 1)];
+          failing = pick_sequence(rng, 0, 4);
+          zero_literals(failing);
+          pick = offset_positions[failing];
           bytes[pick] = 8'(rng.next());
           bytes[pick + 1] = 8'(rng.range(16, 255));
         end
         // first match reaches before the block's start
         DAMAGE_OFFSET_BEYOND: begin
+          zero_literals(0);
           pick = offset_positions[0];
           bytes[pick] = 8'hFF;
           bytes[pick + 1] = 8'h0F;
         end
-        DAMAGE_TRUNCATED: begin
-          cut = sequence_ends[rng.range(1, sequence_ends.size() - 2)];
-          shortened = new[cut + 4];
-          for (int index = 0; index < cut + 4; index++)
-            shortened[index] = bytes[index];
-          bytes = shortened;
+        DAMAGE_TRUNCATED:
+          cut_stream(rng, sequence_ends[rng.range(1, sequence_ends.size() - 2)]);
+        DAMAGE_CUT_LITERALS: begin
+          failing = pick_sequence(rng, 2, 4);
+          zero_literals(failing);
+          cut_stream(rng, literal_positions[failing] + rng.range(1, literal_counts[failing] - 1));
+        end
+        DAMAGE_CUT_OFFSET: begin
+          failing = pick_sequence(rng, 0, 4);
+          zero_literals(failing);
+          cut_stream(rng, offset_positions[failing] + 1);
+        end
+        DAMAGE_CUT_LITERAL_EXTENSION: begin
+          failing = pick_sequence(rng, 15, 4);
+          cut_stream(rng, token_positions[failing] + 1);
+        end
+        DAMAGE_CUT_MATCH_EXTENSION: begin
+          failing = pick_sequence(rng, 0, 19);
+          zero_literals(failing);
+          cut_stream(rng, offset_positions[failing] + 2);
+        end
+        // the last literal run one byte longer than the block has room for
+        DAMAGE_OVERRUN: begin
+          last = literal_counts.size() - 1;
+          for (int index = 0; index < token_positions[last]; index++)
+            stream.push_back(bytes[index]);
+          stream.push_back(8'((literal_counts[last] + 1 >= 15 ? 15 : literal_counts[last] + 1) << 4));
+          if (literal_counts[last] + 1 >= 15)
+            append_length(stream, literal_counts[last] + 1 - 15);
+          for (int index = 0; index <= literal_counts[last]; index++)
+            stream.push_back(8'd0);
+          for (int index = 0; index < 4; index++)
+            stream.push_back(8'(rng.next()));
+          bytes = new[stream.size()];
+          foreach (stream[index])
+            bytes[index] = stream[index];
+          length = bytes.size();
+        end
+        DAMAGE_TINY: begin
+          bytes = new[rng.range(1, 3)];
+          foreach (bytes[index])
+            bytes[index] = 8'(rng.next());
           length = bytes.size();
         end
         default: ;
@@ -425,6 +541,8 @@ package dcmp_tb_pkg;
       expand_extent(bytes, block, status);
       if (kind != DAMAGE_NONE && status == STATUS_OK)
         $fatal(1, "bench generator: damage %s left stream %0d intact", kind.name(), number);
+      if (kind != DAMAGE_NONE && kind != DAMAGE_CRC && status != STATUS_FORMAT)
+        $fatal(1, "bench generator: damage %s of stream %0d is no format error", kind.name(), number);
     endfunction
   endclass
 

@@ -193,6 +193,14 @@ module dcmp_top_tb;
   int            ready_run_left = 0;
   bit            ready_state = 1;
 
+  // long host stalls, after which the packer holds a beat of every lane
+  int            stall_period = 0;
+  int            stall_left = 0;
+  int            burst_left = 0;
+  bit [7:0]      burst_tags [$];
+  int            burst_room [$];
+  int            rotation_checks = 0;
+
   // resets in traffic
   int            core_reset_left = 20;
   longint        core_reset_assert_cycle = -1000;
@@ -308,6 +316,10 @@ module dcmp_top_tb;
       fail($sformatf("tag %02h beat %0d has tuser %0d before the last beat", tag, index, user));
 
     block.beats_seen++;
+    if (burst_left > 0) begin
+      burst_tags.push_back(tag);
+      burst_room.push_back(BLOCK_BEATS - 1 - index);
+    end
     if (index != BLOCK_BEATS - 1 && !last)
       return;
 
@@ -330,6 +342,30 @@ module dcmp_top_tb;
     outstanding_blocks--;
     if (block.source != null)
       block.source.block_done = 1;
+  endfunction
+
+  // After a long stall every busy lane has a full beat in the packer, so
+  // the first beats must rotate over the lanes: with four blocks that each
+  // have beats left, beat i+4 is of the same block as beat i.
+  function automatic void check_rotation();
+    bit [7:0] first [$];
+    if (burst_tags.size() < 12)
+      return;
+    for (int index = 0; index < 4; index++) begin
+      if (burst_room[index] < 2)
+        return;
+      foreach (first[seen])
+        if (first[seen] == burst_tags[index])
+          return;
+      first.push_back(burst_tags[index]);
+    end
+    rotation_checks++;
+    for (int index = 4; index < 12; index++)
+      if (burst_tags[index] != burst_tags[index - 4]) begin
+        fail($sformatf("after a host stall beat %0d is of tag %02h, beat %0d of tag %02h: lanes not served in turn",
+                       index, burst_tags[index], index - 4, burst_tags[index - 4]));
+        return;
+      end
   endfunction
 
   // A core reset loses every block in flight and every open extent
@@ -542,8 +578,27 @@ module dcmp_top_tb;
     previous_tid   <= hst_tid;
     previous_user  <= hst_tuser;
 
-    // ready pattern: runs of random length
-    if (ready_percent >= 100)
+    // ready pattern: stalls and the bursts after them, else runs of random
+    // length
+    if (burst_left > 0) begin
+      burst_left--;
+      if (burst_left == 0)
+        check_rotation();
+    end
+    if (stall_period > 0 && stall_left == 0 && burst_left == 0 && core_cycle % stall_period == 0)
+      stall_left = 200;
+    if (stall_left > 0) begin
+      stall_left--;
+      hst_tready <= 1'b0;
+      if (stall_left == 0) begin
+        burst_left = 13;
+        burst_tags.delete();
+        burst_room.delete();
+      end
+    end
+    else if (burst_left > 0)
+      hst_tready <= 1'b1;
+    else if (ready_percent >= 100)
       hst_tready <= 1'b1;
     else begin
       if (ready_run_left == 0) begin
@@ -1140,6 +1195,41 @@ module dcmp_top_tb;
     check_counters("single_lane");
   endtask
 
+  // Every stream fault of the data formats, four extents in a row so that
+  // each lane gets one, and blocks whose extension runs end one bit away
+  // from 255
+  task automatic run_streams();
+    extent_item    items [$];
+    extent_item    item;
+    block_profile  plain;
+    block_profile  edges;
+    block_profile  dense;
+    damage_t       kinds [$];
+
+    plain = new();
+    edges = new(12, 30, 24, 62, 10, 1, 1);
+    dense = new(0, 3, 4, 7, 40);
+    ready_percent = 70;
+    kinds = '{DAMAGE_CUT_LITERALS, DAMAGE_CUT_OFFSET, DAMAGE_CUT_LITERAL_EXTENSION,
+              DAMAGE_CUT_MATCH_EXTENSION, DAMAGE_OVERRUN, DAMAGE_TINY, DAMAGE_OFFSET_ZERO,
+              DAMAGE_OFFSET_FAR, DAMAGE_OFFSET_BEYOND, DAMAGE_TRUNCATED, DAMAGE_CRC};
+    for (int index = 0; index < 8; index++)
+      items.push_back(new_extent(8'(8'hC0 + index), edges));
+    for (int index = 0; index < 8; index++)
+      items.push_back(new_extent(8'(8'hD0 + index), dense));
+    foreach (kinds[kind])
+      for (int copy = 0; copy < 4; copy++) begin
+        item = new_extent(8'(kind * 4 + copy), plain);
+        item.apply_damage(rng, kinds[kind]);
+        items.push_back(item);
+      end
+    $display("INFO streams: %0d blocks, %0d stream faults", items.size(), kinds.size());
+    snapshot_counters();
+    queue_traffic(items, 1, 64, 2048, 0);
+    wait_traffic_done("streams");
+    check_counters("streams");
+  endtask
+
   // Host back-pressure, damaged blocks, dropped fragments and tag reuse
   task automatic run_backpressure();
     extent_item    items [$];
@@ -1162,6 +1252,7 @@ module dcmp_top_tb;
                 DAMAGE_TRUNCATED, DAMAGE_CRC};
 
     ready_percent = 55;
+    stall_period = 1500;
     ingress_stall_percent = 10;
     command_window = 8;
     command_noise = 1;
@@ -1222,6 +1313,9 @@ module dcmp_top_tb;
 
     wait_traffic_done("backpressure");
     check_counters("backpressure");
+    $display("INFO backpressure: lane rotation checked after %0d host stalls", rotation_checks);
+    if (rotation_checks == 0)
+      fail("backpressure: no host stall found four lanes with a full beat");
   endtask
 
   // Flash reset alone in mid-traffic, first inside a packet, then with the
@@ -1651,6 +1745,7 @@ module dcmp_top_tb;
       "workload":     run_workload();
       "backpressure": run_backpressure();
       "single_lane":  run_single_lane();
+      "streams":      run_streams();
       "reset_flash":  run_reset_flash();
       "reset_core":   run_reset_core();
       "reset_fab":    run_reset_fab();
