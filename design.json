@@ -14,7 +14,7 @@
   ],
   "bench": {"top": "dcmp_top_tb",
             "files": ["tb/top/dcmp_tb_pkg.sv", "tb/top/dcmp_top_tb.sv"],
-            "inc": [], "data": ["tests/cases"], "seconds": 20, "timescale": "1ns/1ps",
+            "inc": [], "data": ["tests/cases"], "seconds": 10, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload",
                          "+test=backpressure +seed=2",
                          "+test=reset_flash +seed=3",
