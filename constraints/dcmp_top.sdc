@@ -133,14 +133,14 @@ set_input_delay {*}$fab   -min 0                             [get_ports rst_fab_
 # ----------------------------------------------------------------------------
 
 # Each chain stays in one clock domain. Bits 47:0 are the lanes' chains on
-# clk_core; of the top's own, bit 48 is on clk_fab, bits 49 to 53 on
-# clk_flash and bits 54 to 63 on clk_core.
+# clk_core; of the top's own, bit 48 is on clk_fab, bits 49 to 54 on
+# clk_flash and bits 55 to 71 on clk_core.
 set chain_inputs  {core {} flash {} fab {}}
 set chain_outputs {core {} flash {} fab {}}
-for {set bit 0} {$bit < 64} {incr bit} {
+for {set bit 0} {$bit < 72} {incr bit} {
   if {$bit == 48} {
     set domain fab
-  } elseif {$bit >= 49 && $bit <= 53} {
+  } elseif {$bit >= 49 && $bit <= 54} {
     set domain flash
   } else {
     set domain core

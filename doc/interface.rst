@@ -191,13 +191,14 @@ of ``dcmp_top`` are listed in the following table.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 64
+     - 72
      -
-     - chain inputs; bits 12k+11 to 12k go to lane k, bits 63 to 48 are
-       the top's own chains
+     - chain inputs; bits 12k+11 to 12k go to lane k, bits 71 to 48 are
+       the top's own chains (48 on clk_fab, 54 to 49 on clk_flash, 71 to
+       55 on clk_core)
    * - ``scan_out``
      - out
-     - 64
+     - 72
      -
      - chain outputs, split as ``scan_in``
 

@@ -556,4 +556,6 @@ registers stay timed. The sign-off constraints hold it at 0 in ``func`` and
 1 in ``shift``. Chains are at most about 600 flops, each in one clock
 domain, so no lockup latch is needed, and no chain ends on a
 synchronizer's first stage. Each lane has 12 scan ports, and its chains reach
-the top's scan ports.
+the top's scan ports. The top has 72 scan ports: 48 for the lanes' chains and
+24 for its own, of which 17 are on clk_core, 6 on clk_flash and 1 on
+clk_fab, so that no chain passes 600 flops.

@@ -32,11 +32,10 @@ dict set targets pins {
 }
 dict set targets centred_pins     {clk_core south 2.0}
 
-# The top's own chains; scan ports 0 to 47 belong to the lanes. The ten
-# clk_core ports carry 7,372 flops, so a chain holds up to 738.
-dict set targets chain_ports      {48 63}
+# The top's own chains; scan ports 0 to 47 belong to the lanes
+dict set targets chain_ports      {48 71}
 dict set targets block_chains     {dcmp_lane 12}
-dict set targets chain_limit      740
+dict set targets chain_limit      600
 
 # Layers
 dict set targets signal_layers    {M2 M7}
@@ -49,4 +48,4 @@ dict set targets settings {
   BANK_PIN_CHANNEL  15
   SPINE_HEIGHT      25
 }
-dict set targets setting_limits   {SCAN_MAX_CHAIN 740}
+dict set targets setting_limits   {SCAN_MAX_CHAIN 600}

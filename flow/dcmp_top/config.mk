@@ -77,14 +77,14 @@ export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
 export REPORT_PATH_COUNT  = 20
 export REPORT_SKIP_FROM   = scan_en
-# The top's own 10,323 scan flops have 16 ports. The constraints give ten of
-# them to clk_core, whose 7,372 flops then make chains of 738, above the
-# 600 that the plan names; 600 would need 13 clk_core chains.
-export SCAN_MAX_CHAIN     = 740
+# The top's own 10,347 scan flops have 24 ports: 17 for the 7,395 clk_core
+# flops, 6 for the 2,693 on clk_flash and 1 for the 259 on clk_fab, so no
+# chain passes 600.
+export SCAN_MAX_CHAIN     = 600
 export SCAN_FIRST_STAGE   = *stage1*
 
 # Each of the top's own chains in the clock domain that the constraints give
 # its port; bits 47:0 are the lanes' chains
 export SCAN_PORT_DOMAINS = 48 clk_fab \
-                           49 clk_flash 50 clk_flash 51 clk_flash 52 clk_flash 53 clk_flash \
-                           $(foreach bit,54 55 56 57 58 59 60 61 62 63,$(bit) clk_core)
+                           $(foreach bit,49 50 51 52 53 54,$(bit) clk_flash) \
+                           $(foreach bit,55 56 57 58 59 60 61 62 63 64 65 66 67 68 69 70 71,$(bit) clk_core)

@@ -43,9 +43,9 @@ module dcmp_top (
   input  logic           scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   // The top's own chains are stitched after placement
-  input  logic [63:0]    scan_in,
+  input  logic [71:0]    scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [63:0]    scan_out
+  output logic [71:0]    scan_out
 );
 
   localparam int LANES = 4;
@@ -275,7 +275,7 @@ module dcmp_top (
     .scan_out    (scan_out[47:36])
   );
 
-  assign scan_out[63:48] = 16'd0;
+  assign scan_out[71:48] = 24'd0;
 
   // ==========================================================================
   // Packer

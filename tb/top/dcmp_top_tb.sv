@@ -96,8 +96,8 @@ module dcmp_top_tb;
   wire          ahb_hresp;
 
   logic         scan_en     = 1'b0;
-  logic [63:0]  scan_in     = '0;
-  wire  [63:0]  scan_out;
+  logic [71:0]  scan_in     = '0;
+  wire  [71:0]  scan_out;
 
   // The bus holds this slave and a model of another one, whose wait states
   // the bench inserts to see that an address phase waits for hready.
