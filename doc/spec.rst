@@ -559,3 +559,50 @@ synchronizer's first stage. Each lane has 12 scan ports, and its chains reach
 the top's scan ports. The top has 72 scan ports: 48 for the lanes' chains and
 24 for its own, of which 17 are on clk_core, 6 on clk_flash and 1 on
 clk_fab, so that no chain passes 600 flops.
+
+12 Sizes
+========
+
+The cell counts of the first synthesis at 1.0 GHz, macros left out, are
+listed in the following table, with the estimates of the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - First synthesis
+     - At depth 24
+     - Estimate
+   * - ``dcmp_lane``
+     - 17,154 (depth 16)
+     - 18,843
+     - 22,000
+   * - ``dcmp_top``, own cells
+     - 23,525
+     - 24,263
+     - 18,000
+
+``OUT_FIFO_DEPTH`` is set to 24. Each entry costs about 108 cells, so 24 is
+the value in the accepted range nearest the lane's estimate, 14% under it.
+The top is 35% over its estimate, because the packer's 12 words per lane,
+the ingress FIFO's 16 beats and the reassembly datapath hold 93% of its
+10,347 registers. Neither level is padded or cut to meet an estimate.
+
+Flops make the lane's cell area larger than planned, so the implemented
+outlines are larger than those of section 9. They are listed in the
+following table, from the placed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Die
+     - Core
+   * - ``dcmp_lane``
+     - 87.9 x 113.1 um (1.29:1)
+     - 83.6 x 108.8 um
+   * - ``dcmp_top``
+     - 414.9 x 250.3 um (1.66:1)
+     - with 11.9 um channels between the lanes
