@@ -507,6 +507,7 @@ module dcmp_lane_tb;
         stimulus.build_extension_block("extension edges and long runs");
         stimulus.build_random_block("random long sequences", PROFILE_LONG);
         stimulus.build_format_block("stream ends after a match", FAULT_ENDS_AFTER_MATCH);
+        stimulus.build_window_block("extension runs across the decode window");
       end
 
       "stall": begin
@@ -555,12 +556,25 @@ module dcmp_lane_tb;
         stimulus.build_format_block("stream ends at 8,000 bytes or less", FAULT_ENDS_EARLY);
         stimulus.build_format_block("stream ends after a token", FAULT_ENDS_AFTER_TOKEN);
         stimulus.build_format_block("stream ends in a literal run", FAULT_ENDS_IN_LITERALS);
+        stimulus.build_run_end_block("stream ends after a literal nibble of 15 and 9 bytes of 255", RUN_LITERAL, 9);
+        stimulus.build_run_end_block("stream ends after a literal nibble of 15 and 10 bytes of 255", RUN_LITERAL, 10);
+        stimulus.build_run_end_block("stream ends after a literal nibble of 15 and 11 bytes of 255", RUN_LITERAL, 11);
+        stimulus.build_run_end_block("stream ends after a literal nibble of 15 and 13 bytes of 255", RUN_LITERAL, 13);
+        stimulus.build_run_end_block("stream ends after an offset and 9 bytes of 255", RUN_MATCH_OFFSET, 9);
+        stimulus.build_run_end_block("stream ends after a match token and 9 bytes of 255", RUN_MATCH_TOKEN, 9);
       end
 
       "format_truncated": begin
         stimulus.build_format_block("stream ends in an offset", FAULT_ENDS_IN_OFFSET);
         stimulus.build_format_block("stream ends in a literal extension", FAULT_ENDS_IN_LITERAL_EXTENSION);
         stimulus.build_format_block("stream ends in a match extension", FAULT_ENDS_IN_MATCH_EXTENSION);
+        stimulus.build_run_end_block("stream ends after a literal nibble of 15 and 1 byte of 255", RUN_LITERAL, 1);
+        stimulus.build_run_end_block("stream ends after a literal nibble of 15 and 2 bytes of 255", RUN_LITERAL, 2);
+        stimulus.build_run_end_block("stream ends after a literal nibble of 15 and 3 bytes of 255", RUN_LITERAL, 3);
+        stimulus.build_run_end_block("stream ends after a literal nibble of 15 and 4 bytes of 255", RUN_LITERAL, 4);
+        stimulus.build_run_end_block("stream ends after an offset and 1 byte of 255", RUN_MATCH_OFFSET, 1);
+        stimulus.build_run_end_block("stream ends after an offset and 3 bytes of 255", RUN_MATCH_OFFSET, 3);
+        stimulus.build_run_end_block("stream ends after a match token and 2 bytes of 255", RUN_MATCH_TOKEN, 2);
       end
 
       "format_short": begin

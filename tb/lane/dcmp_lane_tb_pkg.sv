@@ -11,7 +11,7 @@ package dcmp_lane_tb_pkg;
   localparam int BLOCK_BYTES   = 8192;
   localparam int BLOCK_WORDS   = 1024;
   localparam int LINE_BYTES    = 32;
-  localparam int MAX_EXTENTS   = 6;
+  localparam int MAX_EXTENTS   = 12;
   localparam int MAX_SEQUENCES = 2100;
   localparam int STREAM_LIMIT  = BLOCK_BYTES - 4;
 
@@ -23,6 +23,10 @@ package dcmp_lane_tb_pkg;
   localparam int PROFILE_SHORT = 0;
   localparam int PROFILE_MIXED = 1;
   localparam int PROFILE_LONG  = 2;
+
+  localparam int RUN_LITERAL      = 0;
+  localparam int RUN_MATCH_OFFSET = 1;
+  localparam int RUN_MATCH_TOKEN  = 2;
 
   typedef enum int {
     FAULT_OFFSET_ZERO,
@@ -443,6 +447,21 @@ package dcmp_lane_tb_pkg;
       finish_valid_extent(1'b1);
     endfunction
 
+    // The end byte of an extension run at the fourth to sixth place of each
+    // of the parser's four run windows: after a literal nibble of 15, after
+    // an offset, after a token with no literals, and in the extension state
+    // (13 bytes of 255 after an offset).
+    function void build_window_block(string label);
+      begin_extent(label);
+      add_sequence(15 + 255 * 4 + 7, 19 + 255 * 13 + 5, 40);
+      add_sequence(0, 19 + 255 * 2 + 1, 3);
+      add_sequence(15 + 255 * 3 + 2, 19 + 255 * 3 + 4, 700);
+      add_sequence(15 + 255 * 5 + 1, 4, 1);
+      add_random_sequences(BLOCK_BYTES - 20, PROFILE_SHORT);
+      add_last_sequence(20);
+      finish_valid_extent(1'b1);
+    endfunction
+
     function void build_crc_block(string label, int flip_bit);
       build_random_block(label, PROFILE_MIXED);
       extent_bytes[gen_extent][extent_length[gen_extent] - 4 + flip_bit / 8] ^= 8'(1 << (flip_bit % 8));
@@ -611,6 +630,58 @@ package dcmp_lane_tb_pkg;
       finish_format_extent();
       if (fault == FAULT_SHORT_EXTENT)
         extent_length[gen_extent] = random_range(1, 3);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Streams that end inside an extension run
+    // ------------------------------------------------------------------------
+
+    function void restart_extent();
+      gen_produced = 0;
+      gen_stream   = 0;
+      sequence_count[gen_extent] = 0;
+      for (int index = 0; index < BLOCK_BYTES; index++) begin
+        expect_bytes[gen_extent][index] = 8'h00;
+        expect_loose[gen_extent][index] = 1'b0;
+      end
+    endfunction
+
+    function bit trailer_has_full_byte();
+      for (int index = 0; index < 4; index++)
+        if (extent_bytes[gen_extent][extent_length[gen_extent] - 4 + index] == 8'hFF)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // The stream ends after count bytes of 255 of a literal or match
+    // extension. The block is drawn again until no trailer byte is 255, so
+    // that a decoder which reads the trailer as part of the run finds the
+    // run's end byte there.
+    function void build_run_end_block(string label, int run_kind, int count);
+      begin_extent(label);
+      do begin
+        restart_extent();
+        add_random_sequences(random_range(40, 400), PROFILE_SHORT);
+        case (run_kind)
+          RUN_LITERAL: begin
+            put_token(15, 4);
+          end
+          RUN_MATCH_OFFSET: begin
+            put_token(3, 19);
+            put_literals(3, 1'b1);
+            put_stream(8'h05);
+            put_stream(8'h00);
+          end
+          default: begin
+            put_token(0, 19);
+            put_stream(8'h02);
+            put_stream(8'h00);
+          end
+        endcase
+        for (int index = 0; index < count; index++)
+          put_stream(8'hFF);
+        finish_format_extent();
+      end while (trailer_has_full_byte());
     endfunction
 
   endclass
