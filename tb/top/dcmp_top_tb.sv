@@ -335,7 +335,8 @@ module dcmp_top_tb;
                      block.abort_allowed ? " or abort" : "",
                      (user == STATUS_ABORT ? block.matches_abort : block.matches_normal) ? "equal" : "differs"));
     model_status_count[user]++;
-    if (user != STATUS_OK) $display("INFO block tag %02h (%s) status %0d", tag, block.origin, user);
+    if (user != STATUS_OK)
+      $display("INFO block tag %02h (%s) status %0d", tag, block.origin, user);
     block.last_cycle = core_cycle;
     finished_blocks.push_back(block);
     current_by_tag[tag] = null;
