@@ -7,6 +7,7 @@
 -include tools/synth.mk
 -include tools/bench.mk
 -include model/model.mk
+-include tools/sim.mk
 include tools/flow.mk
 include flow/check/check.mk
 

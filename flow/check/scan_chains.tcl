@@ -1,0 +1,156 @@
+# ============================================================================
+# scan_chains.tcl : scan chains traced through a placed netlist
+# ============================================================================
+
+# The netlists come in SCAN_NETLISTS, the lane's ahead of the top's, and the
+# chain table goes to SCAN_TABLE for the shift testbench.
+
+foreach lef $::env(SCAN_LEFS) {
+  read_lef $lef
+}
+foreach netlist $::env(SCAN_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(SCAN_TOP)
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# One stage
+# ============================================================================
+
+# From a net through buffers and inverters to the scan inputs and scan
+# outputs that it reaches. Functional loads end the search. Each result is
+# a list of kind, object and the inverters passed.
+proc chain_loads {start} {
+  set found {}
+  set queue [list [list $start 0]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inversions
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst $inversions]
+      } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+        lappend queue [list [[$inst findITerm Y] getNet] $inversions]
+      } elseif {[string match INV* $master] && $pin eq "A"} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# ============================================================================
+# Every chain
+# ============================================================================
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    lappend ports $index
+  }
+}
+set ports [lsort -integer $ports]
+if {![llength $ports]} {
+  error "scan: $::env(SCAN_TOP) has no scan_in port"
+}
+if {[lindex $ports end] != [llength $ports] - 1} {
+  error "scan: scan_in ports are not numbered from 0 without gaps"
+}
+
+# Each SDFH flop inverts (it has only QN), and so does every inverter on the
+# way. A flop reached twice, a fork, or a chain that ends elsewhere than on
+# its own scan_out port stops the check.
+set failures 0
+set chained [dict create]
+set lengths {}
+set inverts {}
+foreach index $ports {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set inversions 0
+  set ending ""
+  while {$ending eq ""} {
+    if {$net eq "NULL"} {
+      set ending "an unconnected pin after $length flops"
+      break
+    }
+    set loads [chain_loads $net]
+    if {![llength $loads]} {
+      set ending "no scan input or port after $length flops"
+      break
+    }
+    if {[llength $loads] > 1} {
+      set names [lmap load $loads {
+        expr {[lindex $load 0] eq "flop" ? [[lindex $load 1] getName] : [lindex $load 1]}
+      }]
+      set ending "[llength $loads] scan loads after $length flops ([join [lrange $names 0 3] {, }])"
+      break
+    }
+    lassign [lindex $loads 0] kind object passed
+    incr inversions $passed
+    if {$kind eq "port"} {
+      set ending $object
+      break
+    }
+    set name [$object getName]
+    if {[dict exists $chained $name]} {
+      set ending "flop $name, reached a second time"
+      break
+    }
+    dict set chained $name $index
+    incr length
+    incr inversions
+    set net [[$object findITerm QN] getNet]
+  }
+
+  if {$ending ne "scan_out\[$index\]"} {
+    puts "FAIL chain $index: scan_in\[$index\] reaches $ending"
+    incr failures
+  }
+  lappend lengths $length
+  lappend inverts [expr {$inversions % 2}]
+  puts [format "chain %-3d %5d flops %3s inverted" $index $length \
+    [expr {$inversions % 2 ? "" : "not"}]]
+}
+
+puts "scan: [llength $ports] chains, [dict size $chained] of $scan_flops scan flops on them"
+if {[dict size $chained] != $scan_flops} {
+  puts "FAIL [expr {$scan_flops - [dict size $chained]}] scan flops are on no chain"
+  incr failures
+}
+if {$failures} {
+  error "scan: $failures chain faults in $::env(SCAN_TOP)"
+}
+
+# ============================================================================
+# Table for the testbench
+# ============================================================================
+
+set table [open $::env(SCAN_TABLE) w]
+puts $table "// generated by flow/check/scan_chains.tcl from [join $::env(SCAN_NETLISTS) {, }]; do not edit"
+puts $table "localparam int SCAN_PORTS = [llength $ports];"
+puts $table "localparam int CHAIN_LENGTH \[SCAN_PORTS\] = '{[join $lengths {, }]};"
+puts $table "localparam bit CHAIN_INVERTS \[SCAN_PORTS\] = '{[join $inverts {, }]};"
+close $table
