@@ -129,9 +129,11 @@ module powerup_lane_tb;
         report("rbus_credit unknown");
       if ($isunknown(lout_valid))
         report("lout_valid unknown");
+      if ($isunknown({lout_last, lout_status}))
+        report("lout_last or lout_status unknown");
       if (lout_valid === 1'b1) begin
-        if ($isunknown({lout_last, lout_status, lout_tag, lout_data}))
-          report("word with unknown last, status, tag or data");
+        if ($isunknown({lout_tag, lout_data}))
+          report("word with unknown tag or data");
         if (blocks == 1 && lout_data !== {8{8'hA5}})
           data_ok = 1'b0;
         words++;

@@ -177,9 +177,11 @@ module powerup_top_tb;
         report("cmd_ready unknown");
       if ($isunknown(hst_tvalid))
         report("hst_tvalid unknown");
+      if ($isunknown({hst_tlast, hst_tuser}))
+        report("hst_tlast or hst_tuser unknown");
       if (hst_tvalid === 1'b1) begin
-        if ($isunknown({hst_tlast, hst_tuser, hst_tid, hst_tdata}))
-          report("host beat with unknown last, status, tag or data");
+        if ($isunknown({hst_tid, hst_tdata}))
+          report("host beat with unknown tag or data");
         if (hst_tready === 1'b1) begin
           if (hst_tid !== TAG || hst_tdata !== {32{8'hA5}})
             data_ok = 1'b0;
