@@ -31,3 +31,10 @@ export FAST_LIB_FILES    = $(strip $(call corner_libs,FF))
 
 # Cells the platform bars, and the plain flops that scan replaces
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# ----------------------------------------------------------------------------
+# Layouts of the cells
+# ----------------------------------------------------------------------------
+
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES         = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -25,6 +25,9 @@ export MACRO_PIN_CHANNEL = 8.1
 export MACRO_HALO        = 1.08
 export TAP_DISTANCE      = 25
 
+# M5 keeps off a strip this wide over each bank's pin edge (two tracks)
+export MACRO_PIN_KEEPOUT = 0.096
+
 # Pins on the north edge; the centre group spans this far either side
 export PIN_LAYER             = M5
 export PIN_LAYER_HORIZONTAL  = M4
@@ -59,7 +62,42 @@ export MAX_ROUTING_LAYER     = M5
 export PLACE_DENSITY      = 0.62
 export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
+export PLACE_BUFFER_PORTS = 1
 export REPORT_PATH_COUNT  = 20
 export REPORT_SKIP_FROM   = scan_en
 export SCAN_MAX_CHAIN     = 600
 export SCAN_FIRST_STAGE   = *stage1*
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+# LVT buffers keep the tree within the lane's insertion budget at the slow
+# corner, where RVT ones took about 60 ps more. Skew and clock pin slew are
+# in ps at the slow corner.
+export CTS_BUF_LIST      = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                           BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW      = 40
+export CTS_MAX_SINK_SLEW = 50
+export CTS_WIRE_LAYERS   = M4 M5
+
+# Setup and hold are repaired at both corners in one session from the tree
+# on. Margins are in ps. Hold repair pads every scan link with less than
+# the margin, so each ps of margin costs about 200 buffers.
+CORNERS                        = slow fast
+export SETUP_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN       = 8
+export HOLD_MAX_BUFFER_PERCENT = 40
+
+# ============================================================================
+# Routing stages, fill and layout
+# ============================================================================
+
+export GRT_LAYER_ADJUSTMENT = 0.25
+export DRT_END_ITERATION    = 64
+# Fill of each threshold, since a gap takes the implant of its neighbours.
+# Decap cells fill most of it, a quarter of the instances that fillers
+# alone would take, and the router's check finds them clean after routing.
+fill_kinds = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach vt,R L SL,$(fill_kinds:%=%_ASAP7_75t_$(vt)))
+export GDS_ALLOW_EMPTY      = fakeregfile_128x64

@@ -116,6 +116,30 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
+# Some bank pins lie level with a supply bar one track inside the bank. A
+# via dropped onto such a pin from M5 is enclosed into the bar, a short
+# that the router could not clear, so M5 keeps off a strip over each pin
+# edge and every pin is entered on M4 from outside.
+set m5 [[$db getTech] findLayer M5]
+set strip [expr {round($::env(MACRO_PIN_KEEPOUT) * $dbu)}]
+foreach bank $banks {
+  set box [$bank getBBox]
+  foreach iterm [$bank getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin_x [[$iterm getBBox] xMin]
+      break
+    }
+  }
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set left  [$box xMin]
+    set right [expr {[$box xMin] + $strip}]
+  } else {
+    set left  [expr {[$box xMax] - $strip}]
+    set right [$box xMax]
+  }
+  odb::dbObstruction_create $block $m5 $left [$box yMin] $right [$box yMax]
+}
+
 # ============================================================================
 # Power grid
 # ============================================================================

@@ -8,12 +8,25 @@ set_thread_count $::env(NUM_CORES)
 # Views and design
 # ----------------------------------------------------------------------------
 
-set corner slow
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+# One corner, or in one session the corners that repair works on
+set corners slow
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
-  read_liberty $lib
+if {[info exists ::env(CORNER)]} {
+  set corners $::env(CORNER)
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env([string toupper $corners]_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(STAGE_INPUT)]} {
@@ -33,38 +46,47 @@ if {[info exists ::env(STAGE_INPUT)]} {
 
 # A query in the SDC that matches nothing stops the stage, because the
 # constraint it carries would silently time nothing. Each name of a list is
-# held to this on its own.
-set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-foreach query $sdc_queries {
-  rename $query ::sdc_query_$query
-  proc $query {args} [string map [list QUERY $query] {
-    set found [::sdc_query_QUERY {*}$args]
-    if {"-quiet" in $args} {
-      return $found
-    }
-    if {"-of_objects" in $args || "-filter" in $args} {
-      if {![llength $found]} {
-        error "constraint query 'QUERY $args' matches nothing"
+# held to this on its own. Stages after the clock tree read the SDC again
+# with clock_tree_built set, so that port budgets follow the tree.
+proc read_constraints {} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::sdc_query_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::sdc_query_QUERY {*}$args]
+      if {"-quiet" in $args} {
+        return $found
+      }
+      if {"-of_objects" in $args || "-filter" in $args} {
+        if {![llength $found]} {
+          error "constraint query 'QUERY $args' matches nothing"
+        }
+        return $found
+      }
+      foreach name [lindex $args end] {
+        if {![llength [::sdc_query_QUERY {*}[lrange $args 0 end-1] [list $name]]]} {
+          error "constraint query 'QUERY $name' matches nothing"
+        }
       }
       return $found
-    }
-    foreach name [lindex $args end] {
-      if {![llength [::sdc_query_QUERY {*}[lrange $args 0 end-1] [list $name]]]} {
-        error "constraint query 'QUERY $name' matches nothing"
-      }
-    }
-    return $found
-  }]
+    }]
+  }
+  set sdc_file $::env(SDC_FILE)
+  if {[info exists ::env(STAGE_SDC)]} {
+    set sdc_file $::env(STAGE_SDC)
+  }
+  catch {uplevel #0 [list read_sdc $sdc_file]} message options
+  foreach query $queries {
+    rename ::$query {}
+    rename ::sdc_query_$query ::$query
+  }
+  return -options $options $message
 }
-set sdc_file $::env(SDC_FILE)
-if {[info exists ::env(STAGE_SDC)]} {
-  set sdc_file $::env(STAGE_SDC)
+
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 }
-read_sdc $sdc_file
-foreach query $sdc_queries {
-  rename $query {}
-  rename ::sdc_query_$query $query
-}
+read_constraints
 
 # An endpoint without a constraint stops the floorplan and the placement
 proc check_constrained {} {

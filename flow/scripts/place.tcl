@@ -19,6 +19,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
+# Sign-off wants a buffer between every switching port and the logic. A
+# level opts in with PLACE_BUFFER_PORTS.
+if {[info exists ::env(PLACE_BUFFER_PORTS)] && $::env(PLACE_BUFFER_PORTS)} {
+  buffer_ports
+}
+
 # Slew, load and fanout first, then setup on the placed wires. Hold waits
 # for the clock tree.
 estimate_parasitics -placement

@@ -1,9 +1,16 @@
 # ============================================================================
-# report_placed.tcl : placed timing, worst paths and area
+# report_placed.tcl : timing of a stage, worst paths and area
 # ============================================================================
 
+# The caller may name the parasitics: placement (the default), global
+# routes, or an extraction that it has read already
 set stage_reports $::env(REPORTS_DIR)/$report_name
-estimate_parasitics -placement
+if {![info exists report_parasitics]} {
+  set report_parasitics placement
+}
+if {$report_parasitics ne "extraction"} {
+  estimate_parasitics -$report_parasitics
+}
 
 report_checks -path_delay max -group_path_count $::env(REPORT_PATH_COUNT) \
   -fields {fanout capacitance slew} -digits 1 > ${stage_reports}_setup.rpt
@@ -85,13 +92,13 @@ set cell_count 0
 set flop_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
   incr cell_count
   if {[string match SDF* [$master getName]]} {
     incr flop_count
   }
 }
-append summary "cells $cell_count, of which scan flops $flop_count, taps and macros left out\n"
+append summary "cells $cell_count, of which scan flops $flop_count, taps, fill and macros left out\n"
 dict for {group slack_ps} $worst_by_clock {
   append summary [format "worst slack %-10s %8.1f ps, paths from %s left out\n" $group $slack_ps $::env(REPORT_SKIP_FROM)]
 }

@@ -11,7 +11,11 @@ set view_path $::env(RESULTS_DIR)/$::env(DESIGN_NAME)
 if {$::env(VIEW_KIND) eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $view_path.lef
 } else {
-  estimate_parasitics -placement
+  if {[info exists ::env(STAGE_SPEF)]} {
+    read_spef $::env(STAGE_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) \
     -cell_name $::env(DESIGN_NAME) ${view_path}_$::env(CORNER).lib
 }
