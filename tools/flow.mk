@@ -19,9 +19,11 @@ ifeq ($(LEVEL),)
 MAKEOVERRIDES :=
 flow_make = $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(1) $(2) $(3)
 
-.PHONY: lane-floorplan lane-scan lane-place lane-views lane-run
+lane_targets = lane-floorplan lane-scan lane-place lane-cts lane-grt lane-route \
+               lane-final lane-gds lane-eco lane-views lane-run
+.PHONY: $(lane_targets)
 .PHONY: top-floorplan top-scan top-place top-run
-lane-floorplan lane-scan lane-place lane-views lane-run:
+$(lane_targets):
 	@$(call flow_make,dcmp_lane,$(@:lane-%=%),$(LANE_FLOW_ARGS))
 top-floorplan top-scan top-place top-run:
 	@$(call flow_make,dcmp_top,$(@:top-%=%),$(TOP_FLOW_ARGS))
@@ -51,7 +53,13 @@ common_settings    = DESIGN_NAME NETLIST SDC_FILE ADDITIONAL_LEFS DONT_USE_CELLS
 floorplan_settings = CORE_% MACRO_% TAP_% PIN_% PDN_% REGION_% LANE_% BANK_%
 scan_settings      = SCAN_%
 place_settings     = PLACE_% SCAN_% REPORT_%
-view_settings      = TYPICAL_LIB_FILES FAST_LIB_FILES VIEW_%
+repair_settings    = CORNERS FAST_LIB_FILES SETUP_% HOLD_% REPORT_%
+cts_settings       = CTS_% $(repair_settings)
+grt_settings       = GRT_% $(repair_settings)
+route_settings     = DRT_% $(repair_settings)
+final_settings     = FILL_% RCX_RULES $(repair_settings)
+gds_settings       = GDS_% KLAYOUT_%
+view_settings      = TYPICAL_LIB_FILES FAST_LIB_FILES VIEW_% RCX_RULES
 
 settings_text = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
 
@@ -80,12 +88,21 @@ endef
 common_files = flow/asap7.mk flow/$(LEVEL)/config.mk flow/scripts/load.tcl \
                flow/scripts/save.tcl $(SDC_FILE)
 
-.PHONY: floorplan scan place views FORCE
+.PHONY: floorplan scan place cts grt route final gds eco views FORCE
 FORCE:
+
+# Clock figures are measured in a session for each corner, since the clock
+# pins' slew is judged at the typical one
+clock_corners = slow typical fast
 
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
 scan:      $(RESULTS_DIR)/2_scan.odb
 place:     $(RESULTS_DIR)/3_place.odb
+cts:       $(RESULTS_DIR)/4_cts.odb $(clock_corners:%=$(REPORTS_DIR)/4_cts_clock_%.rpt)
+grt:       $(RESULTS_DIR)/5_1_grt.odb
+route:     $(RESULTS_DIR)/5_2_route.odb
+final:     $(RESULTS_DIR)/final.odb $(clock_corners:%=$(REPORTS_DIR)/final_clock_%.rpt)
+gds:       $(RESULTS_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # 1 Floorplan
@@ -124,28 +141,137 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.sig
 	$(call run_stage,3_place,2_scan,flow/scripts/place.tcl)
 
 # ----------------------------------------------------------------------------
-# 4 Abstract and timing views of a partition
+# 4 Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# The top reads the block as its abstract and one Liberty view per corner.
-# Each corner is written in a session of its own, since several corners
-# loaded together give every view the slow clock to output. The views'
-# SDC leaves out set_driving_cell, which would count the input driver into
-# every arc of the model.
+# Repair from the tree on works at the corners in CORNERS, in one session.
+repair_env    = CORNERS="$(CORNERS)"
+built_env     = $(repair_env) CLOCK_TREE_BUILT=1
+
+cts_files = $(common_files) flow/scripts/cts.tcl flow/scripts/report_placed.tcl \
+            $(RESULTS_DIR)/3_place.sig
+
+$(RESULTS_DIR)/4_cts.sig: FORCE $(RESULTS_DIR)/3_place.odb
+	$(call sign,4_cts,$(cts_settings),$(cts_files))
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.sig
+	$(call run_stage,4_cts,3_place,flow/scripts/cts.tcl,$(repair_env))
+
+$(REPORTS_DIR)/4_cts_clock_%.rpt: $(RESULTS_DIR)/4_cts.odb flow/scripts/report_clock.tcl
+	$(call run_stage,4_cts_clock_$*,4_cts,flow/scripts/report_clock.tcl,CORNER=$* CLOCK_TREE_BUILT=1)
+
+# ----------------------------------------------------------------------------
+# 5 Global and detailed routing
+# ----------------------------------------------------------------------------
+
+grt_files = $(common_files) flow/scripts/grt.tcl flow/scripts/report_placed.tcl \
+            $(RESULTS_DIR)/4_cts.sig
+
+$(RESULTS_DIR)/5_1_grt.sig: FORCE $(RESULTS_DIR)/4_cts.odb
+	$(call sign,5_1_grt,$(grt_settings),$(grt_files))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/5_1_grt.sig
+	$(call run_stage,5_1_grt,4_cts,flow/scripts/grt.tcl,$(built_env))
+
+route_files = $(common_files) flow/scripts/route.tcl flow/scripts/droute.tcl \
+              $(RESULTS_DIR)/5_1_grt.sig
+
+$(RESULTS_DIR)/5_2_route.sig: FORCE $(RESULTS_DIR)/5_1_grt.odb
+	$(call sign,5_2_route,$(route_settings),$(route_files))
+
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_2_route.sig
+	$(call run_stage,5_2_route,5_1_grt,flow/scripts/route.tcl,$(built_env))
+
+# ----------------------------------------------------------------------------
+# 5.3 Engineering change on the routed database
+# ----------------------------------------------------------------------------
+
+# ECO_SCRIPT names a level's own repair of the detailed route, which
+# extracts the route itself and routes its changes in place
+eco_files = $(common_files) $(ECO_SCRIPT) flow/scripts/droute.tcl \
+            flow/scripts/report_placed.tcl $(RESULTS_DIR)/5_2_route.sig
+
+eco: $(if $(ECO_SCRIPT),$(RESULTS_DIR)/5_3_eco.odb)
+
+$(RESULTS_DIR)/5_3_eco.sig: FORCE $(RESULTS_DIR)/5_2_route.odb
+	$(call sign,5_3_eco,ECO_% RCX_RULES $(route_settings),$(eco_files))
+
+$(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_3_eco.sig
+	$(call run_stage,5_3_eco,5_2_route,$(ECO_SCRIPT),$(built_env))
+
+# ----------------------------------------------------------------------------
+# 6 Fill, final database and extraction
+# ----------------------------------------------------------------------------
+
+# The final stage starts from the ECO's database where the level has an
+# ECO script, else from the detailed route.
+FINAL_INPUT = $(if $(ECO_SCRIPT),5_3_eco,5_2_route)
+
+final_files = $(common_files) flow/scripts/final.tcl flow/scripts/report_placed.tcl \
+              $(RESULTS_DIR)/$(FINAL_INPUT).sig
+
+$(RESULTS_DIR)/final.sig: FORCE $(RESULTS_DIR)/$(FINAL_INPUT).odb
+	$(call sign,final,$(final_settings),$(final_files))
+
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.sig
+	$(call run_stage,final,$(FINAL_INPUT),flow/scripts/final.tcl,$(built_env))
+
+$(REPORTS_DIR)/final_clock_%.rpt: $(RESULTS_DIR)/final.odb flow/scripts/report_clock.tcl
+	$(call run_stage,final_clock_$*,final,flow/scripts/report_clock.tcl,CORNER=$* CLOCK_TREE_BUILT=1 STAGE_SPEF=$(RESULTS_DIR)/final.spef)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout streams the final DEF with the platform's layer map and merges the
+# cells' layouts. Its technology file names the LEFs relative to the DEF's
+# folder, or the vias would be lost with only a warning. Macros without a
+# layout (GDS_ALLOW_EMPTY) stay as empty cells.
+gds_tech = $(RESULTS_DIR)/klayout.lyt
+
+$(gds_tech): $(KLAYOUT_TECH_FILE)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	  --output $@ --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(RESULTS_DIR)
+
+$(RESULTS_DIR)/final.gds.sig: FORCE $(RESULTS_DIR)/final.odb
+	$(call sign,final_gds,$(gds_settings),$(GDS_FILES) $(RESULTS_DIR)/final.sig)
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.gds.sig $(gds_tech)
+	@echo "$(LEVEL): gds"
+	@GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -f 'gds: %e s, %M kB' -o $(LOG_DIR)/gds.time \
+	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RESULTS_DIR)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(gds_tech) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
+	@if grep -q 'ERROR' $(LOG_DIR)/gds.log; then grep 'ERROR' $(LOG_DIR)/gds.log; rm -f $@; exit 1; fi
+	@cat $(LOG_DIR)/gds.time
+
+# ----------------------------------------------------------------------------
+# 7 Abstract and timing views of a partition
+# ----------------------------------------------------------------------------
+
+# The top reads the block as its abstract and one Liberty view per corner,
+# all from the final database and its extraction. Each corner is written in
+# a session of its own, since several corners loaded together give every
+# view the slow clock to output. The views' SDC leaves out
+# set_driving_cell, which would count the input driver into every arc of
+# the model.
 view_corners = slow typical fast
 views: $(RESULTS_DIR)/$(DESIGN_NAME).lef $(view_corners:%=$(RESULTS_DIR)/$(DESIGN_NAME)_%.lib)
 
-$(RESULTS_DIR)/views.sig: FORCE $(RESULTS_DIR)/3_place.odb
-	$(call sign,views,$(view_settings),$(common_files) flow/scripts/write_views.tcl $(RESULTS_DIR)/3_place.sig)
+$(RESULTS_DIR)/views.sig: FORCE $(RESULTS_DIR)/final.odb
+	$(call sign,views,$(view_settings),$(common_files) flow/scripts/write_views.tcl $(RESULTS_DIR)/final.sig)
 
 $(RESULTS_DIR)/views.sdc: $(RESULTS_DIR)/views.sig
 	grep -v '^ *set_driving_cell' $(SDC_FILE) > $@
 
 $(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/views.sig
-	$(call run_stage,4_abstract,3_place,flow/scripts/write_views.tcl,VIEW_KIND=abstract)
+	$(call run_stage,7_abstract,final,flow/scripts/write_views.tcl,VIEW_KIND=abstract)
 
 $(RESULTS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/views.sig $(RESULTS_DIR)/views.sdc
-	$(call run_stage,4_view_$*,3_place,flow/scripts/write_views.tcl,VIEW_KIND=liberty CORNER=$* STAGE_SDC=$(RESULTS_DIR)/views.sdc)
+	$(call run_stage,7_view_$*,final,flow/scripts/write_views.tcl,VIEW_KIND=liberty CORNER=$* CLOCK_TREE_BUILT=1 STAGE_SDC=$(RESULTS_DIR)/views.sdc STAGE_SPEF=$(RESULTS_DIR)/final.spef)
 
 # ----------------------------------------------------------------------------
 # A script of one's own on a saved stage
