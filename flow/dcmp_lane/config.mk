@@ -90,14 +90,29 @@ export HOLD_SLACK_MARGIN       = 8
 export HOLD_MAX_BUFFER_PERCENT = 40
 
 # ============================================================================
-# Routing stages, fill and layout
+# Global and detailed route
 # ============================================================================
 
 export GRT_LAYER_ADJUSTMENT = 0.25
 export DRT_END_ITERATION    = 64
+
+# ============================================================================
+# Engineering change
+# ============================================================================
+
+# Hold is padded once more on the extracted route, in ps
+export ECO_SCRIPT      = flow/scripts/eco_hold.tcl
+export ECO_HOLD_MARGIN = 8
+
+# ============================================================================
+# Fill and GDS
+# ============================================================================
+
 # Fill of each threshold, since a gap takes the implant of its neighbours.
 # Decap cells fill most of it, a quarter of the instances that fillers
 # alone would take, and the router's check finds them clean after routing.
-fill_kinds = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+fill_kinds        = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 export FILL_CELLS = $(foreach vt,R L SL,$(fill_kinds:%=%_ASAP7_75t_$(vt)))
-export GDS_ALLOW_EMPTY      = fakeregfile_128x64
+
+# The register files have no layout in the kit
+export GDS_ALLOW_EMPTY = fakeregfile_128x64
