@@ -40,6 +40,8 @@ module dcmp_top_tb;
   logic clk_fab   = 1'b0;
   real  core_period_ns = 1.0;
 
+  localparam real FLASH_PERIOD_NS = 1.25;
+
   initial begin
     if ($value$plusargs("period_ns=%f", core_period_ns))
       $display("INFO clk_core period %0.3f ns", core_period_ns);
@@ -49,7 +51,7 @@ module dcmp_top_tb;
 
   initial begin
     #0.370ns;
-    forever #0.625ns clk_flash = ~clk_flash;
+    forever #(FLASH_PERIOD_NS / 2.0 * 1ns) clk_flash = ~clk_flash;
   end
 
   initial begin
@@ -212,6 +214,16 @@ module dcmp_top_tb;
   fragment_item  core_reset_held_packet;
   int            core_reset_held_beats = -1;
   bit            core_reset_held_sampled = 0;
+  bit            core_reset_quiet = 0;
+
+  // The core logic is in reset from the edge on which the fifth stage of
+  // the reset pipeline takes rst_core_n low until the edge on which it
+  // takes it high; at power-up from the start.
+  localparam int CORE_RESET_STAGES = 5;
+  realtime       core_logic_reset_from = 0.0;
+  realtime       core_logic_reset_until = -1.0;
+  realtime       fin_tready_fall_time = -1.0;
+  bit            fin_tready_seen = 0;
 
   int            flash_reset_left = 12;
   bit            flash_reset_in_traffic = 0;
@@ -470,6 +482,9 @@ module dcmp_top_tb;
         core_reset_assert_cycle = core_cycle + 1;
         core_reset_release_cycle = -1000;
         core_reset_assert_time = $realtime;
+        core_logic_reset_from = $realtime + real'(CORE_RESET_STAGES) * core_period_ns;
+        core_logic_reset_until = -1.0;
+        fin_tready_fall_time = -1.0;
         core_reset_window = 1;
         core_loss_pending = 1;
         core_reset_held_packet = ingress_current;
@@ -486,9 +501,11 @@ module dcmp_top_tb;
       cmd_valid <= 1'b0;
     end
     else begin
+      if (!rst_core_n)
+        core_logic_reset_until = $realtime + real'(CORE_RESET_STAGES) * core_period_ns;
       if (!rst_core_n && core_reset_window) begin
         core_reset_release_cycle = core_cycle + 1;
-        core_release_check = 1;
+        core_release_check = !core_reset_quiet;
       end
       rst_core_n <= 1'b1;
 
@@ -543,15 +560,17 @@ module dcmp_top_tb;
       if ($isunknown({hst_tvalid, cmd_ready}))
         fail("hst_tvalid or cmd_ready unknown");
 
-      // core logic in reset
-      if (core_cycle >= core_reset_assert_cycle + 6 && core_cycle <= core_reset_release_cycle + 3 &&
+      // core logic in reset, as sampled from the edge after the fifth stage
+      // falls up to the edge on which it rises
+      if (core_cycle >= core_reset_assert_cycle + CORE_RESET_STAGES &&
+          core_cycle <= core_reset_release_cycle + CORE_RESET_STAGES - 1 &&
           core_reset_release_cycle >= core_reset_assert_cycle) begin
         if (cmd_ready)
           fail("cmd_ready high while the core logic is in reset");
         if (hst_tvalid)
           fail("hst_tvalid high while the core logic is in reset");
       end
-      else if (core_reset_window && core_cycle >= core_reset_assert_cycle + 6 &&
+      else if (core_reset_window && core_cycle >= core_reset_assert_cycle + CORE_RESET_STAGES &&
                core_reset_release_cycle < core_reset_assert_cycle) begin
         if (cmd_ready)
           fail("cmd_ready high while the core logic is in reset");
@@ -634,12 +653,27 @@ module dcmp_top_tb;
     if (host_started) begin
       if (!rst_flash_n && fin_tready)
         fail("fin_tready high while rst_flash_n is low");
-      if (core_reset_window && core_reset_assert_time >= 0 &&
-          $realtime >= core_reset_assert_time + 6.0 * core_period_ns && !rst_core_n && fin_tready)
-        fail("fin_tready high while the core logic is in reset");
       if ($isunknown(fin_tready))
         fail("fin_tready unknown");
     end
+
+    // The value sampled here has held since the previous edge. It must be
+    // low if any part of that cycle lies in the core logic's reset.
+    if (flash_cycle >= 2 && fin_tready !== 1'b0 && $realtime > core_logic_reset_from &&
+        (core_logic_reset_until < 0 || $realtime - FLASH_PERIOD_NS < core_logic_reset_until))
+      fail($sformatf("fin_tready high in the clk_flash cycle before %0t, while the core logic is in reset (from %0t%s)",
+                     $realtime, core_logic_reset_from,
+                     core_logic_reset_until < 0 ? "" : $sformatf(" to %0t", core_logic_reset_until)));
+
+    // margin of the drop
+    if (fin_tready_seen && fin_tready === 1'b0 && core_reset_window &&
+        core_reset_assert_time >= 0 && $realtime - FLASH_PERIOD_NS >= core_reset_assert_time &&
+        fin_tready_fall_time < 0) begin
+      fin_tready_fall_time = $realtime - FLASH_PERIOD_NS;
+      $display("INFO fin_tready low %0.2f ns before the core logic enters reset",
+               core_logic_reset_from - fin_tready_fall_time);
+    end
+    fin_tready_seen = (fin_tready === 1'b1);
 
     // beats of the held packet taken before the flush began
     if (core_reset_window && !core_reset_held_sampled && core_reset_assert_time >= 0 &&
@@ -1427,6 +1461,23 @@ module dcmp_top_tb;
   task automatic run_reset_core();
     extent_item    items [$];
     block_profile  profile;
+
+    // Short core resets with the ports idle, one at each of the five
+    // phases that clk_flash takes against clk_core, so that the drop of
+    // fin_tready is timed against the core reset pipeline at each.
+    core_reset_quiet = 1;
+    for (int phase = 0; phase < 5; phase++) begin
+      while (!fin_tready)
+        @(posedge clk_flash);
+      repeat (4) @(posedge clk_core);
+      while (core_cycle % 5 != phase)
+        @(posedge clk_core);
+      @(negedge clk_core);
+      core_reset_left = 2 + phase;
+      while (core_reset_left > 0 || core_reset_window)
+        @(posedge clk_core);
+    end
+    core_reset_quiet = 0;
 
     profile = new();
     command_window = 8;
