@@ -200,7 +200,9 @@ module dcmp_top_tb;
   int            stall_left = 0;
   int            burst_left = 0;
   bit [7:0]      burst_tags [$];
-  int            burst_room [$];
+  int            burst_waiting [256];
+  bit            burst_held;
+  bit [7:0]      burst_held_tag;
   int            rotation_checks = 0;
 
   // resets in traffic
@@ -328,10 +330,8 @@ module dcmp_top_tb;
       fail($sformatf("tag %02h beat %0d has tuser %0d before the last beat", tag, index, user));
 
     block.beats_seen++;
-    if (burst_left > 0) begin
+    if (burst_left > 0)
       burst_tags.push_back(tag);
-      burst_room.push_back(BLOCK_BEATS - 1 - index);
-    end
     if (index != BLOCK_BEATS - 1 && !last)
       return;
 
@@ -357,28 +357,61 @@ module dcmp_top_tb;
       block.source.block_done = 1;
   endfunction
 
-  // After a long stall every busy lane has a full beat in the packer, so
-  // the first beats must rotate over the lanes: with four blocks that each
-  // have beats left, beat i+4 is of the same block as beat i.
-  function automatic void check_rotation();
-    bit [7:0] first [$];
-    if (burst_tags.size() < 12)
-      return;
-    for (int index = 0; index < 4; index++) begin
-      if (burst_room[index] < 2)
-        return;
-      foreach (first[seen])
-        if (first[seen] == burst_tags[index])
-          return;
-      first.push_back(burst_tags[index]);
+  // After a long stall the packer holds up to three full beats of every
+  // block that has begun and not ended, each block on a lane of its own.
+  // The beat held at the port is the last grant before the stall.
+  function automatic void note_stall_end();
+    int remaining;
+    burst_tags.delete();
+    foreach (burst_waiting[tag]) begin
+      burst_waiting[tag] = 0;
+      if (current_by_tag[tag] != null)
+        burst_waiting[tag] = BLOCK_BEATS - current_by_tag[tag].beats_seen;
     end
+    burst_held = hst_tvalid;
+    burst_held_tag = hst_tid;
+    if (hst_tvalid) begin
+      remaining = (current_by_tag[hst_tid] != null) ? burst_waiting[hst_tid] : BLOCK_BEATS;
+      burst_waiting[hst_tid] = remaining - 1;
+    end
+    foreach (burst_waiting[tag])
+      if (burst_waiting[tag] > 3)
+        burst_waiting[tag] = 3;
+  endfunction
+
+  // Round robin over the lanes with a full beat: no block is served a
+  // second time while another block still surely has a beat waiting and
+  // has not been served since.
+  function automatic void check_rotation();
+    int waiting [256];
+    int served [256];
+    int blocks;
+    bit [7:0] current;
+
+    blocks = 0;
+    foreach (waiting[tag]) begin
+      waiting[tag] = burst_waiting[tag];
+      served[tag] = -1;
+      if (waiting[tag] > 0)
+        blocks++;
+    end
+    if (blocks < 3 || burst_tags.size() < 8)
+      return;
     rotation_checks++;
-    for (int index = 4; index < 12; index++)
-      if (burst_tags[index] != burst_tags[index - 4]) begin
-        fail($sformatf("after a host stall beat %0d is of tag %02h, beat %0d of tag %02h: lanes not served in turn",
-                       index, burst_tags[index], index - 4, burst_tags[index - 4]));
-        return;
-      end
+
+    foreach (burst_tags[index]) begin
+      current = burst_tags[index];
+      if (served[current] >= 0)
+        foreach (waiting[other])
+          if (other != int'(current) && waiting[other] > 0 && served[other] < served[current]) begin
+            fail($sformatf("after a host stall tag %02h is served again at beat %0d while tag %02h waits with a full beat: lanes not served in turn",
+                           current, index, other));
+            return;
+          end
+      if (!(burst_held && index == 0) && waiting[current] > 0)
+        waiting[current]--;
+      served[current] = index;
+    end
   endfunction
 
   // A core reset loses every block in flight and every open extent
@@ -612,8 +645,7 @@ module dcmp_top_tb;
       hst_tready <= 1'b0;
       if (stall_left == 0) begin
         burst_left = 13;
-        burst_tags.delete();
-        burst_room.delete();
+        note_stall_end();
       end
     end
     else if (burst_left > 0)
