@@ -282,6 +282,9 @@ package dcmp_tb_pkg;
     int           literal_counts [$];
     int           match_lengths [$];
 
+    // sequences that open the stream, as literals, match length and offset
+    int           lead [$];
+
     // bench state
     int           command_length;
     bit           from_case;
@@ -300,6 +303,21 @@ package dcmp_tb_pkg;
     function new(int number, bit [7:0] tag);
       this.number = number;
       this.tag = tag;
+    endfunction
+
+    // Extension runs set against the parser's decode windows: runs that
+    // fill a whole window and go on in the extension state, after a literal
+    // nibble of 15, after an offset and after a token with no literals, with
+    // end bytes one bit away from 255 at the far places of the windows.
+    function void lead_window(int variant);
+      if (variant == 0)
+        lead = '{15 + 255 * 8 + 3,  19 + 255 * 8 + 16,    40,
+                 0,                 19 + 255 * 7 + 8'hEF, 3};
+      else
+        lead = '{15 + 255 * 4 + 7,  19 + 255 * 3 + 8'hFB, 700,
+                 2,                 19 + 255 * 2 + 1,     3,
+                 0,                 19 + 255 * 9 + 8'h7F, 29,
+                 15 + 255 * 3 + 2,  19 + 255 * 3 + 4,     1};
     endfunction
 
     function void append_length(ref byte unsigned stream [$], input int value);
@@ -321,6 +339,7 @@ package dcmp_tb_pkg;
       int           offset;
       int           reach;
       int           tail;
+      int           lead_offset;
       bit [31:0]    crc;
 
       plain = new[BLOCK_BYTES];
@@ -335,24 +354,32 @@ package dcmp_tb_pkg;
       match_lengths.delete();
 
       forever begin
-        literals = rng.range(profile.literal_min, profile.literal_max);
-        match_length = rng.range(profile.match_min, profile.match_max);
-        if (profile.edge_extensions && rng.chance(50))
-          literals = rng.chance(50) ? profile.edge_length(rng, 0) : rng.range(0, 12);
-        if (profile.edge_extensions && rng.chance(50))
-          match_length = profile.edge_length(rng, 4);
-        literals = (literals + profile.granule - 1) / profile.granule * profile.granule;
-        match_length = (match_length + profile.granule - 1) / profile.granule * profile.granule;
-        if (match_length < 4)
-          match_length = 4;
-        if (produced == 0 && literals == 0)
-          literals = 1;
+        lead_offset = 0;
+        if (lead.size() >= 3) begin
+          literals = lead.pop_front();
+          match_length = lead.pop_front();
+          lead_offset = lead.pop_front();
+        end
+        else begin
+          literals = rng.range(profile.literal_min, profile.literal_max);
+          match_length = rng.range(profile.match_min, profile.match_max);
+          if (profile.edge_extensions && rng.chance(50))
+            literals = rng.chance(50) ? profile.edge_length(rng, 0) : rng.range(0, 12);
+          if (profile.edge_extensions && rng.chance(50))
+            match_length = profile.edge_length(rng, 4);
+          literals = (literals + profile.granule - 1) / profile.granule * profile.granule;
+          match_length = (match_length + profile.granule - 1) / profile.granule * profile.granule;
+          if (match_length < 4)
+            match_length = 4;
+          if (produced == 0 && literals == 0)
+            literals = 1;
 
-        // now and then a match that leaves a last run of 1 to 6 literals
-        tail = rng.range(1, 6);
-        if (profile.granule == 1 && produced + literals + match_length >= BLOCK_BYTES - tail &&
-            BLOCK_BYTES - tail - produced - literals >= 4 && rng.chance(40))
-          match_length = BLOCK_BYTES - tail - produced - literals;
+          // now and then a match that leaves a last run of 1 to 6 literals
+          tail = rng.range(1, 6);
+          if (profile.granule == 1 && produced + literals + match_length >= BLOCK_BYTES - tail &&
+              BLOCK_BYTES - tail - produced - literals >= 4 && rng.chance(40))
+            match_length = BLOCK_BYTES - tail - produced - literals;
+        end
 
         // last sequence
         if (produced + literals + match_length >= BLOCK_BYTES) begin
@@ -391,7 +418,9 @@ package dcmp_tb_pkg;
 
         // offset, short ones repeat bytes
         reach = (produced < MAX_OFFSET) ? produced : MAX_OFFSET;
-        if (rng.chance(profile.near_percent))
+        if (lead_offset > 0)
+          offset = lead_offset;
+        else if (rng.chance(profile.near_percent))
           offset = rng.range(1, (reach < 9) ? reach : 9);
         else
           offset = rng.range(1, reach);

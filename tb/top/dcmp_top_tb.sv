@@ -1045,10 +1045,12 @@ module dcmp_top_tb;
 
   int extent_number = 0;
 
-  function automatic extent_item new_extent(bit [7:0] tag, block_profile profile);
+  function automatic extent_item new_extent(bit [7:0] tag, block_profile profile, int window = -1);
     extent_item item;
     item = new(extent_number, tag);
     extent_number++;
+    if (window >= 0)
+      item.lead_window(window);
     item.generate_stream(rng, profile);
     return item;
   endfunction
@@ -1263,8 +1265,8 @@ module dcmp_top_tb;
   endtask
 
   // Every stream fault of the data formats, four extents in a row so that
-  // each lane gets one, and blocks whose extension runs end one bit away
-  // from 255
+  // each lane gets one, blocks whose extension runs end one bit away from
+  // 255, and runs set against the parser's decode windows
   task automatic run_streams();
     extent_item    items [$];
     extent_item    item;
@@ -1280,6 +1282,9 @@ module dcmp_top_tb;
     kinds = '{DAMAGE_CUT_LITERALS, DAMAGE_CUT_OFFSET, DAMAGE_CUT_LITERAL_EXTENSION,
               DAMAGE_CUT_MATCH_EXTENSION, DAMAGE_OVERRUN, DAMAGE_TINY, DAMAGE_OFFSET_ZERO,
               DAMAGE_OFFSET_FAR, DAMAGE_OFFSET_BEYOND, DAMAGE_TRUNCATED, DAMAGE_CRC};
+    // first, so that the lanes take them in turn from lane 0
+    for (int index = 0; index < 8; index++)
+      items.push_back(new_extent(8'(8'hB0 + index), plain, index / 4));
     for (int index = 0; index < 8; index++)
       items.push_back(new_extent(8'(8'hC0 + index), edges));
     for (int index = 0; index < 8; index++)
