@@ -228,7 +228,8 @@ for {set k 0} {$k < 4} {incr k} {
   }
   set_io_pin_constraint -region [gap_region $west [lindex $lane_west $k]] -pin_names $chain_ports
 }
-for {set bit 48} {$bit < 64} {incr bit} {
+set scan_width [llength [get_ports scan_in*]]
+for {set bit 48} {$bit < $scan_width} {incr bit} {
   lappend top_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 set_io_pin_constraint -region [gap_region [lindex $lane_east 3] $die_width] \
