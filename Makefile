@@ -10,6 +10,7 @@
 -include tools/sim.mk
 include tools/flow.mk
 include flow/check/check.mk
+-include flow/check/measure.mk
 
 .PHONY: help
 help:
@@ -22,30 +23,46 @@ help:
 # ============================================================================
 
 # Each step runs on its own, with its log in build/ci, and the last line
-# counts the steps that passed and failed.
+# counts the steps that passed and failed. The two sign-off runs, which
+# repeat the benches for every mutant, go in the background beside the
+# layout steps: the lane's at the start, the top's once the lane's views
+# exist. Their threads and the layout's stay within the machine's cores.
 SIGNOFF         ?= signoff
 SIGNOFF_THREADS ?= 4
-CI_SIGNOFF_ONLY ?= lock,design,bench
+CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
 CI_DIR           = build/ci
 
-CI_STEPS = lane-signoff top-signoff \
+CI_STEPS = bg-lane-signoff \
            lane-synth lane-place lane-eqcheck lane-early lane-check lane-check-turned \
-           top-synth top-place top-early top-check
+           top-synth top-place bg-top-signoff top-early top-check
 
-.PHONY: ci $(CI_STEPS:%=ci-%)
+ci_step = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory ci-$$1 > $(CI_DIR)/$$1.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "$$verdict $$1 ($$(( $$(date +%s) - start )) s, log $(CI_DIR)/$$1.log)" > $(CI_DIR)/$$1.verdict
+
+.PHONY: ci $(patsubst bg-%,%,$(CI_STEPS:%=ci-%))
 ci:
 	@mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
+	@rm -f $(CI_DIR)/*.verdict
+	@run_step() { $(ci_step); }; \
+	steps=""; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=PASS; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; \
-	    tail -15 $(CI_DIR)/$$step.log | sed 's/^/    /'; \
-	  fi; \
-	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(CI_DIR)/$$step.log)"; \
+	  case $$step in \
+	    bg-*) step=$${step#bg-}; run_step $$step & ;; \
+	    *) run_step $$step; cat $(CI_DIR)/$$step.verdict ;; \
+	  esac; \
+	  steps="$$steps $$step"; \
 	done; \
+	wait; \
+	passed=0; failed=0; \
+	for step in $$steps; do \
+	  line=$$(cat $(CI_DIR)/$$step.verdict 2>/dev/null || echo "FAIL $$step (no verdict)"); \
+	  case $$line in \
+	    PASS*) passed=$$((passed + 1)) ;; \
+	    *) failed=$$((failed + 1)); echo "$$line"; tail -15 $(CI_DIR)/$$step.log | sed 's/^/    /' ;; \
+	  esac; \
+	done; \
+	for step in $(patsubst bg-%,%,$(filter bg-%,$(CI_STEPS))); do cat $(CI_DIR)/$$step.verdict; done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
