@@ -1,0 +1,60 @@
+.. ============================================================================
+.. index.rst : table of layout and sign-off runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Each run that decided something is listed in the following table. The lane's
+three runs are described in the record "Decoder lane: clock tree to GDS".
+Setup and hold are the worst slack over the slow and fast corners, in ps,
+from sign-off where the run reached it and from the flow's last timed stage
+otherwise. Overflow is that of global routing, the DRC count is the router's
+violations or sign-off's DRC markers outside the stock rules, and area is
+the flow's design area, banks and taps included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 6 8 8 6 10 10 10
+
+   * - Run
+     - Stage reached
+     - Setup
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area, um2
+     - Date
+     - Commit
+   * - lane, first route
+     - detailed route, stopped
+     - 29.6
+     - 0
+     - 8.6
+     - 0
+     - 2
+     - 5,411
+     - 2026-12-20
+     - f5d404b without the M5 strip
+   * - lane, strip over bank pins
+     - sign-off, all checks pass
+     - 93.1
+     - 0
+     - 0.4
+     - 0
+     - 0
+     - 5,386
+     - 2026-12-20
+     - f5d404b
+   * - lane, hold ECO
+     - sign-off, all checks pass, recorded
+     - 93.1
+     - 0
+     - 9.4
+     - 0
+     - 0
+     - 5,420
+     - 2026-12-20
+     - 7114bce
