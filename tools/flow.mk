@@ -22,13 +22,15 @@ flow_make = $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(1) $(2) $(3)
 lane_targets = lane-floorplan lane-scan lane-place lane-cts lane-grt lane-route \
                lane-final lane-gds lane-eco lane-views lane-run
 .PHONY: $(lane_targets)
-.PHONY: top-floorplan top-scan top-place top-run
+top_targets  = top-floorplan top-scan top-place top-cts top-grt top-route \
+               top-eco top-final top-gds top-run
+.PHONY: $(lane_targets) $(top_targets)
 $(lane_targets):
 	@$(call flow_make,dcmp_lane,$(@:lane-%=%),$(LANE_FLOW_ARGS))
-top-floorplan top-scan top-place top-run:
+$(top_targets):
 	@$(call flow_make,dcmp_top,$(@:top-%=%),$(TOP_FLOW_ARGS))
 
-top-floorplan top-scan top-place: lane-views
+$(filter-out top-run,$(top_targets)): lane-views
 
 # lane-run and top-run open a saved stage with the level's settings and run
 # a script of one's own on it, for a look at a stage: RUN_SCRIPT=file and
@@ -148,17 +150,21 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_place.sig
 repair_env    = CORNERS="$(CORNERS)"
 built_env     = $(repair_env) CLOCK_TREE_BUILT=1
 
-cts_files = $(common_files) flow/scripts/cts.tcl flow/scripts/report_placed.tcl \
+# A level may build its tree with a script of its own, and report it so
+CTS_SCRIPT          ?= flow/scripts/cts.tcl
+CLOCK_REPORT_SCRIPT ?= flow/scripts/report_clock.tcl
+
+cts_files = $(common_files) $(CTS_SCRIPT) $(CTS_FILES) flow/scripts/report_placed.tcl \
             $(RESULTS_DIR)/3_place.sig
 
 $(RESULTS_DIR)/4_cts.sig: FORCE $(RESULTS_DIR)/3_place.odb
 	$(call sign,4_cts,$(cts_settings),$(cts_files))
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_cts.sig
-	$(call run_stage,4_cts,3_place,flow/scripts/cts.tcl,$(repair_env))
+	$(call run_stage,4_cts,3_place,$(CTS_SCRIPT),$(repair_env))
 
-$(REPORTS_DIR)/4_cts_clock_%.rpt: $(RESULTS_DIR)/4_cts.odb flow/scripts/report_clock.tcl
-	$(call run_stage,4_cts_clock_$*,4_cts,flow/scripts/report_clock.tcl,CORNER=$* CLOCK_TREE_BUILT=1)
+$(REPORTS_DIR)/4_cts_clock_%.rpt: $(RESULTS_DIR)/4_cts.odb $(CLOCK_REPORT_SCRIPT)
+	$(call run_stage,4_cts_clock_$*,4_cts,$(CLOCK_REPORT_SCRIPT),CORNER=$* CLOCK_TREE_BUILT=1)
 
 # ----------------------------------------------------------------------------
 # 5 Global and detailed routing
@@ -216,8 +222,8 @@ $(RESULTS_DIR)/final.sig: FORCE $(RESULTS_DIR)/$(FINAL_INPUT).odb
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.sig
 	$(call run_stage,final,$(FINAL_INPUT),flow/scripts/final.tcl,$(built_env))
 
-$(REPORTS_DIR)/final_clock_%.rpt: $(RESULTS_DIR)/final.odb flow/scripts/report_clock.tcl
-	$(call run_stage,final_clock_$*,final,flow/scripts/report_clock.tcl,CORNER=$* CLOCK_TREE_BUILT=1 STAGE_SPEF=$(RESULTS_DIR)/final.spef)
+$(REPORTS_DIR)/final_clock_%.rpt: $(RESULTS_DIR)/final.odb $(CLOCK_REPORT_SCRIPT)
+	$(call run_stage,final_clock_$*,final,$(CLOCK_REPORT_SCRIPT),CORNER=$* CLOCK_TREE_BUILT=1 STAGE_SPEF=$(RESULTS_DIR)/final.spef)
 
 # ----------------------------------------------------------------------------
 # GDS
