@@ -205,6 +205,7 @@ module dcmp_ingress_fifo (
   logic [1:0]  state_next;
   logic [1:0]  settle;
   logic [4:0]  read_ptr;
+  logic [15:0] read_select;
   logic        read_cause;
   logic        read_load;
   logic        out_valid;
@@ -254,12 +255,14 @@ module dcmp_ingress_fifo (
       settle <= settle + 2'd1;
 
     if (read_state == REQ && state_next == CLEAR) begin
-      read_ptr  <= 5'd0;
-      read_gray <= 5'd0;
+      read_ptr    <= 5'd0;
+      read_select <= 16'd1;
+      read_gray   <= 5'd0;
     end
     else if (read_load) begin
-      read_ptr  <= read_ptr + 5'd1;
-      read_gray <= (read_ptr + 5'd1) ^ ((read_ptr + 5'd1) >> 1);
+      read_ptr    <= read_ptr + 5'd1;
+      read_select <= {read_select[14:0], read_select[15]};
+      read_gray   <= (read_ptr + 5'd1) ^ ((read_ptr + 5'd1) >> 1);
     end
 
     if (state_next != RUN)
@@ -271,7 +274,18 @@ module dcmp_ingress_fifo (
   end
 
   // Output beat
-  logic out_clk;
+  //
+  // The entry is picked by a one-hot copy of the read pointer, so the
+  // select is an AND-OR across the entries rather than a mux tree behind a
+  // decoded pointer, which missed the cycle at placement.
+  logic                  out_clk;
+  logic [BEAT_WIDTH-1:0] read_beat;
+
+  always_comb begin
+    read_beat = '0;
+    for (int entry = 0; entry < 16; entry++)
+      read_beat = read_beat | (storage[entry] & {BEAT_WIDTH{read_select[entry]}});
+  end
 
   dcmp_clock_gate u_out_gate (
     .clk         (clk_core),
@@ -281,7 +295,7 @@ module dcmp_ingress_fifo (
   );
 
   always_ff @(posedge out_clk) begin
-    out_beat <= storage[read_ptr[3:0]];
+    out_beat <= read_beat;
   end
 
   assign ing_valid  = out_valid;
