@@ -32,8 +32,8 @@ The findings are listed in the following table.
      - serious
      - The packer holds 12 words (three beats) per lane, from the 7-cycle
        credit loop plus 3 cycles of round-robin wait.
-     - Top run ``workload`` (``egress_bytes_per_cycle``); lane output at
-       8 B/cycle with immediate credits in the lane runs.
+     - Top run ``workload`` (``egress_bytes_per_cycle``); top run
+       ``single_lane``, one lane alone at 8 B/cycle through the packer.
    * - R2
      - A reset of one side moves its Gray pointer by several bits in one
        edge, so the other side can sample a pointer that was never held and
@@ -95,7 +95,7 @@ The findings are listed in the following table.
      - A cycle carries the literals or the match bytes of one sequence,
        never both. The cycle bound still holds when the parser leaves no
        idle cycle between sequences.
-     - Lane run ``offsets``: every offset from 1 to 9 after 0 to 8
+     - Lane run ``main``: every offset from 1 to 9 after 0 to 8
        literals, with the cycle bound checked per sequence.
    * - R8
      - Fragment X1 ends inside line 0 of extent X, a one-beat fragment Y1
@@ -200,4 +200,4 @@ The findings are listed in the following table.
      - An offset greater than the bytes already produced in the current
        block is a format error, checked before any byte of the match is
        output.
-     - Lane run ``format_errors``; case ``offset_beyond_produced``.
+     - Lane run ``format_offset``; case ``offset_beyond_produced``.
