@@ -10,7 +10,8 @@ Each run that decided something is listed in the following table. The lane's
 three runs are described in the record "Decoder lane: clock tree to GDS".
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
-otherwise. Overflow is that of global routing, the DRC count is the router's
+otherwise; placement runs give the slow corner's setup with ideal clocks,
+paths from ``scan_en`` left out. Overflow is that of global routing, the DRC count is the router's
 violations or sign-off's DRC markers outside the stock rules, and area is
 the flow's design area, banks and taps included.
 
@@ -58,3 +59,33 @@ the flow's design area, banks and taps included.
      - 5,420
      - 2026-12-20
      - 7114bce
+   * - lane, placement
+     - global placement, chains, repair
+     - 50.4
+     - 0
+     - 14.3
+     - --
+     - --
+     - 5,105
+     - 2026-12-20
+     - 82d7a71
+   * - top, placement on routed lane views
+     - global placement, chains, repair
+     - -69.4
+     - -132.6
+     - -2.6
+     - --
+     - --
+     - 69,104
+     - 2026-12-20
+     - 442142b
+   * - top, one-hot ingress read
+     - global placement, chains, repair
+     - -9.6
+     - -39.6
+     - -9.5
+     - --
+     - --
+     - 69,233
+     - 2026-12-20
+     - d95481d
