@@ -32,4 +32,11 @@ The scheduled offsets are listed in the following table.
 ================================= ============= ==========================
 Pattern                           Offset (ps)   Reason
 ================================= ============= ==========================
+u_reasm.u_buf.u_bank*             -100          hold at the 2,128 bank
+                                                inputs, which need 50 ps
+                                                at every corner, and the
+                                                read path from rd_out to
+                                                u_reasm.u_buf.data_q,
+                                                the longest top path at
+                                                placement (-23 ps)
 ================================= ============= ==========================

@@ -7,6 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/dcmp_top/synth/dcmp_top.v"
+odb   = "build/dcmp_top/pnr/final.odb"
 def   = "build/dcmp_top/pnr/final.def"
 gds   = "build/dcmp_top/pnr/final.gds"
 
@@ -43,6 +44,8 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 name = "dcmp_lane"
 lef  = "build/dcmp_lane/pnr/dcmp_lane.lef"
 gds  = "build/dcmp_lane/pnr/final.gds"
+# The lane's own whole sign-off run, which levels and the lane's power need
+report = "build/lane_be/signoff_full/report.json"
 
 [macro.lib]
 slow    = "build/dcmp_lane/pnr/dcmp_lane_slow.lib"
@@ -119,3 +122,31 @@ reason = "the layout flow swaps the flops for scan flops and stitches the chains
 # thus loads every lane instance with that lane's full power.
 [power]
 mode = "func"
+
+# Feed points stand for bumps on a 43.2 um by 60 um grid for each rail,
+# over every M9 strap of the rail, VDD and VSS rows staggered by 30 um. A
+# bump is a 16 um pad, so each feeds its strap at three points 6 um apart.
+sources.VDD = [
+  ["M9", 6.76, 29.0], ["M9", 6.76, 35.0], ["M9", 6.76, 41.0], ["M9", 6.76, 89.0], ["M9", 6.76, 95.0], ["M9", 6.76, 101.0], ["M9", 6.76, 149.0], ["M9", 6.76, 155.0], ["M9", 6.76, 161.0], ["M9", 6.76, 209.0], ["M9", 6.76, 215.0], ["M9", 6.76, 221.0],
+  ["M9", 49.96, 29.0], ["M9", 49.96, 35.0], ["M9", 49.96, 41.0], ["M9", 49.96, 89.0], ["M9", 49.96, 95.0], ["M9", 49.96, 101.0], ["M9", 49.96, 149.0], ["M9", 49.96, 155.0], ["M9", 49.96, 161.0], ["M9", 49.96, 209.0], ["M9", 49.96, 215.0], ["M9", 49.96, 221.0],
+  ["M9", 93.16, 29.0], ["M9", 93.16, 35.0], ["M9", 93.16, 41.0], ["M9", 93.16, 89.0], ["M9", 93.16, 95.0], ["M9", 93.16, 101.0], ["M9", 93.16, 149.0], ["M9", 93.16, 155.0], ["M9", 93.16, 161.0], ["M9", 93.16, 209.0], ["M9", 93.16, 215.0], ["M9", 93.16, 221.0],
+  ["M9", 136.36, 29.0], ["M9", 136.36, 35.0], ["M9", 136.36, 41.0], ["M9", 136.36, 89.0], ["M9", 136.36, 95.0], ["M9", 136.36, 101.0], ["M9", 136.36, 149.0], ["M9", 136.36, 155.0], ["M9", 136.36, 161.0], ["M9", 136.36, 209.0], ["M9", 136.36, 215.0], ["M9", 136.36, 221.0],
+  ["M9", 179.56, 29.0], ["M9", 179.56, 35.0], ["M9", 179.56, 41.0], ["M9", 179.56, 89.0], ["M9", 179.56, 95.0], ["M9", 179.56, 101.0], ["M9", 179.56, 149.0], ["M9", 179.56, 155.0], ["M9", 179.56, 161.0], ["M9", 179.56, 209.0], ["M9", 179.56, 215.0], ["M9", 179.56, 221.0],
+  ["M9", 222.76, 29.0], ["M9", 222.76, 35.0], ["M9", 222.76, 41.0], ["M9", 222.76, 89.0], ["M9", 222.76, 95.0], ["M9", 222.76, 101.0], ["M9", 222.76, 149.0], ["M9", 222.76, 155.0], ["M9", 222.76, 161.0], ["M9", 222.76, 209.0], ["M9", 222.76, 215.0], ["M9", 222.76, 221.0],
+  ["M9", 265.96, 29.0], ["M9", 265.96, 35.0], ["M9", 265.96, 41.0], ["M9", 265.96, 89.0], ["M9", 265.96, 95.0], ["M9", 265.96, 101.0], ["M9", 265.96, 149.0], ["M9", 265.96, 155.0], ["M9", 265.96, 161.0], ["M9", 265.96, 209.0], ["M9", 265.96, 215.0], ["M9", 265.96, 221.0],
+  ["M9", 309.16, 29.0], ["M9", 309.16, 35.0], ["M9", 309.16, 41.0], ["M9", 309.16, 89.0], ["M9", 309.16, 95.0], ["M9", 309.16, 101.0], ["M9", 309.16, 149.0], ["M9", 309.16, 155.0], ["M9", 309.16, 161.0], ["M9", 309.16, 209.0], ["M9", 309.16, 215.0], ["M9", 309.16, 221.0],
+  ["M9", 352.36, 29.0], ["M9", 352.36, 35.0], ["M9", 352.36, 41.0], ["M9", 352.36, 89.0], ["M9", 352.36, 95.0], ["M9", 352.36, 101.0], ["M9", 352.36, 149.0], ["M9", 352.36, 155.0], ["M9", 352.36, 161.0], ["M9", 352.36, 209.0], ["M9", 352.36, 215.0], ["M9", 352.36, 221.0],
+  ["M9", 395.56, 29.0], ["M9", 395.56, 35.0], ["M9", 395.56, 41.0], ["M9", 395.56, 89.0], ["M9", 395.56, 95.0], ["M9", 395.56, 101.0], ["M9", 395.56, 149.0], ["M9", 395.56, 155.0], ["M9", 395.56, 161.0], ["M9", 395.56, 209.0], ["M9", 395.56, 215.0], ["M9", 395.56, 221.0],
+]
+sources.VSS = [
+  ["M9", 4.16, 59.0], ["M9", 4.16, 65.0], ["M9", 4.16, 71.0], ["M9", 4.16, 119.0], ["M9", 4.16, 125.0], ["M9", 4.16, 131.0], ["M9", 4.16, 179.0], ["M9", 4.16, 185.0], ["M9", 4.16, 191.0], ["M9", 4.16, 234.0], ["M9", 4.16, 240.0], ["M9", 4.16, 246.0],
+  ["M9", 47.36, 59.0], ["M9", 47.36, 65.0], ["M9", 47.36, 71.0], ["M9", 47.36, 119.0], ["M9", 47.36, 125.0], ["M9", 47.36, 131.0], ["M9", 47.36, 179.0], ["M9", 47.36, 185.0], ["M9", 47.36, 191.0], ["M9", 47.36, 234.0], ["M9", 47.36, 240.0], ["M9", 47.36, 246.0],
+  ["M9", 90.56, 59.0], ["M9", 90.56, 65.0], ["M9", 90.56, 71.0], ["M9", 90.56, 119.0], ["M9", 90.56, 125.0], ["M9", 90.56, 131.0], ["M9", 90.56, 179.0], ["M9", 90.56, 185.0], ["M9", 90.56, 191.0], ["M9", 90.56, 234.0], ["M9", 90.56, 240.0], ["M9", 90.56, 246.0],
+  ["M9", 133.76, 59.0], ["M9", 133.76, 65.0], ["M9", 133.76, 71.0], ["M9", 133.76, 119.0], ["M9", 133.76, 125.0], ["M9", 133.76, 131.0], ["M9", 133.76, 179.0], ["M9", 133.76, 185.0], ["M9", 133.76, 191.0], ["M9", 133.76, 234.0], ["M9", 133.76, 240.0], ["M9", 133.76, 246.0],
+  ["M9", 176.96, 59.0], ["M9", 176.96, 65.0], ["M9", 176.96, 71.0], ["M9", 176.96, 119.0], ["M9", 176.96, 125.0], ["M9", 176.96, 131.0], ["M9", 176.96, 179.0], ["M9", 176.96, 185.0], ["M9", 176.96, 191.0], ["M9", 176.96, 234.0], ["M9", 176.96, 240.0], ["M9", 176.96, 246.0],
+  ["M9", 220.16, 59.0], ["M9", 220.16, 65.0], ["M9", 220.16, 71.0], ["M9", 220.16, 119.0], ["M9", 220.16, 125.0], ["M9", 220.16, 131.0], ["M9", 220.16, 179.0], ["M9", 220.16, 185.0], ["M9", 220.16, 191.0], ["M9", 220.16, 234.0], ["M9", 220.16, 240.0], ["M9", 220.16, 246.0],
+  ["M9", 263.36, 59.0], ["M9", 263.36, 65.0], ["M9", 263.36, 71.0], ["M9", 263.36, 119.0], ["M9", 263.36, 125.0], ["M9", 263.36, 131.0], ["M9", 263.36, 179.0], ["M9", 263.36, 185.0], ["M9", 263.36, 191.0], ["M9", 263.36, 234.0], ["M9", 263.36, 240.0], ["M9", 263.36, 246.0],
+  ["M9", 306.56, 59.0], ["M9", 306.56, 65.0], ["M9", 306.56, 71.0], ["M9", 306.56, 119.0], ["M9", 306.56, 125.0], ["M9", 306.56, 131.0], ["M9", 306.56, 179.0], ["M9", 306.56, 185.0], ["M9", 306.56, 191.0], ["M9", 306.56, 234.0], ["M9", 306.56, 240.0], ["M9", 306.56, 246.0],
+  ["M9", 349.76, 59.0], ["M9", 349.76, 65.0], ["M9", 349.76, 71.0], ["M9", 349.76, 119.0], ["M9", 349.76, 125.0], ["M9", 349.76, 131.0], ["M9", 349.76, 179.0], ["M9", 349.76, 185.0], ["M9", 349.76, 191.0], ["M9", 349.76, 234.0], ["M9", 349.76, 240.0], ["M9", 349.76, 246.0],
+  ["M9", 392.96, 59.0], ["M9", 392.96, 65.0], ["M9", 392.96, 71.0], ["M9", 392.96, 119.0], ["M9", 392.96, 125.0], ["M9", 392.96, 131.0], ["M9", 392.96, 179.0], ["M9", 392.96, 185.0], ["M9", 392.96, 191.0], ["M9", 392.96, 234.0], ["M9", 392.96, 240.0], ["M9", 392.96, 246.0],
+]

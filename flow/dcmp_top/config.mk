@@ -88,3 +88,57 @@ export SCAN_FIRST_STAGE   = *stage1*
 export SCAN_PORT_DOMAINS = 48 clk_fab \
                            $(foreach bit,49 50 51 52 53 54,$(bit) clk_flash) \
                            $(foreach bit,55 56 57 58 59 60 61 62 63 64 65 66 67 68 69 70 71,$(bit) clk_core)
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+# The builder balances the top's registers and clock gates from the port.
+# The script then lays a trunk from the south port up the centre channel to
+# the spine, and from there a branch to the lane ports and one to the
+# banks, each a chain of delay buffers, a buffer over each half and a
+# driver at each pin. Offsets are in ps at the slow corner; the trunk step
+# is in um.
+export CTS_SCRIPT            = flow/dcmp_top/cts.tcl
+export CLOCK_REPORT_SCRIPT   = flow/dcmp_top/report_clock.tcl
+export CTS_LANE_CLOCK_REPORT = $(lane_views)/reports/final_clock_slow.rpt
+export CTS_FILES             = $(CTS_LANE_CLOCK_REPORT)
+export CTS_BUF_LIST          = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                               BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW          = 40
+export CTS_MAX_SINK_SLEW     = 50
+export CTS_WIRE_LAYERS       = M4 M5
+export CTS_TRUNK_BUFFER      = BUFx12f_ASAP7_75t_L
+export CTS_LEAF_BUFFER       = BUFx8_ASAP7_75t_L
+export CTS_DELAY_BUFFER      = BUFx4f_ASAP7_75t_L
+export CTS_TRUNK_STEP        = 130
+
+# The banks are clocked early against the registers that drive them and
+# read them (the skew schedule's table)
+export CTS_BANK_OFFSET       = -100
+
+# Setup and hold are repaired at both corners in one session from the tree
+# on. Margins are in ps.
+CORNERS                        = slow fast
+export SETUP_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN       = 8
+export HOLD_MAX_BUFFER_PERCENT = 40
+
+# ============================================================================
+# Global and detailed route
+# ============================================================================
+
+export GRT_LAYER_ADJUSTMENT = 0.25
+export DRT_END_ITERATION    = 64
+
+# ============================================================================
+# Fill and GDS
+# ============================================================================
+
+fill_kinds        = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach vt,R L SL,$(fill_kinds:%=%_ASAP7_75t_$(vt)))
+
+# The lanes' layout comes from their own final GDS. The banks have no
+# layout in the kit, and the lanes' register files none either.
+export GDS_FILES      += $(CURDIR)/$(lane_views)/final.gds
+export GDS_ALLOW_EMPTY = fakeram7_256x256|fakeregfile_128x64
