@@ -1,0 +1,294 @@
+# ============================================================================
+# measure.mk : targets that sign-off does not measure
+# ============================================================================
+
+MEASURE_DIR     ?= build/measure
+MEASURE_THREADS ?= 3
+MEASURE_TIMEOUT ?= 3600
+FLOW_HOME       ?= /opt/orfs/flow
+
+# Sign-off runs whose netlists, parasitics and figures are read
+LANE_SIGNOFF ?= build/signoff/dcmp_lane
+TOP_SIGNOFF  ?= build/signoff/dcmp_top
+
+# Layouts
+LANE_DEF        ?= build/dcmp_lane/pnr/final.def
+LANE_FREEZE_DEF ?= build/dcmp_lane/pnr/2_scan.def
+LANE_LEF        ?= build/dcmp_lane/pnr/dcmp_lane.lef
+TOP_DEF         ?= build/dcmp_top/pnr/final.def
+TOP_PLACED_DEF  ?= build/dcmp_top/pnr/3_place.def
+
+LANE_INSTANCES = u_lane0 u_lane1 u_lane2 u_lane3
+
+# ============================================================================
+# Targets of the specification
+# ============================================================================
+
+# Insertion, skew and scheduled offsets in ps at the slow corner
+INSERTION_TOP_PS     = 600
+INSERTION_LANE_PS    = 280
+SKEW_PS              = 80
+SKEW_FLAT_PS         = 100
+OFFSET_MAX_PS        = 120
+OFFSET_TOLERANCE_PS  = 15
+
+# Shares in percent
+HOLD_LANE_PCT        = 8
+HOLD_TOP_PCT         = 10
+SLVT_PCT             = 35
+IR_LANE_PCT          = 1.0
+IR_TOP_PCT           = 2.0
+IR_RAIL_PCT          = 3.0
+
+# Lane utilization at RTL freeze, in percent. The floorplan rounds the core
+# up to whole sites and rows, and the taps come on top, so one point either
+# way is taken as on target.
+LANE_UTILIZATION_PCT = 54
+UTILIZATION_POINTS   = 1
+
+# Channels between neighbouring lanes, in um
+CHANNEL_UM           = 12
+
+ifeq ($(MEASURING),)
+
+# ============================================================================
+# Targets of the project's Makefile
+# ============================================================================
+
+# measure-lane runs what the routed lane alone allows, measure-top-placed
+# what the placed top allows, and measure-top the whole set once the top is
+# routed and signed off. Each runs every step and fails if any step failed.
+# measure-bad must fail each script on a bad input.
+LANE_STEPS        = lane-clock lane-cells lane-utilization lane-ir \
+                    $(foreach mode,func shift,$(foreach corner,SS FF,lane-timing-$(mode)-$(corner)))
+TOP_PLACED_STEPS  = top-placed-channels top-placed-cells
+TOP_STEPS         = top-clock top-cells top-channels top-ir \
+                    $(foreach mode,func shift,$(foreach corner,SS FF,top-timing-$(mode)-$(corner)))
+BAD_STEPS         = bad-clock bad-timing bad-cells bad-channels bad-utilization bad-ir
+
+measure_make = $(MAKE) --no-print-directory -f flow/check/measure.mk MEASURING=1
+
+.PHONY: measure-lane measure-top-placed measure-top measure-bad
+measure-lane measure-top-placed measure-top measure-bad:
+	@failed=""; \
+	steps="$($(subst -,_,$(patsubst measure-%,%,$@)_steps))"; \
+	for step in $$steps; do \
+	  $(measure_make) measure-$$step || failed="$$failed $$step"; \
+	done; \
+	echo "$@: $$(echo $$steps | wc -w) steps, failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+lane_steps       = $(LANE_STEPS)
+top_placed_steps = $(TOP_PLACED_STEPS)
+top_steps        = $(TOP_STEPS)
+bad_steps        = $(BAD_STEPS)
+
+measure-%:
+	@$(measure_make) $@
+
+else
+
+# ============================================================================
+# Steps
+# ============================================================================
+
+include flow/asap7.mk
+
+# Kit views of a sign-off corner (SS or FF), macros included
+macro_libs   = $(foreach macro,fakeregfile_128x64 fakeram7_256x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+session_libs = $(if $(filter SS,$(1)),$(SLOW_LIB_FILES),$(FAST_LIB_FILES)) $(macro_libs)
+session_role = $(if $(filter SS,$(1)),slow,fast)
+LEFS         = $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+               $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(LANE_LEF)
+
+# A mode's SDC files and variables, as sign-off's [[mode]] entry sets them
+mode_query = $(shell python3 -c 'import sys, tomllib; \
+  mode = [m for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"] == sys.argv[2]][0]; \
+  print(" ".join($(2)))' signoff/$(1).toml $(3))
+mode_sdc  = $(call mode_query,$(1),mode["sdc"],$(2))
+mode_vars = $(call mode_query,$(1),f"{k} {v}" for k$(comma) v in mode.get("vars"$(comma) {}).items(),$(2))
+comma := ,
+
+STA = timeout $(MEASURE_TIMEOUT) sta -no_splash -threads $(MEASURE_THREADS) -exit
+
+# A step's log goes to MEASURE_DIR and its verdicts to the screen. A step
+# that stops without a verdict shows the end of its log.
+define run_step
+	@mkdir -p $(MEASURE_DIR)
+	@if $(2) > $(MEASURE_DIR)/$(1).log 2>&1; then status=0; else status=1; fi; \
+	grep -E '^(PASS|FAIL|note)' $(MEASURE_DIR)/$(1).log; \
+	if [ $$status -ne 0 ]; then \
+	  grep -qE '^FAIL' $(MEASURE_DIR)/$(1).log || tail -5 $(MEASURE_DIR)/$(1).log; \
+	  echo "$(1): failed, log $(MEASURE_DIR)/$(1).log"; \
+	fi; \
+	exit $$status
+endef
+
+# ----------------------------------------------------------------------------
+# Timing sessions
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) mode, $(3) corner, $(4) netlists, $(5) SPEF
+timing_env = MEASURE_LIBS="$(call session_libs,$(3))" MEASURE_NETLISTS="$(4)" MEASURE_TOP=$(1) \
+  MEASURE_SPEF=$(5) MEASURE_SDC="$(call mode_sdc,$(1),$(2))" MEASURE_LABEL=$(2)/$(3) \
+  MEASURE_VARS="SIGNOFF_MODE $(2) SIGNOFF_CORNER $(3) SIGNOFF_ROLE $(call session_role,$(3)) $(call mode_vars,$(1),$(2))"
+
+clock_env = MEASURE_CORE_CLOCK=clk_core MEASURE_BLOCK=dcmp_lane MEASURE_COPIES="$(LANE_INSTANCES)" \
+  MEASURE_MACROS="fakeregfile_128x64 fakeram7_256x256" MEASURE_SCHEDULE=$(SCHEDULE) \
+  MEASURE_INSERTION_PS=$(INSERTION_TOP_PS) MEASURE_BLOCK_INSERTION_PS=$(INSERTION_LANE_PS) \
+  MEASURE_SKEW_PS=$(SKEW_PS) MEASURE_FLAT_SKEW_PS=$(SKEW_FLAT_PS) \
+  MEASURE_OFFSET_PS=$(OFFSET_MAX_PS) MEASURE_OFFSET_TOLERANCE_PS=$(OFFSET_TOLERANCE_PS)
+
+SCHEDULE       ?= doc/skew_schedule.rst
+LANE_NETLIST    = $(LANE_SIGNOFF)/layout/final.v
+TOP_NETLISTS    = $(LANE_NETLIST) $(TOP_SIGNOFF)/layout/final.v
+lane_spef       = $(LANE_SIGNOFF)/parasitics/$(1).spef
+flat_spef       = $(MEASURE_DIR)/flat/$(1).spef
+
+# The top's parasitics with each lane's joined at its ports
+$(MEASURE_DIR)/flat/%.spef: $(TOP_SIGNOFF)/parasitics/%.spef $(LANE_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(@D)
+	python3 flow/check/join_spef.py --top $< \
+	  $(foreach instance,$(LANE_INSTANCES),--block $(instance)=$(word 2,$^)) --out $@.part
+	@mv $@.part $@
+
+.PHONY: measure-lane-clock measure-top-clock
+measure-lane-clock:
+	$(call run_step,lane-clock,$(timing_env_lane) $(clock_env) $(STA) flow/check/clock_tree.tcl)
+measure-top-clock: $(call flat_spef,SS)
+	$(call run_step,top-clock,$(timing_env_top) $(clock_env) $(STA) flow/check/clock_tree.tcl)
+
+timing_env_lane = $(call timing_env,dcmp_lane,func,SS,$(LANE_NETLIST),$(call lane_spef,SS))
+timing_env_top  = $(call timing_env,dcmp_top,func,SS,$(TOP_NETLISTS),$(call flat_spef,SS))
+
+# Flat timing of each mode at each corner; the lane alone is its own flat run
+measure-lane-timing-%:
+	$(call run_step,lane-timing-$*,$(call timing_env,dcmp_lane,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(LANE_NETLIST),$(call lane_spef,$(word 2,$(subst -, ,$*)))) \
+	  $(STA) flow/check/flat_timing.tcl)
+
+.SECONDEXPANSION:
+measure-top-timing-%: $$(call flat_spef,$$(word 2,$$(subst -, ,$$*)))
+	$(call run_step,top-timing-$*,$(call timing_env,dcmp_top,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(TOP_NETLISTS),$(call flat_spef,$(word 2,$(subst -, ,$*)))) \
+	  $(STA) flow/check/flat_timing.tcl)
+
+# ----------------------------------------------------------------------------
+# Layout figures
+# ----------------------------------------------------------------------------
+
+cell_mix = python3 flow/check/cell_mix.py --lef $(LEFS) --slvt $(SLVT_PCT)
+
+.PHONY: measure-lane-cells measure-top-cells measure-top-placed-cells
+measure-lane-cells:
+	$(call run_step,lane-cells,$(cell_mix) --level dcmp_lane=$(LANE_DEF) --hold dcmp_lane=$(HOLD_LANE_PCT))
+measure-top-placed-cells:
+	$(call run_step,top-placed-cells,$(cell_mix) --level dcmp_lane=$(LANE_DEF) --level dcmp_top=$(TOP_PLACED_DEF))
+measure-top-cells:
+	$(call run_step,top-cells,$(cell_mix) --level dcmp_lane=$(LANE_DEF) --level dcmp_top=$(TOP_DEF) \
+	  --hold dcmp_lane=$(HOLD_LANE_PCT) --hold dcmp_top=$(HOLD_TOP_PCT))
+
+channels = python3 flow/check/channels.py --lef $(LEFS) --block dcmp_lane --limit $(CHANNEL_UM)
+
+.PHONY: measure-top-channels measure-top-placed-channels
+measure-top-placed-channels:
+	$(call run_step,top-placed-channels,$(channels) --def $(TOP_PLACED_DEF))
+measure-top-channels:
+	$(call run_step,top-channels,$(channels) --def $(TOP_DEF))
+
+utilization = python3 flow/check/utilization.py --lef $(LEFS) \
+  --target $(LANE_UTILIZATION_PCT) --tolerance $(UTILIZATION_POINTS)
+
+.PHONY: measure-lane-utilization
+measure-lane-utilization:
+	$(call run_step,lane-utilization,$(utilization) --freeze $(LANE_FREEZE_DEF) \
+	  --routed $(LANE_SIGNOFF)/layout/final.def --report $(LANE_SIGNOFF)/report.json)
+
+ir_share = python3 flow/check/ir_share.py --rail $(IR_RAIL_PCT)
+
+.PHONY: measure-lane-ir measure-top-ir
+measure-lane-ir:
+	$(call run_step,lane-ir,$(ir_share) --level dcmp_lane=$(LANE_SIGNOFF)/report.json=$(IR_LANE_PCT))
+measure-top-ir:
+	$(call run_step,top-ir,$(ir_share) --level dcmp_lane=$(LANE_SIGNOFF)/report.json=$(IR_LANE_PCT) \
+	  --level dcmp_top=$(TOP_SIGNOFF)/report.json=$(IR_TOP_PCT))
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# Each step passes only when its script fails, and fails for the expected
+# reason. The inputs are copies in MEASURE_DIR/bad.
+bad_dir = $(MEASURE_DIR)/bad
+
+# expect_failure: $(1) step, $(2) command, $(3) pattern of the expected FAIL lines
+define expect_failure
+	@mkdir -p $(bad_dir)
+	@if $(2) > $(bad_dir)/$(1).log 2>&1; then \
+	  echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep -E '$(strip $(3))' $(bad_dir)/$(1).log \
+	  || { tail -5 $(bad_dir)/$(1).log; echo "$(1): the check failed, but not as expected"; exit 1; }
+	@echo "$(1): failed on its bad input, as it must"
+endef
+
+# A lane whose first leaf clock net has 200 times its resistance, so that
+# the flops on it are clocked several hundred ps late
+BAD_CLOCK_NET = clknet_leaf_0_clk_core
+$(bad_dir)/lane_%.spef: $(LANE_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(@D)
+	awk -v net=$(BAD_CLOCK_NET) '/^\*NAME_MAP/ { names = 1 } names && $$2 == net { id = $$1 } \
+	  /^\*D_NET/ { current = $$2 } /^\*(CONN|CAP|END)/ { scaled = 0 } \
+	  scaled && NF == 4 { $$4 = $$4 * 200 } /^\*RES/ { scaled = (current == id) } { print }' $< > $@.part
+	@! cmp -s $< $@.part || { echo "no resistance of $(BAD_CLOCK_NET) found"; exit 1; }
+	@mv $@.part $@
+
+# A schedule with an early offset on a bank that the tree does not build
+$(bad_dir)/skew_schedule.rst: $(SCHEDULE)
+	@mkdir -p $(@D)
+	awk '/^=+ +=+/ { borders++ } borders == 3 && !done { \
+	  printf "%-33s %-13s %s\n", "u_lane*/u_hist_bank0.u_mem", "-60", "bank read ahead"; done = 1 } { print }' $< > $@
+
+.PHONY: $(BAD_STEPS:%=measure-%)
+measure-bad-clock: $(bad_dir)/lane_SS.spef $(bad_dir)/skew_schedule.rst
+	$(call expect_failure,bad-clock,$(call timing_env,dcmp_lane,func,SS,$(LANE_NETLIST),$(bad_dir)/lane_SS.spef) \
+	  $(clock_env) MEASURE_SCHEDULE=$(bad_dir)/skew_schedule.rst $(STA) flow/check/clock_tree.tcl, \
+	  ^FAIL (insertion|skew|offset))
+measure-bad-timing: $(bad_dir)/lane_FF.spef
+	$(call expect_failure,bad-timing,$(call timing_env,dcmp_lane,func,FF,$(LANE_NETLIST),$(bad_dir)/lane_FF.spef) \
+	  $(STA) flow/check/flat_timing.tcl,^FAIL hold)
+
+# Every hold buffer made the largest buffer, and every regular threshold cell
+# made a super low one
+measure-bad-cells:
+	@mkdir -p $(bad_dir)
+	sed -e 's/^\( *- hold[0-9]* \)BUF[^ ]*/\1BUFx24_ASAP7_75t_R/' -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' \
+	  $(LANE_DEF) > $(bad_dir)/lane_cells.def
+	$(call expect_failure,bad-cells,$(cell_mix) --level dcmp_lane=$(bad_dir)/lane_cells.def \
+	  --hold dcmp_lane=$(HOLD_LANE_PCT),^FAIL (hold_buffer_area|slvt_share))
+
+# The second lane moved 5 um east
+measure-bad-channels:
+	@mkdir -p $(bad_dir)
+	awk '$$2 == "u_lane1" && $$3 == "dcmp_lane" { $$7 += 5000 } { print }' $(TOP_PLACED_DEF) > $(bad_dir)/top_channels.def
+	@! cmp -s $(TOP_PLACED_DEF) $(bad_dir)/top_channels.def || { echo "u_lane1 not found"; exit 1; }
+	$(call expect_failure,bad-channels,$(channels) --def $(bad_dir)/top_channels.def,^FAIL channel u_lane0 u_lane1)
+
+# Every second standard cell of the frozen netlist left out
+measure-bad-utilization:
+	@mkdir -p $(bad_dir)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && /^ *- / && !/(fakeregfile|TAPCELL)/ { if (++cells % 2 == 0) { skip = 1 } } \
+	  !skip { print } /;/ { skip = 0 }' $(LANE_FREEZE_DEF) > $(bad_dir)/lane_freeze.def
+	$(call expect_failure,bad-utilization,$(utilization) --freeze $(bad_dir)/lane_freeze.def,^FAIL utilization at freeze)
+
+# A lane report whose VDD drop is over its share, and one without drops
+measure-bad-ir:
+	@mkdir -p $(bad_dir)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  items = report["checks"]["ir"]["items"]; \
+	  [item.update(text="1.40000 % (at most 1)") for item in items if item["name"] == "drop/VDD"]; \
+	  report["figures"]["ir_drop_pct"] = 1.4; json.dump(report, open(sys.argv[2], "w")); \
+	  report["checks"]["ir"]["items"] = []; json.dump(report, open(sys.argv[3], "w"))' \
+	  $(LANE_SIGNOFF)/report.json $(bad_dir)/lane_ir_high.json $(bad_dir)/lane_ir_empty.json
+	$(call expect_failure,bad-ir,$(ir_share) --level dcmp_lane=$(bad_dir)/lane_ir_high.json=$(IR_LANE_PCT),^FAIL ir_drop dcmp_lane VDD)
+	$(call expect_failure,bad-ir-empty,$(ir_share) --level dcmp_lane=$(bad_dir)/lane_ir_empty.json=$(IR_LANE_PCT),^FAIL ir share: cannot run)
+
+endif
