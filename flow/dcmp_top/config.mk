@@ -128,7 +128,7 @@ export HOLD_MAX_BUFFER_PERCENT = 40
 # Global and detailed route
 # ============================================================================
 
-export GRT_LAYER_ADJUSTMENT = 0.25
+export GRT_LAYER_ADJUSTMENT = 0.10
 export DRT_END_ITERATION    = 64
 
 # ============================================================================

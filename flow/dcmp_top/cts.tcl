@@ -138,14 +138,19 @@ set port_box [[$block findBTerm clk_core] getBBox]
 set trunk_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 
 # A buffer at the port carries both the register tree and the trunk, so
-# that the port's own driver sees one short net
+# that the port's own driver sees one short net. The register tree hangs on
+# a chain of its own, which can be padded like the branches.
+set chains {}
 set foot_net [add_net clk_core_foot]
+set register_net [add_net clk_core_registers]
 foreach iterm [$core_net getITerms] {
   $iterm disconnect
-  $iterm connect $foot_net
+  $iterm connect $register_net
 }
-lassign [list [microns [$port_box yMin]] [microns [$port_box yMax]]] port_bottom port_top
+set port_top [microns [$port_box yMax]]
 add_buffer clk_core_foot $::env(CTS_TRUNK_BUFFER) $trunk_x [expr {$port_top + 1.0}] $core_net $foot_net
+dict lappend chains registers [add_buffer clk_core_registers_chain $::env(CTS_TRUNK_BUFFER) \
+  [expr {$trunk_x + 2.0}] [expr {$port_top + 1.0}] $foot_net $register_net]
 
 set steps [expr {max(1, int(ceil($spine_middle / $::env(CTS_TRUNK_STEP))))}]
 set input $foot_net
@@ -165,7 +170,6 @@ set spine_net $input
 # to a buffer over the west and one over the east half of its macros, and
 # ends in a driver at each macro's clock pin. West and east halves mirror
 # each other, so the macros see the same arrival.
-set chains {}
 proc add_branch {name pins chain_y} {
   upvar #0 chains chains
   set centre_x [expr {$::trunk_x + 2.0}]
@@ -207,8 +211,9 @@ set_propagated_clock [all_clocks]
 
 # The top's registers are balanced to the lanes' mean internal arrival: the
 # port arrival plus the lane's own mean latency at the slow corner, from its
-# clock report. The register tree is the deepest branch, so the lanes'
-# chain is padded to the register mean less that latency.
+# clock report. Whichever of the register tree and the lane branch is the
+# earlier is padded to the other, and the banks then to their offset from
+# the registers.
 set report [open $::env(CTS_LANE_CLOCK_REPORT)]
 if {![regexp -line {^latency, mean\s+([0-9.]+) ps} [read $report] -> lane_latency]} {
   error "no mean latency in $::env(CTS_LANE_CLOCK_REPORT)"
@@ -219,18 +224,23 @@ close $report
 set register_pins {}
 set count 0
 foreach pin [all_registers -rise_clock clk_core -clock_pins -edge_triggered] {
-  if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+  if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
   if {[incr count] % 10 == 0} {
     lappend register_pins $pin
   }
 }
-set register_mean [mean_latency $register_pins]
-set lane_target   [expr {$register_mean - $lane_latency}]
-set bank_target   [expr {$register_mean + $::env(CTS_BANK_OFFSET)}]
-
 set lane_sta_pins [lmap iterm $lane_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
 set bank_sta_pins [lmap iterm $bank_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-pad_chain lanes $lane_sta_pins $lane_target
+
+set register_mean [mean_latency $register_pins]
+set lane_port     [mean_latency $lane_sta_pins]
+if {$register_mean < $lane_port + $lane_latency} {
+  set register_mean [pad_chain registers $register_pins [expr {$lane_port + $lane_latency}]]
+} else {
+  set lane_port [pad_chain lanes $lane_sta_pins [expr {$register_mean - $lane_latency}]]
+}
+set lane_target [expr {$register_mean - $lane_latency}]
+set bank_target [expr {$register_mean + $::env(CTS_BANK_OFFSET)}]
 pad_chain banks $bank_sta_pins $bank_target
 
 detailed_placement

@@ -133,6 +133,17 @@ for {set k 0} {$k < 3} {incr k} {
     [microns [$box xMax]] [microns [$box yMin]] [microns [$east_box xMin]] [microns [$box yMax]]]
 }
 
+# The edge strips beside the outer lanes carry the side ports' and the south
+# ports' wires up to the spine. Cells spread into them crowded the strips'
+# mouths at the spine in global routing, so placement keeps out of them too.
+set core_box [$block getCoreArea]
+set west_box [[lindex $lanes 0] getBBox]
+set east_box [[lindex $lanes 3] getBBox]
+create_blockage -soft -region [list \
+  [microns [$core_box xMin]] [microns [$west_box yMin]] [microns [$west_box xMin]] [microns [$west_box yMax]]]
+create_blockage -soft -region [list \
+  [microns [$east_box xMax]] [microns [$east_box yMin]] [microns [$core_box xMax]] [microns [$east_box yMax]]]
+
 # ============================================================================
 # Regions
 # ============================================================================

@@ -32,7 +32,8 @@ foreach clock {clk_core clk_flash clk_fab} {
   set slowest 0.0
   set slowest_pin ""
   foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} continue
     lassign [latency $pin] early late
     dict set latencies [get_full_name $pin] [expr {($early + $late) / 2.0}]
     if {$late > $latest} {
