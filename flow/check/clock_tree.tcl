@@ -71,7 +71,7 @@ foreach pin $sink_pins {
   dict set sinks $name [list [lindex $clocks 0] $late [expr {($early + $late) / 2.0}]]
 }
 verdict sinks [expr {[dict size $sinks] > 0 && ![llength $unclocked]}] \
-  "[dict size $sinks] clock pins with one clock each, [llength $unclocked] with none or several: [lrange $unclocked 0 3]"
+  "[dict size $sinks] clock pins with one clock each, [llength $unclocked] with none or several [lrange $unclocked 0 3]"
 
 # The block's instances in a flat run; the lane alone is its own one copy
 set instances [lmap cell [get_cells -quiet -hierarchical -filter "ref_name == $block"] {get_full_name $cell}]
