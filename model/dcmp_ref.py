@@ -434,11 +434,6 @@ class Reassembly:
 
         if state["drop"] is None:
             extent = state["extent"]
-            if extent.complete:
-                # Whether dispatch has read the extent by then depends on
-                # timing, so generated cases never do this.
-                raise ValueError("fragment goes on after its extent is "
-                                 "complete")
             if (position + count > extent.length
                     or extent.count + count > extent.length):
                 state["drop"] = "excess"
@@ -446,9 +441,11 @@ class Reassembly:
                 extent.complete = True
                 extent.aborted = True
             else:
+                # An extent closes only on a fragment's last beat; a full
+                # count before it means the next beat is excess.
                 extent.data[position:position + count] = data[:count]
                 extent.count += count
-                if extent.count == extent.length:
+                if extent.count == extent.length and last:
                     extent.complete = True
         if last:
             self.fragment = None
@@ -726,6 +723,14 @@ def self_test():
     _expect(model.dropped_excess == 1 and model.blocks
             and model.blocks[0].status == STATUS_ABORT,
             "count passing the length", failures)
+
+    model = Reassembly()
+    model.command(0x23, 32)
+    for beat in fragment_beats(bytes(48), 0, 48):
+        model.beat(0x23, *beat)
+    _expect(model.dropped_excess == 1 and model.blocks
+            and model.blocks[0].status == STATUS_ABORT,
+            "count filled before the fragment's last beat", failures)
 
     model = Reassembly()
     for tag in range(9):

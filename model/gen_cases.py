@@ -100,20 +100,23 @@ def error_extent(stream):
 
 
 def exact_extent(length, seed):
-    """A valid extent of exactly length bytes: random literals, one match."""
+    """A valid extent of exactly length bytes: literals, one long match."""
     generator = ref.Xorshift(seed)
-    head = generator.bytes(100)
-    for match in range(ref.MIN_MATCH, 4000):
-        tail = ref.BLOCK_BYTES - len(head) - match
-        stream = ref.build_stream([(head, 64, match),
-                                   (bytes(tail), None, 0)])
-        if len(stream) + 4 == length:
-            break
-    else:
-        raise ValueError("no match length gives the extent size")
-    tail_bytes = generator.bytes(tail)
-    stream = ref.build_stream([(head, 64, match), (tail_bytes, None, 0)])
-    return ref.make_extent(stream)
+    for head_size in range(min(100, length), 0, -1):
+        offset = min(64, head_size)
+        for tail in range(0, ref.BLOCK_BYTES - head_size - ref.MIN_MATCH):
+            match = ref.BLOCK_BYTES - head_size - tail
+            size = len(ref.build_stream([(bytes(head_size), offset, match),
+                                         (bytes(tail), None, 0)])) + 4
+            if size == length:
+                head = generator.bytes(head_size)
+                tail_bytes = generator.bytes(tail)
+                stream = ref.build_stream([(head, offset, match),
+                                           (tail_bytes, None, 0)])
+                return ref.make_extent(stream)
+            if size > length:
+                break
+    raise ValueError("no sequence layout gives the extent size")
 
 
 # ============================================================================
@@ -298,6 +301,68 @@ def case_late_fragment():
     return case
 
 
+# ============================================================================
+# Cases from the Murphi models' counterexamples
+# ============================================================================
+
+def case_merge_back_to_back():
+    case = Case("merge_back_to_back",
+                "From the line writer model (planted bugs 1 and 3): two",
+                "fragments of one extent back to back, c1 as bytes 0-15 then",
+                "16-47, c2 as bytes 0-23 then 24-43. The second merge of line 0",
+                "follows the first by one cycle and must take its data from the",
+                "write register; dispatch must not read line 0 before the merge",
+                "write is in the bank.")
+    first = exact_extent(48, 101)
+    second = exact_extent(44, 102)
+    case.command(0xC1, len(first))
+    case.command(0xC2, len(second))
+    case.fragments(0xC1, first, [(0, 16), (16, 48)])
+    case.fragments(0xC2, second, [(0, 24), (24, 44)])
+    return case
+
+
+def case_merge_two_ahead():
+    case = Case("merge_two_ahead",
+                "From the line writer model (planted bug 2): one 48-byte extent",
+                "as bytes 16-47 then 0-15. The merges go line 0, line 1, line 0,",
+                "so the last one must wait for the first one's write, two",
+                "operations ahead.")
+    extent = exact_extent(48, 103)
+    case.command(0xC3, len(extent))
+    case.fragments(0xC3, extent, [(16, 48), (0, 16)])
+    return case
+
+
+def case_count_back_to_back():
+    case = Case("count_back_to_back",
+                "From the line writer model (planted bug 4): c4 comes as one",
+                "fragment whose beats are counted in consecutive cycles, and c5",
+                "as one fragment one beat longer than its extent, which the",
+                "count and position checks must both catch on the last beat.")
+    extent = exact_extent(64, 104)
+    short = exact_extent(48, 105)
+    case.command(0xC4, len(extent))
+    case.command(0xC5, len(short))
+    case.fragment(0xC4, extent, 0)
+    case.fragment(0xC5, short + bytes(16), 0)
+    return case
+
+
+def case_command_order():
+    case = Case("command_order",
+                "From the reassembly model (planted bug 3): d2 is complete",
+                "before the older d1, and d1 must still be dispatched first.")
+    older = good_extent(111)
+    younger = good_extent(112)
+    case.command(0xD1, len(older))
+    case.command(0xD2, len(younger))
+    case.fragment(0xD1, older, 0, 16)
+    case.fragments(0xD2, younger, halves(younger))
+    case.fragment(0xD1, older, 16)
+    return case
+
+
 CASES = [
     case_x1_y1_x2,
     case_unknown_tag,
@@ -309,6 +374,10 @@ CASES = [
     case_offset_beyond_produced,
     case_all_slots_full,
     case_late_fragment,
+    case_merge_back_to_back,
+    case_merge_two_ahead,
+    case_count_back_to_back,
+    case_command_order,
 ]
 
 

@@ -465,6 +465,7 @@ procedure cycle(go: boolean; bt: TagId; bp: Pos; bn: BeatN; bl: boolean;
       end;
     end;
     read_busy := o.request_valid & !o.request_full;
+    assert !(writer_write[0] & writer_write[1]) "two writes share the write row";
 
     for s: SlotId do
       in_flight[s] := (o.beat_valid & o.beat_slot = s)
@@ -564,7 +565,7 @@ procedure cycle(go: boolean; bt: TagId; bp: Pos; bn: BeatN; bl: boolean;
       if !o.lane_abort then
         dispatch_access := bank(o.lane_line);
         assert !writer_access[dispatch_access] "bank taken by writer and dispatch";
-        assert writer_pick = NBANK "two reads share the read select";
+        assert writer_pick = NBANK "two reads share the read row";
       end;
     end;
 

@@ -68,7 +68,7 @@ case $expect in
     ;;
   fail)
     if [ "$status" -ne 0 ] && grep -qF "$text" "$build/$name.log"; then
-      echo "PASS $name: fails as planted, \"$text\", after $states states"
+      echo "PASS $name: fails as expected, \"$text\", after $states states"
       exit 0
     fi
     echo "FAIL $name: expected \"$text\" (exit $status, see $build/$name.log)"
