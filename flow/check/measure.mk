@@ -59,12 +59,12 @@ ifeq ($(MEASURING),)
 # what the placed top allows, and measure-top the whole set once the top is
 # routed and signed off. Each runs every step and fails if any step failed.
 # measure-bad must fail each script on a bad input.
-LANE_STEPS        = lane-clock lane-cells lane-utilization lane-ir \
-                    $(foreach mode,func shift,$(foreach corner,SS FF,lane-timing-$(mode)-$(corner)))
-TOP_PLACED_STEPS  = top-placed-channels top-placed-cells
-TOP_STEPS         = top-clock top-cells top-channels top-ir \
-                    $(foreach mode,func shift,$(foreach corner,SS FF,top-timing-$(mode)-$(corner)))
-BAD_STEPS         = bad-clock bad-timing bad-cells bad-channels bad-utilization bad-ir
+lane_steps       = lane-clock lane-cells lane-utilization lane-ir \
+                   $(foreach mode,func shift,$(foreach corner,SS FF,lane-timing-$(mode)-$(corner)))
+top_placed_steps = top-placed-channels top-placed-cells
+top_steps        = top-clock top-cells top-channels top-ir \
+                   $(foreach mode,func shift,$(foreach corner,SS FF,top-timing-$(mode)-$(corner)))
+bad_steps        = bad-clock bad-timing bad-cells bad-channels bad-utilization bad-ir
 
 measure_make = $(MAKE) --no-print-directory -f flow/check/measure.mk MEASURING=1
 
@@ -77,11 +77,6 @@ measure-lane measure-top-placed measure-top measure-bad:
 	done; \
 	echo "$@: $$(echo $$steps | wc -w) steps, failed:$${failed:- none}"; \
 	test -z "$$failed"
-
-lane_steps       = $(LANE_STEPS)
-top_placed_steps = $(TOP_PLACED_STEPS)
-top_steps        = $(TOP_STEPS)
-bad_steps        = $(BAD_STEPS)
 
 measure-%:
 	@$(measure_make) $@
@@ -246,7 +241,8 @@ $(bad_dir)/skew_schedule.rst: $(SCHEDULE)
 	awk '/^=+ +=+/ { borders++ } borders == 3 && !done { \
 	  printf "%-33s %-13s %s\n", "u_lane*/u_hist_bank0.u_mem", "-60", "bank read ahead"; done = 1 } { print }' $< > $@
 
-.PHONY: $(BAD_STEPS:%=measure-%)
+.PHONY: measure-bad-clock measure-bad-timing measure-bad-cells measure-bad-channels \
+        measure-bad-utilization measure-bad-ir
 measure-bad-clock: $(bad_dir)/lane_SS.spef $(bad_dir)/skew_schedule.rst
 	$(call expect_failure,bad-clock,$(call timing_env,dcmp_lane,func,SS,$(LANE_NETLIST),$(bad_dir)/lane_SS.spef) \
 	  $(clock_env) MEASURE_SCHEDULE=$(bad_dir)/skew_schedule.rst $(STA) flow/check/clock_tree.tcl, \
