@@ -7,7 +7,6 @@ design  = "design.json"
 
 [files]
 synth = "build/dcmp_top/synth/dcmp_top.v"
-odb   = "build/dcmp_top/pnr/final.odb"
 def   = "build/dcmp_top/pnr/final.def"
 gds   = "build/dcmp_top/pnr/final.gds"
 

@@ -79,9 +79,9 @@ proc pad_chain {chain_name pins target} {
     set first [lindex [dict get $chains $chain_name] 0]
     set input [[$first findITerm A] getNet]
     set count [llength [dict get $chains $chain_name]]
-    set net   [add_net ${chain_name}_pad$count]
+    set net   [add_net clk_core_${chain_name}_pad$count]
     lassign [pin_centre [$first findITerm A]] x y
-    set inst [add_buffer ${chain_name}_pad$count $::env(CTS_DELAY_BUFFER) $x $y $input $net]
+    set inst [add_buffer clk_core_${chain_name}_pad${count}_buf $::env(CTS_DELAY_BUFFER) $x $y $input $net]
     [$first findITerm A] connect $net
     dict set chains $chain_name [linsert [dict get $chains $chain_name] 0 $inst]
     set before $now
@@ -148,7 +148,7 @@ foreach iterm [$core_net getITerms] {
   $iterm connect $register_net
 }
 set port_top [microns [$port_box yMax]]
-add_buffer clk_core_foot $::env(CTS_TRUNK_BUFFER) $trunk_x [expr {$port_top + 1.0}] $core_net $foot_net
+add_buffer clk_core_foot_buf $::env(CTS_TRUNK_BUFFER) $trunk_x [expr {$port_top + 1.0}] $core_net $foot_net
 dict lappend chains registers [add_buffer clk_core_registers_chain $::env(CTS_TRUNK_BUFFER) \
   [expr {$trunk_x + 2.0}] [expr {$port_top + 1.0}] $foot_net $register_net]
 
@@ -157,7 +157,7 @@ set input $foot_net
 for {set k 1} {$k <= $steps} {incr k} {
   set y [expr {$spine_middle * $k / double($steps)}]
   set net [add_net [expr {$k == $steps ? "clk_core_spine" : "clk_core_trunk$k"}]]
-  add_buffer clk_core_trunk$k $::env(CTS_TRUNK_BUFFER) $trunk_x $y $input $net
+  add_buffer clk_core_trunk${k}_buf $::env(CTS_TRUNK_BUFFER) $trunk_x $y $input $net
   set input $net
 }
 set spine_net $input
@@ -185,7 +185,7 @@ proc add_branch {name pins chain_y} {
     set xs [lmap iterm $members {lindex [pin_centre $iterm] 0}]
     set half_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set half_net [add_net clk_core_${name}_$half]
-    add_buffer clk_core_${name}_$half $::env(CTS_TRUNK_BUFFER) $half_x $chain_y $net $half_net
+    add_buffer clk_core_${name}_${half}_buf $::env(CTS_TRUNK_BUFFER) $half_x $chain_y $net $half_net
     foreach iterm $members {
       set inst [$iterm getInst]
       lassign [pin_centre $iterm] x y
