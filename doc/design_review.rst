@@ -201,3 +201,24 @@ The findings are listed in the following table.
        block is a format error, checked before any byte of the match is
        output.
      - Lane run ``format_offset``; case ``offset_beyond_produced``.
+   * - R20
+     - Two ``rst_flash_n`` pulses closer than clk_core's view of the first
+       release give one flash abort; a command accepted between them whose
+       fragments the back end cancels is never aborted, and dispatch waits
+       behind it (found by the reassembly model).
+     - serious
+     - Open. The integration rules require 16 clk_flash cycles between
+       pulses. The planned fix holds ``cmd_ready`` low while clk_core sees
+       the flash reset, which clears the model.
+     - Murphi runs ``reasm_close_resets`` (fails) and
+       ``reasm_close_resets_hold`` (passes).
+   * - R21
+     - The flush handshake is correct only if the core enters reset after
+       the write side has dropped ``fin_tready``, and the read side leaves
+       its clear state after the write side has taken the request; the first
+       has about 0.25 ns of margin against the 5 ns pipeline (found by the
+       reassembly model).
+     - moderate
+     - Open. The margin is to be held by a timing check of the reset
+       synchronizer paths, or widened by a longer pipeline.
+     - Murphi run ``reasm_no_settle`` (fails without the conditions).

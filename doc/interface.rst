@@ -413,9 +413,17 @@ cycles apart count as one.
 
 After ``rst_core_n``, the read scheduler, the flash back end and the host
 DMA treat every outstanding tag as lost, and the back end is reset or
-drained before those tags are used again. After an ingress abort, the back
-end delivers or cancels every fragment of the old extent before the tag is
-reused. After ``rst_flash_n``, the back end starts with a new packet.
+drained before those tags are used again. After an ingress abort, every
+fragment of the old extent must have been cancelled or have passed the
+ingress FIFO (acceptance on ``fin_`` is not enough) before the tag is
+reused. After ``rst_flash_n``, the back end starts with a new packet and
+cancels every fragment of the extents it was serving.
+
+``rst_flash_n`` must stay released for at least 16 clk_flash cycles before
+it is asserted again, so that clk_core sees each pulse and aborts the
+extents of each. A command accepted before clk_core has seen
+``rst_flash_n``, though sent after its release, may complete with ingress
+abort.
 
 6 Registers
 ===========

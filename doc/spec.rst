@@ -606,3 +606,82 @@ following table, from the placed layouts.
    * - ``dcmp_top``
      - 414.9 x 250.3 um (1.66:1)
      - with 11.9 um channels between the lanes
+
+13 Verification
+===============
+
+13.1 Models
+-----------
+
+Two Murphi models check the parts of the top where requests meet, at the
+smallest sizes at which requests collide. The reassembly model steps both
+clock domains edge by edge in any order: commands, fragments, the ingress
+FIFO with its flush handshakes, both reset pipelines, flash abort, slots,
+dispatch, lanes, packer and host. It checks that a fragment lands only in
+its own extent, that a flush never drops a new fragment or splits one, that
+dispatch keeps command order, that no block appears for a tag that is not
+outstanding, that no ingress abort appears without a cause, and that every
+command is answered. The line-writer model steps the tracker, line writer,
+bank inputs, banks and dispatch reads one clk_core cycle at a time, and
+checks that dispatch reads only the extent's own data, that an extent
+completes only after its last write, that the count equals the bytes
+taken, and that no two accesses meet on a bank or a shared row. Each model
+was seen to fail on planted bugs (no merge forwarding, forwarding only from
+the write one cycle ahead as in R8, completion that ignores writes in
+flight, no count forwarding, a flush without the mid-packet flag, dispatch
+of the oldest complete extent, tag reuse on delivery), and each
+counterexample that needs no reset is a directed case.
+
+The models leave out bytes below a 16-byte or 8-byte unit, rotation and
+masks, the CRC, the decoder and the packer's word assembly, which the
+reference model and the testbenches cover. The reassembly model has
+extents of two lines, blocks of one host beat, synchronizers of one flop and
+whole-extent moves through dispatch, lanes and packer. The line-writer
+model leaves out the core reset, more than one lane and the read-bus
+credits. The modelling notes (*Murphi models of the reassembly protocol and
+the line writer*) give the sizes, state counts and run times.
+
+13.2 Decisions from the models
+------------------------------
+
+The following rules were settled while writing the models.
+
+- The tracker closes an extent only on a fragment's last beat. A fragment
+  that fills the count before its last beat therefore ends in ingress
+  abort at its next beat.
+- A tag is reused only when every fragment of its old extent has been
+  cancelled or has passed the ingress FIFO; acceptance on ``fin_`` alone is
+  not enough, because a late fragment still in the FIFO lands in the new
+  extent.
+- A command accepted before clk_core has seen ``rst_flash_n``, though sent
+  after its release, may still complete with ingress abort.
+- The flush handshake relies on two timing conditions: the core logic
+  enters reset only after the write side has seen the read side's request
+  and dropped ``fin_tready``, and the read side leaves its clear state only
+  after the write side has taken the request with both resets released.
+  The five-stage core reset pipeline and the clear state's three cycles
+  provide them; the worst case of the first is about 4.75 ns against 5 ns.
+
+13.3 Open findings
+------------------
+
+Two ``rst_flash_n`` pulses closer than the time clk_core takes to see the
+first one's release give one flash abort. A command accepted after that
+abort, whose fragments the back end cancels at the second reset, is then
+never aborted, and dispatch waits behind it. The model shows that holding
+``cmd_ready`` low while clk_core sees the flash reset removes the deadlock.
+Until the design does so, the integration rules require a gap between
+``rst_flash_n`` pulses.
+
+13.4 Testbenches
+----------------
+
+Each level has a self-checking testbench written from this specification
+and the interface specification, with its own stream generator and
+expected-output model. The top's runs cover the throughput workload, host
+back-pressure, each reset alone in mid-traffic with a transfer in the first
+cycle after it, one lane alone, every stream fault, and the directed cases
+that the reference model writes. The lane's runs cover every offset from 1
+to 9 after 0 to 8 literals with the cycle bound, random and long-extension
+blocks, output back-pressure, resets, CRC mismatch, aborts and every
+format error.
