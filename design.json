@@ -22,9 +22,9 @@
                          "+test=reset_fab +seed=5",
                          "+test=single_lane +seed=6",
                          "+test=streams +seed=7",
-                         "+test=cases +case=x1_y1_x2,all_slots_full",
+                         "+test=cases +case=x1_y1_x2,all_slots_full,merge_back_to_back,merge_two_ahead",
                          "+test=cases +case=unknown_tag,excess_bytes,late_fragment",
-                         "+test=cases +case=length_1,length_8192",
+                         "+test=cases +case=length_1,length_8192,count_back_to_back,command_order",
                          "+test=cases +case=crc_mismatch,format_error,offset_beyond_produced"]},
   "spec": "doc/spec.rst",
   "model": "model/dcmp_ref.py",
