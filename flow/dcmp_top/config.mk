@@ -119,10 +119,11 @@ export CTS_BANK_OFFSET       = -100
 
 # Setup and hold are repaired at both corners in one session from the tree
 # on. Margins are in ps. Hold repair pads every scan link short of the
-# margin, and 8 ps took the hold buffers to 10.2% of the cell area.
+# margin. A margin of 5 ps left hold repair on global routes 34 ps short,
+# with more buffers than 8 ps took.
 CORNERS                        = slow fast
 export SETUP_SLACK_MARGIN      = 10
-export HOLD_SLACK_MARGIN       = 5
+export HOLD_SLACK_MARGIN       = 8
 export HOLD_MAX_BUFFER_PERCENT = 40
 
 # ============================================================================
