@@ -89,3 +89,43 @@ the flow's design area, banks and taps included.
      - 69,233
      - 2026-12-20
      - d95481d
+   * - top, first global route
+     - global route, stopped on overflow
+     - -255.5
+     - --
+     - -28.7
+     - 7,202
+     - --
+     - 69,630
+     - 2026-12-20
+     - f9c70fb
+   * - top, edge strips blocked
+     - global route, stopped on overflow
+     - --
+     - --
+     - --
+     - 7,254
+     - --
+     - 69,216
+     - 2026-12-20
+     - 1ce8be4 at adjustment 0.25
+   * - top, adjustment 0.10, hold margin 8
+     - final, GDS
+     - 30.4
+     - --
+     - 5.4
+     - 14
+     - 0
+     - 69,878
+     - 2026-12-20
+     - 1ce8be4, tree buffers renamed
+   * - top, hold margin 5
+     - global route, stopped
+     - -263.3
+     - --
+     - -33.7
+     - 22
+     - --
+     - 69,976
+     - 2026-12-20
+     - 6ef1f6a
