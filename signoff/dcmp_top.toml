@@ -122,6 +122,11 @@ reason = "the layout flow swaps the flops for scan flops and stitches the chains
 [power]
 mode = "func"
 
+# The full run of the routed top loaded the lanes with no power, so each
+# lane carries its own whole run's figure (power_mw, cells and history
+# banks included)
+macro_mw.dcmp_lane = 40.82
+
 # Feed points stand for bumps on a 43.2 um by 60 um grid for each rail,
 # over every M9 strap of the rail, VDD and VSS rows staggered by 30 um. A
 # bump is a 16 um pad, so each feeds its strap at three points 6 um apart.
