@@ -129,3 +129,13 @@ the flow's design area, banks and taps included.
      - 69,976
      - 2026-12-20
      - 6ef1f6a
+   * - top, sign-off of the routed top
+     - sign-off, partial: slack, electrical, structure and IR fail; DRC unfinished
+     - 26.0
+     - --
+     - 3.5
+     - 14
+     - --
+     - 69,878
+     - 2026-12-20
+     - dd69f3a, database of 1ce8be4 with tree buffers renamed

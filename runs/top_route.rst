@@ -232,7 +232,8 @@ writing are listed in the following table.
      - built tree, clock pin slew and port skew within limits
    * - slack
      - fail
-     - func meets setup and hold at SS, TT and FF; shift misses setup by
+     - func meets setup and hold at SS, TT and FF (worst setup 26.0 ps at
+       SS, worst hold 3.5 ps at FF); shift misses setup by
        2.561 ns at SS on ``rst_core_n`` into the core reset synchronizer
        on clk_flash, whose 1 ns crossing bound counts from the 3 ns input
        delay that shift mode gives the port
@@ -245,5 +246,77 @@ writing are listed in the following table.
      - fail
      - 2 constant outputs and 43 unread inputs that no allow entry lists
 
-The checks drc, ir, gatesim, mutants, levels and record had not ended when
-this record was written.
+The IR analysis of VDD had ended, with a drop well over the top's share::
+
+    Worstcase IR drop: 4.79e-02 V
+    Percentage drop  : 6.84 %
+
+The worst rails lie in the spine and under the bank row (0.652 V at 315,
+141 um), while the lanes' area stays at 0.697 V, so the bump points on M9
+are not what limits it. The likely cause is the top's M5 and M6 straps at
+10.8 um, twice the lane's pitch, which leaves the 0.018 um rails twice as
+far to carry their current. The run also loaded each lane with no power;
+the configuration now gives each lane its own run's 40.82 mW, so the true
+drop is higher still.
+
+DRC runs on 219 windows of 10 um and had finished 14 of them after 20
+minutes. Beside the stock classes these show M4.S.2 (36 markers), M4.W.5
+(18), M5.W.5 (12), V1.M2.EN.2 (9), GCUT.AUX.1 (6), M7.W.5 (2), M3.A.1 (2)
+and 2,319 markers without a rule name, most of them at the banks' pin
+edges and bottom edges (y of 139 to 153 um). None of these has been looked
+at further.
+
+The checks drc, gatesim, mutants, levels and record, and the IR analysis
+of VSS, had not ended when this record was written.
+
+5 Run times
+===========
+
+The stage times on six threads are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Stage
+     - Time, s
+     - Peak memory, GB
+   * - floorplan, scan swap, placement
+     - 59
+     - 0.9
+   * - clock tree and repair
+     - 30
+     - 1.2
+   * - global route and repair
+     - 738
+     - 3.0
+   * - detailed route
+     - 111
+     - 2.6
+   * - fill, extraction, final
+     - 9
+     - 1.2
+   * - GDS merge
+     - 21
+     - 0.8
+
+Of the global route stage, 675 s are repair_design on the global routes.
+
+6 Open items
+============
+
+The following items failed or were not checked:
+
+* hold buffers take 10.15% of the top's cell area, over the 10% budget;
+* static drop on VDD is 6.84% against 2.0%, with the lanes still unloaded;
+  a denser M5 and M6 grid has not been tried;
+* six input ports reach logic with no buffer (electrical), which an ECO
+  on the routed top or port buffering at placement would mend;
+* shift mode misses setup on ``rst_core_n`` into the core reset
+  synchronizer, a matter of the constraints;
+* DRC, the gate-level simulation, the mutants, levels and the record had
+  no verdict at this record's writing;
+* the routed top was not timed flat with the lanes, and the clock skew
+  across the hierarchy was not measured here;
+* a rebuild of the signed-off database from the landing commit, with the
+  tree buffers named by the script, was not run.
