@@ -198,6 +198,10 @@ database, are listed in the following table. The register skew grew from
      - --
      - --
 
+With the lanes' own mean latency added to their ports, the lanes' internal
+mean is about 390 ps against the registers' 368 ps, and the latest lane
+register is about 419 ps from the port.
+
 The tree buffers that the script adds were first named like their nets,
 which the sign-off's netlist reader refused. The script now names them
 apart. The routed database of the first run had these eight buffers
