@@ -170,24 +170,27 @@ foreach {domain clock period} [list core $core $core_period flash $flash $flash_
 
 # clk_core, clk_flash and clk_fab are asynchronous. Every path between them
 # passes a two-flop synchronizer or is held stable by one, so each pair gets
-# a bound of the fastest period, 1 ns, and no hold check.
+# a bound of the mode's fastest period and no hold check. That is 1 ns in
+# func; in shift every clock runs at 10 ns and a reset input arrives 3 ns
+# into the cycle, so the bound follows the shift period.
+set crossing_bound [expr {min($core_period, $flash_period, $fab_period)}]
 
 # Flash side to core: write Gray pointer, FIFO words, flash reset notice
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_flash] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_flash] -to [get_clocks clk_core]
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_flash] -to [get_clocks clk_core]
 
 # Core to flash side: read Gray pointer, core reset notice, flush handshake
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_flash]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_flash]
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_flash]
 
 # Core to registers: counter mirrors and status, held by a handshake
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 
 # Registers to core: counter clear request and mirror acknowledge
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
