@@ -250,18 +250,19 @@ writing are listed in the following table.
      - fail
      - 2 constant outputs and 43 unread inputs that no allow entry lists
 
-The IR analysis of VDD had ended, with a drop well over the top's share::
+The IR analysis gave a drop well over the top's share on both rails::
 
-    Worstcase IR drop: 4.79e-02 V
-    Percentage drop  : 6.84 %
+    fail drop/VDD: 6.8409 % (at most 2), 47.9 mV at rebuffer17391 (314.901, 140.67)
+    fail drop/VSS: 8.9709 % (at most 2), 62.8 mV at clkbuf_4_11_0_clk_core (314.388, 140.4)
 
-The worst rails lie in the spine and under the bank row (0.652 V at 315,
-141 um), while the lanes' area stays at 0.697 V, so the bump points on M9
-are not what limits it. The likely cause is the top's M5 and M6 straps at
-10.8 um, twice the lane's pitch, which leaves the 0.018 um rails twice as
-far to carry their current. The run also loaded each lane with no power;
-the configuration now gives each lane its own run's 40.82 mW, so the true
-drop is higher still.
+Both worst points lie in the gap between the second and third bank pairs,
+at the foot of the bank row. The spine and the bank row lose 30 to 45 mV
+throughout, while the lanes' area and the north strip lose under 10 mV, so
+the M9 feed points are not what limits it. The likely cause is the lower
+straps over those rows, M5 and M6 at 10.8 um, twice the lane's pitch, with
+M7 at 21.6 um. The run also loaded each lane with no power; the
+configuration now gives each lane its own run's 40.82 mW, so the true drop
+is higher still.
 
 DRC runs on 219 windows of 10 um and had finished 14 of them after 20
 minutes. Beside the stock classes these show M4.S.2 (36 markers), M4.W.5
@@ -270,8 +271,8 @@ and 2,319 markers without a rule name, most of them at the banks' pin
 edges and bottom edges (y of 139 to 153 um). None of these has been looked
 at further.
 
-The checks drc, gatesim, mutants, levels and record, and the IR analysis
-of VSS, had not ended when this record was written.
+The gate-level simulation of the final netlist passed. The checks drc,
+mutants, levels and record had not ended when this record was written.
 
 5 Run times
 ===========
@@ -312,14 +313,14 @@ Of the global route stage, 675 s are repair_design on the global routes.
 The following items failed or were not checked:
 
 * hold buffers take 10.15% of the top's cell area, over the 10% budget;
-* static drop on VDD is 6.84% against 2.0%, with the lanes still unloaded;
-  a denser M5 and M6 grid has not been tried;
+* static drop is 6.84% on VDD and 8.97% on VSS against 2.0%, with the
+  lanes still unloaded; a denser grid below M7 has not been tried;
 * six input ports reach logic with no buffer (electrical), which an ECO
   on the routed top or port buffering at placement would mend;
 * shift mode misses setup on ``rst_core_n`` into the core reset
   synchronizer, a matter of the constraints;
-* DRC, the gate-level simulation, the mutants, levels and the record had
-  no verdict at this record's writing;
+* DRC, the mutants, levels and the record had no verdict at this record's
+  writing;
 * the routed top was not timed flat with the lanes, and the clock skew
   across the hierarchy was not measured here;
 * a rebuild of the signed-off database from the landing commit, with the
