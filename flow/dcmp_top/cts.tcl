@@ -123,8 +123,8 @@ report_cts -out_file $::env(REPORTS_DIR)/$::env(STAGE_NAME)_tree.rpt
 # Trunk
 # ============================================================================
 
-# The register tree keeps the root that the builder placed. From the port at the south edge a trunk runs up the channel between
-# u_lane1 and u_lane2 to the middle of the spine, one buffer each trunk step.
+# From the port at the south edge a trunk runs up the channel between
+# u_lane1 and u_lane2 to the middle of the spine, one buffer each trunk step
 set lane_top 0.0
 set bank_bottom 1e9
 foreach iterm $lane_pins {
