@@ -271,8 +271,9 @@ name, GCUT.AUX.1 (85), M4.S.2 (54), M4.W.5 (44), M5.W.5 (20), V1.M2.EN.2
 The first of them lie at the banks' pin edges and bottom edges (y of 139
 to 153 um). None has been looked at further.
 
-The gate-level simulation of the final netlist passed. The checks drc,
-mutants, levels and record had not ended when this record was written.
+The gate-level simulation of the final netlist and the mutants passed.
+DRC (94 of 219 windows after 48 minutes), levels and record had not ended
+when this record was written, and the run was left going.
 
 5 Run times
 ===========
@@ -319,8 +320,7 @@ The following items failed or were not checked:
   on the routed top or port buffering at placement would mend;
 * shift mode misses setup on ``rst_core_n`` into the core reset
   synchronizer, a matter of the constraints;
-* DRC, the mutants, levels and the record had no verdict at this record's
-  writing;
+* DRC, levels and the record had no verdict at this record's writing;
 * the routed top was not timed flat with the lanes, and the clock skew
   across the hierarchy was not measured here;
 * a rebuild of the signed-off database from the landing commit, with the
