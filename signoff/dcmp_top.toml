@@ -154,3 +154,28 @@ sources.VSS = [
   ["M9", 349.76, 59.0], ["M9", 349.76, 65.0], ["M9", 349.76, 71.0], ["M9", 349.76, 119.0], ["M9", 349.76, 125.0], ["M9", 349.76, 131.0], ["M9", 349.76, 179.0], ["M9", 349.76, 185.0], ["M9", 349.76, 191.0], ["M9", 349.76, 234.0], ["M9", 349.76, 240.0], ["M9", 349.76, 246.0],
   ["M9", 392.96, 59.0], ["M9", 392.96, 65.0], ["M9", 392.96, 71.0], ["M9", 392.96, 119.0], ["M9", 392.96, 125.0], ["M9", 392.96, 131.0], ["M9", 392.96, 179.0], ["M9", 392.96, 185.0], ["M9", 392.96, 191.0], ["M9", 392.96, 234.0], ["M9", 392.96, 240.0], ["M9", 392.96, 246.0],
 ]
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# The register slave has no wait states and never signals an error, as the
+# interface specification's register section states
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "zero-wait-state AHB-Lite slave that always answers OKAY"
+
+# Command bits 63 to 22 are reserved and ignored; htrans[1] alone tells an
+# active transfer (NONSEQ, SEQ) from IDLE and BUSY
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]",
+          "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]",
+          "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]", "cmd_data[32]", "cmd_data[33]",
+          "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]",
+          "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]",
+          "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]",
+          "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]",
+          "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
+reason = "reserved command bits and the low bit of htrans, which the slave does not need"
