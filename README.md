@@ -17,15 +17,19 @@ are in [doc/interface.rst](doc/interface.rst), and the plan review in
 
 The lane (`dcmp_lane`) is routed and its full sign-off run ends in
 SIGNOFF PASS (run "lane, hold ECO", commit 7114bce). The top (`dcmp_top`)
-is synthesized and placed with the routed lane's views; its clock trees,
-routing and sign-off are open, so the design is not signed off. Both
-testbenches pass with their mutants, the Murphi models and the reference
-model run by `make model`, and `signoff/pending` lists every open item with
-its figure.
+is routed with its designed clock trees and a GDS, and its first full
+sign-off run (commit 408839b, database of runs/top_route.rst) passes most
+checks but fails IR drop, hold-buffer area and six unbuffered ports, with
+DRC still running at this landing; its two structure items are now listed
+with their reasons and pass. The design is
+therefore not signed off. Both testbenches pass with their mutants, the
+Murphi models and the reference model run by `make model`, and
+`signoff/pending` lists every open item with its figure.
 
 The targets and the measured results are listed below. "Lane run" is the
 lane's recorded full sign-off at 7114bce (runs/lane_route.rst); "top place"
-is the top's placement at d95481d (runs/top_place.rst); "bench" is
+is the top's placement at d95481d (runs/top_place.rst); "top run" is the
+top's first full sign-off at 408839b (runs/top_route.rst); "bench" is
 `signoff run --only design,bench` at d95481d.
 
 | Target | Limit | Measured | Run |
@@ -41,7 +45,17 @@ is the top's placement at d95481d (runs/top_place.rst); "bench" is
 | Lane utilization | 54% at RTL freeze | 56% placed, 59.6% routed | lane run |
 | Top placed clk_core WNS, SS | >= -50 ps (milestone) | -9.6 ps | top place |
 | Top placed clk_flash / clk_fab WNS, SS | >= 0 | +47.9 ps / +1,457 ps | top place |
-| Top sign-off, clock trees, routing, IR, skew schedule | see limits | not run yet | open |
+| Top sign-off | SIGNOFF PASS | not passed: ir, electrical open; drc running | top run |
+| Top setup / hold, func, SS to FF | >= 0 | +26.0 ps / +3.5 ps | top run |
+| Top setup, shift | >= 0 | -2.56 ns on one crossing (bound changed in c948d03, not re-timed) | top run |
+| clk_core insertion, block port to any clock pin, SS | <= 600 ps | 438.1 ps (top registers); lanes about 390 ps mean inside | top run, clock report |
+| Lane ports reached, SS | about 200 ps | 211.4 to 217.2 ps | top run, clock report |
+| Bank offset (scheduled -100 ps) | within 15 ps | -95.1 to -101.9 ps | top run, clock report |
+| Skew among top registers, SS | <= 80 ps (clk_flash, clk_fab) | clk_core 61.0, clk_flash 15.0, clk_fab 3.3 ps | top run, clock report |
+| Top hold-buffer area | < 10% | 10.15% (fails) | top run |
+| Top SLVT share | <= 35% | 8.4% | top run |
+| Top static IR drop | <= 2.0% | 6.84% VDD, 8.97% VSS (fails) | top run |
+| Skew across the hierarchy, flat timing | <= 100 ps | not measured on the routed top | open |
 | Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | bench |
 | One lane alone | 8 B/cycle | 8.00 B/cycle | bench |
 | Mutants caught, lane | >= 26/30, 14/20 control | 28/30, 20/20 | lane run |
