@@ -43,7 +43,7 @@ top's first full sign-off at 408839b (runs/top_route.rst); "bench" is
 | Lane SLVT share | <= 35% | 2.91% | lane run |
 | Lane static IR drop | <= 1.0% | 0.77% | lane run |
 | Lane utilization | 54% at RTL freeze | 56% placed, 59.6% routed | lane run |
-| Top placed clk_core WNS, SS | >= -50 ps (milestone) | -9.6 ps | top place |
+| Top placed clk_core WNS, SS | >= -50 ps at placement | -9.6 ps | top place |
 | Top placed clk_flash / clk_fab WNS, SS | >= 0 | +47.9 ps / +1,457 ps | top place |
 | Top sign-off | SIGNOFF PASS | not passed: ir, electrical open; drc running | top run |
 | Top setup / hold, func, SS to FF | >= 0 | +26.0 ps / +3.5 ps | top run |
