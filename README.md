@@ -19,10 +19,9 @@ The lane (`dcmp_lane`) is routed and its full sign-off run ends in
 SIGNOFF PASS (run "lane, hold ECO", commit 7114bce). The top (`dcmp_top`)
 is routed with its designed clock trees and a GDS, and its first full
 sign-off run (commit 408839b, database of runs/top_route.rst) passes most
-checks but fails IR drop, hold-buffer area and six unbuffered ports, with
-DRC still running at this landing; its two structure items are now listed
-with their reasons and pass. The design is
-therefore not signed off. Both testbenches pass with their mutants, the
+checks. It fails IR drop, hold-buffer area, six unbuffered ports and one
+shift-mode crossing whose bound has since been corrected, and its DRC was
+still running at this landing. The design is therefore not signed off. Both testbenches pass with their mutants, the
 Murphi models and the reference model run by `make model`, and
 `signoff/pending` lists every open item with its figure.
 
