@@ -113,23 +113,26 @@ The findings are listed in the following table.
      - Write data and address are shared nets, so hold delay is added once
        ahead of the fanout, and the banks are clocked early against their
        driving registers as a scheduled offset.
-     - Hold-buffer area at the first clock tree run of the top (not run
-       yet).
+     - Hold-buffer area of the routed top: 10.15% in its first run, still
+       over the limit, none of it at the bank inputs (run record of the top
+       from clock tree to GDS).
    * - R10
      - 320 ps to a lane port plus 280 ps in a lane use the whole 600 ps
        insertion limit, so any late offset breaks it.
      - moderate
      - The top's tree reaches the lane ports at about 200 ps, which leaves
        120 ps for late offsets.
-     - Insertion measured at the first clock tree run of each level (not
-       run yet).
+     - Clock reports of the routed levels: lane 201.6 ps from its port,
+       lane ports at 211 to 217 ps, top registers at 438 ps.
    * - R11
      - About 960 nets cross the spine just west of its centre, against
        about 910 M4 and M6 tracks in 25 um.
      - moderate
      - Write data and the banks' read data run over the bank row on M5 to
        M7, which leaves about 440 nets in the spine.
-     - The top's first global route and its congestion map (not run yet).
+     - The top's first global route: about 1,000 nets cross the spine at
+       its busiest cut rather than 440, and routing needed soft blockages
+       and a layer adjustment, but ended with no violation.
    * - R12
      - With one extent's fragments at a time, lanes start 256 cycles apart
        and a first-to-last measurement reads about 26.1 B/cycle before any
@@ -146,8 +149,8 @@ The findings are listed in the following table.
      - moderate
      - The flow's constraints leave ``scan_en`` free; only the sign-off
        constraints hold it.
-     - Shift-mode hold at FF in the first full sign-off of each level (not
-       run yet).
+     - Shift-mode hold at FF in the full sign-off of each level: met in
+       the lane's run and in the top's first run.
    * - R14
      - "Oldest complete extent" lets a younger complete extent pass an
        older incomplete one, against command order.
@@ -192,7 +195,8 @@ The findings are listed in the following table.
      - moderate
      - The top's IR analysis loads each lane's supply pins with that lane's
        full power from its own analysis, cells and SRAMs included.
-     - The top's power and IR run (not run yet).
+     - The top's IR run, with each lane loaded with its own run's
+       40.82 mW (the top's first run still fails its 2.0% share).
    * - R19
      - A damaged block whose first match reaches before the block's start
        copies bytes of the previous block to the host under the new tag.
