@@ -195,8 +195,9 @@ The findings are listed in the following table.
      - moderate
      - The top's IR analysis loads each lane's supply pins with that lane's
        full power from its own analysis, cells and SRAMs included.
-     - The top's IR run, with each lane loaded with its own run's
-       40.82 mW (the top's first run still fails its 2.0% share).
+     - The top's IR run. The configuration now loads each lane with its
+       own run's 40.82 mW; the top's first run, made before that, read
+       6.84% with the lanes unloaded, over its 2.0% share.
    * - R19
      - A damaged block whose first match reaches before the block's start
        copies bytes of the previous block to the host under the new tag.
