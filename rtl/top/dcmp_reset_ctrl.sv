@@ -19,13 +19,15 @@ module dcmp_reset_ctrl (
   // Core reset pipeline
   // ==========================================================================
 
-  logic [4:0] core_stage;
+  // Seven stages let the ingress write side drop fin_tready before the core
+  // logic is in reset, with more than a clk_flash cycle to spare.
+  logic [6:0] core_stage;
 
   always_ff @(posedge clk_core) begin
-    core_stage <= {core_stage[3:0], rst_core_n};
+    core_stage <= {core_stage[5:0], rst_core_n};
   end
 
-  assign core_rst_n      = core_stage[4];
+  assign core_rst_n      = core_stage[6];
   assign core_pipe_rst_n = &core_stage;
 
   // ==========================================================================

@@ -165,7 +165,7 @@ module dcmp_top (
     .ing_tag          (ing_tag),
     .ing_offset       (ing_offset),
     .flash_abort      (flash_abort),
-    .cmd_valid        (cmd_valid),
+    .cmd_valid        (cmd_valid && core_flash_rst_n),
     .cmd_ready        (reasm_cmd_ready),
     .cmd_data         (cmd_data),
     .rbus_valid       (rbus_valid),
@@ -181,7 +181,10 @@ module dcmp_top (
     .slots_busy       (slots_busy)
   );
 
-  assign cmd_ready = reasm_cmd_ready && core_rst_n;
+  // No command is taken while clk_core sees a flash reset. Two close
+  // rst_flash_n pulses merge into one abort, and a command taken between
+  // them would wait for fragments that the back end has cancelled.
+  assign cmd_ready = reasm_cmd_ready && core_rst_n && core_flash_rst_n;
 
   // ==========================================================================
   // Lanes
