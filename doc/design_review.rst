@@ -43,7 +43,7 @@ The findings are listed in the following table.
      - Flush handshake: each reset is synchronized into both domains, each
        side stops using the other's pointer, both pointers are cleared only
        after both sides have seen the flush, and the release is acknowledged
-       in both domains. The core reset passes five stages, so
+       in both domains. The core reset passes seven stages, so
        ``fin_tready`` is low before the core logic is in reset.
      - Murphi reassembly model; top runs ``reset_flash`` and
        ``reset_core`` with an ingress beat in the first cycle after each
@@ -212,11 +212,12 @@ The findings are listed in the following table.
        fragments the back end cancels is never aborted, and dispatch waits
        behind it (found by the reassembly model).
      - serious
-     - Open. The integration rules require 16 clk_flash cycles between
-       pulses. The planned fix holds ``cmd_ready`` low while clk_core sees
-       the flash reset, which clears the model.
-     - Murphi runs ``reasm_close_resets`` (fails) and
-       ``reasm_close_resets_hold`` (passes).
+     - ``cmd_ready`` is held low, and ``cmd_valid`` kept from the command
+       queue, while clk_core sees the flash reset, so no command is taken
+       between two pulses that clk_core sees as one.
+     - Murphi runs ``reasm_close_resets`` (passes) and
+       ``reasm_close_resets_no_hold`` (fails without the hold); top run
+       ``reset_flash`` with close pulses.
    * - R21
      - The flush handshake is correct only if the core enters reset after
        the write side has dropped ``fin_tready``, and the read side leaves
@@ -224,6 +225,6 @@ The findings are listed in the following table.
        has about 0.25 ns of margin against the 5 ns pipeline (found by the
        reassembly model).
      - moderate
-     - Open. The margin is to be held by a timing check of the reset
-       synchronizer paths, or widened by a longer pipeline.
+     - The core reset pipeline is seven stages, which leaves about 2.25 ns
+       of margin, more than a clk_flash cycle. No timing check holds it.
      - Murphi run ``reasm_no_settle`` (fails without the conditions).

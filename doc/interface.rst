@@ -393,11 +393,13 @@ The effect of each reset alone is listed in the following table.
      - a command offered in the first cycle with ``cmd_ready`` high is
        taken; ``fin_tready`` rises once the ingress flush has completed
    * - ``rst_flash_n``
-     - ``fin_tready`` low in every cycle that ``rst_flash_n`` is low; every
-       open extent that is not complete completes with ingress abort and
-       leaves as 256 beats of zeros with status 3
+     - ``fin_tready`` low in every cycle that ``rst_flash_n`` is low;
+       ``cmd_ready`` low while clk_core sees the reset; every open extent
+       that is not complete completes with ingress abort and leaves as 256
+       beats of zeros with status 3
      - a beat offered in the first cycle with ``fin_tready`` high is
-       taken; it must start a new packet
+       taken; it must start a new packet; ``cmd_ready`` rises again 5 to 6
+       clk_core cycles after release
 
 At power-up, ``rst_core_n`` and ``rst_flash_n`` must be low together for at
 least 10 clk_flash cycles, so that the ingress flush handshake starts from a
@@ -405,8 +407,10 @@ known state in both domains. ``fin_tready`` rises only when the flush
 handshake has completed, about 17 clk_flash cycles after a short
 ``rst_flash_n``; a beat offered in the first cycle after release waits for it
 and is then taken. ``flash_abort`` reaches the tracker 3 to 4 clk_core cycles
-after ``rst_flash_n`` falls. Two ``rst_flash_n`` pulses less than 3 clk_flash
-cycles apart count as one.
+after ``rst_flash_n`` falls, and ``cmd_ready`` is low from then until 5 to 6
+clk_core cycles after release. Two ``rst_flash_n`` pulses less than 3
+clk_flash cycles apart count as one, and so do two pulses that clk_core sees
+as one; no command is taken between them.
 
 5.2 Integration rules
 ---------------------
@@ -419,11 +423,8 @@ ingress FIFO (acceptance on ``fin_`` is not enough) before the tag is
 reused. After ``rst_flash_n``, the back end starts with a new packet and
 cancels every fragment of the extents it was serving.
 
-``rst_flash_n`` must stay released for at least 16 clk_flash cycles before
-it is asserted again, so that clk_core sees each pulse and aborts the
-extents of each. A command accepted before clk_core has seen
-``rst_flash_n``, though sent after its release, may complete with ingress
-abort.
+A command accepted before clk_core has seen ``rst_flash_n``, though sent
+after its release, may complete with ingress abort.
 
 6 Registers
 ===========

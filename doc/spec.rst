@@ -346,7 +346,7 @@ the logic behind it is in reset.
   in the first cycle after release is served. During reset
   ``ahb_hreadyout`` is high. Traffic keeps running with the registers at their
   defaults, because core status is mirrored into clk_fab continuously.
-- ``rst_core_n`` passes five pipeline stages in clk_core before the core
+- ``rst_core_n`` passes seven pipeline stages in clk_core before the core
   logic enters reset. It is synchronized into clk_flash, where it drops
   ``fin_tready`` before the core logic is in reset and starts the ingress
   flush. ``cmd_ready`` and ``hst_tvalid`` are low while the core logic is
@@ -354,7 +354,9 @@ the logic behind it is in reset.
   further host beats.
 - ``rst_flash_n`` drops ``fin_tready`` at once and is synchronized into
   clk_core. Every extent that is open but not complete then completes with
-  the status ingress abort.
+  the status ingress abort. ``cmd_ready`` is low while clk_core sees the
+  flash reset, so that no command is taken between two close pulses that
+  clk_core sees as one.
 
 6.3 Ingress flush
 -----------------
@@ -659,19 +661,18 @@ The following rules were settled while writing the models.
   enters reset only after the write side has seen the read side's request
   and dropped ``fin_tready``, and the read side leaves its clear state only
   after the write side has taken the request with both resets released.
-  The five-stage core reset pipeline and the clear state's three cycles
-  provide them; the worst case of the first is about 4.75 ns against 5 ns.
+  The seven-stage core reset pipeline and the clear state's three cycles
+  provide them; the worst case of the first is about 4.75 ns against 7 ns.
 
-13.3 Open findings
-------------------
+13.3 Close flash resets
+-----------------------
 
 Two ``rst_flash_n`` pulses closer than the time clk_core takes to see the
-first one's release give one flash abort. A command accepted after that
-abort, whose fragments the back end cancels at the second reset, is then
-never aborted, and dispatch waits behind it. The model shows that holding
-``cmd_ready`` low while clk_core sees the flash reset removes the deadlock.
-Until the design does so, the integration rules require a gap between
-``rst_flash_n`` pulses.
+first one's release give one flash abort. A command accepted between them,
+whose fragments the back end cancels at the second reset, would never be
+aborted, and dispatch would wait behind it. ``cmd_ready`` is therefore held
+low while clk_core sees the flash reset (section 6.2), which the model
+shows removes the deadlock.
 
 13.4 Testbenches
 ----------------
