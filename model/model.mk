@@ -61,18 +61,17 @@ model-line-writer:
 # Reassembly protocol model
 # ============================================================================
 
-# The close-resets run without the command hold shows a deadlock of the
-# design as it stands, so it is expected to fail until that is decided.
+# Without the command hold, two close flash resets deadlock dispatch
 model-reassembly:
 	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm pass ""
 	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_slots pass "" \
 	  $(MODEL_SLOTS)
 	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_two_slots pass "" \
 	  $(MODEL_TWO_SLOTS)
-	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_close_resets fail \
-	  "liveness property" $(MODEL_CLOSE)
-	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_close_resets_hold pass "" \
-	  $(MODEL_CLOSE) 's/^  CMD_HOLD: .*/  CMD_HOLD: true;/'
+	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_close_resets pass "" \
+	  $(MODEL_CLOSE)
+	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_close_resets_no_hold fail \
+	  "liveness property" $(MODEL_CLOSE) 's/^  CMD_HOLD: .*/  CMD_HOLD: false;/'
 	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_no_settle fail \
 	  "liveness property" 's/^  SETTLE: .*/  SETTLE: false;/'
 	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_bug1 fail \

@@ -25,8 +25,8 @@ const
   -- timing.
   SETTLE: true;
 
-  -- cmd_ready held low while clk_core sees rst_flash_n (not in the RTL)
-  CMD_HOLD: false;
+  -- cmd_ready held low while clk_core sees rst_flash_n
+  CMD_HOLD: true;
 
   -- Resets of each domain, and fragments past an extent's length, in one
   -- run
