@@ -152,6 +152,7 @@ module dcmp_top_tb;
   random_source  rng;
   string         test_name;
   int            errors = 0;
+  bit            host_started = 0;
   longint        core_cycle = 0;
   longint        flash_cycle = 0;
   realtime       last_progress_time = 0;
@@ -218,20 +219,39 @@ module dcmp_top_tb;
   bit            core_reset_held_sampled = 0;
   bit            core_reset_quiet = 0;
 
-  // The core logic is in reset from the edge on which the fifth stage of
+  // The core logic is in reset from the edge on which the seventh stage of
   // the reset pipeline takes rst_core_n low until the edge on which it
   // takes it high; at power-up from the start.
-  localparam int CORE_RESET_STAGES = 5;
+  localparam int CORE_RESET_STAGES = 7;
   realtime       core_logic_reset_from = 0.0;
   realtime       core_logic_reset_until = -1.0;
   realtime       fin_tready_fall_time = -1.0;
   bit            fin_tready_seen = 0;
 
   int            flash_reset_left = 12;
+  int            flash_gap_left = 0;
+  int            flash_next_left = 0;
   bit            flash_reset_in_traffic = 0;
   realtime       flash_reset_assert_time = -1.0;
   bit            flash_release_offer = 0;
   bit            flash_release_offered = 0;
+  int            flash_high_cycles = 1000;
+  int            flash_must_abort = 0;
+
+  // command on the port between two close pulses
+  bit            flash_gap_offer = 0;
+  int            flash_gap_issued = -1;
+  bit            flash_gap_offered = 0;
+
+  // Pulses as clk_core sees them, in the core cycle of the first edge
+  // after each fall and release. Pulses less than three clk_flash cycles
+  // apart count as one.
+  longint        flash_fall_edge [$];
+  longint        flash_release_edge [$];
+  bit            flash_low_seen = 0;
+  bit            flash_command_armed = 0;
+  longint        flash_armed_cycle = 0;
+  int            flash_release_checks = 0;
 
   // ==========================================================================
   // Reporting
@@ -440,6 +460,47 @@ module dcmp_top_tb;
   endfunction
 
   // ==========================================================================
+  // Flash reset as clk_core sees it
+  // ==========================================================================
+
+  function automatic void flash_track();
+    if (!rst_flash_n && !flash_low_seen) begin
+      if (flash_release_edge.size() > 0 && flash_release_edge.size() == flash_fall_edge.size() &&
+          flash_high_cycles < 3)
+        void'(flash_release_edge.pop_back());
+      else
+        flash_fall_edge.push_back(core_cycle);
+    end
+    if (rst_flash_n && flash_low_seen)
+      flash_release_edge.push_back(core_cycle);
+    flash_low_seen = !rst_flash_n;
+    while (flash_fall_edge.size() > 2) begin
+      void'(flash_fall_edge.pop_front());
+      void'(flash_release_edge.pop_front());
+    end
+  endfunction
+
+  // Cycles count from the first clk_core edge that sees rst_flash_n
+  // change. cmd_ready is low at the latest 4 cycles after a fall and rises
+  // 5 to 6 cycles after the release, so as sampled it is surely low from
+  // the sixth edge after a fall to the sixth after the release, and high
+  // by the eighth.
+  function automatic bit flash_cmd_low_sure();
+    foreach (flash_fall_edge[index])
+      if (core_cycle >= flash_fall_edge[index] + 5 &&
+          (index >= flash_release_edge.size() || core_cycle <= flash_release_edge[index] + 5))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit flash_cmd_low_allowed();
+    foreach (flash_fall_edge[index])
+      if (index >= flash_release_edge.size() || core_cycle <= flash_release_edge[index] + 6)
+        return 1;
+    return 0;
+  endfunction
+
+  // ==========================================================================
   // Command driver and core reset
   // ==========================================================================
 
@@ -484,14 +545,50 @@ module dcmp_top_tb;
   endfunction
 
   always @(posedge clk_core) begin
+    longint release_edge;
+
     core_cycle <= core_cycle + 1;
+    flash_track();
 
     // slot limit, judged before this edge's handshake
     if (cmd_ready && rst_core_n && !core_reset_window && slots_surely_held() >= 8)
       fail("cmd_ready high while eight slots hold incomplete extents");
 
+    // no command while clk_core sees a flash reset
+    if (host_started && cmd_ready !== 1'b0 && flash_cmd_low_sure()) begin
+      if (cmd_valid && command_current != null)
+        fail($sformatf("command of tag %02h taken while clk_core sees the flash reset", command_current.tag));
+      else
+        fail("cmd_ready high while clk_core sees the flash reset");
+    end
+
+    // the command offered through a flash reset is taken in the first
+    // cycle with cmd_ready high
+    if (flash_command_armed && flash_release_edge.size() > 0 &&
+        flash_release_edge.size() == flash_fall_edge.size() &&
+        flash_release_edge[flash_release_edge.size() - 1] > flash_armed_cycle) begin
+      release_edge = flash_release_edge[flash_release_edge.size() - 1];
+      if (core_cycle >= release_edge + 6 && cmd_ready) begin
+        flash_command_armed = 0;
+        flash_release_checks++;
+        if (!cmd_valid || command_current == null)
+          fail("no command offered in the first cycle with cmd_ready high after the flash reset");
+        else
+          $display("INFO command of tag %02h taken on edge %0d after the flash reset release",
+                   command_current.tag, core_cycle - release_edge + 1);
+      end
+      else if (core_cycle >= release_edge + 7) begin
+        flash_command_armed = 0;
+        if (!rst_core_n || core_reset_window || blocks_open() >= 8)
+          fail("cmd_ready after the flash reset not judged: core reset or slots in use");
+        else
+          fail($sformatf("cmd_ready still low on edge %0d after the flash reset release",
+                         core_cycle - release_edge + 1));
+      end
+    end
+
     // a generated command waits only while every slot may be in use
-    command_wait = (cmd_valid && !cmd_ready) ? command_wait + 1 : 0;
+    command_wait = (cmd_valid && !cmd_ready && !flash_cmd_low_allowed()) ? command_wait + 1 : 0;
     if (command_wait == 4 && command_current != null && !core_reset_window)
       if (!command_current.from_case && blocks_open() < 8)
         fail($sformatf("cmd_ready low for tag %02h with %0d blocks open", command_current.tag, blocks_open()));
@@ -566,12 +663,12 @@ module dcmp_top_tb;
     end
 
     // blocks in flight are lost once the core logic is in reset
-    if (core_loss_pending && core_cycle >= core_reset_assert_cycle + 6) begin
+    if (core_loss_pending && core_cycle >= core_reset_assert_cycle + CORE_RESET_STAGES) begin
       core_loss_pending = 0;
       lose_everything();
     end
     if (core_reset_window && rst_core_n && core_reset_release_cycle > 0 &&
-        core_cycle > core_reset_release_cycle + 8)
+        core_cycle > core_reset_release_cycle + CORE_RESET_STAGES + 3)
       core_reset_window = 0;
   end
 
@@ -585,7 +682,6 @@ module dcmp_top_tb;
   logic         previous_last;
   logic [7:0]   previous_tid;
   logic [1:0]   previous_user;
-  bit           host_started = 0;
 
   always @(posedge clk_core) begin
     // judged only once the first reset has acted
@@ -593,7 +689,7 @@ module dcmp_top_tb;
       if ($isunknown({hst_tvalid, cmd_ready}))
         fail("hst_tvalid or cmd_ready unknown");
 
-      // core logic in reset, as sampled from the edge after the fifth stage
+      // core logic in reset, as sampled from the edge after the last stage
       // falls up to the edge on which it rises
       if (core_cycle >= core_reset_assert_cycle + CORE_RESET_STAGES &&
           core_cycle <= core_reset_release_cycle + CORE_RESET_STAGES - 1 &&
@@ -678,8 +774,38 @@ module dcmp_top_tb;
     return item.owner.cancelled || (item.owner.lost && item.kind != FRAGMENT_CASE);
   endfunction
 
+  // The back end cancels every fragment of the extents it was serving. An
+  // extent whose last fragment may still be in the ingress FIFO may abort.
+  function automatic void back_end_reset();
+    extent_item item;
+    int         aborted;
+    int         either;
+
+    aborted = 0;
+    either = 0;
+    foreach (issued_commands[index]) begin
+      item = issued_commands[index];
+      if (!item.accepted || item.block_done || item.cancelled || item.lost)
+        continue;
+      if (item.fragments_taken < item.fragments_total) begin
+        item.cancelled = 1;
+        aborted++;
+        mark_abort(item, 0);
+      end
+      else if ($realtime - item.last_taken_time < 150.0 && item.expected != null)
+        if (!item.expected.abort_allowed) begin
+          either++;
+          mark_abort(item, 1);
+        end
+    end
+    flash_must_abort += aborted;
+    $display("INFO flash reset at %0t, ingress %s: %0d extents must abort, %0d may",
+             $realtime, ingress_beat > 0 ? "inside a packet" : "between packets", aborted, either);
+  endfunction
+
   always @(posedge clk_flash) begin
     flash_cycle <= flash_cycle + 1;
+    flash_high_cycles <= rst_flash_n ? flash_high_cycles + 1 : 0;
 
     // port checks
     if (host_started) begin
@@ -754,25 +880,54 @@ module dcmp_top_tb;
         ingress_beat_gap_left = ingress_current.beat_gap(ingress_beat);
     end
 
-    // flash reset: the back end restarts with a new packet
+    // flash reset: the back end restarts with a new packet, and offers a
+    // packet that it had not begun again after the release
     if (flash_reset_left > 0) begin
-      if (rst_flash_n)
+      if (rst_flash_n) begin
         flash_reset_assert_time = $realtime;
+        if (flash_reset_in_traffic)
+          back_end_reset();
+        if (flash_gap_issued >= 0) begin
+          flash_gap_offered = issued_commands.size() > flash_gap_issued;
+          flash_gap_issued = -1;
+        end
+      end
       rst_flash_n <= 1'b0;
       flash_reset_left--;
-      if (ingress_current != null)
-        if (ingress_current.owner != null)
-          if (ingress_beat > 0)
-            ingress_current.owner.cut_by_reset = 1;
+      if (ingress_current != null) begin
+        if (ingress_beat == 0)
+          ingress_queue.push_front(ingress_current);
+        else if (ingress_current.owner != null)
+          ingress_current.owner.cut_by_reset = 1;
+      end
       ingress_current = null;
       ingress_beat = 0;
+      ingress_gap_left = -1;
       ingress_midpacket = 0;
       fin_tvalid <= 1'b0;
-      if (flash_reset_left == 0 && flash_reset_in_traffic)
+      if (flash_reset_left == 0 && flash_reset_in_traffic && flash_next_left == 0)
         flash_release_offer = 1;
+
+      // Between two close pulses the next command is on the port. It is
+      // offered from the first pulse's last cycle, because cmd_ready can
+      // rise only a cycle after cmd_valid and the gap is short.
+      if (flash_reset_left == 0 && flash_gap_offer) begin
+        flash_gap_offer = 0;
+        flash_gap_issued = issued_commands.size();
+        command_hold = 0;
+      end
     end
     else begin
       rst_flash_n <= 1'b1;
+
+      // released cycles before the second of two close pulses
+      if (flash_next_left > 0) begin
+        flash_gap_left--;
+        if (flash_gap_left <= 0) begin
+          flash_reset_left = flash_next_left;
+          flash_next_left = 0;
+        end
+      end
 
       // drop fragments whose extent was lost or aborted
       while (ingress_queue.size() > 0 && fragment_cancelled(ingress_queue[0]))
@@ -797,8 +952,10 @@ module dcmp_top_tb;
 
       if (flash_release_offer) begin
         flash_release_offered = (ingress_current != null);
-        if (ingress_current == null)
+        if (ingress_current == null) begin
+          flash_release_offer = 0;
           fail("no fragment ready to offer in the first cycle after the flash reset");
+        end
       end
 
       // drive the beat; it stays until taken
@@ -1390,15 +1547,14 @@ module dcmp_top_tb;
       fail("backpressure: no host stall found four lanes with a full beat");
   endtask
 
-  // Flash reset alone in mid-traffic, first inside a packet, then with the
-  // port idle between packets while extents are still open
+  // Flash reset alone in mid-traffic: inside a packet, with the port idle
+  // between packets while extents are open, and as two pulses two
+  // clk_flash cycles apart, which count as one
   task automatic run_reset_flash();
     extent_item    items [$];
-    extent_item    item;
     block_profile  profile;
-    realtime       reset_time;
-    int            aborted;
-    int            either;
+    fragment_item  stray;
+    int            must_abort;
 
     profile = new();
     command_window = 6;
@@ -1406,9 +1562,13 @@ module dcmp_top_tb;
       items.push_back(new_extent(8'(8'h10 + index), profile));
     snapshot_counters();
     queue_traffic(items, 4, 256, 2048, 0);
+    flash_reset_in_traffic = 1;
 
-    for (int pulse = 1; pulse <= 2; pulse++) begin
+    for (int pulse = 1; pulse <= 3; pulse++) begin
       wait_blocks_started(items, 3);
+      if (pulse == 3)
+        while (command_queue.size() > 0)
+          @(posedge clk_core);
 
       // no command in flight around the reset
       command_hold = 1;
@@ -1417,61 +1577,69 @@ module dcmp_top_tb;
       repeat (12) @(posedge clk_core);
       if (pulse == 1)
         wait_midpacket();
-      else begin
+      else if (pulse == 2) begin
         ingress_hold = 1;
         while (ingress_current != null)
           @(posedge clk_flash);
         repeat (4) @(posedge clk_flash);
       end
 
-      // outcome of every issued extent at the reset
-      reset_time = $realtime;
-      aborted = 0;
-      either = 0;
-      foreach (issued_commands[index]) begin
-        item = issued_commands[index];
-        if (item.block_done)
-          continue;
-        if (item.fragments_taken < item.fragments_total) begin
-          item.cancelled = 1;
-          aborted++;
-          mark_abort(item, 0);
-        end
-        else if (reset_time - item.last_taken_time < 150.0) begin
-          either++;
-          mark_abort(item, 1);
-        end
-      end
-      $display("INFO flash reset %0d at %0t, ingress %s: %0d extents must abort, %0d may", pulse,
-               reset_time, ingress_current == null ? "idle" : "inside a packet", aborted, either);
-      if (aborted == 0)
-        fail("flash reset with no open extent");
-      flash_reset_in_traffic = 1;
-      flash_reset_left = 16;
-
-      // a new command during the reset, its first beat right after release
-      #14ns;
-      @(posedge clk_core);
+      // a packet of a tag that no command holds, first after the release
+      stray = new(FRAGMENT_UNKNOWN, null, 8'(8'hF0 + pulse), 0);
+      stray.bytes = new[40];
+      foreach (stray.bytes[index])
+        stray.bytes[index] = 8'(rng.next());
+      ingress_queue.push_front(stray);
+      model_drop_unknown++;
+      must_abort = flash_must_abort;
+      flash_armed_cycle = core_cycle;
+      flash_command_armed = 1;
       items.delete();
       for (int index = 0; index < 6; index++)
         items.push_back(new_extent(8'(8'h20 * pulse + 8'h10 + index), profile));
-      queue_traffic(items, 1, 256, 2048, 0);
-      command_window = 7;
-      command_hold = 0;
-      ingress_hold = 0;
-      while (flash_reset_left > 0)
+
+      if (pulse < 3) begin
+        // new commands offered during the reset
+        flash_reset_left = 16;
+        #14ns;
+        @(posedge clk_core);
+        queue_traffic(items, 1, 256, 2048, 0);
+        command_window = 7;
+        command_hold = 0;
+        ingress_hold = 0;
+      end
+      else begin
+        // A command taken between the pulses would wait for ever for the
+        // fragments that the back end cancels at the second one
+        queue_traffic(items, 1, 256, 2048, 0);
+        command_window = 8;
+        flash_gap_offer = 1;
+        flash_gap_left = 2;
+        flash_next_left = 6;
+        flash_reset_left = 4;
+      end
+      while (flash_reset_left > 0 || flash_next_left > 0)
         @(posedge clk_flash);
       @(posedge clk_flash);
       @(posedge clk_flash);
+      if (flash_must_abort == must_abort)
+        fail("flash reset with no open extent");
       if (!flash_release_offered)
         fail("no beat offered in the first cycle after the flash reset");
       flash_release_offered = 0;
+      if (pulse == 3 && !flash_gap_offered)
+        fail("no command offered between the two close flash resets");
+      while (flash_command_armed)
+        @(posedge clk_core);
       command_window = 6;
     end
 
     // the extents queued behind the resets complete normally
     wait_traffic_done("reset_flash");
     check_counters("reset_flash");
+    if (flash_release_checks != 3)
+      fail($sformatf("first command after the flash reset judged %0d times, expected 3",
+                     flash_release_checks));
   endtask
 
   function automatic void mark_abort(extent_item item, bit either);
