@@ -398,8 +398,8 @@ The effect of each reset alone is listed in the following table.
        that is not complete completes with ingress abort and leaves as 256
        beats of zeros with status 3
      - a beat offered in the first cycle with ``fin_tready`` high is
-       taken; it must start a new packet; ``cmd_ready`` rises again 5 to 6
-       clk_core cycles after release
+       taken; it must start a new packet; ``cmd_ready`` rises again within
+       7 clk_core cycles of release
 
 At power-up, ``rst_core_n`` and ``rst_flash_n`` must be low together for at
 least 10 clk_flash cycles, so that the ingress flush handshake starts from a
@@ -407,8 +407,8 @@ known state in both domains. ``fin_tready`` rises only when the flush
 handshake has completed, about 17 clk_flash cycles after a short
 ``rst_flash_n``; a beat offered in the first cycle after release waits for it
 and is then taken. ``flash_abort`` reaches the tracker 3 to 4 clk_core cycles
-after ``rst_flash_n`` falls, and ``cmd_ready`` is low from then until 5 to 6
-clk_core cycles after release. Two ``rst_flash_n`` pulses less than 3
+after ``rst_flash_n`` falls, and ``cmd_ready`` is low from then until it
+rises again within 7 clk_core cycles of release. Two ``rst_flash_n`` pulses less than 3
 clk_flash cycles apart count as one, and so do two pulses that clk_core sees
 as one; no command is taken between them.
 
