@@ -22,6 +22,7 @@ help:
 	@echo "measurements: make measure-lane measure-top-placed measure-top measure-bad"
 	@echo "models:       make model cases"
 	@echo "CI:           make ci"
+	@echo "sign-off:     make signoff (both levels from synthesis, then every check)"
 
 # ============================================================================
 # Continuous integration
@@ -34,7 +35,7 @@ help:
 # exist. Their threads and the layout's stay within the machine's cores.
 SIGNOFF         ?= signoff
 SIGNOFF_THREADS ?= 4
-CI_SIGNOFF_ONLY ?= lock,design,bench,mutants
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_DIR           = build/ci
 
 CI_STEPS = bg-lane-signoff \
@@ -92,3 +93,57 @@ ci-top-place: top-place
 ci-top-early:
 	$(call signoff_run,dcmp_top,top-early,--early build/dcmp_top/pnr/3_place.def)
 ci-top-check: check-top
+
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+
+# Both levels are built from synthesis to GDS, the lane's views are written,
+# and each level's full sign-off run, measurements and simulations follow.
+# One sign-off run goes at a time. A step that fails is counted and the rest
+# still run; the last line counts the steps that passed and failed. Layout
+# stages are redone only where their inputs' content changed.
+SIGNOFF_LOG_DIR = build/signoff-steps
+SIGNOFF_FULL_THREADS ?= 6
+
+SIGNOFF_STEPS = lane-build lane-run lane-measure lane-scan lane-xcheck \
+                top-build top-run top-measure top-scan top-xcheck
+
+.PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
+signoff:
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory signoff-$$step > $(SIGNOFF_LOG_DIR)/$$step.log 2>&1; then \
+	    verdict=PASS; passed=$$((passed + 1)); else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(SIGNOFF_LOG_DIR)/$$step.log)"; \
+	  tail -3 $(SIGNOFF_LOG_DIR)/$$step.log | sed 's/^/    /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+full_signoff = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_FULL_THREADS)
+
+signoff-lane-build: synth-lane
+	$(MAKE) --no-print-directory lane-gds lane-views
+signoff-lane-run:
+	$(call full_signoff,dcmp_lane)
+signoff-lane-measure:
+	$(MAKE) --no-print-directory measure-lane
+signoff-lane-scan:
+	$(MAKE) --no-print-directory scan-sim-lane LANE_PLACED=build/dcmp_lane/pnr/final.v
+signoff-lane-xcheck:
+	$(MAKE) --no-print-directory xcheck-lane
+
+signoff-top-build: synth-top
+	$(MAKE) --no-print-directory top-gds
+signoff-top-run:
+	$(call full_signoff,dcmp_top)
+signoff-top-measure:
+	$(MAKE) --no-print-directory measure-top
+signoff-top-scan:
+	$(MAKE) --no-print-directory scan-sim-top LANE_PLACED=build/dcmp_lane/pnr/final.v \
+	  TOP_PLACED=build/dcmp_top/pnr/final.v
+signoff-top-xcheck:
+	$(MAKE) --no-print-directory xcheck-top
