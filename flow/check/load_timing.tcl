@@ -77,7 +77,10 @@ foreach line [split $annotation \n] {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {![llength $net]} {
+  # An output left open has no net, and the timer names that NULL
+  if {$net eq "NULL"} {
+    incr unloaded
+  } elseif {![llength $net]} {
     lappend missing $name
   } elseif {[llength [leaf_pins $net]] > 1} {
     lappend missing $name
