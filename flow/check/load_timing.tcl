@@ -5,6 +5,18 @@
 # Liberty groups that the kit places on output pins fill the log
 suppress_msg 1212
 
+# The level's own SPEF, then the block's at each of its instances
+set spef_reads [list "" $::env(MEASURE_SPEF)]
+if {[info exists ::env(MEASURE_BLOCK_SPEF)]} {
+  lappend spef_reads {*}$::env(MEASURE_BLOCK_SPEF)
+}
+set instances [lmap {instance spef} [lrange $spef_reads 2 end] {set instance}]
+foreach {instance spef} $spef_reads {
+  if {![file readable $spef]} {
+    error "load_timing: cannot read the SPEF of [expr {$instance eq "" ? $::env(MEASURE_TOP) : $instance}], '$spef'"
+  }
+}
+
 # ============================================================================
 # Views and netlists
 # ============================================================================
@@ -18,12 +30,31 @@ foreach netlist $::env(MEASURE_NETLISTS) {
 link_design $::env(MEASURE_TOP)
 
 # ============================================================================
+# Parasitics
+# ============================================================================
+
+# A block's net that meets a top net at a port joins the top net's network
+# only if that network exists, so the top is read first. Each file is read
+# once, because a second read with -path adds the block's inner nets again.
+foreach {instance spef} $spef_reads {
+  if {$instance eq ""} {
+    set read [read_spef $spef]
+  } else {
+    set read [read_spef -path $instance $spef]
+  }
+  if {!$read} {
+    error "load_timing: $spef was not read"
+  }
+}
+
+# ============================================================================
 # Constraints of the mode
 # ============================================================================
 
 # The SDC reads the mode from the environment, and its port budgets count
-# from the built tree's mean arrival, which needs the parasitics first
-read_spef $::env(MEASURE_SPEF)
+# from the built tree's mean arrival. Its port loads must come before that
+# first timing update, since a load set later drops the port net's
+# parasitics.
 foreach {name value} $::env(MEASURE_VARS) {
   set ::env($name) $value
   set ::$name $value
@@ -32,9 +63,6 @@ set ::clock_tree_built 1
 foreach sdc $::env(MEASURE_SDC) {
   source $sdc
 }
-
-# The SDC's loads reach the reduced nets only through a second read
-read_spef $::env(MEASURE_SPEF)
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
@@ -67,7 +95,7 @@ if {![regexp {Found (\d+) unannotated} $annotation]} {
   error "load_timing: the parasitic annotation report was not read"
 }
 set missing {}
-set unloaded 0
+set unloaded {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
@@ -77,18 +105,24 @@ foreach line [split $annotation \n] {
   } else {
     set net [get_nets -quiet $name]
   }
+  set owner [lindex [split $name /] 0]
+  if {$owner ni $instances} {
+    set owner $::env(MEASURE_TOP)
+  }
   # An output left open has no net, and the timer names that NULL
-  if {$net eq "NULL"} {
-    incr unloaded
-  } elseif {![llength $net]} {
-    lappend missing $name
-  } elseif {[llength [leaf_pins $net]] > 1} {
-    lappend missing $name
+  if {$net ne "NULL" && (![llength $net] || [llength [leaf_pins $net]] > 1)} {
+    dict lappend missing $owner $name
   } else {
-    incr unloaded
+    dict incr unloaded $owner
   }
 }
-if {[llength $missing]} {
-  error "load_timing: [llength $missing] drivers with loads have no parasitics: [lrange $missing 0 5]"
+
+# Drivers without parasitics, counted at the top and in each block instance
+if {[dict size $missing]} {
+  dict for {owner names} $missing {
+    puts "load_timing: $owner has [llength $names] loaded drivers without parasitics, such as [lrange $names 0 3]"
+  }
+  error "load_timing: loaded drivers without parasitics in [dict keys $missing]"
 }
-puts "load_timing: $::env(MEASURE_TOP) linked, every loaded driver annotated ($unloaded drive no load)"
+set counts [lmap {owner count} $unloaded {list $owner $count}]
+puts "load_timing: $::env(MEASURE_TOP) linked, every loaded driver annotated; drivers of no load: [join $counts {, }]"

@@ -123,9 +123,10 @@ endef
 # Timing sessions
 # ----------------------------------------------------------------------------
 
-# $(1) level, $(2) mode, $(3) corner, $(4) netlists, $(5) SPEF
+# $(1) level, $(2) mode, $(3) corner, $(4) netlists, $(5) the level's SPEF,
+# $(6) the block's SPEF at each of its instances, as instance and file pairs
 timing_env = MEASURE_LIBS="$(call session_libs,$(3))" MEASURE_NETLISTS="$(4)" MEASURE_TOP=$(1) \
-  MEASURE_SPEF=$(5) MEASURE_SDC="$(call mode_sdc,$(1),$(2))" MEASURE_LABEL=$(2)/$(3) \
+  MEASURE_SPEF=$(5) MEASURE_BLOCK_SPEF="$(6)" MEASURE_SDC="$(call mode_sdc,$(1),$(2))" MEASURE_LABEL=$(2)/$(3) \
   MEASURE_VARS="SIGNOFF_MODE $(2) SIGNOFF_CORNER $(3) SIGNOFF_ROLE $(call session_role,$(3)) $(call mode_vars,$(1),$(2))"
 
 clock_env = MEASURE_CORE_CLOCK=clk_core MEASURE_BLOCK=dcmp_lane MEASURE_COPIES="$(LANE_INSTANCES)" \
@@ -138,32 +139,27 @@ SCHEDULE       ?= doc/skew_schedule.rst
 LANE_NETLIST    = $(LANE_SIGNOFF)/layout/final.v
 TOP_NETLISTS    = $(LANE_NETLIST) $(TOP_SIGNOFF)/layout/final.v
 lane_spef       = $(LANE_SIGNOFF)/parasitics/$(1).spef
-flat_spef       = $(MEASURE_DIR)/flat/$(1).spef
-
-# The top's parasitics with each lane's joined at its ports
-$(MEASURE_DIR)/flat/%.spef: $(TOP_SIGNOFF)/parasitics/%.spef $(LANE_SIGNOFF)/parasitics/%.spef
-	@mkdir -p $(@D)
-	python3 flow/check/join_spef.py --top $< \
-	  $(foreach instance,$(LANE_INSTANCES),--block $(instance)=$(word 2,$^)) --out $@.part
-	@mv $@.part $@
+top_spef        = $(TOP_SIGNOFF)/parasitics/$(1).spef
+lane_copies     = $(foreach instance,$(LANE_INSTANCES),$(instance) $(call lane_spef,$(1)))
 
 .PHONY: measure-lane-clock measure-top-clock
 measure-lane-clock:
 	$(call run_step,lane-clock,$(timing_env_lane) $(clock_env) $(STA) flow/check/clock_tree.tcl)
-measure-top-clock: $(call flat_spef,SS)
+measure-top-clock:
 	$(call run_step,top-clock,$(timing_env_top) $(clock_env) $(STA) flow/check/clock_tree.tcl)
 
 timing_env_lane = $(call timing_env,dcmp_lane,func,SS,$(LANE_NETLIST),$(call lane_spef,SS))
-timing_env_top  = $(call timing_env,dcmp_top,func,SS,$(TOP_NETLISTS),$(call flat_spef,SS))
+timing_env_top  = $(call timing_env,dcmp_top,func,SS,$(TOP_NETLISTS),$(call top_spef,SS),$(call lane_copies,SS))
 
 # Flat timing of each mode at each corner; the lane alone is its own flat run
+step_mode   = $(word 1,$(subst -, ,$(1)))
+step_corner = $(word 2,$(subst -, ,$(1)))
 measure-lane-timing-%:
-	$(call run_step,lane-timing-$*,$(call timing_env,dcmp_lane,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(LANE_NETLIST),$(call lane_spef,$(word 2,$(subst -, ,$*)))) \
+	$(call run_step,lane-timing-$*,$(call timing_env,dcmp_lane,$(call step_mode,$*),$(call step_corner,$*),$(LANE_NETLIST),$(call lane_spef,$(call step_corner,$*))) \
 	  $(STA) flow/check/flat_timing.tcl)
 
-.SECONDEXPANSION:
-measure-top-timing-%: $$(call flat_spef,$$(word 2,$$(subst -, ,$$*)))
-	$(call run_step,top-timing-$*,$(call timing_env,dcmp_top,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(TOP_NETLISTS),$(call flat_spef,$(word 2,$(subst -, ,$*)))) \
+measure-top-timing-%:
+	$(call run_step,top-timing-$*,$(call timing_env,dcmp_top,$(call step_mode,$*),$(call step_corner,$*),$(TOP_NETLISTS),$(call top_spef,$(call step_corner,$*)),$(call lane_copies,$(call step_corner,$*))) \
 	  $(STA) flow/check/flat_timing.tcl)
 
 # ----------------------------------------------------------------------------
