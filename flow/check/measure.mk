@@ -64,7 +64,7 @@ lane_steps       = lane-clock lane-cells lane-utilization lane-ir \
 top_placed_steps = top-placed-channels top-placed-cells
 top_steps        = top-clock top-cells top-channels top-ir \
                    $(foreach mode,func shift,$(foreach corner,SS FF,top-timing-$(mode)-$(corner)))
-bad_steps        = bad-clock bad-timing bad-cells bad-channels bad-utilization bad-ir
+bad_steps        = bad-clock bad-timing bad-spef bad-cells bad-channels bad-utilization bad-ir
 
 measure_make = $(MAKE) --no-print-directory -f flow/check/measure.mk MEASURING=1
 
@@ -237,7 +237,7 @@ $(bad_dir)/skew_schedule.rst: $(SCHEDULE)
 	awk '/^=+ +=+/ { borders++ } borders == 3 && !done { \
 	  printf "%-33s %-13s %s\n", "u_lane*/u_hist_bank0.u_mem", "-60", "bank read ahead"; done = 1 } { print }' $< > $@
 
-.PHONY: measure-bad-clock measure-bad-timing measure-bad-cells measure-bad-channels \
+.PHONY: measure-bad-clock measure-bad-timing measure-bad-spef measure-bad-cells measure-bad-channels \
         measure-bad-utilization measure-bad-ir
 measure-bad-clock: $(bad_dir)/lane_SS.spef $(bad_dir)/skew_schedule.rst
 	$(call expect_failure,bad-clock,$(call timing_env,dcmp_lane,func,SS,$(LANE_NETLIST),$(bad_dir)/lane_SS.spef) \
@@ -246,6 +246,23 @@ measure-bad-clock: $(bad_dir)/lane_SS.spef $(bad_dir)/skew_schedule.rst
 measure-bad-timing: $(bad_dir)/lane_FF.spef
 	$(call expect_failure,bad-timing,$(call timing_env,dcmp_lane,func,FF,$(LANE_NETLIST),$(bad_dir)/lane_FF.spef) \
 	  $(STA) flow/check/flat_timing.tcl,^FAIL hold)
+
+# The top with one lane's SPEF missing, and with one lane's SPEF cut after
+# its first net, renamed to a net that the lane does not have. The reader
+# refuses a SPEF without any net.
+$(bad_dir)/stray_net_%.spef: $(LANE_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(@D)
+	awk '/^\*D_NET/ { if (nets++) exit; $$2 = "stray_net" } { print }' $< > $@
+
+# $(1) corner, $(2) instance, $(3) the SPEF read at that instance
+bad_copies = $(foreach instance,$(LANE_INSTANCES),$(instance) $(if $(filter $(2),$(instance)),$(3),$(call lane_spef,$(1))))
+
+measure-bad-spef: $(bad_dir)/stray_net_FF.spef
+	@rm -f $(bad_dir)/absent.spef
+	$(call expect_failure,bad-spef-missing,$(call timing_env,dcmp_top,func,FF,$(TOP_NETLISTS),$(call top_spef,FF), \
+	  $(call bad_copies,FF,u_lane2,$(bad_dir)/absent.spef)) $(STA) flow/check/flat_timing.tcl,cannot read the SPEF of u_lane2)
+	$(call expect_failure,bad-spef-stray,$(call timing_env,dcmp_top,func,FF,$(TOP_NETLISTS),$(call top_spef,FF), \
+	  $(call bad_copies,FF,u_lane3,$<)) $(STA) flow/check/flat_timing.tcl,^load_timing: u_lane3 has [0-9]+ loaded drivers without parasitics)
 
 # Every hold buffer made the largest buffer, and every regular threshold cell
 # made a super low one
