@@ -3,6 +3,9 @@
 # ============================================================================
 
 export DESIGN_NAME = dcmp_top
+
+# Results repeat exactly only at a fixed thread count
+export NUM_CORES   = 8
 export NETLIST    ?= build/dcmp_top/synth/dcmp_top.v
 export SDC_FILE   ?= constraints/dcmp_top.sdc
 
@@ -49,11 +52,20 @@ export PIN_CORNER_AVOIDANCE = 2
 # Power grid
 # ============================================================================
 
-export PDN_M5_PITCH       = 10.8
+# Pitches and widths in um. The first grid (M5 and M6 at 10.8, M7 at 21.6,
+# M8 and M9 of 1.6 at 43.2) dropped 6.8% on VDD with the lanes unloaded.
+# M5 at 2.7 keeps the rows' ends beside the banks within 1.4 um of a strap,
+# where clock and repair buffers crowd. Each lane draws its 58 mA through
+# the M7 straps over it, so M7 and the M8 and M9 mesh above are at 5.4:
+# with M7 at 10.8 and M8 and M9 at 10.8 the drop at the lanes was 2.7%.
+# Straps of 1 um and wider need 1 um of spacing on M8 and M9.
+export PDN_M5_PITCH       = 2.7
 export PDN_M6_PITCH       = 10.8
-export PDN_M7_PITCH       = 21.6
-export PDN_M8_PITCH       = 43.2
-export PDN_M9_PITCH       = 43.2
+export PDN_M7_PITCH       = 5.4
+export PDN_M8_PITCH       = 5.4
+export PDN_M9_PITCH       = 5.4
+export PDN_UPPER_WIDTH    = 1.7
+export PDN_UPPER_SPACING  = 1.0
 export PDN_MACRO_M5_PITCH = 4.32
 
 # Macro grids reach closer to a macro than the rows, so that the rail
@@ -73,6 +85,7 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 
 export PLACE_DENSITY      = 0.55
+export PLACE_BUFFER_PORTS = 1
 export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
 export REPORT_PATH_COUNT  = 20
@@ -105,7 +118,9 @@ export CTS_LANE_CLOCK_REPORT = $(lane_views)/reports/final_clock_slow.rpt
 export CTS_FILES             = $(CTS_LANE_CLOCK_REPORT)
 export CTS_BUF_LIST          = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
                                BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_MAX_SKEW          = 40
+# A skew bound of 40 left 54 ps among the registers at FF, and a scan link
+# between a gated and a free branch then needed a hold buffer
+export CTS_MAX_SKEW          = 20
 export CTS_MAX_SINK_SLEW     = 50
 export CTS_WIRE_LAYERS       = M4 M5
 export CTS_TRUNK_BUFFER      = BUFx12f_ASAP7_75t_L
@@ -132,6 +147,19 @@ export HOLD_MAX_BUFFER_PERCENT = 40
 
 export GRT_LAYER_ADJUSTMENT = 0.10
 export DRT_END_ITERATION    = 64
+
+# ============================================================================
+# Engineering change on the detailed route
+# ============================================================================
+
+# Setup and hold are judged again on the route's extraction. The routed
+# clk_core paths that gated and free branches skew against each other
+# missed by 12 ps on the flow's estimate. Margins are in ps. Hold margins
+# of 8 and 5 took 1,042 and 547 buffers to lift the worst hold from 4.6 ps,
+# where sign-off read 5.7 ps, so the ECO pads only ends under 2 ps.
+export ECO_SCRIPT       = flow/scripts/eco_timing.tcl
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 2
 
 # ============================================================================
 # Fill and GDS
