@@ -5,6 +5,10 @@
 include = "signoff/dcmp_top.limits.toml"
 design  = "design.json"
 
+# The flat layout of over 100,000 cells takes several times a block's time
+# in the decks and the timing runs
+patience = 3
+
 [files]
 synth = "build/dcmp_top/synth/dcmp_top.v"
 def   = "build/dcmp_top/pnr/final.def"
@@ -44,7 +48,7 @@ name = "dcmp_lane"
 lef  = "build/dcmp_lane/pnr/dcmp_lane.lef"
 gds  = "build/dcmp_lane/pnr/final.gds"
 # The lane's own whole sign-off run, which levels and the lane's power need
-report = "build/lane_be/signoff_full/report.json"
+report = "build/signoff/dcmp_lane/report.json"
 
 [macro.lib]
 slow    = "build/dcmp_lane/pnr/dcmp_lane_slow.lib"
@@ -127,32 +131,136 @@ mode = "func"
 # banks included)
 macro_mw.dcmp_lane = 40.82
 
-# Feed points stand for bumps on a 43.2 um by 60 um grid for each rail,
-# over every M9 strap of the rail, VDD and VSS rows staggered by 30 um. A
-# bump is a 16 um pad, so each feeds its strap at three points 6 um apart.
+# The banks draw the specification's assumed 8 mW each, above their
+# Liberty's figure
+macro_mw.fakeram7_256x256 = 8
+
+# Feed points stand for 16 um bump pads on a 43.2 um by 60 um grid for each
+# rail, each pad centred on an M9 strap of its rail and feeding the straps
+# of its rail under it at three points 6 um apart.
+# Written by signoff/bumps.py; edit that script, not these lines
 sources.VDD = [
-  ["M9", 6.76, 29.0], ["M9", 6.76, 35.0], ["M9", 6.76, 41.0], ["M9", 6.76, 89.0], ["M9", 6.76, 95.0], ["M9", 6.76, 101.0], ["M9", 6.76, 149.0], ["M9", 6.76, 155.0], ["M9", 6.76, 161.0], ["M9", 6.76, 209.0], ["M9", 6.76, 215.0], ["M9", 6.76, 221.0],
-  ["M9", 49.96, 29.0], ["M9", 49.96, 35.0], ["M9", 49.96, 41.0], ["M9", 49.96, 89.0], ["M9", 49.96, 95.0], ["M9", 49.96, 101.0], ["M9", 49.96, 149.0], ["M9", 49.96, 155.0], ["M9", 49.96, 161.0], ["M9", 49.96, 209.0], ["M9", 49.96, 215.0], ["M9", 49.96, 221.0],
-  ["M9", 93.16, 29.0], ["M9", 93.16, 35.0], ["M9", 93.16, 41.0], ["M9", 93.16, 89.0], ["M9", 93.16, 95.0], ["M9", 93.16, 101.0], ["M9", 93.16, 149.0], ["M9", 93.16, 155.0], ["M9", 93.16, 161.0], ["M9", 93.16, 209.0], ["M9", 93.16, 215.0], ["M9", 93.16, 221.0],
-  ["M9", 136.36, 29.0], ["M9", 136.36, 35.0], ["M9", 136.36, 41.0], ["M9", 136.36, 89.0], ["M9", 136.36, 95.0], ["M9", 136.36, 101.0], ["M9", 136.36, 149.0], ["M9", 136.36, 155.0], ["M9", 136.36, 161.0], ["M9", 136.36, 209.0], ["M9", 136.36, 215.0], ["M9", 136.36, 221.0],
-  ["M9", 179.56, 29.0], ["M9", 179.56, 35.0], ["M9", 179.56, 41.0], ["M9", 179.56, 89.0], ["M9", 179.56, 95.0], ["M9", 179.56, 101.0], ["M9", 179.56, 149.0], ["M9", 179.56, 155.0], ["M9", 179.56, 161.0], ["M9", 179.56, 209.0], ["M9", 179.56, 215.0], ["M9", 179.56, 221.0],
-  ["M9", 222.76, 29.0], ["M9", 222.76, 35.0], ["M9", 222.76, 41.0], ["M9", 222.76, 89.0], ["M9", 222.76, 95.0], ["M9", 222.76, 101.0], ["M9", 222.76, 149.0], ["M9", 222.76, 155.0], ["M9", 222.76, 161.0], ["M9", 222.76, 209.0], ["M9", 222.76, 215.0], ["M9", 222.76, 221.0],
-  ["M9", 265.96, 29.0], ["M9", 265.96, 35.0], ["M9", 265.96, 41.0], ["M9", 265.96, 89.0], ["M9", 265.96, 95.0], ["M9", 265.96, 101.0], ["M9", 265.96, 149.0], ["M9", 265.96, 155.0], ["M9", 265.96, 161.0], ["M9", 265.96, 209.0], ["M9", 265.96, 215.0], ["M9", 265.96, 221.0],
-  ["M9", 309.16, 29.0], ["M9", 309.16, 35.0], ["M9", 309.16, 41.0], ["M9", 309.16, 89.0], ["M9", 309.16, 95.0], ["M9", 309.16, 101.0], ["M9", 309.16, 149.0], ["M9", 309.16, 155.0], ["M9", 309.16, 161.0], ["M9", 309.16, 209.0], ["M9", 309.16, 215.0], ["M9", 309.16, 221.0],
-  ["M9", 352.36, 29.0], ["M9", 352.36, 35.0], ["M9", 352.36, 41.0], ["M9", 352.36, 89.0], ["M9", 352.36, 95.0], ["M9", 352.36, 101.0], ["M9", 352.36, 149.0], ["M9", 352.36, 155.0], ["M9", 352.36, 161.0], ["M9", 352.36, 209.0], ["M9", 352.36, 215.0], ["M9", 352.36, 221.0],
-  ["M9", 395.56, 29.0], ["M9", 395.56, 35.0], ["M9", 395.56, 41.0], ["M9", 395.56, 89.0], ["M9", 395.56, 95.0], ["M9", 395.56, 101.0], ["M9", 395.56, 149.0], ["M9", 395.56, 155.0], ["M9", 395.56, 161.0], ["M9", 395.56, 209.0], ["M9", 395.56, 215.0], ["M9", 395.56, 221.0],
+  ["M9", 6.86, 29.0], ["M9", 6.86, 35.0], ["M9", 6.86, 41.0], ["M9", 12.26, 29.0], ["M9", 12.26, 35.0], ["M9", 12.26, 41.0],
+  ["M9", 17.66, 29.0], ["M9", 17.66, 35.0], ["M9", 17.66, 41.0], ["M9", 6.86, 89.0], ["M9", 6.86, 95.0], ["M9", 6.86, 101.0],
+  ["M9", 12.26, 89.0], ["M9", 12.26, 95.0], ["M9", 12.26, 101.0], ["M9", 17.66, 89.0], ["M9", 17.66, 95.0], ["M9", 17.66, 101.0],
+  ["M9", 6.86, 149.0], ["M9", 6.86, 155.0], ["M9", 6.86, 161.0], ["M9", 12.26, 149.0], ["M9", 12.26, 155.0], ["M9", 12.26, 161.0],
+  ["M9", 17.66, 149.0], ["M9", 17.66, 155.0], ["M9", 17.66, 161.0], ["M9", 6.86, 209.0], ["M9", 6.86, 215.0], ["M9", 6.86, 221.0],
+  ["M9", 12.26, 209.0], ["M9", 12.26, 215.0], ["M9", 12.26, 221.0], ["M9", 17.66, 209.0], ["M9", 17.66, 215.0], ["M9", 17.66, 221.0],
+  ["M9", 50.06, 29.0], ["M9", 50.06, 35.0], ["M9", 50.06, 41.0], ["M9", 55.46, 29.0], ["M9", 55.46, 35.0], ["M9", 55.46, 41.0],
+  ["M9", 60.86, 29.0], ["M9", 60.86, 35.0], ["M9", 60.86, 41.0], ["M9", 50.06, 89.0], ["M9", 50.06, 95.0], ["M9", 50.06, 101.0],
+  ["M9", 55.46, 89.0], ["M9", 55.46, 95.0], ["M9", 55.46, 101.0], ["M9", 60.86, 89.0], ["M9", 60.86, 95.0], ["M9", 60.86, 101.0],
+  ["M9", 50.06, 149.0], ["M9", 50.06, 155.0], ["M9", 50.06, 161.0], ["M9", 55.46, 149.0], ["M9", 55.46, 155.0], ["M9", 55.46, 161.0],
+  ["M9", 60.86, 149.0], ["M9", 60.86, 155.0], ["M9", 60.86, 161.0], ["M9", 50.06, 209.0], ["M9", 50.06, 215.0], ["M9", 50.06, 221.0],
+  ["M9", 55.46, 209.0], ["M9", 55.46, 215.0], ["M9", 55.46, 221.0], ["M9", 60.86, 209.0], ["M9", 60.86, 215.0], ["M9", 60.86, 221.0],
+  ["M9", 93.26, 29.0], ["M9", 93.26, 35.0], ["M9", 93.26, 41.0], ["M9", 98.66, 29.0], ["M9", 98.66, 35.0], ["M9", 98.66, 41.0],
+  ["M9", 104.06, 29.0], ["M9", 104.06, 35.0], ["M9", 104.06, 41.0], ["M9", 93.26, 89.0], ["M9", 93.26, 95.0], ["M9", 93.26, 101.0],
+  ["M9", 98.66, 89.0], ["M9", 98.66, 95.0], ["M9", 98.66, 101.0], ["M9", 104.06, 89.0], ["M9", 104.06, 95.0], ["M9", 104.06, 101.0],
+  ["M9", 93.26, 149.0], ["M9", 93.26, 155.0], ["M9", 93.26, 161.0], ["M9", 98.66, 149.0], ["M9", 98.66, 155.0], ["M9", 98.66, 161.0],
+  ["M9", 104.06, 149.0], ["M9", 104.06, 155.0], ["M9", 104.06, 161.0], ["M9", 93.26, 209.0], ["M9", 93.26, 215.0], ["M9", 93.26, 221.0],
+  ["M9", 98.66, 209.0], ["M9", 98.66, 215.0], ["M9", 98.66, 221.0], ["M9", 104.06, 209.0], ["M9", 104.06, 215.0], ["M9", 104.06, 221.0],
+  ["M9", 136.46, 29.0], ["M9", 136.46, 35.0], ["M9", 136.46, 41.0], ["M9", 141.86, 29.0], ["M9", 141.86, 35.0], ["M9", 141.86, 41.0],
+  ["M9", 147.26, 29.0], ["M9", 147.26, 35.0], ["M9", 147.26, 41.0], ["M9", 136.46, 89.0], ["M9", 136.46, 95.0], ["M9", 136.46, 101.0],
+  ["M9", 141.86, 89.0], ["M9", 141.86, 95.0], ["M9", 141.86, 101.0], ["M9", 147.26, 89.0], ["M9", 147.26, 95.0], ["M9", 147.26, 101.0],
+  ["M9", 136.46, 149.0], ["M9", 136.46, 155.0], ["M9", 136.46, 161.0], ["M9", 141.86, 149.0], ["M9", 141.86, 155.0], ["M9", 141.86, 161.0],
+  ["M9", 147.26, 149.0], ["M9", 147.26, 155.0], ["M9", 147.26, 161.0], ["M9", 136.46, 209.0], ["M9", 136.46, 215.0], ["M9", 136.46, 221.0],
+  ["M9", 141.86, 209.0], ["M9", 141.86, 215.0], ["M9", 141.86, 221.0], ["M9", 147.26, 209.0], ["M9", 147.26, 215.0], ["M9", 147.26, 221.0],
+  ["M9", 179.66, 29.0], ["M9", 179.66, 35.0], ["M9", 179.66, 41.0], ["M9", 185.06, 29.0], ["M9", 185.06, 35.0], ["M9", 185.06, 41.0],
+  ["M9", 190.46, 29.0], ["M9", 190.46, 35.0], ["M9", 190.46, 41.0], ["M9", 179.66, 89.0], ["M9", 179.66, 95.0], ["M9", 179.66, 101.0],
+  ["M9", 185.06, 89.0], ["M9", 185.06, 95.0], ["M9", 185.06, 101.0], ["M9", 190.46, 89.0], ["M9", 190.46, 95.0], ["M9", 190.46, 101.0],
+  ["M9", 179.66, 149.0], ["M9", 179.66, 155.0], ["M9", 179.66, 161.0], ["M9", 185.06, 149.0], ["M9", 185.06, 155.0], ["M9", 185.06, 161.0],
+  ["M9", 190.46, 149.0], ["M9", 190.46, 155.0], ["M9", 190.46, 161.0], ["M9", 179.66, 209.0], ["M9", 179.66, 215.0], ["M9", 179.66, 221.0],
+  ["M9", 185.06, 209.0], ["M9", 185.06, 215.0], ["M9", 185.06, 221.0], ["M9", 190.46, 209.0], ["M9", 190.46, 215.0], ["M9", 190.46, 221.0],
+  ["M9", 222.86, 29.0], ["M9", 222.86, 35.0], ["M9", 222.86, 41.0], ["M9", 228.26, 29.0], ["M9", 228.26, 35.0], ["M9", 228.26, 41.0],
+  ["M9", 233.66, 29.0], ["M9", 233.66, 35.0], ["M9", 233.66, 41.0], ["M9", 222.86, 89.0], ["M9", 222.86, 95.0], ["M9", 222.86, 101.0],
+  ["M9", 228.26, 89.0], ["M9", 228.26, 95.0], ["M9", 228.26, 101.0], ["M9", 233.66, 89.0], ["M9", 233.66, 95.0], ["M9", 233.66, 101.0],
+  ["M9", 222.86, 149.0], ["M9", 222.86, 155.0], ["M9", 222.86, 161.0], ["M9", 228.26, 149.0], ["M9", 228.26, 155.0], ["M9", 228.26, 161.0],
+  ["M9", 233.66, 149.0], ["M9", 233.66, 155.0], ["M9", 233.66, 161.0], ["M9", 222.86, 209.0], ["M9", 222.86, 215.0], ["M9", 222.86, 221.0],
+  ["M9", 228.26, 209.0], ["M9", 228.26, 215.0], ["M9", 228.26, 221.0], ["M9", 233.66, 209.0], ["M9", 233.66, 215.0], ["M9", 233.66, 221.0],
+  ["M9", 266.06, 29.0], ["M9", 266.06, 35.0], ["M9", 266.06, 41.0], ["M9", 271.46, 29.0], ["M9", 271.46, 35.0], ["M9", 271.46, 41.0],
+  ["M9", 276.86, 29.0], ["M9", 276.86, 35.0], ["M9", 276.86, 41.0], ["M9", 266.06, 89.0], ["M9", 266.06, 95.0], ["M9", 266.06, 101.0],
+  ["M9", 271.46, 89.0], ["M9", 271.46, 95.0], ["M9", 271.46, 101.0], ["M9", 276.86, 89.0], ["M9", 276.86, 95.0], ["M9", 276.86, 101.0],
+  ["M9", 266.06, 149.0], ["M9", 266.06, 155.0], ["M9", 266.06, 161.0], ["M9", 271.46, 149.0], ["M9", 271.46, 155.0], ["M9", 271.46, 161.0],
+  ["M9", 276.86, 149.0], ["M9", 276.86, 155.0], ["M9", 276.86, 161.0], ["M9", 266.06, 209.0], ["M9", 266.06, 215.0], ["M9", 266.06, 221.0],
+  ["M9", 271.46, 209.0], ["M9", 271.46, 215.0], ["M9", 271.46, 221.0], ["M9", 276.86, 209.0], ["M9", 276.86, 215.0], ["M9", 276.86, 221.0],
+  ["M9", 309.26, 29.0], ["M9", 309.26, 35.0], ["M9", 309.26, 41.0], ["M9", 314.66, 29.0], ["M9", 314.66, 35.0], ["M9", 314.66, 41.0],
+  ["M9", 320.06, 29.0], ["M9", 320.06, 35.0], ["M9", 320.06, 41.0], ["M9", 309.26, 89.0], ["M9", 309.26, 95.0], ["M9", 309.26, 101.0],
+  ["M9", 314.66, 89.0], ["M9", 314.66, 95.0], ["M9", 314.66, 101.0], ["M9", 320.06, 89.0], ["M9", 320.06, 95.0], ["M9", 320.06, 101.0],
+  ["M9", 309.26, 149.0], ["M9", 309.26, 155.0], ["M9", 309.26, 161.0], ["M9", 314.66, 149.0], ["M9", 314.66, 155.0], ["M9", 314.66, 161.0],
+  ["M9", 320.06, 149.0], ["M9", 320.06, 155.0], ["M9", 320.06, 161.0], ["M9", 309.26, 209.0], ["M9", 309.26, 215.0], ["M9", 309.26, 221.0],
+  ["M9", 314.66, 209.0], ["M9", 314.66, 215.0], ["M9", 314.66, 221.0], ["M9", 320.06, 209.0], ["M9", 320.06, 215.0], ["M9", 320.06, 221.0],
+  ["M9", 352.46, 29.0], ["M9", 352.46, 35.0], ["M9", 352.46, 41.0], ["M9", 357.86, 29.0], ["M9", 357.86, 35.0], ["M9", 357.86, 41.0],
+  ["M9", 363.26, 29.0], ["M9", 363.26, 35.0], ["M9", 363.26, 41.0], ["M9", 352.46, 89.0], ["M9", 352.46, 95.0], ["M9", 352.46, 101.0],
+  ["M9", 357.86, 89.0], ["M9", 357.86, 95.0], ["M9", 357.86, 101.0], ["M9", 363.26, 89.0], ["M9", 363.26, 95.0], ["M9", 363.26, 101.0],
+  ["M9", 352.46, 149.0], ["M9", 352.46, 155.0], ["M9", 352.46, 161.0], ["M9", 357.86, 149.0], ["M9", 357.86, 155.0], ["M9", 357.86, 161.0],
+  ["M9", 363.26, 149.0], ["M9", 363.26, 155.0], ["M9", 363.26, 161.0], ["M9", 352.46, 209.0], ["M9", 352.46, 215.0], ["M9", 352.46, 221.0],
+  ["M9", 357.86, 209.0], ["M9", 357.86, 215.0], ["M9", 357.86, 221.0], ["M9", 363.26, 209.0], ["M9", 363.26, 215.0], ["M9", 363.26, 221.0],
+  ["M9", 395.66, 29.0], ["M9", 395.66, 35.0], ["M9", 395.66, 41.0], ["M9", 401.06, 29.0], ["M9", 401.06, 35.0], ["M9", 401.06, 41.0],
+  ["M9", 406.46, 29.0], ["M9", 406.46, 35.0], ["M9", 406.46, 41.0], ["M9", 395.66, 89.0], ["M9", 395.66, 95.0], ["M9", 395.66, 101.0],
+  ["M9", 401.06, 89.0], ["M9", 401.06, 95.0], ["M9", 401.06, 101.0], ["M9", 406.46, 89.0], ["M9", 406.46, 95.0], ["M9", 406.46, 101.0],
+  ["M9", 395.66, 149.0], ["M9", 395.66, 155.0], ["M9", 395.66, 161.0], ["M9", 401.06, 149.0], ["M9", 401.06, 155.0], ["M9", 401.06, 161.0],
+  ["M9", 406.46, 149.0], ["M9", 406.46, 155.0], ["M9", 406.46, 161.0], ["M9", 395.66, 209.0], ["M9", 395.66, 215.0], ["M9", 395.66, 221.0],
+  ["M9", 401.06, 209.0], ["M9", 401.06, 215.0], ["M9", 401.06, 221.0], ["M9", 406.46, 209.0], ["M9", 406.46, 215.0], ["M9", 406.46, 221.0],
 ]
 sources.VSS = [
-  ["M9", 4.16, 59.0], ["M9", 4.16, 65.0], ["M9", 4.16, 71.0], ["M9", 4.16, 119.0], ["M9", 4.16, 125.0], ["M9", 4.16, 131.0], ["M9", 4.16, 179.0], ["M9", 4.16, 185.0], ["M9", 4.16, 191.0], ["M9", 4.16, 234.0], ["M9", 4.16, 240.0], ["M9", 4.16, 246.0],
-  ["M9", 47.36, 59.0], ["M9", 47.36, 65.0], ["M9", 47.36, 71.0], ["M9", 47.36, 119.0], ["M9", 47.36, 125.0], ["M9", 47.36, 131.0], ["M9", 47.36, 179.0], ["M9", 47.36, 185.0], ["M9", 47.36, 191.0], ["M9", 47.36, 234.0], ["M9", 47.36, 240.0], ["M9", 47.36, 246.0],
-  ["M9", 90.56, 59.0], ["M9", 90.56, 65.0], ["M9", 90.56, 71.0], ["M9", 90.56, 119.0], ["M9", 90.56, 125.0], ["M9", 90.56, 131.0], ["M9", 90.56, 179.0], ["M9", 90.56, 185.0], ["M9", 90.56, 191.0], ["M9", 90.56, 234.0], ["M9", 90.56, 240.0], ["M9", 90.56, 246.0],
-  ["M9", 133.76, 59.0], ["M9", 133.76, 65.0], ["M9", 133.76, 71.0], ["M9", 133.76, 119.0], ["M9", 133.76, 125.0], ["M9", 133.76, 131.0], ["M9", 133.76, 179.0], ["M9", 133.76, 185.0], ["M9", 133.76, 191.0], ["M9", 133.76, 234.0], ["M9", 133.76, 240.0], ["M9", 133.76, 246.0],
-  ["M9", 176.96, 59.0], ["M9", 176.96, 65.0], ["M9", 176.96, 71.0], ["M9", 176.96, 119.0], ["M9", 176.96, 125.0], ["M9", 176.96, 131.0], ["M9", 176.96, 179.0], ["M9", 176.96, 185.0], ["M9", 176.96, 191.0], ["M9", 176.96, 234.0], ["M9", 176.96, 240.0], ["M9", 176.96, 246.0],
-  ["M9", 220.16, 59.0], ["M9", 220.16, 65.0], ["M9", 220.16, 71.0], ["M9", 220.16, 119.0], ["M9", 220.16, 125.0], ["M9", 220.16, 131.0], ["M9", 220.16, 179.0], ["M9", 220.16, 185.0], ["M9", 220.16, 191.0], ["M9", 220.16, 234.0], ["M9", 220.16, 240.0], ["M9", 220.16, 246.0],
-  ["M9", 263.36, 59.0], ["M9", 263.36, 65.0], ["M9", 263.36, 71.0], ["M9", 263.36, 119.0], ["M9", 263.36, 125.0], ["M9", 263.36, 131.0], ["M9", 263.36, 179.0], ["M9", 263.36, 185.0], ["M9", 263.36, 191.0], ["M9", 263.36, 234.0], ["M9", 263.36, 240.0], ["M9", 263.36, 246.0],
-  ["M9", 306.56, 59.0], ["M9", 306.56, 65.0], ["M9", 306.56, 71.0], ["M9", 306.56, 119.0], ["M9", 306.56, 125.0], ["M9", 306.56, 131.0], ["M9", 306.56, 179.0], ["M9", 306.56, 185.0], ["M9", 306.56, 191.0], ["M9", 306.56, 234.0], ["M9", 306.56, 240.0], ["M9", 306.56, 246.0],
-  ["M9", 349.76, 59.0], ["M9", 349.76, 65.0], ["M9", 349.76, 71.0], ["M9", 349.76, 119.0], ["M9", 349.76, 125.0], ["M9", 349.76, 131.0], ["M9", 349.76, 179.0], ["M9", 349.76, 185.0], ["M9", 349.76, 191.0], ["M9", 349.76, 234.0], ["M9", 349.76, 240.0], ["M9", 349.76, 246.0],
-  ["M9", 392.96, 59.0], ["M9", 392.96, 65.0], ["M9", 392.96, 71.0], ["M9", 392.96, 119.0], ["M9", 392.96, 125.0], ["M9", 392.96, 131.0], ["M9", 392.96, 179.0], ["M9", 392.96, 185.0], ["M9", 392.96, 191.0], ["M9", 392.96, 234.0], ["M9", 392.96, 240.0], ["M9", 392.96, 246.0],
+  ["M9", 25.76, 5.0], ["M9", 25.76, 11.0], ["M9", 31.16, 5.0], ["M9", 31.16, 11.0], ["M9", 36.56, 5.0], ["M9", 36.56, 11.0],
+  ["M9", 25.76, 59.0], ["M9", 25.76, 65.0], ["M9", 25.76, 71.0], ["M9", 31.16, 59.0], ["M9", 31.16, 65.0], ["M9", 31.16, 71.0],
+  ["M9", 36.56, 59.0], ["M9", 36.56, 65.0], ["M9", 36.56, 71.0], ["M9", 25.76, 119.0], ["M9", 25.76, 125.0], ["M9", 25.76, 131.0],
+  ["M9", 31.16, 119.0], ["M9", 31.16, 125.0], ["M9", 31.16, 131.0], ["M9", 36.56, 119.0], ["M9", 36.56, 125.0], ["M9", 36.56, 131.0],
+  ["M9", 25.76, 179.0], ["M9", 25.76, 185.0], ["M9", 25.76, 191.0], ["M9", 31.16, 179.0], ["M9", 31.16, 185.0], ["M9", 31.16, 191.0],
+  ["M9", 36.56, 179.0], ["M9", 36.56, 185.0], ["M9", 36.56, 191.0], ["M9", 25.76, 239.0], ["M9", 25.76, 245.0], ["M9", 31.16, 239.0],
+  ["M9", 31.16, 245.0], ["M9", 36.56, 239.0], ["M9", 36.56, 245.0], ["M9", 68.96, 5.0], ["M9", 68.96, 11.0], ["M9", 74.36, 5.0],
+  ["M9", 74.36, 11.0], ["M9", 79.76, 5.0], ["M9", 79.76, 11.0], ["M9", 68.96, 59.0], ["M9", 68.96, 65.0], ["M9", 68.96, 71.0],
+  ["M9", 74.36, 59.0], ["M9", 74.36, 65.0], ["M9", 74.36, 71.0], ["M9", 79.76, 59.0], ["M9", 79.76, 65.0], ["M9", 79.76, 71.0],
+  ["M9", 68.96, 119.0], ["M9", 68.96, 125.0], ["M9", 68.96, 131.0], ["M9", 74.36, 119.0], ["M9", 74.36, 125.0], ["M9", 74.36, 131.0],
+  ["M9", 79.76, 119.0], ["M9", 79.76, 125.0], ["M9", 79.76, 131.0], ["M9", 68.96, 179.0], ["M9", 68.96, 185.0], ["M9", 68.96, 191.0],
+  ["M9", 74.36, 179.0], ["M9", 74.36, 185.0], ["M9", 74.36, 191.0], ["M9", 79.76, 179.0], ["M9", 79.76, 185.0], ["M9", 79.76, 191.0],
+  ["M9", 68.96, 239.0], ["M9", 68.96, 245.0], ["M9", 74.36, 239.0], ["M9", 74.36, 245.0], ["M9", 79.76, 239.0], ["M9", 79.76, 245.0],
+  ["M9", 112.16, 5.0], ["M9", 112.16, 11.0], ["M9", 117.56, 5.0], ["M9", 117.56, 11.0], ["M9", 122.96, 5.0], ["M9", 122.96, 11.0],
+  ["M9", 112.16, 59.0], ["M9", 112.16, 65.0], ["M9", 112.16, 71.0], ["M9", 117.56, 59.0], ["M9", 117.56, 65.0], ["M9", 117.56, 71.0],
+  ["M9", 122.96, 59.0], ["M9", 122.96, 65.0], ["M9", 122.96, 71.0], ["M9", 112.16, 119.0], ["M9", 112.16, 125.0], ["M9", 112.16, 131.0],
+  ["M9", 117.56, 119.0], ["M9", 117.56, 125.0], ["M9", 117.56, 131.0], ["M9", 122.96, 119.0], ["M9", 122.96, 125.0], ["M9", 122.96, 131.0],
+  ["M9", 112.16, 179.0], ["M9", 112.16, 185.0], ["M9", 112.16, 191.0], ["M9", 117.56, 179.0], ["M9", 117.56, 185.0], ["M9", 117.56, 191.0],
+  ["M9", 122.96, 179.0], ["M9", 122.96, 185.0], ["M9", 122.96, 191.0], ["M9", 112.16, 239.0], ["M9", 112.16, 245.0], ["M9", 117.56, 239.0],
+  ["M9", 117.56, 245.0], ["M9", 122.96, 239.0], ["M9", 122.96, 245.0], ["M9", 155.36, 5.0], ["M9", 155.36, 11.0], ["M9", 160.76, 5.0],
+  ["M9", 160.76, 11.0], ["M9", 166.16, 5.0], ["M9", 166.16, 11.0], ["M9", 155.36, 59.0], ["M9", 155.36, 65.0], ["M9", 155.36, 71.0],
+  ["M9", 160.76, 59.0], ["M9", 160.76, 65.0], ["M9", 160.76, 71.0], ["M9", 166.16, 59.0], ["M9", 166.16, 65.0], ["M9", 166.16, 71.0],
+  ["M9", 155.36, 119.0], ["M9", 155.36, 125.0], ["M9", 155.36, 131.0], ["M9", 160.76, 119.0], ["M9", 160.76, 125.0], ["M9", 160.76, 131.0],
+  ["M9", 166.16, 119.0], ["M9", 166.16, 125.0], ["M9", 166.16, 131.0], ["M9", 155.36, 179.0], ["M9", 155.36, 185.0], ["M9", 155.36, 191.0],
+  ["M9", 160.76, 179.0], ["M9", 160.76, 185.0], ["M9", 160.76, 191.0], ["M9", 166.16, 179.0], ["M9", 166.16, 185.0], ["M9", 166.16, 191.0],
+  ["M9", 155.36, 239.0], ["M9", 155.36, 245.0], ["M9", 160.76, 239.0], ["M9", 160.76, 245.0], ["M9", 166.16, 239.0], ["M9", 166.16, 245.0],
+  ["M9", 198.56, 5.0], ["M9", 198.56, 11.0], ["M9", 203.96, 5.0], ["M9", 203.96, 11.0], ["M9", 209.36, 5.0], ["M9", 209.36, 11.0],
+  ["M9", 198.56, 59.0], ["M9", 198.56, 65.0], ["M9", 198.56, 71.0], ["M9", 203.96, 59.0], ["M9", 203.96, 65.0], ["M9", 203.96, 71.0],
+  ["M9", 209.36, 59.0], ["M9", 209.36, 65.0], ["M9", 209.36, 71.0], ["M9", 198.56, 119.0], ["M9", 198.56, 125.0], ["M9", 198.56, 131.0],
+  ["M9", 203.96, 119.0], ["M9", 203.96, 125.0], ["M9", 203.96, 131.0], ["M9", 209.36, 119.0], ["M9", 209.36, 125.0], ["M9", 209.36, 131.0],
+  ["M9", 198.56, 179.0], ["M9", 198.56, 185.0], ["M9", 198.56, 191.0], ["M9", 203.96, 179.0], ["M9", 203.96, 185.0], ["M9", 203.96, 191.0],
+  ["M9", 209.36, 179.0], ["M9", 209.36, 185.0], ["M9", 209.36, 191.0], ["M9", 198.56, 239.0], ["M9", 198.56, 245.0], ["M9", 203.96, 239.0],
+  ["M9", 203.96, 245.0], ["M9", 209.36, 239.0], ["M9", 209.36, 245.0], ["M9", 241.76, 5.0], ["M9", 241.76, 11.0], ["M9", 247.16, 5.0],
+  ["M9", 247.16, 11.0], ["M9", 252.56, 5.0], ["M9", 252.56, 11.0], ["M9", 241.76, 59.0], ["M9", 241.76, 65.0], ["M9", 241.76, 71.0],
+  ["M9", 247.16, 59.0], ["M9", 247.16, 65.0], ["M9", 247.16, 71.0], ["M9", 252.56, 59.0], ["M9", 252.56, 65.0], ["M9", 252.56, 71.0],
+  ["M9", 241.76, 119.0], ["M9", 241.76, 125.0], ["M9", 241.76, 131.0], ["M9", 247.16, 119.0], ["M9", 247.16, 125.0], ["M9", 247.16, 131.0],
+  ["M9", 252.56, 119.0], ["M9", 252.56, 125.0], ["M9", 252.56, 131.0], ["M9", 241.76, 179.0], ["M9", 241.76, 185.0], ["M9", 241.76, 191.0],
+  ["M9", 247.16, 179.0], ["M9", 247.16, 185.0], ["M9", 247.16, 191.0], ["M9", 252.56, 179.0], ["M9", 252.56, 185.0], ["M9", 252.56, 191.0],
+  ["M9", 241.76, 239.0], ["M9", 241.76, 245.0], ["M9", 247.16, 239.0], ["M9", 247.16, 245.0], ["M9", 252.56, 239.0], ["M9", 252.56, 245.0],
+  ["M9", 284.96, 5.0], ["M9", 284.96, 11.0], ["M9", 290.36, 5.0], ["M9", 290.36, 11.0], ["M9", 295.76, 5.0], ["M9", 295.76, 11.0],
+  ["M9", 284.96, 59.0], ["M9", 284.96, 65.0], ["M9", 284.96, 71.0], ["M9", 290.36, 59.0], ["M9", 290.36, 65.0], ["M9", 290.36, 71.0],
+  ["M9", 295.76, 59.0], ["M9", 295.76, 65.0], ["M9", 295.76, 71.0], ["M9", 284.96, 119.0], ["M9", 284.96, 125.0], ["M9", 284.96, 131.0],
+  ["M9", 290.36, 119.0], ["M9", 290.36, 125.0], ["M9", 290.36, 131.0], ["M9", 295.76, 119.0], ["M9", 295.76, 125.0], ["M9", 295.76, 131.0],
+  ["M9", 284.96, 179.0], ["M9", 284.96, 185.0], ["M9", 284.96, 191.0], ["M9", 290.36, 179.0], ["M9", 290.36, 185.0], ["M9", 290.36, 191.0],
+  ["M9", 295.76, 179.0], ["M9", 295.76, 185.0], ["M9", 295.76, 191.0], ["M9", 284.96, 239.0], ["M9", 284.96, 245.0], ["M9", 290.36, 239.0],
+  ["M9", 290.36, 245.0], ["M9", 295.76, 239.0], ["M9", 295.76, 245.0], ["M9", 328.16, 5.0], ["M9", 328.16, 11.0], ["M9", 333.56, 5.0],
+  ["M9", 333.56, 11.0], ["M9", 338.96, 5.0], ["M9", 338.96, 11.0], ["M9", 328.16, 59.0], ["M9", 328.16, 65.0], ["M9", 328.16, 71.0],
+  ["M9", 333.56, 59.0], ["M9", 333.56, 65.0], ["M9", 333.56, 71.0], ["M9", 338.96, 59.0], ["M9", 338.96, 65.0], ["M9", 338.96, 71.0],
+  ["M9", 328.16, 119.0], ["M9", 328.16, 125.0], ["M9", 328.16, 131.0], ["M9", 333.56, 119.0], ["M9", 333.56, 125.0], ["M9", 333.56, 131.0],
+  ["M9", 338.96, 119.0], ["M9", 338.96, 125.0], ["M9", 338.96, 131.0], ["M9", 328.16, 179.0], ["M9", 328.16, 185.0], ["M9", 328.16, 191.0],
+  ["M9", 333.56, 179.0], ["M9", 333.56, 185.0], ["M9", 333.56, 191.0], ["M9", 338.96, 179.0], ["M9", 338.96, 185.0], ["M9", 338.96, 191.0],
+  ["M9", 328.16, 239.0], ["M9", 328.16, 245.0], ["M9", 333.56, 239.0], ["M9", 333.56, 245.0], ["M9", 338.96, 239.0], ["M9", 338.96, 245.0],
+  ["M9", 371.36, 5.0], ["M9", 371.36, 11.0], ["M9", 376.76, 5.0], ["M9", 376.76, 11.0], ["M9", 382.16, 5.0], ["M9", 382.16, 11.0],
+  ["M9", 371.36, 59.0], ["M9", 371.36, 65.0], ["M9", 371.36, 71.0], ["M9", 376.76, 59.0], ["M9", 376.76, 65.0], ["M9", 376.76, 71.0],
+  ["M9", 382.16, 59.0], ["M9", 382.16, 65.0], ["M9", 382.16, 71.0], ["M9", 371.36, 119.0], ["M9", 371.36, 125.0], ["M9", 371.36, 131.0],
+  ["M9", 376.76, 119.0], ["M9", 376.76, 125.0], ["M9", 376.76, 131.0], ["M9", 382.16, 119.0], ["M9", 382.16, 125.0], ["M9", 382.16, 131.0],
+  ["M9", 371.36, 179.0], ["M9", 371.36, 185.0], ["M9", 371.36, 191.0], ["M9", 376.76, 179.0], ["M9", 376.76, 185.0], ["M9", 376.76, 191.0],
+  ["M9", 382.16, 179.0], ["M9", 382.16, 185.0], ["M9", 382.16, 191.0], ["M9", 371.36, 239.0], ["M9", 371.36, 245.0], ["M9", 376.76, 239.0],
+  ["M9", 376.76, 245.0], ["M9", 382.16, 239.0], ["M9", 382.16, 245.0],
 ]
 
 # ============================================================================
