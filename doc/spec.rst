@@ -592,22 +592,28 @@ the ingress FIFO's 16 beats and the reassembly datapath hold 93% of its
 10,347 registers. Neither level is padded or cut to meet an estimate.
 
 Flops make the lane's cell area larger than planned, so the implemented
-outlines are larger than those of section 9. They are listed in the
-following table, from the placed layouts.
+outlines are larger than those of section 9. The outlines are fixed at the
+RTL freeze and are listed in the following table. A lane's utilization is
+that of its cells, taps and history banks over its core, at the placement
+of the scan netlist; routing adds about 5 points.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 30 30 24
 
    * - Level
      - Die
      - Core
+     - Utilization
    * - ``dcmp_lane``
-     - 87.9 x 113.1 um (1.29:1)
-     - 83.6 x 108.8 um
+     - 87.912 x 113.130 um (1.29:1), 9,945 um2
+     - 83.592 x 108.810 um, 9,096 um2
+     - 54.5% placed, 59.6% routed
    * - ``dcmp_top``
-     - 414.9 x 250.3 um (1.66:1)
-     - with 11.9 um channels between the lanes
+     - 414.936 x 250.290 um (1.66:1), 103,854 um2
+     - 410.616 x 245.970 um, 100,999 um2, four lanes with 11.9 um
+       channels between them
+     - 69% with lanes and banks
 
 13 Verification
 ===============
