@@ -36,6 +36,9 @@ link_design $::env(MEASURE_TOP)
 # A block's net that meets a top net at a port joins the top net's network
 # only if that network exists, so the top is read first. Each file is read
 # once, because a second read with -path adds the block's inner nets again.
+# The timer drops the coupling capacitance that the block's SPEF puts on its
+# port nodes (0.13 fF on a lane output), so a path through a lane's port
+# reads a few tenths of a ps fast.
 foreach {instance spef} $spef_reads {
   if {$instance eq ""} {
     set read [read_spef $spef]
