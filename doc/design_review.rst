@@ -113,9 +113,9 @@ The findings are listed in the following table.
      - Write data and address are shared nets, so hold delay is added once
        ahead of the fanout, and the banks are clocked early against their
        driving registers as a scheduled offset.
-     - Hold-buffer area of the routed top: 10.15% in its first run, still
-       over the limit, none of it at the bank inputs (run record of the top
-       from clock tree to GDS).
+     - Hold-buffer area of the routed top: 10.15% in its first run, and
+       8.82% at 0878c13 after the tree's skew bound was tightened, none of
+       it at the bank inputs (run records of the top).
    * - R10
      - 320 ps to a lane port plus 280 ps in a lane use the whole 600 ps
        insertion limit, so any late offset breaks it.
@@ -195,9 +195,10 @@ The findings are listed in the following table.
      - moderate
      - The top's IR analysis loads each lane's supply pins with that lane's
        full power from its own analysis, cells and SRAMs included.
-     - The top's IR run. The configuration now loads each lane with its
-       own run's 40.82 mW; the top's first run, made before that, read
-       6.84% with the lanes unloaded, over its 2.0% share.
+     - The top's sign-off at 0878c13, each lane loaded with its own run's
+       40.82 mW and each bank with 8 mW: 1.52% on VDD and 1.43% on VSS,
+       which with the lane's 0.77% is 2.29% (run record of the top's power
+       grid, ECO and sign-off).
    * - R19
      - A damaged block whose first match reaches before the block's start
        copies bytes of the previous block to the host under the new tag.
