@@ -113,9 +113,9 @@ The findings are listed in the following table.
      - Write data and address are shared nets, so hold delay is added once
        ahead of the fanout, and the banks are clocked early against their
        driving registers as a scheduled offset.
-     - Hold-buffer area of the routed top: 10.15% in its first run, and
-       8.82% at 0878c13 after the tree's skew bound was tightened, none of
-       it at the bank inputs (run records of the top).
+     - Hold-buffer area of the routed top: 10.15% in its first run, none
+       of it at the bank inputs, and 8.82% at 0878c13 after the tree's
+       skew bound was tightened (run records of the top).
    * - R10
      - 320 ps to a lane port plus 280 ps in a lane use the whole 600 ps
        insertion limit, so any late offset breaks it.
