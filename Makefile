@@ -17,7 +17,7 @@ help:
 	@echo "synthesis:    make synth-lane synth-top eqcheck-lane eqcheck-lane-layout"
 	@echo "lane layout:  make lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views"
 	@echo "top layout:   make top-place top-cts top-grt top-route top-eco top-final top-gds"
-	@echo "checks:       make check-lane check-top check-lane-turned pictures"
+	@echo "checks:       make check-lane check-top check-lane-turned pictures picture-top-routed"
 	@echo "simulation:   make bench-depth scan-sim-lane scan-sim-top scan-sim-cut xcheck xcheck-bad"
 	@echo "measurements: make measure-lane measure-top-placed measure-top measure-bad"
 	@echo "models:       make model cases"

@@ -6,7 +6,7 @@ CHECK_TOOL ?= openroad -no_splash -threads 4 -exit
 
 ifeq ($(LEVEL),)
 
-.PHONY: check-lane check-top check-lane-turned pictures
+.PHONY: check-lane check-top check-lane-turned pictures picture-top-routed
 check-lane check-lane-turned:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_lane $(@:check-lane%=check%)
 check-top:
@@ -14,6 +14,10 @@ check-top:
 pictures:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_lane picture
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_top picture
+
+# The routed top from its GDS, with M7 and above hidden (doc/img)
+picture-top-routed:
+	$(PYTHON_EXE) flow/check/gds_picture.py build/dcmp_top/pnr/final.gds doc/img/top_routed.png
 
 else
 
@@ -42,12 +46,14 @@ check-turned:
 	@grep '^FAIL orientation' $(check_dir)/turned.log
 	@echo "settings check failed on the turned bank, as it must"
 
-# A picture of the placed level, 0.1 um a pixel for the lane and 0.4 um
-# for the top
+# A picture of a saved stage, the placement unless PICTURE_STAGE names
+# another (final), 0.1 um a pixel for the lane and 0.4 um for the top
+PICTURE_STAGE      ?= 3_place
 PICTURE_RESOLUTION ?= $(if $(filter dcmp_lane,$(LEVEL)),0.1,0.4)
 picture:
-	DEF=$(PLACED_DEF) PICTURE=build/$(LEVEL)/pnr/3_place.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	DEF=build/$(LEVEL)/pnr/$(PICTURE_STAGE).def PICTURE=build/$(LEVEL)/pnr/$(PICTURE_STAGE).png \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen $(CHECK_TOOL) flow/scripts/picture.tcl > build/$(LEVEL)/pnr/logs/picture.log 2>&1
-	@echo "picture: build/$(LEVEL)/pnr/3_place.png"
+	@echo "picture: build/$(LEVEL)/pnr/$(PICTURE_STAGE).png"
 
 endif
