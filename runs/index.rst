@@ -7,7 +7,10 @@ Runs
 ====
 
 Each run that decided something is listed in the following table. The lane's
-three runs are described in the record "Decoder lane: clock tree to GDS".
+three runs are described in the record "Decoder lane: clock tree to GDS",
+the top's last four in "Aggregator top: power grid, ECO, sign-off". The
+lane's full sign-off was run again at 0878c13 on its unchanged layout, with
+the figures of its recorded run.
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,
@@ -139,3 +142,53 @@ the flow's design area, banks and taps included.
      - 69,878
      - 2026-12-20
      - dd69f3a, database of 1ce8be4 with tree buffers renamed
+   * - top, grid M5 2.7, ports buffered, skew bound 20
+     - final, GDS; sign-off slack, electrical and IR
+     - -5.9
+     - --
+     - 5.7
+     - --
+     - 0
+     - 69,921
+     - 2026-12-20
+     - c6ae662 with the layout settings of ccb037a in part
+   * - top, ECO with changed cells free
+     - final, GDS; sign-off slack and electrical
+     - 16.2
+     - 0
+     - 3.9
+     - --
+     - 0
+     - 69,929
+     - 2026-12-20
+     - c6ae662 with the layout settings of ccb037a in part
+   * - top, M7 to M9 at 5.4, 2 um straps
+     - detailed route, stopped on 241 M8 and M9 spacing markers
+     - --
+     - --
+     - --
+     - 27
+     - 241
+     - 70,165
+     - 2026-12-21
+     - ccb037a with 2 um straps at 0.7 um
+   * - top, M7 to M9 at 5.4, 1.7 um straps
+     - sign-off, full run
+     - 6.2
+     - 0
+     - 0.4
+     - 5
+     - 0
+     - 69,947
+     - 2026-12-21
+     - 0878c13
+   * - top, recorded sign-off
+     - sign-off, all checks pass, recorded
+     - 6.2
+     - 0
+     - 0.4
+     - 5
+     - 0
+     - 69,947
+     - 2026-12-21
+     - a8a8055, layout of 0878c13
