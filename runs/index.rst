@@ -9,7 +9,7 @@ Runs
 Each run that decided something is listed in the following table. The lane's
 three runs are described in the record "Decoder lane: clock tree to GDS",
 the top's last four in "Aggregator top: power grid, ECO, sign-off". The
-lane's full sign-off was run again at 0878c13 on its unchanged layout, with
+lane's full sign-off was run again at 9b78c5a on its unchanged layout, with
 the figures of its recorded run.
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage

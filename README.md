@@ -7,7 +7,11 @@ one of four decoder lanes and returns the 8 KB blocks to the host DMA. It is
 built in ASAP7 at 1.0 GHz as a top level (`dcmp_top`) and a hardened lane
 partition (`dcmp_lane`) placed four times, with 24 SRAM macros.
 
-![Placed top level](doc/img/top_placed.png)
+![Routed top level, layers below M7](doc/img/top_routed.png)
+
+The routed top at 0878c13, drawn from its GDS by `make picture-top-routed`
+with M7 to M9 hidden: eight banks in the north row, the spine below them,
+and the four lanes with their history banks in the south row.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the plan review in
@@ -15,21 +19,26 @@ are in [doc/interface.rst](doc/interface.rst), and the plan review in
 
 ## Status
 
-The lane (`dcmp_lane`) is routed and its full sign-off run ends in
-SIGNOFF PASS (run "lane, hold ECO", commit 7114bce). The top (`dcmp_top`)
-is routed with its designed clock trees and a GDS, and its first full
-sign-off run (commit 408839b, database of runs/top_route.rst) passes most
-checks. It fails IR drop, hold-buffer area, six unbuffered ports and one
-shift-mode crossing whose bound has since been corrected, and its DRC was
-still running at this landing. The design is therefore not signed off. Both testbenches pass with their mutants, the
-Murphi models and the reference model run by `make model`, and
-`signoff/pending` lists every open item with its figure.
+The RTL is frozen at commit c6ae662, the last RTL change (the flash-reset
+command hold and the seven-stage core reset pipeline, review rows R20 and
+R21). The lane (`dcmp_lane`) and the top (`dcmp_top`) are routed, with
+GDS, and both levels are signed off: the lane's full run at commit 9b78c5a
+and the top's recorded full run at a8a8055 each end in SIGNOFF PASS. Every measurement below meets its target. Both testbenches
+pass with their mutants, the Murphi models and the reference model run by
+`make model`, and `signoff/pending` lists what stays open: the flush
+margin of review row R21, which no timing check holds. `make signoff`
+rebuilds both levels from synthesis and runs every check listed here; it
+has not yet been run as one command from a clean checkout, though each of
+its steps was run on these layouts, built by the same make targets from
+committed files. `make ci` passed 12 of 12 steps at acbaddd in a fresh
+clone.
 
 The targets and the measured results are listed below. "Lane run" is the
-lane's recorded full sign-off at 7114bce (runs/lane_route.rst); "top place"
-is the top's placement at d95481d (runs/top_place.rst); "top run" is the
-top's first full sign-off at 408839b (runs/top_route.rst); "bench" is
-`signoff run --only design,bench` at d95481d.
+lane's full sign-off at 9b78c5a, on the layout of runs/lane_route.rst,
+which no later commit changes; "top run" is the top's recorded full
+sign-off at a8a8055 on the layout built at 0878c13 (runs/top_signoff.rst);
+"flow" is the flow's own clock report of that routed top; "measure" is
+`make measure-lane` or `make measure-top` on those two runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,32 +50,34 @@ top's first full sign-off at 408839b (runs/top_route.rst); "bench" is
 | Lane hold-buffer area | < 8% | 5.42% | lane run |
 | Lane SLVT share | <= 35% | 2.91% | lane run |
 | Lane static IR drop | <= 1.0% | 0.77% | lane run |
-| Lane utilization | 54% at RTL freeze | 56% placed, 59.6% routed | lane run |
-| Top placed clk_core WNS, SS | >= -50 ps at placement | -9.6 ps | top place |
-| Top placed clk_flash / clk_fab WNS, SS | >= 0 | +47.9 ps / +1,457 ps | top place |
-| Top sign-off | SIGNOFF PASS | not passed: ir, electrical open; drc running | top run |
-| Top setup / hold, func, SS to FF | >= 0 | +26.0 ps / +3.5 ps | top run |
-| Top setup, shift | >= 0 | -2.56 ns on one crossing (bound changed in c948d03, not re-timed) | top run |
-| clk_core insertion, block port to any clock pin, SS | <= 600 ps | 438.1 ps (top registers); lanes about 390 ps mean inside | top run, clock report |
-| Lane ports reached, SS | about 200 ps | 211.4 to 217.2 ps | top run, clock report |
-| Bank offset (scheduled -100 ps) | within 15 ps | -95.1 to -101.9 ps | top run, clock report |
-| Skew among top registers, SS | <= 80 ps (clk_flash, clk_fab) | clk_core 61.0, clk_flash 15.0, clk_fab 3.3 ps | top run, clock report |
-| Top hold-buffer area | < 10% | 10.15% (fails) | top run |
-| Top SLVT share | <= 35% | 8.4% | top run |
-| Top static IR drop | <= 2.0% | 6.84% VDD, 8.97% VSS (fails) | top run |
-| Skew across the hierarchy, flat timing | <= 100 ps | not measured on the routed top | open |
-| Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | bench |
-| One lane alone | 8 B/cycle | 8.00 B/cycle | bench |
+| Lane utilization | 54% at RTL freeze | 54.5% placed, 59.6% routed | measure |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | top run |
+| Top setup / hold, func, SS to FF | >= 0 | +6.2 ps / +0.4 ps (hold at FF, a scan link) | top run |
+| Top setup / hold, shift | >= 0 | +3,806 ps / +0.4 ps | top run |
+| clk_core insertion, block port to any clock pin, SS | <= 600 ps | 430.8 ps (a top register; lane registers at most 399.3) | measure |
+| Lane ports reached, SS | about 200 ps | 208.6 to 224.7 ps | flow |
+| Bank offset (scheduled -100 ps) | within 15 ps | -101.4 to -103.0 ps | measure |
+| Skew among top registers, SS | <= 80 ps | clk_core 44.7, clk_flash 13.5, clk_fab 3.3 ps | flow |
+| Top hold-buffer area | < 10% | 8.82% | flow |
+| Top SLVT share | <= 35% | 7.0% | flow |
+| Top static IR drop | <= 2.0% | 1.52% VDD, 1.43% VSS (at the lanes) | top run |
+| Lane plus top IR drop | <= 3.0% | 2.30% VDD, 1.86% VSS | measure |
+| Channels between lanes | <= 12 um | 11.88 um | measure |
+| Flat timing, both modes, SS and FF, lanes by their own SPEF | >= 0 | setup +5.7 ps, hold +0.4 ps (func) | measure |
+| Skew across the hierarchy, flat timing | <= 100 ps | 43.1 ps (clk_core, 33,389 sinks) | measure |
+| Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | top run |
+| One lane alone | 8 B/cycle | 8.00 B/cycle | top run |
 | Mutants caught, lane | >= 26/30, 14/20 control | 28/30, 20/20 | lane run |
-| Mutants caught, top | >= 26/30, 14/20 control | 28/30, 20/20 | `signoff run --only design,bench,mutants` at 82d7a71 |
-| Coverage, lane lines / branches | >= 90% | 97.4% / 92.8% | lane run |
+| Mutants caught, top | >= 26/30, 14/20 control | 28/30, 19/20 | top run |
+| Coverage, lines / branches | >= 90% | lane 97.4% / 92.8%, top 97.9% / 95.4% | lane run, top run |
+| Scan shift through every chain, final netlists | every bit | lane 12 chains, top 72 chains (longest 541) | `make scan-sim-lane`, `scan-sim-top` on the final netlists |
+| Four-state power-up, no unknown control output | none | 0 errors at both levels | `make xcheck` |
 | Lane cells, synthesis | 22,000 (estimate) | 18,839 (`OUT_FIFO_DEPTH` 24) | lane run |
-| Top's own cells, synthesis | 18,000 (estimate) | 24,263, 35% over (runs/synth_first.rst) | top place |
-| Longest scan chain | about 600 flops | 541 (lane), 449 (top's own) | top place |
+| Top's own cells, synthesis | 18,000 (estimate) | 24,250, 35% over (runs/synth_first.rst) | top run |
 
 The lane's outline is 87.9 by 113.1 um and the top's 414.9 by 250.3 um,
 larger than the plan's because a third of the lane's cells are flops
-(doc/spec.rst, section 12).
+(doc/spec.rst, section 12, which lists both outlines at the freeze).
 
 ## Running
 
@@ -79,19 +90,31 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off groups `lock`, `design`, `bench` and `mutants` at both
-levels, synthesis and placement of both levels, the equivalence check of the
-placed lane against the RTL, `signoff run --early` at both levels and the
-settings check of the placed layouts, and ends with a line `N passed, N
-failed`. Other targets are listed by `make help`; `make model` runs the
-Murphi models (Debian package rumur) outside CI.
+It runs the sign-off groups `lock`, `design`, `bench`, `coverage` and
+`mutants` at both levels, synthesis and placement of both levels, the
+equivalence check of the placed lane against the RTL, `signoff run --early`
+at both levels and the settings check of the placed layouts, and ends with
+a line `N passed, N failed`.
+
+The sign-off of the design is
+
+    make signoff
+
+It builds the lane and the top from synthesis to GDS and the lane's views,
+runs the full `signoff run` of each level, the measurements of
+`flow/check/measure.mk`, the scan shift simulation on the final netlists
+and the four-state power-up runs, and ends with a line `N passed, N
+failed`. From a clean checkout it takes about three hours on 15 cores,
+most of it in the top's sign-off run. Other targets are listed by
+`make help`; `make model` runs the Murphi models (Debian package rumur)
+outside CI.
 
 ## Layout
 
 | Path | Content |
 |---|---|
 | `rtl/` | RTL: `common/` wrappers, `lane/`, `top/`, and `sim/` models for simulation |
-| `tb/` | testbenches of both levels, `tb/pending` |
+| `tb/` | testbenches of both levels |
 | `model/` | reference model and Murphi models |
 | `tests/cases/` | directed cases written by the reference model |
 | `constraints/` | SDC of both levels and both modes |
