@@ -387,7 +387,8 @@ The effect of each reset alone is listed in the following table.
        taken; traffic runs
      - an access in the first cycle is served
    * - ``rst_core_n``
-     - ``fin_tready`` low from before the core logic is in reset;
+     - ``fin_tready`` low from at least two clk_flash cycles before the
+       core logic is in reset;
        ``cmd_ready`` and ``hst_tvalid`` low; every open extent and partly
        sent block is lost, with no further host beats
      - a command offered in the first cycle with ``cmd_ready`` high is

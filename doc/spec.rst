@@ -348,8 +348,10 @@ the logic behind it is in reset.
   defaults, because core status is mirrored into clk_fab continuously.
 - ``rst_core_n`` passes seven pipeline stages in clk_core before the core
   logic enters reset. It is synchronized into clk_flash, where it drops
-  ``fin_tready`` before the core logic is in reset and starts the ingress
-  flush. ``cmd_ready`` and ``hst_tvalid`` are low while the core logic is
+  ``fin_tready`` and starts the ingress flush. In simulation ``fin_tready``
+  must be low at least two clk_flash cycles before the core logic is in
+  reset. One cycle allows for a synchronizer that resolves late, and the
+  other is margin. ``cmd_ready`` and ``hst_tvalid`` are low while the core logic is
   in reset. Every open extent and every partly sent block is lost with no
   further host beats.
 - ``rst_flash_n`` drops ``fin_tready`` at once and is synchronized into
@@ -669,6 +671,7 @@ The following rules were settled while writing the models.
   after the write side has taken the request with both resets released.
   The seven-stage core reset pipeline and the clear state's three cycles
   provide them; the worst case of the first is about 4.75 ns against 7 ns.
+  The first is held by the two-cycle rule of section 6.2.
 
 13.3 Close flash resets
 -----------------------
