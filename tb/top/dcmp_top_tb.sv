@@ -228,6 +228,16 @@ module dcmp_top_tb;
   realtime       fin_tready_fall_time = -1.0;
   bit            fin_tready_seen = 0;
 
+  // fin_tready must be low from the clk_flash edge two cycles before the
+  // core logic enters reset. At power-up the pipeline holds no known value
+  // until rst_core_n reaches its last stage, so that reset is judged on the
+  // seventh clk_core edge.
+  longint        core_entry_cycle = CORE_RESET_STAGES - 1;
+  bit            core_entry_pending = 1;
+  int            core_resets_driven = 1;
+  int            core_entry_checks = 0;
+  realtime       fin_tready_low_since = -1.0;
+
   int            flash_reset_left = 12;
   int            flash_gap_left = 0;
   int            flash_next_left = 0;
@@ -271,6 +281,9 @@ module dcmp_top_tb;
 
   function automatic void finish_run();
     $display("INFO run %s ended at %0t, core cycle %0d", test_name, $realtime, core_cycle);
+    $display("INFO fin_tready judged at %0d of %0d core resets", core_entry_checks, core_resets_driven);
+    if (core_entry_checks != core_resets_driven)
+      fail($sformatf("fin_tready judged at %0d of %0d core resets", core_entry_checks, core_resets_driven));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -615,6 +628,9 @@ module dcmp_top_tb;
         core_logic_reset_from = $realtime + real'(CORE_RESET_STAGES) * core_period_ns;
         core_logic_reset_until = -1.0;
         fin_tready_fall_time = -1.0;
+        core_entry_cycle = core_cycle + CORE_RESET_STAGES;
+        core_entry_pending = 1;
+        core_resets_driven++;
         core_reset_window = 1;
         core_loss_pending = 1;
         core_reset_held_packet = ingress_current;
@@ -660,6 +676,23 @@ module dcmp_top_tb;
         if (command_current == null)
           fail("no command offered in the first cycle after the core reset");
       end
+    end
+
+    // fin_tready drop two clk_flash cycles ahead of the core reset
+    if (core_entry_pending && core_cycle == core_entry_cycle) begin
+      core_entry_pending = 0;
+      core_entry_checks++;
+      if (fin_tready_low_since < 0)
+        fail($sformatf("fin_tready not low at the clk_flash edge two cycles before the core logic enters reset at %0t",
+                       $realtime));
+      else if ($realtime - fin_tready_low_since < 2.0 * FLASH_PERIOD_NS - 0.001)
+        fail($sformatf("fin_tready not yet low at the clk_flash edge two cycles before the core logic enters reset at %0t: low from %0.3f ns, %0.2f ns ahead",
+                       $realtime, fin_tready_low_since, $realtime - fin_tready_low_since));
+    end
+    if (core_entry_pending && core_cycle > core_entry_cycle) begin
+      core_entry_pending = 0;
+      fail($sformatf("core reset passed its last stage at core cycle %0d with fin_tready not judged",
+                     core_entry_cycle));
     end
 
     // blocks in flight are lost once the core logic is in reset
@@ -832,6 +865,14 @@ module dcmp_top_tb;
                core_logic_reset_from - fin_tready_fall_time);
     end
     fin_tready_seen = (fin_tready === 1'b1);
+
+    // Start of the current low level, the edge at which fin_tready fell.
+    // It changes only on clk_flash edges, so a low level sampled at the
+    // first edge has held from time 0.
+    if (fin_tready !== 1'b0)
+      fin_tready_low_since = -1.0;
+    else if (fin_tready_low_since < 0)
+      fin_tready_low_since = (flash_cycle == 0) ? 0.0 : $realtime - FLASH_PERIOD_NS;
 
     // beats of the held packet taken before the flush began
     if (core_reset_window && !core_reset_held_sampled && core_reset_assert_time >= 0 &&
