@@ -227,5 +227,10 @@ The findings are listed in the following table.
        reassembly model).
      - moderate
      - The core reset pipeline is seven stages, which leaves about 2.25 ns
-       of margin, more than a clk_flash cycle. No timing check holds it.
-     - Murphi run ``reasm_no_settle`` (fails without the conditions).
+       of margin, more than a clk_flash cycle. The specification requires
+       ``fin_tready`` low two clk_flash cycles before the core logic is in
+       reset, and the top bench judges every core reset against it. The
+       second condition, the clear state's three cycles, has no check.
+     - Murphi run ``reasm_no_settle`` (fails without the conditions); top
+       run ``reset_core`` (smallest drop 3.35 ns ahead; fails with the core
+       reset's synchronizer into clk_flash stuck at 1).
