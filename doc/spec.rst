@@ -277,6 +277,8 @@ over them, and each block leaves as 1,024 words with the status on the last.
 The packer holds 12 words for each lane. It takes four consecutive words of
 one block from one lane and sends them as one host beat. Lanes with a full
 beat are served round robin. Each freed word returns a credit to its lane.
+After a core reset both round robins start at lane 0. The first extent goes
+to lane 0, and lane 0 is served first among lanes that have a full beat.
 
 5 Errors and special cases
 ==========================
