@@ -320,6 +320,18 @@ package dcmp_tb_pkg;
                  15 + 255 * 3 + 2,  19 + 255 * 3 + 4,     1};
     endfunction
 
+    // The first 32 bytes of the block as one entry of eight literals and
+    // then matches of eight and four bytes, so that the lane takes
+    // `steps` more cycles (0 to 3) to fill its first host beat.
+    function void lead_delay(int steps);
+      lead.delete();
+      for (int entry = 0; entry < 3 + steps; entry++) begin
+        lead.push_back(entry == 0 ? 8 : 0);
+        lead.push_back(entry < 2 * steps ? 4 : 8);
+        lead.push_back(8);
+      end
+    endfunction
+
     function void append_length(ref byte unsigned stream [$], input int value);
       while (value >= 255) begin
         stream.push_back(8'd255);

@@ -238,6 +238,15 @@ module dcmp_top_tb;
   int            core_entry_checks = 0;
   realtime       fin_tready_low_since = -1.0;
 
+  // first grant after a core reset, lane k holding the k-th extent
+  localparam int FIRST_BEATS = 8;
+  extent_item    first_extents [$];
+  bit            first_hold = 0;
+  int            first_beats_left = 0;
+  int            first_armed = 0;
+  int            first_checks = 0;
+  string         first_where;
+
   int            flash_reset_left = 12;
   int            flash_gap_left = 0;
   int            flash_next_left = 0;
@@ -284,6 +293,10 @@ module dcmp_top_tb;
     $display("INFO fin_tready judged at %0d of %0d core resets", core_entry_checks, core_resets_driven);
     if (core_entry_checks != core_resets_driven)
       fail($sformatf("fin_tready judged at %0d of %0d core resets", core_entry_checks, core_resets_driven));
+    if (first_armed > 0)
+      $display("INFO first grant judged after %0d of %0d resets built for it", first_checks, first_armed);
+    if (first_checks != first_armed)
+      fail($sformatf("first grant judged after %0d of %0d resets built for it", first_checks, first_armed));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -318,6 +331,30 @@ module dcmp_top_tb;
     // fragments taken at the port must have left the ingress FIFO
     return item.block_done && (item.cancelled || (item.fragments_taken >= item.fragments_total &&
                                                   $realtime - item.last_taken_time > 100.0));
+  endfunction
+
+  // Every lane holds a full beat at the first grant, so the beats leave
+  // from lane 0 on, one lane after the other. Lane k holds the k-th extent
+  // given out after the reset.
+  function automatic void judge_first_grant(bit [7:0] tag);
+    int index;
+    int lane;
+    index = FIRST_BEATS - first_beats_left;
+    lane = -1;
+    foreach (first_extents[number])
+      if (first_extents[number].tag == tag)
+        lane = number;
+    first_beats_left--;
+    if (lane != index % 4) begin
+      fail($sformatf("%s: host beat %0d is of tag %02h (%s), expected tag %02h of lane %0d: lanes not given out or served from lane 0 on",
+                     first_where, index, tag, lane < 0 ? "none of the four" : $sformatf("lane %0d", lane),
+                     first_extents[index % 4].tag, index % 4));
+      first_beats_left = 0;
+    end
+    else if (first_beats_left == 0)
+      $display("INFO %s: first %0d host beats from lanes 0 to 3 in turn", first_where, FIRST_BEATS);
+    if (first_beats_left == 0)
+      first_checks++;
   endfunction
 
   function automatic void take_beat(bit [255:0] data, bit last, bit [7:0] tag, bit [1:0] user);
@@ -361,6 +398,9 @@ module dcmp_top_tb;
       fail($sformatf("tag %02h beat %0d has tlast %0b", tag, index, last));
     if (index != BLOCK_BEATS - 1 && user != 2'd0)
       fail($sformatf("tag %02h beat %0d has tuser %0d before the last beat", tag, index, user));
+
+    if (first_beats_left > 0)
+      judge_first_grant(tag);
 
     block.beats_seen++;
     if (burst_left > 0)
@@ -451,6 +491,11 @@ module dcmp_top_tb;
   function automatic void lose_everything();
     int lost_blocks;
     lost_blocks = 0;
+    if (first_hold || first_beats_left > 0) begin
+      fail($sformatf("%s: core reset before the first grant was judged", first_where));
+      first_hold = 0;
+      first_beats_left = 0;
+    end
     for (int tag = 0; tag < 256; tag++) begin
       if (current_by_tag[tag] != null) begin
         lost_blocks++;
@@ -706,6 +751,23 @@ module dcmp_top_tb;
   end
 
   // ==========================================================================
+  // First grant after a core reset
+  // ==========================================================================
+
+  // hst_tready stays low until 400 cycles after the last fragment of the
+  // four was taken, by when every lane holds three full beats
+  function automatic bit first_lanes_filled();
+    foreach (first_extents[index]) begin
+      if (!first_extents[index].accepted ||
+          first_extents[index].fragments_taken < first_extents[index].fragments_total)
+        return 0;
+      if ($realtime - first_extents[index].last_taken_time < 400.0 * core_period_ns)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // ==========================================================================
   // Host sink and port checks in clk_core
   // ==========================================================================
 
@@ -769,7 +831,11 @@ module dcmp_top_tb;
     end
     if (stall_period > 0 && stall_left == 0 && burst_left == 0 && core_cycle % stall_period == 0)
       stall_left = 200;
-    if (stall_left > 0) begin
+    if (first_hold && first_lanes_filled())
+      first_hold = 0;
+    if (first_hold)
+      hst_tready <= 1'b0;
+    else if (stall_left > 0) begin
       stall_left--;
       hst_tready <= 1'b0;
       if (stall_left == 0) begin
@@ -1290,6 +1356,54 @@ module dcmp_top_tb;
         ingress_queue.push_back(per_extent[index][piece]);
   endfunction
 
+  // Four extents whose lanes fill their first host beat in the same cycle.
+  // Lane k's first 32 bytes take 3 - k more lane cycles, against the read
+  // bus, which starts lane k's extent k cycles after lane 0's. Extent 0 is
+  // sent last, so that dispatch finds all four complete and gives them out
+  // in consecutive cycles. The tie itself is not seen at the ports: should
+  // lane 0 ever fill its beat alone first, the check still passes, so a
+  // change of the lane's or the read bus's latency needs these delays
+  // measured again.
+  function automatic void queue_first_grant(string where, bit [7:0] first_tag);
+    extent_item   item;
+    block_profile profile;
+    fragment_item pieces [$];
+
+    profile = new(1, 4, 200, 400, 0);
+    first_extents.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      item = new(extent_number, 8'(first_tag + lane));
+      extent_number++;
+      item.lead_delay(3 - lane);
+      item.generate_stream(rng, profile);
+      first_extents.push_back(item);
+      command_queue.push_back(item);
+      expect_block(block_of_extent(item, $sformatf("extent %0d, lane %0d after %s", item.number, lane, where)));
+    end
+    for (int lane = 1; lane <= 4; lane++) begin
+      pieces.delete();
+      split_extent(rng, first_extents[lane % 4], 256, 2048, pieces);
+      foreach (pieces[index])
+        ingress_queue.push_back(pieces[index]);
+    end
+
+    first_where = where;
+    first_hold = 1;
+    first_beats_left = FIRST_BEATS;
+    first_armed++;
+  endfunction
+
+  task automatic wait_first_grant();
+    while (first_hold || first_beats_left > 0) begin
+      @(posedge clk_core);
+      if ($realtime - last_progress_time > 5000.0) begin
+        fail($sformatf("%s: no progress for 5 us before the first grant was judged", first_where));
+        report_outstanding();
+        finish_run();
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Waiting
   // ==========================================================================
@@ -1703,14 +1817,20 @@ module dcmp_top_tb;
 
   // Core reset alone in mid-traffic, once with the ingress port idle after
   // a packet and once in the middle of a packet. The next commands are
-  // queued during the reset, so that one is offered at its release.
+  // queued during the reset, so that one is offered at its release. After
+  // power-up and after every core reset the first grant finds a full beat
+  // in every lane.
   task automatic run_reset_core();
     extent_item    items [$];
     block_profile  profile;
 
-    // Short core resets with the ports idle, one at each of the five
-    // phases that clk_flash takes against clk_core, so that the drop of
-    // fin_tready is timed against the core reset pipeline at each.
+    queue_first_grant("power-up", 8'hC0);
+    wait_first_grant();
+
+    // Short core resets with the ingress port idle, one at each of the
+    // five phases that clk_flash takes against clk_core, so that the drop
+    // of fin_tready is timed against the core reset pipeline at each. Each
+    // cuts the blocks of the first grant before it.
     core_reset_quiet = 1;
     for (int phase = 0; phase < 5; phase++) begin
       while (!fin_tready)
@@ -1722,8 +1842,11 @@ module dcmp_top_tb;
       core_reset_left = 2 + phase;
       while (core_reset_left > 0 || core_reset_window)
         @(posedge clk_core);
+      queue_first_grant($sformatf("short core reset %0d", phase + 1), 8'(8'hC4 + 4 * phase));
+      wait_first_grant();
     end
     core_reset_quiet = 0;
+    wait_traffic_done("reset_core first grant");
 
     profile = new();
     command_window = 8;
@@ -1752,16 +1875,19 @@ module dcmp_top_tb;
       while (core_loss_pending)
         @(posedge clk_core);
 
-      // new tags, queued while the core logic is in reset
-      items.delete();
-      for (int index = 0; index < 10; index++)
-        items.push_back(new_extent(8'(phase * 8'h40 + index + 1), profile));
-      queue_traffic(items, 4, 256, 2048, 0);
+      // new tags, queued while the core logic is in reset, the first four
+      // alone until the first grant is judged
+      queue_first_grant($sformatf("core reset %0d", phase), 8'(phase * 8'h40 + 8'h31));
       ingress_hold = 0;
       if (core_reset_left == 0)
         fail("core reset ended before the next commands were queued");
       while (core_reset_left > 0)
         @(posedge clk_core);
+      wait_first_grant();
+      items.delete();
+      for (int index = 0; index < 10; index++)
+        items.push_back(new_extent(8'(phase * 8'h40 + index + 1), profile));
+      queue_traffic(items, 4, 256, 2048, 0);
     end
     wait_traffic_done("reset_core");
     check_counters("reset_core");
