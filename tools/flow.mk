@@ -263,9 +263,10 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.gds.sig $(gds_tech)
 # a session of its own, since several corners loaded together give every
 # view the slow clock to output. The views' SDC leaves out
 # set_driving_cell, which would count the input driver into every arc of
-# the model.
+# the model. The top's clock tree reads the block's clock reports too.
 view_corners = slow typical fast
-views: $(RESULTS_DIR)/$(DESIGN_NAME).lef $(view_corners:%=$(RESULTS_DIR)/$(DESIGN_NAME)_%.lib)
+views: $(RESULTS_DIR)/$(DESIGN_NAME).lef $(view_corners:%=$(RESULTS_DIR)/$(DESIGN_NAME)_%.lib) \
+       $(clock_corners:%=$(REPORTS_DIR)/final_clock_%.rpt)
 
 $(RESULTS_DIR)/views.sig: FORCE $(RESULTS_DIR)/final.odb
 	$(call sign,views,$(view_settings),$(common_files) flow/scripts/write_views.tcl $(RESULTS_DIR)/final.sig)
