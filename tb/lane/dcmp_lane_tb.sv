@@ -500,6 +500,7 @@ module dcmp_lane_tb;
         stimulus.build_random_block("random mixed sequences", PROFILE_MIXED);
         stimulus.build_random_block("random long sequences", PROFILE_LONG);
         stimulus.build_random_block("random mixed sequences", PROFILE_MIXED);
+        stimulus.build_bypass_edge_block("offsets 25 to 48 at every source alignment");
       end
 
       "extensions": begin
@@ -508,6 +509,7 @@ module dcmp_lane_tb;
         stimulus.build_random_block("random long sequences", PROFILE_LONG);
         stimulus.build_format_block("stream ends after a match", FAULT_ENDS_AFTER_MATCH);
         stimulus.build_window_block("extension runs across the decode window");
+        stimulus.build_bypass_edge_block("offsets 25 to 48 at every source alignment");
       end
 
       "stall": begin
@@ -517,6 +519,7 @@ module dcmp_lane_tb;
         stimulus.build_random_block("random mixed sequences", PROFILE_MIXED);
         stimulus.build_abort_line("abort line");
         stimulus.build_random_block("random long sequences", PROFILE_LONG);
+        stimulus.build_bypass_edge_block("offsets 25 to 48 at every source alignment");
       end
 
       "reset": begin

@@ -14,6 +14,8 @@ package dcmp_lane_tb_pkg;
   localparam int MAX_EXTENTS   = 12;
   localparam int MAX_SEQUENCES = 2100;
   localparam int STREAM_LIMIT  = BLOCK_BYTES - 4;
+  localparam int EDGE_LOW      = 25;
+  localparam int EDGE_HIGH     = 48;
 
   localparam logic [1:0] STATUS_OK     = 2'd0;
   localparam logic [1:0] STATUS_CRC    = 2'd1;
@@ -425,6 +427,69 @@ package dcmp_lane_tb_pkg;
           add_offset_sweep(pass, literals_outer);
       last_literals = random_range(1, 20);
       add_random_sequences(BLOCK_BYTES - last_literals, PROFILE_SHORT);
+      add_last_sequence(last_literals);
+      finish_valid_extent(1'b1);
+    endfunction
+
+    // Offsets 25 to 48 around the bypass edge, each at every source alignment
+    // with a last step that ends inside the source word, at its end or in the
+    // next word, in random order. Offsets 33 to 39 take their oldest bytes
+    // from a bank word and the rest from the bypass. An aligned source cannot
+    // end in the next word, nor one at byte 7 inside it. A last step of under
+    // four bytes follows a full one.
+    function void add_bypass_edge_sweep();
+      int cases [(EDGE_HIGH - EDGE_LOW + 1) * 24];
+      int count;
+      int other;
+      int swap;
+      int offset;
+      int align;
+      int ending;
+      int step;
+      int literals;
+      int match_length;
+
+      count = 0;
+      for (offset = EDGE_LOW; offset <= EDGE_HIGH; offset++)
+        for (align = 0; align < 8; align++)
+          for (ending = 0; ending < 3; ending++)
+            if (!(align == 7 && ending == 0) && !(align == 0 && ending == 2)) begin
+              cases[count] = offset * 32 + align * 4 + ending;
+              count++;
+            end
+      for (int index = count - 1; index > 0; index--) begin
+        other        = random_range(0, index);
+        swap         = cases[index];
+        cases[index] = cases[other];
+        cases[other] = swap;
+      end
+
+      for (int index = 0; index < count; index++) begin
+        offset = cases[index] / 32;
+        align  = (cases[index] / 4) % 8;
+        ending = cases[index] % 4;
+        case (ending)
+          0:       step = random_range(1, 7 - align);
+          1:       step = 8 - align;
+          default: step = random_range(9 - align, 8);
+        endcase
+        match_length = (step < 4) ? step + 8 : step;
+        literals     = (align + offset - gen_produced % 8 + 8) % 8;
+        if (random_percent(10))
+          literals += 8;
+        if (gen_produced + literals + match_length > BLOCK_BYTES - 64)
+          generator_fault($sformatf("bypass edge sweep full after %0d of %0d matches", index, count));
+        add_sequence(literals, match_length, offset);
+      end
+    endfunction
+
+    function void build_bypass_edge_block(string label);
+      int last_literals;
+      begin_extent(label);
+      add_random_sequences(random_range(64, 200), PROFILE_SHORT);
+      add_bypass_edge_sweep();
+      last_literals = random_range(1, 20);
+      add_random_sequences(BLOCK_BYTES - last_literals, PROFILE_MIXED);
       add_last_sequence(last_literals);
       finish_valid_extent(1'b1);
     endfunction
