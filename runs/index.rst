@@ -10,7 +10,9 @@ Each run that decided something is listed in the following table. The lane's
 three runs are described in the record "Decoder lane: clock tree to GDS",
 the top's last four in "Aggregator top: power grid, ECO, sign-off". The
 lane's full sign-off was run again at 9b78c5a on its unchanged layout, with
-the figures of its recorded run.
+the figures of its recorded run. The last two rows are ``make signoff``
+from a clean checkout, in the record "Both levels: make signoff from a
+clean checkout".
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,
@@ -192,3 +194,23 @@ the flow's design area, banks and taps included.
      - 69,947
      - 2026-12-21
      - a8a8055, layout of 0878c13
+   * - both levels, make signoff from a clean checkout
+     - top clock tree, stopped on a missing lane clock report
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-21
+     - 2a12d78
+   * - both levels, make signoff from a clean checkout
+     - sign-off of both levels, all checks pass; every step passes
+     - 6.2
+     - 0
+     - 0.4
+     - 5
+     - 0
+     - 69,947
+     - 2026-12-21
+     - 1bbdca1

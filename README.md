@@ -22,23 +22,24 @@ are in [doc/interface.rst](doc/interface.rst), and the plan review in
 The RTL is frozen at commit c6ae662, the last RTL change (the flash-reset
 command hold and the seven-stage core reset pipeline, review rows R20 and
 R21). The lane (`dcmp_lane`) and the top (`dcmp_top`) are routed, with
-GDS, and both levels are signed off: the lane's full run at commit 9b78c5a
-and the top's recorded full run at a8a8055 each end in SIGNOFF PASS. Every measurement below meets its target. Both testbenches
-pass with their mutants, the Murphi models and the reference model run by
-`make model`, and `signoff/pending` lists what stays open: the flush
-margin of review row R21, which no timing check holds. `make signoff`
-rebuilds both levels from synthesis and runs every check listed here; it
-has not yet been run as one command from a clean checkout, though each of
-its steps was run on these layouts, built by the same make targets from
-committed files. `make ci` passed 12 of 12 steps at acbaddd in a fresh
-clone.
+GDS, and both levels are signed off. `make signoff`, run as one command
+from a clean checkout at commit 1bbdca1, rebuilt both levels from synthesis
+to GDS and passed every step (runs/clean_signoff.rst): the lane's full
+sign-off ends in SIGNOFF PASS with 28 checks and the top's with 30, with
+the same figures as the recorded runs. Every measurement below meets its
+target. Both testbenches pass with their mutants, the Murphi models and the
+reference model run by `make model`, and `signoff/pending` lists what stays
+open: the second flush condition of review row R21, the clear state's
+margin, which no check holds. `make ci` passed 12 of 12 steps at 80ad457
+in a fresh clone.
 
-The targets and the measured results are listed below. "Lane run" is the
-lane's full sign-off at 9b78c5a, on the layout of runs/lane_route.rst,
-which no later commit changes; "top run" is the top's recorded full
-sign-off at a8a8055 on the layout built at 0878c13 (runs/top_signoff.rst);
+The targets and the measured results are listed below. "Lane run" and
+"top run" are the two full sign-off runs of `make signoff` at 1bbdca1,
+whose layouts are those of runs/lane_route.rst and runs/top_signoff.rst;
 "flow" is the flow's own clock report of that routed top; "measure" is
-`make measure-lane` or `make measure-top` on those two runs.
+`make measure-lane` or `make measure-top` in the same command. The lane's
+mutant figures hold for its bench at 80ad457 too, run with the sign-off's
+`--only bench,coverage,mutants,gatesim`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,7 +52,7 @@ sign-off at a8a8055 on the layout built at 0878c13 (runs/top_signoff.rst);
 | Lane SLVT share | <= 35% | 2.91% | lane run |
 | Lane static IR drop | <= 1.0% | 0.77% | lane run |
 | Lane utilization | 54% at RTL freeze | 54.5% placed, 59.6% routed | measure |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks | top run |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks | top run |
 | Top setup / hold, func, SS to FF | >= 0 | +6.2 ps / +0.4 ps (hold at FF, a scan link) | top run |
 | Top setup / hold, shift | >= 0 | +3,806 ps / +0.4 ps | top run |
 | clk_core insertion, block port to any clock pin, SS | <= 600 ps | 430.8 ps (a top register; lane registers at most 399.3) | measure |
@@ -68,7 +69,7 @@ sign-off at a8a8055 on the layout built at 0878c13 (runs/top_signoff.rst);
 | Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | top run |
 | One lane alone | 8 B/cycle | 8.00 B/cycle | top run |
 | Mutants caught, lane | >= 26/30, 14/20 control | 28/30, 20/20 | lane run |
-| Mutants caught, top | >= 26/30, 14/20 control | 28/30, 19/20 | top run |
+| Mutants caught, top | >= 26/30, 14/20 control | 29/30, 20/20 | top run |
 | Coverage, lines / branches | >= 90% | lane 97.4% / 92.8%, top 97.9% / 95.4% | lane run, top run |
 | Scan shift through every chain, final netlists | every bit | lane 12 chains, top 72 chains (longest 541) | `make scan-sim-lane`, `scan-sim-top` on the final netlists |
 | Four-state power-up, no unknown control output | none | 0 errors at both levels | `make xcheck` |
@@ -104,10 +105,10 @@ It builds the lane and the top from synthesis to GDS and the lane's views,
 runs the full `signoff run` of each level, the measurements of
 `flow/check/measure.mk`, the scan shift simulation on the final netlists
 and the four-state power-up runs, and ends with a line `N passed, N
-failed`. From a clean checkout it takes about three hours on 15 cores,
-most of it in the top's sign-off run. Other targets are listed by
-`make help`; `make model` runs the Murphi models (Debian package rumur)
-outside CI.
+failed`. From a clean checkout it took 2 h 22 min on 15 cores at
+1bbdca1 (runs/clean_signoff.rst), most of it in the top's sign-off run.
+Other targets are listed by `make help`; `make model` runs the Murphi
+models (Debian package rumur) outside CI.
 
 ## Layout
 
