@@ -28,3 +28,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at the RTL freeze: 87.912 x 113.130 um, 54% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 9946.0

@@ -125,3 +125,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_egress_bytes_per_cycle"
 min = 26.0
+
+# Outline at the RTL freeze: 414.936 x 250.290 um, 1.66:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 103855.0
