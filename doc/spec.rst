@@ -375,6 +375,68 @@ beats up to the next ``fin_tlast`` only if the flag was set, so a whole new
 fragment is never lost. The back end must start a new packet after
 ``rst_flash_n``.
 
+The read side's request passes the states of the following table. A cause
+is the core reset anywhere in its pipeline, the flash reset seen in
+clk_core, or the write side's own request after ``rst_flash_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - State
+     - Request
+     - Leaves when
+   * - RUN
+     - low
+     - a cause appears (to REQ)
+   * - REQ
+     - high
+     - the write side's acknowledge is seen (to CLEAR); the core reset
+       holds REQ
+   * - CLEAR
+     - high
+     - no cause remains, three cycles have passed, and the write side has
+       taken the request (to REL)
+   * - REL
+     - low
+     - the acknowledge has fallen (to RUN), or a new cause appears (to REQ)
+
+The write side takes the request when it sees it with ``rst_flash_n`` and
+its own synchronized copy of ``rst_core_n`` released. It then marks itself
+flushed, which lets it run once the request has fallen, and reports the
+take to clk_core on a level of its own. Because the read side leaves CLEAR
+only on that level, the release can never outrun the write side's view of
+either reset.
+
+The margins below are derived from the RTL at the worst phase of clk_flash
+against clk_core. A synchronizer that resolves late is counted as one more
+cycle of its clock. Edge 0 is the clk_core edge after which ``rst_core_n``
+changes.
+
+- Release of a core reset, without the take level. The read side leaves
+  REQ at edge 8 and CLEAR at edge 11, so the write side sees the request
+  until at least 12.25 ns. It sees the released core reset within three
+  clk_flash cycles and takes the request at the fourth, by 5.0 ns. The
+  margin is 7.25 ns, 5.8 clk_flash or 7.25 clk_core cycles.
+- Core and flash reset that overlap, without the take level. Where the
+  flash reset is released first, or less than three clk_flash cycles after
+  the core reset, the margin is that of the core reset alone. Where it is
+  released later, the write side takes the request in the cycle in which it
+  drops its own request, for which the read side waits, and no margin is
+  needed.
+- With the take level, neither release needs a margin.
+- Start of a core reset. The take level of the previous flush is still high
+  when a core reset starts, and it must fall in clk_core before the clear
+  state can end. With ``rst_core_n`` low for two clk_core cycles, clk_flash
+  sees it within three cycles, the take level falls at the fourth (5.0 ns),
+  and clk_core sees that by edge 8. The clear state ends at edge 13 at the
+  earliest, which leaves 5 clk_core cycles. Without the take level the same
+  start must reach clk_flash before the request falls there, with 9.5 ns
+  to spare.
+
+``rst_core_n`` must therefore be low for at least two clk_core cycles, so
+that clk_flash cannot miss it.
+
 7 Throughput
 ============
 
@@ -667,13 +729,14 @@ The following rules were settled while writing the models.
   extent.
 - A command accepted before clk_core has seen ``rst_flash_n``, though sent
   after its release, may still complete with ingress abort.
-- The flush handshake relies on two timing conditions: the core logic
-  enters reset only after the write side has seen the read side's request
-  and dropped ``fin_tready``, and the read side leaves its clear state only
+- The flush handshake relies on two conditions: the core logic enters
+  reset only after the write side has seen the read side's request and
+  dropped ``fin_tready``, and the read side leaves its clear state only
   after the write side has taken the request with both resets released.
-  The seven-stage core reset pipeline and the clear state's three cycles
-  provide them; the worst case of the first is about 4.75 ns against 7 ns.
-  The first is held by the two-cycle rule of section 6.2.
+  The seven-stage core reset pipeline provides the first, whose worst case
+  is about 4.75 ns against 7 ns, and the two-cycle rule of section 6.2
+  holds it. The write side's take level, on which the clear state ends,
+  provides the second (section 6.3).
 
 13.3 Close flash resets
 -----------------------

@@ -81,8 +81,8 @@ reason = "Gray-coded FIFO pointers, one bit changes per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress.write_req", "u_ingress.write_ack", "u_ingress.read_state[0]", "u_ingress.read_ack"]
-reason = "levels of the four-phase flush handshake, each held until the other side answers"
+from   = ["u_ingress.write_req", "u_ingress.write_ack", "u_ingress.write_taken", "u_ingress.read_state[0]", "u_ingress.read_ack"]
+reason = "levels of the four-phase flush handshake, each held until the other side answers; write_taken is held while the write side sees the request with both resets released"
 
 [[crossing]]
 scheme = "qualified"

@@ -43,9 +43,9 @@ module dcmp_ingress_fifo (
   // Read side request (clk_core, read_state):
   //   RUN   00  reads; any flush cause moves to REQ
   //   REQ   01  read_req high, reading stopped; waits for write_ack
-  //   CLEAR 11  read pointer cleared; held while a cause remains and for at
+  //   CLEAR 11  read pointer cleared; held while a cause remains, for at
   //             least three cycles, so the new pointer settles before the
-  //             release
+  //             release, and until write_taken is seen
   //   REL   10  read_req low; waits for write_ack low, then RUN.  A new
   //             cause goes straight back to REQ
   // A cause is a core reset anywhere in its pipeline, rst_flash_n seen in
@@ -53,7 +53,10 @@ module dcmp_ingress_fifo (
   //
   // Write side acknowledge (clk_flash): write_ack mirrors read_req.  While
   // read_req is seen the write pointer is held at zero, nothing is written,
-  // and the drop flag takes the mid-packet flag.
+  // and the drop flag takes the mid-packet flag.  write_taken is high while
+  // read_req is seen with both resets released, which is when the write
+  // side marks itself flushed.  The read side leaves CLEAR only on it, so
+  // the release can never outrun the synchronized core reset in clk_flash.
   //
   // Write side request (clk_flash, write_req), for its own reset only:
   //   raised after rst_flash_n once the previous acknowledge has fallen,
@@ -87,6 +90,7 @@ module dcmp_ingress_fifo (
   logic        write_need;
   logic        write_req;
   logic        write_ack;
+  logic        write_taken;
   logic [4:0]  write_ptr;
   logic [4:0]  write_gray;
   logic        write_mid;
@@ -173,6 +177,7 @@ module dcmp_ingress_fifo (
     write_need    <= need_next;
     write_req     <= req_next;
     write_ack     <= read_req_w;
+    write_taken   <= flash_rst_n & flash_core_rst_n & read_req_w;
     write_flushed <= flushed_next;
     write_run     <= run_next;
     write_ready   <= run_next & ~full_next;
@@ -214,11 +219,12 @@ module dcmp_ingress_fifo (
   logic [4:0]  write_gray_r;
   logic        write_req_r;
   logic        write_ack_r;
+  logic        write_taken_r;
 
-  dcmp_sync #(.WIDTH(7)) u_sync_core (
+  dcmp_sync #(.WIDTH(8)) u_sync_core (
     .clk (clk_core),
-    .d   ({write_gray, write_req, write_ack}),
-    .q   ({write_gray_r, write_req_r, write_ack_r})
+    .d   ({write_gray, write_req, write_ack, write_taken}),
+    .q   ({write_gray_r, write_req_r, write_ack_r, write_taken_r})
   );
 
   assign read_cause = ~core_pipe_rst_n | ~core_flash_rst_n | write_req_r;
@@ -231,7 +237,7 @@ module dcmp_ingress_fifo (
                  state_next = REQ;
       REQ:     if (write_ack_r)
                  state_next = CLEAR;
-      CLEAR:   if (settle[1] && !read_cause)
+      CLEAR:   if (settle[1] && !read_cause && write_taken_r)
                  state_next = REL;
       default: if (read_cause)
                  state_next = REQ;
