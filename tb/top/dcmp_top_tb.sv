@@ -49,8 +49,25 @@ module dcmp_top_tb;
     forever #(core_period_ns / 2.0 * 1ns) clk_core = ~clk_core;
   end
 
+  // The reset runs start clk_flash at a phase drawn from the seed, its
+  // rising edges 5 to 245 ps after those of clk_core at the default period
+  // and in steps of 250 ps from there. The other runs keep one phase, so
+  // that their figures repeat.
+  real flash_start_ns = 0.370;
+
   initial begin
-    #0.370ns;
+    string        run;
+    int           seed;
+    random_source phase_source;
+
+    if ($value$plusargs("test=%s", run) && (run == "reset_core" || run == "reset_flash")) begin
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      phase_source = new(64'(seed) ^ 64'hC3A5_C85C_97CB_3127);
+      flash_start_ns = 0.225 + 0.250 * phase_source.range(0, 4) + 0.001 * phase_source.range(5, 245);
+    end
+    $display("INFO clk_flash starts at %0.3f ns", flash_start_ns);
+    #(flash_start_ns * 1ns);
     forever #(FLASH_PERIOD_NS / 2.0 * 1ns) clk_flash = ~clk_flash;
   end
 
@@ -257,6 +274,15 @@ module dcmp_top_tb;
   int            flash_high_cycles = 1000;
   int            flash_must_abort = 0;
 
+  // release times as driven, for the overlapping resets
+  realtime       core_release_time = -1.0;
+  realtime       flash_release_time = -1.0;
+  int            flash_resets_driven = 1;
+  int            overlap_flash_first = 0;
+  int            overlap_flash_last = 0;
+  int            overlap_close_first = 0;
+  int            overlap_close_last = 0;
+
   // command on the port between two close pulses
   bit            flash_gap_offer = 0;
   int            flash_gap_issued = -1;
@@ -271,6 +297,24 @@ module dcmp_top_tb;
   bit            flash_command_armed = 0;
   longint        flash_armed_cycle = 0;
   int            flash_release_checks = 0;
+
+  // Flush take, seen in the ingress FIFO: the write side sees the read
+  // side's request at a clk_flash edge with rst_flash_n and its own copy of
+  // rst_core_n high. It counts for the clear state only if neither reset
+  // has been low since, as the bench drives it or as the write side sees
+  // it. The states are encoded as in the RTL.
+  localparam bit [1:0] INGRESS_CLEAR = 2'b11;
+  localparam bit [1:0] INGRESS_REL   = 2'b10;
+  bit            take_since_core = 0;
+  bit            take_since_flash = 0;
+  bit            take_before_flash = 0;
+  bit            flash_low_sampled = 0;
+  realtime       flash_unseen_until = -1.0;
+  logic [1:0]    read_state_seen;
+  bit            exit_pending = 0;
+  int            exits_judged = 0;
+  int            exits_seen = 0;
+  int            exits_on_earlier_take = 0;
 
   // ==========================================================================
   // Reporting
@@ -297,6 +341,13 @@ module dcmp_top_tb;
       $display("INFO first grant judged after %0d of %0d resets built for it", first_checks, first_armed);
     if (first_checks != first_armed)
       fail($sformatf("first grant judged after %0d of %0d resets built for it", first_checks, first_armed));
+    $display("INFO flush take judged at %0d of %0d clear-state exits, %0d on the take before a flash reset not yet seen in clk_core",
+             exits_judged, exits_seen + exit_pending, exits_on_earlier_take);
+    if (exits_judged != exits_seen + exit_pending)
+      fail($sformatf("flush take judged at %0d of %0d clear-state exits", exits_judged, exits_seen + exit_pending));
+    if (exits_judged == 0)
+      fail($sformatf("flush take judged at no clear-state exit after %0d core and %0d flash resets",
+                     core_resets_driven, flash_resets_driven));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -559,6 +610,65 @@ module dcmp_top_tb;
   endfunction
 
   // ==========================================================================
+  // Ingress flush take
+  // ==========================================================================
+
+  // Takes and the resets that void them, in clk_flash. The first edge with
+  // rst_flash_n low keeps the take before it, because the read side may
+  // still leave its clear state on it until the reset has passed the
+  // two-flop synchronizer into clk_core.
+  always @(posedge clk_flash) begin
+    if (dut.u_ingress.read_req_w === 1'b1 && rst_flash_n && dut.u_ingress.flash_core_rst_n === 1'b1) begin
+      take_since_core = 1;
+      take_since_flash = 1;
+    end
+    if (dut.u_ingress.flash_core_rst_n !== 1'b1)
+      take_since_core = 0;
+    if (!rst_flash_n) begin
+      if (!flash_low_sampled) begin
+        take_before_flash = take_since_flash;
+        flash_unseen_until = $realtime + 2.0 * core_period_ns + 0.001;
+      end
+      take_since_flash = 0;
+    end
+    flash_low_sampled = !rst_flash_n;
+  end
+
+  // The read side must not leave its clear state before the write side has
+  // taken the request since the last reset. An exit is judged on the edge
+  // that makes it, before the core reset driven at the previous edge voids
+  // the take, and must show in read_state at the next edge.
+  always @(posedge clk_core) begin
+    logic [1:0] state;
+    logic [1:0] state_next;
+
+    state = dut.u_ingress.read_state;
+    state_next = dut.u_ingress.state_next;
+    if (read_state_seen === INGRESS_CLEAR && state === INGRESS_REL) begin
+      exits_seen++;
+      if (!exit_pending)
+        fail("ingress clear state left with no exit judged");
+    end
+    else if (exit_pending)
+      fail("ingress clear state exit judged but not taken");
+    exit_pending = 0;
+
+    if (state === INGRESS_CLEAR && state_next === INGRESS_REL) begin
+      exits_judged++;
+      exit_pending = 1;
+      if (!take_since_core || !(take_since_flash || ($realtime <= flash_unseen_until && take_before_flash)))
+        fail($sformatf("ingress clear state left before the write side took the flush request (take since rst_core_n %0b, since rst_flash_n %0b)",
+                       take_since_core, take_since_flash));
+      else if (!take_since_flash)
+        exits_on_earlier_take++;
+    end
+    read_state_seen = state;
+
+    if (!rst_core_n)
+      take_since_core = 0;
+  end
+
+  // ==========================================================================
   // Command driver and core reset
   // ==========================================================================
 
@@ -692,8 +802,10 @@ module dcmp_top_tb;
       cmd_valid <= 1'b0;
     end
     else begin
-      if (!rst_core_n)
+      if (!rst_core_n) begin
         core_logic_reset_until = $realtime + real'(CORE_RESET_STAGES) * core_period_ns;
+        core_release_time = $realtime;
+      end
       if (!rst_core_n && core_reset_window) begin
         core_reset_release_cycle = core_cycle + 1;
         core_release_check = !core_reset_quiet;
@@ -992,6 +1104,7 @@ module dcmp_top_tb;
     if (flash_reset_left > 0) begin
       if (rst_flash_n) begin
         flash_reset_assert_time = $realtime;
+        flash_resets_driven++;
         if (flash_reset_in_traffic)
           back_end_reset();
         if (flash_gap_issued >= 0) begin
@@ -1025,6 +1138,8 @@ module dcmp_top_tb;
       end
     end
     else begin
+      if (!rst_flash_n)
+        flash_release_time = $realtime;
       rst_flash_n <= 1'b1;
 
       // released cycles before the second of two close pulses
@@ -1815,6 +1930,97 @@ module dcmp_top_tb;
         end
   endfunction
 
+  // Sets a reset's cycle count at the falling edge of its clock before the
+  // first rising edge at or after `when`, from which the driver holds it low
+  task automatic arm_reset(bit core, realtime when, int cycles);
+    if (core) begin
+      do
+        @(negedge clk_core);
+      while ($realtime + core_period_ns / 2.0 < when - 0.001);
+      core_reset_left = cycles;
+    end
+    else begin
+      do
+        @(negedge clk_flash);
+      while ($realtime + FLASH_PERIOD_NS / 2.0 < when - 0.001);
+      flash_reset_left = cycles;
+    end
+  endtask
+
+  // A core reset and a flash reset that overlap, the flash reset released
+  // after or before the core reset, close to it (within three clk_flash
+  // cycles) or far from it. Either may fall first. A far flash release
+  // after the core reset comes when the read side may already have left
+  // REQ, so a clear state that ends early sees no take.
+  task automatic overlap_resets(int pair, bit flash_last, bit close);
+    realtime core_fall;
+    realtime core_release;
+    realtime flash_fall;
+    realtime flash_release;
+    realtime gap;
+    realtime delta;
+    int      core_cycles;
+    int      flash_cycles;
+
+    while (!fin_tready)
+      @(posedge clk_flash);
+    repeat (4 + rng.range(0, 4))
+      @(posedge clk_core);
+
+    core_fall = $realtime + 30.0 * core_period_ns;
+    core_cycles = rng.range(2, 12);
+    if (close)
+      gap = flash_last ? 0.001 * rng.range(50, 2400) : 0.001 * rng.range(1300, 3700);
+    else
+      gap = flash_last ? 0.001 * rng.range(8750, 17500) : 0.001 * rng.range(5000, 12500);
+    if (!flash_last && real'(core_cycles) * core_period_ns < gap + 2.0)
+      core_cycles = int'(gap / core_period_ns) + 3;
+    core_release = core_fall + real'(core_cycles) * core_period_ns;
+    if (flash_last) begin
+      flash_release = core_release + gap;
+      flash_cycles = int'(gap / FLASH_PERIOD_NS) + rng.range(1, 8);
+    end
+    else begin
+      flash_release = core_release - gap;
+      flash_cycles = rng.range(1, 12);
+    end
+    flash_fall = flash_release - real'(flash_cycles) * FLASH_PERIOD_NS;
+
+    if (flash_fall < core_fall) begin
+      arm_reset(0, flash_fall, flash_cycles);
+      arm_reset(1, core_fall, core_cycles);
+    end
+    else begin
+      arm_reset(1, core_fall, core_cycles);
+      arm_reset(0, flash_fall, flash_cycles);
+    end
+    while (core_reset_left > 0 || flash_reset_left > 0 || !rst_core_n || !rst_flash_n)
+      @(posedge clk_core);
+
+    // as driven
+    delta = flash_release_time - core_release_time;
+    $display("INFO overlapping resets %0d: rst_core_n low %0.3f to %0.3f ns, rst_flash_n low %0.3f to %0.3f ns, flash released %0.3f ns %s",
+             pair, core_reset_assert_time, core_release_time, flash_reset_assert_time, flash_release_time,
+             delta < 0 ? -delta : delta, delta < 0 ? "first" : "last");
+    if (flash_reset_assert_time >= core_release_time || flash_release_time <= core_reset_assert_time)
+      fail($sformatf("overlapping resets %0d do not overlap", pair));
+    else if (delta < 0) begin
+      overlap_flash_first++;
+      if (-delta <= 3.0 * FLASH_PERIOD_NS)
+        overlap_close_first++;
+    end
+    else begin
+      overlap_flash_last++;
+      if (delta <= 3.0 * FLASH_PERIOD_NS)
+        overlap_close_last++;
+    end
+
+    while (core_reset_window)
+      @(posedge clk_core);
+    repeat (20)
+      @(posedge clk_core);
+  endtask
+
   // Core reset alone in mid-traffic, once with the ingress port idle after
   // a packet and once in the middle of a packet. The next commands are
   // queued during the reset, so that one is offered at its release. After
@@ -1845,6 +2051,19 @@ module dcmp_top_tb;
       queue_first_grant($sformatf("short core reset %0d", phase + 1), 8'(8'hC4 + 4 * phase));
       wait_first_grant();
     end
+
+    // Overlapping core and flash resets, with the ingress port idle, each
+    // followed by a first grant
+    for (int pair = 0; pair < 8; pair++) begin
+      overlap_resets(pair, !pair[0], !pair[1]);
+      queue_first_grant($sformatf("overlapping resets %0d", pair), 8'(8'hE0 + 4 * pair));
+      wait_first_grant();
+    end
+    $display("INFO overlapping resets: flash released first %0d (%0d within three clk_flash cycles), last %0d (%0d within three)",
+             overlap_flash_first, overlap_close_first, overlap_flash_last, overlap_close_last);
+    if (overlap_close_first == 0 || overlap_close_last == 0 ||
+        overlap_flash_first == overlap_close_first || overlap_flash_last == overlap_close_last)
+      fail("overlapping resets do not cover both release orders, close and far");
     core_reset_quiet = 0;
     wait_traffic_done("reset_core first grant");
 
