@@ -1,5 +1,5 @@
 # ============================================================================
-# bench.mk : top workload at other lane output FIFO depths
+# bench.mk : top bench on altered copies of the RTL
 # ============================================================================
 
 BENCH_SIM     ?= poppy
@@ -13,7 +13,7 @@ BENCH_RTL    := $(call bench_key,["files"])
 BENCH_FILES  := $(call bench_key,["bench"]["files"])
 BENCH_MODELS := rtl/sim/fakeram7_256x256.sv rtl/sim/fakeregfile_128x64.sv rtl/sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: bench-depth $(BENCH_DEPTHS:%=bench-depth-%)
+.PHONY: bench-depth $(BENCH_DEPTHS:%=bench-depth-%) bench-flush-cut
 
 bench-depth: $(BENCH_DEPTHS:%=bench-depth-%)
 
@@ -43,3 +43,41 @@ $(BENCH_DEPTHS:%=bench-depth-%): bench-depth-%:
 	@grep '^FIGURE' $(BENCH_DIR)/depth$*/run.log | sed 's/^/bench-depth: depth $* /'
 	@tail -n 1 $(BENCH_DIR)/depth$*/run.log | grep -qx 'BENCH PASS' \
 	  || { echo "bench-depth: depth $* failed, see $(BENCH_DIR)/depth$*/run.log"; exit 1; }
+
+# ============================================================================
+# Clear state cut short
+# ============================================================================
+
+FLUSH_DIR     ?= build/tb_flush
+FLUSH_MESSAGE := ingress clear state left before the write side took the flush request
+FLUSH_RUNS    := reset_core:4 reset_flash:3
+
+# The read side leaves CLEAR one cycle after entering it, whatever the cause,
+# settle count and take level. Each reset run passes here only if its first
+# error is the bench's flush take check.
+bench-flush-cut:
+	@rm -rf $(FLUSH_DIR)/cut
+	@mkdir -p $(FLUSH_DIR)/cut
+	@for file in $(BENCH_RTL) $(BENCH_MODELS); do \
+	  mkdir -p $(FLUSH_DIR)/cut/$$(dirname $$file); \
+	  cp $$file $(FLUSH_DIR)/cut/$$file; \
+	done
+	@sed -i -E 's/(CLEAR:[[:space:]]+if )\(settle\[1\] && !read_cause && write_taken_r\)/\1(1)/' \
+	  $(FLUSH_DIR)/cut/rtl/top/dcmp_ingress_fifo.sv
+	@grep -Eq 'CLEAR:[[:space:]]+if \(1\)$$' $(FLUSH_DIR)/cut/rtl/top/dcmp_ingress_fifo.sv \
+	  || { echo "bench-flush-cut: clear state not cut"; exit 1; }
+	@for pair in $(FLUSH_RUNS); do \
+	  run=$${pair%%:*}; seed=$${pair##*:}; \
+	  ( cd $(FLUSH_DIR)/cut && $(BENCH_SIM) sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+	    --timescale 1ns/1ps --top dcmp_top_tb \
+	    $(BENCH_RTL) $(BENCH_MODELS) $(addprefix $(CURDIR)/,$(BENCH_FILES)) \
+	    +test=$$run +seed=$$seed > $$run.log 2> $$run.err ); \
+	  echo "bench-flush-cut: $$run, simulator exit $$?"; \
+	  first=$$(grep -m 1 '^ERROR' $(FLUSH_DIR)/cut/$$run.log); \
+	  echo "bench-flush-cut: $$run first error: $${first:-none}"; \
+	  tail -n 1 $(FLUSH_DIR)/cut/$$run.log | grep -q '^BENCH FAIL' \
+	    || { echo "bench-flush-cut: $$run did not fail, see $(FLUSH_DIR)/cut/$$run.log"; exit 1; }; \
+	  echo "$$first" | grep -qF '$(FLUSH_MESSAGE)' \
+	    || { echo "bench-flush-cut: $$run failed on another check, see $(FLUSH_DIR)/cut/$$run.log"; exit 1; }; \
+	done
+	@echo "bench-flush-cut: both reset runs fail on the flush take check"
