@@ -200,6 +200,14 @@ Areas up to the ECO are the design's, banks included; sign-off counts cells
 alone. The stages from the tree to GDS took about 80 s, detailed routing the
 longest at 17 s and 1.1 GB, and a sign-off run 17 to 19 minutes and 5.0 GB.
 
+The picture below is the lane's final GDS as the clean sign-off build at
+1bbdca1 laid it out again with the same figures, drawn by ``make
+picture-lane-routed`` with cells in grey over the M4 (blue) and M5 (yellow)
+wires and the four history banks outlined in white along the south edge.
+
+.. image:: ../doc/img/lane_routed.png
+   :alt: Routed decoder lane, cells over M4 and M5, history banks outlined
+
 7 Not checked
 ==============
 

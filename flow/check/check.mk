@@ -6,7 +6,7 @@ CHECK_TOOL ?= openroad -no_splash -threads 4 -exit
 
 ifeq ($(LEVEL),)
 
-.PHONY: check-lane check-top check-lane-turned pictures picture-top-routed
+.PHONY: check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed
 check-lane check-lane-turned:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_lane $(@:check-lane%=check%)
 check-top:
@@ -15,9 +15,15 @@ pictures:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_lane picture
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_top picture
 
-# The routed top from its GDS, with M7 and above hidden (doc/img)
+# Routed levels from their GDS (doc/img): cells over the upper routing
+# layers, macros outlined
+picture_lef_dir = $(FLOW_HOME)/platforms/asap7/lef
 picture-top-routed:
-	$(PYTHON_EXE) flow/check/gds_picture.py build/dcmp_top/pnr/final.gds doc/img/top_routed.png
+	$(PYTHON_EXE) flow/check/gds_picture.py build/dcmp_top/pnr/final.gds doc/img/top_routed.png \
+	  --lef-dir $(picture_lef_dir) --layers M5,M6,M7
+picture-lane-routed:
+	$(PYTHON_EXE) flow/check/gds_picture.py build/dcmp_lane/pnr/final.gds doc/img/lane_routed.png \
+	  --lef-dir $(picture_lef_dir) --layers M4,M5 --width 560
 
 else
 

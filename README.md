@@ -7,11 +7,13 @@ one of four decoder lanes and returns the 8 KB blocks to the host DMA. It is
 built in ASAP7 at 1.0 GHz as a top level (`dcmp_top`) and a hardened lane
 partition (`dcmp_lane`) placed four times, with 24 SRAM macros.
 
-![Routed top level, layers below M7](doc/img/top_routed.png)
+![Routed top level, cells over M5 to M7, macros outlined](doc/img/top_routed.png)
 
-The routed top at 0878c13, drawn from its GDS by `make picture-top-routed`
-with M7 to M9 hidden: eight banks in the north row, the spine below them,
-and the four lanes with their history banks in the south row.
+The routed top of the clean sign-off build at 1bbdca1, drawn from its GDS by
+`make picture-top-routed`: cells in grey over the M5 (yellow), M6 (red) and
+M7 (violet) wires, with the eight banks in the north row, the spine below
+them and the four lanes with their history banks in the south row outlined
+in white. Supply straps, fill and taps are left out.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the plan review in
