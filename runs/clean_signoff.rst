@@ -97,10 +97,12 @@ The last lines of the two sign-off runs read::
 
 Both layouts came out as the earlier builds of the same settings. The
 figures that the ``record`` check compares with ``runs/signoff.csv`` are
-equal to the recorded ones at both levels: lane setup +93.1 ps and hold
-+9.4 ps, top setup +6.2 ps at SS and hold +0.4 ps at FF, top power
-271.1 mW, IR drop 1.52% of the supply, 0 DRC markers outside the stock
-rules in 219 windows. The measurements repeat those of the earlier runs too,
+equal to the recorded ones at both levels, among them lane setup +93.1 ps
+and hold +9.4 ps, top setup +6.2 ps at SS and hold +0.4 ps at FF, and top
+power 271.1 mW. The top's static drop is 1.52% of the supply on VDD and
+1.43% on VSS, as in the recorded run, and neither level has a DRC marker
+outside the stock rules (the deck ran on 219 of the top's 1,092 windows and
+36 of the lane's 108). The measurements repeat those of the earlier runs too,
 among them clk_core insertion 430.8 ps, skew across the hierarchy 43.1 ps,
 hold buffers 8.82% of the top's cell area and flat timing +5.7 ps of setup
 and +0.4 ps of hold.

@@ -18,7 +18,9 @@ from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,
 paths from ``scan_en`` left out. Overflow is that of global routing, the DRC count is the router's
 violations or sign-off's DRC markers outside the stock rules, and area is
-the flow's design area, banks and taps included.
+the flow's design area, banks and taps included. Sign-off's DRC deck runs
+on 219 of the top's 1,092 windows and 36 of the lane's 108, so its count
+covers only those windows.
 
 .. list-table::
    :header-rows: 1

@@ -35,8 +35,8 @@ rebuild, which is the last RTL change of this milestone (commit c6ae662).
 2 DRC markers of the first run
 ==============================
 
-The first run's DRC was stopped with 96 of its 219 windows done. The
-markers outside the stock rules were read again against the windows that
+The first run's DRC, which covers 219 of the die's 1,092 windows, was
+stopped with 96 of them done. The markers outside the stock rules were read again against the windows that
 held them, with a short script in a scratch folder. Nearly all of them
 (GCUT.AUX.1, M4.W.5, M5.W.5, V1.M2.EN.2, M3.A.1 and the rest) lie in the
 0.6 um margin that each window takes whole around itself, where a gate cut
