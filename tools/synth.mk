@@ -22,7 +22,7 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,\
              $(foreach group,INVBUF SIMPLE AO OA,\
                $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
 
-.PHONY: synth-lane synth-top eqcheck-lane eqcheck-lane-layout
+.PHONY: synth-lane synth-top equiv-lane equiv-lane-layout
 
 # ============================================================================
 # Synthesis
@@ -61,10 +61,10 @@ $(TOP_SYNTH_DIR)/dcmp_top.v: $(TOP_RTL) design.json constraints/dcmp_top.sdc too
 # The layout's netlist is named by the layout flow.
 LANE_LAYOUT_NETLIST ?= build/dcmp_lane/pnr/final.v
 
-eqcheck-lane: $(LANE_SYNTH_DIR)/dcmp_lane.v
+equiv-lane: $(LANE_SYNTH_DIR)/dcmp_lane.v
 	$(call eqcheck_lane,$(LANE_SYNTH_DIR)/eqcheck,$<)
 
-eqcheck-lane-layout: $(LANE_LAYOUT_NETLIST) $(LANE_SYNTH_DIR)/dcmp_lane.v
+equiv-lane-layout: $(LANE_LAYOUT_NETLIST) $(LANE_SYNTH_DIR)/dcmp_lane.v
 	$(call eqcheck_lane,$(LANE_SYNTH_DIR)/eqcheck-layout,$<)
 
 # $(1) job folder, $(2) netlist
