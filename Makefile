@@ -14,7 +14,7 @@ include flow/check/check.mk
 
 .PHONY: help
 help:
-	@echo "synthesis:    make synth-lane synth-top eqcheck-lane eqcheck-lane-layout"
+	@echo "synthesis:    make synth-lane synth-top equiv-lane equiv-lane-layout"
 	@echo "lane layout:  make lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views"
 	@echo "top layout:   make top-place top-cts top-grt top-route top-eco top-final top-gds"
 	@echo "checks:       make check-lane check-top check-lane-turned pictures picture-top-routed"
@@ -39,7 +39,7 @@ CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_DIR           = build/ci
 
 CI_STEPS = bg-lane-signoff \
-           lane-synth lane-place lane-eqcheck lane-early lane-check lane-check-turned \
+           lane-synth lane-place lane-equiv lane-early lane-check lane-check-turned \
            top-synth top-place bg-top-signoff top-early top-check
 
 ci_step = start=$$(date +%s); \
@@ -81,8 +81,8 @@ ci-top-signoff:
 
 ci-lane-synth: synth-lane
 ci-lane-place: lane-place
-ci-lane-eqcheck:
-	$(MAKE) --no-print-directory eqcheck-lane-layout LANE_LAYOUT_NETLIST=build/dcmp_lane/pnr/3_place.v
+ci-lane-equiv:
+	$(MAKE) --no-print-directory equiv-lane-layout LANE_LAYOUT_NETLIST=build/dcmp_lane/pnr/3_place.v
 ci-lane-early:
 	$(call signoff_run,dcmp_lane,lane-early,--early build/dcmp_lane/pnr/3_place.def)
 ci-lane-check: check-lane
