@@ -265,11 +265,11 @@ configuration now gives each lane its own run's 40.82 mW, so the true drop
 is higher still.
 
 DRC runs on 219 of the die's 1,092 windows of about 10 um and had finished
-46 of them after 35 minutes. Beside the stock classes these show 6,379 markers without a rule
-name, GCUT.AUX.1 (85), M4.S.2 (54), M4.W.5 (44), M5.W.5 (20), V1.M2.EN.2
-(19), M3.A.1 (5), M7.W.5 (2) and one each of M2.S.6, M2.S.2 and M2.A.1.
-The first of them lie at the banks' pin edges and bottom edges (y of 139
-to 153 um). None has been looked at further.
+46 of them after 35 minutes. Beside the stock classes these show 6,379
+markers without a rule name, GCUT.AUX.1 (85), M4.S.2 (54), M4.W.5 (44),
+M5.W.5 (20), V1.M2.EN.2 (19), M3.A.1 (5), M7.W.5 (2) and one each of M2.S.6,
+M2.S.2 and M2.A.1. The first of them lie at the banks' pin edges and bottom
+edges (y of 139 to 153 um). None has been looked at further.
 
 The gate-level simulation of the final netlist and the mutants passed.
 DRC (94 of 219 windows after 48 minutes), levels and record had not ended

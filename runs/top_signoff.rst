@@ -17,7 +17,7 @@ figures are at SS for setup and FF for hold unless a corner is named.
 =============
 
 Two findings of the reassembly model were fixed in the RTL before the
-rebuild, which is the last RTL change of this milestone (commit c6ae662).
+rebuild, and the RTL was frozen with them at commit c6ae662.
 
 * R20: two ``rst_flash_n`` pulses that clk_core sees as one gave one flash
   abort, and a command taken between them waited for ever in dispatch.
@@ -36,16 +36,16 @@ rebuild, which is the last RTL change of this milestone (commit c6ae662).
 ==============================
 
 The first run's DRC, which covers 219 of the die's 1,092 windows, was
-stopped with 96 of them done. The markers outside the stock rules were read again against the windows that
-held them, with a short script in a scratch folder. Nearly all of them
-(GCUT.AUX.1, M4.W.5, M5.W.5, V1.M2.EN.2, M3.A.1 and the rest) lie in the
-0.6 um margin that each window takes whole around itself, where a gate cut
-or a wire stands without the gate or neighbour that lies just outside the
-margin, and none touches its own window. The 64 M4.S.2 markers that do lie
-in their windows are 24 nm gaps between a bank's signal pins and its own
-M4 supply bars, which the kit's abstract draws that close; they lie inside
-the bank's pin area, which sign-off leaves out. The full run below gives
-sign-off's own count.
+stopped with 96 of them done. The markers outside the stock rules were read
+again against the windows that held them, with a short script in a scratch
+folder. Nearly all of them (GCUT.AUX.1, M4.W.5, M5.W.5, V1.M2.EN.2, M3.A.1
+and the rest) lie in the 0.6 um margin that each window takes whole around
+itself, where a gate cut or a wire stands without the gate or neighbour that
+lies just outside the margin, and none touches its own window. The 64 M4.S.2
+markers that do lie in their windows are 24 nm gaps between a bank's signal
+pins and its own M4 supply bars, which the kit's abstract draws that close;
+they lie inside the bank's pin area, which sign-off leaves out. The full run
+below gives sign-off's own count.
 
 3 Power grid
 ============
