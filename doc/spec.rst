@@ -532,55 +532,310 @@ previous cycle's count are one cycle.
 9 Floorplan
 ===========
 
-9.1 Top
--------
+Both levels place cells on the kit's site ``asap7sc7p5t``, 0.054 um wide
+and 0.270 um high, in rows that alternate between N and FS. The core lies
+2.16 um inside the die on every side, which is 8 rows and 45 M4 tracks. Rows
+are cut back 1.08 um (4 rows) from every macro, and tap cells stand 25 um
+apart along the rows. The sizes below were read from the signed-off layout
+of commit 1bbdca1 and the kit's LEF.
 
-The top is about 372 by 233 um (1.6:1), in two rows along a central spine.
-The sizes follow from the macros, as the following table shows.
+9.1 Lane
+--------
+
+The lane's outline follows from its area. The floorplan sums the cell area
+of the synthesized netlist, with every plain flop counted at the size of
+the scan flop that replaces it, adds the four history banks and divides by
+a utilization of 54%. The core's height is 1.3 times its width, and both
+are rounded up to whole sites and rows. The derivation is given in the
+following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - Item
-     - Width
-     - Height
-   * - bank pair (two banks facing a 15 um pin channel)
-     - 2 x 33.25 + 15 = 81.5 um
-     - 84 um
-   * - bank row (four pairs)
-     - 326 um and gaps
-     - 84 um
-   * - lane row (four lanes, 12 um channels)
-     - 4 x 78 + 3 x 12 = 348 um
-     - 100 um
-   * - spine
-     - full width
-     - 25 um
-   * - north strip, edges
-     - full width
-     - 24 um
+     - Size
+   * - history bank, ``fakeregfile_128x64``
+     - 8.36 x 33.6 um, 1,123.6 um2 for four
+   * - cells of the synthesized netlist, scan flops
+     - 3,780.0 um2
+   * - core area at 54%
+     - (3,780.0 + 1,123.6) / 0.54 = 9,080.7 um2
+   * - core width, square root of area / 1.3
+     - 83.58 um, rounded up to 83.592 um (1,548 sites)
+   * - core height, area / width
+     - 108.65 um, rounded up to 108.810 um (403 rows)
+   * - core
+     - 83.592 x 108.810 um, 9,095.7 um2
    * - die
-     - 372 um
-     - 233 um
+     - 87.912 x 113.130 um (1.29:1), 9,945.5 um2
 
-The north row holds the eight banks as four mirrored pairs whose pin edges
-face a 15 um channel. The spine below it carries the read bus from the bank
-select to the lanes and the lane outputs to the packer. A 25 um spine has
-520 M4 tracks (48 nm pitch) and 390 M6 tracks (64 nm pitch), 910 in all,
-against about 440 nets at its busiest cut, because the write data and the
-banks' read data run over the bank row on M5 to M7, which the banks leave
-free. The south row holds the four lanes side by side, portrait. Ingress
-logic is at the west end of the spine, the packer at the east end, and the
-command queue and registers in a strip along the north edge.
+With the taps' 52.5 um2 the core is 54.5% used at the floorplan. In the
+routed lane the 24,240 cells take 4,243.4 um2, which with the taps and banks
+is 59.6% of the core, because the clock tree and the hold buffers add about
+5 points.
 
-9.2 Lane
---------
+The four banks stand on the core's south edge as two pairs, with the
+copier's cells in the 33.98 um between the pairs. Every bank turns its pin
+edge towards the lane's middle, so the west pair is flipped (MY) and the
+east pair is placed as drawn (R0). Within a pair, an 8.1 um pin channel
+separates the outer bank's pins from the inner bank's back. Rounding to
+sites leaves 8.06 um in the west pair and 8.11 um in the east pair. The
+banks' lower-left corners are listed in the following table.
 
-A lane is about 78 by 100 um (1.3:1). The four history banks, each 8.36 by
-33.6 um, stand as two mirrored pairs along the south edge with the copier
-between them, and the pins are on the north edge facing the spine. At the
-plan's estimate the cells and macros fill 54% of the core.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Instance
+     - x, um
+     - y, um
+     - Orientation
+   * - ``u_hist_bank0.u_mem``
+     - 2.160
+     - 2.160
+     - MY
+   * - ``u_hist_bank1.u_mem``
+     - 18.576
+     - 2.160
+     - MY
+   * - ``u_hist_bank2.u_mem``
+     - 60.912
+     - 2.160
+     - R0
+   * - ``u_hist_bank3.u_mem``
+     - 77.382
+     - 2.160
+     - R0
+
+Some bank pins lie level with a supply bar one track inside the bank, and a
+via from M5 onto such a pin merges with the bar. M5 therefore keeps off a
+0.096 um strip (two tracks) over each bank's pin edge, and every bank pin
+is entered on M4 from outside the bank. Signals are routed on M2 to M5 and
+the clock on M4 and M5. The lane's abstract blocks M1 to M6, so the top
+can route over a lane only on M7.
+
+Every signal pin is on the north edge, on M5, facing the top's spine. The
+read bus takes the west part, the lane output the east part towards the
+packer, and the clock sits at the centre with reset and scan beside it. The
+pin groups are listed in the following table, with their span measured
+from the lane's west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Pins
+     - Count
+     - Span, um
+   * - ``rbus_*``
+     - 283
+     - 2.1 to 38.8
+   * - ``scan_en``, ``scan_in*``
+     - 13
+     - 39.0 to 43.6
+   * - ``clk_core``
+     - 1
+     - 43.98
+   * - ``rst_core_n``, ``scan_out*``
+     - 13
+     - 47.8 to 48.9
+   * - ``lout_*``
+     - 77
+     - 56.9 to 80.8
+
+The lane's supply pins are its M6 straps (section 10.2).
+
+9.2 Top
+-------
+
+The top's outline follows from its macros. From south to north it holds
+the lane row, the spine, the bank row and a north strip, and from west to
+east an edge strip, the four lanes with a channel between each pair, and
+another edge strip. Lane and bank corners are kept on a grid of 0.432 um,
+which is 8 sites and 9 M4 or M5 tracks, so that every macro pin lies on the
+top's tracks. The lane pitch and the strips are rounded down to that grid,
+so that no channel is wider than its setting, and the north strip is
+rounded up to a whole row. The derivation is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Width, um
+     - Height, um
+   * - lane, ``dcmp_lane``
+     - 87.912
+     - 113.130
+   * - bank, ``fakeram7_256x256``
+     - 33.250
+     - 84.000
+   * - edge strip, 12 um rounded down
+     - 11.664
+     - --
+   * - lane pitch, lane and 12 um channel rounded down
+     - 99.792
+     - --
+   * - channel between lanes
+     - 11.880
+     - --
+   * - core width, 2 x 11.664 + 3 x 99.792 + 87.912
+     - 410.616
+     - --
+   * - spine, lane and 25 um rounded down, less the lane
+     - --
+     - 24.678
+   * - north strip, 24 um rounded up
+     - --
+     - 24.162
+   * - core height, 113.130 + 24.678 + 84.000 + 24.162
+     - --
+     - 245.970
+   * - die
+     - 414.936
+     - 250.290
+
+The die is 103,854 um2 (1.66:1) and the core 100,999 um2. The lanes take
+39,781.9 um2 of the core and the banks 22,344.0 um2, which leaves 38,873 um2
+for the top's own 44,402 cells of 7,479.9 um2, about 19%. With 341.2 um2 of
+taps the core is 69% used.
+
+The lanes stand on the core's south edge as drawn (R0), pins up to the
+spine. A pair of banks stands above each lane, centred on it. As in the
+lane, the west bank of a pair is flipped (MY) and the east bank is placed
+as drawn (R0), so both pin edges face a pin channel that opens south into
+the spine. The channel is 15 um rounded up to the grid, 15.13 um. Between the pairs the bank row leaves 18.16 um, and
+14.69 um and 14.92 um at its west and east ends. The macros' lower-left
+corners are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Instance
+     - x, um
+     - y, um
+     - Orientation
+   * - ``u_lane0`` to ``u_lane3``
+     - 13.824, 113.616, 213.408, 313.200
+     - 2.160
+     - R0
+   * - ``u_reasm.u_buf.u_bank0``, 2, 4, 6
+     - 16.848, 116.640, 216.432, 316.224
+     - 139.968
+     - MY
+   * - ``u_reasm.u_buf.u_bank1``, 3, 5, 7
+     - 65.232, 165.024, 264.816, 364.608
+     - 139.968
+     - R0
+
+The bank pin channels, the lane channels and the edge strips carry the
+wires of the banks, the lanes and the south and side ports. Soft placement
+blockages keep global placement out of them and leave room for the buffers
+that repair and the clock tree put there. The floorplan also defines three
+inclusive regions, for the ingress FIFO at the spine's west end, the
+packer at its east end (each 120 um long) and the command queue and
+registers in the north strip. The scan flop swap that follows the floorplan
+replaces every flop with a new instance outside these regions' groups, so
+the regions hold little more than the clock gates, and the other cells are
+placed freely. Where the top's own cells stand in the signed-off layout is
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Area
+     - Cells, um2
+     - Scan flops
+   * - bank row, between and beside the bank pairs
+     - 5,421.4
+     - 8,400
+   * - bank row, pin channels
+     - 223.0
+     - 10
+   * - spine
+     - 1,750.6
+     - 1,953
+   * - lane row, channels and edge strips
+     - 84.1
+     - 2
+   * - north strip
+     - 0.8
+     - 0
+   * - all
+     - 7,479.9
+     - 10,365
+
+Most of the ingress FIFO's and the packer's registers therefore sit in the
+bank row between the pairs, and the north strip holds almost no cells.
+
+The spine carries the read bus from the bank select to the lanes and the
+lane outputs to the packer. Its 24.678 um hold 514 M4 tracks (0.048 um
+pitch) and 385 M6 tracks (0.064 um pitch). In the routed top the busiest
+cut across the spine, near x = 250 um, is crossed by about 1,100 nets on
+M2, M4 and M6. The write data and the banks' read data run over the bank
+row on M5 to M7, above the banks' blockages, which end at M4. The top
+routes signals on M2 to M7 and the clock on M4 and M5, and leaves M8 and
+M9 to the supply.
+
+Pins are placed by interface edge. The flash ingress is on the west edge
+and the host egress on the east edge, both on M4 and within 40 um of the
+spine's middle. Commands and registers are on the north edge and clocks,
+resets and scan on the south edge, on M5. The south edge is free only in
+the strips and channels beside the lanes. The pin groups are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 10 38
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - Span, um
+   * - ``fin_*``
+     - west
+     - M4
+     - 168
+     - y 117.1 to 141.5
+   * - ``hst_*``
+     - east
+     - M4
+     - 269
+     - y 120.5 to 152.9
+   * - ``cmd_*``
+     - north
+     - M5
+     - 66
+     - x 41.6 to 186.6
+   * - ``ahb_*``
+     - north
+     - M5
+     - 86
+     - x 228.3 to 371.9
+   * - ``clk_flash``, ``rst_flash_n``
+     - south
+     - M5
+     - 2
+     - west edge strip
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - M5
+     - 2
+     - channel between ``u_lane1`` and ``u_lane2``, clock at x 207.468
+   * - ``scan_in``, ``scan_out`` bits 12k to 12k + 11 of lane k
+     - south
+     - M5
+     - 24 a lane
+     - strip or channel west of lane k
+   * - ``clk_fab``, ``rst_fab_n``, ``scan_en``, scan bits 48 to 71
+     - south
+     - M5
+     - 51
+     - east edge strip
 
 10 Clock and power
 ==================
@@ -606,13 +861,73 @@ them, as a scheduled offset.
 10.2 Power
 ----------
 
-The top's grid uses M8 and M9 above the M1 and M2 rails, with M5 straps over
-the banks' M4 supply pins. The lane's grid ends at M6. The static drop limit
-of 3% per rail is split as 2.0% for the top and 1.0% for a lane, because the
-drops add. The SRAMs are assumed to draw 8 mW per 256x256 and 3 mW per
-128x64, which is 64 mW in the banks and 48 mW in the lanes' history. The
-top's IR analysis loads each lane's supply pins with that lane's full power
-from its own analysis, cells and SRAMs included.
+The static drop limit of 3% of the 0.7 V supply per rail is split as 2.0%
+for the top and 1.0% for a lane, because the drops add. The SRAMs are
+assumed to draw 8 mW per 256x256 and 3 mW per 128x64, which is 64 mW in the
+banks and 48 mW in the lanes' history. The top's IR analysis loads each
+lane's supply pins with that lane's full power from its own analysis, cells
+and SRAMs included (40.82 mW).
+
+Both grids have M1 and M2 rails on every row. The straps above them are
+listed in the following table, with widths and pitches in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Layer
+     - Width
+     - Top pitch
+     - Lane pitch
+   * - M5
+     - 0.120
+     - 2.7, and 4.32 over the banks
+     - 5.4, and 2.16 over the history banks
+   * - M6
+     - 0.288
+     - 10.8
+     - 5.4, the lane's supply pins
+   * - M7
+     - 0.544
+     - 5.4
+     - --
+   * - M8, M9
+     - 1.7
+     - 5.4, the top's supply pins
+     - --
+
+The M5 straps over a bank cross its M4 supply bars, and the top's M7 straps
+join each lane's M6 straps.
+
+The chip's power grid must feed each of the top's rails through bump pads
+at least 16 um wide on a grid no coarser than 43.2 um in x by 60 um in y,
+each pad centred on an M9 strap of its rail. The VSS pads are offset from
+the VDD pads by 18.9 um in x and 30 um in y. The sign-off analysis stands
+for this grid with ideal sources on the M9 straps under each pad, at three
+points 6 um apart along each strap, which gives 360 points on VDD and 351
+on VSS. The top's static drop at sign-off (commit 1bbdca1) is listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Rail
+     - Drop
+     - Limit
+     - Worst point
+   * - VDD
+     - 1.52% (10.7 mV)
+     - 2.0%
+     - ``u_lane1``
+   * - VSS
+     - 1.43% (10.0 mV)
+     - 2.0%
+     - ``u_lane3``
+
+The lane's own worst drop added to the top's gives 2.30% on VDD and 1.86%
+on VSS, within the 3% limit. A coarser bump grid, or pads that miss the M9 straps,
+voids this result.
 
 11 Scan and test
 ================
@@ -657,29 +972,11 @@ The top is 35% over its estimate, because the packer's 12 words per lane,
 the ingress FIFO's 16 beats and the reassembly datapath hold 93% of its
 10,347 registers. Neither level is padded or cut to meet an estimate.
 
-Flops make the lane's cell area larger than planned, so the implemented
-outlines are larger than those of section 9. The outlines are fixed at the
-RTL freeze and are listed in the following table. A lane's utilization is
-that of its cells, taps and history banks over its core, at the placement
-of the scan netlist; routing adds about 5 points.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 30 30 24
-
-   * - Level
-     - Die
-     - Core
-     - Utilization
-   * - ``dcmp_lane``
-     - 87.912 x 113.130 um (1.29:1), 9,945 um2
-     - 83.592 x 108.810 um, 9,096 um2
-     - 54.5% placed, 59.6% routed
-   * - ``dcmp_top``
-     - 414.936 x 250.290 um (1.66:1), 103,854 um2
-     - 410.616 x 245.970 um, 100,999 um2, four lanes with 11.9 um
-       channels between them
-     - 69% with lanes and banks
+About a third of the lane's cells are flops, so its cell area is larger
+than the plan's, and both outlines are larger than the plan's lane of 78 by
+100 um and top of 372 by 233 um. The outlines were fixed at the RTL freeze
+at 87.912 by 113.130 um for the lane and 414.936 by 250.290 um for the top,
+as derived in section 9.
 
 13 Verification
 ===============
