@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_manifest.py : manifest of the hand-off views
+# ============================================================================
+
+import argparse
+import datetime
+import hashlib
+import re
+import subprocess
+import sys
+import textwrap
+from pathlib import Path
+
+KIT_CORNER = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
+# Files read by the hand-off besides the databases
+READ_FILES = ["flow/asap7.mk", "flow/scripts/load.tcl", "flow/scripts/write_views.tcl",
+              "flow/scripts/handoff_sdc.tcl", "tools/handoff.mk"]
+
+
+def fail(message):
+    sys.exit(f"handoff_manifest: {message}")
+
+
+def digest(path):
+    if not path.is_file():
+        fail(f"missing {path}")
+    sha = hashlib.sha256()
+    with path.open("rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def git(*args):
+    result = subprocess.run(["git", *args], capture_output=True, text=True)
+    if result.returncode:
+        fail(f"git {' '.join(args)}: {result.stderr.strip()}")
+    return result.stdout.rstrip("\n")
+
+
+def paragraph(text):
+    return textwrap.wrap(text, 76) + [""]
+
+
+def table(header, rows):
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
+def log_lines(path, pattern):
+    if not path.is_file():
+        fail(f"missing log {path}")
+    found = [line for line in path.read_text().splitlines() if re.match(pattern, line)]
+    if not found:
+        fail(f"{path}: no line matches '{pattern}'")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--handoff", type=Path, required=True)
+    parser.add_argument("--source", type=Path, required=True)
+    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    args = parser.parse_args()
+
+    describe = git("describe", "--always", "--dirty")
+    revision = git("rev-parse", "HEAD")
+    changed = [line[3:] for line in git("status", "--porcelain", "--", *READ_FILES, "constraints",
+                                        "signoff", "flow").splitlines() if line]
+    tool = (args.handoff / args.levels[0] / "handoff.sig").read_text().splitlines()[0]
+
+    # ------------------------------------------------------------------------
+    # Files, their sources and stage signatures
+    # ------------------------------------------------------------------------
+
+    files = []
+    sigs = {}
+    for level in args.levels:
+        source = args.source / level / "pnr"
+        out = args.handoff / level
+        for name in ("final.sig", "final.gds.sig", "views.sig"):
+            if (source / name).is_file():
+                sigs[f"{level}/{name}"] = digest(source / name)
+        lane = level == "dcmp_lane"
+        views_sig = "views.sig" if lane else "final.sig"
+        files.append((out / f"{level}.gds", "final.gds", "final.gds.sig"))
+        files.append((out / f"{level}.lef", f"{level}.lef" if lane else "final.odb", views_sig))
+        files.append((out / f"{level}.v", "final.v", "final.sig"))
+        for corner in args.corners:
+            files.append((out / f"{level}_{corner}.lib",
+                          f"{level}_{corner}.lib" if lane else "final.odb, final.spef", views_sig))
+        for corner in args.corners:
+            files.append((out / f"{level}_{corner}.spef", "final.spef", "final.sig"))
+        for mode in args.modes:
+            for corner in args.corners:
+                files.append((out / f"{level}_{mode}_{corner}.sdc", "final.odb, final.spef", "final.sig"))
+
+    rows = []
+    for path, made_from, sig in files:
+        level = path.parent.name
+        if f"{level}/{sig}" not in sigs:
+            fail(f"no stage signature {sig} for {path}")
+        rows.append((str(path.relative_to(args.handoff)), f"{level}/pnr/{made_from}", sig,
+                     digest(path)[:16]))
+
+    # ------------------------------------------------------------------------
+    # Checks of the constraints and of the banks
+    # ------------------------------------------------------------------------
+
+    checks = []
+    for level in args.levels:
+        for mode in args.modes:
+            for corner in args.corners:
+                log = args.handoff / "logs" / level / f"sdc_{mode}_{corner}_check.log"
+                verdict = log_lines(log, r"^(PASS|FAIL) ")[-1]
+                if not verdict.startswith("PASS"):
+                    fail(f"{log}: {verdict}")
+                credit = {side: re.search(r"at most ([-0-9.]+) ps \((.*)\)", line)
+                          for side, line in zip(("setup", "hold"),
+                                                log_lines(log, r"^note (setup|hold): common-path"))}
+                worst = {}
+                for line in log_lines(log, r"^note (setup|hold): worst port slack .* stand-alone"):
+                    side, value = re.match(r"^note (\w+): worst port slack ([-0-9.]+)", line).groups()
+                    worst[side] = value
+                checks.append((level, mode, f"{corner} ({KIT_CORNER[corner]})",
+                               f"{credit['setup'].group(1)} ({credit['setup'].group(2)})",
+                               f"{credit['hold'].group(1)} ({credit['hold'].group(2)})",
+                               worst["setup"], worst["hold"]))
+
+    reach = {}
+    internal = []
+    for level in args.levels:
+        path = args.handoff / "logs" / level / "banks.txt"
+        if not path.is_file():
+            fail(f"missing {path}")
+        counts = {}
+        for line in path.read_text().splitlines():
+            fields = line.split(maxsplit=2)
+            counts[fields[0]] = int(fields[1])
+        if set(counts) != {"ports", "bank", "lane", "none"}:
+            fail(f"{path}: unparsed")
+        reach[level] = counts
+        for corner in args.corners:
+            log = args.handoff / "logs" / level / f"sdc_func_{corner}.log"
+            for line in log_lines(log, r"^note internal "):
+                found = re.match(r"^note internal (\S+): worst register path slack ([-0-9.]+) ps, banks on it: (\S+)",
+                                 line)
+                if not found:
+                    fail(f"{log}: unparsed '{line}'")
+                clock, slack, banks = found.groups()
+                internal.append((level, corner, clock, slack, banks))
+
+    # ------------------------------------------------------------------------
+    # Manifest
+    # ------------------------------------------------------------------------
+
+    now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    text = ["=" * 26, "Kereru-DCMP hand-off views", "=" * 26, ""]
+    text += paragraph("The views of the decoder lane (dcmp_lane) and of the aggregator top "
+                      "(dcmp_top, with its four lanes) were written from the signed-off databases "
+                      f"in {args.source.resolve()} on {now}. The layout tool printed its version "
+                      f"as '{tool}'.")
+
+    text += ["1 Checkout", "==========", ""]
+    text += paragraph(f"The checkout was at {describe} (commit {revision}). A stage signature "
+                      "file records the content of every script, setting and input that made "
+                      "its database, so the signature, not the commit, ties each file below to "
+                      "its run.")
+    if changed:
+        text += paragraph("The checkout held uncommitted changes to the following files of the "
+                          "flow, with which the databases may or may not have been built:")
+        text += [f"* {name}" for name in changed] + [""]
+
+    text += ["2 Files", "=======", ""]
+    text += paragraph("Every file of the hand-off is listed in the following table with the "
+                      "file of the run that it was made from, that run's stage signature and "
+                      "the first 16 digits of its own SHA-256.")
+    text += table(("File", "Made from", "Signature", "SHA-256"), rows) + [""]
+    text += paragraph("The stage signatures are listed in the following table with their SHA-256.")
+    text += table(("Signature", "SHA-256"), sorted(sigs.items())) + [""]
+
+    text += ["3 Corners", "=========", ""]
+    text += paragraph("Corner names follow the flow: slow is the kit's SS, typical its TT and "
+                      "fast its FF. The kit has one set of extraction rules, so each level's "
+                      "three SPEF files are the same final extraction under each corner's name. "
+                      "The GDS holds the banks (fakeram7_256x256) and the lanes' register files "
+                      "(fakeregfile_128x64) as empty cells, since the kit has no layout for them.")
+
+    text += ["4 Timing models", "===============", ""]
+    text += paragraph("The lane's Liberty views are those that the top was built and signed off "
+                      "with. The top's model was written in the same way, one corner to a "
+                      "session, from the final database and its extraction, with the lanes read "
+                      "through their Liberty views. Both were written from the functional "
+                      "constraints with scan_en free and without set_driving_cell, so one model "
+                      "serves both modes. Their delay arcs carry no derate, while their setup arcs "
+                      "include the constraints' derates (the comparison with flat timing in the "
+                      "record 'Hand-off views of both levels' showed both). A reader must "
+                      "therefore apply the SDC's set_timing_derate to the instance, as the top "
+                      "does to its lanes.")
+
+    text += ["5 Constraints", "=============", ""]
+    text += paragraph("Each SDC holds one mode at one corner and reads no file, variable or "
+                      "helper. The signed-off constraints count port delays from the clock pin "
+                      "of the register nearest the clock's mean arrival. Here that pin's "
+                      "propagated arrival at the named corner is added to each delay, so the "
+                      "files assume propagated clocks.")
+    text += paragraph("Each file was read alone on the final database, and every port's setup "
+                      "and hold slack agreed with the signed-off reading to 0.001 ps with the "
+                      "common-path credit off. With the credit on, the signed-off reading also "
+                      "credits the clock path that the reference register shares with a port's "
+                      "own register, which a number cannot carry. The stand-alone file is "
+                      "therefore more pessimistic by the amounts in the following table (in ps, "
+                      "with the port), which also gives its worst port slacks.")
+    text += table(("Level", "Mode", "Corner", "Setup credit lost", "Hold credit lost",
+                   "Worst setup", "Worst hold"), checks) + [""]
+
+    text += ["6 Estimates", "===========", ""]
+    text += paragraph("The banks and the register files have a typical timing view only, "
+                      "derated by 10% at every corner, so every figure whose path passes one of "
+                      "them is an estimate. The register stages of the ports were traced on "
+                      "every path with scan_en free, with the results in the following table. A "
+                      "top port that reaches a lane continues on the lane's own ports, which "
+                      "are in the lane's row.")
+    text += table(("Level", "Ports", "Reach a bank", "Reach a lane", "Neither"),
+                  [(level, counts["ports"], counts["bank"], counts["lane"], counts["none"])
+                   for level, counts in reach.items()]) + [""]
+    text += paragraph("Each model's minimum period of a clock is set by the worst register path "
+                      "inside the level. The following table gives that path's slack in the "
+                      "functional mode and the banks on it.")
+    text += table(("Level", "Corner", "Clock", "Slack, ps", "Banks on the path"), internal) + [""]
+    estimates = [f"the {corner} view of {level} for {clock}"
+                 for level, corner, clock, slack, banks in internal if banks != "none"]
+    port_banks = sum(counts["bank"] for counts in reach.values())
+    summary = (f"{port_banks} port arcs reach a bank" if port_banks else "No port arc of either "
+               "model reaches a bank")
+    summary += (", and the minimum period rests on one in " + " and ".join(estimates)
+                if estimates else ", and no minimum period rests on one")
+    text += paragraph(summary + ". The pulse-width limits of the clock pins were not traced to "
+                      "the sink that sets them. GDS, LEF, netlists, SPEF and SDC rest on no "
+                      "timing model of the banks.")
+
+    (args.handoff / "manifest.rst").write_text("\n".join(text))
+    print(f"handoff_manifest: {args.handoff / 'manifest.rst'}, {len(rows)} files")
+
+
+if __name__ == "__main__":
+    main()
