@@ -1,0 +1,252 @@
+# ============================================================================
+# handoff.mk : release views of both levels, written by laypnr
+# ============================================================================
+
+# HANDOFF_SOURCE holds each level's signed-off results in LEVEL/pnr
+HANDOFF_SOURCE ?= build
+HANDOFF_DIR    ?= build/handoff
+HANDOFF_JOBS   ?= 4
+HANDOFF_TOOL   ?= laypnr
+FLOW_HOME      ?= /opt/orfs/flow
+
+handoff_levels  = dcmp_lane dcmp_top
+handoff_corners = slow typical fast
+handoff_modes   = func shift
+
+ifeq ($(HANDOFF_LEVEL),)
+
+# ============================================================================
+# Targets of the project's Makefile
+# ============================================================================
+
+# Each level runs in a make of its own, as in the layout flow, with its
+# sessions side by side on one thread each
+handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk -j$(HANDOFF_JOBS) \
+  HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOOL=$(HANDOFF_TOOL)
+
+.PHONY: handoff handoff-compare handoff-bad
+handoff:
+	@for level in $(handoff_levels); do \
+	  $(handoff_make) HANDOFF_LEVEL=$$level views || exit 1; \
+	done
+	python3 flow/scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) \
+	  --levels $(handoff_levels) --corners $(handoff_corners) --modes $(handoff_modes)
+
+# The comparison reads the handed-off files of both levels, and the bad
+# input is a copy of the lane's functional constraints at SS
+handoff-compare:
+	@$(handoff_make) HANDOFF_LEVEL=dcmp_top $@
+handoff-bad:
+	@$(handoff_make) HANDOFF_LEVEL=dcmp_lane $@
+
+else
+
+# ============================================================================
+# Views of one level
+# ============================================================================
+
+include flow/asap7.mk
+include flow/$(HANDOFF_LEVEL)/config.mk
+
+# The top reads the lanes' views from the same source
+lane_views := $(HANDOFF_SOURCE)/dcmp_lane/pnr
+
+export FLOW_DIR  = $(CURDIR)/flow
+export NUM_CORES = 1
+
+source_dir = $(HANDOFF_SOURCE)/$(HANDOFF_LEVEL)/pnr
+out_dir    = $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
+log_dir    = $(HANDOFF_DIR)/logs/$(HANDOFF_LEVEL)
+design     = $(out_dir)/$(DESIGN_NAME)
+
+corner_name = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+
+# Files that the views are made of
+source_files = $(source_dir)/final.odb $(source_dir)/final.sig $(source_dir)/final.spef \
+               $(source_dir)/final.v $(source_dir)/final.gds $(source_dir)/final.gds.sig \
+               $(LANE_VIEW_FILES) $(if $(filter dcmp_lane,$(HANDOFF_LEVEL)), \
+                 $(source_dir)/views.sig $(source_dir)/$(DESIGN_NAME).lef \
+                 $(handoff_corners:%=$(source_dir)/$(DESIGN_NAME)_%.lib))
+script_files = flow/asap7.mk flow/$(HANDOFF_LEVEL)/config.mk flow/scripts/load.tcl \
+               flow/scripts/write_views.tcl flow/scripts/handoff_sdc.tcl $(SDC_FILE) \
+               signoff/$(HANDOFF_LEVEL).toml
+
+.PHONY: views FORCE
+FORCE:
+
+# The signature covers the tool's version, the source folder and the
+# content of every file read, so that a view is written again whenever any
+# of them changes, whatever the files' dates
+$(out_dir)/handoff.sig: FORCE
+	@mkdir -p $(out_dir) $(log_dir)
+	@for file in $(source_files); do \
+	  test -r $$file || { echo "$(HANDOFF_LEVEL): cannot read $$file"; exit 1; }; done
+	@{ $(HANDOFF_TOOL) -version 2>/dev/null | head -1; echo 'source $(abspath $(source_dir))'; \
+	   sha256sum $(source_files) $(script_files); } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "signature changed: $@"; fi
+
+mode_sdc = $(foreach mode,$(handoff_modes),$(handoff_corners:%=$(design)_$(mode)_%.sdc))
+views: $(design).gds $(design).v $(design).lef $(handoff_corners:%=$(design)_%.lib) \
+       $(handoff_corners:%=$(design)_%.spef) $(mode_sdc) $(log_dir)/banks.txt
+
+stage = STAGE_INPUT=$(source_dir)/final.odb
+
+# $(1) session, $(2) environment, $(3) script, $(4) files removed on failure
+define session
+	@echo "$(HANDOFF_LEVEL): $(1)"
+	@$(2) /usr/bin/time -f '$(1): %e s, %M kB' -o $(log_dir)/$(1).time \
+	  $(HANDOFF_TOOL) -exit $(3) > $(log_dir)/$(1).log 2>&1 \
+	  || { tail -20 $(log_dir)/$(1).log; rm -f $(4); \
+	       echo "$(HANDOFF_LEVEL): $(1) failed, log in $(log_dir)/$(1).log"; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and extraction
+# ----------------------------------------------------------------------------
+
+$(design).gds: $(out_dir)/handoff.sig
+	cp $(source_dir)/final.gds $@
+$(design).v: $(out_dir)/handoff.sig
+	cp $(source_dir)/final.v $@
+
+# One set of extraction rules serves every corner of the kit, so each
+# corner's SPEF is the final extraction
+$(design)_%.spef: $(out_dir)/handoff.sig
+	cp $(source_dir)/final.spef $@
+
+# ----------------------------------------------------------------------------
+# Abstract and timing models
+# ----------------------------------------------------------------------------
+
+# The lane's views are those that the top was built and signed off with.
+# The top's are written as the lane's were, from the final database and
+# its extraction, one corner to a session.
+ifeq ($(HANDOFF_LEVEL),dcmp_lane)
+$(design).lef: $(out_dir)/handoff.sig
+	cp $(source_dir)/$(DESIGN_NAME).lef $@
+$(design)_%.lib: $(out_dir)/handoff.sig
+	cp $(source_dir)/$(DESIGN_NAME)_$*.lib $@
+else
+view_env = $(stage) RESULTS_DIR=$(abspath $(out_dir))
+
+$(log_dir)/views.sdc: $(out_dir)/handoff.sig
+	grep -v '^ *set_driving_cell' $(SDC_FILE) > $@
+
+$(design).lef: $(out_dir)/handoff.sig
+	$(call session,abstract,$(view_env) VIEW_KIND=abstract,flow/scripts/write_views.tcl,$@)
+$(design)_%.lib: $(out_dir)/handoff.sig $(log_dir)/views.sdc
+	$(call session,liberty_$*,$(view_env) VIEW_KIND=liberty CORNER=$* CLOCK_TREE_BUILT=1 \
+	  STAGE_SDC=$(log_dir)/views.sdc STAGE_SPEF=$(source_dir)/final.spef,flow/scripts/write_views.tcl,$@)
+endif
+
+# ----------------------------------------------------------------------------
+# Constraints of each mode at each corner
+# ----------------------------------------------------------------------------
+
+# The variables that sign-off gives each mode
+mode_vars = $(shell python3 -c 'import sys, tomllib; \
+  mode = [m for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"] == sys.argv[2]][0]; \
+  print(" ".join(f"{k} {v}" for k, v in mode.get("vars", {}).items()))' signoff/$(HANDOFF_LEVEL).toml $(1))
+
+# $(1) mode, $(2) corner
+sdc_env = $(stage) CORNER=$(2) HANDOFF_CORNER_NAME=$(call corner_name,$(2)) HANDOFF_MODE=$(1) \
+  HANDOFF_MODE_VARS="$(call mode_vars,$(1))" STAGE_SDC=/dev/null STAGE_SPEF=$(source_dir)/final.spef \
+  HANDOFF_OUT_SDC=$(design)_$(1)_$(2).sdc HANDOFF_SLACKS=$(log_dir)/sdc_$(1)_$(2).slacks
+
+# Ports that meet a bank, for the manifest's list of estimates
+$(log_dir)/banks.txt: $(out_dir)/handoff.sig
+	$(call session,banks,$(call sdc_env,func,typical) HANDOFF_STEP=banks HANDOFF_BANKS=$@,flow/scripts/handoff_sdc.tcl,$@)
+
+# The check reads the written file alone. A file that fails it is removed.
+define mode_rule
+$(design)_$(1)_$(2).sdc: $(out_dir)/handoff.sig
+	$$(call session,sdc_$(1)_$(2),$$(call sdc_env,$(1),$(2)) HANDOFF_STEP=write,flow/scripts/handoff_sdc.tcl,$$@)
+	$$(call session,sdc_$(1)_$(2)_check,$$(call sdc_env,$(1),$(2)) HANDOFF_STEP=check,flow/scripts/handoff_sdc.tcl,$$@)
+	@grep -E '^(PASS|FAIL|note)' $(log_dir)/sdc_$(1)_$(2)_check.log
+endef
+$(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(eval $(call mode_rule,$(mode),$(corner)))))
+
+# ----------------------------------------------------------------------------
+# Check of the constraints on bad inputs
+# ----------------------------------------------------------------------------
+
+# Two copies of the lane's functional file at SS: one with an input delay
+# raised by 5 ps, one that sources the sign-off helper again. The check
+# must fail on each, for that reason.
+bad_dir   = $(HANDOFF_DIR)/bad
+bad_delay = $(bad_dir)/$(DESIGN_NAME)_func_slow_delay.sdc
+bad_tools = $(bad_dir)/$(DESIGN_NAME)_func_slow_tools.sdc
+
+# $(1) case, $(2) file, $(3) pattern of the expected FAIL line
+define expect_failure
+	@if $(call sdc_env,func,slow) HANDOFF_OUT_SDC=$(2) HANDOFF_STEP=check \
+	    $(HANDOFF_TOOL) -exit flow/scripts/handoff_sdc.tcl > $(bad_dir)/$(1).log 2>&1; then \
+	  echo "handoff-bad: the check passed the $(1) case"; exit 1; fi
+	@grep -E '$(3)' $(bad_dir)/$(1).log \
+	  || { tail -5 $(bad_dir)/$(1).log; echo "handoff-bad: the $(1) case failed, but not as expected"; exit 1; }
+endef
+
+.PHONY: handoff-bad
+handoff-bad: $(design)_func_slow.sdc
+	@mkdir -p $(bad_dir)
+	awk '!done && /^set_input_delay .* -max / { $$2 = sprintf("%.4f", $$2 + 5); done = 1 } { print }' $< > $(bad_delay)
+	@! cmp -s $< $(bad_delay) || { echo "handoff-bad: no input delay raised"; exit 1; }
+	{ cat $<; echo 'source /opt/signoff/sdc.tcl'; } > $(bad_tools)
+	$(call expect_failure,delay,$(bad_delay),^FAIL max $(shell awk '/^set_input_delay .* -max / { sub(/.*get_ports \{/, ""); sub(/\}.*/, ""); print; exit }' $<):)
+	$(call expect_failure,tools,$(bad_tools),^FAIL line [0-9]+ of the file holds)
+	@echo "handoff-bad: the check failed on both bad inputs, as it must"
+
+# ============================================================================
+# Top's model against the flat top
+# ============================================================================
+
+ifeq ($(HANDOFF_LEVEL),dcmp_top)
+
+compare_dir     = $(HANDOFF_DIR)/compare
+compare_corners = slow fast
+lane_out        = $(HANDOFF_DIR)/dcmp_lane/dcmp_lane
+lane_instances  = u_lane0 u_lane1 u_lane2 u_lane3
+
+# Rows of the table; the summary covers every port
+HANDOFF_COMPARE_PORTS ?= fin_tvalid fin_tdata[0] fin_tdata[127] fin_tlast fin_tready \
+                         cmd_valid cmd_data[0] cmd_data[63] cmd_ready \
+                         hst_tready hst_tvalid hst_tdata[0] hst_tdata[255] hst_tlast \
+                         ahb_hsel ahb_haddr[0] ahb_hwdata[31] ahb_hreadyout ahb_hrdata[0] \
+                         scan_en scan_in[0] scan_in[48] scan_in[50] scan_in[60] \
+                         scan_out[0] scan_out[48] scan_out[50] scan_out[60]
+
+kit_corner  = $(if $(filter slow,$(1)),SS,FF)
+bank_libs   = $(foreach macro,fakeram7_256x256 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+flat_env    = HANDOFF_VIEW=flat HANDOFF_LIBS="$(call corner_libs,$(call kit_corner,$(2))) $(bank_libs)" \
+              HANDOFF_NETLISTS="$(lane_out).v $(design).v" HANDOFF_TOP_SPEF=$(design)_$(2).spef \
+              HANDOFF_BLOCK_SPEF="$(foreach instance,$(lane_instances),$(instance) $(lane_out)_$(2).spef)"
+model_env   = HANDOFF_VIEW=model HANDOFF_LIBS="$(call corner_libs,$(call kit_corner,$(2))) $(bank_libs)" \
+              HANDOFF_MODEL_LIB=$(design)_$(2).lib HANDOFF_TOP_NETLIST=$(design).v
+
+# $(1) view, $(2) mode, $(3) corner
+define compare_rule
+$(compare_dir)/$(1)_$(2)_$(3).txt: flow/scripts/handoff_compare.tcl $(design)_$(2)_$(3).sdc $(design)_$(3).lib \
+                                   $(design).v $(design)_$(3).spef $(lane_out).v $(lane_out)_$(3).spef
+	@mkdir -p $(compare_dir)
+	$$(call session,compare_$(1)_$(2)_$(3),$$(call $(1)_env,$(2),$(3)) HANDOFF_SDC=$(design)_$(2)_$(3).sdc \
+	  HANDOFF_WORK=$(compare_dir)/$(1)_$(2)_$(3) HANDOFF_FIGURES=$$@,flow/scripts/handoff_compare.tcl,$$@)
+endef
+compare_files = $(foreach view,flat model,$(foreach mode,$(handoff_modes),$(foreach corner,$(compare_corners), \
+                  $(compare_dir)/$(view)_$(mode)_$(corner).txt)))
+$(foreach view,flat model,$(foreach mode,$(handoff_modes),$(foreach corner,$(compare_corners), \
+  $(eval $(call compare_rule,$(view),$(mode),$(corner))))))
+
+# The lane's files come from make handoff
+$(lane_out).v $(lane_out)_%.spef:
+	@echo "handoff-compare: $@ is missing, make handoff writes it"; exit 1
+
+.PHONY: handoff-compare
+handoff-compare: $(compare_files)
+	python3 flow/scripts/handoff_table.py --figures $(compare_dir) --modes $(handoff_modes) \
+	  --corners $(compare_corners) --ports $(HANDOFF_COMPARE_PORTS) > $(compare_dir)/table.txt \
+	  || { cat $(compare_dir)/table.txt; exit 1; }
+	@cat $(compare_dir)/table.txt
+
+endif
+
+endif
