@@ -208,8 +208,8 @@ def main():
 
     text += ["5 Constraints", "=============", ""]
     text += paragraph("Each SDC holds one mode at one corner and reads no file, variable or "
-                      "helper. The signed-off constraints count port delays from the clock pin "
-                      "of the register nearest the clock's mean arrival. Here that pin's "
+                      "sign-off procedure. The signed-off constraints count port delays from the "
+                      "clock pin of the register nearest the clock's mean arrival. Here that pin's "
                       "propagated arrival at the named corner is added to each delay, so the "
                       "files assume propagated clocks.")
     text += paragraph("Each file was read alone on the final database, and every port's setup "

@@ -228,7 +228,7 @@ if {$::env(HANDOFF_STEP) eq "banks"} {
   close $file
   set alone [port_slacks]
 
-  # The file must name no tool path, variable or helper
+  # The file must name no tool path, variable or sign-off procedure
   set failed 0
   set file [open $out_sdc]
   set number 0
