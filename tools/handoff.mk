@@ -171,7 +171,7 @@ $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(eval $(cal
 # ----------------------------------------------------------------------------
 
 # Two copies of the lane's functional file at SS: one with an input delay
-# raised by 5 ps, one that sources the sign-off helper again. The check
+# raised by 5 ps, one that sources the sign-off procedures again. The check
 # must fail on each, for that reason.
 bad_dir   = $(HANDOFF_DIR)/bad
 bad_delay = $(bad_dir)/$(DESIGN_NAME)_func_slow_delay.sdc
