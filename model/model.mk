@@ -61,7 +61,9 @@ model-line-writer:
 # Reassembly protocol model
 # ============================================================================
 
-# Without the command hold, two close flash resets deadlock dispatch
+# Without the command hold, two close flash resets deadlock dispatch.
+# Without the take level, or with a core reset that the write side sees
+# only after the core logic has left reset, the flush deadlocks.
 model-reassembly:
 	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm pass ""
 	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_slots pass "" \
@@ -72,8 +74,10 @@ model-reassembly:
 	  $(MODEL_CLOSE)
 	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_close_resets_no_hold fail \
 	  "liveness property" $(MODEL_CLOSE) 's/^  CMD_HOLD: .*/  CMD_HOLD: false;/'
-	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_no_settle fail \
-	  "liveness property" 's/^  SETTLE: .*/  SETTLE: false;/'
+	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_no_take fail \
+	  "liveness property" 's/^  TAKE: .*/  TAKE: false;/'
+	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_no_core_seen fail \
+	  "liveness property" 's/^  CORE_SEEN: .*/  CORE_SEEN: false;/'
 	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_bug1 fail \
 	  "flush ate a new fragment" 's/^  BUG: 0;/  BUG: 1;/'
 	$(MODEL_RUN) $(MODEL_REASM) $(MODEL_BUILD)/reassembly reasm_bug2 fail \

@@ -19,11 +19,15 @@ const
   --   4  the write side raises no request of its own after rst_flash_n
   BUG: 0;
 
-  -- The core reset pipeline and the CLEAR state's three cycles outlast the
-  -- synchronizers into clk_flash, so the write side has taken the request,
-  -- with both resets released, before the release. False drops that
-  -- timing.
-  SETTLE: true;
+  -- The read side leaves CLEAR only on the write side's take level, as the
+  -- RTL does. False leaves CLEAR with no cause left alone.
+  TAKE: true;
+
+  -- The core logic leaves reset only after the write side has acted on
+  -- rst_core_n and dropped its take level, which the seven-stage pipeline
+  -- and the clear state's three cycles leave five clk_core cycles for.
+  -- False drops that timing.
+  CORE_SEEN: true;
 
   -- cmd_ready held low while clk_core sees rst_flash_n
   CMD_HOLD: true;
@@ -97,11 +101,16 @@ var
   write_req:     boolean;
   write_flushed: boolean;
   write_ack:     boolean;
+  write_taken:   boolean;
   write_run:     boolean;
   write_ready:   boolean;
   read_req_w:    boolean;
   read_ack_w:    boolean;
   core_rst_w:    boolean;
+
+  -- core_seen is a model variable: the write side has acted on the current
+  -- core reset
+  core_seen:     boolean;
 
   -- ingress storage and pointers with their synchronized views. fresh is a
   -- model variable: the entry holds a stored beat not yet read or flushed.
@@ -114,6 +123,7 @@ var
   read_state:  ReadState;
   write_req_r: boolean;
   write_ack_r: boolean;
+  write_taken_r: boolean;
   flash_rst_r: boolean;
   flash_seen:  boolean;
   flash_abort: boolean;
@@ -351,11 +361,13 @@ rule "rst_core_n asserted"
 begin
   core_resets := core_resets + 1;
   core_pin := false;
+  core_seen := false;
 end;
 
--- A reset lasts at least one clk_core edge, which starts the pipeline
+-- A reset lasts until clk_flash has seen it and at least one clk_core edge,
+-- which starts the pipeline
 rule "rst_core_n released"
-  !core_pin & core_phase != C_RUN
+  !core_pin & core_phase != C_RUN & core_rst_w
 ==>
 begin
   core_pin := true;
@@ -485,6 +497,10 @@ rule "clk_flash edge"
     write_need := need_next;
     write_req := req_next;
     write_ack := read_req_w;
+    write_taken := !flash_rst & !core_rst_w & read_req_w;
+    if core_rst_w then
+      core_seen := true;
+    end;
     write_run := run_next;
     write_ready := run_next
                    & (write_ptr + 2 * DEPTH - read_ptr) % (2 * DEPTH) < DEPTH;
@@ -499,7 +515,7 @@ rule "clk_flash edge"
 -- clk_core edge: read side, flash abort, tracker, commands, dispatch, lanes
 -- ============================================================================
 
--- The core reset pipeline moves on at a clk_core edge (advance). The five
+-- The core reset pipeline moves on at a clk_core edge (advance). The seven
 -- stages let the write side see the read side's request and drop fin_tready
 -- before the core logic is in reset; the model takes that timing as given.
 -- The request then stays up until the core logic is out of reset.
@@ -507,7 +523,7 @@ ruleset advance: boolean do
 rule "clk_core edge"
   !advance
   | (core_phase = C_PENDING & read_req_w & !write_ready)
-  | (core_phase = C_RESET & core_pin)
+  | (core_phase = C_RESET & core_pin & (!CORE_SEEN | core_seen))
 ==>
 var
   cause: boolean;
@@ -540,11 +556,9 @@ begin
       state_next := R_CLEAR;
     end;
   case R_CLEAR:
-    -- The reset pipeline and the settle time outlast a synchronizer: the
-    -- write side has taken the request and the release of rst_core_n, and
-    -- both pointer views hold the cleared values, so the model lets each
-    -- side see the other's pointer at once.
-    if !cause & (!SETTLE | (write_ack & write_flushed & !core_rst_w)) then
+    -- The settle time outlasts the pointer synchronizers, so the model
+    -- lets each side see the other's pointer at once.
+    if !cause & (!TAKE | write_taken_r) then
       state_next := R_REL;
     end;
   case R_REL:
@@ -739,6 +753,7 @@ begin
   -- synchronizers into clk_core
   write_req_r := write_req;
   write_ack_r := write_ack;
+  write_taken_r := write_taken;
   flash_rst_r := flash_held;
 end;
 end;
@@ -796,11 +811,13 @@ begin
   write_req := false;
   write_flushed := false;
   write_ack := false;
+  write_taken := false;
   write_run := true;
   write_ready := true;
   read_req_w := false;
   read_ack_w := false;
   core_rst_w := false;
+  core_seen := true;
   for i: Entry do
     fresh[i] := false;
   end;
@@ -811,6 +828,7 @@ begin
   read_state := R_RUN;
   write_req_r := false;
   write_ack_r := false;
+  write_taken_r := false;
   flash_rst_r := false;
   flash_seen := false;
 

@@ -19,7 +19,7 @@ shift 5
 threads=2
 limit=300
 
-for tool in rumur cc timeout; do
+for tool in rumur cc timeout cmp; do
   if ! command -v "$tool" >/dev/null 2>&1; then
     echo "FAIL $name: $tool not found"
     exit 1
@@ -29,8 +29,14 @@ done
 mkdir -p "$build"
 cp "$model" "$build/$name.m"
 for expression in "$@"; do
+  cp "$build/$name.m" "$build/$name.before"
   sed -i -e "$expression" "$build/$name.m"
+  if cmp -s "$build/$name.m" "$build/$name.before"; then
+    echo "FAIL $name: $expression changes nothing"
+    exit 1
+  fi
 done
+rm -f "$build/$name.before"
 
 # Generate and compile the verifier
 rumur --threads "$threads" --deadlock-detection off --pack-state off \
