@@ -230,7 +230,18 @@ The findings are listed in the following table.
        of margin, more than a clk_flash cycle. The specification requires
        ``fin_tready`` low two clk_flash cycles before the core logic is in
        reset, and the top bench judges every core reset against it. The
-       second condition, the clear state's three cycles, has no check.
-     - Murphi run ``reasm_no_settle`` (fails without the conditions); top
-       run ``reset_core`` (smallest drop 3.35 ns ahead; fails with the core
-       reset's synchronizer into clk_flash stuck at 1).
+       read side leaves its clear state only on the write side's take level
+       (``write_taken``), high while the write side sees the request with
+       both resets released, so the release needs no margin. The take level
+       of an earlier flush must fall in clk_core before the clear state
+       ends, which leaves 5 clk_core cycles with ``rst_core_n`` low for two.
+     - Top run ``reset_core`` (smallest drop 3.28 ns ahead over seeds 4 and
+       21 to 26; fails with the core reset's synchronizer into clk_flash
+       stuck at 1). Every top run judges each exit from the clear state
+       against a take since the last reset; ``reset_core``, with
+       overlapping resets, and ``reset_flash`` fail on it with the clear
+       state cut to one cycle (make target ``bench-flush-cut``). Murphi
+       runs ``reasm`` (passes), ``reasm_no_take`` and
+       ``reasm_no_core_seen`` (fail without the take level, and when the
+       core logic leaves reset before the write side has acted on
+       ``rst_core_n``).

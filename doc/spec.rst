@@ -1053,7 +1053,10 @@ and the interface specification, with its own stream generator and
 expected-output model. The top's runs cover the throughput workload, host
 back-pressure, each reset alone in mid-traffic with a transfer in the first
 cycle after it, one lane alone, every stream fault, and the directed cases
-that the reference model writes. The lane's runs cover every offset from 1
-to 9 after 0 to 8 literals with the cycle bound, random and long-extension
-blocks, output back-pressure, resets, CRC mismatch, aborts and every
-format error.
+that the reference model writes. Every top run checks that the ingress read
+side leaves its clear state only after the write side has taken the flush
+request since the last reset, and the run ``reset_core`` adds core and
+flash resets that overlap and are released in either order. The lane's
+runs cover every offset from 1 to 9 after 0 to 8 literals with the cycle
+bound, random and long-extension blocks, output back-pressure, resets, CRC
+mismatch, aborts and every format error.
