@@ -92,16 +92,19 @@ def main():
         lane = level == "dcmp_lane"
         views_sig = "views.sig" if lane else "final.sig"
         files.append((out / f"{level}.gds", "final.gds", "final.gds.sig"))
+        lane_views = "" if lane else ", lane Liberty"
         files.append((out / f"{level}.lef", f"{level}.lef" if lane else "final.odb", views_sig))
         files.append((out / f"{level}.v", "final.v", "final.sig"))
         for corner in args.corners:
             files.append((out / f"{level}_{corner}.lib",
-                          f"{level}_{corner}.lib" if lane else "final.odb, final.spef", views_sig))
+                          f"{level}_{corner}.lib" if lane else f"final.odb, final.spef{lane_views}",
+                          views_sig))
         for corner in args.corners:
             files.append((out / f"{level}_{corner}.spef", "final.spef", "final.sig"))
         for mode in args.modes:
             for corner in args.corners:
-                files.append((out / f"{level}_{mode}_{corner}.sdc", "final.odb, final.spef", "final.sig"))
+                files.append((out / f"{level}_{mode}_{corner}.sdc", f"final.odb, final.spef{lane_views}",
+                              "final.sig"))
 
     rows = []
     for path, made_from, sig in files:
@@ -175,14 +178,19 @@ def main():
                       "its database, so the signature, not the commit, ties each file below to "
                       "its run.")
     if changed:
-        text += paragraph("The checkout held uncommitted changes to the following files of the "
-                          "flow, with which the databases may or may not have been built:")
-        text += [f"* {name}" for name in changed] + [""]
+        read = set(READ_FILES) | {f"flow/{level}/config.mk" for level in args.levels} \
+            | {f"constraints/{level}.sdc" for level in args.levels} \
+            | {f"signoff/{level}.toml" for level in args.levels}
+        text += paragraph("The checkout held uncommitted changes to the following files. The "
+                          "hand-off sessions read those marked as read, and the databases may "
+                          "have been built with any of them.")
+        text += [f"* {name}" + (" (read)" if name in read else "") for name in changed] + [""]
 
     text += ["2 Files", "=======", ""]
     text += paragraph("Every file of the hand-off is listed in the following table with the "
-                      "file of the run that it was made from, that run's stage signature and "
-                      "the first 16 digits of its own SHA-256.")
+                      "files of the run that it was made from, that run's stage signature and "
+                      "the first 16 digits of its own SHA-256. The lane Liberty that the top's "
+                      "sessions read is the lane's, under its views.sig.")
     text += table(("File", "Made from", "Signature", "SHA-256"), rows) + [""]
     text += paragraph("The stage signatures are listed in the following table with their SHA-256.")
     text += table(("Signature", "SHA-256"), sorted(sigs.items())) + [""]
