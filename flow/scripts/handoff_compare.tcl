@@ -128,9 +128,9 @@ foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
   if {$name in $clock_ports} continue
   set direction [get_property $port direction]
   if {$direction eq "input"} {
-    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1 -sort_by_slack]
   } else {
-    set ends [find_timing_paths -to $port -path_delay max -group_path_count 1]
+    set ends [find_timing_paths -to $port -path_delay max -group_path_count 1 -sort_by_slack]
   }
   if {![llength $ends]} {
     puts $file "$name $direction none - - [reaches_bank $port $direction] -"
