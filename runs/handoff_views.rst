@@ -10,7 +10,7 @@ The chip's top level takes the aggregator top as one block. ``make
 handoff`` (``tools/handoff.mk``) writes its views and those of the decoder
 lane from the signed-off final databases into ``build/handoff/``, with a
 manifest, and ``make handoff-compare`` times the top's Liberty model
-against flat timing of the routed top. Both ran at commit 6638b1a, on four
+against flat timing of the routed top. Both ran at commit bc32b30, on four
 jobs of one thread each, with ``make handoff-bad`` after them.
 ``build/dcmp_*/pnr`` was being rebuilt at the time, so ``HANDOFF_SOURCE``
 named a read-only copy of the signed-off results of both levels. Their
@@ -45,9 +45,9 @@ File                       Made by
 The kit has a single set of extraction rules (``rcx_patterns.rules``, one
 density model), so the three SPEF files of a level are one extraction
 under three names. The banks and the lanes' register files are empty cells
-in the GDS, since the kit has no layout for them. The three targets took 1
-min 55 s together. The top's Liberty sessions took 17 to 21 s each, the
-SDC sessions 3 to 8 s and the comparison's flat sessions 17 to 19 s.
+in the GDS, since the kit has no layout for them. The three targets took 2
+min 2 s together. The top's Liberty sessions took 21 to 23 s each, the SDC
+sessions 4 to 13 s and the comparison's flat sessions 14 to 17 s.
 
 2 Constraints
 =============
