@@ -54,7 +54,7 @@ common_settings    = DESIGN_NAME NETLIST SDC_FILE ADDITIONAL_LEFS DONT_USE_CELLS
                      SLOW_LIB_FILES %_ROUTING_LAYER
 floorplan_settings = CORE_% MACRO_% TAP_% PIN_% PDN_% REGION_% LANE_% BANK_%
 scan_settings      = SCAN_%
-place_settings     = PLACE_% SCAN_% REPORT_%
+place_settings     = PLACE_% SCAN_% REPORT_% SETUP_STATIC_PORTS HOLD_BUFFER_CELLS
 repair_settings    = CORNERS FAST_LIB_FILES SETUP_% HOLD_% REPORT_%
 cts_settings       = CTS_% $(repair_settings)
 grt_settings       = GRT_% $(repair_settings)
