@@ -54,17 +54,40 @@ proc clock_port {net} {
   return $port
 }
 
+# A flop's branch is the clock gate, or else the port, that drives its clock
+# pin through buffers and inverters alone
+proc clock_branch {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port:[$bterm getName]"
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 set first_stage_pattern $::env(SCAN_FIRST_STAGE)
 array set domain_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set port [clock_port $clock_net]
   if {$port eq ""} {
     error "scan: [$inst getName] has no clock from a port"
   }
   set box [$inst getBBox]
   lappend domain_flops($port) [list $inst \
-    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [clock_branch $clock_net]]
 }
 
 # ============================================================================
@@ -165,9 +188,11 @@ foreach domain [array names domain_flops] {
 }
 
 # Within a domain the flops are cut into columns of equal count from west to
-# east. A chain runs down the west half of its column and back up the east
-# half (or the other way where its ports are on the south edge), so that both
-# ends come back to the edge of the scan ports.
+# east, one chain each. A chain takes its column one clock branch at a time,
+# because a link between two branches meets their skew at hold and got most
+# of the hold buffers when chains followed position alone. The branches go
+# from the port edge outward by mean height, and each is walked along y in
+# the direction that starts nearer the end of the last.
 set chains {}
 foreach domain [lsort [array names domain_flops]] {
   set flops [lsort -integer -index 1 $domain_flops($domain)]
@@ -177,10 +202,7 @@ foreach domain [lsort [array names domain_flops]] {
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last  [expr {($chain + 1) * $total / $count - 1}]
-    set column [lrange $flops $first $last]
-    set half [expr {[llength $column] / 2}]
-    lappend chains [list $domain [lrange $column 0 [expr {$half - 1}]] \
-      [lrange $column $half end] [lindex $ports $chain]]
+    lappend chains [list $domain [lrange $flops $first $last] [lindex $ports $chain]]
   }
 }
 
@@ -226,13 +248,46 @@ proc remove_tie {net} {
 file mkdir $::env(REPORTS_DIR)
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-10s %6s  %-s" chain domain flops "first / last"]
+set scan_length 0
+set branch_links 0
 foreach chain $chains {
-  lassign $chain domain down up port
-  lassign $port index
-  set south_ports [expr {[lindex $port 2] < $die_middle_y}]
-  set order [concat \
-    [lsort -integer -index 2 [expr {$south_ports ? "-increasing" : "-decreasing"}] $down] \
-    [lsort -integer -index 2 [expr {$south_ports ? "-decreasing" : "-increasing"}] $up]]
+  lassign $chain domain column port
+  lassign $port index port_x port_y
+  set south_ports [expr {$port_y < $die_middle_y}]
+
+  set branches [dict create]
+  foreach flop $column {
+    dict lappend branches [lindex $flop 3] $flop
+  }
+  set heights {}
+  dict for {branch members} $branches {
+    set sum 0
+    foreach flop $members {
+      incr sum [lindex $flop 2]
+    }
+    lappend heights [list [expr {$sum / [llength $members]}] $members]
+  }
+  set heights [lsort -integer -index 0 [expr {$south_ports ? "-increasing" : "-decreasing"}] $heights]
+
+  set order {}
+  set end_x $port_x
+  set end_y $port_y
+  foreach item $heights {
+    set members [lsort -integer -index 2 [lindex $item 1]]
+    lassign [lindex $members 0] - low_x low_y
+    lassign [lindex $members end] - high_x high_y
+    if {abs($high_x - $end_x) + abs($high_y - $end_y) < abs($low_x - $end_x) + abs($low_y - $end_y)} {
+      set members [lreverse $members]
+    }
+    foreach flop $members {
+      lassign $flop - x y
+      incr scan_length [expr {abs($x - $end_x) + abs($y - $end_y)}]
+      set end_x $x
+      set end_y $y
+    }
+    lappend order {*}$members
+  }
+  incr branch_links [expr {[llength $heights] - 1}]
   set order [lmap flop $order {lindex $flop 0}]
 
   # Never end on a synchronizer's first stage: move the last other flop to
@@ -266,5 +321,7 @@ foreach chain $chains {
   puts $report [format "%-6d %-10s %6d  %s / %s" $index $domain [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
+puts $report [format "links between clock branches %d, scan wire %.0f um from the port to the last flop" \
+  $branch_links [expr {double($scan_length) / [$block getDbUnitsPerMicron]}]]
 close $report
 puts "scan: [llength $chains] chains stitched"
