@@ -9,6 +9,7 @@
 -include model/model.mk
 -include tools/sim.mk
 include tools/flow.mk
+-include tools/handoff.mk
 include flow/check/check.mk
 -include flow/check/measure.mk
 
@@ -17,12 +18,14 @@ help:
 	@echo "synthesis:    make synth-lane synth-top equiv-lane equiv-lane-layout"
 	@echo "lane layout:  make lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views"
 	@echo "top layout:   make top-place top-cts top-grt top-route top-eco top-final top-gds"
-	@echo "checks:       make check-lane check-top check-lane-turned pictures picture-top-routed"
+	@echo "checks:       make check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed"
+	@echo "cell counts:  make census-lane census-top"
 	@echo "simulation:   make bench-depth scan-sim-lane scan-sim-top scan-sim-cut xcheck xcheck-bad"
 	@echo "measurements: make measure-lane measure-top-placed measure-top measure-bad"
 	@echo "models:       make model cases"
 	@echo "CI:           make ci"
 	@echo "sign-off:     make signoff (both levels from synthesis, then every check)"
+	@echo "hand-off:     make handoff handoff-compare handoff-bad (HANDOFF_SOURCE=folder of LEVEL/pnr, default build)"
 
 # ============================================================================
 # Continuous integration
