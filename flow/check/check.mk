@@ -6,7 +6,9 @@ CHECK_TOOL ?= openroad -no_splash -threads 4 -exit
 
 ifeq ($(LEVEL),)
 
-.PHONY: check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed
+.PHONY: check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed census-lane census-top
+census-lane census-top:
+	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_$(@:census-%=%) census
 check-lane check-lane-turned:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_lane $(@:check-lane%=check%)
 check-top:
@@ -33,6 +35,17 @@ include flow/$(LEVEL)/config.mk
 check_dir = build/$(LEVEL)/check
 PLACED_DEF ?= build/$(LEVEL)/pnr/3_place.def
 run_check = DEF=$(1) TARGETS=flow/check/$(LEVEL).targets.tcl $(CHECK_TOOL) flow/check/check_layout.tcl
+
+# Cells of each saved stage by kind, and the stage that added them
+census_stages = 1_floorplan 3_place 4_cts 5_1_grt 5_2_route $(if $(ECO_SCRIPT),5_3_eco) final
+.PHONY: census
+census:
+	@mkdir -p $(check_dir)
+	python3 flow/check/cell_census.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --netlist build/$(LEVEL)/synth/$(DESIGN_NAME).v \
+	  $(foreach stage,$(census_stages),--stage $(stage)=build/$(LEVEL)/pnr/$(stage).def) \
+	  > $(check_dir)/cell_census.rpt || { cat $(check_dir)/cell_census.rpt; exit 1; }
+	@cat $(check_dir)/cell_census.rpt
 
 .PHONY: check check-turned
 check:
