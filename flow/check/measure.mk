@@ -59,12 +59,13 @@ ifeq ($(MEASURING),)
 # what the placed top allows, and measure-top the whole set once the top is
 # routed and signed off. Each runs every step and fails if any step failed.
 # measure-bad must fail each script on a bad input.
-lane_steps       = lane-clock lane-cells lane-utilization lane-ir \
+lane_steps       = lane-clock lane-cells lane-utilization lane-ir lane-scan-enable \
                    $(foreach mode,func shift,$(foreach corner,SS FF,lane-timing-$(mode)-$(corner)))
 top_placed_steps = top-placed-channels top-placed-cells
-top_steps        = top-clock top-cells top-channels top-ir \
+top_steps        = top-clock top-cells top-channels top-ir top-scan-enable \
                    $(foreach mode,func shift,$(foreach corner,SS FF,top-timing-$(mode)-$(corner)))
-bad_steps        = bad-clock bad-timing bad-spef bad-cells bad-channels bad-utilization bad-ir
+bad_steps        = bad-clock bad-timing bad-spef bad-cells bad-channels bad-utilization bad-ir \
+                   bad-scan-enable
 
 measure_make = $(MAKE) --no-print-directory -f flow/check/measure.mk MEASURING=1
 
@@ -150,6 +151,18 @@ measure-top-clock:
 
 timing_env_lane = $(call timing_env,dcmp_lane,func,SS,$(LANE_NETLIST),$(call lane_spef,SS))
 timing_env_top  = $(call timing_env,dcmp_top,func,SS,$(TOP_NETLISTS),$(call top_spef,SS),$(call lane_copies,SS))
+
+# scan_en in shift at SS with the mode's case on it lifted, so that its tree
+# is timed. The same run in func, where scan_en has 70% of 1 ns, must fail.
+free_scan_env = $(subst SCAN_EN_CASE,SCAN_EN_FREE,$(1))
+
+.PHONY: measure-lane-scan-enable measure-top-scan-enable
+measure-lane-scan-enable:
+	$(call run_step,lane-scan-enable,$(call free_scan_env,$(call timing_env,dcmp_lane,shift,SS,$(LANE_NETLIST),$(call lane_spef,SS))) \
+	  $(STA) flow/check/scan_enable.tcl)
+measure-top-scan-enable:
+	$(call run_step,top-scan-enable,$(call free_scan_env,$(call timing_env,dcmp_top,shift,SS,$(TOP_NETLISTS),$(call top_spef,SS),$(call lane_copies,SS))) \
+	  $(STA) flow/check/scan_enable.tcl)
 
 # Flat timing of each mode at each corner; the lane alone is its own flat run
 step_mode   = $(word 1,$(subst -, ,$(1)))
@@ -238,7 +251,7 @@ $(bad_dir)/skew_schedule.rst: $(SCHEDULE)
 	  printf "%-33s %-13s %s\n", "u_lane*/u_hist_bank0.u_mem", "-60", "bank read ahead"; done = 1 } { print }' $< > $@
 
 .PHONY: measure-bad-clock measure-bad-timing measure-bad-spef measure-bad-cells measure-bad-channels \
-        measure-bad-utilization measure-bad-ir
+        measure-bad-utilization measure-bad-ir measure-bad-scan-enable
 measure-bad-clock: $(bad_dir)/lane_SS.spef $(bad_dir)/skew_schedule.rst
 	$(call expect_failure,bad-clock,$(call timing_env,dcmp_lane,func,SS,$(LANE_NETLIST),$(bad_dir)/lane_SS.spef) \
 	  $(clock_env) MEASURE_SCHEDULE=$(bad_dir)/skew_schedule.rst $(STA) flow/check/clock_tree.tcl, \
@@ -246,6 +259,20 @@ measure-bad-clock: $(bad_dir)/lane_SS.spef $(bad_dir)/skew_schedule.rst
 measure-bad-timing: $(bad_dir)/lane_FF.spef
 	$(call expect_failure,bad-timing,$(call timing_env,dcmp_lane,func,FF,$(LANE_NETLIST),$(bad_dir)/lane_FF.spef) \
 	  $(STA) flow/check/flat_timing.tcl,^FAIL hold)
+
+# A lane whose scan_en port net has 100,000 times its resistance, so that
+# the tree behind it settles late in the shift cycle
+$(bad_dir)/lane_scan_enable_%.spef: $(LANE_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(@D)
+	awk -v net=scan_en '/^\*NAME_MAP/ { names = 1 } names && !id && $$2 == net { id = $$1 } \
+	  /^\*D_NET/ { current = $$2 } /^\*(CONN|CAP|END)/ { scaled = 0 } \
+	  scaled && NF == 4 { $$4 = $$4 * 100000 } /^\*RES/ { scaled = (current == id) } { print }' $< > $@.part
+	@! cmp -s $< $@.part || { echo "no resistance of scan_en found"; exit 1; }
+	@mv $@.part $@
+
+measure-bad-scan-enable: $(bad_dir)/lane_scan_enable_SS.spef
+	$(call expect_failure,bad-scan-enable,$(call free_scan_env,$(call timing_env,dcmp_lane,shift,SS,$(LANE_NETLIST),$<)) \
+	  $(STA) flow/check/scan_enable.tcl,^FAIL scan_en)
 
 # The top with one lane's SPEF missing, and with one lane's SPEF cut after
 # its first net, renamed to a net that the lane does not have. The reader
@@ -268,7 +295,7 @@ measure-bad-spef: $(bad_dir)/stray_net_FF.spef
 # made a super low one
 measure-bad-cells:
 	@mkdir -p $(bad_dir)
-	sed -e 's/^\( *- hold[0-9]* \)BUF[^ ]*/\1BUFx24_ASAP7_75t_R/' -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' \
+	sed -e 's/^\( *- hold[0-9]* \)\(BUF\|HB\)[^ ]*/\1BUFx24_ASAP7_75t_R/' -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' \
 	  $(LANE_DEF) > $(bad_dir)/lane_cells.def
 	$(call expect_failure,bad-cells,$(cell_mix) --level dcmp_lane=$(bad_dir)/lane_cells.def \
 	  --hold dcmp_lane=$(HOLD_LANE_PCT),^FAIL (hold_buffer_area|slvt_share))
