@@ -32,6 +32,11 @@ export FAST_LIB_FILES    = $(strip $(call corner_libs,FF))
 # Cells the platform bars, and the plain flops that scan replaces
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 
+# The kit's hold buffers, which the bar above covers, are let in for hold
+# repair alone
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+                           HB4xp67_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Layouts of the cells
 # ----------------------------------------------------------------------------

@@ -64,6 +64,8 @@ export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
 export PLACE_BUFFER_PORTS = 1
 export REPORT_PATH_COUNT  = 20
+# Static test inputs, held at 0 for setup repair as the func mode holds them
+export SETUP_STATIC_PORTS = scan_en
 export REPORT_SKIP_FROM   = scan_en
 export SCAN_MAX_CHAIN     = 600
 export SCAN_FIRST_STAGE   = *stage1*
@@ -82,10 +84,11 @@ export CTS_MAX_SINK_SLEW = 50
 export CTS_WIRE_LAYERS   = M4 M5
 
 # Setup and hold are repaired at both corners in one session from the tree
-# on. Margins are in ps. Hold repair pads every scan link with less than
-# the margin, so each ps of margin costs about 200 buffers.
+# on. Margins are in ps. With scan_en held for setup repair, repair stops at
+# its margin, and the detailed route then read the copier-to-CRC paths 10 ps
+# below their global routes, so setup aims 20 ps ahead.
 CORNERS                        = slow fast
-export SETUP_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN      = 20
 export HOLD_SLACK_MARGIN       = 8
 export HOLD_MAX_BUFFER_PERCENT = 40
 
@@ -93,8 +96,10 @@ export HOLD_MAX_BUFFER_PERCENT = 40
 # Global and detailed route
 # ============================================================================
 
-export GRT_LAYER_ADJUSTMENT = 0.25
-export DRT_END_ITERATION    = 64
+export GRT_LAYER_ADJUSTMENT   = 0.25
+export GRT_REPAIR_DESIGN      = 1
+export GRT_SETUP_FAILING_ONLY = 0
+export DRT_END_ITERATION      = 64
 
 # ============================================================================
 # Engineering change

@@ -35,11 +35,11 @@ export BANK_PIN_CHANNEL   = 15
 export MACRO_HALO   = 1.08
 export TAP_DISTANCE = 25
 
-# Regions: spine ends and north strip, and the cells that they hold
+# Regions: spine ends and north strip, and the clock gates that they hold
 export REGION_SPINE_END_WIDTH = 120
-export REGION_INGRESS_CELLS  ?= u_ingress.*
-export REGION_PACKER_CELLS   ?= u_packer.*
-export REGION_NORTH_CELLS    ?= u_reasm.u_cmd_queue.* u_regs.*
+export REGION_INGRESS_CELLS  ?= u_ingress.*u_icg
+export REGION_PACKER_CELLS   ?= u_packer.*u_icg
+export REGION_NORTH_CELLS    ?= u_regs.*u_icg
 
 # Pins: the side edges' span either side of the spine's middle
 export PIN_LAYER            = M5
@@ -89,6 +89,8 @@ export PLACE_BUFFER_PORTS = 1
 export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
 export REPORT_PATH_COUNT  = 20
+# Static test inputs, held at 0 for setup repair as the func mode holds them
+export SETUP_STATIC_PORTS = scan_en
 export REPORT_SKIP_FROM   = scan_en
 # The top's own 10,347 scan flops have 24 ports: 17 for the 7,395 clk_core
 # flops, 6 for the 2,693 on clk_flash and 1 for the 259 on clk_fab, so no
@@ -146,6 +148,15 @@ export HOLD_MAX_BUFFER_PERCENT = 40
 # ============================================================================
 
 export GRT_LAYER_ADJUSTMENT = 0.10
+
+# The repair of slew and load on the global routes ran 8 to 11 minutes and
+# was undone each time, for want of room in the rows, so it is left out;
+# sign-off's electrical checks hold slew and load. Setup repair there
+# changes only the cells of failing paths: sizing every cell for a few
+# late bank reads made thousands of paths faster, and hold repair then
+# added 2,747 buffers where 59 had been enough before.
+export GRT_REPAIR_DESIGN      = 0
+export GRT_SETUP_FAILING_ONLY = 1
 export DRT_END_ITERATION    = 64
 
 # ============================================================================

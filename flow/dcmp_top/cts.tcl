@@ -280,9 +280,8 @@ source $::env(FLOW_DIR)/scripts/report_placed.tcl
 # The banks' write data and address are shared nets. Repair pads such a
 # net once at its driver, where every bank input that it reaches misses,
 # and the early bank clock leaves few of them short.
-repair_timing -setup -hold \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_setup $::env(SETUP_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

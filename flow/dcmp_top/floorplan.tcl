@@ -148,10 +148,13 @@ create_blockage -soft -region [list \
 # Regions
 # ============================================================================
 
-# Ingress sits at the west end of the spine beside the flash pins, the packer
-# at the east end beside the host pins, and the command queue and registers
-# in the north strip under their pins. Each is an inclusive region: its cells
-# stay inside, other cells may use the room left.
+# The clock gates of the ingress FIFO sit at the west end of the spine
+# beside the flash pins, the packer's at the east end beside the host pins,
+# and the register mirror's in the north strip. Each is an inclusive region:
+# its cells stay inside, other cells may use the room left. The registers
+# behind the gates place freely. Held in the regions as well, they took
+# about 3,400 more buffers at placement, and the tree's skew among the
+# registers grew from 22 to 53 ps.
 set spine_south [expr {$lane_south + $lane_height}]
 set core_east   [expr {$margin + $core_width}]
 set region_boxes [list \
@@ -196,9 +199,10 @@ source $::env(FLOW_DIR)/dcmp_top/pdn.tcl
 # Pins by interface edge: flash ingress west at the spine, commands and
 # registers north, host egress east at the spine, clocks, resets and scan
 # south. The south edge is free only in the strips and channels beside the
-# lanes: clk_core and rst_core_n take the centre channel, the flash clock
-# and reset the west strip, the fabric clock and reset with scan_en and the
-# top's own chains the east strip, and each lane's chains the gap west of it.
+# lanes: clk_core takes the centre channel, the flash clock, rst_flash_n
+# and rst_core_n the west strip, the fabric clock and reset with scan_en
+# and the top's own chains the east strip, and each lane's chains the gap
+# west of it.
 proc ports_like {patterns} {
   set found {}
   foreach pattern $patterns {
@@ -226,10 +230,13 @@ set_io_pin_constraint -region top:[format "%.3f-%.3f" [expr {0.1 * $die_width}] 
   -pin_names [ports_like cmd_*]
 set_io_pin_constraint -region top:[format "%.3f-%.3f" [expr {0.55 * $die_width}] [expr {0.9 * $die_width}]] \
   -pin_names [ports_like ahb_*]
-set_io_pin_constraint -region [gap_region [lindex $lane_east 1] [lindex $lane_west 2]] \
-  -pin_names [ports_like rst_core_n]
+# rst_core_n feeds the clk_flash synchronizer beside the ingress FIFO under
+# the 1 ns crossing bound, which counts the port's budget from the mean
+# clk_core arrival. From the centre channel its wire to the west end took
+# that bound and a repair of the whole top with it. The core reset
+# pipeline, registered, reaches the centre from the west as easily.
 set_io_pin_constraint -region [gap_region 0 [lindex $lane_west 0]] \
-  -pin_names [ports_like {clk_flash rst_flash_n}]
+  -pin_names [ports_like {clk_flash rst_flash_n rst_core_n}]
 set top_chains {}
 for {set k 0} {$k < 4} {incr k} {
   set west [expr {$k ? [lindex $lane_east [expr {$k - 1}]] : 0}]

@@ -34,9 +34,8 @@ estimate_parasitics -placement
 set report_name $::env(STAGE_NAME)_before_repair
 source $::env(FLOW_DIR)/scripts/report_placed.tcl
 
-repair_timing -setup -hold \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_setup $::env(SETUP_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -35,8 +35,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_hold $::env(ECO_HOLD_MARGIN)
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&

@@ -31,17 +31,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Setup first, so that hold repair sees the resized paths. Setup is
-# repaired with scan_en held low, as in the func mode, because the paths
-# from the free scan_en end on a bound that repair cannot meet and would
-# take every pass. Hold is repaired with scan_en free, so that the shift
-# paths are held too.
+# Setup first, so that hold repair sees the resized paths
 global_route -start_incremental
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_setup $::env(ECO_SETUP_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -25,11 +25,15 @@ source $::env(FLOW_DIR)/scripts/report_placed.tcl
 # Repair on global routes
 # ============================================================================
 
+# A level may leave out the repair of slew and load here, and may hold setup
+# repair to the cells of failing paths, which else sizes every cell for
+# slack and area while any end misses
 global_route -start_incremental
-repair_design
-repair_timing -setup -hold \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+if {$::env(GRT_REPAIR_DESIGN)} {
+  repair_design
+}
+repair_setup $::env(SETUP_SLACK_MARGIN) {*}[expr {$::env(GRT_SETUP_FAILING_ONLY) ? "-few_cells" : ""}]
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

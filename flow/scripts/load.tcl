@@ -108,3 +108,26 @@ proc set_flow_layers {} {
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_flow_layers
 }
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# Setup is repaired with the static test inputs held low, as the func mode
+# holds them. Free, scan_en ends on a 1 ns bound at every scan flop that no
+# mode times, and repair spent most of its passes on those paths.
+proc repair_setup {margin args} {
+  set static_ports [get_ports $::env(SETUP_STATIC_PORTS)]
+  set_case_analysis 0 $static_ports
+  repair_timing -setup -setup_margin $margin {*}$args
+  unset_case_analysis $static_ports
+}
+
+# Hold is repaired with scan_en free, so that the shift paths are held too.
+# The kit's hold buffers, barred elsewhere, give more delay for their area
+# than chains of plain buffers.
+proc repair_hold {margin} {
+  unset_dont_use $::env(HOLD_BUFFER_CELLS)
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  set_dont_use $::env(HOLD_BUFFER_CELLS)
+}

@@ -13,11 +13,14 @@ set block [ord::get_db_block]
 # A fanout limit has repair build trees for scan_en and the resets
 set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
 
+# Timing-driven placement sees the func mode's static test inputs
+set_case_analysis 0 [get_ports $::env(SETUP_STATIC_PORTS)]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # Chains follow the first placement, then the cells settle with them
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+unset_case_analysis [get_ports $::env(SETUP_STATIC_PORTS)]
 
 # Sign-off wants a buffer between every switching port and the logic. A
 # level opts in with PLACE_BUFFER_PORTS.
@@ -31,7 +34,7 @@ estimate_parasitics -placement
 repair_design
 set report_name $::env(STAGE_NAME)_before_repair
 source $::env(FLOW_DIR)/scripts/report_placed.tcl
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+repair_setup $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 
