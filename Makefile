@@ -20,7 +20,7 @@ help:
 	@echo "top layout:   make top-place top-cts top-grt top-route top-eco top-final top-gds"
 	@echo "checks:       make check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed"
 	@echo "cell counts:  make census-lane census-top"
-	@echo "simulation:   make bench-depth scan-sim-lane scan-sim-top scan-sim-cut xcheck xcheck-bad"
+	@echo "simulation:   make bench-depth bench-flush-cut scan-sim-lane scan-sim-top scan-sim-cut xcheck xcheck-bad"
 	@echo "measurements: make measure-lane measure-top-placed measure-top measure-bad"
 	@echo "models:       make model cases"
 	@echo "CI:           make ci"
