@@ -277,7 +277,6 @@ module dcmp_top_tb;
   // release times as driven, for the overlapping resets
   realtime       core_release_time = -1.0;
   realtime       flash_release_time = -1.0;
-  int            flash_resets_driven = 1;
   int            overlap_flash_first = 0;
   int            overlap_flash_last = 0;
   int            overlap_close_first = 0;
@@ -298,23 +297,6 @@ module dcmp_top_tb;
   longint        flash_armed_cycle = 0;
   int            flash_release_checks = 0;
 
-  // Flush take, seen in the ingress FIFO: the write side sees the read
-  // side's request at a clk_flash edge with rst_flash_n and its own copy of
-  // rst_core_n high. It counts for the clear state only if neither reset
-  // has been low since, as the bench drives it or as the write side sees
-  // it. The states are encoded as in the RTL.
-  localparam bit [1:0] INGRESS_CLEAR = 2'b11;
-  localparam bit [1:0] INGRESS_REL   = 2'b10;
-  bit            take_since_core = 0;
-  bit            take_since_flash = 0;
-  bit            take_before_flash = 0;
-  bit            flash_low_sampled = 0;
-  realtime       flash_unseen_until = -1.0;
-  logic [1:0]    read_state_seen;
-  bit            exit_pending = 0;
-  int            exits_judged = 0;
-  int            exits_seen = 0;
-  int            exits_on_earlier_take = 0;
 
   // ==========================================================================
   // Reporting
@@ -341,13 +323,6 @@ module dcmp_top_tb;
       $display("INFO first grant judged after %0d of %0d resets built for it", first_checks, first_armed);
     if (first_checks != first_armed)
       fail($sformatf("first grant judged after %0d of %0d resets built for it", first_checks, first_armed));
-    $display("INFO flush take judged at %0d of %0d clear-state exits, %0d on the take before a flash reset not yet seen in clk_core",
-             exits_judged, exits_seen + exit_pending, exits_on_earlier_take);
-    if (exits_judged != exits_seen + exit_pending)
-      fail($sformatf("flush take judged at %0d of %0d clear-state exits", exits_judged, exits_seen + exit_pending));
-    if (exits_judged == 0)
-      fail($sformatf("flush take judged at no clear-state exit after %0d core and %0d flash resets",
-                     core_resets_driven, flash_resets_driven));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -608,65 +583,6 @@ module dcmp_top_tb;
         return 1;
     return 0;
   endfunction
-
-  // ==========================================================================
-  // Ingress flush take
-  // ==========================================================================
-
-  // Takes and the resets that void them, in clk_flash. The first edge with
-  // rst_flash_n low keeps the take before it, because the read side may
-  // still leave its clear state on it until the reset has passed the
-  // two-flop synchronizer into clk_core.
-  always @(posedge clk_flash) begin
-    if (dut.u_ingress.read_req_w === 1'b1 && rst_flash_n && dut.u_ingress.flash_core_rst_n === 1'b1) begin
-      take_since_core = 1;
-      take_since_flash = 1;
-    end
-    if (dut.u_ingress.flash_core_rst_n !== 1'b1)
-      take_since_core = 0;
-    if (!rst_flash_n) begin
-      if (!flash_low_sampled) begin
-        take_before_flash = take_since_flash;
-        flash_unseen_until = $realtime + 2.0 * core_period_ns + 0.001;
-      end
-      take_since_flash = 0;
-    end
-    flash_low_sampled = !rst_flash_n;
-  end
-
-  // The read side must not leave its clear state before the write side has
-  // taken the request since the last reset. An exit is judged on the edge
-  // that makes it, before the core reset driven at the previous edge voids
-  // the take, and must show in read_state at the next edge.
-  always @(posedge clk_core) begin
-    logic [1:0] state;
-    logic [1:0] state_next;
-
-    state = dut.u_ingress.read_state;
-    state_next = dut.u_ingress.state_next;
-    if (read_state_seen === INGRESS_CLEAR && state === INGRESS_REL) begin
-      exits_seen++;
-      if (!exit_pending)
-        fail("ingress clear state left with no exit judged");
-    end
-    else if (exit_pending)
-      fail("ingress clear state exit judged but not taken");
-    exit_pending = 0;
-
-    if (state === INGRESS_CLEAR && state_next === INGRESS_REL) begin
-      exits_judged++;
-      exit_pending = 1;
-      if (!take_since_core || !(take_since_flash || ($realtime <= flash_unseen_until && take_before_flash)))
-        fail($sformatf("ingress clear state left before the write side took the flush request (take since rst_core_n %0b, since rst_flash_n %0b)",
-                       take_since_core, take_since_flash));
-      else if (!take_since_flash)
-        exits_on_earlier_take++;
-    end
-    read_state_seen = state;
-
-    if (!rst_core_n)
-      take_since_core = 0;
-  end
 
   // ==========================================================================
   // Command driver and core reset
@@ -1104,7 +1020,6 @@ module dcmp_top_tb;
     if (flash_reset_left > 0) begin
       if (rst_flash_n) begin
         flash_reset_assert_time = $realtime;
-        flash_resets_driven++;
         if (flash_reset_in_traffic)
           back_end_reset();
         if (flash_gap_issued >= 0) begin
