@@ -13,7 +13,7 @@ BENCH_RTL    := $(call bench_key,["files"])
 BENCH_FILES  := $(call bench_key,["bench"]["files"])
 BENCH_MODELS := rtl/sim/fakeram7_256x256.sv rtl/sim/fakeregfile_128x64.sv rtl/sim/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: bench-depth $(BENCH_DEPTHS:%=bench-depth-%) bench-flush-cut
+.PHONY: bench-depth $(BENCH_DEPTHS:%=bench-depth-%) bench-flush bench-flush-cut
 
 bench-depth: $(BENCH_DEPTHS:%=bench-depth-%)
 
@@ -49,12 +49,33 @@ $(BENCH_DEPTHS:%=bench-depth-%): bench-depth-%:
 # ============================================================================
 
 FLUSH_DIR     ?= build/tb_flush
+FLUSH_CHECK   := tb/top/dcmp_flush_check.sv
 FLUSH_MESSAGE := ingress clear state left before the write side took the flush request
 FLUSH_RUNS    := reset_core:4 reset_flash:3
 
+# The flush take check is bound into the top for these runs alone, because
+# the sign-off bench may not reach inside the design. On the RTL as it is,
+# each reset run must pass and judge every exit from the clear state.
+bench-flush:
+	@rm -rf $(FLUSH_DIR)/rtl
+	@mkdir -p $(FLUSH_DIR)/rtl
+	@for pair in $(FLUSH_RUNS); do \
+	  run=$${pair%%:*}; seed=$${pair##*:}; \
+	  $(BENCH_SIM) sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+	    --timescale 1ns/1ps --top dcmp_top_tb \
+	    $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $(FLUSH_CHECK) \
+	    +test=$$run +seed=$$seed > $(FLUSH_DIR)/rtl/$$run.log 2> $(FLUSH_DIR)/rtl/$$run.err; \
+	  echo "bench-flush: $$run, simulator exit $$?"; \
+	  grep '^INFO flush take judged' $(FLUSH_DIR)/rtl/$$run.log | sed "s/^/bench-flush: $$run /"; \
+	  grep -q '^BENCH PASS' $(FLUSH_DIR)/rtl/$$run.log && ! grep -q '^BENCH FAIL' $(FLUSH_DIR)/rtl/$$run.log \
+	    && grep -Eq '^INFO flush take judged at [1-9]' $(FLUSH_DIR)/rtl/$$run.log \
+	    || { echo "bench-flush: $$run failed, see $(FLUSH_DIR)/rtl/$$run.log"; exit 1; }; \
+	done
+	@echo "bench-flush: both reset runs pass the flush take check"
+
 # The read side leaves CLEAR one cycle after entering it, whatever the cause,
 # settle count and take level. Each reset run passes here only if its first
-# error is the bench's flush take check.
+# error is the flush take check.
 bench-flush-cut:
 	@rm -rf $(FLUSH_DIR)/cut
 	@mkdir -p $(FLUSH_DIR)/cut
@@ -70,12 +91,12 @@ bench-flush-cut:
 	  run=$${pair%%:*}; seed=$${pair##*:}; \
 	  ( cd $(FLUSH_DIR)/cut && $(BENCH_SIM) sim --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
 	    --timescale 1ns/1ps --top dcmp_top_tb \
-	    $(BENCH_RTL) $(BENCH_MODELS) $(addprefix $(CURDIR)/,$(BENCH_FILES)) \
+	    $(BENCH_RTL) $(BENCH_MODELS) $(addprefix $(CURDIR)/,$(BENCH_FILES) $(FLUSH_CHECK)) \
 	    +test=$$run +seed=$$seed > $$run.log 2> $$run.err ); \
 	  echo "bench-flush-cut: $$run, simulator exit $$?"; \
 	  first=$$(grep -m 1 '^ERROR' $(FLUSH_DIR)/cut/$$run.log); \
 	  echo "bench-flush-cut: $$run first error: $${first:-none}"; \
-	  tail -n 1 $(FLUSH_DIR)/cut/$$run.log | grep -q '^BENCH FAIL' \
+	  grep -q '^BENCH FAIL' $(FLUSH_DIR)/cut/$$run.log \
 	    || { echo "bench-flush-cut: $$run did not fail, see $(FLUSH_DIR)/cut/$$run.log"; exit 1; }; \
 	  echo "$$first" | grep -qF '$(FLUSH_MESSAGE)' \
 	    || { echo "bench-flush-cut: $$run failed on another check, see $(FLUSH_DIR)/cut/$$run.log"; exit 1; }; \
