@@ -237,10 +237,11 @@ The findings are listed in the following table.
        ends, which leaves 5 clk_core cycles with ``rst_core_n`` low for two.
      - Top run ``reset_core`` (smallest drop 3.28 ns ahead over seeds 4 and
        21 to 26; fails with the core reset's synchronizer into clk_flash
-       stuck at 1). Every top run judges each exit from the clear state
-       against a take since the last reset; ``reset_core``, with
-       overlapping resets, and ``reset_flash`` fail on it with the clear
-       state cut to one cycle (make target ``bench-flush-cut``). Murphi
+       stuck at 1). A checker bound into the top runs ``reset_core``, with
+       overlapping resets, and ``reset_flash`` judges each exit from the
+       clear state against a take since the last reset (make target
+       ``bench-flush``); both fail on it with the clear state cut to one
+       cycle (``bench-flush-cut``). Murphi
        runs ``reasm`` (passes), ``reasm_no_take`` and
        ``reasm_no_core_seen`` (fail without the take level, and when the
        core logic leaves reset before the write side has acted on

@@ -734,12 +734,15 @@ The bank pin channels, the lane channels and the edge strips carry the
 wires of the banks, the lanes and the south and side ports. Soft placement
 blockages keep global placement out of them and leave room for the buffers
 that repair and the clock tree put there. The floorplan also defines three
-inclusive regions, for the ingress FIFO at the spine's west end, the
-packer at its east end (each 120 um long) and the command queue and
-registers in the north strip. The scan flop swap that follows the floorplan
-replaces every flop with a new instance outside these regions' groups, so
-the regions hold little more than the clock gates, and the other cells are
-placed freely. Where the top's own cells stand in the signed-off layout is
+inclusive regions. They hold the clock gates of the ingress FIFO at the
+spine's west end and of the packer at its east end (each 120 um long), and
+the register mirror's gate in the north strip. The registers behind the
+gates and every other cell are placed freely. Held in the regions as well,
+the registers took about 5,400 more cells by the end of the clock tree and
+the register skew grew from 22 to 53 ps (run record *Both levels: hold
+repair at its cause, and the placed size*). ``rst_core_n`` enters in the
+west strip beside the clk_flash synchronizer that it feeds under the 1 ns
+crossing bound. Where the top's own cells stand in the layout of 1bbdca1 is
 listed in the following table.
 
 .. list-table::
@@ -816,16 +819,16 @@ following table.
      - M5
      - 86
      - x 228.3 to 371.9
-   * - ``clk_flash``, ``rst_flash_n``
+   * - ``clk_flash``, ``rst_flash_n``, ``rst_core_n``
      - south
      - M5
-     - 2
+     - 3
      - west edge strip
-   * - ``clk_core``, ``rst_core_n``
+   * - ``clk_core``
      - south
      - M5
-     - 2
-     - channel between ``u_lane1`` and ``u_lane2``, clock at x 207.468
+     - 1
+     - channel between ``u_lane1`` and ``u_lane2``, at x 207.468
    * - ``scan_in``, ``scan_out`` bits 12k to 12k + 11 of lane k
      - south
      - M5
@@ -978,6 +981,45 @@ than the plan's, and both outlines are larger than the plan's lane of 78 by
 at 87.912 by 113.130 um for the lane and 414.936 by 250.290 um for the top,
 as derived in section 9.
 
+The placed cells of the layout of 36ec9ba are listed in the following table
+beside the estimates of the requirements. They count every standard cell
+of a level's final database; taps, fill and decap, the banks, the register
+files and, at the top, the lanes are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Estimate
+     - Placed over estimate
+   * - ``dcmp_lane``
+     - 18,839
+     - 22,190
+     - 22,000
+     - +0.9%
+   * - ``dcmp_top``, own cells
+     - 24,286
+     - 41,165
+     - 18,000
+     - +129%
+   * - block, four lanes and the top
+     - 99,642
+     - 129,925
+     - 106,000
+     - +23%
+
+The lane's growth from synthesis is 1,608 repair buffers, 386 port buffers,
+928 hold buffers, 362 clock cells and 256 tie cells. The top's is 13,342
+repair buffers from placement, 1,905 hold buffers, 1,198 clock cells and
+450 port buffers. The top's repair buffers follow from the bank row's
+390 um width, since each write data bit reaches all eight banks, each read
+bit comes back from all eight, and the read bus spans the spine to four
+lanes. The top's estimate is missed by its synthesized size first (above)
+and by these buffers second.
+
 13 Verification
 ===============
 
@@ -1053,10 +1095,12 @@ and the interface specification, with its own stream generator and
 expected-output model. The top's runs cover the throughput workload, host
 back-pressure, each reset alone in mid-traffic with a transfer in the first
 cycle after it, one lane alone, every stream fault, and the directed cases
-that the reference model writes. Every top run checks that the ingress read
-side leaves its clear state only after the write side has taken the flush
-request since the last reset, and the run ``reset_core`` adds core and
-flash resets that overlap and are released in either order. The lane's
+that the reference model writes. The run ``reset_core`` adds core and
+flash resets that overlap and are released in either order. A checker
+bound into the top for the runs ``reset_core`` and ``reset_flash`` alone
+(``make bench-flush``), since the sign-off bench may not reach inside the
+design, checks that the ingress read side leaves its clear state only
+after the write side has taken the flush request since the last reset. The lane's
 runs cover every offset from 1 to 9 after 0 to 8 literals with the cycle
 bound, random and long-extension blocks, output back-pressure, resets, CRC
 mismatch, aborts and every format error.
