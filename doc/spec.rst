@@ -571,9 +571,9 @@ following table.
      - 87.912 x 113.130 um (1.29:1), 9,945.5 um2
 
 With the taps' 52.5 um2 the core is 54.5% used at the floorplan. In the
-routed lane the 24,240 cells take 4,243.4 um2, which with the taps and banks
-is 59.6% of the core, because the clock tree and the hold buffers add about
-5 points.
+routed lane of 36ec9ba the 22,190 cells take 4,075.8 um2, which with the
+taps and banks is 57.7% of the core, because the repair and port buffers,
+the clock tree and the hold buffers add about 3 points.
 
 The four banks stand on the core's south edge as two pairs, with the
 copier's cells in the 33.98 um between the pairs. Every bank turns its pin
@@ -787,8 +787,8 @@ Pins are placed by interface edge. The flash ingress is on the west edge
 and the host egress on the east edge, both on M4 and within 40 um of the
 spine's middle. Commands and registers are on the north edge and clocks,
 resets and scan on the south edge, on M5. The south edge is free only in
-the strips and channels beside the lanes. The pin groups are listed in the
-following table.
+the strips and channels beside the lanes. The pin groups of the layout of
+36ec9ba are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -803,12 +803,12 @@ following table.
      - west
      - M4
      - 168
-     - y 117.1 to 141.5
+     - y 114.3 to 167.6
    * - ``hst_*``
      - east
      - M4
      - 269
-     - y 120.5 to 152.9
+     - y 97.6 to 167.6
    * - ``cmd_*``
      - north
      - M5
@@ -818,7 +818,7 @@ following table.
      - north
      - M5
      - 86
-     - x 228.3 to 371.9
+     - x 228.3 to 373.4
    * - ``clk_flash``, ``rst_flash_n``, ``rst_core_n``
      - south
      - M5
