@@ -32,6 +32,9 @@ $(top_targets):
 
 $(filter-out top-run,$(top_targets)): lane-views
 
+# The top's GDS merges the lane's, which lane-views does not renew
+top-gds: lane-gds
+
 # lane-run and top-run open a saved stage with the level's settings and run
 # a script of one's own on it, for a look at a stage: RUN_SCRIPT=file and
 # RUN_STAGE=3_place in the level's FLOW_ARGS.
