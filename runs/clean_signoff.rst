@@ -9,8 +9,9 @@ Both levels: make signoff from a clean checkout
 ``make signoff`` builds both levels from synthesis to GDS and runs every
 sign-off step. It was run as one command in a fresh clone whose ``build/``
 was an empty folder, beside the project's other work on the same machine.
-This record covers the three attempts, the testbench changes made while
-they ran, and the figures of the run that passed.
+This record covers the three attempts at 1bbdca1 and before, the
+testbench changes made while they ran, the figures of the run that passed,
+and the two runs after the hold repair of 36ec9ba (section 6).
 
 1 Attempts
 ==========
@@ -188,11 +189,123 @@ reading is not a proof, and no test catches them.
   the next word. No copied byte is taken from that word, and every later
   bank byte has its own read, so only the bank's power changes.
 
-5 Open items
-============
+5 Open items at 1bbdca1
+=======================
+
+Both items were closed before the runs of section 6.
 
 * The top's hold slack at FF is +0.4 ps, a scan link between two packer
-  words.
+  words. Closed by the chain order and repair of 36ec9ba (the record
+  "Both levels: hold repair at its cause, and the placed size").
 * The read side's clear state must outlast the write side's taking of the
   flush request (the second condition of review row R21). No check holds
   its margin, and no figure was computed (``signoff/pending``).
+  Closed by the RTL change of c38992a, after which the read side leaves
+  its clear state only on the write side's take level (specification,
+  section 6.3).
+
+6 Runs after the hold repair
+============================
+
+The runs after the layout changes of 36ec9ba are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Commit
+     - Clone
+     - Result
+   * - 38d3b68
+     - beside the project
+     - The lane passed its five steps and ``top-build`` passed. The run was
+       cut off in the top's sign-off when the machine stopped, and its
+       build folder was lost with the machine.
+   * - 2427a65
+     - beside the project
+     - Every step passed: ``10 passed, 0 failed``.
+
+The steps of the run at 2427a65 and their times on 15 cores are listed in
+the following table. The layouts used four threads and each full sign-off
+six. The lane's ``signoff run --release``, the hand-off views and CI ran
+beside it on the same machine. The whole command took 2 h 28 min from an
+empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Step
+     - Time, s
+     - Result
+   * - lane-build
+     - 237
+     - synthesis to GDS, abstract, three timing views, clock reports
+   * - lane-run
+     - 1,100
+     - SIGNOFF PASS, 29 checks
+   * - lane-measure
+     - 333
+     - 9 of 9 steps pass
+   * - lane-scan
+     - 8
+     - 12 chains shifted, 6,486 of 6,486 scan flops
+   * - lane-xcheck
+     - 4
+     - 0 unknown control outputs
+   * - top-build
+     - 347
+     - synthesis to GDS
+   * - top-run
+     - 4,681
+     - SIGNOFF PASS, 30 checks
+   * - top-measure
+     - 2,157
+     - 9 of 9 steps pass, flat timing in both modes at SS and FF
+   * - top-scan
+     - 26
+     - 72 chains shifted, 36,312 of 36,312 scan flops
+   * - top-xcheck
+     - 7
+     - 0 unknown control outputs
+
+The last lines of the two sign-off runs read::
+
+    SIGNOFF PASS dcmp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dcmp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both layouts came out as the main checkout's builds of the same settings
+(22,190 cells in the lane and 41,165 at the top). The figures that the
+``record`` check compares with ``runs/signoff.csv`` are equal to the
+recorded ones at both levels. Among them are lane setup +22.7 ps and hold +12.7 ps,
+top setup +34.2 ps at SS and hold +8.1 ps at FF, and top power 270.35 mW.
+The top's static drop is 1.52% of the supply on VDD and 1.43% on VSS, and
+neither level has a DRC marker outside the stock rules (the deck ran on 219
+of the top's 1,092 windows and 36 of the lane's 108). The measurements
+give clk_core insertion 462.9 ps, skew across the hierarchy 57.0 ps, the
+banks at -108.5 to -103.5 ps against their scheduled -100 ps, hold buffers
+1.67% of the top's cell area and 1.58% of the lane's, and flat timing
++22.7 ps of setup and +8.1 ps of hold.
+
+The mutants and coverage of this run are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Level
+     - Mutants
+     - Control mutants
+     - Lines / branches
+   * - top
+     - 29 of 30
+     - 20 of 20
+     - 97.9% / 95.4%
+   * - lane
+     - 28 of 30
+     - 20 of 20
+     - 97.4% / 92.8%
+
+The survivors are those of section 4: top 24, and lane 9 and 23.
