@@ -536,8 +536,9 @@ Both levels place cells on the kit's site ``asap7sc7p5t``, 0.054 um wide
 and 0.270 um high, in rows that alternate between N and FS. The core lies
 2.16 um inside the die on every side, which is 8 rows and 45 M4 tracks. Rows
 are cut back 1.08 um (4 rows) from every macro, and tap cells stand 25 um
-apart along the rows. The sizes below were read from the signed-off layout
-of commit 1bbdca1 and the kit's LEF.
+apart along the rows. The sizes below were read from the layout of commit
+36ec9ba, signed off by ``make signoff`` at 2427a65, and the kit's LEF. The
+outlines are those of the layout of 1bbdca1.
 
 9.1 Lane
 --------
@@ -908,8 +909,8 @@ each pad centred on an M9 strap of its rail. The VSS pads are offset from
 the VDD pads by 18.9 um in x and 30 um in y. The sign-off analysis stands
 for this grid with ideal sources on the M9 straps under each pad, at three
 points 6 um apart along each strap, which gives 360 points on VDD and 351
-on VSS. The top's static drop at sign-off (commit 1bbdca1) is listed in the
-following table.
+on VSS. The top's static drop at sign-off (``make signoff`` at 2427a65,
+the same figures as at 1bbdca1) is listed in the following table.
 
 .. list-table::
    :header-rows: 1
