@@ -10,9 +10,13 @@ Each run that decided something is listed in the following table. The lane's
 three runs are described in the record "Decoder lane: clock tree to GDS",
 the top's last four in "Aggregator top: power grid, ECO, sign-off". The
 lane's full sign-off was run again at 9b78c5a on its unchanged layout, with
-the figures of its recorded run. The last two rows are ``make signoff``
-from a clean checkout, in the record "Both levels: make signoff from a
-clean checkout".
+the figures of its recorded run. The two rows of ``make signoff`` at
+2a12d78 and 1bbdca1 are in the record "Both levels: make signoff from a
+clean checkout". The runs from the lane at 36ec9ba on changed the scan
+chains' order and the repair; they are described in the record "Both
+levels: hold repair at its cause, and the placed size", and the last two
+rows, ``make signoff`` at 38d3b68 and 2427a65, in the record of the clean
+checkout's runs.
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,
@@ -216,3 +220,103 @@ covers only those windows.
      - 69,947
      - 2026-12-21
      - 1bbdca1
+   * - lane, chains by clock branch, setup repair with ``scan_en`` held
+     - sign-off, all checks pass, recorded
+     - 22.7
+     - 0
+     - 12.7
+     - 0
+     - 0
+     - 5,252
+     - 2026-12-21
+     - 36ec9ba
+   * - top, chains by clock branch, setup repair with ``scan_en`` held
+     - global route, stopped: ``rst_core_n`` to its synchronizer missed
+     - 6.1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-21
+     - 7508f94 with part of the settings of 36ec9ba
+   * - top, ``rst_core_n`` pin on the west strip
+     - global route, stopped: slew repair undone, 2,747 hold buffers
+     - 8.1
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-21
+     - 7508f94 with part of the settings of 36ec9ba
+   * - top, no slew repair on global routes, setup repair on failing paths
+     - final, GDS; sign-off, all checks pass, recorded by groups
+     - 34.2
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 69,331
+     - 2026-12-21
+     - 36ec9ba, recorded at 38d3b68 and 3c77d84
+   * - top, regions holding the registers too
+     - clock tree, stopped: 5,400 more cells, register skew 53 ps
+     - 47.2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-21
+     - 36ec9ba with registers in the regions
+   * - top, clock tree depth, old chain order and free placement
+     - clock tree, two runs, stopped: depth 10 to 12 and 9 to 11
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-21
+     - 36ec9ba with each change undone
+   * - top, power recorded alone
+     - sign-off ``power``, failed: the bench did not build on the netlist
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-21
+     - 38d3b68, passed at 3c77d84 after 6c6b565
+   * - lane, release bars in the working checkout
+     - sign-off ``--release``, failed ``drc`` and ``lvs`` on a stale GDS
+     - 22.7
+     - 0
+     - 12.7
+     - 0
+     - --
+     - 5,252
+     - 2026-12-21
+     - working checkout before 2427a65, which mended it
+   * - both levels, make signoff from a clean checkout
+     - top sign-off, cut off when the machine stopped; the lane passed
+     - 22.7
+     - 0
+     - 12.7
+     - 0
+     - 0
+     - --
+     - 2026-12-21
+     - 38d3b68
+   * - both levels, make signoff from a clean checkout
+     - sign-off of both levels, all checks pass; every step passes
+     - 34.2
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 69,331
+     - 2026-12-21
+     - 2427a65
