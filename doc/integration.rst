@@ -15,13 +15,15 @@ specification (*Kereru-DCMP interface*), and the function, floorplan and
 margins in the specification (*Kereru-DCMP inline decompression read
 aggregator*).
 
-Every figure below was read from the layout of commit 36ec9ba unless
-another run is named. When these notes were written, that layout's
-sign-off had passed its timing, electrical, testbench, size, placement,
-routing, constraint and exception checks at both levels, and the lane's
-power check. The top's power and the static drop are those of the
-signed-off layout of commit 1bbdca1, and so are the release views whose
-checks section 6 quotes.
+Release 1.0 is commit 2427a65. Every figure below comes from
+``make signoff`` at 2427a65 (the release run), which built both levels from
+synthesis in a clean checkout and passed all ten of its steps, or from the
+hand-off run at 2427a65, which wrote the release views from that build
+(*Hand-off views of both levels*). The layout is that of 36ec9ba, built
+again at 2427a65. Both sign-off runs passed (``SIGNOFF PASS dcmp_lane: 29
+passed``, ``SIGNOFF PASS dcmp_top: 30 passed``), and so did the
+measurements, the shift simulations of every chain and the power-up checks
+of both levels.
 
 1 Outline and pins
 ==================
@@ -39,7 +41,7 @@ Outline                     414.936 x 250.290 um    87.912 x 113.130 um
 Area                        103,854 um2             9,945.5 um2
 Core inset, every side      2.16 um                 2.16 um
 Layers blocked              M1 to M9, whole area    M1 to M6, whole area
-Routing over it             none                    M7, by the top only
+Layers free above it        none                    M7 to M9, for the top
 Supply pins                 M8 and M9 straps        M6 straps
 Signal pins                 M4 (west, east),        M5 (north)
                             M5 (north, south)
@@ -47,17 +49,20 @@ Signal pins                 M4 (west, east),        M5 (north)
 
 The chip must not route over the block, since its abstract blocks every
 metal layer over the whole outline. Inside, the top routes signals on M2 to
-M7 and its clocks on M4 and M5, and leaves M8 and M9 to the supply. The
-figures and feed points below hold for the block as drawn (R0). It may be
-mirrored, but a quarter turn would put its M4 pins and M9 straps across
-their layers' direction.
+M7 and its clocks on M4 and M5, and leaves M8 and M9 to the supply. Over
+each lane it may route signals on M7, and its M7 to M9 supply straps cross
+the lane. The
+figures and feed points below hold for the block as drawn (R0), the
+orientation in which it was built and checked. The abstract states no
+symmetry. A quarter turn would put its M4 pins and M9 straps across their
+layers' direction, and a mirrored placement was not checked.
 
 1.2 Pins
 --------
 
-Each signal pin is a 0.024 x 0.084 um shape on the block's edge. The pin
-groups are listed in the following table, with spans measured from the
-block's lower-left corner.
+Each signal pin is a 0.024 by 0.084 um shape on the block's edge, its long
+side into the block. The pin groups are listed in the following table,
+with spans measured from the block's lower-left corner.
 
 ================================================  =====  =====  =====  ================
 Pins                                              Edge   Layer  Count  Span, um
@@ -85,12 +90,12 @@ Pins                                              Edge   Layer  Count  Span, um
 2.1 Supply pins
 ---------------
 
-The block has one supply, VDD and VSS at 0.7 V. Its supply pins are the top's M9 straps, which run
-north to south over the whole height, and the M8 straps below them, which
-run west to east. Every strap is 1.7 um wide. The straps of each rail are
-5.4 um apart, and the two rails alternate, so that a VDD strap lies 2.7 um
-east of each VSS strap. The first M9 strap centres are at x 4.16 um (VSS)
-and 6.86 um (VDD).
+The block has one supply, VDD and VSS at 0.7 V. Its supply pins are the
+top's M9 straps, which run north to south over the whole height, and the M8
+straps below them, which run west to east. Every strap is 1.7 um wide. The
+straps of each rail are 5.4 um apart, and the two rails alternate, so that
+a VDD strap lies 2.7 um east of each VSS strap. The first M9 strap centres
+are at x 4.16 um (VSS) and 6.86 um (VDD).
 
 2.2 Feed points
 ---------------
@@ -117,37 +122,39 @@ further apart or off the straps void the drop figures below.
 
 The drop limit is 3% of the supply on each rail, shared as 2.0% for the top
 and 1.0% for a lane, since the two drops add. The static drop of each level
-in the signed-off layout of commit 1bbdca1 is listed in the following
-table.
+in the release run is listed in the following table.
 
-===========  ========  ========  =====
-Level        VDD drop  VSS drop  Limit
-===========  ========  ========  =====
-dcmp_lane    0.77%     0.42%     1.0%
-dcmp_top     1.52%     1.43%     2.0%
-both added   2.30%     1.86%     3.0%
-===========  ========  ========  =====
+===========  ================  ================  =====
+Level        VDD drop          VSS drop          Limit
+===========  ================  ================  =====
+dcmp_lane    0.816% (5.7 mV)   0.638% (4.5 mV)   1.0%
+dcmp_top     1.523% (10.7 mV)  1.434% (10.0 mV)  2.0%
+both added   2.338%            2.073%            3.0%
+===========  ================  ================  =====
 
-The top's IR analysis loads each lane with that lane's whole power, and its
-worst points lie over ``u_lane1`` (VDD) and ``u_lane3`` (VSS).
+The lane's IR analysis feeds it at its own M6 supply pins. The top's loads
+each lane with a whole lane's power, and its worst points lie over
+``u_lane1`` (VDD) and ``u_lane3`` (VSS).
 
-The power of each level in its functional workload run at TT is listed in
-the following table, in mW. The top counts each lane at 40.82 mW, the
-lane's figure of commit 1bbdca1.
+The power of each level in its functional workload at TT in the release
+run is listed in the following table, in mW.
 
-===========  ==========================  =====  =========  =====================
-Level        Run                         Total  Own cells  Macros
-===========  ==========================  =====  =========  =====================
-dcmp_lane    layout of commit 36ec9ba    40.9   6.8        34.1, register files
-dcmp_top     layout of commit 1bbdca1    271.1  20.8       87.1, banks
-                                                           163.3, four lanes
-===========  ==========================  =====  =========  =====================
+===========  ======  =========  =====================
+Level        Total   Own cells  Macros
+===========  ======  =========  =====================
+dcmp_lane    40.89   6.83       34.06, register files
+dcmp_top     270.35  20.02      87.05, banks
+                                163.28, four lanes
+===========  ======  =========  =====================
 
-Each macro is assumed to draw a fixed figure at full rate, which the power
-analysis adds to the figure of its Liberty view (about 2.9 mW a bank and
-5.5 mW a register file in these workloads). The assumed figures are 8 mW
-per ``fakeram7_256x256`` (64 mW in the banks) and 3 mW per
-``fakeregfile_128x64`` (12 mW in each lane).
+The top counts each lane at 40.82 mW, a fixed figure in its sign-off
+settings from an earlier lane run. The release run's lane draws 40.89 mW,
+so the top's total and its drop leave out 0.07 mW per lane (0.28 mW in
+all). Each SRAM is assumed to draw a fixed figure at full rate, which the
+power analysis adds to the figure of its Liberty view (about 2.9 mW a bank
+and 5.5 mW a register file in these workloads). The assumed figures are
+8 mW per ``fakeram7_256x256`` (64 mW in the banks) and 3 mW per
+``fakeregfile_128x64`` (12 mW in each lane, 48 mW in the four).
 
 3 Clocks
 ========
@@ -156,28 +163,33 @@ per ``fakeram7_256x256`` (64 mW in the banks) and 3 mW per
 -------------
 
 The block has three clock ports, which are asynchronous to each other, and
-it needs no phase relation between them. The clock latencies from each port
-are listed in the following table, in ps. A latency is taken midway between
-the early and late arrival, and skew is the spread of those latencies. The
-row inside a lane counts from the lane's own clock port.
+it needs no phase relation between them. Their latencies in the release
+run are listed in the following table, in ps. A latency is taken midway
+between the early and late arrival, and skew is the spread of those
+latencies. Where a row has a mean at FF, both its means are sign-off's,
+over the registers of one level. The other means, the latest arrivals and
+the skews come from the measurement of the whole block flat at SS, and the
+last row from that of the lane alone, counted from its own clock port. All
+of them use sign-off's extraction.
 
-=========================  =====  ==========  ======  ======  ==========  ======  ======
-Sinks                      Count  Mean SS     Latest  Skew    Mean FF     Latest  Skew
-                                              SS      SS                  FF      FF
-=========================  =====  ==========  ======  ======  ==========  ======  ======
-clk_core, top registers    7,415  380.9       456.3   58.8    230.4       284.5   46.9
-clk_core, lane ports       4      218.6 to    --      --      134.5 to    --      --
-                                  227.1                       140.9
-clk_core, inside a lane    6,498  176.2       204.9   23.7    105.0       122.7   16.9
-clk_flash                  2,694  237.0       264.0   11.9    148.1       166.7   13.9
-clk_fab                    259    288.0       309.9   1.4     187.4       202.3   3.5
-=========================  =====  ==========  ======  ======  ==========  ======  ======
+=============================  ======  ==========  =======  =========  =======
+Sinks                          Count   Mean SS     Mean FF  Latest SS  Skew SS
+=============================  ======  ==========  =======  =========  =======
+clk_core, whole hierarchy      33,391  397.5       --       462.9      57.0
+clk_core, top registers        7,415   388.7       237.5    --         --
+clk_core, each lane's sinks    6,494   394.3 to    --       --         23.4
+                                       405.3
+clk_flash                      2,694   238.1       148.9    245.0      12.6
+clk_fab                        259     293.1       192.7    294.0      1.9
+clk_core, from a lane's port   6,494   174.8       104.5    203.5      23.4
+=============================  ======  ==========  =======  =========  =======
 
-A lane's registers are therefore clocked at about 395 to 403 ps at SS, the
-sum of the lane's port arrival and its own mean. That sum was not timed
-flat on this layout. Every input, the clock ports included, was timed with
-a ``BUFx2_ASAP7_75t_R`` driving it. A weaker driver or a slower edge at a
-clock port adds to every latency above.
+The limits are 600 ps from the block's port and 280 ps from a lane's port
+for the latest arrival, and 100 ps across the hierarchy and 80 ps
+elsewhere for the skew. Every input, the clock ports included, was timed
+with a ``BUFx2_ASAP7_75t_R`` driving it. A weaker driver or a slower edge
+at a clock port adds to every latency above. The latest arrival and the
+skew at FF were not measured.
 
 3.2 What the chip balances
 --------------------------
@@ -189,25 +201,42 @@ of the block's clock port. The flash back end's registers must then see
 clk_flash at the same chip latency as the block's registers do on average,
 and the read scheduler's and the host DMA's registers must see clk_core in
 the same way. The fabric's registers on the AHB-Lite port are balanced on
-clk_fab alike. The hand-off constraints give the exact reference arrival
-of each port at each corner (section 6.2).
+clk_fab alike.
+
+The hand-off constraints give the reference arrival of each clock at each
+corner, on the layout tool's extraction (section 6.2). The reference
+arrivals of the SS and FF files are listed in the following table, in ps,
+midway between their early and late figures.
+
+=========  =====  =====
+Clock      SS     FF
+=========  =====  =====
+clk_core   380.8  230.4
+clk_flash  237.0  148.1
+clk_fab    288.0  187.4
+=========  =====  =====
+
+They lie up to 7.9 ps (clk_core at SS) below the sign-off means of
+section 3.1, since they come from another extraction and from the one
+register nearest the mean.
 
 3.3 Scheduled offsets
 ---------------------
 
-Inside the block, the eight banks are clocked early against the top's
-registers by a scheduled offset of -100 ps, to give the bank inputs their
-hold time. The schedule and the built offsets are given in the clock
-schedule (*Kereru-DCMP clock schedule*), sections 1 and 2. The offsets need
-nothing of the chip.
+Inside the block, the eight banks are clocked early against clk_core's
+other sinks by a scheduled offset of -100 ps, to give the bank inputs their
+hold time. The release run's flat measurement built them at -108.5 to
+-103.5 ps, within the 15 ps tolerance. The clock schedule (*Kereru-DCMP
+clock schedule*), sections 1 and 2, gives the definition and the figures.
+The offsets need nothing of the chip.
 
 3.4 Shift mode
 --------------
 
 In the ``shift`` mode all three clocks run at a 10 ns period, with the
 functional mode's uncertainties (specification, section 6.1). Every port
-then has 30% of that period, each scan port on its chain's clock
-(section 5).
+then has 30% of that period on its own clock, each scan port on its
+chain's clock (section 5) and ``scan_en`` on clk_core.
 
 4 Resets
 ========
@@ -223,8 +252,9 @@ specification, section 5.1, gives each case in full.
 ===============  ===========  ==================================================
 Reset            Domain       Effect
 ===============  ===========  ==================================================
-``rst_fab_n``    clk_fab      Returns ``CTRL`` and ``SCRATCH`` to 0. Traffic
-                              runs on, and the counters in clk_core are kept.
+``rst_fab_n``    clk_fab      Returns ``CTRL`` and ``SCRATCH`` to 0, with
+                              ``ahb_hreadyout`` high. Traffic runs on, and the
+                              counters in clk_core are kept.
 ``rst_core_n``   clk_core     Drops ``fin_tready`` first, then resets the core
                               logic through a seven-stage pipeline.
                               ``cmd_ready`` and ``hst_tvalid`` are low, and
@@ -233,6 +263,7 @@ Reset            Domain       Effect
 ``rst_flash_n``  clk_flash    Drops ``fin_tready`` at once, through gates alone.
                               Every open extent that is not complete returns
                               256 beats of zeros with status 3 (ingress abort).
+                              ``cmd_ready`` is low while clk_core sees the reset.
 ===============  ===========  ==================================================
 
 4.2 Rules for the chip's logic
@@ -256,10 +287,10 @@ No  Rule                                                Source
     command is taken between them.
 4   The read scheduler holds ``cmd_data`` while         interface, section 3.1
     ``cmd_valid`` is high and ``cmd_ready`` low.
-    ``cmd_ready`` is low for
-    a cycle after every accepted command, and from
-    the flash abort until at most 7 clk_core cycles
-    after ``rst_flash_n`` is released.
+    ``cmd_ready`` is low for a cycle after every
+    accepted command, and from the flash abort
+    until at most 7 clk_core cycles after
+    ``rst_flash_n`` is released.
 5   After an ingress abort, a tag is reused only when   specification,
     every fragment of its old extent has been           section 13.2
     cancelled or has passed the ingress FIFO.
@@ -273,19 +304,20 @@ No  Rule                                                Source
 ==  ==================================================  ========================
 
 The block keeps one rule itself. ``fin_tready`` is low at least two
-clk_flash cycles before the core logic enters reset (specification,
-section 6.2). The top testbench checks it on every core reset, and the
-smallest margin seen was 3.28 ns against 2.5 ns (*Kereru-DCMP plan
-review*, row R21). A command accepted before clk_core has seen
-``rst_flash_n``, though sent after its release, may still complete with
-ingress abort.
+clk_flash cycles (2.5 ns) before the core logic enters reset
+(specification, section 6.2). The top testbench judges it on every core
+reset. In the release run, the run ``reset_core`` (seed 4) judged 11 core
+resets on the RTL and on both netlists, and the smallest lead was 3.41 ns.
+A command accepted before clk_core has seen ``rst_flash_n``, though sent
+after its release, may still complete with ingress abort.
 
 5 Scan
 ======
 
 Every flop is a scan flop on one of 72 chains, and each chain stays in one
-clock domain, so no lockup latch is needed. The chains are listed in the
-following table. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n.
+clock domain, so no lockup latch is needed. The chains of the release run
+are listed in the following table. ``scan_in[n]`` and ``scan_out[n]`` are
+the ends of chain n.
 
 ========  ============================  ======  ===========  ===============
 Bits      Chains                        Count   Flops each   Clock
@@ -298,16 +330,23 @@ Bits      Chains                        Count   Flops each   Clock
 
 Each lane has six chains of 540 and six of 541 flops, and the top's clk_core
 chains are fourteen of 436 and three of 437, so the block holds 36,312 scan
-flops. The test enable of every clock gate is ``scan_en``, so gated
+flops. The release run shifted every chain on the final netlists of both
+levels. The test enable of every clock gate is ``scan_en``, so gated
 registers shift too.
 
 ``scan_en`` is static in each mode. It is held at 0 in ``func`` and at 1 in
 ``shift``, and the constraints time it on clk_core alone. It arrives at
 its port within the shift budget of section 3.4 and must settle at every
 flop within the same cycle. That settling is measured by timing every path
-from ``scan_en`` in ``shift`` at SS with the mode's case lifted. The lane
-of commit 1bbdca1 had 4,624.3 ps to spare. The top and the layout of commit
-36ec9ba have not been measured.
+from ``scan_en`` in ``shift`` at SS with the mode's case lifted. Its
+figures in the release run are listed in the following table, in ps.
+
+=========  =========  ==============  =======
+Level      Ends       Latest arrival  Spare
+=========  =========  ==============  =======
+dcmp_top   36,561     6,309.8         3,621.9
+dcmp_lane  6,529      5,964.7         4,096.5
+=========  =========  ==============  =======
 
 6 Views and constraints
 =======================
@@ -319,10 +358,11 @@ The release holds, for each level, the GDS, the LEF abstract, the netlist,
 a Liberty model at SS, TT and FF (files ``_slow``, ``_typical`` and
 ``_fast``), a SPEF for each corner and a constraints file for each mode at
 each corner. The kit has one set of extraction rules, so a level's three
-SPEF files are one extraction under three names. The banks and the lanes'
-register files are empty cells in the GDS, since the kit has no layout for
-them. The run record *Hand-off views of both levels* describes how each
-file is made and checked.
+SPEF files are one extraction under three names. That extraction is the
+layout tool's own, not the one that sign-off made and timed on (section
+6.4). The banks and the lanes' register files are empty cells in the GDS,
+since the kit has no layout for them. The run record *Hand-off views of
+both levels* describes how each file is made and checked.
 
 6.2 Constraints
 ---------------
@@ -339,9 +379,11 @@ and ``scan_en`` held by the mode's case.
 
 The files cannot carry the common-path credit that the signed-off reading
 gives between a port's register and the reference register. They are
-therefore more pessimistic than sign-off at some ports, by up to 56.09 ps
-at the top's outputs (``hst_tdata[139]`` at SS) in the views of the layout
-of commit 1bbdca1.
+therefore more pessimistic than sign-off at some ports. In the top's files
+of the hand-off run, the loss is at most 32.99 ps of setup
+(``scan_out[58]`` at SS) and 38.17 ps of hold (``ahb_hrdata[0]`` at SS).
+Without the credit, every port's slack agreed with the signed-off reading
+to 0.001 ps.
 
 6.3 Liberty model
 -----------------
@@ -349,24 +391,24 @@ of commit 1bbdca1.
 One model serves both modes, since it was written with ``scan_en`` free.
 Its delay arcs carry no derate while its setup arcs do, so the SDC's
 ``set_timing_derate`` lines must be applied to the block's instance. With
-them, the model of the layout of commit 1bbdca1 matched flat timing within
--1.06 to +1.91 ps at each of the 690 ports timed in both views, in both
-modes at SS and FF. Without them, its output delays came out up to 45 ps
-short. ``rst_flash_n`` to
-``fin_tready`` is a port-to-port path, and ``rst_core_n`` ends on a
-crossing bound.
+them, the model of the hand-off run matched flat timing within -1.54 to
++1.79 ps at each of the 690 ports timed in both views, in both modes at SS
+and FF. It is optimistic by at most 1.54 ps on an input's setup
+(``scan_in[60]``) and 0.34 ps on a port-to-port path, and pessimistic by
+0.18 to 1.79 ps on every output. ``rst_flash_n`` to ``fin_tready`` is a port-to-port path, and
+``rst_core_n`` ends on a crossing bound.
 
 No port arc reaches a bank or a register file, whose timing views are
 typical only, derated by 10% at every corner. The minimum period of
-clk_core in the FF model is set by a path through a bank and is therefore
-an estimate.
+clk_core in the TT and FF models is set by a path through a bank and is
+therefore an estimate.
 
 6.4 Timing of the layout
 ------------------------
 
-The worst slacks of sign-off's timing check on the layout of commit 36ec9ba
-are listed in the following table, in ps. The top is timed with the lanes
-through their Liberty models.
+The worst slacks of sign-off's timing check in the release run are listed
+in the following table, in ps. The top is timed with the lanes through
+their Liberty models.
 
 =====  ======  ===========  ==========  ============  ===========
 Mode   Corner  Top setup    Top hold    Lane setup    Lane hold
@@ -379,41 +421,47 @@ shift  SS      3,856.2      20.2        3,737.4       32.9
 
 In ``shift`` the setup slack is over 3.7 ns at every corner, and hold
 equals that of ``func``. Slew and load were within their limits at every
-pin in both modes and at every corner.
+pin in both modes and at every corner. The release run's flat timing of
+the whole block, the lanes' netlists included, gave +22.7 ps of setup in
+``func`` at SS (inside ``u_lane1``) and +8.1 ps of hold at FF in both
+modes.
+
+On the handed-off SPEF the same flat reading gives +9.9 ps of setup at SS
+instead of +22.7 ps, and the lane's Liberty model gives the top a
+clk_core minimum period with 9.5 ps to spare at SS. A chip that times the
+block on its views therefore sees up to 12.8 ps less setup slack at SS
+than sign-off did.
 
 7 Not checked
 =============
 
 The following items were not run or not checked:
 
-* The sign-off checks of the layout of commit 36ec9ba that had not run,
-  among them DRC, LVS, IR, clocks and structure. Its release views were not
-  written either.
-* The top's power on the layout of commit 36ec9ba, which the partial run
-  did not produce.
-* Flat timing of both levels on the layout of commit 36ec9ba, and with it
-  the clock skew across the hierarchy and the banks' offsets by the clock
-  schedule's own definition.
-* A shift simulation of the 72 chains of the layout of commit 36ec9ba. The
-  last one, on the layout of commit 1bbdca1, shifted every chain.
-* ``scan_en`` settling at the top, and in the lane of commit 36ec9ba.
 * The banks and register files themselves. Their timing comes from a
   typical-only view with a 10% derate, their power from an assumption, and
   the GDS holds no layout of them.
 * DRC on the whole die. The deck runs on 219 of the top's 1,092 windows and
-  on 36 of the lane's 108.
+  on 36 of the lane's 108, and markers of the rules that stock blocks break
+  too are not judged.
 * LVS against the netlist. The kit has no LVS deck. The sign-off check
   compares the GDS with the layout database for shorts, opens, pin labels
-  and wells.
+  and wells, and traces each lane at the top only to its pins.
 * Antenna rules, which the kit does not have.
 * Dynamic drop and electromigration. The drop of section 2.3 is static.
 * Glitch power. The activity comes from a simulation without delays.
+* The release lane's own power in the top's figures, which count each lane
+  at 40.82 mW (section 2.3).
 * Crosstalk delay and noise, which no timing run computed. Every corner
   uses the same extraction.
+* The latest clock arrival and the skew at FF, and the banks' offsets at
+  FF. The flat clock measurement runs at SS only.
 * The common-path credit in the stand-alone constraints (section 6.2).
+* The views on sign-off's extraction, beyond the worst slacks at SS
+  (section 6.4).
 * The Liberty model's hold arcs and its TT corner, which were not compared
   with flat timing, and the sinks that set the clock pins' pulse-width
   limits.
 * A capture mode and test patterns. Only ``func`` and ``shift`` are
   constrained.
-* Any chip-level route to the block or placement beside it.
+* Any chip-level route to the block or placement beside it, and any
+  orientation other than R0.

@@ -44,16 +44,13 @@ u_reasm.u_buf.u_bank*             -100          hold at the 2,128 bank
 2 Built offsets
 ===============
 
-The offsets built in the layout of commit 36ec9ba are compared with the
-schedule below, at the slow corner. The layout's clock report gives each
-bank's offset against the mean latency of the top's own registers
-(380.9 ps), not against every unscheduled sink of clk_core across the
-hierarchy as section 1 defines it. The offsets by that definition need
-flat timing of both levels, which has not been run on this layout. They
-are estimated here by adding the lane's own mean latency (176.2 ps over
-its 6,498 sinks, the lane alone) to the arrival at each lane's clock port
-(218.6 to 227.1 ps). The mean across the hierarchy then comes to 394.8 ps,
-and each bank is 13.9 ps earlier than the report gives.
+The offsets built in the layout of 36ec9ba, built again at 2427a65, were
+measured by the release run at 2427a65 (``make signoff``, the top's clock
+measurement) at the slow corner, by the definition of section 1. The
+measurement times the whole block flat, the lanes' netlists included, on
+sign-off's extraction. Each bank's latency is taken against the mean of
+the 33,391 unscheduled clk_core sinks across the hierarchy, 397.5 ps, which
+the top's 7,415 registers and the lanes' 25,976 sinks make up.
 
 The scheduled and built offsets are listed in the following table, in ps.
 
@@ -69,32 +66,27 @@ The scheduled and built offsets are listed in the following table, in ps.
      - Tolerance
    * - ``u_reasm.u_buf.u_bank*``
      - -100
-     - -93.3 to -90.1
-     - top registers
-     - +6.7 to +9.9
-     - 15
-   * - ``u_reasm.u_buf.u_bank*``
-     - -100
-     - -107.2 to -104.0
-     - hierarchy, estimate
-     - -7.2 to -4.0
+     - -108.5 to -103.5
+     - hierarchy, flat
+     - -8.5 to -3.5
      - 15
 
-On either basis every bank is within the 15 ps tolerance and under the
-120 ps limit. At the fast corner the same report gives -44.5 to -41.9 ps,
-since the whole tree is faster there.
+Every bank is within the 15 ps tolerance and under the 120 ps limit. The
+worst is ``u_reasm.u_buf.u_bank5``, 8.5 ps earlier than the schedule. The
+fast corner was not measured.
 
 No offset is scheduled in the lane. Its four history banks are balanced
-sinks, whose clock pins are at 172.8 to 178.0 ps, or -3.4 to +1.8 ps from
-the lane's mean.
+sinks. The flow's final clock report of the release build puts their clock
+pins at 172.8 to 178.0 ps at the slow corner, or -3.4 to +1.8 ps from the
+mean of its 6,498 sinks (176.2 ps), on the layout tool's extraction.
 
 3 Hold buffers
 ==============
 
-The hold buffers of the layout of commit 36ec9ba are listed in the
-following table, with their share of each level's standard-cell area.
-Macros, taps and fill are left out of that area, and the top's figure
-leaves out the lanes.
+The hold buffers of the release run are listed in the following table, with
+their share of each level's standard-cell area, as the release run's cell
+measurement gives them. Macros, taps and fill are left out of that area,
+and the top's figure leaves out the lanes.
 
 .. list-table::
    :header-rows: 1
