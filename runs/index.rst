@@ -15,8 +15,9 @@ the figures of its recorded run. The two rows of ``make signoff`` at
 clean checkout". The runs from the lane at 36ec9ba on changed the scan
 chains' order and the repair; they are described in the record "Both
 levels: hold repair at its cause, and the placed size", and the last two
-rows, ``make signoff`` at 38d3b68 and 2427a65, in the record of the clean
-checkout's runs.
+rows before the release bars, ``make signoff`` at 38d3b68 and 2427a65,
+in the record of the clean checkout's runs, and the release bars of both
+levels at 2427a65 in the record "Release 1.0: the runs".
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,
@@ -320,3 +321,23 @@ covers only those windows.
      - 69,331
      - 2026-12-21
      - 2427a65
+   * - lane, release bars
+     - sign-off ``--release``, all checks pass
+     - 22.7
+     - 0
+     - 12.7
+     - 0
+     - 0
+     - 5,252
+     - 2026-12-21
+     - 2427a65, release 1.0
+   * - top, release bars
+     - sign-off ``--release``, all checks pass
+     - 34.2
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 69,331
+     - 2026-12-21
+     - 2427a65, release 1.0
