@@ -9,84 +9,144 @@ partition (`dcmp_lane`) placed four times, with 24 SRAM macros.
 
 ![Routed top level, cells over M5 to M7, macros outlined](doc/img/top_routed.png)
 
-The routed top of the clean sign-off build at 1bbdca1, drawn from its GDS by
+The routed top of the layout of 36ec9ba, drawn from its GDS by
 `make picture-top-routed`: cells in grey over the M5 (yellow), M6 (red) and
 M7 (violet) wires, with the eight banks in the north row, the spine below
 them and the four lanes with their history banks in the south row outlined
-in white. Supply straps, fill and taps are left out.
+in white. Supply straps, fill and taps are left out. The lane alone is
+drawn in its run record ("Decoder lane: clock tree to GDS").
 
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the plan review in
-[doc/design_review.rst](doc/design_review.rst).
+The design is described in the
+[Kereru-DCMP specification](doc/spec.rst), its ports and registers in
+[Kereru-DCMP interface](doc/interface.rst), the faults found in the plan in
+[Kereru-DCMP plan review](doc/design_review.rst), what the chip needs in
+[Kereru-DCMP integration notes](doc/integration.rst) and the clock offsets
+in [Kereru-DCMP clock schedule](doc/skew_schedule.rst). The tools and the
+steps that each runs are listed in [Tools](tools/README.rst), and the runs
+in [Runs](runs/index.rst).
 
 ## Status
 
-The RTL is frozen at commit c6ae662, the last RTL change (the flash-reset
-command hold and the seven-stage core reset pipeline, review rows R20 and
-R21). The lane (`dcmp_lane`) and the top (`dcmp_top`) are routed, with
-GDS, and both levels are signed off. `make signoff`, run as one command
-from a clean checkout at commit 1bbdca1, rebuilt both levels from synthesis
-to GDS and passed every step (runs/clean_signoff.rst): the lane's full
-sign-off ends in SIGNOFF PASS with 28 checks and the top's with 30, with
-the same figures as the recorded runs. Every measurement below meets its
-target. Both testbenches pass with their mutants, the Murphi models and the
-reference model run by `make model`, and `signoff/pending` lists what stays
-open: the second flush condition of review row R21, the clear state's
-margin, which no check holds. `make ci` passed 12 of 12 steps at 80ad457
-in a fresh clone.
+Both levels are signed off. `make signoff`, run as one command from a clean
+checkout at commit 2427a65, rebuilt both levels from synthesis to GDS and
+passed every step (`10 passed, 0 failed`): the lane's full sign-off ends
+in SIGNOFF PASS with 29 checks and the top's with 30, the locked outline
+goals included, and their figures match `runs/signoff.csv`. `signoff/pending` is
+empty. `make ci` passed 12 of 12 steps at 2427a65 in a fresh clone with an
+empty HOME, in 17 min.
 
-The targets and the measured results are listed below. "Lane run" and
-"top run" are the two full sign-off runs of `make signoff` at 1bbdca1,
-whose layouts are those of runs/lane_route.rst and runs/top_signoff.rst;
-"flow" is the flow's own clock report of that routed top; "measure" is
-`make measure-lane` or `make measure-top` in the same command. The lane's
-mutant figures hold for its bench at 80ad457 too, run with the sign-off's
-`--only bench,coverage,mutants,gatesim`.
+The RTL was frozen at c6ae662 and changed once since, at c38992a: the
+ingress read side leaves its clear state only on the write side's take
+level, which closes the last review item (row R21 of the plan review; the
+specification, section 6.3). The layout flow changed at 7508f94 and
+36ec9ba: scan chains follow the clock branches, setup repair holds
+`scan_en` as the func mode does, hold repair uses the kit's hold buffers,
+and `rst_core_n` enters beside the synchronizer that it feeds. The top's
+hold buffers fell from 8,456 to 1,905 and the lane's from 2,909 to 928
+(the run record "Both levels: hold repair at its cause, and the placed
+size").
+
+Open and listed:
+
+- the top's 13,342 repair buffers from placement, which follow from the
+  bank row's width and were not reduced (the same record, section 5), so
+  the top's own placed cells are 41,165 against the estimate of 18,000;
+- the flush take check, which runs in the project's own reset runs
+  (`make bench-flush`) and not in the sign-off bench, and does not catch
+  the take level's removal, since the release then still has 7.25 ns of
+  margin;
+- three surviving mutants, one at the top and two in the lane ("Both
+  levels: make signoff from a clean checkout", section 4);
+- the banks and register files, whose timing views are typical only, so
+  every figure that rests on them is an estimate;
+- sign-off's DRC deck, which ran on 219 of the top's 1,092 windows and 36
+  of the lane's 108;
+- the hand-off's SPEF, the top's Liberty model and the reference arrivals
+  of its constraints, which come from the layout tool's extraction and not
+  from sign-off's, so that the lane's worst setup at SS reads 9.9 ps on
+  them against 22.7 ps at sign-off ("Release 1.0: the runs", section 4);
+- the top's power settings, which count each lane at 40.82 mW where the
+  release lane draws 40.89 mW.
+
+## Results
+
+The targets and the measured results are listed below. "Lane run" and "top
+run" are the two full sign-off runs of `make signoff` at 2427a65 (layout of
+36ec9ba), "measure" is `make measure-lane` or `make measure-top` in the
+same command, and "flow" the flow's own clock report of that routed top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks | lane run |
-| Lane setup / hold slack, SS and FF, both modes | >= 0 | +93.1 ps / +9.4 ps | lane run |
-| Lane clk_core insertion from its port, SS | <= 280 ps | 201.6 ps | lane run, clock report |
-| Lane skew, SS | <= 80 ps | 14.1 ps (sign-off 13.6) | lane run |
-| Lane clock-pin slew, TT | <= 60 ps | 27.2 ps | lane run |
-| Lane hold-buffer area | < 8% | 5.42% | lane run |
-| Lane SLVT share | <= 35% | 2.91% | lane run |
-| Lane static IR drop | <= 1.0% | 0.77% | lane run |
-| Lane utilization | 54% at RTL freeze | 54.5% placed, 59.6% routed | measure |
+| Lane sign-off | SIGNOFF PASS | PASS, 29 checks | lane run |
+| Lane setup / hold slack, SS and FF, both modes | >= 0 | +22.7 ps / +12.7 ps | lane run |
+| Lane clk_core insertion from its port, SS | <= 280 ps | 203.5 ps | measure |
+| Lane skew, SS | <= 80 ps | 23.4 ps | measure |
+| Lane hold-buffer area | < 8% | 1.58% (928 buffers) | measure |
+| Lane SLVT share | <= 35% | 2.46% | measure |
+| Lane static IR drop | <= 1.0% | 0.82% VDD, 0.64% VSS | measure |
+| Lane utilization | 54% at RTL freeze | 54.5% placed, 57.7% routed | measure |
+| Lane outline | <= 9,946 um2 | 9,945.5 um2 | lane run |
 | Top sign-off | SIGNOFF PASS | PASS, 30 checks | top run |
-| Top setup / hold, func, SS to FF | >= 0 | +6.2 ps / +0.4 ps (hold at FF, a scan link) | top run |
-| Top setup / hold, shift | >= 0 | +3,806 ps / +0.4 ps | top run |
-| clk_core insertion, block port to any clock pin, SS | <= 600 ps | 430.8 ps (a top register; lane registers at most 399.3) | measure |
-| Lane ports reached, SS | about 200 ps | 208.6 to 224.7 ps | flow |
-| Bank offset (scheduled -100 ps) | within 15 ps | -101.4 to -103.0 ps | measure |
-| Skew among top registers, SS | <= 80 ps | clk_core 44.7, clk_flash 13.5, clk_fab 3.3 ps | flow |
-| Top hold-buffer area | < 10% | 8.82% | flow |
-| Top SLVT share | <= 35% | 7.0% | flow |
-| Top static IR drop | <= 2.0% | 1.52% VDD, 1.43% VSS (at the lanes) | top run |
-| Lane plus top IR drop | <= 3.0% | 2.30% VDD, 1.86% VSS | measure |
+| Top setup / hold, func, SS to FF | >= 0 | +34.2 ps (SS) / +8.1 ps (FF) | top run |
+| Top setup / hold, shift | >= 0 | +3,856.2 ps (SS) / +8.1 ps (FF) | top run |
+| Top outline | <= 103,855 um2 | 103,854 um2 | top run |
+| clk_core insertion, block port to any clock pin, SS | <= 600 ps | 462.9 ps | measure |
+| Bank offset (scheduled -100 ps) | within 15 ps | -108.5 to -103.5 ps (flat, all 8 banks) | measure |
+| Skew across the hierarchy, flat timing | <= 100 ps | 57.0 ps over 33,391 sinks | measure |
+| Top hold-buffer area | < 10% | 1.67% (1,905 buffers, 114.8 um2) | measure |
+| Top SLVT share | <= 35% | 6.22% (block 3.65%) | measure |
+| Top static IR drop | <= 2.0% | 1.52% VDD, 1.43% VSS | top run |
+| Lane plus top IR drop | <= 3.0% | 2.34% VDD, 2.07% VSS | measure |
 | Channels between lanes | <= 12 um | 11.88 um | measure |
-| Flat timing, both modes, SS and FF, lanes by their own SPEF | >= 0 | setup +5.7 ps, hold +0.4 ps (func) | measure |
-| Skew across the hierarchy, flat timing | <= 100 ps | 43.1 ps (clk_core, 33,389 sinks) | measure |
+| Flat timing, both modes, SS and FF, lanes by their own SPEF | >= 0 | +22.7 ps setup (SS), +8.1 ps hold (FF) | measure |
+| `scan_en` settling in shift, SS | >= 0 | lane +4,096.5 ps, top +3,621.9 ps | measure |
+| Top power | -- | 270.3 mW at TT, four lanes at 40.82 mW and eight banks at 8 mW included | top run |
 | Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | top run |
 | One lane alone | 8 B/cycle | 8.00 B/cycle | top run |
 | Mutants caught, lane | >= 26/30, 14/20 control | 28/30, 20/20 | lane run |
 | Mutants caught, top | >= 26/30, 14/20 control | 29/30, 20/20 | top run |
 | Coverage, lines / branches | >= 90% | lane 97.4% / 92.8%, top 97.9% / 95.4% | lane run, top run |
-| Scan shift through every chain, final netlists | every bit | lane 12 chains, top 72 chains (longest 541) | `make scan-sim-lane`, `scan-sim-top` on the final netlists |
+| Scan shift through every chain, final netlists | every bit | lane 12 chains, top 72 chains, 36,312 scan flops | `make scan-sim-lane`, `scan-sim-top` |
 | Four-state power-up, no unknown control output | none | 0 errors at both levels | `make xcheck` |
-| Lane cells, synthesis | 22,000 (estimate) | 18,839 (`OUT_FIFO_DEPTH` 24) | lane run |
-| Top's own cells, synthesis | 18,000 (estimate) | 24,250, 35% over (runs/synth_first.rst) | top run |
+| Placed cells, lane | 22,000 (estimate) | 22,190 | flow, `make census-lane` |
+| Placed cells, top's own | 18,000 (estimate) | 41,165 | flow, `make census-top` |
+| Placed cells, block | 106,000 (estimate) | 129,925 | four lanes and the top |
 
-The lane's outline is 87.9 by 113.1 um and the top's 414.9 by 250.3 um,
-larger than the plan's because a third of the lane's cells are flops
-(doc/spec.rst, section 12, which lists both outlines at the freeze).
+Placed cells leave out taps, fill and decap, the macros and, at the top,
+the lanes. The top is over its estimate because its synthesized netlist is
+35% over (its registers: the packer's 12 words a lane, the ingress FIFO's
+16 beats and the reassembly datapath) and because placement buffers the
+wires of the 390 um bank row (the specification, section 12).
+
+## Release 1.0
+
+Release 1.0 is commit 2427a65, tagged `v1.0`. At that commit `make
+signoff` passed every step from a clean checkout, `signoff run --release`
+passed at both levels (SIGNOFF PASS, lane 29 checks, top 30), and `make
+handoff` wrote every hand-off view of both levels. Later commits change
+only this README, the documents and the run records. The runs are
+recorded in "Release 1.0: the runs".
+
+## Repository
+
+| Path | Content |
+|---|---|
+| `rtl/` | RTL: `common/` wrappers, `lane/`, `top/`, and `sim/` models for simulation |
+| `tb/` | testbenches of both levels, and the flush take checker |
+| `model/` | reference model and Murphi models |
+| `tests/cases/` | directed cases written by the reference model |
+| `constraints/` | SDC of both levels and both modes |
+| `flow/` | floorplan, power grid, scan and placement scripts, settings check, measurements |
+| `tools/` | synthesis, layout, simulation, equivalence and hand-off tool steps |
+| `signoff/` | sign-off configurations, locked limits, `signoff/pending` |
+| `doc/` | specification, interface, plan review, integration notes, clock schedule |
+| `runs/` | run table and run records |
 
 ## Running
 
 The project needs the installed `signoff` command (the sign-off checks), the
 synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), OpenROAD and the ASAP7 platform of
+[Tools](tools/README.rst), OpenROAD and the ASAP7 platform of
 OpenROAD-flow-scripts. `build/` may be a link to a cache folder.
 
 The test command, which CI runs through `.ci/run`, is
@@ -107,22 +167,17 @@ It builds the lane and the top from synthesis to GDS and the lane's views,
 runs the full `signoff run` of each level, the measurements of
 `flow/check/measure.mk`, the scan shift simulation on the final netlists
 and the four-state power-up runs, and ends with a line `N passed, N
-failed`. From a clean checkout it took 2 h 22 min on 15 cores at
-1bbdca1 (runs/clean_signoff.rst), most of it in the top's sign-off run.
-Other targets are listed by `make help`; `make model` runs the Murphi
-models (Debian package rumur) outside CI.
+failed`. From a clean checkout it took 2 h 28 min on 15 cores at 2427a65
+("Both levels: make signoff from a clean checkout", section 6), most of it
+in the top's sign-off run.
 
-## Layout
+The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, stand-alone SDC of each mode and corner, and a manifest) are
+written into `build/handoff/` by
 
-| Path | Content |
-|---|---|
-| `rtl/` | RTL: `common/` wrappers, `lane/`, `top/`, and `sim/` models for simulation |
-| `tb/` | testbenches of both levels |
-| `model/` | reference model and Murphi models |
-| `tests/cases/` | directed cases written by the reference model |
-| `constraints/` | SDC of both levels and both modes |
-| `flow/` | floorplan, power grid, scan and placement scripts, settings check |
-| `tools/` | synthesis, layout, simulation and equivalence tool steps |
-| `signoff/` | sign-off configurations, locked limits, `signoff/pending` |
-| `doc/` | specification, interface, plan review |
-| `runs/` | run table and run records |
+    make handoff
+
+and `make handoff-compare` times the top's Liberty model against the
+routed top ("Hand-off views of both levels"). Other targets are listed by
+`make help`; `make model` runs the Murphi models (Debian package rumur)
+and `make bench-flush` the flush take check, both outside CI.
