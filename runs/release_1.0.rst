@@ -41,7 +41,9 @@ results are listed in the following table.
      - 17 min 23 s
      - 12 passed, 0 failed
 
-``signoff/pending`` is empty at 2427a65. The ``--release`` runs used six
+``make ci`` passed again, 12 of 12 in 15 min 49 s, at 70baf48, the
+README's commit after the release, whose changes since 2427a65 are
+documents and run records only. ``signoff/pending`` is empty at 2427a65. The ``--release`` runs used six
 jobs, with ``--out build/release/LEVEL``. The lane's ran beside the top's
 layout, and the top's beside the top's measurements.
 
