@@ -20,10 +20,10 @@ MAKEOVERRIDES :=
 flow_make = $(MAKE) --no-print-directory -f tools/flow.mk LEVEL=$(1) $(2) $(3)
 
 lane_targets = lane-floorplan lane-scan lane-place lane-cts lane-grt lane-route \
-               lane-final lane-gds lane-eco lane-views lane-run
+               lane-final lane-gds lane-eco lane-views lane-rcx lane-rcx-views lane-run
 .PHONY: $(lane_targets)
 top_targets  = top-floorplan top-scan top-place top-cts top-grt top-route \
-               top-eco top-final top-gds top-run
+               top-eco top-final top-gds top-rcx top-run
 .PHONY: $(lane_targets) $(top_targets)
 $(lane_targets):
 	@$(call flow_make,dcmp_lane,$(@:lane-%=%),$(LANE_FLOW_ARGS))
@@ -282,6 +282,49 @@ $(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/views.sig
 
 $(RESULTS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/views.sig $(RESULTS_DIR)/views.sdc
 	$(call run_stage,7_view_$*,final,flow/scripts/write_views.tcl,VIEW_KIND=liberty CORNER=$* CLOCK_TREE_BUILT=1 STAGE_SDC=$(RESULTS_DIR)/views.sdc STAGE_SPEF=$(RESULTS_DIR)/final.spef)
+
+# ----------------------------------------------------------------------------
+# 8 Extraction that sign-off times on, and the partition's views on it
+# ----------------------------------------------------------------------------
+
+# OpenROAD extracts the final DEF with the rules and resistances that
+# sign-off uses, one SPEF per corner. laypnr's own extractor gave the lane
+# 28.69 pF on the same DEF and rules, against OpenROAD's 26.10 pF, so the
+# hand-off's SPEF, the lane's views that the top's sign-off reads and the
+# hand-off's constraints come from this extraction. The views of stage 7,
+# on laypnr's extraction, stay those that the top's layout was built with.
+RCX_TOOL    ?= openroad
+RCX_DIR      = $(RESULTS_DIR)/rcx
+rcx_corners  = slow typical fast
+rcx_settings = RCX_% TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES SET_RC_TCL
+RCX_VERSION := $(shell $(RCX_TOOL) -version 2>/dev/null | head -1)
+
+.PHONY: rcx rcx-views
+rcx:       $(rcx_corners:%=$(RCX_DIR)/final_%.spef)
+rcx-views: rcx $(view_corners:%=$(RCX_DIR)/$(DESIGN_NAME)_%.lib)
+
+$(RCX_DIR)/rcx.sig: FORCE $(RESULTS_DIR)/final.odb
+	@mkdir -p $(RCX_DIR)
+	$(call sign,rcx,$(rcx_settings) RCX_VERSION,flow/scripts/extract.tcl $(RESULTS_DIR)/final.sig)
+
+$(RCX_DIR)/final_slow.spef: $(RCX_DIR)/rcx.sig
+	@echo "$(LEVEL): 8_rcx"
+	@RCX_DEF=$(RESULTS_DIR)/final.def RCX_SPEF_DIR=$(RCX_DIR) RCX_CORNERS="$(rcx_corners)" \
+	  /usr/bin/time -f '8_rcx: %e s, %M kB' -o $(LOG_DIR)/8_rcx.time \
+	  $(RCX_TOOL) -exit -no_splash flow/scripts/extract.tcl > $(LOG_DIR)/8_rcx.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/8_rcx.log; rm -f $(rcx_corners:%=$(RCX_DIR)/final_%.spef); \
+	       echo "$(LEVEL): 8_rcx failed, log in $(LOG_DIR)/8_rcx.log"; exit 1; }
+	@grep -q '^extract: ' $(LOG_DIR)/8_rcx.log || { echo "$(LEVEL): 8_rcx ended without its last line"; exit 1; }
+	@cat $(LOG_DIR)/8_rcx.time
+$(filter-out $(RCX_DIR)/final_slow.spef,$(rcx_corners:%=$(RCX_DIR)/final_%.spef)): $(RCX_DIR)/final_slow.spef
+
+$(RCX_DIR)/views.sig: FORCE $(RCX_DIR)/final_slow.spef
+	$(call sign,rcx_views,$(view_settings),$(common_files) flow/scripts/write_views.tcl \
+	  $(RESULTS_DIR)/final.sig $(RCX_DIR)/rcx.sig)
+
+$(RCX_DIR)/$(DESIGN_NAME)_%.lib: $(RCX_DIR)/views.sig $(RESULTS_DIR)/views.sdc
+	$(call run_stage,8_view_$*,final,flow/scripts/write_views.tcl,VIEW_KIND=liberty CORNER=$* CLOCK_TREE_BUILT=1 \
+	  STAGE_SDC=$(RESULTS_DIR)/views.sdc STAGE_SPEF=$(RCX_DIR)/final_$*.spef RESULTS_DIR=$(RCX_DIR))
 
 # ----------------------------------------------------------------------------
 # A script of one's own on a saved stage

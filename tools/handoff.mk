@@ -2,12 +2,15 @@
 # handoff.mk : release views of both levels, written by laypnr
 # ============================================================================
 
-# HANDOFF_SOURCE holds each level's signed-off results in LEVEL/pnr
-HANDOFF_SOURCE ?= build
-HANDOFF_DIR    ?= build/handoff
-HANDOFF_JOBS   ?= 4
-HANDOFF_TOOL   ?= laypnr
-FLOW_HOME      ?= /opt/orfs/flow
+# HANDOFF_SOURCE holds each level's signed-off results in LEVEL/pnr, and
+# HANDOFF_SIGNOFF each level's sign-off run
+HANDOFF_SOURCE  ?= build
+HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCE)/signoff
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_JOBS    ?= 4
+HANDOFF_TOOL    ?= laypnr
+CHECK_TOOL      ?= sta
+FLOW_HOME       ?= /opt/orfs/flow
 
 handoff_levels  = dcmp_lane dcmp_top
 handoff_corners = slow typical fast
@@ -22,7 +25,8 @@ ifeq ($(HANDOFF_LEVEL),)
 # Each level runs in a make of its own, as in the layout flow, with its
 # sessions side by side on one thread each
 handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk -j$(HANDOFF_JOBS) \
-  HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOOL=$(HANDOFF_TOOL)
+  HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_DIR=$(HANDOFF_DIR) \
+  HANDOFF_TOOL=$(HANDOFF_TOOL) CHECK_TOOL=$(CHECK_TOOL)
 
 .PHONY: handoff handoff-compare handoff-bad
 handoff:
@@ -32,8 +36,9 @@ handoff:
 	python3 flow/scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) \
 	  --levels $(handoff_levels) --corners $(handoff_corners) --modes $(handoff_modes)
 
-# The comparison reads the handed-off files of both levels, and the bad
-# input is a copy of the lane's functional constraints at SS
+# The comparison reads the handed-off files of both levels. The bad inputs
+# are copies of the lane's functional constraints at SS and the layout
+# tool's extraction of the lane.
 handoff-compare:
 	@$(handoff_make) HANDOFF_LEVEL=dcmp_top $@
 handoff-bad:
@@ -48,13 +53,23 @@ else
 include flow/asap7.mk
 include flow/$(HANDOFF_LEVEL)/config.mk
 
-# The top reads the lanes' views from the same source
-lane_views := $(HANDOFF_SOURCE)/dcmp_lane/pnr
+# The top reads the lanes' views from the same source, its timing views
+# those written on the extraction that sign-off times on
+lane_views  := $(HANDOFF_SOURCE)/dcmp_lane/pnr
+lane_timing := $(lane_views)/rcx
+SLOW_LIB_FILES    := $(subst $(lane_views)/dcmp_lane_,$(lane_timing)/dcmp_lane_,$(SLOW_LIB_FILES))
+TYPICAL_LIB_FILES := $(subst $(lane_views)/dcmp_lane_,$(lane_timing)/dcmp_lane_,$(TYPICAL_LIB_FILES))
+FAST_LIB_FILES    := $(subst $(lane_views)/dcmp_lane_,$(lane_timing)/dcmp_lane_,$(FAST_LIB_FILES))
+ifeq ($(HANDOFF_LEVEL),dcmp_top)
+LANE_VIEW_FILES   := $(lane_views)/dcmp_lane.lef $(handoff_corners:%=$(lane_timing)/dcmp_lane_%.lib)
+endif
 
 export FLOW_DIR  = $(CURDIR)/flow
 export NUM_CORES = 1
 
 source_dir = $(HANDOFF_SOURCE)/$(HANDOFF_LEVEL)/pnr
+rcx_dir    = $(source_dir)/rcx
+signoff_dir = $(HANDOFF_SIGNOFF)/$(HANDOFF_LEVEL)
 out_dir    = $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
 log_dir    = $(HANDOFF_DIR)/logs/$(HANDOFF_LEVEL)
 design     = $(out_dir)/$(DESIGN_NAME)
@@ -62,13 +77,16 @@ design     = $(out_dir)/$(DESIGN_NAME)
 corner_name = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
 # Files that the views are made of
-source_files = $(source_dir)/final.odb $(source_dir)/final.sig $(source_dir)/final.spef \
+source_files = $(source_dir)/final.odb $(source_dir)/final.sig $(rcx_dir)/rcx.sig \
+               $(handoff_corners:%=$(rcx_dir)/final_%.spef) \
                $(source_dir)/final.v $(source_dir)/final.gds $(source_dir)/final.gds.sig \
                $(LANE_VIEW_FILES) $(if $(filter dcmp_lane,$(HANDOFF_LEVEL)), \
-                 $(source_dir)/views.sig $(source_dir)/$(DESIGN_NAME).lef \
-                 $(handoff_corners:%=$(source_dir)/$(DESIGN_NAME)_%.lib))
+                 $(rcx_dir)/views.sig $(source_dir)/$(DESIGN_NAME).lef \
+                 $(handoff_corners:%=$(rcx_dir)/$(DESIGN_NAME)_%.lib))
 script_files = flow/asap7.mk flow/$(HANDOFF_LEVEL)/config.mk flow/scripts/load.tcl \
                flow/scripts/write_views.tcl flow/scripts/handoff_sdc.tcl $(SDC_FILE) \
+               flow/scripts/handoff_resolve.tcl flow/scripts/handoff_ports.tcl flow/scripts/handoff_ports.py \
+               flow/check/load_timing.tcl \
                signoff/$(HANDOFF_LEVEL).toml
 
 .PHONY: views FORCE
@@ -109,23 +127,26 @@ $(design).gds: $(out_dir)/handoff.sig
 $(design).v: $(out_dir)/handoff.sig
 	cp $(source_dir)/final.v $@
 
-# One set of extraction rules serves every corner of the kit, so each
-# corner's SPEF is the final extraction
+# Each corner's SPEF is the flow's extraction of that corner, made as
+# sign-off extracts. The kit has one set of rules, so the three hold the
+# same parasitics.
 $(design)_%.spef: $(out_dir)/handoff.sig
-	cp $(source_dir)/final.spef $@
+	cp $(rcx_dir)/final_$*.spef $@
 
 # ----------------------------------------------------------------------------
 # Abstract and timing models
 # ----------------------------------------------------------------------------
 
-# The lane's views are those that the top was built and signed off with.
-# The top's are written as the lane's were, from the final database and
-# its extraction, one corner to a session.
+# The lane's abstract is the one that the top was built with, and its
+# timing views those that the top was signed off with, written on the
+# extraction that sign-off times on. The top's are written as the lane's
+# were, from the final database and that extraction, one corner to a
+# session.
 ifeq ($(HANDOFF_LEVEL),dcmp_lane)
 $(design).lef: $(out_dir)/handoff.sig
 	cp $(source_dir)/$(DESIGN_NAME).lef $@
 $(design)_%.lib: $(out_dir)/handoff.sig
-	cp $(source_dir)/$(DESIGN_NAME)_$*.lib $@
+	cp $(rcx_dir)/$(DESIGN_NAME)_$*.lib $@
 else
 view_env = $(stage) RESULTS_DIR=$(abspath $(out_dir))
 
@@ -136,7 +157,7 @@ $(design).lef: $(out_dir)/handoff.sig
 	$(call session,abstract,$(view_env) VIEW_KIND=abstract,flow/scripts/write_views.tcl,$@)
 $(design)_%.lib: $(out_dir)/handoff.sig $(log_dir)/views.sdc
 	$(call session,liberty_$*,$(view_env) VIEW_KIND=liberty CORNER=$* CLOCK_TREE_BUILT=1 \
-	  STAGE_SDC=$(log_dir)/views.sdc STAGE_SPEF=$(source_dir)/final.spef,flow/scripts/write_views.tcl,$@)
+	  STAGE_SDC=$(log_dir)/views.sdc STAGE_SPEF=$(rcx_dir)/final_$*.spef,flow/scripts/write_views.tcl,$@)
 endif
 
 # ----------------------------------------------------------------------------
@@ -150,39 +171,122 @@ mode_vars = $(shell python3 -c 'import sys, tomllib; \
 
 # $(1) mode, $(2) corner
 sdc_env = $(stage) CORNER=$(2) HANDOFF_CORNER_NAME=$(call corner_name,$(2)) HANDOFF_MODE=$(1) \
-  HANDOFF_MODE_VARS="$(call mode_vars,$(1))" STAGE_SDC=/dev/null STAGE_SPEF=$(source_dir)/final.spef \
-  HANDOFF_OUT_SDC=$(design)_$(1)_$(2).sdc HANDOFF_SLACKS=$(log_dir)/sdc_$(1)_$(2).slacks
+  STAGE_SDC=/dev/null STAGE_SPEF=$(rcx_dir)/final_$(2).spef
 
 # Ports that meet a bank, for the manifest's list of estimates
 $(log_dir)/banks.txt: $(out_dir)/handoff.sig
 	$(call session,banks,$(call sdc_env,func,typical) HANDOFF_STEP=banks HANDOFF_BANKS=$@,flow/scripts/handoff_sdc.tcl,$@)
 
-# The check reads the written file alone. A file that fails it is removed.
+# ----------------------------------------------------------------------------
+# Check of each mode and corner against sign-off's reading
+# ----------------------------------------------------------------------------
+
+# The committed constraints are resolved by sign-off's timer in a session
+# of their own, which also writes them as sign-off read them. One session
+# then reads sign-off's own netlist and extraction with those constraints,
+# the other the handed-off netlist, SPEF and stand-alone file with the
+# kit's and macros' views alone. Port slacks must agree within
+# HANDOFF_TOLERANCE_PS without the common-path credit, and the worst slacks
+# with sign-off's. A file that fails is removed.
+HANDOFF_TOLERANCE_PS ?= 1.0
+
+mode_query = $(shell python3 -c 'import sys, tomllib; \
+  mode = [m for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"] == sys.argv[2]][0]; \
+  print(" ".join(mode["sdc"]))' signoff/$(HANDOFF_LEVEL).toml $(1))
+
+# The kit's clock gates carry a condition on their clock arc under which
+# OpenSTA, sign-off's timer, passes no edge once SE is held at 1, which
+# leaves every gated register unclocked in shift. The sessions read a
+# run-time copy of the kit's sequential views without that condition, as
+# sign-off's timer does.
+kit_dir         = $(HANDOFF_DIR)/kit
+icg_condition   = when : "(ENA) + (!ENA * SE)";
+kit_libs        = $(foreach lib,$(call corner_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(kit_dir)/$(notdir $(lib)),$(lib)))
+
+$(kit_dir)/%.lib: $(lib_dir)/%.lib
+	@mkdir -p $(@D)
+	awk -v condition='$(icg_condition)' '{ line = $$0; sub(/^ +/, "", line) } line == condition { removed++; next } \
+	  { print } END { if (!removed) exit 1 }' $< > $@.part \
+	  || { rm -f $@.part; echo "handoff: no clock-gate condition found in $<"; exit 1; }
+	@mv $@.part $@
+
+level_macro_lib = $(PLATFORM_DIR)/lib/NLDM/$(if $(filter dcmp_top,$(HANDOFF_LEVEL)),fakeram7_256x256,fakeregfile_128x64).lib
+lane_lib        = $(if $(filter dcmp_top,$(HANDOFF_LEVEL)),$(1)/dcmp_lane_$(2).lib)
+check_libs      = $(call kit_libs,$(call corner_name,$(2))) $(level_macro_lib) $(call lane_lib,$(1),$(2))
+facts           = $(signoff_dir)/timing/$(1)/$(call corner_name,$(2))/sta.tsv
+reading_sdc     = $(log_dir)/reading_$(1)_$(2).sdc
+
+# $(1) mode, $(2) corner
+resolve_env = HANDOFF_LABEL="mode $(1), corner $(2) ($(call corner_name,$(2)))" \
+  MEASURE_LIBS="$(call check_libs,$(HANDOFF_DIR)/dcmp_lane,$(2))" MEASURE_NETLISTS=$(design).v \
+  MEASURE_TOP=$(DESIGN_NAME) MEASURE_SPEF=$(design)_$(2).spef MEASURE_SDC="$(call mode_query,$(1))" \
+  MEASURE_VARS="SIGNOFF_MODE $(1) SIGNOFF_CORNER $(call corner_name,$(2)) SIGNOFF_ROLE $(2) $(call mode_vars,$(1))" \
+  HANDOFF_FACTS=$(call facts,$(1),$(2)) HANDOFF_OUT_SDC=$(design)_$(1)_$(2).sdc HANDOFF_READING_SDC=$(call reading_sdc,$(1),$(2))
+signoff_reading_env = HANDOFF_READING=signoff HANDOFF_LABEL="$(HANDOFF_LEVEL) $(1) $(2)" \
+  MEASURE_LIBS="$(call check_libs,$(lane_timing),$(2))" MEASURE_NETLISTS=$(signoff_dir)/layout/final.v \
+  MEASURE_TOP=$(DESIGN_NAME) MEASURE_SPEF=$(signoff_dir)/parasitics/$(call corner_name,$(2)).spef \
+  MEASURE_SDC=$(call reading_sdc,$(1),$(2)) MEASURE_VARS=
+handoff_reading_env = HANDOFF_READING=handoff HANDOFF_LABEL="$(HANDOFF_LEVEL) $(1) $(2)" \
+  HANDOFF_LIBS="$(call check_libs,$(HANDOFF_DIR)/dcmp_lane,$(2))" HANDOFF_NETLIST=$(design).v \
+  HANDOFF_DESIGN=$(DESIGN_NAME) HANDOFF_SPEF=$(design)_$(2).spef HANDOFF_SDC=$(design)_$(1)_$(2).sdc
+
+# $(1) session, $(2) environment, $(3) script, $(4) files removed on failure
+define check_session
+	@echo "$(HANDOFF_LEVEL): $(1)"
+	@$(2) /usr/bin/time -f '$(1): %e s, %M kB' -o $(log_dir)/$(1).time \
+	  $(CHECK_TOOL) -no_splash -threads 1 -exit $(3) > $(log_dir)/$(1).log 2>&1 \
+	  || { tail -20 $(log_dir)/$(1).log; rm -f $(4); \
+	       echo "$(HANDOFF_LEVEL): $(1) failed, log in $(log_dir)/$(1).log"; exit 1; }
+endef
+
+# $(1) mode, $(2) corner, $(3) hand-off reading, $(4) constraints file
+ports_compare = python3 flow/scripts/handoff_ports.py --label "$(HANDOFF_LEVEL) $(1) $(2)" \
+  --signoff $(log_dir)/ports_$(1)_$(2)_signoff.tsv --handoff $(3) --facts $(call facts,$(1),$(2)) \
+  --sdc $(4) --tolerance $(HANDOFF_TOLERANCE_PS)
+
 define mode_rule
-$(design)_$(1)_$(2).sdc: $(out_dir)/handoff.sig
-	$$(call session,sdc_$(1)_$(2),$$(call sdc_env,$(1),$(2)) HANDOFF_STEP=write,flow/scripts/handoff_sdc.tcl,$$@)
-	$$(call session,sdc_$(1)_$(2)_check,$$(call sdc_env,$(1),$(2)) HANDOFF_STEP=check,flow/scripts/handoff_sdc.tcl,$$@)
-	@grep -E '^(PASS|FAIL|note)' $(log_dir)/sdc_$(1)_$(2)_check.log
+$(design)_$(1)_$(2).sdc: $(out_dir)/handoff.sig $(design).v $(design)_$(2).spef \
+                         $(call lane_lib,$(HANDOFF_DIR)/dcmp_lane,$(2)) \
+                         $(filter $(kit_dir)/%,$(call kit_libs,$(call corner_name,$(2))))
+	$$(call check_session,sdc_$(1)_$(2),$$(call resolve_env,$(1),$(2)),flow/scripts/handoff_resolve.tcl,$$@)
+	@grep -E '^note' $(log_dir)/sdc_$(1)_$(2).log
+	$$(call check_session,ports_$(1)_$(2)_signoff,$$(call signoff_reading_env,$(1),$(2)) \
+	  HANDOFF_PORTS=$(log_dir)/ports_$(1)_$(2)_signoff.tsv,flow/scripts/handoff_ports.tcl,$$@)
+	$$(call check_session,ports_$(1)_$(2)_handoff,$$(call handoff_reading_env,$(1),$(2)) \
+	  HANDOFF_PORTS=$(log_dir)/ports_$(1)_$(2)_handoff.tsv,flow/scripts/handoff_ports.tcl,$$@)
+	@$$(call ports_compare,$(1),$(2),$(log_dir)/ports_$(1)_$(2)_handoff.tsv,$$@) > $(log_dir)/ports_$(1)_$(2).log 2>&1 \
+	  || { grep -E '^(FAIL|note)' $(log_dir)/ports_$(1)_$(2).log || tail -5 $(log_dir)/ports_$(1)_$(2).log; \
+	       rm -f $$@; echo "$(HANDOFF_LEVEL): $(1) $(2) disagrees with sign-off's reading"; exit 1; }
+	@grep -E '^(PASS|note)' $(log_dir)/ports_$(1)_$(2).log
 endef
 $(foreach mode,$(handoff_modes),$(foreach corner,$(handoff_corners),$(eval $(call mode_rule,$(mode),$(corner)))))
+
+# The top's sessions read the lane's handed-off views
+ifeq ($(HANDOFF_LEVEL),dcmp_top)
+$(HANDOFF_DIR)/dcmp_lane/dcmp_lane_%.lib:
+	@echo "$(HANDOFF_LEVEL): $@ is missing, the lane's views come first"; exit 1
+endif
 
 # ----------------------------------------------------------------------------
 # Check of the constraints on bad inputs
 # ----------------------------------------------------------------------------
 
-# Two copies of the lane's functional file at SS: one with an input delay
-# raised by 5 ps, one that sources the sign-off procedures again. The check
+# Two copies of the lane's functional file at SS, one with an input delay
+# raised by 5 ps and one that sources the sign-off procedures again, and
+# the layout tool's extraction in place of the handed-off SPEF. The check
 # must fail on each, for that reason.
 bad_dir   = $(HANDOFF_DIR)/bad
 bad_delay = $(bad_dir)/$(DESIGN_NAME)_func_slow_delay.sdc
 bad_tools = $(bad_dir)/$(DESIGN_NAME)_func_slow_tools.sdc
 
-# $(1) case, $(2) file, $(3) pattern of the expected FAIL line
+# $(1) case, $(2) constraints file, $(3) SPEF, $(4) pattern of the expected FAIL line
 define expect_failure
-	@if $(call sdc_env,func,slow) HANDOFF_OUT_SDC=$(2) HANDOFF_STEP=check \
-	    $(HANDOFF_TOOL) -exit flow/scripts/handoff_sdc.tcl > $(bad_dir)/$(1).log 2>&1; then \
+	@if $(call handoff_reading_env,func,slow) HANDOFF_SDC=$(2) HANDOFF_SPEF=$(3) \
+	    HANDOFF_PORTS=$(bad_dir)/$(1).tsv $(CHECK_TOOL) -no_splash -threads 1 -exit flow/scripts/handoff_ports.tcl \
+	    > $(bad_dir)/$(1).log 2>&1 \
+	  && $(call ports_compare,func,slow,$(bad_dir)/$(1).tsv,$(2)) >> $(bad_dir)/$(1).log 2>&1; then \
 	  echo "handoff-bad: the check passed the $(1) case"; exit 1; fi
-	@grep -E '$(3)' $(bad_dir)/$(1).log \
+	@grep -E '$(4)' $(bad_dir)/$(1).log | head -3; grep -qE '$(4)' $(bad_dir)/$(1).log \
 	  || { tail -5 $(bad_dir)/$(1).log; echo "handoff-bad: the $(1) case failed, but not as expected"; exit 1; }
 endef
 
@@ -192,9 +296,10 @@ handoff-bad: $(design)_func_slow.sdc
 	awk '!done && /^set_input_delay .* -max / { $$2 = sprintf("%.4f", $$2 + 5); done = 1 } { print }' $< > $(bad_delay)
 	@! cmp -s $< $(bad_delay) || { echo "handoff-bad: no input delay raised"; exit 1; }
 	{ cat $<; echo 'source /opt/signoff/sdc.tcl'; } > $(bad_tools)
-	$(call expect_failure,delay,$(bad_delay),^FAIL max $(shell awk '/^set_input_delay .* -max / { sub(/.*get_ports \{/, ""); sub(/\}.*/, ""); print; exit }' $<):)
-	$(call expect_failure,tools,$(bad_tools),^FAIL line [0-9]+ of the file holds)
-	@echo "handoff-bad: the check failed on both bad inputs, as it must"
+	$(call expect_failure,delay,$(bad_delay),$(design)_slow.spef,^FAIL setup $(shell awk '/^set_input_delay .* -max / { sub(/.*get_ports \{/, ""); sub(/\}.*/, ""); print; exit }' $<):)
+	$(call expect_failure,tools,$(bad_tools),$(design)_slow.spef,^FAIL line [0-9]+ of the file holds)
+	$(call expect_failure,layout_spef,$<,$(source_dir)/final.spef,^FAIL (setup|hold|worst) )
+	@echo "handoff-bad: the check failed on all three bad inputs, as it must"
 
 # ============================================================================
 # Top's model against the flat top
@@ -214,6 +319,9 @@ HANDOFF_COMPARE_PORTS ?= fin_tvalid fin_tdata[0] fin_tdata[127] fin_tlast fin_tr
                          ahb_hsel ahb_haddr[0] ahb_hwdata[31] ahb_hreadyout ahb_hrdata[0] \
                          scan_en scan_in[0] scan_in[48] scan_in[50] scan_in[60] \
                          scan_out[0] scan_out[48] scan_out[50] scan_out[60]
+
+# The model must lie within this of flat timing at every compared port
+HANDOFF_MODEL_LIMIT_PS ?= 2.0
 
 kit_corner  = $(if $(filter slow,$(1)),SS,FF)
 bank_libs   = $(foreach macro,fakeram7_256x256 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
@@ -237,13 +345,16 @@ $(foreach view,flat model,$(foreach mode,$(handoff_modes),$(foreach corner,$(com
   $(eval $(call compare_rule,$(view),$(mode),$(corner))))))
 
 # The lane's files come from make handoff
-$(lane_out).v $(lane_out)_%.spef:
+$(lane_out).v:
+	@echo "handoff-compare: $@ is missing, make handoff writes it"; exit 1
+$(lane_out)_%.spef:
 	@echo "handoff-compare: $@ is missing, make handoff writes it"; exit 1
 
 .PHONY: handoff-compare
 handoff-compare: $(compare_files)
 	python3 flow/scripts/handoff_table.py --figures $(compare_dir) --modes $(handoff_modes) \
-	  --corners $(compare_corners) --ports $(HANDOFF_COMPARE_PORTS) > $(compare_dir)/table.txt \
+	  --corners $(compare_corners) --ports $(HANDOFF_COMPARE_PORTS) --limit $(HANDOFF_MODEL_LIMIT_PS) \
+	  > $(compare_dir)/table.txt \
 	  || { cat $(compare_dir)/table.txt; exit 1; }
 	@cat $(compare_dir)/table.txt
 
