@@ -16,8 +16,8 @@ include flow/check/check.mk
 .PHONY: help
 help:
 	@echo "synthesis:    make synth-lane synth-top equiv-lane equiv-lane-layout"
-	@echo "lane layout:  make lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views"
-	@echo "top layout:   make top-place top-cts top-grt top-route top-eco top-final top-gds"
+	@echo "lane layout:  make lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views lane-rcx lane-rcx-views"
+	@echo "top layout:   make top-place top-cts top-grt top-route top-eco top-final top-gds top-rcx"
 	@echo "checks:       make check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed"
 	@echo "cell counts:  make census-lane census-top"
 	@echo "simulation:   make bench-depth bench-flush-cut scan-sim-lane scan-sim-top scan-sim-cut xcheck xcheck-bad"
@@ -80,6 +80,7 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(CI_
 ci-lane-signoff:
 	$(call signoff_run,dcmp_lane,lane-signoff,--only $(CI_SIGNOFF_ONLY))
 ci-top-signoff:
+	$(MAKE) --no-print-directory lane-rcx-views
 	$(call signoff_run,dcmp_top,top-signoff,--only $(CI_SIGNOFF_ONLY))
 
 ci-lane-synth: synth-lane
@@ -101,8 +102,9 @@ ci-top-check: check-top
 # Sign-off of both levels
 # ============================================================================
 
-# Both levels are built from synthesis to GDS, the lane's views are written,
-# and each level's full sign-off run, measurements and simulations follow.
+# Both levels are built from synthesis to GDS and extracted as sign-off
+# extracts them, the lane's views are written on that extraction, and each
+# level's full sign-off run, measurements and simulations follow.
 # One sign-off run goes at a time. A step that fails is counted and the rest
 # still run; the last line counts the steps that passed and failed. Layout
 # stages are redone only where their inputs' content changed.
@@ -126,10 +128,12 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-full_signoff = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_FULL_THREADS)
+# SIGNOFF_RUN_ARGS=--release runs both levels' release bars in the same step
+SIGNOFF_RUN_ARGS ?=
+full_signoff = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_RUN_ARGS)
 
 signoff-lane-build: synth-lane
-	$(MAKE) --no-print-directory lane-gds lane-views
+	$(MAKE) --no-print-directory lane-gds lane-views lane-rcx-views
 signoff-lane-run:
 	$(call full_signoff,dcmp_lane)
 signoff-lane-measure:
@@ -140,7 +144,7 @@ signoff-lane-xcheck:
 	$(MAKE) --no-print-directory xcheck-lane
 
 signoff-top-build: synth-top
-	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory top-gds top-rcx
 signoff-top-run:
 	$(call full_signoff,dcmp_top)
 signoff-top-measure:

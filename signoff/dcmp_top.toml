@@ -50,10 +50,13 @@ gds  = "build/dcmp_lane/pnr/final.gds"
 # The lane's own whole sign-off run, which levels and the lane's power need
 report = "build/signoff/dcmp_lane/report.json"
 
+# The lane's timing views written on the extraction that sign-off times on
+# (OpenROAD's, stage 8 of the flow), not those of the layout tool's
+# extraction that the top's layout was built with
 [macro.lib]
-slow    = "build/dcmp_lane/pnr/dcmp_lane_slow.lib"
-typical = "build/dcmp_lane/pnr/dcmp_lane_typical.lib"
-fast    = "build/dcmp_lane/pnr/dcmp_lane_fast.lib"
+slow    = "build/dcmp_lane/pnr/rcx/dcmp_lane_slow.lib"
+typical = "build/dcmp_lane/pnr/rcx/dcmp_lane_typical.lib"
+fast    = "build/dcmp_lane/pnr/rcx/dcmp_lane_fast.lib"
 
 # ============================================================================
 # Clock domain crossings
@@ -128,8 +131,9 @@ mode = "func"
 
 # The full run of the routed top loaded the lanes with no power, so each
 # lane carries its own whole run's figure (power_mw, cells and history
-# banks included)
-macro_mw.dcmp_lane = 40.82
+# banks included), rounded up: 40.889 mW in the lane's run on the layout
+# of 36ec9ba. make measure-top fails if this is below the lane's figure.
+macro_mw.dcmp_lane = 40.89
 
 # The banks draw the specification's assumed 8 mW each, above their
 # Liberty's figure

@@ -16,7 +16,8 @@ KIT_CORNER = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 # Files read by the hand-off besides the databases
 READ_FILES = ["flow/asap7.mk", "flow/scripts/load.tcl", "flow/scripts/write_views.tcl",
-              "flow/scripts/handoff_sdc.tcl", "tools/handoff.mk"]
+              "flow/scripts/handoff_sdc.tcl", "flow/scripts/handoff_resolve.tcl", "flow/scripts/handoff_ports.tcl",
+              "flow/scripts/handoff_ports.py", "flow/check/load_timing.tcl", "tools/handoff.mk"]
 
 
 def fail(message):
@@ -86,25 +87,25 @@ def main():
     for level in args.levels:
         source = args.source / level / "pnr"
         out = args.handoff / level
-        for name in ("final.sig", "final.gds.sig", "views.sig"):
+        for name in ("final.sig", "final.gds.sig", "views.sig", "rcx/rcx.sig", "rcx/views.sig"):
             if (source / name).is_file():
                 sigs[f"{level}/{name}"] = digest(source / name)
         lane = level == "dcmp_lane"
-        views_sig = "views.sig" if lane else "final.sig"
-        files.append((out / f"{level}.gds", "final.gds", "final.gds.sig"))
         lane_views = "" if lane else ", lane Liberty"
-        files.append((out / f"{level}.lef", f"{level}.lef" if lane else "final.odb", views_sig))
+        files.append((out / f"{level}.gds", "final.gds", "final.gds.sig"))
+        files.append((out / f"{level}.lef", f"{level}.lef" if lane else "final.odb",
+                      "views.sig" if lane else "final.sig"))
         files.append((out / f"{level}.v", "final.v", "final.sig"))
         for corner in args.corners:
             files.append((out / f"{level}_{corner}.lib",
-                          f"{level}_{corner}.lib" if lane else f"final.odb, final.spef{lane_views}",
-                          views_sig))
+                          f"rcx/{level}_{corner}.lib" if lane else f"final.odb, rcx/final_{corner}.spef{lane_views}",
+                          "rcx/views.sig" if lane else "rcx/rcx.sig"))
         for corner in args.corners:
-            files.append((out / f"{level}_{corner}.spef", "final.spef", "final.sig"))
+            files.append((out / f"{level}_{corner}.spef", f"rcx/final_{corner}.spef", "rcx/rcx.sig"))
         for mode in args.modes:
             for corner in args.corners:
-                files.append((out / f"{level}_{mode}_{corner}.sdc", f"final.odb, final.spef{lane_views}",
-                              "final.sig"))
+                files.append((out / f"{level}_{mode}_{corner}.sdc",
+                              f"final.v, rcx/final_{corner}.spef{lane_views}", "rcx/rcx.sig"))
 
     rows = []
     for path, made_from, sig in files:
@@ -122,20 +123,21 @@ def main():
     for level in args.levels:
         for mode in args.modes:
             for corner in args.corners:
-                log = args.handoff / "logs" / level / f"sdc_{mode}_{corner}_check.log"
+                log = args.handoff / "logs" / level / f"ports_{mode}_{corner}.log"
                 verdict = log_lines(log, r"^(PASS|FAIL) ")[-1]
                 if not verdict.startswith("PASS"):
                     fail(f"{log}: {verdict}")
-                credit = {side: re.search(r"at most ([-0-9.]+) ps \((.*)\)", line)
-                          for side, line in zip(("setup", "hold"),
-                                                log_lines(log, r"^note (setup|hold): common-path"))}
+                largest = {}
+                for line in log_lines(log, r"^note (setup|hold): largest port difference"):
+                    side, value = re.match(r"^note (\w+): largest port difference without the credit ([-+0-9.]+) ps",
+                                           line).groups()
+                    largest[side] = value
                 worst = {}
-                for line in log_lines(log, r"^note (setup|hold): worst port slack .* stand-alone"):
-                    side, value = re.match(r"^note (\w+): worst port slack ([-0-9.]+)", line).groups()
-                    worst[side] = value
-                checks.append((level, mode, f"{corner} ({KIT_CORNER[corner]})",
-                               f"{credit['setup'].group(1)} ({credit['setup'].group(2)})",
-                               f"{credit['hold'].group(1)} ({credit['hold'].group(2)})",
+                for line in log_lines(log, r"^note worst (setup|hold) "):
+                    side, value, signed = re.match(r"^note worst (\w+) ([-0-9.]+) ps handed off, ([-0-9.]+) ps",
+                                                   line).groups()
+                    worst[side] = f"{value} ({signed})"
+                checks.append((level, mode, f"{corner} ({KIT_CORNER[corner]})", largest["setup"], largest["hold"],
                                worst["setup"], worst["hold"]))
 
     reach = {}
@@ -190,23 +192,27 @@ def main():
     text += paragraph("Every file of the hand-off is listed in the following table with the "
                       "files of the run that it was made from, that run's stage signature and "
                       "the first 16 digits of its own SHA-256. The lane Liberty that the top's "
-                      "sessions read is the lane's, under its views.sig.")
+                      "sessions read is the lane's, under its rcx/views.sig.")
     text += table(("File", "Made from", "Signature", "SHA-256"), rows) + [""]
     text += paragraph("The stage signatures are listed in the following table with their SHA-256.")
     text += table(("Signature", "SHA-256"), sorted(sigs.items())) + [""]
 
     text += ["3 Corners", "=========", ""]
     text += paragraph("Corner names follow the flow: slow is the kit's SS, typical its TT and "
-                      "fast its FF. The kit has one set of extraction rules, so each level's "
-                      "three SPEF files are the same final extraction under each corner's name. "
+                      "fast its FF. Each level's SPEF files come from OpenROAD's extraction of the "
+                      "final DEF with the kit's rules and the platform's layer and via resistances, "
+                      "the extraction that sign-off times on. The kit has one set of rules, so the "
+                      "three files hold the same parasitics under each corner's name. "
                       "The GDS holds the banks (fakeram7_256x256) and the lanes' register files "
                       "(fakeregfile_128x64) as empty cells, since the kit has no layout for them.")
 
     text += ["4 Timing models", "===============", ""]
-    text += paragraph("The lane's Liberty views are those that the top was built and signed off "
-                      "with. The top's model was written in the same way, one corner to a "
-                      "session, from the final database and its extraction, with the lanes read "
-                      "through their Liberty views. Both were written from the functional "
+    text += paragraph("The lane's Liberty views are those that the top was signed off with, "
+                      "written on the extraction above. The top's layout was built with views of "
+                      "the same lane written on the layout tool's own extraction. The top's model "
+                      "was written in the same way, one corner to a session, from the final "
+                      "database and the extraction above, with the lanes read through their "
+                      "Liberty views. Both were written from the functional "
                       "constraints with scan_en free and without set_driving_cell, so one model "
                       "serves both modes. Their delay arcs carry no derate, while their setup arcs "
                       "include the constraints' derates (the comparison with flat timing in the "
@@ -217,17 +223,23 @@ def main():
     text += ["5 Constraints", "=============", ""]
     text += paragraph("Each SDC holds one mode at one corner and reads no file, variable or "
                       "sign-off procedure. The signed-off constraints count port delays from the "
-                      "clock pin of the register nearest the clock's mean arrival. Here that pin's "
-                      "propagated arrival at the named corner is added to each delay, so the "
-                      "files assume propagated clocks.")
-    text += paragraph("Each file was read alone on the final database, and every port's setup "
-                      "and hold slack agreed with the signed-off reading to 0.001 ps with the "
-                      "common-path credit off. With the credit on, the signed-off reading also "
-                      "credits the clock path that the reference register shares with a port's "
-                      "own register, which a number cannot carry. The stand-alone file is "
-                      "therefore more pessimistic by the amounts in the following table (in ps, "
-                      "with the port), which also gives its worst port slacks.")
-    text += table(("Level", "Mode", "Corner", "Setup credit lost", "Hold credit lost",
+                      "clock pin of the register nearest the clock's mean arrival, the pin that "
+                      "sign-off's run recorded. Here that pin's propagated arrival at the named "
+                      "corner, in OpenSTA, is added to each delay, so the files assume "
+                      "propagated clocks and on-chip variation analysis.")
+    text += paragraph("Each file was read in an OpenSTA session that loaded only the handed-off "
+                      "netlist, SPEF and SDC with the kit's and the macros' views, and every "
+                      "port's setup and hold slack was compared, with the common-path credit "
+                      "off, with a reading of sign-off's own netlist and extraction under the "
+                      "constraints as sign-off read them (that reading matches the worst slacks "
+                      "and the output ports' slacks in sign-off's timing facts). The sessions "
+                      "read the kit's sequential views with the condition on the clock gates' "
+                      "clock arc removed, as sign-off's timer does, because OpenSTA otherwise "
+                      "passes no edge through a clock gate whose SE is held at 1 and leaves every "
+                      "gated register unclocked in shift. The following table gives the largest "
+                      "port difference (in ps, hand-off less sign-off) and the worst slacks of "
+                      "all endpoints on the handed-off files, with sign-off's in parentheses.")
+    text += table(("Level", "Mode", "Corner", "Setup difference", "Hold difference",
                    "Worst setup", "Worst hold"), checks) + [""]
 
     text += ["6 Estimates", "===========", ""]

@@ -51,11 +51,14 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--ports", nargs="+", required=True)
+    parser.add_argument("--limit", type=float, required=True, help="ps, model against flat")
     args = parser.parse_args()
 
     rows = []
     worst = {}
     one_sided = []
+    beyond = []
+    compared = 0
     estimates = 0
     for mode in args.modes:
         for corner in args.corners:
@@ -81,6 +84,9 @@ def main():
                                  "yes" if flat[port]["bank"] else "no"))
                 if difference is None:
                     continue
+                compared += 1
+                if abs(difference) > args.limit:
+                    beyond.append((port, mode, corner, difference))
                 if flat[port]["bank"]:
                     estimates += 1
                 key = (interface(port), kind)
@@ -115,7 +121,17 @@ def main():
     print(f"ports timed in one view only or by another kind of path: {len(one_sided)}")
     for port, mode, corner, model_state, flat_state in one_sided:
         print(f"  {port} {mode} {corner}: model {model_state}, flat {flat_state}")
+    for port, mode, corner, difference in beyond:
+        print(f"FAIL {port} {mode} {corner}: model {difference:+.2f} ps from flat, beyond {args.limit:g} ps")
+    if not compared:
+        print("FAIL no figure compared")
+        return 1
+    if beyond:
+        print(f"FAIL {len(beyond)} of {compared} figures beyond {args.limit:g} ps")
+        return 1
+    print(f"PASS {compared} figures within {args.limit:g} ps of flat timing")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
