@@ -20,6 +20,25 @@ proc ps {value} {
   format %.1f $value
 }
 
+# The limits are stated at one corner, where a figure beyond one fails. At
+# any other corner it is printed as beyond and the step goes on. A figure
+# that cannot be measured fails at every corner.
+set corner $::env(SIGNOFF_CORNER)
+set judged [expr {$corner eq $::env(MEASURE_LIMIT_CORNER)}]
+set beyond 0
+proc judge {name measured within detail} {
+  global judged beyond
+  if {$judged || !$measured || $within} {
+    verdict $name [expr {$measured && $within}] $detail
+  } else {
+    incr beyond
+    puts "note beyond $name: $detail"
+  }
+}
+if {!$judged} {
+  puts "note corner $corner: limits hold at $::env(MEASURE_LIMIT_CORNER), so a figure beyond one is reported, not failed"
+}
+
 set core_clock      $::env(MEASURE_CORE_CLOCK)
 set block           $::env(MEASURE_BLOCK)
 set copies          $::env(MEASURE_COPIES)
@@ -55,8 +74,9 @@ foreach cell $macro_cells {
   }
 }
 
-# Each sink's clock, its late arrival and its latency midway between the
-# early and the late arrival, in ps from the clock's edge at the port
+# Each sink's clock, its late arrival, its latency midway between the early
+# and the late arrival and its early arrival, in ps from the clock's edge at
+# the port
 set sinks {}
 set unclocked {}
 foreach pin $sink_pins {
@@ -68,7 +88,7 @@ foreach pin $sink_pins {
   }
   set early [get_property $pin arrival_min_rise]
   set late  [get_property $pin arrival_max_rise]
-  dict set sinks $name [list [lindex $clocks 0] $late [expr {($early + $late) / 2.0}]]
+  dict set sinks $name [list [lindex $clocks 0] $late [expr {($early + $late) / 2.0}] $early]
 }
 verdict sinks [expr {[dict size $sinks] > 0 && ![llength $unclocked]}] \
   "[dict size $sinks] clock pins with one clock each, [llength $unclocked] with none or several [lrange $unclocked 0 3]"
@@ -181,8 +201,23 @@ dict for {group names} $groups {
 # Insertion
 # ============================================================================
 
-# Latest arrival at the slow corner, from the top's port to every sink of
-# the core clock, and from each lane's own port to its sinks
+# Earliest arrival, mean latency and latest arrival of each clock over all
+# of its sinks, scheduled ones included
+set per_clock {}
+dict for {name sink} $sinks {
+  lassign $sink clock late latency early
+  dict lappend per_clock $clock [list $early $latency $late]
+}
+foreach clock [lsort [dict keys $per_clock]] {
+  set figures [dict get $per_clock $clock]
+  set earliest [tcl::mathfunc::min {*}[lmap figure $figures {lindex $figure 0}]]
+  set mean [expr {[tcl::mathop::+ {*}[lmap figure $figures {lindex $figure 1}]] / [llength $figures]}]
+  set latest [tcl::mathfunc::max {*}[lmap figure $figures {lindex $figure 2}]]
+  puts "note insertion $clock at $corner: earliest [ps $earliest] ps, mean [ps $mean] ps, latest [ps $latest] ps over [llength $figures] sinks"
+}
+
+# Latest arrival from the top's port to every sink of the core clock, and
+# from each lane's own port to its sinks
 if {$flat} {
   set latest 0.0
   set latest_pin ""
@@ -193,7 +228,7 @@ if {$flat} {
       set latest_pin $name
     }
   }
-  verdict "insertion top" [expr {$latest_pin ne "" && $latest <= $limit_insertion}] \
+  judge "insertion top" [expr {$latest_pin ne ""}] [expr {$latest <= $limit_insertion}] \
     "[ps $latest] ps at $latest_pin, at most $limit_insertion ps"
 }
 
@@ -221,7 +256,7 @@ foreach instance $instances {
     }
   }
   set label [expr {$flat ? "insertion $instance" : "insertion $block"}]
-  verdict $label [expr {$latest_pin ne "" && $latest <= $limit_block}] \
+  judge $label [expr {$latest_pin ne ""}] [expr {$latest <= $limit_block}] \
     "[ps $latest] ps from its port to $latest_pin, at most $limit_block ps"
 }
 
@@ -242,7 +277,7 @@ dict for {group names} $groups {
     set limit $limit_skew
     set label "skew $which"
   }
-  verdict $label [expr {$count > 0 && $high - $low <= $limit}] \
+  judge $label [expr {$count > 0}] [expr {$high - $low <= $limit}] \
     "[ps [expr {$high - $low}]] ps over $count sinks ([ps $low] to [ps $high] ps, mean [ps $mean]), at most $limit ps"
 }
 
@@ -271,15 +306,17 @@ foreach {pattern offset} $schedule {
     set copy [copy_of $name]
     set group [expr {$clock eq $core_clock && $copy ne "top" ? "lane $copy" : "clock $clock"}]
     set mean [lindex [dict get $spread $group] 3]
-    set difference [expr {$latency - $mean - $offset}]
-    lappend built [expr {$latency - $mean}]
+    set own [expr {$latency - $mean}]
+    set difference [expr {$own - $offset}]
+    lappend built $own
+    puts "note offset $pattern at $name: built [ps $own] ps"
     if {abs($difference) >= abs($worst)} {
       set worst $difference
       set worst_pin $name
     }
   }
   set built [lsort -real $built]
-  verdict "offset $pattern" \
+  judge "offset $pattern" [expr {$worst_pin ne ""}] \
     [expr {abs($offset) <= $limit_offset && abs($worst) <= $tolerance}] \
     "scheduled $offset ps, built [ps [lindex $built 0]] to [ps [lindex $built end]] ps on [llength $built] pins, worst [ps $worst] ps off at $worst_pin; at most $limit_offset ps and within $tolerance ps"
 }
@@ -287,7 +324,11 @@ if {!$rows} {
   verdict offsets 1 "no offset is scheduled"
 }
 
-puts "clock tree: $passed passed, $failed failed"
+if {$judged} {
+  puts "clock tree at $corner: $passed passed, $failed failed"
+} else {
+  puts "clock tree at $corner: $passed passed, $failed failed, $beyond beyond a limit"
+}
 if {$failed} {
   error "clock tree check failed"
 }

@@ -24,7 +24,9 @@ LANE_INSTANCES = u_lane0 u_lane1 u_lane2 u_lane3
 # Targets of the specification
 # ============================================================================
 
-# Insertion, skew and scheduled offsets in ps at the slow corner
+# Insertion, skew and scheduled offsets in ps, judged at the slow corner.
+# The fast corner's figures are compared with the same limits and reported.
+CLOCK_LIMIT_CORNER   = SS
 INSERTION_TOP_PS     = 600
 INSERTION_LANE_PS    = 280
 SKEW_PS              = 80
@@ -59,13 +61,13 @@ ifeq ($(MEASURING),)
 # what the placed top allows, and measure-top the whole set once the top is
 # routed and signed off. Each runs every step and fails if any step failed.
 # measure-bad must fail each script on a bad input.
-lane_steps       = lane-clock lane-cells lane-utilization lane-ir lane-scan-enable \
+lane_steps       = lane-clock lane-clock-FF lane-cells lane-utilization lane-ir lane-scan-enable \
                    $(foreach mode,func shift,$(foreach corner,SS FF,lane-timing-$(mode)-$(corner)))
 top_placed_steps = top-placed-channels top-placed-cells
-top_steps        = top-clock top-cells top-channels top-ir top-scan-enable \
+top_steps        = top-clock top-clock-FF top-cells top-channels top-ir top-lane-power top-scan-enable \
                    $(foreach mode,func shift,$(foreach corner,SS FF,top-timing-$(mode)-$(corner)))
-bad_steps        = bad-clock bad-timing bad-spef bad-cells bad-channels bad-utilization bad-ir \
-                   bad-scan-enable
+bad_steps        = bad-clock bad-clock-FF bad-timing bad-spef bad-cells bad-channels bad-utilization \
+                   bad-ir bad-lane-power bad-scan-enable
 
 measure_make = $(MAKE) --no-print-directory -f flow/check/measure.mk MEASURING=1
 
@@ -132,6 +134,7 @@ timing_env = MEASURE_LIBS="$(call session_libs,$(3))" MEASURE_NETLISTS="$(4)" ME
 
 clock_env = MEASURE_CORE_CLOCK=clk_core MEASURE_BLOCK=dcmp_lane MEASURE_COPIES="$(LANE_INSTANCES)" \
   MEASURE_MACROS="fakeregfile_128x64 fakeram7_256x256" MEASURE_SCHEDULE=$(SCHEDULE) \
+  MEASURE_LIMIT_CORNER=$(CLOCK_LIMIT_CORNER) \
   MEASURE_INSERTION_PS=$(INSERTION_TOP_PS) MEASURE_BLOCK_INSERTION_PS=$(INSERTION_LANE_PS) \
   MEASURE_SKEW_PS=$(SKEW_PS) MEASURE_FLAT_SKEW_PS=$(SKEW_FLAT_PS) \
   MEASURE_OFFSET_PS=$(OFFSET_MAX_PS) MEASURE_OFFSET_TOLERANCE_PS=$(OFFSET_TOLERANCE_PS)
@@ -143,14 +146,19 @@ lane_spef       = $(LANE_SIGNOFF)/parasitics/$(1).spef
 top_spef        = $(TOP_SIGNOFF)/parasitics/$(1).spef
 lane_copies     = $(foreach instance,$(LANE_INSTANCES),$(instance) $(call lane_spef,$(1)))
 
-.PHONY: measure-lane-clock measure-top-clock
+# The clock in func at SS, where it is judged, and at FF
+.PHONY: measure-lane-clock measure-top-clock measure-lane-clock-FF measure-top-clock-FF
 measure-lane-clock:
-	$(call run_step,lane-clock,$(timing_env_lane) $(clock_env) $(STA) flow/check/clock_tree.tcl)
+	$(call run_step,lane-clock,$(call timing_env_lane,SS) $(clock_env) $(STA) flow/check/clock_tree.tcl)
 measure-top-clock:
-	$(call run_step,top-clock,$(timing_env_top) $(clock_env) $(STA) flow/check/clock_tree.tcl)
+	$(call run_step,top-clock,$(call timing_env_top,SS) $(clock_env) $(STA) flow/check/clock_tree.tcl)
+measure-lane-clock-FF:
+	$(call run_step,lane-clock-FF,$(call timing_env_lane,FF) $(clock_env) $(STA) flow/check/clock_tree.tcl)
+measure-top-clock-FF:
+	$(call run_step,top-clock-FF,$(call timing_env_top,FF) $(clock_env) $(STA) flow/check/clock_tree.tcl)
 
-timing_env_lane = $(call timing_env,dcmp_lane,func,SS,$(LANE_NETLIST),$(call lane_spef,SS))
-timing_env_top  = $(call timing_env,dcmp_top,func,SS,$(TOP_NETLISTS),$(call top_spef,SS),$(call lane_copies,SS))
+timing_env_lane = $(call timing_env,dcmp_lane,func,$(1),$(LANE_NETLIST),$(call lane_spef,$(1)))
+timing_env_top  = $(call timing_env,dcmp_top,func,$(1),$(TOP_NETLISTS),$(call top_spef,$(1)),$(call lane_copies,$(1)))
 
 # scan_en in shift at SS with the mode's case on it lifted, so that its tree
 # is timed. The same run in func, where scan_en has 70% of 1 ns, must fail.
@@ -215,6 +223,14 @@ measure-top-ir:
 	$(call run_step,top-ir,$(ir_share) --level dcmp_lane=$(LANE_SIGNOFF)/report.json=$(IR_LANE_PCT) \
 	  --level dcmp_top=$(TOP_SIGNOFF)/report.json=$(IR_TOP_PCT))
 
+# The power at which the top's sign-off counts each lane, against the lane's
+# own run
+lane_power = python3 flow/check/lane_power.py --block dcmp_lane --report $(LANE_SIGNOFF)/report.json
+
+.PHONY: measure-top-lane-power
+measure-top-lane-power:
+	$(call run_step,top-lane-power,$(lane_power) --config signoff/dcmp_top.toml)
+
 # ============================================================================
 # Bad inputs
 # ============================================================================
@@ -250,12 +266,24 @@ $(bad_dir)/skew_schedule.rst: $(SCHEDULE)
 	awk '/^=+ +=+/ { borders++ } borders == 3 && !done { \
 	  printf "%-33s %-13s %s\n", "u_lane*/u_hist_bank0.u_mem", "-60", "bank read ahead"; done = 1 } { print }' $< > $@
 
-.PHONY: measure-bad-clock measure-bad-timing measure-bad-spef measure-bad-cells measure-bad-channels \
-        measure-bad-utilization measure-bad-ir measure-bad-scan-enable
+# The same schedule without its table of offsets
+$(bad_dir)/skew_schedule_empty.rst: $(SCHEDULE)
+	@mkdir -p $(@D)
+	awk '/^=+ +=+/ { borders++; next } borders < 1 || borders > 2 { print }' $< > $@
+
+# At SS the late tree and the misbuilt bank fail. At FF, where a figure
+# beyond a limit is only reported, a schedule without offsets must still
+# fail.
+.PHONY: measure-bad-clock measure-bad-clock-FF measure-bad-timing measure-bad-spef measure-bad-cells \
+        measure-bad-channels measure-bad-utilization measure-bad-ir measure-bad-lane-power measure-bad-scan-enable
 measure-bad-clock: $(bad_dir)/lane_SS.spef $(bad_dir)/skew_schedule.rst
 	$(call expect_failure,bad-clock,$(call timing_env,dcmp_lane,func,SS,$(LANE_NETLIST),$(bad_dir)/lane_SS.spef) \
 	  $(clock_env) MEASURE_SCHEDULE=$(bad_dir)/skew_schedule.rst $(STA) flow/check/clock_tree.tcl, \
 	  ^FAIL (insertion|skew|offset))
+measure-bad-clock-FF: $(bad_dir)/skew_schedule_empty.rst
+	$(call expect_failure,bad-clock-FF,$(call timing_env_lane,FF) \
+	  $(clock_env) MEASURE_SCHEDULE=$(bad_dir)/skew_schedule_empty.rst $(STA) flow/check/clock_tree.tcl, \
+	  holds no table of offsets)
 measure-bad-timing: $(bad_dir)/lane_FF.spef
 	$(call expect_failure,bad-timing,$(call timing_env,dcmp_lane,func,FF,$(LANE_NETLIST),$(bad_dir)/lane_FF.spef) \
 	  $(STA) flow/check/flat_timing.tcl,^FAIL hold)
@@ -326,5 +354,18 @@ measure-bad-ir:
 	  $(LANE_SIGNOFF)/report.json $(bad_dir)/lane_ir_high.json $(bad_dir)/lane_ir_empty.json
 	$(call expect_failure,bad-ir,$(ir_share) --level dcmp_lane=$(bad_dir)/lane_ir_high.json=$(IR_LANE_PCT),^FAIL ir_drop dcmp_lane VDD)
 	$(call expect_failure,bad-ir-empty,$(ir_share) --level dcmp_lane=$(bad_dir)/lane_ir_empty.json=$(IR_LANE_PCT),^FAIL ir share: cannot run)
+
+# The top's configuration with each lane counted 1 mW below the lane's own
+# run, and with the lane's figure left out
+measure-bad-lane-power:
+	@mkdir -p $(bad_dir)
+	python3 -c 'import json, re, sys; own = json.load(open(sys.argv[2]))["figures"]["power_mw"]; \
+	  text = open(sys.argv[1]).read(); pattern = r"(?m)^macro_mw\.dcmp_lane *=.*\n"; \
+	  low, count = re.subn(pattern, f"macro_mw.dcmp_lane = {own - 1:.3f}\n", text); \
+	  count == 1 or sys.exit("macro_mw.dcmp_lane not found"); \
+	  open(sys.argv[3], "w").write(low); open(sys.argv[4], "w").write(re.sub(pattern, "", text))' \
+	  signoff/dcmp_top.toml $(LANE_SIGNOFF)/report.json $(bad_dir)/top_lane_power_low.toml $(bad_dir)/top_lane_power_none.toml
+	$(call expect_failure,bad-lane-power,$(lane_power) --config $(bad_dir)/top_lane_power_low.toml,^FAIL lane power dcmp_lane: .* below)
+	$(call expect_failure,bad-lane-power-none,$(lane_power) --config $(bad_dir)/top_lane_power_none.toml,^FAIL lane power: cannot run)
 
 endif
