@@ -6,8 +6,8 @@
 Release 1.0: the runs
 ======================
 
-Release 1.0 is commit 2427a65, tagged ``v1.0``. Its layouts are those of
-36ec9ba, rebuilt from a clean checkout. Later commits change only the
+Release 1.0 is commit 2427a65. The repository holds no tag for it. Its
+layouts are those of 36ec9ba, rebuilt from a clean checkout. Later commits change only the
 README, the documents in ``doc/`` and the run records in ``runs/``, and
 they give the figures of the runs below.
 

@@ -120,7 +120,7 @@ wires of the 390 um bank row (the specification, section 12).
 
 ## Release 1.0
 
-Release 1.0 is commit 2427a65, tagged `v1.0`. At that commit `make
+Release 1.0 is commit 2427a65. At that commit `make
 signoff` passed every step from a clean checkout, `signoff run --release`
 passed at both levels (SIGNOFF PASS, lane 29 checks, top 30), and `make
 handoff` wrote every hand-off view of both levels. Later commits change
