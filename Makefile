@@ -80,7 +80,6 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(CI_
 ci-lane-signoff:
 	$(call signoff_run,dcmp_lane,lane-signoff,--only $(CI_SIGNOFF_ONLY))
 ci-top-signoff:
-	$(MAKE) --no-print-directory lane-rcx-views
 	$(call signoff_run,dcmp_top,top-signoff,--only $(CI_SIGNOFF_ONLY))
 
 ci-lane-synth: synth-lane
@@ -92,8 +91,10 @@ ci-lane-early:
 ci-lane-check: check-lane
 ci-lane-check-turned: check-lane-turned
 
+# The top's sign-off runs read the lane's views on sign-off's extraction,
+# which are written here, before either starts
 ci-top-synth: synth-top
-ci-top-place: top-place
+ci-top-place: top-place lane-rcx-views
 ci-top-early:
 	$(call signoff_run,dcmp_top,top-early,--early build/dcmp_top/pnr/3_place.def)
 ci-top-check: check-top
