@@ -8,11 +8,17 @@ Kereru-DCMP plan review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan and the
-requirements added R16 to R19. Each row below gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers
-it. Test names are runs of the top-level testbench (``tb/top``), the lane
-testbench (``tb/lane``), the Murphi models (``model/murphi``) and the
-directed cases (``tests/cases``).
+requirements added R16 to R19. The plan of release 1.1, which adds the
+AHB-Lite ERROR response to the register slave as a functional ECO on the
+routed top of release 1.0.1, was reviewed in the same way against the
+requirements, the register slave's RTL, the interface specification, the top
+testbench and the top's sign-off configuration, which gave E1 to E5. Each
+row below gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Test names are runs of the
+top-level testbench (``tb/top``), the lane testbench (``tb/lane``), the
+Murphi models (``model/murphi``) and the directed cases (``tests/cases``).
+The ECO's runs are made by the make targets ``eco-bench``, on the patched
+RTL and testbench, and ``eco-bench-release``, on the release RTL.
 
 The findings are listed in the following table.
 
@@ -246,3 +252,82 @@ The findings are listed in the following table.
        ``reasm_no_core_seen`` (fail without the take level, and when the
        core logic leaves reset before the write side has acted on
        ``rst_core_n``).
+   * - E1
+     - Every run's identity check writes the inverted ID value to ``ID``
+       and reads and writes 0xFF0. With the ERROR response the bus monitor,
+       which required ``ahb_hresp`` low in every cycle, and the transfer
+       task fail on these accesses, so all eleven runs fail at their start,
+       while the plan named only the read of an unused offset.
+     - serious
+     - The testbench patch names every expectation that release 1.1
+       changes. The bus monitor accepts OKAY with no wait state or the
+       two-cycle ERROR pattern, the transfer task takes the expected
+       response, and the identity check's write to ``ID`` and its read and
+       write of 0xFF0 expect ERROR with read data 0. Every other check of
+       the earlier runs is unchanged.
+     - ``make eco-bench``: all 12 runs, the eleven earlier ones and
+       ``ahb_error``, pass on the patched RTL. ``make eco-bench-release``:
+       ``ahb_error`` fails on the release 1.0.1 RTL, first at the identity
+       check's write to ``ID`` (``hreadyout 1, hresp 0`` in the first
+       ERROR cycle).
+   * - E2
+     - An erroring transfer is sampled and ``rst_fab_n`` falls in the next
+       cycle. The synchronous response flops still drive ``ahb_hreadyout``
+       low and ``ahb_hresp`` high for that cycle, although
+       ``ahb_hreadyout`` must be high in reset, and then clear, so a master
+       that keeps running sees a first ERROR cycle followed by OKAY.
+     - serious
+     - ``ahb_hreadyout`` is the response flop ORed with the asserted
+       reset, and ``ahb_hresp`` is masked with the reset in the first ERROR
+       cycle only. A response cut in its first cycle ends there as OKAY,
+       and one cut in its second completes as ERROR.
+     - Run ``ahb_error`` (``make eco-bench``): ``rst_fab_n`` asserted in a
+       first ERROR cycle, which must end as OKAY with ``ahb_hreadyout``
+       high, and in a second, which must complete as ERROR, with no
+       transfer taken in reset. The monitor's check of ``ahb_hreadyout``
+       high in reset is kept in every run.
+   * - E3
+     - The chain check fails on any scan flop that is on no chain, so the
+       plan's fallback of leaving the new flops off the chain fails it. The
+       shift simulation traces the netlist of the frozen placement, so it
+       checks chain 48 at its release length of 259 flops and never sees
+       the new flops or a change in the chain's inversions.
+     - serious
+     - The new flops are always stitched into chain 48 ahead of its scan
+       output, which adds only scan-in and output nets and moves no cell.
+       The chain check and the shift simulation trace the ECO netlist.
+     - The chain check and the scan shift simulation of the ECO's sign-off
+       run, on the ECO netlist with chain 48 at its new length of 261 flops
+       (the release's 259 and the two response flops). Planned in the ECO's
+       sign-off steps, not yet run.
+   * - E4
+     - Equivalence compares the final netlist with the synthesized one, and
+       gate simulation runs the bench on both. The only synthesized netlist
+       was that of release 1.0.1, in which ``ahb_hreadyout`` is a constant,
+       so both fail on the ECO.
+     - serious
+     - ``make eco-synth`` synthesizes the patched copy of the RTL with the
+       release's unchanged synthesis script. The ECO's sign-off
+       configuration names the patched sources as its design and that
+       netlist as its synthesized netlist, so equivalence, RTL comparison,
+       gate simulation and mutants judge the patched RTL.
+     - The ECO's sign-off run with equivalence, RTL comparison and gate
+       simulation. Planned in the ECO's sign-off steps, not yet run.
+   * - E5
+     - The frozen table's placement keep forbids removing a start cell, and
+       only the new clock sinks were excepted, so the removed tie cells
+       fail it. The top's configuration allows ``ahb_hreadyout`` and
+       ``ahb_hresp`` as constant outputs, which now toggle.
+     - serious
+     - The ECO's sign-off configuration lists the two removed tie cells and
+       the two new flops under the frozen table's exceptions, with their
+       reasons, and leaves out the constant-output allowance.
+     - The frozen and structure checks of the ECO's sign-off run. Planned
+       in the ECO's sign-off steps, not yet run.
+
+The RTL of release 1.1 goes beyond the plan in one point. The second ERROR
+cycle lasts while ``ahb_hready`` is low, as the data phase of a write does.
+Without this, a bus that holds ``ahb_hready`` low in that cycle would let
+``ahb_hresp`` fall before the transfer completes, and the master would take
+OKAY for an erroring transfer. No run of the testbench holds ``ahb_hready``
+low in a second ERROR cycle, so this behaviour is not exercised.

@@ -173,7 +173,9 @@ of ``dcmp_top`` are listed in the following table.
      - out
      - 1
      - clk_fab
-     - always high (zero wait states), high in reset
+     - low in the first cycle of an ERROR response, high otherwise and in
+       every cycle of reset (sections 6.1 and 6.2); always high in releases
+       1.0 and 1.0.1
    * - ``ahb_hrdata``
      - out
      - 32
@@ -183,7 +185,8 @@ of ``dcmp_top`` are listed in the following table.
      - out
      - 1
      - clk_fab
-     - always OKAY (0)
+     - ERROR (1) in both cycles of an ERROR response, OKAY (0) otherwise
+       (sections 6.1 and 6.2); always OKAY in releases 1.0 and 1.0.1
    * - ``scan_en``
      - in
      - 1
@@ -384,7 +387,8 @@ The effect of each reset alone is listed in the following table.
      - After release
    * - ``rst_fab_n``
      - registers at their defaults, ``ahb_hreadyout`` high, no access
-       taken; traffic runs
+       taken; an ERROR response under way ends as given in section 6.2;
+       traffic runs
      - an access in the first cycle is served
    * - ``rst_core_n``
      - ``fin_tready`` low from at least two clk_flash cycles before the
@@ -430,11 +434,10 @@ after its release, may complete with ingress abort.
 6 Registers
 ===========
 
-The registers sit behind an AHB-Lite slave on clk_fab with no wait states.
-Every access ends with OKAY. Addresses are byte addresses of 32-bit words,
-and a byte or halfword read returns the whole word. Unmapped addresses read
-0, and writes to read-only registers are ignored. The registers are listed
-in the following table.
+The registers sit behind an AHB-Lite slave on clk_fab. Addresses are byte
+addresses of 32-bit words, and the registers take offsets 0x000 to 0x024 of
+the 4 KB window. A byte or halfword read returns the whole word. The
+registers are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +506,65 @@ a request and acknowledge handshake, so a read never waits on another clock
 and returns a value at most a few clk_fab cycles old. A counter clear crosses
 into clk_core by the same kind of handshake. ``rst_fab_n`` returns ``CTRL``
 and ``SCRATCH`` to 0 and leaves the counters in clk_core as they are.
+
+6.1 Responses
+-------------
+
+A transfer is a NONSEQ or SEQ address phase with ``ahb_hsel`` high, sampled
+in a cycle with ``ahb_hready`` high. A byte or halfword transfer is judged by
+its word offset (``ahb_haddr[11:2]``). Reads of the register map and writes
+of ``CTRL`` and ``SCRATCH`` end with OKAY and no wait state. Writes of the
+read-only registers and every access outside the map get the AHB-Lite
+two-cycle ERROR response. The response to each kind of transfer is listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Transfer
+     - Response
+     - Read data and effect
+   * - read of 0x000 to 0x024
+     - OKAY, no wait state
+     - the register's value
+   * - write of ``CTRL`` (0x004) or ``SCRATCH`` (0x00C)
+     - OKAY, no wait state
+     - the register is written
+   * - write of ``ID`` (0x000), ``STATUS`` (0x008) or a counter (0x010
+       to 0x024)
+     - ERROR
+     - ``ahb_hrdata`` 0, no register changed
+   * - read or write of 0x028 to 0xFFF
+     - ERROR
+     - ``ahb_hrdata`` 0, no register changed
+   * - IDLE or BUSY, or ``ahb_hsel`` low, at any offset
+     - OKAY, no wait state
+     - none
+
+An ERROR response takes two cycles. In the first, ``ahb_hreadyout`` is low
+and ``ahb_hresp`` is high. In the second, both are high. ``ahb_hrdata`` is 0
+in both cycles, and an erroring write changes no register and starts no
+counter clear. The address phase that the master presents in the first
+cycle is not sampled, because ``ahb_hready`` is low then. The one presented
+in the second cycle is sampled, and it may be a new transfer or IDLE. Should
+the bus hold ``ahb_hready`` low in the second cycle, ``ahb_hresp`` stays
+high until a cycle with ``ahb_hready`` high, in which the transfer
+completes.
+
+Releases 1.0 and 1.0.1 answered every transfer with OKAY and no wait state,
+with ``ahb_hreadyout`` tied high and ``ahb_hresp`` tied low. A write to a
+read-only register was ignored, and an access to 0x028 to 0xFFF read 0 and
+wrote nothing. Release 1.1 keeps that response, with the same read data and
+register effects, for every transfer that does not get ERROR.
+
+6.2 Reset during a response
+---------------------------
+
+``ahb_hreadyout`` is high in every cycle in which ``rst_fab_n`` is low, and
+no transfer is taken then. An ERROR response whose first cycle meets
+``rst_fab_n`` low ends in that cycle as OKAY, with ``ahb_hresp`` low. One
+whose second cycle meets it completes as ERROR. The master thus never sees a
+first ERROR cycle followed by OKAY. Because the reset acts within the cycle,
+``ahb_hreadyout`` and ``ahb_hresp`` have a combinational path from
+``rst_fab_n``, which releases 1.0 and 1.0.1 did not have.
