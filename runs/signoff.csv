@@ -24,7 +24,7 @@ dcmp_top,exceptions,9
 dcmp_top,hold_slack_ns,0.008114
 dcmp_top,max_delays_ns,11
 dcmp_top,period_ns,1
-dcmp_top,power_mw,270.349
+dcmp_top,power_mw,270.628
 dcmp_top,setup_slack_ns,0.03419
 dcmp_top,synth_cells,24286
 dcmp_top,timed_endpoints,48996
