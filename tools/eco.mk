@@ -33,7 +33,7 @@ endif
 
 ECO_RTL = $(TOP_RTL:%=$(ECO_RTL_DIR)/%)
 
-.PHONY: eco-rtl eco-synth eco-layout eco-gds eco-scan
+.PHONY: eco-rtl eco-synth eco-layout eco-gds eco-scan eco-xcheck
 
 # ============================================================================
 # Patched RTL
@@ -95,6 +95,10 @@ eco-gds: eco-layout
 eco-scan: eco-layout lane-gds
 	@$(MAKE) --no-print-directory -f tools/sim.mk scan-sim-top SIM_DIR=$(ECO_DIR)/sim \
 	  LANE_PLACED=build/dcmp_lane/pnr/final.v TOP_PLACED=$(ECO_PNR_DIR)/final.v
+
+# Every flop and memory of the patched RTL starts unknown
+eco-xcheck: eco-rtl
+	@$(call xcheck_run,top_eco,powerup_top_tb,$(ECO_RTL))
 
 else
 
