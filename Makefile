@@ -5,7 +5,9 @@
 .DEFAULT_GOAL := help
 
 -include tools/synth.mk
+-include tools/eco.mk
 -include tools/bench.mk
+-include tools/eco_bench.mk
 -include model/model.mk
 -include tools/sim.mk
 include tools/flow.mk
@@ -105,7 +107,8 @@ ci-top-check: check-top
 
 # Both levels are built from synthesis to GDS and extracted as sign-off
 # extracts them, the lane's views are written on that extraction, and each
-# level's full sign-off run, measurements and simulations follow.
+# level's full sign-off run, measurements and simulations follow, then the
+# ECO of release 1.1 on the routed top.
 # One sign-off run goes at a time. A step that fails is counted and the rest
 # still run; the last line counts the steps that passed and failed. Layout
 # stages are redone only where their inputs' content changed.
@@ -113,7 +116,8 @@ SIGNOFF_LOG_DIR = build/signoff-steps
 SIGNOFF_FULL_THREADS ?= 6
 
 SIGNOFF_STEPS = lane-build lane-run lane-measure lane-scan lane-xcheck \
-                top-build top-run top-measure top-scan top-xcheck
+                top-build top-run top-measure top-scan top-xcheck \
+                eco-build eco-bench eco-run eco-scan eco-xcheck
 
 .PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
 signoff:
@@ -155,3 +159,16 @@ signoff-top-scan:
 	  TOP_PLACED=build/dcmp_top/pnr/final.v
 signoff-top-xcheck:
 	$(MAKE) --no-print-directory xcheck-top
+
+# Release 1.1's ECO on the routed top: its layout, the patched copies'
+# benches, its own sign-off run, and the scan shift and power-up on it
+signoff-eco-build:
+	$(MAKE) --no-print-directory eco-gds eco-tb
+signoff-eco-bench:
+	$(MAKE) --no-print-directory eco-bench eco-bench-release
+signoff-eco-run:
+	$(call full_signoff,dcmp_top_eco)
+signoff-eco-scan:
+	$(MAKE) --no-print-directory eco-scan
+signoff-eco-xcheck:
+	$(MAKE) --no-print-directory eco-xcheck
