@@ -45,7 +45,7 @@ CI_DIR           = build/ci
 
 CI_STEPS = bg-lane-signoff \
            lane-synth lane-place lane-equiv lane-early lane-check lane-check-turned \
-           top-synth top-place bg-top-signoff top-early top-check
+           top-synth top-place bg-top-signoff top-early top-check eco-bench
 
 ci_step = start=$$(date +%s); \
   if $(MAKE) --no-print-directory ci-$$1 > $(CI_DIR)/$$1.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -100,6 +100,7 @@ ci-top-place: top-place lane-rcx-views
 ci-top-early:
 	$(call signoff_run,dcmp_top,top-early,--early build/dcmp_top/pnr/3_place.def)
 ci-top-check: check-top
+ci-eco-bench: eco-bench eco-bench-release
 
 # ============================================================================
 # Sign-off of both levels
