@@ -33,7 +33,7 @@ endif
 
 ECO_RTL = $(TOP_RTL:%=$(ECO_RTL_DIR)/%)
 
-.PHONY: eco-rtl eco-synth eco-layout eco-gds eco-scan eco-xcheck
+.PHONY: eco-rtl eco-synth eco-layout eco-gds eco-rcx eco-views eco-scan eco-xcheck
 
 # ============================================================================
 # Patched RTL
@@ -89,6 +89,12 @@ eco-layout: eco-synth top-gds
 	@$(eco_level) layout
 eco-gds: eco-layout
 	@$(eco_level) gds
+eco-rcx: eco-layout
+	@$(eco_level) rcx
+
+# The GDS and the extraction, which the hand-off reads beside the layout
+eco-views: eco-layout
+	@$(eco_level) gds rcx
 
 # The chains are traced and shifted on the patched netlist, with each lane
 # as its own final netlist
@@ -182,5 +188,36 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.gds.sig $(gds_tech)
 	  || { tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
 	@if grep -q 'ERROR' $(LOG_DIR)/gds.log; then grep 'ERROR' $(LOG_DIR)/gds.log; rm -f $@; exit 1; fi
 	@cat $(LOG_DIR)/gds.time
+
+# ----------------------------------------------------------------------------
+# Extraction that sign-off times on
+# ----------------------------------------------------------------------------
+
+# As stage 8 of the flow extracts each level, OpenROAD extracts the final
+# DEF once and writes it under each corner's name. The hand-off copies
+# these files and writes the top's timing views on them.
+RCX_TOOL    ?= openroad
+RCX_DIR      = $(RESULTS_DIR)/rcx
+rcx_corners  = slow typical fast
+rcx_settings = RCX_RULES TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES SET_RC_TCL
+rcx_settings_text = $(foreach name,$(sort $(filter $(rcx_settings),$(.VARIABLES))),$(name)=$($(name)))
+
+.PHONY: rcx
+rcx: $(rcx_corners:%=$(RCX_DIR)/final_%.spef)
+
+$(RCX_DIR)/rcx.sig: FORCE $(RESULTS_DIR)/final.odb
+	$(call eco_sign,$(RCX_TOOL) -version; echo '$(rcx_settings_text)'; \
+	  sha256sum flow/scripts/extract.tcl $(ECO_PNR_DIR)/final.sig)
+
+$(RCX_DIR)/final_slow.spef: $(RCX_DIR)/rcx.sig
+	@echo "eco: rcx"
+	@RCX_DEF=$(RESULTS_DIR)/final.def RCX_SPEF_DIR=$(RCX_DIR) RCX_CORNERS="$(rcx_corners)" \
+	  /usr/bin/time -f 'eco rcx: %e s, %M kB' -o $(LOG_DIR)/rcx.time \
+	  $(RCX_TOOL) -exit -no_splash flow/scripts/extract.tcl > $(LOG_DIR)/rcx.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/rcx.log; rm -f $(rcx_corners:%=$(RCX_DIR)/final_%.spef); \
+	       echo "eco: rcx failed, log in $(LOG_DIR)/rcx.log"; exit 1; }
+	@grep '^extract: ' $(LOG_DIR)/rcx.log || { echo "eco: rcx ended without its last line"; exit 1; }
+	@cat $(LOG_DIR)/rcx.time
+$(filter-out $(RCX_DIR)/final_slow.spef,$(rcx_corners:%=$(RCX_DIR)/final_%.spef)): $(RCX_DIR)/final_slow.spef
 
 endif

@@ -3,10 +3,13 @@
 # ============================================================================
 
 # HANDOFF_SOURCE holds each level's signed-off results in LEVEL/pnr, and
-# HANDOFF_SIGNOFF each level's sign-off run
+# HANDOFF_SIGNOFF each level's sign-off run. HANDOFF_ECO=1 hands off the
+# top of release 1.1's ECO, from eco/pnr and its own sign-off run, with the
+# lane of the release.
 HANDOFF_SOURCE  ?= build
 HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCE)/signoff
-HANDOFF_DIR     ?= build/handoff
+HANDOFF_ECO     ?=
+HANDOFF_DIR     ?= build/handoff$(if $(HANDOFF_ECO),_eco)
 HANDOFF_JOBS    ?= 4
 HANDOFF_TOOL    ?= laypnr
 CHECK_TOOL      ?= sta
@@ -15,6 +18,11 @@ FLOW_HOME       ?= /opt/orfs/flow
 handoff_levels  = dcmp_lane dcmp_top
 handoff_corners = slow typical fast
 handoff_modes   = func shift
+
+# ECO of release 1.1
+eco_release = 1.1
+eco_source  = $(HANDOFF_SOURCE)/eco/pnr
+eco_signoff = dcmp_top_eco
 
 ifeq ($(HANDOFF_LEVEL),)
 
@@ -26,15 +34,18 @@ ifeq ($(HANDOFF_LEVEL),)
 # sessions side by side on one thread each
 handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk -j$(HANDOFF_JOBS) \
   HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_DIR=$(HANDOFF_DIR) \
-  HANDOFF_TOOL=$(HANDOFF_TOOL) CHECK_TOOL=$(CHECK_TOOL)
+  HANDOFF_TOOL=$(HANDOFF_TOOL) CHECK_TOOL=$(CHECK_TOOL)$(if $(HANDOFF_ECO), HANDOFF_ECO=1)
 
-.PHONY: handoff handoff-compare handoff-bad
+manifest_eco = $(if $(HANDOFF_ECO), --eco $(eco_release) --eco-source $(eco_source) \
+  --eco-config signoff/$(eco_signoff).toml --eco-signoff $(HANDOFF_SIGNOFF)/$(eco_signoff))
+
+.PHONY: handoff handoff-compare handoff-bad handoff-eco handoff-eco-compare
 handoff:
 	@for level in $(handoff_levels); do \
 	  $(handoff_make) HANDOFF_LEVEL=$$level views || exit 1; \
 	done
 	python3 flow/scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) \
-	  --levels $(handoff_levels) --corners $(handoff_corners) --modes $(handoff_modes)
+	  --levels $(handoff_levels) --corners $(handoff_corners) --modes $(handoff_modes)$(manifest_eco)
 
 # The comparison reads the handed-off files of both levels. The bad inputs
 # are copies of the lane's functional constraints at SS and the layout
@@ -43,6 +54,12 @@ handoff-compare:
 	@$(handoff_make) HANDOFF_LEVEL=dcmp_top $@
 handoff-bad:
 	@$(handoff_make) HANDOFF_LEVEL=dcmp_lane $@
+
+# The ECO's views go to build/handoff_eco unless HANDOFF_DIR is given. Its
+# comparison must run in the same mode, because the views are first brought
+# up to date with the sources of that mode.
+handoff-eco handoff-eco-compare:
+	@$(MAKE) --no-print-directory -f tools/handoff.mk $(subst -eco,,$@) HANDOFF_ECO=1
 
 else
 
@@ -67,12 +84,16 @@ endif
 export FLOW_DIR  = $(CURDIR)/flow
 export NUM_CORES = 1
 
-source_dir = $(HANDOFF_SOURCE)/$(HANDOFF_LEVEL)/pnr
-rcx_dir    = $(source_dir)/rcx
-signoff_dir = $(HANDOFF_SIGNOFF)/$(HANDOFF_LEVEL)
-out_dir    = $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
-log_dir    = $(HANDOFF_DIR)/logs/$(HANDOFF_LEVEL)
-design     = $(out_dir)/$(DESIGN_NAME)
+# The ECO's top keeps the release's design name and settings, and takes its
+# layout and sign-off run from the ECO
+level_eco   = $(and $(HANDOFF_ECO),$(filter dcmp_top,$(HANDOFF_LEVEL)))
+source_dir  = $(if $(level_eco),$(eco_source),$(HANDOFF_SOURCE)/$(HANDOFF_LEVEL)/pnr)
+rcx_dir     = $(source_dir)/rcx
+signoff_run = $(if $(level_eco),$(eco_signoff),$(HANDOFF_LEVEL))
+signoff_dir = $(HANDOFF_SIGNOFF)/$(signoff_run)
+out_dir     = $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
+log_dir     = $(HANDOFF_DIR)/logs/$(HANDOFF_LEVEL)
+design      = $(out_dir)/$(DESIGN_NAME)
 
 corner_name = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
@@ -87,7 +108,7 @@ script_files = flow/asap7.mk flow/$(HANDOFF_LEVEL)/config.mk flow/scripts/load.t
                flow/scripts/write_views.tcl flow/scripts/handoff_sdc.tcl $(SDC_FILE) \
                flow/scripts/handoff_resolve.tcl flow/scripts/handoff_ports.tcl flow/scripts/handoff_ports.py \
                flow/check/load_timing.tcl \
-               signoff/$(HANDOFF_LEVEL).toml
+               signoff/$(signoff_run).toml
 
 .PHONY: views FORCE
 FORCE:
@@ -167,7 +188,7 @@ endif
 # The variables that sign-off gives each mode
 mode_vars = $(shell python3 -c 'import sys, tomllib; \
   mode = [m for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"] == sys.argv[2]][0]; \
-  print(" ".join(f"{k} {v}" for k, v in mode.get("vars", {}).items()))' signoff/$(HANDOFF_LEVEL).toml $(1))
+  print(" ".join(f"{k} {v}" for k, v in mode.get("vars", {}).items()))' signoff/$(signoff_run).toml $(1))
 
 # $(1) mode, $(2) corner
 sdc_env = $(stage) CORNER=$(2) HANDOFF_CORNER_NAME=$(call corner_name,$(2)) HANDOFF_MODE=$(1) \
@@ -192,7 +213,7 @@ HANDOFF_TOLERANCE_PS ?= 1.0
 
 mode_query = $(shell python3 -c 'import sys, tomllib; \
   mode = [m for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"] == sys.argv[2]][0]; \
-  print(" ".join(mode["sdc"]))' signoff/$(HANDOFF_LEVEL).toml $(1))
+  print(" ".join(mode["sdc"]))' signoff/$(signoff_run).toml $(1))
 
 # The kit's clock gates carry a condition on their clock arc under which
 # OpenSTA, sign-off's timer, passes no edge once SE is held at 1, which
