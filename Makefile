@@ -164,7 +164,7 @@ signoff-top-xcheck:
 # Release 1.1's ECO on the routed top: its layout, the patched copies'
 # benches, its own sign-off run, and the scan shift and power-up on it
 signoff-eco-build:
-	$(MAKE) --no-print-directory eco-gds eco-tb
+	$(MAKE) --no-print-directory eco-views eco-tb
 signoff-eco-bench:
 	$(MAKE) --no-print-directory eco-bench eco-bench-release
 signoff-eco-run:

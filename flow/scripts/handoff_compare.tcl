@@ -89,10 +89,11 @@ set_clock_uncertainty -hold 0 [all_clocks]
 # ============================================================================
 
 # Input setup: the time before the capturing edge by which the input must
-# have arrived at the port. Output delay: the latest arrival at the port
-# after the launching edge. Where the worst path runs from port to port,
-# its delay alone is given. All in ps, from the worst setup path; a path
-# that ends on a set_max_delay bound is named so and given no figure.
+# have arrived at the port, on the worse of its two edges. Output delay:
+# the latest arrival at the port after the launching edge. Where the worst
+# path runs from port to port, its delay alone is given. All in ps, from
+# the worst setup path; a path that ends on a set_max_delay bound is named
+# so and given no figure.
 set banks {fakeram7_256x256 fakeregfile_128x64}
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -148,8 +149,24 @@ foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [g
     set kind through
     set figure [expr {$arrival - $start}]
   } elseif {$direction eq "input"} {
+    # A rising and a falling input can set the worst slack within a few fs
+    # of each other while their driver delays differ by several ps, so the
+    # figure is the larger of the two edges' requirements
     set kind setup
-    set figure [expr {[$end target_clk_time] * 1e12 - $start - [$end slack] * 1e12}]
+    set figure ""
+    foreach edge {rise_from fall_from} {
+      foreach path [find_timing_paths -$edge $port -path_delay max -group_path_count 1 -sort_by_slack] {
+        if {[$path is_path_delay] || [$path is_unconstrained] || [get_property [$path pin] is_port]} continue
+        set edge_start [expr {[[lindex [$path points] 0] arrival] * 1e12}]
+        set edge_figure [expr {[$path target_clk_time] * 1e12 - $edge_start - [$path slack] * 1e12}]
+        if {$figure eq "" || $edge_figure > $figure} {
+          set figure $edge_figure
+        }
+      }
+    }
+    if {$figure eq ""} {
+      error "handoff_compare: no register path from $name on either edge"
+    }
   } else {
     set kind output
     set figure $arrival
