@@ -200,11 +200,14 @@ The findings are listed in the following table.
        level could pass while the drop at a lane's cells exceeds 3%.
      - moderate
      - The top's IR analysis loads each lane's supply pins with that lane's
-       full power from its own analysis, cells and SRAMs included.
-     - The top's sign-off at 0878c13, each lane loaded with its own run's
-       40.82 mW and each bank with 8 mW: 1.52% on VDD and 1.43% on VSS,
-       which with the lane's 0.77% is 2.29% (run record of the top's power
-       grid, ECO and sign-off).
+       full power from its own analysis, cells and SRAMs included, counted
+       at 40.89 mW (the lane's own 40.889 mW rounded up).
+       ``make measure-top`` fails if the top's figure is below the power of
+       the lane's own sign-off run.
+     - ``make signoff`` at c17858c, each lane loaded with 40.89 mW and each
+       bank with 8 mW: 1.525% on VDD and 1.437% on VSS, which with the
+       lane's 0.816% and 0.638% is 2.341% and 2.075%. The lane power check
+       of its top measurement passed.
    * - R19
      - A damaged block whose first match reaches before the block's start
        copies bytes of the previous block to the host under the new tag.

@@ -15,15 +15,16 @@ specification (*Kereru-DCMP interface*), and the function, floorplan and
 margins in the specification (*Kereru-DCMP inline decompression read
 aggregator*).
 
-Release 1.0 is commit 2427a65. Every figure below comes from
-``make signoff`` at 2427a65 (the release run), which built both levels from
-synthesis in a clean checkout and passed all ten of its steps, or from the
-hand-off run at 2427a65, which wrote the release views from that build
-(*Hand-off views of both levels*). The layout is that of 36ec9ba, built
-again at 2427a65. Both sign-off runs passed (``SIGNOFF PASS dcmp_lane: 29
-passed``, ``SIGNOFF PASS dcmp_top: 30 passed``), and so did the
-measurements, the shift simulations of every chain and the power-up checks
-of both levels.
+Release 1.0.1 is commit c17858c. It keeps the layout of 36ec9ba, which
+release 1.0 (2427a65) handed off, corrects the views and the lanes' power
+in the top's figures, and adds the clock figures at FF. Every figure below
+comes from ``make signoff`` at c17858c (the release run), which built both
+levels from synthesis in a clean checkout and passed all ten of its steps,
+or from the hand-off run at c17858c, which wrote the release views from
+that build (*Hand-off views of both levels*). Both sign-off runs passed
+with the release bars (``SIGNOFF PASS dcmp_lane: 29 passed``,
+``SIGNOFF PASS dcmp_top: 30 passed``), and so did the measurements of both
+levels, the shift simulations of every chain and the power-up checks.
 
 1 Outline and pins
 ==================
@@ -128,13 +129,13 @@ in the release run is listed in the following table.
 Level        VDD drop          VSS drop          Limit
 ===========  ================  ================  =====
 dcmp_lane    0.816% (5.7 mV)   0.638% (4.5 mV)   1.0%
-dcmp_top     1.523% (10.7 mV)  1.434% (10.0 mV)  2.0%
-both added   2.338%            2.073%            3.0%
+dcmp_top     1.525% (10.7 mV)  1.437% (10.1 mV)  2.0%
+both added   2.341%            2.075%            3.0%
 ===========  ================  ================  =====
 
 The lane's IR analysis feeds it at its own M6 supply pins. The top's loads
-each lane with a whole lane's power, and its worst points lie over
-``u_lane1`` (VDD) and ``u_lane3`` (VSS).
+each lane's supply pins with a whole lane's power, and its worst points lie
+over ``u_lane1`` (VDD) and ``u_lane3`` (VSS).
 
 The power of each level in its functional workload at TT in the release
 run is listed in the following table, in mW.
@@ -143,17 +144,17 @@ run is listed in the following table, in mW.
 Level        Total   Own cells  Macros
 ===========  ======  =========  =====================
 dcmp_lane    40.89   6.83       34.06, register files
-dcmp_top     270.35  20.02      87.05, banks
-                                163.28, four lanes
+dcmp_top     270.63  20.02      87.05, banks
+                                163.56, four lanes
 ===========  ======  =========  =====================
 
-The top counts each lane at 40.82 mW, a fixed figure in its sign-off
-settings from an earlier lane run. The release run's lane draws 40.89 mW,
-so the top's total and its drop leave out 0.07 mW per lane (0.28 mW in
-all). Each SRAM is assumed to draw a fixed figure at full rate, which the
-power analysis adds to the figure of its Liberty view (about 2.9 mW a bank
-and 5.5 mW a register file in these workloads). The assumed figures are
-8 mW per ``fakeram7_256x256`` (64 mW in the banks) and 3 mW per
+The top counts each lane at 40.89 mW, the lane's own 40.889 mW rounded up.
+The figure is set in the top's sign-off settings, and ``make measure-top``
+fails if it is below the power of the lane's own sign-off run. Each SRAM is
+assumed to draw a fixed figure at full rate, which the power analysis adds
+to the figure of its Liberty view (about 2.9 mW a bank and 5.5 mW a
+register file in these workloads). The assumed figures are 8 mW per
+``fakeram7_256x256`` (64 mW in the banks) and 3 mW per
 ``fakeregfile_128x64`` (12 mW in each lane, 48 mW in the four).
 
 3 Clocks
@@ -163,33 +164,58 @@ and 5.5 mW a register file in these workloads). The assumed figures are
 -------------
 
 The block has three clock ports, which are asynchronous to each other, and
-it needs no phase relation between them. Their latencies in the release
-run are listed in the following table, in ps. A latency is taken midway
-between the early and late arrival, and skew is the spread of those
-latencies. Where a row has a mean at FF, both its means are sign-off's,
-over the registers of one level. The other means, the latest arrivals and
-the skews come from the measurement of the whole block flat at SS, and the
-last row from that of the lane alone, counted from its own clock port. All
-of them use sign-off's extraction.
+it needs no phase relation between them. Their insertion delays were
+measured by the release run's top measurement (``make measure-top``),
+which times the whole block flat, the lanes' netlists included, on
+sign-off's extraction at SS and at FF. One extraction serves both corners,
+so the corners differ in their cells only. The last row comes from the
+release run's lane measurement (``make measure-lane``), on the lane alone
+and counted from its own clock port.
 
-=============================  ======  ==========  =======  =========  =======
-Sinks                          Count   Mean SS     Mean FF  Latest SS  Skew SS
-=============================  ======  ==========  =======  =========  =======
-clk_core, whole hierarchy      33,391  397.5       --       462.9      57.0
-clk_core, top registers        7,415   388.7       237.5    --         --
-clk_core, each lane's sinks    6,494   394.3 to    --       --         23.4
-                                       405.3
-clk_flash                      2,694   238.1       148.9    245.0      12.6
-clk_fab                        259     293.1       192.7    294.0      1.9
-clk_core, from a lane's port   6,494   174.8       104.5    203.5      23.4
-=============================  ======  ==========  =======  =========  =======
+Each figure is taken over every sink of its clock, the eight banks
+included. The earliest is the earliest early arrival at any sink and the
+latest is the latest late arrival. The mean is the mean latency, each
+latency taken midway between a sink's early and late arrival. The
+insertion delays are listed in the following table, in ps.
 
-The limits are 600 ps from the block's port and 280 ps from a lane's port
-for the latest arrival, and 100 ps across the hierarchy and 80 ps
-elsewhere for the skew. Every input, the clock ports included, was timed
-with a ``BUFx2_ASAP7_75t_R`` driving it. A weaker driver or a slower edge
-at a clock port adds to every latency above. The latest arrival and the
-skew at FF were not measured.
+=====================  ======  ========  =====  ======  ========  =====  ======
+Clock port             Sinks   Earliest  Mean   Latest  Earliest  Mean   Latest
+                               SS        SS     SS      FF        FF     FF
+=====================  ======  ========  =====  ======  ========  =====  ======
+clk_core               33,399  270.0     397.4  462.9   176.3     245.7  290.8
+clk_flash              2,694   212.4     238.1  265.5   130.7     148.9  167.8
+clk_fab                259     270.3     293.1  315.2   178.4     192.7  207.8
+clk_core, lane alone   6,494   146.0     174.8  203.5   87.2      104.5  122.3
+=====================  ======  ========  =====  ======  ========  =====  ======
+
+The limits of the latest arrival are 600 ps from the block's port and
+280 ps from a lane's port, stated at SS. In the flat measurement a lane's
+latest arrival counts from its first clock load and is 196.8 to 198.5 ps
+at SS and 119.0 to 120.1 ps at FF.
+
+Skew is the spread of the latencies in a group of sinks, with the
+scheduled banks left out. The skew and the mean latency of each group are
+listed in the following table, in ps.
+
+===========================  ======  ========  =====  ========  =====  =====
+Sinks                        Count   Mean SS   Skew   Mean FF   Skew   Limit
+                                               SS               FF
+===========================  ======  ========  =====  ========  =====  =====
+clk_core, whole hierarchy    33,391  397.5     57.0   245.7     46.1   100
+clk_core, each lane's sinks  6,494   394.3 to  23.4   243.1 to  16.9   80
+                                     405.3            252.5
+clk_flash                    2,694   238.1     12.6   148.9     14.3   80
+clk_fab                      259     293.1     1.9    192.7     3.3    80
+clk_core, lane alone         6,494   174.8     23.4   104.5     16.9   80
+===========================  ======  ========  =====  ========  =====  =====
+
+Every insertion and skew figure at FF is within the limits that the
+specification states at SS. Sign-off's timing takes the mean of clk_core
+over the top's 7,415 registers alone, 388.7 ps at SS and 237.5 ps at FF,
+and its means of clk_flash and clk_fab are those above. Every input, the
+clock ports included, was timed with a ``BUFx2_ASAP7_75t_R`` driving it. A
+weaker driver or a slower edge at a clock port adds to every latency
+above.
 
 3.2 What the chip balances
 --------------------------
@@ -203,32 +229,38 @@ and the read scheduler's and the host DMA's registers must see clk_core in
 the same way. The fabric's registers on the AHB-Lite port are balanced on
 clk_fab alike.
 
-The hand-off constraints give the reference arrival of each clock at each
-corner, on the layout tool's extraction (section 6.2). The reference
-arrivals of the SS and FF files are listed in the following table, in ps,
-midway between their early and late figures.
+The hand-off constraints count each port budget from the clock pin of the
+register that sign-off's run recorded as nearest the mean, with that pin's
+arrival at the file's corner added (section 6.2). The late arrival is added
+to every ``-max`` delay and the early one to every ``-min`` delay. The
+arrivals in the top's SS and FF files are listed in the following table,
+in ps.
 
-=========  =====  =====
-Clock      SS     FF
-=========  =====  =====
-clk_core   380.8  230.4
-clk_flash  237.0  148.1
-clk_fab    288.0  187.4
-=========  =====  =====
+=========  =========  ========  =========  ========
+Clock      Early SS   Late SS   Early FF   Late FF
+=========  =========  ========  =========  ========
+clk_core   359.4      417.9     221.5      253.5
+clk_flash  217.1      259.0     137.2      160.5
+clk_fab    271.6      314.7     179.4      206.2
+=========  =========  ========  =========  ========
 
-They lie up to 7.9 ps (clk_core at SS) below the sign-off means of
-section 3.1, since they come from another extraction and from the one
-register nearest the mean.
+Midway between early and late, each lies within 0.1 ps of sign-off's mean
+of section 3.1.
 
 3.3 Scheduled offsets
 ---------------------
 
 Inside the block, the eight banks are clocked early against clk_core's
 other sinks by a scheduled offset of -100 ps, to give the bank inputs their
-hold time. The release run's flat measurement built them at -108.5 to
--103.5 ps, within the 15 ps tolerance. The clock schedule (*Kereru-DCMP
-clock schedule*), sections 1 and 2, gives the definition and the figures.
-The offsets need nothing of the chip.
+hold time. The flat measurement of section 3.1 built them at -108.5 to
+-103.5 ps at SS, within the 15 ps tolerance. At FF they are built at -57.7
+to -53.2 ps, up to 46.8 ps later than the schedule and beyond its
+tolerance. The tolerance is stated at SS, and the measurement reports the
+FF offsets without judging them. Hold at the bank inputs is timed at every
+corner, and the release run's flat timing met hold at FF with +8.1 ps
+(section 6.5). The clock schedule (*Kereru-DCMP clock schedule*), sections
+1 and 2, gives the definition and the figures. The offsets need nothing of
+the chip.
 
 3.4 Shift mode
 --------------
@@ -357,53 +389,84 @@ dcmp_lane  6,529      5,964.7         4,096.5
 The release holds, for each level, the GDS, the LEF abstract, the netlist,
 a Liberty model at SS, TT and FF (files ``_slow``, ``_typical`` and
 ``_fast``), a SPEF for each corner and a constraints file for each mode at
-each corner. The kit has one set of extraction rules, so a level's three
-SPEF files are one extraction under three names. That extraction is the
-layout tool's own, not the one that sign-off made and timed on (section
-6.4). The banks and the lanes' register files are empty cells in the GDS,
-since the kit has no layout for them. The run record *Hand-off views of
-both levels* describes how each file is made and checked.
+each corner. Each SPEF is the extraction that sign-off times on, made by
+OpenROAD from the final DEF with the kit's rules in the last stage of the
+flow, and it equals sign-off's own below its header. The kit has one set of
+extraction rules, so a level's three SPEF files are one extraction under
+three names. The layout tool's own extraction, which release 1.0 handed
+off, is not part of the release. On the lane of the release run's build it
+gives 28.69 pF of net capacitance, against 26.10 pF in sign-off's.
+
+The lane's Liberty views are written on sign-off's extraction, and they are
+the views that the top's sign-off read. The top's model is written on the
+same extraction, with the lanes read through those views. The banks and the
+lanes' register files are empty cells in the GDS, since the kit has no
+layout for them. The run record *Hand-off views of both levels* describes
+how each file is made and checked.
 
 6.2 Constraints
 ---------------
 
 Each file ``dcmp_top_MODE_CORNER.sdc`` holds one mode (``func`` or
 ``shift``) at one corner and reads no other file. Use the file of the
-corner being timed, with propagated clocks. The port budgets of the
-specification, section 8.1, are written in it with the reference
-register's propagated arrival at that corner added, so a file must not be
-used at another corner. It also holds the block's derates (0.95 early and
-1.05 late on cells and nets, 0.90 and 1.10 on the banks), the crossing
+corner being timed, with propagated clocks and on-chip variation analysis.
+The port budgets of the specification, section 8.1, are written in it with
+the reference register's arrival at that corner added, so a file must not
+be used at another corner. It also holds the block's derates (0.95 early
+and 1.05 late on cells and nets, 0.90 and 1.10 on the banks), the crossing
 bounds between the three clocks (the mode's fastest period, no hold check)
 and ``scan_en`` held by the mode's case.
 
-The files cannot carry the common-path credit that the signed-off reading
-gives between a port's register and the reference register. They are
-therefore more pessimistic than sign-off at some ports. In the top's files
-of the hand-off run, the loss is at most 32.99 ps of setup
-(``scan_out[58]`` at SS) and 38.17 ps of hold (``ahb_hrdata[0]`` at SS).
-Without the credit, every port's slack agreed with the signed-off reading
-to 0.001 ps.
+The files were resolved in OpenSTA, the timer that sign-off runs, with the
+reference pins that sign-off's run recorded. On inputs and outputs alike,
+the pin's late arrival is added to each ``-max`` delay and its early
+arrival to each ``-min`` delay, which is OpenSTA's convention. The layout
+tool's timer takes an output's ``-max`` reference arrival early, so a file
+resolved there would not agree with sign-off at the outputs.
 
-6.3 Liberty model
+Each file was then read in an OpenSTA session that loaded only the
+handed-off netlist, SPEF and SDC with the kit's and the macros' views, and
+compared with a reading of sign-off's own netlist and extraction under the
+signed-off constraints. In all twelve files of the two levels, every data
+port's setup and hold slack agreed within 1 ps (the largest difference was
+0.001 ps), and the worst slacks of all endpoints agreed with sign-off's
+within 0.01 ps. OpenSTA credits no common clock path between a port's
+register and the reference pin, so that credit is 0.00 ps in both readings
+and the stand-alone files lose none of it.
+
+6.3 Clock gates
+---------------
+
+The kit's Liberty views of its clock gates (the ICG cells, among them the
+block's ``ICGx1_ASAP7_75t_R``) carry a ``when`` condition on the clock arc,
+``(ENA) + (!ENA * SE)``. OpenSTA passes no clock edge through the gate
+under that condition once SE is held at 1, so in ``shift``, where
+``scan_en`` is held at 1, every gated register would be left unclocked and
+untimed. Sign-off's timer reads the kit's sequential views without that
+condition, and the hand-off's sessions read a run-time copy of them with
+the condition removed. A chip team that times the block in a tool built on
+OpenSTA must do the same. The kit's own files are left unchanged.
+
+6.4 Liberty model
 -----------------
 
 One model serves both modes, since it was written with ``scan_en`` free.
 Its delay arcs carry no derate while its setup arcs do, so the SDC's
 ``set_timing_derate`` lines must be applied to the block's instance. With
-them, the model of the hand-off run matched flat timing within -1.54 to
-+1.79 ps at each of the 690 ports timed in both views, in both modes at SS
-and FF. It is optimistic by at most 1.54 ps on an input's setup
-(``scan_in[60]``) and 0.34 ps on a port-to-port path, and pessimistic by
-0.18 to 1.79 ps on every output. ``rst_flash_n`` to ``fin_tready`` is a port-to-port path, and
+them, the model of the hand-off run lies within 1.8 ps of flat timing on
+the handed-off SPEF at each of the 2,760 figures compared (690 ports, both
+modes, SS and FF), against a limit of 2 ps. It is optimistic by at most
+1.70 ps on an input's setup (``scan_in[60]``) and 0.35 ps on a
+port-to-port path, and pessimistic by 0.17 to 1.80 ps on every output.
+``rst_flash_n`` to ``fin_tready`` is a port-to-port path, and
 ``rst_core_n`` ends on a crossing bound.
 
 No port arc reaches a bank or a register file, whose timing views are
 typical only, derated by 10% at every corner. The minimum period of
-clk_core in the TT and FF models is set by a path through a bank and is
-therefore an estimate.
+clk_core in the FF model is set by a path through a bank and is therefore
+an estimate.
 
-6.4 Timing of the layout
+6.5 Timing of the layout
 ------------------------
 
 The worst slacks of sign-off's timing check in the release run are listed
@@ -424,13 +487,14 @@ equals that of ``func``. Slew and load were within their limits at every
 pin in both modes and at every corner. The release run's flat timing of
 the whole block, the lanes' netlists included, gave +22.7 ps of setup in
 ``func`` at SS (inside ``u_lane1``) and +8.1 ps of hold at FF in both
-modes.
+modes. That flat timing reads the kit's clock-gate views as shipped, so in
+``shift`` it leaves the gated registers untimed (section 6.3), while
+sign-off's timing above includes them.
 
-On the handed-off SPEF the same flat reading gives +9.9 ps of setup at SS
-instead of +22.7 ps, and the lane's Liberty model gives the top a
-clk_core minimum period with 9.5 ps to spare at SS. A chip that times the
-block on its views therefore sees up to 12.8 ps less setup slack at SS
-than sign-off did.
+The handed-off SPEF and constraints are those that sign-off timed, so a
+chip that times the block on its views reads the worst slacks of the table
+above (section 6.2). The models' worst register paths at SS leave clk_core
+22.7 ps to spare in the lane and 34.2 ps in the top.
 
 7 Not checked
 =============
@@ -449,15 +513,13 @@ The following items were not run or not checked:
 * Antenna rules, which the kit does not have.
 * Dynamic drop and electromigration. The drop of section 2.3 is static.
 * Glitch power. The activity comes from a simulation without delays.
-* The release lane's own power in the top's figures, which count each lane
-  at 40.82 mW (section 2.3).
 * Crosstalk delay and noise, which no timing run computed. Every corner
   uses the same extraction.
-* The latest clock arrival and the skew at FF, and the banks' offsets at
-  FF. The flat clock measurement runs at SS only.
-* The common-path credit in the stand-alone constraints (section 6.2).
-* The views on sign-off's extraction, beyond the worst slacks at SS
-  (section 6.4).
+* The kit's clock-gate views as shipped. The hand-off's own check reads a
+  run-time copy with the clock arc's condition removed (section 6.3).
+* The gated registers in the flat timing of ``shift``. The project's flat
+  timing (``make measure-top``) reads the kit's views unchanged, so OpenSTA
+  leaves those registers untimed there, while sign-off times them.
 * The Liberty model's hold arcs and its TT corner, which were not compared
   with flat timing, and the sinks that set the clock pins' pulse-width
   limits.

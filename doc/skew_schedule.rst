@@ -44,49 +44,65 @@ u_reasm.u_buf.u_bank*             -100          hold at the 2,128 bank
 2 Built offsets
 ===============
 
-The offsets built in the layout of 36ec9ba, built again at 2427a65, were
-measured by the release run at 2427a65 (``make signoff``, the top's clock
-measurement) at the slow corner, by the definition of section 1. The
-measurement times the whole block flat, the lanes' netlists included, on
-sign-off's extraction. Each bank's latency is taken against the mean of
-the 33,391 unscheduled clk_core sinks across the hierarchy, 397.5 ps, which
-the top's 7,415 registers and the lanes' 25,976 sinks make up.
+The offsets built in the layout of 36ec9ba were measured by the top
+measurement (``make measure-top``) of ``make signoff`` at c17858c, by the
+definition of section 1, at the slow corner and again at the fast corner.
+The measurement times the whole block flat, the lanes' netlists included,
+on sign-off's extraction, which serves both corners. Each bank's latency is
+taken against the mean of the 33,391 unscheduled clk_core sinks across the
+hierarchy, which the top's 7,415 registers and the lanes' 25,976 sinks make
+up. That mean is 397.5 ps at SS and 245.7 ps at FF.
 
-The scheduled and built offsets are listed in the following table, in ps.
+The scheduled and built offsets at each corner are listed in the following
+table, in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 18 18 16 10
+   :widths: 24 8 10 16 14 16 12
 
    * - Pattern
+     - Corner
      - Scheduled
      - Built
      - Basis
      - Difference
      - Tolerance
    * - ``u_reasm.u_buf.u_bank*``
+     - SS
      - -100
      - -108.5 to -103.5
      - hierarchy, flat
      - -8.5 to -3.5
      - 15
+   * - ``u_reasm.u_buf.u_bank*``
+     - FF
+     - -100
+     - -57.7 to -53.2
+     - hierarchy, flat
+     - +42.3 to +46.8
+     - 15
 
-Every bank is within the 15 ps tolerance and under the 120 ps limit. The
-worst is ``u_reasm.u_buf.u_bank5``, 8.5 ps earlier than the schedule. The
-fast corner was not measured.
+At SS every bank is within the 15 ps tolerance and under the 120 ps limit.
+The worst is ``u_reasm.u_buf.u_bank5``, 8.5 ps earlier than the schedule.
+At FF every bank is beyond the tolerance. The latest are
+``u_reasm.u_buf.u_bank0`` and ``u_reasm.u_buf.u_bank1``, 46.8 ps later than
+the schedule. The tolerance is stated at SS, so the FF offsets are reported
+and not judged. Hold at the bank inputs is checked at FF by the timing of
+the whole block, not by this figure.
 
 No offset is scheduled in the lane. Its four history banks are balanced
-sinks. The flow's final clock report of the release build puts their clock
-pins at 172.8 to 178.0 ps at the slow corner, or -3.4 to +1.8 ps from the
-mean of its 6,498 sinks (176.2 ps), on the layout tool's extraction.
+sinks. The flow's final clock report of the build of ``make signoff`` at
+c17858c puts their clock pins at 172.8 to 178.0 ps at the slow corner,
+or from -3.4 to +1.8 ps off the mean of its 6,498 sinks (176.2 ps), on the
+layout tool's extraction.
 
 3 Hold buffers
 ==============
 
-The hold buffers of the release run are listed in the following table, with
-their share of each level's standard-cell area, as the release run's cell
-measurement gives them. Macros, taps and fill are left out of that area,
-and the top's figure leaves out the lanes.
+The hold buffers of the layout of 36ec9ba are listed in the following
+table, with their share of each level's standard-cell area, as the cell
+measurement of ``make signoff`` at c17858c gives them. Macros, taps and
+fill are left out of that area, and the top's figure leaves out the lanes.
 
 .. list-table::
    :header-rows: 1

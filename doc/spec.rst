@@ -856,6 +856,58 @@ Skew is at most 80 ps within a lane and on clk_flash and clk_fab, and 100 ps
 across the hierarchy. Scheduled offsets are each at most 120 ps and built
 within 15 ps of the schedule.
 
+The clock figures of the layout of 36ec9ba were measured flat on
+sign-off's extraction by the top measurement (``make measure-top``) of
+``make signoff`` at c17858c, and those of the lane alone by the lane
+measurement (``make measure-lane``) of the same run. The limits hold at
+SS. At FF each figure is compared with the same limit and reported
+without a verdict. The figures are listed in the following table, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - Latest arrival from the block port
+     - 462.9
+     - 290.8
+     - 600
+   * - Latest arrival from a lane's port, in the block
+     - 196.8 to 198.5
+     - 119.0 to 120.1
+     - 280
+   * - Latest arrival from the lane's port, lane alone
+     - 203.5
+     - 122.3
+     - 280
+   * - Skew within a lane
+     - 23.4
+     - 16.9
+     - 80
+   * - Skew on clk_flash
+     - 12.6
+     - 14.3
+     - 80
+   * - Skew on clk_fab
+     - 1.9
+     - 3.3
+     - 80
+   * - Skew across the hierarchy
+     - 57.0
+     - 46.1
+     - 100
+   * - Banks' offset, scheduled at -100
+     - -108.5 to -103.5
+     - -57.7 to -53.2
+     - within 15 of the schedule
+
+Every figure at FF is within its limit except the banks' offset, which is
+built up to 46.8 ps later than the schedule, beyond the 15 ps tolerance
+(*Kereru-DCMP clock schedule*, section 2).
+
 Each of the top's 2,128 bank inputs (8 banks of 256 data, 8 address, write
 enable and chip enable) needs about 50 ps of hold. The write data and
 address are shared nets, so the hold delay is added once ahead of the
@@ -870,7 +922,9 @@ for the top and 1.0% for a lane, because the drops add. The SRAMs are
 assumed to draw 8 mW per 256x256 and 3 mW per 128x64, which is 64 mW in the
 banks and 48 mW in the lanes' history. The top's IR analysis loads each
 lane's supply pins with that lane's full power from its own analysis, cells
-and SRAMs included (40.82 mW).
+and SRAMs included. The figure is 40.89 mW, the lane's own 40.889 mW
+(``make signoff`` at c17858c) rounded up, and ``make measure-top`` fails
+if the top's figure is below the lane's own.
 
 Both grids have M1 and M2 rails on every row. The straps above them are
 listed in the following table, with widths and pitches in um.
@@ -909,8 +963,9 @@ each pad centred on an M9 strap of its rail. The VSS pads are offset from
 the VDD pads by 18.9 um in x and 30 um in y. The sign-off analysis stands
 for this grid with ideal sources on the M9 straps under each pad, at three
 points 6 um apart along each strap, which gives 360 points on VDD and 351
-on VSS. The top's static drop at sign-off (``make signoff`` at 2427a65,
-the same figures as at 1bbdca1) is listed in the following table.
+on VSS. The top's static drop at sign-off (``make signoff`` at c17858c,
+the layout of 36ec9ba with each lane at 40.89 mW) is listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -921,17 +976,18 @@ the same figures as at 1bbdca1) is listed in the following table.
      - Limit
      - Worst point
    * - VDD
-     - 1.52% (10.7 mV)
+     - 1.525% (10.7 mV)
      - 2.0%
      - ``u_lane1``
    * - VSS
-     - 1.43% (10.0 mV)
+     - 1.437% (10.1 mV)
      - 2.0%
      - ``u_lane3``
 
-The lane's own worst drop added to the top's gives 2.30% on VDD and 1.86%
-on VSS, within the 3% limit. A coarser bump grid, or pads that miss the M9 straps,
-voids this result.
+The lane's own worst drop in the same run, 0.816% on VDD and 0.638% on
+VSS, added to the top's gives 2.341% on VDD and 2.075% on VSS, within the
+3% limit. A coarser bump grid, or pads that miss the M9 straps, voids this
+result.
 
 11 Scan and test
 ================

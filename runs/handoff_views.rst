@@ -9,24 +9,40 @@ Hand-off views of both levels
 The chip's top level takes the aggregator top as one block. ``make
 handoff`` (``tools/handoff.mk``) writes its views and those of the decoder
 lane from the signed-off final databases into ``build/handoff/``, with a
-manifest, and ``make handoff-compare`` times the top's Liberty model
-against flat timing of the routed top. The three targets ran one after
-another at commit 2427a65, release 1.0, in a clean clone of
-that commit, on four jobs of one thread each. They read the default
-source, ``build/dcmp_*/pnr`` of that clone, as built by ``make signoff`` at
-2427a65 (the release run). That build is the layout of 36ec9ba, built
-again at 2427a65. The hand-off started once the release run had passed
-``top-build``, so the top's own sign-off run of the same build was still
-running beside it. That run passed later (``SIGNOFF PASS dcmp_top: 30
-passed``), as did every other step of the release run (``10 passed, 0
-failed``), and every file that the hand-off read had the same content
-when the release run ended. The manifest records the checkout at 2427a65
-with no uncommitted change, and these stage signatures (SHA-256
-prefixes): lane ``final.sig`` 6158e039ae1f, lane ``views.sig``
-dc30b6c058d3, top ``final.sig`` 5beea0832c47.
+manifest. ``make handoff-compare`` times the top's Liberty model against
+flat timing of the routed top, and ``make handoff-bad`` shows that the
+constraint check fails on three bad inputs. This is the record of release
+1.0.1 (commit c17858c), which hands off sign-off's extraction and
+constraints resolved by sign-off's timer in place of the layout tool's.
+Commit c17858c differs from 8a3bf22 only in the CI targets of the
+Makefile, so its hand-off is that of 8a3bf22.
 
-An earlier run at bc32b30 read a copy of the signed-off results of the
-layout of 1bbdca1. Its figures are not repeated here.
+Every figure below comes from the hand-off run at c17858c in a clean clone
+(release 1.0.1), unless it names another run. In that clone, whose
+``build/`` was empty at the start, ``make signoff
+SIGNOFF_RUN_ARGS=--release`` passed all ten steps in 2 h 37 min 44 s
+(``SIGNOFF PASS dcmp_lane: 29 passed``, ``SIGNOFF PASS dcmp_top: 30
+passed``). ``make handoff``, ``handoff-compare`` and ``handoff-bad`` then
+ran one after another on four jobs of one thread each, with other runs on
+the machine. They read the default source, ``build/dcmp_*/pnr`` of that
+clone, and that sign-off run for the constraints and timing facts. The
+build is the layout of 36ec9ba, built again, with the same final stage
+signatures as the release 1.0 views. The manifest records the checkout at
+c17858c with no uncommitted change, and these stage signatures (SHA-256
+prefixes): lane ``final.sig`` 6158e039ae1f, lane ``views.sig``
+dc30b6c058d3, lane ``rcx/rcx.sig`` 7fa06315a534, lane ``rcx/views.sig``
+371137907452, top ``final.sig`` 5beea0832c47, top ``rcx/rcx.sig``
+1701869e7c0b.
+
+The same targets had run earlier on the build of the main checkout, just
+before commit 8a3bf22, with the hand-off scripts of that commit. Its
+``rcx`` signatures differ from those above because they record the build
+folder's path. Its views are equal to the release run's, except that the
+GDS files differ in their library and structure dates and the SPEF files in
+their ``*DATE`` line, and its port readings, model figures and sign-off
+timing facts are equal to the release run's byte for byte. Every figure of
+this record is therefore the same in both runs. Only the times differ
+(section 1).
 
 1 Views
 =======
@@ -41,167 +57,257 @@ File                       Made by
 ``LEVEL.lef``              the lane's own abstract, copied, and the
                            top's, written from ``final.odb`` with every
                            used layer (M1 to M9) blocked over the block
-``LEVEL_CORNER.lib``       the lane views that the top was signed off
-                           with, copied, and the top's model, written
-                           from ``final.odb`` and ``final.spef`` with
-                           the lanes by their Liberty, one corner a
-                           session
+``LEVEL_CORNER.lib``       the lane views written on stage 8's
+                           extraction, which the top's sign-off reads,
+                           copied, and the top's model, written from
+                           ``final.odb`` and stage 8's SPEF with the
+                           lanes by those views, one corner a session
 ``LEVEL.v``                copy of ``final.v``
-``LEVEL_CORNER.spef``      copy of ``final.spef`` for each corner
+``LEVEL_CORNER.spef``      copy of stage 8's SPEF of the corner
+                           (``rcx/final_CORNER.spef``)
 ``LEVEL_MODE_CORNER.sdc``  constraints of func or shift resolved at the
-                           corner and checked alone
+                           corner in OpenSTA and checked alone
 =========================  ============================================
 
-The kit has a single set of extraction rules (``rcx_patterns.rules``, one
-density model), so the three SPEF files of a level are one extraction
-under three names. That extraction is the layout tool's own
-(``final.spef``). Sign-off extracts each level again and times on its own
-extraction, which the hand-off does not carry (section 2). The banks and
-the lanes' register files are empty cells in the GDS, since the kit has no
-layout for them.
+Stage 8 (``lane-rcx``, ``top-rcx``) extracts the final DEF with OpenROAD,
+as sign-off does, and its SPEF equals that of sign-off's run line for line
+below the header. The kit has a single set of extraction rules, so the
+three SPEF files of a level hold the same parasitics under three names.
+The top's own layout stages still read the lane views of stage 7, written
+on the layout tool's extraction, so that the top's database is unchanged.
+The banks and the lanes' register files are empty cells in the GDS, since
+the kit has no layout for them.
 
-The times of the three targets are listed in the following table. The
-top's sign-off run used six threads on the same machine at the time.
+The times of the three targets are listed in the following table.
 
 ====================  ========  ===============================================
 Target                Time, s   Result
 ====================  ========  ===============================================
-``handoff``           103.4     30 files and the manifest, 12 constraint
+``handoff``           1064      30 files and the manifest, 12 constraint
                                 checks passed
-``handoff-compare``   24.8      8 sessions, 690 ports compared in each
-``handoff-bad``       13.1      the check failed on both bad inputs
+``handoff-compare``   30        8 sessions, 690 ports compared in each,
+                                every figure within 2 ps
+``handoff-bad``       191       the check failed on all three bad inputs
 ====================  ========  ===============================================
 
-Together they took 2 min 21 s. The top's Liberty sessions took 22.5 to
-25.0 s each, the SDC sessions 4.6 to 14.0 s, the comparison's flat sessions
-17.6 to 19.6 s and its model sessions about 1 s. Make printed a warning
-for line 240 of ``tools/handoff.mk`` (``mixed implicit and normal rules:
-deprecated syntax``) at each call of the top's make, and went on.
+Together they took 21 min 25 s. Each constraint file takes three OpenSTA
+sessions (resolution, sign-off's reading and the stand-alone reading),
+which took 72 to 77 s, 62 to 68 s and 68 to 82 s in the lane and 106 to
+126 s, 83 to 97 s and 82 to 124 s in the top. The top's Liberty sessions
+took 25.2 to 26.4 s each, the comparison's flat sessions 18.1 to 22.6 s
+and its model sessions about 1 s. Make printed no warning. In the main
+checkout's run ``make handoff`` took 322.3 s, because the lane's files were
+already up to date and only the top's were written, and
+``handoff-compare`` took 20.3 s.
 
-2 Constraints
+2 Changes from release 1.0
+==========================
+
+Release 1.0 (2427a65) handed off the layout tool's own extraction
+(``final.spef``) and wrote on it the lane's Liberty views, the top's model
+and the reference arrivals of the constraints. Its constraint check
+compared each stand-alone file with the layout tool's own reading of the
+same database, so it could not see that sign-off times on another
+extraction. Sign-off extracts with OpenROAD on the same rules, and on the
+lane's final DEF the two extractions hold 28.69 pF and 26.10 pF of net
+capacitance (*Tools*, section 4). Release 1.0.1 hands off stage 8's
+extraction, equal to sign-off's, and writes the lane's views and the top's
+model on it.
+
+The constraints count port delays from the clock pin of the register
+nearest the clock's mean arrival. Each file is now resolved in OpenSTA,
+sign-off's timer, with the reference pin that sign-off's run recorded in
+its timing facts. The pin's propagated arrival is taken late for every
+``-max`` delay and early for every ``-min`` delay, as OpenSTA uses it. The
+layout tool's timer takes the arrival early for an output's ``-max`` delay
+and late for its ``-min`` delay, so a file resolved there reads 18 ps off
+at the lane's outputs at FF, where the resolution session gave these
+arrivals::
+
+    note reference clk_core u_line_fifo.g_entry[4].stored_data[112]$_DFF_P_/CLK: early 95.082, late 113.834, recorded by sign-off 104.458
+
+The check reads each stand-alone file in an OpenSTA session with the
+handed-off netlist, SPEF and SDC and the kit's and the macros' views
+alone, and compares it with a reading of sign-off's own netlist and
+extraction under the constraints as sign-off read them (section 3). Both
+sessions read a run-time copy of the kit's sequential views with the
+``when`` condition on the clock gates' clock arc removed, as sign-off's
+timer does. Without that copy OpenSTA passes no edge through a clock gate
+whose SE is held at 1, and every gated register is unclocked in shift. A
+session on the kit's views as shipped was run for this record on the
+lane's shift file at SS of the main checkout's run. In it 303 of the
+lane's 386 data ports had no timed path, and the worst setup read 3751.64
+ps against sign-off's 3737.37 ps.
+
+The 1.0 views were written again by ``make handoff`` at 2427a65, in a
+clone of that commit, on the main checkout's build, whose final stage
+signatures are those of both releases. That run reproduced the 1.0 record
+(12 checks passed in the layout tool, the model within -1.54 to +1.79 ps
+of flat timing). Its stand-alone files were then read with their own
+netlist, SPEF and lane Liberty by the check of 8a3bf22, against the
+sign-off reading and timing facts of the main checkout's run, which equal
+the release run's byte for byte. The following table compares the two sets
+of views in the func mode. The differences are hand-off less sign-off,
+without the common-path credit, in ps, and the worst slacks are those of
+all endpoints, with sign-off's in parentheses.
+
+=========  ======  =====  =========================  ==========================  ============  ===============  =============
+Level      Corner  Views  Largest setup              Largest hold                Ports beyond  Worst setup      Worst hold
+                          difference                 difference                  1 ps
+=========  ======  =====  =========================  ==========================  ============  ===============  =============
+dcmp_lane  SS      1.0    -41.07 (``scan_out[3]``)   -34.34 (``lout_data[34]``)  386 of 386    9.93 (22.69)     33.32 (32.94)
+dcmp_lane  SS      1.0.1  -0.001                     +0.000                      0             22.69 (22.69)    32.94 (32.94)
+dcmp_lane  TT      1.0    -28.43 (``rbus_credit``)   -24.75 (``scan_out[5]``)    272 of 386    201.21 (219.69)  19.44 (19.25)
+dcmp_lane  TT      1.0.1  -0.001                     +0.000                      0             219.69 (219.69)  19.25 (19.25)
+dcmp_lane  FF      1.0    -21.83 (``rbus_credit``)   -19.91 (``scan_out[5]``)    223 of 386    251.41 (261.23)  12.76 (12.67)
+dcmp_lane  FF      1.0.1  +0.000                     +0.000                      0             261.23 (261.23)  12.67 (12.67)
+dcmp_top   SS      1.0    -81.07 (``scan_out[57]``)  -61.72 (``scan_out[47]``)   727 of 737    18.59 (34.19)    20.18 (20.15)
+dcmp_top   SS      1.0.1  -0.001                     +0.001                      0             34.19 (34.19)    20.15 (20.15)
+dcmp_top   TT      1.0    -55.84 (``scan_out[57]``)  -47.17 (``scan_out[47]``)   711 of 737    171.55 (184.14)  12.54 (12.46)
+dcmp_top   TT      1.0.1  +0.001                     +0.001                      0             184.14 (184.14)  12.46 (12.46)
+dcmp_top   FF      1.0    -43.39 (``scan_out[57]``)  -38.38 (``scan_out[47]``)   706 of 737    192.36 (217.37)  8.17 (8.11)
+dcmp_top   FF      1.0.1  +0.001                     +0.000                      0             217.37 (217.37)  8.11 (8.11)
+=========  ======  =====  =========================  ==========================  ============  ===============  =============
+
+The shift files give the same port differences. Their worst setup lay
+9.82 to 25.47 ps below sign-off's in the lane and 25.01 to 42.63 ps below
+in the top with the 1.0 views, and equal to it with the 1.0.1 views. Most
+of the 1.0 differences are pessimistic, but some are not. The 1.0 top
+files were optimistic by up to 15.56 ps in setup (``scan_in[53]``) and
+20.19 ps in hold (``scan_in[54]``) at SS, and the lane's by up to 4.04 ps
+in hold (``rbus_data[252]``). The 1.0 files read on sign-off's extraction
+in place of their own still left the lane's outputs up to 18.38 ps below
+sign-off's setup slack at FF (``lout_data[47]``), close to the 18.75 ps
+between the early and late reference arrival.
+
+The top's model of each release is compared with flat timing in the
+following table, over every port of both modes at SS and FF (2,760
+figures). The first row is the 1.0 views' own comparison, made by ``make
+handoff-compare`` at 2427a65 on the main checkout's build. Flat timing on
+sign-off's extraction reads the 1.0.1 lane and top SPEF files, and the 1.0
+model was timed against it with the 1.0.1 stand-alone files, which both
+views read.
+
+=====  ============================  ===================  ===========
+Model  Flat timing on                Model less flat, ps  Beyond 2 ps
+=====  ============================  ===================  ===========
+1.0    the layout tool's extraction  -1.54 to +1.79       0
+1.0    sign-off's extraction         -14.52 to +25.63     2,316
+1.0.1  sign-off's extraction         -1.70 to +1.80       0
+=====  ============================  ===================  ===========
+
+3 Constraints
 =============
 
-The SDC files count port budgets from the mean clock arrival at the
-registers: after the tree, ``at_mean_arrival`` gives each delay a
-``-reference_pin`` on the register nearest the mean. The hand-off session
-reads the SDC as sign-off does (``SIGNOFF_MODE``, the mode's
-``SCAN_EN_CASE``, ``clock_tree_built`` set) on the final database and its
-extraction at one corner, writes it with ``write_sdc``, and replaces each
-reference pin by its propagated arrival at that corner: the late arrival
-for input ``-max`` and output ``-min``, the early one for input ``-min``
-and output ``-max``, as the timer uses them. A second session reads the
-written file alone and compares the setup and hold slack of every port.
+The resolution session reads the committed SDC as sign-off does
+(``SIGNOFF_MODE``, the mode's ``SCAN_EN_CASE``, ``clock_tree_built`` set)
+on the handed-off netlist and SPEF at one corner, writes it with
+``write_sdc`` and replaces each reference pin by its arrival, as in
+section 2. It also writes the constraints as sign-off read them, with the
+reference pins of sign-off's run, for the sign-off reading. Each file
+states the pins and arrivals that it holds in its header and sets on-chip
+variation analysis. The check then compares the setup and hold slack of
+every data port, with the common-path credit off, within 1 ps, and the
+worst slacks of all endpoints with sign-off's facts within 1 ps. The
+sign-off reading must itself give sign-off's worst slacks and output port
+slacks within 0.1 ps, and the file must hold no tool path, variable,
+``source`` or sign-off procedure.
 
-With the common-path credit off, every port agreed to 0.001 ps at all 12
-mode and corner pairs (772 slacks of 387 lane ports, 1,388 of 740 top
-ports). With the credit on, the signed-off reading also credits the clock
-path that the reference register shares with each port's own register,
-which a number cannot carry, so the stand-alone files are more
-pessimistic at some ports. The largest loss and the worst port slacks of
-the stand-alone files in the func mode are listed in the following table,
-in ps.
+Every file passed. The largest port difference (hand-off less sign-off, in
+ps) and the worst slacks of all endpoints on the handed-off files, with
+sign-off's in parentheses, are listed in the following table. The lane's
+check compares all 772 slacks of its 386 data ports, and the top's 1,470 of
+the 1,474 of its 737 data ports, since ``ahb_hreadyout`` and ``ahb_hresp``
+are untimed in both readings.
 
-=========  ======  =========================  ==========================  ===========  ==========
-Level      Corner  Largest credit lost,       Largest credit lost,        Worst setup  Worst hold
-                   setup                      hold
-=========  ======  =========================  ==========================  ===========  ==========
-dcmp_lane  SS      9.69 (``lout_data[18]``)   9.69 (``scan_out[1]``)      9.46         33.32
-dcmp_lane  TT      12.75 (``scan_out[9]``)    12.75 (``scan_out[9]``)     201.20       19.43
-dcmp_lane  FF      9.99 (``scan_out[9]``)     9.99 (``scan_out[9]``)      251.41       12.75
-dcmp_top   SS      32.99 (``scan_out[58]``)   38.17 (``ahb_hrdata[0]``)   18.10        20.19
-dcmp_top   TT      27.09 (``scan_out[58]``)   31.64 (``ahb_hrdata[12]``)  171.57       12.55
-dcmp_top   FF      21.39 (``scan_out[58]``)   25.45 (``ahb_hrdata[9]``)   192.37       8.16
-=========  ======  =========================  ==========================  ===========  ==========
+=========  =====  ======  ================  ===============  =================  =============
+Level      Mode   Corner  Setup difference  Hold difference  Worst setup        Worst hold
+=========  =====  ======  ================  ===============  =================  =============
+dcmp_lane  func   SS      -0.001            +0.000           22.69 (22.69)      32.94 (32.94)
+dcmp_lane  func   TT      -0.001            +0.000           219.69 (219.69)    19.25 (19.25)
+dcmp_lane  func   FF      +0.000            +0.000           261.23 (261.23)    12.67 (12.67)
+dcmp_lane  shift  SS      +0.001            +0.000           3737.37 (3737.37)  32.94 (32.94)
+dcmp_lane  shift  TT      +0.000            +0.000           3819.69 (3819.69)  19.25 (19.25)
+dcmp_lane  shift  FF      +0.000            +0.000           3861.23 (3861.23)  12.67 (12.67)
+dcmp_top   func   SS      -0.001            +0.001           34.19 (34.19)      20.15 (20.15)
+dcmp_top   func   TT      +0.001            +0.001           184.14 (184.14)    12.46 (12.46)
+dcmp_top   func   FF      +0.001            +0.000           217.37 (217.37)    8.11 (8.11)
+dcmp_top   shift  SS      +0.001            +0.001           3856.16 (3856.16)  20.15 (20.15)
+dcmp_top   shift  TT      +0.001            +0.001           3886.18 (3886.17)  12.46 (12.46)
+dcmp_top   shift  FF      +0.001            +0.000           3902.37 (3902.37)  8.11 (8.11)
+=========  =====  ======  ================  ===============  =================  =============
 
-In ``shift`` the credit lost and the worst hold are the same, and the
-worst setup is over 3.7 ns. The worst slacks are taken over every port,
-the clock ports included. A clock port's slack is that of the worst
-register path inside the level, which the port delays do not touch, so the
-worst hold at every corner and the worst setup at SS are internal paths.
-At SS the worst setup at a data port is 101.68 ps (``scan_out[2]``) in the
-lane and 66.29 ps (``scan_out[56]``) in the top, as the written session
-gives it with the credit off, which is what the stand-alone file gives at
-a port path. At TT and FF the worst setup is a port path. The lane's
-(``lout_data[19]`` at TT, ``rbus_credit`` at FF) lost 6.46 and 4.73 ps of
-credit, and the top's (``rst_flash_n``) lost none.
+In sign-off's reading the common-path credit changes no port slack, since
+sign-off's timer gives no credit to a port path that counts from a
+reference pin. The slacks with and without it are equal at every port of
+all 12 readings, and the stand-alone files lose none. The credit that the
+1.0 files lost against the layout tool's reading (up to 38.17 ps in the
+top, in both runs at 2427a65) has no counterpart here.
 
-The check also fails a file that holds a tool path, a variable,
-``source`` or a sign-off procedure. ``make handoff-bad`` feeds it two
-copies of the lane's func file at SS, one with the first input ``-max``
-delay raised by 5 ps and one that sources the sign-off procedures, and it
-failed on each as it must::
+``make handoff-bad`` feeds the check three bad inputs against the lane's
+func file at SS. Two are copies of that file, one with the first input
+``-max`` delay raised by 5 ps and one that sources the sign-off procedures,
+and the third reads the file with the layout tool's extraction in place of
+the handed-off SPEF. The check failed on each as it must, with these lines
+among others::
 
-    FAIL max lout_credit: slack 177.7025 signed off, 172.7024 stand-alone
-    FAIL line 1189 of the file holds 'source'
+    FAIL setup lout_credit: 180.501 ps signed off, 175.501 ps handed off (-5.000 ps)
+    FAIL line 1187 of the file holds 'source'
+    FAIL worst setup 9.93 ps handed off, 22.69 ps at sign-off (-12.76 ps)
 
-OpenSTA (``sta``) also read the func SS files alone, with the hand-off's
-netlists, and the top flat with the lane's SPEF at each lane. Its worst
-slacks are listed in the following table, in ps, on the handed-off SPEF
-and on sign-off's own extraction of the same layouts.
+On the layout tool's extraction 300 slacks of 169 ports lay beyond 1 ps,
+the largest -8.08 ps in setup (``scan_out[3]``) and +7.19 ps in hold
+(``rbus_credit``), and the worst setup read 12.76 ps below sign-off's. The
+three cases gave the same lines and readings in the main checkout's run.
 
-=========  ==================  ===========  ==========
-Level      SPEF                Worst setup  Worst hold
-=========  ==================  ===========  ==========
-dcmp_lane  handed off          9.93         33.32
-dcmp_lane  sign-off's          22.69        32.94
-dcmp_top   handed off          9.93         20.18
-dcmp_top   sign-off's          22.69        20.15
-=========  ==================  ===========  ==========
-
-The worst setup path of the flat top lies inside a lane, at
-``u_lane1/u_check.crc[31]`` on sign-off's extraction, and its slack is the
-lane's own. On that extraction the lane's files give the lane's sign-off
-slacks at SS (+22.7 ps setup, +32.9 ps hold). The handed-off SPEF takes
-12.8 ps more from that path, so a reader who times the block on its SPEF
-sees less setup slack than sign-off did.
-
-3 Top's model against flat timing
+4 Top's model against flat timing
 =================================
 
 Each figure is taken from the worst setup path of a port. Input setup is
 the time before the capturing clock edge at the clock port by which the
-input must arrive, and output delay the latest arrival after the
-launching edge. Where the worst path runs from port to port, its delay is
-given instead. The flat session reads both levels' netlists, the top's
-SPEF and the lane's SPEF at each lane with ``read_spef -path``. The model
-session reads the top's Liberty model in a wrapper of one instance, with
-the SDC's derates on that instance. Both read the same stand-alone SDC,
-with clock uncertainty set to 0. Every port of the top was timed this way
-in both modes at SS and FF. The sampled ports of each interface in the
-func mode are listed in the following table, in ps. The shift figures
-agree with them to 0.01 ps.
+input must arrive, and output delay the latest arrival after the launching
+edge. Where the worst path runs from port to port, its delay is given
+instead. The flat session reads both levels' netlists, the top's SPEF and
+the lane's SPEF at each lane with ``read_spef -path``. The model session
+reads the top's Liberty model in a wrapper of one instance, with the SDC's
+derates on that instance. Both read the same stand-alone SDC, with clock
+uncertainty set to 0. Every port of the top was timed this way in both
+modes at SS and FF, and the model must lie within 2 ps of flat timing at
+every port. The sampled ports of each interface in the func mode are
+listed in the following table, in ps. The shift figures agree with them to
+0.01 ps.
 
 ==============  ============  ========  =======  ==========  ========  =======  ==========
 Port            Figure        Model SS  Flat SS  Difference  Model FF  Flat FF  Difference
 ==============  ============  ========  =======  ==========  ========  =======  ==========
-fin_tvalid      input setup   261.12    261.10   +0.02       102.07    102.20   -0.13
-fin_tdata[0]    input setup   14.73     14.67    +0.06       -29.72    -29.62   -0.10
-fin_tdata[127]  input setup   108.27    108.64   -0.37       19.76     20.08    -0.32
-fin_tlast       input setup   93.31     93.27    +0.04       15.18     15.28    -0.10
-fin_tready      port to port  105.45    105.79   -0.34       66.34     66.47    -0.13
-cmd_valid       input setup   -2.74     -2.07    -0.67       -15.94    -15.28   -0.66
-cmd_data[0]     input setup   -47.14    -46.73   -0.41       -41.73    -41.36   -0.37
+fin_tvalid      input setup   255.10    255.05   +0.05       99.38     99.51    -0.13
+fin_tdata[0]    input setup   12.61     12.53    +0.08       -30.42    -30.32   -0.10
+fin_tdata[127]  input setup   99.88     100.20   -0.32       16.79     17.07    -0.28
+fin_tlast       input setup   88.24     88.17    +0.07       13.55     13.65    -0.10
+fin_tready      port to port  104.57    104.92   -0.35       66.12     66.31    -0.19
+cmd_valid       input setup   -16.82    -16.16   -0.66       -25.55    -24.90   -0.65
+cmd_data[0]     input setup   -60.23    -59.79   -0.44       -51.25    -50.87   -0.38
 cmd_data[63]    -             no path   no path  -           no path   no path  -
-cmd_ready       output delay  774.81    774.52   +0.29       434.88    434.69   +0.19
-hst_tready      input setup   -21.88    -23.01   +1.13       -20.41    -20.23   -0.18
-hst_tvalid      output delay  750.31    749.84   +0.47       449.31    448.72   +0.59
-hst_tdata[0]    output delay  619.97    619.39   +0.58       341.32    341.01   +0.31
-hst_tdata[255]  output delay  695.73    695.09   +0.64       387.98    387.62   +0.36
-hst_tlast       output delay  718.82    718.24   +0.58       400.16    399.88   +0.28
-ahb_hsel        input setup   -39.68    -39.48   -0.20       -63.92    -63.67   -0.25
-ahb_haddr[0]    input setup   -60.00    -59.72   -0.28       -76.27    -75.97   -0.30
-ahb_hwdata[31]  input setup   -96.93    -96.62   -0.31       -92.26    -91.90   -0.36
+cmd_ready       output delay  773.54    773.27   +0.27       437.46    437.28   +0.18
+hst_tready      input setup   -30.96    -30.86   -0.10       -27.19    -27.03   -0.16
+hst_tvalid      output delay  753.51    753.13   +0.38       454.81    454.21   +0.60
+hst_tdata[0]    output delay  626.21    625.59   +0.62       348.48    348.15   +0.33
+hst_tdata[255]  output delay  701.51    700.86   +0.65       395.04    394.68   +0.36
+hst_tlast       output delay  720.80    720.18   +0.62       404.91    404.61   +0.30
+ahb_hsel        input setup   -50.04    -49.84   -0.20       -71.03    -70.72   -0.31
+ahb_haddr[0]    input setup   -67.19    -66.93   -0.26       -82.03    -81.75   -0.28
+ahb_hwdata[31]  input setup   -106.02   -105.66  -0.36       -98.89    -98.58   -0.31
 ahb_hreadyout   -             no path   no path  -           no path   no path  -
-ahb_hrdata[0]   output delay  999.66    999.28   +0.38       530.79    530.57   +0.22
+ahb_hrdata[0]   output delay  993.97    993.59   +0.38       531.49    531.27   +0.22
 scan_en         -             no path   no path  -           no path   no path  -
-scan_in[0]      input setup   -37.36    -37.10   -0.26       -66.42    -66.23   -0.19
-scan_in[48]     input setup   236.70    236.74   -0.04       64.20     64.26    -0.06
-scan_in[50]     input setup   351.81    352.64   -0.83       225.90    226.46   -0.56
-scan_in[60]     input setup   101.93    103.47   -1.54       59.01     59.77    -0.76
-scan_out[0]     output delay  873.88    873.11   +0.77       493.72    493.19   +0.53
-scan_out[48]    output delay  953.99    953.75   +0.24       510.57    510.19   +0.38
-scan_out[50]    output delay  701.54    700.98   +0.56       435.57    435.01   +0.56
-scan_out[60]    output delay  798.69    798.41   +0.28       477.49    477.14   +0.35
+scan_in[0]      input setup   -43.39    -43.13   -0.26       -70.29    -70.04   -0.25
+scan_in[48]     input setup   223.25    223.28   -0.03       58.72     58.79    -0.07
+scan_in[50]     input setup   338.44    339.09   -0.65       217.70    218.16   -0.46
+scan_in[60]     input setup   78.11     79.81    -1.70       43.92     44.78    -0.86
+scan_out[0]     output delay  869.62    868.91   +0.71       498.64    498.07   +0.57
+scan_out[48]    output delay  954.02    953.78   +0.24       517.63    517.26   +0.37
+scan_out[50]    output delay  700.31    699.77   +0.54       438.63    438.04   +0.59
+scan_out[60]    output delay  796.15    795.86   +0.29       480.73    480.38   +0.35
 ==============  ============  ========  =======  ==========  ========  =======  ==========
 
 ``fin_tready`` is reached from ``rst_flash_n`` through gates alone, and
@@ -209,45 +315,46 @@ scan_out[60]    output delay  798.69    798.41   +0.28       477.49    477.14   
 ``ahb_hreadyout`` have no timed path in either view.
 
 In each of the four sessions 690 of the 737 ports were timed in both views
-by the same kind of path, and every difference lay between -1.54 ps
-(``scan_in[60]``, SS) and +1.79 ps (``scan_out[32]``, SS). ``rst_core_n``
-ends on a crossing bound in both views, and 46 ports have no timed path in
-either (42 bits of ``cmd_data``, ``ahb_htrans[0]``, ``ahb_hreadyout``,
-``ahb_hresp`` and ``scan_en``). The worst difference of each interface
-over every port, both modes and both corners is listed in the following
-table, in ps. Every one of them was at SS in the func mode.
+by the same kind of path, and every difference lay between -1.70 ps
+(``scan_in[60]``, SS) and +1.80 ps (``scan_out[32]``, SS), so all 2,760
+figures are within the 2 ps limit. ``rst_core_n`` ends on a crossing bound
+in both views, and 46 ports have no timed path in either (42 bits of
+``cmd_data``, ``ahb_htrans[0]``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``scan_en``). The worst difference of each interface over every port, both
+modes and both corners is listed in the following table, in ps. Each was
+found in the func mode, which the shift figures match to 0.01 ps.
 
-=========  ============  ==========  ===================
-Interface  Figure        Difference  Port
-=========  ============  ==========  ===================
-fin        input setup   -0.79       ``fin_tdata[14]``
-fin        port to port  -0.34       ``fin_tready``
-cmd        input setup   -0.80       ``cmd_data[5]``
-cmd        output delay  +0.29       ``cmd_ready``
-hst        input setup   +1.13       ``hst_tready``
-hst        output delay  +1.03       ``hst_tdata[90]``
-ahb        input setup   -0.40       ``ahb_hwdata[15]``
-ahb        output delay  +0.42       ``ahb_hrdata[7]``
-scan       input setup   -1.54       ``scan_in[60]``
-scan       output delay  +1.79       ``scan_out[32]``
-rst        input setup   -0.29       ``rst_fab_n``
-rst        port to port  -0.34       ``rst_flash_n``
-=========  ============  ==========  ===================
+=========  ============  ==========  ======  ===================
+Interface  Figure        Difference  Corner  Port
+=========  ============  ==========  ======  ===================
+fin        input setup   -1.12       SS      ``fin_tdata[14]``
+fin        port to port  -0.35       SS      ``fin_tready``
+cmd        input setup   -0.74       SS      ``cmd_data[5]``
+cmd        output delay  +0.27       SS      ``cmd_ready``
+hst        input setup   -0.16       FF      ``hst_tready``
+hst        output delay  +1.06       SS      ``hst_tdata[90]``
+ahb        input setup   -0.43       FF      ``ahb_hwdata[22]``
+ahb        output delay  +0.43       SS      ``ahb_hrdata[27]``
+scan       input setup   -1.70       SS      ``scan_in[60]``
+scan       output delay  +1.80       SS      ``scan_out[32]``
+rst        input setup   -0.22       SS      ``rst_fab_n``
+rst        port to port  -0.35       SS      ``rst_flash_n``
+=========  ============  ==========  ======  ===================
 
 A negative input setup or port-to-port difference is optimistic, since the
 model then asks less of the chip than flat timing does. The model is
-optimistic by at most 1.54 ps on an input and 0.34 ps on a port-to-port
-path, and pessimistic by 0.18 to 1.79 ps on every output. The flat session
+optimistic by at most 1.70 ps on an input and 0.35 ps on a port-to-port
+path, and pessimistic by 0.17 to 1.80 ps on every output. The flat session
 drops the coupling capacitance on the lanes' port nodes (``read_spef
 -path``), worth a few tenths of a ps at a lane port. The rest of the
 differences was not traced.
 
-In the earlier run at bc32b30, a model read without the SDC's derates gave
+In an earlier run at bc32b30, a model read without the SDC's derates gave
 output delays up to 45 ps short of flat timing, because its delay arcs
 carry no derate while its setup arcs do. The derates are therefore applied
 to the model's instance, as the top applies them to its lanes.
 
-4 Estimates
+5 Estimates
 ===========
 
 The banks (``fakeram7_256x256``) and the register files
@@ -255,36 +362,45 @@ The banks (``fakeram7_256x256``) and the register files
 every corner. Their register stages were traced from every port on all
 paths, with ``scan_en`` free as in the models: none of the lane's 386
 ports and none of the top's 737 reaches a bank, and the 97 top ports that
-reach a lane (``scan_en``, ``scan_in`` and ``scan_out`` 0 to 47) continue
-on lane ports that reach none. No figure of section 3 rests on the banks'
-model.
+reach a lane continue on lane ports that reach none. No figure of section
+4 rests on the banks' model.
 
 Each model's minimum period is set by the worst register path inside its
-level. The following table lists the top's clk_core path, in ps, at each
-corner.
+level. The following table lists the top's clk_core path in the func mode,
+with OpenSTA's slack from the resolution session and the minimum period
+that the layout tool wrote into the model on the same extraction, in ps.
 
 ======  ========  ==============  ======================
 Corner  Slack     Minimum period  Bank on the path
 ======  ========  ==============  ======================
-SS      18.10     981.90          none
-TT      286.67    713.39          ``fakeram7_256x256``
-FF      379.09    620.94          ``fakeram7_256x256``
+SS      34.19     966.32          none
+TT      299.22    701.18          none
+FF      394.29    605.85          ``fakeram7_256x256``
 ======  ========  ==============  ======================
 
-The minimum period of clk_core in the top's TT and FF views therefore
-rests on a bank and is an estimate. Every other minimum period of both
-levels is set by a path that meets no bank. The clock pins' pulse-width
-limits were not traced to the sink that sets them.
+The minimum period of clk_core in the top's FF view therefore rests on a
+bank and is an estimate. Every other minimum period of both levels is set
+by a path that meets no bank. The model's minimum periods lie 0.14 to
+0.51 ps above the period less OpenSTA's slack, a difference that was not
+traced. The clock pins' pulse-width limits were not traced to the sink
+that sets them.
 
-5 Not checked
+6 Not checked
 =============
 
-* The views carry the layout tool's extraction, not sign-off's. Only the
-  worst slacks at SS were compared on the two (section 2). The top's
-  model and the reference arrivals in the SDC files come from the same
-  extraction.
 * Hold arcs of the model, and the TT corner, were not compared with flat
   timing.
+* The top's layout is still timed by the layout tool, on its own
+  extraction and the stage-7 lane views, and that timer takes an output's
+  ``-max`` reference arrival early where OpenSTA takes it late. Constraints
+  resolved there are not handed off, and the layout's own slack reports
+  are not sign-off's.
+* The kit's clock-gate views need the run-time correction of section 2 in
+  any OpenSTA-based tool. A reader who times the handed-off files on the
+  kit's views as shipped loses most of the lane's ports in shift. No other
+  timer read the stand-alone files.
+* The paths behind the 1.0 files' optimistic differences (section 2) were
+  not traced. The 1.0 model was timed on sign-off's extraction in setup
+  only, at SS and FF.
 * The abstract blocks every layer that the top uses over its whole area,
   as the lane's does. No chip-level route over the block was tried.
-* The warning of ``tools/handoff.mk`` (section 1) was not cleared.

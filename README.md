@@ -27,30 +27,54 @@ in [Runs](runs/index.rst).
 
 ## Status
 
-Both levels are signed off. `make signoff`, run as one command from a clean
-checkout at commit 2427a65, rebuilt both levels from synthesis to GDS and
-passed every step (`10 passed, 0 failed`): the lane's full sign-off ends
-in SIGNOFF PASS with 29 checks and the top's with 30, the locked outline
-goals included, and their figures match `runs/signoff.csv`. `signoff/pending` is
-empty. `make ci` passed 12 of 12 steps at 2427a65 in a fresh clone with an
-empty HOME, in 17 min.
+Release 1.0.1 (commit c17858c) is signed off. `make signoff
+SIGNOFF_RUN_ARGS=--release`, run as one command from a clean checkout at
+c17858c, rebuilt both levels from synthesis to GDS and passed every step
+(`10 passed, 0 failed`, 2 h 38 min): the lane's release run ends in SIGNOFF
+PASS with 29 checks and the top's with 30, the locked outline goals
+included, and their figures match `runs/signoff.csv`. `make handoff`,
+`make handoff-compare` and `make handoff-bad` passed in the same clone,
+and `make ci` passed 12 of 12 steps at c17858c in a fresh clone with an
+empty HOME (16 min 51 s). `signoff/pending` is empty ("Release 1.0.1: the
+runs").
 
-The RTL was frozen at c6ae662 and changed once since, at c38992a: the
-ingress read side leaves its clear state only on the write side's take
-level, which closes the last review item (row R21 of the plan review; the
-specification, section 6.3). The layout flow changed at 7508f94 and
-36ec9ba: scan chains follow the clock branches, setup repair holds
-`scan_en` as the func mode does, hold repair uses the kit's hold buffers,
-and `rst_core_n` enters beside the synchronizer that it feeds. The top's
-hold buffers fell from 8,456 to 1,905 and the lane's from 2,909 to 928
-(the run record "Both levels: hold repair at its cause, and the placed
-size").
+Release 1.1, the AHB-Lite ERROR response made as a functional ECO on the
+routed top of 1.0.1, is in progress and not released. The RTL and
+testbench changes are patches in `eco/` that make applies to copies of the
+frozen sources; the ECO stage (`flow/eco/`, `make eco-layout`) adds 18
+cells beside the register slave, removes the two tie cells and moves no
+cell; and the ECO has its own sign-off configuration
+(`signoff/dcmp_top_eco.toml`) with a frozen table and goals on the cells
+and nets that the change needs. Its state is given in the record "Aggregator
+top: release 1.1 ECO, AHB-Lite ERROR response" (sections 8 and 9) and in
+the open list below.
+
+The RTL was frozen at c6ae662 and changed once since, at c38992a (review
+row R21). The layout flow last changed at 36ec9ba, whose layouts both
+releases carry.
 
 Open and listed:
 
+- release 1.1, which is not released: the ECO's benches, scan shift and
+  power-up pass, and its sign-off checks have passed in separate `--only`
+  runs (frozen with its four goals met exactly, structure, equivalence,
+  RTL comparison, gate simulation, bench, coverage, mutants, slack,
+  electrical, routing, power and drop), but its whole sign-off run, `make
+  signoff` from a clean checkout with the ECO's steps, its release bars
+  and the hand-off of its views in such a run have not been made;
+- the banks' clock offsets at FF, built at -57.7 to -53.2 ps against the
+  -100 ps schedule, 46.8 ps off where the tolerance of 15 ps is stated at
+  SS (Kereru-DCMP integration notes, section 3);
+- the kit's clock-gate views, under which OpenSTA passes no clock edge
+  through a gate whose SE is held at 1: the hand-off's own checks read a
+  run-time copy without that condition, as sign-off's timer does, a chip
+  team must do the same, and the project's flat timing in shift
+  (`make measure-top`) reads the views unchanged, so the gated registers
+  are untimed there, while sign-off times them;
 - the top's 13,342 repair buffers from placement, which follow from the
-  bank row's width and were not reduced (the same record, section 5), so
-  the top's own placed cells are 41,165 against the estimate of 18,000;
+  bank row's width and were not reduced (the record "Both levels: hold
+  repair at its cause, and the placed size", section 5), so the top's own
+  placed cells are 41,165 against the estimate of 18,000;
 - the flush take check, which runs in the project's own reset runs
   (`make bench-flush`) and not in the sign-off bench, and does not catch
   the take level's removal, since the release then still has 7.25 ns of
@@ -61,26 +85,26 @@ Open and listed:
   every figure that rests on them is an estimate;
 - sign-off's DRC deck, which ran on 219 of the top's 1,092 windows and 36
   of the lane's 108;
-- the hand-off's SPEF, the top's Liberty model and the reference arrivals
-  of its constraints, which come from the layout tool's extraction and not
-  from sign-off's, so that the lane's worst setup at SS reads 9.9 ps on
-  them against 22.7 ps at sign-off ("Release 1.0: the runs", section 4);
-- the top's power settings, which count each lane at 40.82 mW where the
-  release lane draws 40.89 mW.
+- the layout tool's timer, which the flow's repair and reports use: it
+  takes an output's reference arrival early for `-max`, where sign-off's
+  timer takes it late, and its extraction carries 10% more capacitance
+  than sign-off's.
 
 ## Results
 
-The targets and the measured results are listed below. "Lane run" and "top
-run" are the two full sign-off runs of `make signoff` at 2427a65 (layout of
-36ec9ba), "measure" is `make measure-lane` or `make measure-top` in the
-same command, and "flow" the flow's own clock report of that routed top.
+The targets and the measured results of release 1.0.1 are listed below.
+"Lane run" and "top run" are the two release runs of `make signoff
+SIGNOFF_RUN_ARGS=--release` at c17858c (layout of 36ec9ba), "measure" is
+`make measure-lane` or `make measure-top` in the same command, "hand-off"
+is `make handoff` and `make handoff-compare` in the same clone, and "flow"
+the flow's own clock report of that routed top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS, 29 checks | lane run |
 | Lane setup / hold slack, SS and FF, both modes | >= 0 | +22.7 ps / +12.7 ps | lane run |
-| Lane clk_core insertion from its port, SS | <= 280 ps | 203.5 ps | measure |
-| Lane skew, SS | <= 80 ps | 23.4 ps | measure |
+| Lane clk_core insertion from its port, SS (FF) | <= 280 ps | 203.5 ps (122.3 ps) | measure |
+| Lane skew, SS (FF) | <= 80 ps | 23.4 ps (16.9 ps) | measure |
 | Lane hold-buffer area | < 8% | 1.58% (928 buffers) | measure |
 | Lane SLVT share | <= 35% | 2.46% | measure |
 | Lane static IR drop | <= 1.0% | 0.82% VDD, 0.64% VSS | measure |
@@ -90,17 +114,21 @@ same command, and "flow" the flow's own clock report of that routed top.
 | Top setup / hold, func, SS to FF | >= 0 | +34.2 ps (SS) / +8.1 ps (FF) | top run |
 | Top setup / hold, shift | >= 0 | +3,856.2 ps (SS) / +8.1 ps (FF) | top run |
 | Top outline | <= 103,855 um2 | 103,854 um2 | top run |
-| clk_core insertion, block port to any clock pin, SS | <= 600 ps | 462.9 ps | measure |
-| Bank offset (scheduled -100 ps) | within 15 ps | -108.5 to -103.5 ps (flat, all 8 banks) | measure |
-| Skew across the hierarchy, flat timing | <= 100 ps | 57.0 ps over 33,391 sinks | measure |
+| clk_core insertion, block port to any clock pin, SS (FF) | <= 600 ps | 462.9 ps (290.8 ps) | measure |
+| Bank offset (scheduled -100 ps), SS | within 15 ps | -108.5 to -103.5 ps (flat, all 8 banks) | measure |
+| Bank offset at FF, against the same tolerance | within 15 ps (stated at SS) | -57.7 to -53.2 ps, 46.8 ps off: beyond | measure |
+| Skew across the hierarchy, flat timing, SS (FF) | <= 100 ps | 57.0 ps (46.1 ps) over 33,391 sinks | measure |
 | Top hold-buffer area | < 10% | 1.67% (1,905 buffers, 114.8 um2) | measure |
 | Top SLVT share | <= 35% | 6.22% (block 3.65%) | measure |
-| Top static IR drop | <= 2.0% | 1.52% VDD, 1.43% VSS | top run |
-| Lane plus top IR drop | <= 3.0% | 2.34% VDD, 2.07% VSS | measure |
+| Top static IR drop | <= 2.0% | 1.53% VDD, 1.44% VSS | top run |
+| Lane plus top IR drop | <= 3.0% | 2.34% VDD, 2.08% VSS | measure |
 | Channels between lanes | <= 12 um | 11.88 um | measure |
 | Flat timing, both modes, SS and FF, lanes by their own SPEF | >= 0 | +22.7 ps setup (SS), +8.1 ps hold (FF) | measure |
 | `scan_en` settling in shift, SS | >= 0 | lane +4,096.5 ps, top +3,621.9 ps | measure |
-| Top power | -- | 270.3 mW at TT, four lanes at 40.82 mW and eight banks at 8 mW included | top run |
+| Top power | -- | 270.6 mW at TT, four lanes at 40.89 mW and eight banks at 8 mW included | top run |
+| Lane power counted by the top | >= the lane's own 40.889 mW | 40.89 mW | measure |
+| Hand-off port slacks against sign-off's reading, both levels, both modes, SS, TT, FF | within 1 ps | 0.001 ps at most, worst slacks equal | hand-off |
+| Top's model against flat timing, every port | within 2 ps | 1.8 ps at most, 2,760 figures | hand-off |
 | Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | top run |
 | One lane alone | 8 B/cycle | 8.00 B/cycle | top run |
 | Mutants caught, lane | >= 26/30, 14/20 control | 28/30, 20/20 | lane run |
@@ -118,14 +146,30 @@ the lanes. The top is over its estimate because its synthesized netlist is
 16 beats and the reassembly datapath) and because placement buffers the
 wires of the 390 um bank row (the specification, section 12).
 
+## Release 1.0.1
+
+Release 1.0.1 is commit c17858c. Its layouts are those of release 1.0.
+Since 1.0 it hands off each level's SPEF from the extraction that sign-off
+times on (OpenROAD on the final DEF, stage 8 of the flow, in place of the
+layout tool's), writes the lane's timing views that the top's sign-off
+reads, the top's Liberty model and the stand-alone constraints on it, and
+checks every port of both levels against sign-off's reading within 1 ps.
+It measures the clock figures at FF beside SS, counts each lane at the
+lane's own 40.89 mW in the top's power and drop (a check in `make
+measure-top` fails on a lower figure), drops the hand-off include's make
+warning, and writes the lane's views before the top's runs in CI. The runs
+are recorded in "Release 1.0.1: the runs", and the hand-off in "Hand-off
+views of both levels". Later commits add release 1.1's work in progress,
+the documents and the run records. The repository holds no tag for either
+release.
+
 ## Release 1.0
 
 Release 1.0 is commit 2427a65. At that commit `make
 signoff` passed every step from a clean checkout, `signoff run --release`
 passed at both levels (SIGNOFF PASS, lane 29 checks, top 30), and `make
-handoff` wrote every hand-off view of both levels. Later commits change
-only this README, the documents and the run records. The runs are
-recorded in "Release 1.0: the runs".
+handoff` wrote every hand-off view of both levels. The runs are recorded
+in "Release 1.0: the runs".
 
 ## Repository
 
@@ -156,19 +200,24 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off groups `lock`, `design`, `bench`, `coverage` and
 `mutants` at both levels, synthesis and placement of both levels, the
 equivalence check of the placed lane against the RTL, `signoff run --early`
-at both levels and the settings check of the placed layouts, and ends with
-a line `N passed, N failed`.
+at both levels, the settings check of the placed layouts, and the ECO's
+benches (the twelve runs on the patched copies, and the new run's failure
+on the release RTL), and ends with a line `N passed, N failed`.
 
 The sign-off of the design is
 
     make signoff
 
-It builds the lane and the top from synthesis to GDS and the lane's views,
-runs the full `signoff run` of each level, the measurements of
+It builds the lane and the top from synthesis to GDS, extracts both as
+sign-off does and writes the lane's views on that extraction, runs the
+full `signoff run` of each level, the measurements of
 `flow/check/measure.mk`, the scan shift simulation on the final netlists
-and the four-state power-up runs, and ends with a line `N passed, N
-failed`. From a clean checkout it took 2 h 28 min on 15 cores at 2427a65
-("Both levels: make signoff from a clean checkout", section 6), most of it
+and the four-state power-up runs, then release 1.1's ECO (its layout on
+the routed top, its benches, its own sign-off run, and the scan shift and
+power-up on it), and ends with a line `N passed, N failed`.
+`SIGNOFF_RUN_ARGS=--release` applies the release bars in the sign-off
+runs. At c17858c, before the ECO's steps were added, it took 2 h 38 min
+from a clean checkout on 15 cores ("Release 1.0.1: the runs"), most of it
 in the top's sign-off run.
 
 The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF,
@@ -178,6 +227,9 @@ written into `build/handoff/` by
     make handoff
 
 and `make handoff-compare` times the top's Liberty model against the
-routed top ("Hand-off views of both levels"). Other targets are listed by
+routed top; `make handoff-bad` feeds the constraint check three bad inputs
+("Hand-off views of both levels"). `make handoff-eco` and `make
+handoff-eco-compare` do the same for the ECO's top of release 1.1, into
+`build/handoff_eco/`. Other targets are listed by
 `make help`; `make model` runs the Murphi models (Debian package rumur)
 and `make bench-flush` the flush take check, both outside CI.
