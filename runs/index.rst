@@ -17,7 +17,10 @@ chains' order and the repair; they are described in the record "Both
 levels: hold repair at its cause, and the placed size", and the last two
 rows before the release bars, ``make signoff`` at 38d3b68 and 2427a65,
 in the record of the clean checkout's runs, and the release bars of both
-levels at 2427a65 in the record "Release 1.0: the runs".
+levels at 2427a65 in the record "Release 1.0: the runs". The runs of
+release 1.0.1, at 8a3bf22 and c17858c, are described in "Release 1.0.1:
+the runs", and those of release 1.1's ECO in "Aggregator top: release 1.1
+ECO, AHB-Lite ERROR response".
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,
@@ -341,3 +344,43 @@ covers only those windows.
      - 69,331
      - 2026-12-21
      - 2427a65, release 1.0
+   * - both levels, make signoff from a clean checkout
+     - stopped: sign-off refuses ``--record`` beside ``--release``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-21
+     - 8a3bf22
+   * - both levels, make signoff from a clean checkout
+     - stopped at the top's layout when ``make ci`` at the same commit failed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-21
+     - 8a3bf22
+   * - both levels, make signoff ``--release`` from a clean checkout
+     - sign-off of both levels with the release bars, all checks pass; every step passes
+     - 34.2
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 69,331
+     - 2026-12-21
+     - c17858c, release 1.0.1
+   * - top, sign-off record
+     - power, drop and record, ``--record``: power 270.628 mW
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 69,331
+     - 2026-12-21
+     - c17858c
