@@ -208,7 +208,8 @@ $(log_dir)/banks.txt: $(out_dir)/handoff.sig
 # the other the handed-off netlist, SPEF and stand-alone file with the
 # kit's and macros' views alone. Port slacks must agree within
 # HANDOFF_TOLERANCE_PS without the common-path credit, and the worst slacks
-# with sign-off's. A file that fails is removed.
+# with sign-off's. A file that fails is removed. A new sign-off run, whose
+# files are newer, checks every file again.
 HANDOFF_TOLERANCE_PS ?= 1.0
 
 mode_query = $(shell python3 -c 'import sys, tomllib; \
@@ -267,6 +268,8 @@ ports_compare = python3 flow/scripts/handoff_ports.py --label "$(HANDOFF_LEVEL) 
 
 define mode_rule
 $(design)_$(1)_$(2).sdc: $(out_dir)/handoff.sig $(design).v $(design)_$(2).spef \
+                         $(call facts,$(1),$(2)) $(signoff_dir)/layout/final.v \
+                         $(signoff_dir)/parasitics/$(call corner_name,$(2)).spef \
                          $(call lane_lib,$(HANDOFF_DIR)/dcmp_lane,$(2)) \
                          $(filter $(kit_dir)/%,$(call kit_libs,$(call corner_name,$(2))))
 	$$(call check_session,sdc_$(1)_$(2),$$(call resolve_env,$(1),$(2)),flow/scripts/handoff_resolve.tcl,$$@)
