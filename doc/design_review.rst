@@ -299,10 +299,10 @@ The findings are listed in the following table.
      - The new flops are always stitched into chain 48 ahead of its scan
        output, which adds only scan-in and output nets and moves no cell.
        The chain check and the shift simulation trace the ECO netlist.
-     - The chain check and the scan shift simulation of the ECO's sign-off
-       run, on the ECO netlist with chain 48 at its new length of 261 flops
-       (the release's 259 and the two response flops). Planned in the ECO's
-       sign-off steps, not yet run.
+     - The chain check and the scan shift simulation on the ECO netlist
+       (``make eco-scan``, a step of ``make signoff``): 72 chains pass,
+       chain 48 at its new length of 261 flops (the release's 259 and the
+       two response flops), on the main checkout's build.
    * - E4
      - Equivalence compares the final netlist with the synthesized one, and
        gate simulation runs the bench on both. The only synthesized netlist
@@ -314,8 +314,10 @@ The findings are listed in the following table.
        configuration names the patched sources as its design and that
        netlist as its synthesized netlist, so equivalence, RTL comparison,
        gate simulation and mutants judge the patched RTL.
-     - The ECO's sign-off run with equivalence, RTL comparison and gate
-       simulation. Planned in the ECO's sign-off steps, not yet run.
+     - The ECO's whole sign-off run on the main checkout's build (record
+       "Aggregator top: release 1.1 ECO, AHB-Lite ERROR response", section
+       8): equivalence, RTL comparison and gate simulation pass, SIGNOFF
+       PASS with 30 checks.
    * - E5
      - The frozen table's placement keep forbids removing a start cell, and
        only the new clock sinks were excepted, so the removed tie cells
@@ -325,8 +327,9 @@ The findings are listed in the following table.
      - The ECO's sign-off configuration lists the two removed tie cells and
        the two new flops under the frozen table's exceptions, with their
        reasons, and leaves out the constant-output allowance.
-     - The frozen and structure checks of the ECO's sign-off run. Planned
-       in the ECO's sign-off steps, not yet run.
+     - The frozen and structure checks of the ECO's whole sign-off run on
+       the main checkout's build: frozen finds 0 changes outside the listed
+       exceptions and structure passes without the allowance.
 
 The RTL of release 1.1 goes beyond the plan in one point. The second ERROR
 cycle lasts while ``ahb_hready`` is low, as the data phase of a write does.

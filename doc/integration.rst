@@ -527,3 +527,32 @@ The following items were not run or not checked:
   constrained.
 * Any chip-level route to the block or placement beside it, and any
   orientation other than R0.
+
+8 Release 1.1, in progress
+==========================
+
+Release 1.1 changes only the register slave's response and is made as an
+ECO on the routed top of release 1.0.1. It is not released. The chip sees
+the following changes.
+
+* ``ahb_hreadyout`` and ``ahb_hresp`` switch. A write to ``ID``,
+  ``STATUS`` or a counter register, and any access above ``DROP_EXCESS``,
+  gets the two-cycle ERROR response, and ``ahb_hreadyout`` is high in every
+  cycle in which ``rst_fab_n`` is low (interface, sections 6.1 and 6.2).
+  Releases 1.0 and 1.0.1 held both ports constant.
+* ``rst_fab_n`` reaches both ports through gates alone. Within the clk_fab
+  budgets (1.2 ns in, 1.6 ns out, 4.0 ns period) the path to
+  ``ahb_hreadyout`` has +348 ps of slack and the path to ``ahb_hresp``
+  +220 ps at SS in ``func``. In ``shift`` the second is the top's worst
+  setup path, at +3,019.7 ps.
+* Scan chain 48 holds 261 flops in place of 259. Ports, pins, outline,
+  placement of every existing cell and the clock tree are unchanged.
+* The top's worst slacks in ``func`` are those of release 1.0.1 (+34.2 ps
+  setup at SS, +8.1 ps hold at FF), and its power and drop change by less
+  than 0.1%.
+* The ECO's views are written by ``make handoff-eco`` beside the lane's
+  views of release 1.0.1.
+
+The figures come from the ECO's sign-off runs on the main checkout's build
+("Aggregator top: release 1.1 ECO, AHB-Lite ERROR response", sections 5,
+6 and 8). No release run of 1.1 has been made.

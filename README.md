@@ -55,13 +55,14 @@ releases carry.
 
 Open and listed:
 
-- release 1.1, which is not released: the ECO's benches, scan shift and
-  power-up pass, and its sign-off checks have passed in separate `--only`
-  runs (frozen with its four goals met exactly, structure, equivalence,
-  RTL comparison, gate simulation, bench, coverage, mutants, slack,
-  electrical, routing, power and drop), but its whole sign-off run, `make
-  signoff` from a clean checkout with the ECO's steps, its release bars
-  and the hand-off of its views in such a run have not been made;
+- release 1.1, which is not released: on the main checkout's build the
+  ECO's whole sign-off run ends in SIGNOFF PASS with 30 checks (frozen
+  with 0 changes, its four goals met exactly, equivalence, RTL
+  comparison, gate simulation, the twelve bench runs, DRC), its benches,
+  scan shift and power-up pass, and its hand-off views pass their checks,
+  but `make signoff` from a clean checkout with the ECO's steps, the
+  release bars of 1.1, a release run of its hand-off and its release
+  record have not been made;
 - the banks' clock offsets at FF, built at -57.7 to -53.2 ps against the
   -100 ps schedule, 46.8 ps off where the tolerance of 15 ps is stated at
   SS (Kereru-DCMP integration notes, section 3);
