@@ -384,3 +384,23 @@ covers only those windows.
      - 69,331
      - 2026-12-21
      - c17858c
+   * - ECO of release 1.1, checks in parts
+     - sign-off ``--only`` runs: frozen, structure, equiv, slack, electrical, routing and the rest, DRC aside
+     - 34.2
+     - 0
+     - 8.1
+     - 0
+     - --
+     - 69,333
+     - 2026-12-21
+     - 0d62f98 to c3cc951
+   * - ECO of release 1.1, whole sign-off
+     - sign-off of the ECO with ``--record``, all checks pass
+     - 34.2
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 69,333
+     - 2026-12-21
+     - 539d66c
