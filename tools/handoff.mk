@@ -3,13 +3,14 @@
 # ============================================================================
 
 # HANDOFF_SOURCE holds each level's signed-off results in LEVEL/pnr, and
-# HANDOFF_SIGNOFF each level's sign-off run. HANDOFF_ECO=1 hands off the
-# top of release 1.1's ECO, from eco/pnr and its own sign-off run, with the
-# lane of the release.
+# HANDOFF_SIGNOFF each level's sign-off run. Release 1.1 hands off the top
+# of its ECO (HANDOFF_ECO=1, the default), from eco/pnr and its own sign-off
+# run, with the lane of release 1.0.1; HANDOFF_ECO= (empty) hands off the
+# top of release 1.0.1 into build/handoff_1.0.1.
 HANDOFF_SOURCE  ?= build
 HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCE)/signoff
-HANDOFF_ECO     ?=
-HANDOFF_DIR     ?= build/handoff$(if $(HANDOFF_ECO),_eco)
+HANDOFF_ECO     ?= 1
+HANDOFF_DIR     ?= build/handoff$(if $(HANDOFF_ECO),,_1.0.1)
 HANDOFF_JOBS    ?= 4
 HANDOFF_TOOL    ?= laypnr
 CHECK_TOOL      ?= sta
@@ -55,9 +56,10 @@ handoff-compare:
 handoff-bad:
 	@$(handoff_make) HANDOFF_LEVEL=dcmp_lane $@
 
-# The ECO's views go to build/handoff_eco unless HANDOFF_DIR is given. Its
-# comparison must run in the same mode, because the views are first brought
-# up to date with the sources of that mode.
+# Names kept from the release's development: the same as handoff and
+# handoff-compare with HANDOFF_ECO=1. A comparison must run with the same
+# HANDOFF_ECO as its views, because the views are first brought up to date
+# with the sources of that setting.
 handoff-eco handoff-eco-compare:
 	@$(MAKE) --no-print-directory -f tools/handoff.mk $(subst -eco,,$@) HANDOFF_ECO=1
 
