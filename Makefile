@@ -27,7 +27,7 @@ help:
 	@echo "models:       make model cases"
 	@echo "CI:           make ci"
 	@echo "sign-off:     make signoff (both levels from synthesis, then every check)"
-	@echo "hand-off:     make handoff handoff-compare handoff-bad (HANDOFF_SOURCE=folder of LEVEL/pnr, default build)"
+	@echo "hand-off:     make handoff handoff-compare handoff-bad (HANDOFF_SOURCE=folder of LEVEL/pnr, default build; release 1.1 hands off the ECO top, HANDOFF_ECO= the top of 1.0.1)"
 
 # ============================================================================
 # Continuous integration
