@@ -10,6 +10,8 @@ FLOW_HOME       ?= /opt/orfs/flow
 # Sign-off runs whose netlists, parasitics and figures are read
 LANE_SIGNOFF ?= build/signoff/dcmp_lane
 TOP_SIGNOFF  ?= build/signoff/dcmp_top
+# The top's sign-off configuration, whose lane power is checked
+TOP_CONFIG   ?= signoff/dcmp_top.toml
 
 # Layouts
 LANE_DEF        ?= build/dcmp_lane/pnr/final.def
@@ -229,7 +231,7 @@ lane_power = python3 flow/check/lane_power.py --block dcmp_lane --report $(LANE_
 
 .PHONY: measure-top-lane-power
 measure-top-lane-power:
-	$(call run_step,top-lane-power,$(lane_power) --config signoff/dcmp_top.toml)
+	$(call run_step,top-lane-power,$(lane_power) --config $(TOP_CONFIG))
 
 # ============================================================================
 # Bad inputs
