@@ -118,7 +118,7 @@ SIGNOFF_FULL_THREADS ?= 6
 
 SIGNOFF_STEPS = lane-build lane-run lane-measure lane-scan lane-xcheck \
                 top-build top-run top-measure top-scan top-xcheck \
-                eco-build eco-bench eco-run eco-scan eco-xcheck
+                eco-build eco-bench eco-run eco-measure eco-scan eco-xcheck
 
 .PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
 signoff:
@@ -162,13 +162,17 @@ signoff-top-xcheck:
 	$(MAKE) --no-print-directory xcheck-top
 
 # Release 1.1's ECO on the routed top: its layout, the patched copies'
-# benches, its own sign-off run, and the scan shift and power-up on it
+# benches, its own sign-off run, the top's measurements on it, and the scan
+# shift and power-up on it
 signoff-eco-build:
 	$(MAKE) --no-print-directory eco-views eco-tb
 signoff-eco-bench:
 	$(MAKE) --no-print-directory eco-bench eco-bench-release
 signoff-eco-run:
 	$(call full_signoff,dcmp_top_eco)
+signoff-eco-measure:
+	$(MAKE) --no-print-directory measure-top TOP_SIGNOFF=build/signoff/dcmp_top_eco \
+	  TOP_DEF=build/eco/pnr/final.def TOP_CONFIG=signoff/dcmp_top_eco.toml MEASURE_DIR=build/measure_eco
 signoff-eco-scan:
 	$(MAKE) --no-print-directory eco-scan
 signoff-eco-xcheck:
