@@ -10,8 +10,10 @@ FLOW_HOME       ?= /opt/orfs/flow
 # Sign-off runs whose netlists, parasitics and figures are read
 LANE_SIGNOFF ?= build/signoff/dcmp_lane
 TOP_SIGNOFF  ?= build/signoff/dcmp_top
-# The top's sign-off configuration, whose lane power is checked
+# The top's sign-off configuration, whose lane power is checked, and the
+# name of its run
 TOP_CONFIG   ?= signoff/dcmp_top.toml
+TOP_RUN      ?= dcmp_top
 
 # Layouts
 LANE_DEF        ?= build/dcmp_lane/pnr/final.def
@@ -223,7 +225,7 @@ measure-lane-ir:
 	$(call run_step,lane-ir,$(ir_share) --level dcmp_lane=$(LANE_SIGNOFF)/report.json=$(IR_LANE_PCT))
 measure-top-ir:
 	$(call run_step,top-ir,$(ir_share) --level dcmp_lane=$(LANE_SIGNOFF)/report.json=$(IR_LANE_PCT) \
-	  --level dcmp_top=$(TOP_SIGNOFF)/report.json=$(IR_TOP_PCT))
+	  --level $(TOP_RUN)=$(TOP_SIGNOFF)/report.json=$(IR_TOP_PCT))
 
 # The power at which the top's sign-off counts each lane, against the lane's
 # own run
