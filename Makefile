@@ -172,7 +172,8 @@ signoff-eco-run:
 	$(call full_signoff,dcmp_top_eco)
 signoff-eco-measure:
 	$(MAKE) --no-print-directory measure-top TOP_SIGNOFF=build/signoff/dcmp_top_eco \
-	  TOP_DEF=build/eco/pnr/final.def TOP_CONFIG=signoff/dcmp_top_eco.toml MEASURE_DIR=build/measure_eco
+	  TOP_DEF=build/eco/pnr/final.def TOP_CONFIG=signoff/dcmp_top_eco.toml TOP_RUN=dcmp_top_eco \
+	  MEASURE_DIR=build/measure_eco
 signoff-eco-scan:
 	$(MAKE) --no-print-directory eco-scan
 signoff-eco-xcheck:
