@@ -272,7 +272,8 @@ The findings are listed in the following table.
        ``ahb_error``, pass on the patched RTL. ``make eco-bench-release``:
        ``ahb_error`` fails on the release 1.0.1 RTL, first at the identity
        check's write to ``ID`` (``hreadyout 1, hresp 0`` in the first
-       ERROR cycle).
+       ERROR cycle). Both ran as the step ``eco-bench`` of release 1.1's
+       run of ``make signoff`` at 5b92b8b, and in ``make ci``.
    * - E2
      - An erroring transfer is sampled and ``rst_fab_n`` falls in the next
        cycle. The synchronous response flops still drive ``ahb_hreadyout``
@@ -302,7 +303,8 @@ The findings are listed in the following table.
      - The chain check and the scan shift simulation on the ECO netlist
        (``make eco-scan``, a step of ``make signoff``): 72 chains pass,
        chain 48 at its new length of 261 flops (the release's 259 and the
-       two response flops), on the main checkout's build.
+       two response flops), in release 1.1's run of ``make signoff`` at
+       5b92b8b.
    * - E4
      - Equivalence compares the final netlist with the synthesized one, and
        gate simulation runs the bench on both. The only synthesized netlist
@@ -314,10 +316,9 @@ The findings are listed in the following table.
        configuration names the patched sources as its design and that
        netlist as its synthesized netlist, so equivalence, RTL comparison,
        gate simulation and mutants judge the patched RTL.
-     - The ECO's whole sign-off run on the main checkout's build (record
-       "Aggregator top: release 1.1 ECO, AHB-Lite ERROR response", section
-       8): equivalence, RTL comparison and gate simulation pass, SIGNOFF
-       PASS with 30 checks.
+     - The ECO's release run in release 1.1's run of ``make signoff`` at
+       5b92b8b (record "Release 1.1: the runs"): equivalence, RTL
+       comparison and gate simulation pass, SIGNOFF PASS with 31 checks.
    * - E5
      - The frozen table's placement keep forbids removing a start cell, and
        only the new clock sinks were excepted, so the removed tie cells
@@ -327,9 +328,9 @@ The findings are listed in the following table.
      - The ECO's sign-off configuration lists the two removed tie cells and
        the two new flops under the frozen table's exceptions, with their
        reasons, and leaves out the constant-output allowance.
-     - The frozen and structure checks of the ECO's whole sign-off run on
-       the main checkout's build: frozen finds 0 changes outside the listed
-       exceptions and structure passes without the allowance.
+     - The frozen and structure checks of the ECO's release run at
+       5b92b8b: frozen finds 0 changes outside the listed exceptions and
+       structure passes without the allowance.
 
 The RTL of release 1.1 goes beyond the plan in one point. The second ERROR
 cycle lasts while ``ahb_hready`` is low, as the data phase of a write does.

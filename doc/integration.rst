@@ -15,16 +15,20 @@ specification (*Kereru-DCMP interface*), and the function, floorplan and
 margins in the specification (*Kereru-DCMP inline decompression read
 aggregator*).
 
-Release 1.0.1 is commit c17858c. It keeps the layout of 36ec9ba, which
-release 1.0 (2427a65) handed off, corrects the views and the lanes' power
-in the top's figures, and adds the clock figures at FF. Every figure below
-comes from ``make signoff`` at c17858c (the release run), which built both
-levels from synthesis in a clean checkout and passed all ten of its steps,
-or from the hand-off run at c17858c, which wrote the release views from
-that build (*Hand-off views of both levels*). Both sign-off runs passed
-with the release bars (``SIGNOFF PASS dcmp_lane: 29 passed``,
-``SIGNOFF PASS dcmp_top: 30 passed``), and so did the measurements of both
-levels, the shift simulations of every chain and the power-up checks.
+Release 1.1 is commit 5b92b8b. It is the layout of release 1.0.1
+(c17858c, the layout of 36ec9ba) with a functional ECO of 18 cells and 36
+nets that gives the register slave the AHB-Lite ERROR response (section
+8). Every figure below comes from ``make signoff`` at 5b92b8b (the release
+run), which built both levels of 1.0.1 from synthesis in a clean checkout,
+made the ECO on that routed top and passed all sixteen of its steps, or
+from the hand-off run at 5b92b8b, which wrote the release views from that
+build (*Hand-off views of both levels*). The top's figures are those of
+the ECO's top (its sign-off run and the measurement step ``eco-measure``);
+where they differ from release 1.0.1's, section 8 says so. All three
+sign-off runs passed with the release bars (``SIGNOFF PASS dcmp_lane: 29
+passed``, ``SIGNOFF PASS dcmp_top: 30 passed`` for 1.0.1's top,
+``SIGNOFF PASS dcmp_top_eco: 31 passed``), and so did the measurements,
+the shift simulations of every chain and the power-up checks.
 
 1 Outline and pins
 ==================
@@ -144,7 +148,7 @@ run is listed in the following table, in mW.
 Level        Total   Own cells  Macros
 ===========  ======  =========  =====================
 dcmp_lane    40.89   6.83       34.06, register files
-dcmp_top     270.63  20.02      87.05, banks
+dcmp_top     270.61  20.01      87.05, banks
                                 163.56, four lanes
 ===========  ======  =========  =====================
 
@@ -184,7 +188,7 @@ Clock port             Sinks   Earliest  Mean   Latest  Earliest  Mean   Latest
 =====================  ======  ========  =====  ======  ========  =====  ======
 clk_core               33,399  270.0     397.4  462.9   176.3     245.7  290.8
 clk_flash              2,694   212.4     238.1  265.5   130.7     148.9  167.8
-clk_fab                259     270.3     293.1  315.2   178.4     192.7  207.8
+clk_fab                261     270.4     293.2  315.4   178.4     192.8  207.9
 clk_core, lane alone   6,494   146.0     174.8  203.5   87.2      104.5  122.3
 =====================  ======  ========  =====  ======  ========  =====  ======
 
@@ -205,7 +209,7 @@ clk_core, whole hierarchy    33,391  397.5     57.0   245.7     46.1   100
 clk_core, each lane's sinks  6,494   394.3 to  23.4   243.1 to  16.9   80
                                      405.3            252.5
 clk_flash                    2,694   238.1     12.6   148.9     14.3   80
-clk_fab                      259     293.1     1.9    192.7     3.3    80
+clk_fab                      261     293.2     2.6    192.8     3.3    80
 clk_core, lane alone         6,494   174.8     23.4   104.5     16.9   80
 ===========================  ======  ========  =====  ========  =====  =====
 
@@ -241,7 +245,7 @@ Clock      Early SS   Late SS   Early FF   Late FF
 =========  =========  ========  =========  ========
 clk_core   359.4      417.9     221.5      253.5
 clk_flash  217.1      259.0     137.2      160.5
-clk_fab    271.6      314.7     179.4      206.2
+clk_fab    271.7      314.7     179.4      206.2
 =========  =========  ========  =========  ========
 
 Midway between early and late, each lies within 0.1 ps of sign-off's mean
@@ -253,7 +257,7 @@ of section 3.1.
 Inside the block, the eight banks are clocked early against clk_core's
 other sinks by a scheduled offset of -100 ps, to give the bank inputs their
 hold time. The flat measurement of section 3.1 built them at -108.5 to
--103.5 ps at SS, within the 15 ps tolerance. At FF they are built at -57.7
+-103.5 ps at SS, within the 15 ps tolerance. At FF they are built at -57.6
 to -53.2 ps, up to 46.8 ps later than the schedule and beyond its
 tolerance. The tolerance is stated at SS, and the measurement reports the
 FF offsets without judging them. Hold at the bank inputs is timed at every
@@ -355,13 +359,13 @@ the ends of chain n.
 Bits      Chains                        Count   Flops each   Clock
 ========  ============================  ======  ===========  ===============
 0 to 47   lane k on bits 12k to 12k+11  48      540 or 541   clk_core
-48        top, registers                1       259          clk_fab
+48        top, registers                1       261          clk_fab
 49 to 54  top, ingress FIFO             6       449          clk_flash
 55 to 71  top, core logic               17      436 or 437   clk_core
 ========  ============================  ======  ===========  ===============
 
 Each lane has six chains of 540 and six of 541 flops, and the top's clk_core
-chains are fourteen of 436 and three of 437, so the block holds 36,312 scan
+chains are fourteen of 436 and three of 437, so the block holds 36,314 scan
 flops. The release run shifted every chain on the final netlists of both
 levels. The test enable of every clock gate is ``scan_en``, so gated
 registers shift too.
@@ -376,7 +380,7 @@ figures in the release run are listed in the following table, in ps.
 =========  =========  ==============  =======
 Level      Ends       Latest arrival  Spare
 =========  =========  ==============  =======
-dcmp_top   36,561     6,309.8         3,621.9
+dcmp_top   36,563     6,309.8         3,621.9
 dcmp_lane  6,529      5,964.7         4,096.5
 =========  =========  ==============  =======
 
@@ -454,7 +458,7 @@ One model serves both modes, since it was written with ``scan_en`` free.
 Its delay arcs carry no derate while its setup arcs do, so the SDC's
 ``set_timing_derate`` lines must be applied to the block's instance. With
 them, the model of the hand-off run lies within 1.8 ps of flat timing on
-the handed-off SPEF at each of the 2,760 figures compared (690 ports, both
+the handed-off SPEF at each of the 2,768 figures compared (692 ports, both
 modes, SS and FF), against a limit of 2 ps. It is optimistic by at most
 1.70 ps on an input's setup (``scan_in[60]``) and 0.35 ps on a
 port-to-port path, and pessimistic by 0.17 to 1.80 ps on every output.
@@ -479,11 +483,12 @@ Mode   Corner  Top setup    Top hold    Lane setup    Lane hold
 func   SS      34.2         20.2        22.7          32.9
 func   TT      184.1        12.5        219.7         19.3
 func   FF      217.4        8.1         261.2         12.7
-shift  SS      3,856.2      20.2        3,737.4       32.9
+shift  SS      3,019.7      20.2        3,737.4       32.9
 =====  ======  ===========  ==========  ============  ===========
 
-In ``shift`` the setup slack is over 3.7 ns at every corner, and hold
-equals that of ``func``. Slew and load were within their limits at every
+In ``shift`` the setup slack is over 3.0 ns at every corner (the top's
+worst, at SS, is ``rst_fab_n`` to ``ahb_hresp``), and hold equals that of
+``func``. Slew and load were within their limits at every
 pin in both modes and at every corner. The release run's flat timing of
 the whole block, the lanes' netlists included, gave +22.7 ps of setup in
 ``func`` at SS (inside ``u_lane1``) and +8.1 ps of hold at FF in both
@@ -527,32 +532,45 @@ The following items were not run or not checked:
   constrained.
 * Any chip-level route to the block or placement beside it, and any
   orientation other than R0.
+* Release 1.1's second ERROR cycle with ``ahb_hready`` held low, in which
+  the slave holds its response; no testbench run drives that case. On an
+  AHB-Lite bus ``ahb_hready`` in that cycle is the slave's own
+  ``ahb_hreadyout``, which is high.
 
-8 Release 1.1, in progress
-==========================
+8 Release 1.1
+=============
 
-Release 1.1 changes only the register slave's response and is made as an
-ECO on the routed top of release 1.0.1. It is not released. The chip sees
-the following changes.
+Release 1.1 is commit 5b92b8b. It changes only the register slave's
+response and is made as an ECO on the routed top of release 1.0.1: the
+ECO adds 18 cells and 36 nets beside the register slave, removes two tie
+cells and moves no existing cell. The chip sees the following changes.
 
 * ``ahb_hreadyout`` and ``ahb_hresp`` switch. A write to ``ID``,
   ``STATUS`` or a counter register, and any access above ``DROP_EXCESS``,
   gets the two-cycle ERROR response, and ``ahb_hreadyout`` is high in every
   cycle in which ``rst_fab_n`` is low (interface, sections 6.1 and 6.2).
-  Releases 1.0 and 1.0.1 held both ports constant.
-* ``rst_fab_n`` reaches both ports through gates alone. Within the clk_fab
-  budgets (1.2 ns in, 1.6 ns out, 4.0 ns period) the path to
+  Releases 1.0 and 1.0.1 held both ports constant and answered OKAY.
+* ``rst_fab_n`` reaches both ports through gates alone. With the reset's
+  input delay of 1.2 ns, the outputs' delay of 1.6 ns and clk_fab's
+  period of 4.0 ns, the path to
   ``ahb_hreadyout`` has +348 ps of slack and the path to ``ahb_hresp``
   +220 ps at SS in ``func``. In ``shift`` the second is the top's worst
-  setup path, at +3,019.7 ps.
-* Scan chain 48 holds 261 flops in place of 259. Ports, pins, outline,
-  placement of every existing cell and the clock tree are unchanged.
-* The top's worst slacks in ``func`` are those of release 1.0.1 (+34.2 ps
-  setup at SS, +8.1 ps hold at FF), and its power and drop change by less
-  than 0.1%.
-* The ECO's views are written by ``make handoff-eco`` beside the lane's
-  views of release 1.0.1.
+  setup path, at +3,019.7 ps. These slacks rest on ``rst_fab_n``
+  arriving within 30% of clk_fab's period (section 4.1); a later reset
+  reaches the bus ports late in the same cycle.
+* Scan chain 48 holds 261 flops in place of 259 (section 5), so the block
+  holds 36,314 scan flops and clk_fab 261 sinks. Ports, pins, outline,
+  placement of every existing cell and the clock tree are those of
+  release 1.0.1.
+* The top's worst slacks (+34.2 ps setup at SS, +8.1 ps hold at FF), its
+  drop (1.525% VDD, 1.437% VSS) and the clk_flash and clk_core figures of
+  section 3 are those of release 1.0.1, but for the banks' offsets at FF,
+  which move by 0.1 ps. clk_fab's figures move by at most 0.7 ps. The
+  top's power is 270.61 mW, 0.01 mW lower.
+* ``make handoff`` writes the ECO's top beside the lane of release 1.0.1,
+  and its manifest names the ECO. The lane's views are unchanged.
 
-The figures come from the ECO's sign-off runs on the main checkout's build
-("Aggregator top: release 1.1 ECO, AHB-Lite ERROR response", sections 5,
-6 and 8). No release run of 1.1 has been made.
+The figures come from the release run at 5b92b8b (*Release 1.1: the
+runs*), and the change is recorded in *Aggregator top: release 1.1 ECO,
+AHB-Lite ERROR response*. Release 1.0.1's views are written by ``make
+handoff HANDOFF_ECO=`` from the same build.

@@ -551,26 +551,32 @@ results:
 9 Failed or not checked
 =======================
 
-* Release 1.1's bars: ``make signoff`` from a clean checkout with the
-  ECO's steps, ``signoff run --release`` of both levels and of the ECO,
-  and the hand-off in such a run have not been run. The whole sign-off
-  run above was made on the main checkout's build, with ``--record``.
+* Release 1.1's bars were run after this record's runs, at 5b92b8b in a
+  clean clone ("Release 1.1: the runs"): ``make signoff`` with the ECO's
+  steps passed 16 of 16, the ECO's ``signoff run --release`` ended in
+  SIGNOFF PASS with 31 checks (its record check included), and the
+  hand-off passed. The ECO's layout there came out equal to this
+  record's: its final DEF and netlist are equal byte for byte to those of
+  the main checkout's build. The whole sign-off run above was made on the
+  main checkout's build, with ``--record``.
 * The goals check failed in both ``--only`` runs that hold it, since each
   lacked the figures that the other measures. The whole run passed all
   six goals.
-* The ECO's record check has compared nothing yet: its rows were written
-  by the whole run above.
+* The ECO's record check first compared figures in the release run at
+  5b92b8b (19 of 19 within its bounds); its rows were written by the
+  whole run above.
 * DRC ran on the ECO's GDS in the whole run, with the deck's windows of
   the release (219 of 1,092).
 * The lvs check passed in ``so_rest``. The kit has no LVS deck, so it
   traces the GDS's metal and vias to the cells' pins and extracts no
   device, as at the release.
-* The ECO's hand-off views were written and checked on the main
+* The ECO's hand-off views were first written and checked on the main
   checkout's build (``make handoff-eco``, ``make handoff-eco-compare``;
   against the whole run above: 12 of 12 constraint files within 0.001 ps
   of sign-off's reading at every port with equal worst slacks, and the
-  model within -1.7 to +1.8 ps of flat timing at 2,768 figures), not in a
-  release run.
+  model within -1.7 to +1.8 ps of flat timing at 2,768 figures), and again
+  in the release run at 5b92b8b with the same results (``make handoff``,
+  which now writes the ECO's top by default).
 * Chain 48 holds 261 flops, the 259 of the release and the two response
   flops, which is the length that the plan review gives (*Kereru-DCMP plan
   review*, row E3). It was read from ``make eco-scan``'s trace and shift on

@@ -19,8 +19,9 @@ rows before the release bars, ``make signoff`` at 38d3b68 and 2427a65,
 in the record of the clean checkout's runs, and the release bars of both
 levels at 2427a65 in the record "Release 1.0: the runs". The runs of
 release 1.0.1, at 8a3bf22 and c17858c, are described in "Release 1.0.1:
-the runs", and those of release 1.1's ECO in "Aggregator top: release 1.1
-ECO, AHB-Lite ERROR response".
+the runs", those of release 1.1's ECO in "Aggregator top: release 1.1
+ECO, AHB-Lite ERROR response", and the release runs of 1.1, at 7b3f9e6,
+aac75ae (both stopped) and 5b92b8b, in "Release 1.1: the runs".
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,
@@ -404,3 +405,33 @@ covers only those windows.
      - 69,333
      - 2026-12-21
      - 539d66c
+   * - both levels and the ECO, make signoff ``--release`` from a clean checkout
+     - stopped in the lane's build, to add the ECO's measurement step
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-21
+     - 7b3f9e6
+   * - both levels and the ECO, make signoff ``--release`` from a clean checkout
+     - stopped in the lane's sign-off run, when the new step's drop check failed on the main build
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-21
+     - aac75ae
+   * - both levels and the ECO, make signoff ``--release`` from a clean checkout
+     - sign-off of the lane, 1.0.1's top and the ECO with the release bars, all checks pass; every step passes
+     - 34.2
+     - 0
+     - 8.1
+     - 0
+     - 0
+     - 69,333
+     - 2026-12-21
+     - 5b92b8b, release 1.1

@@ -13,8 +13,12 @@ The routed top of the layout of 36ec9ba, drawn from its GDS by
 `make picture-top-routed`: cells in grey over the M5 (yellow), M6 (red) and
 M7 (violet) wires, with the eight banks in the north row, the spine below
 them and the four lanes with their history banks in the south row outlined
-in white. Supply straps, fill and taps are left out. The lane alone is
-drawn in its run record ("Decoder lane: clock tree to GDS").
+in white. Supply straps, fill and taps are left out. Release 1.1's ECO
+adds 18 cells and 36 nets to this layout beside the register slave, too
+few to show at this scale; its changed area is drawn in its record
+("Aggregator top: release 1.1 ECO, AHB-Lite ERROR response", section 7).
+The lane alone is drawn in its run record ("Decoder lane: clock tree to
+GDS").
 
 The design is described in the
 [Kereru-DCMP specification](doc/spec.rst), its ports and registers in
@@ -27,43 +31,40 @@ in [Runs](runs/index.rst).
 
 ## Status
 
-Release 1.0.1 (commit c17858c) is signed off. `make signoff
-SIGNOFF_RUN_ARGS=--release`, run as one command from a clean checkout at
-c17858c, rebuilt both levels from synthesis to GDS and passed every step
-(`10 passed, 0 failed`, 2 h 38 min): the lane's release run ends in SIGNOFF
-PASS with 29 checks and the top's with 30, the locked outline goals
-included, and their figures match `runs/signoff.csv`. `make handoff`,
-`make handoff-compare` and `make handoff-bad` passed in the same clone,
-and `make ci` passed 12 of 12 steps at c17858c in a fresh clone with an
-empty HOME (16 min 51 s). `signoff/pending` is empty ("Release 1.0.1: the
+Release 1.1 (commit 5b92b8b) is signed off. It adds the AHB-Lite two-cycle
+ERROR response to the register slave as a functional ECO on the routed top
+of release 1.0.1. `make signoff SIGNOFF_RUN_ARGS=--release`, run as one
+command from a clean checkout at 5b92b8b, rebuilt both levels of 1.0.1
+from synthesis to GDS, made the ECO on that routed top and passed every
+step (`16 passed, 0 failed`, 3 h 46 min): the lane's release run ends in
+SIGNOFF PASS with 29 checks, 1.0.1's top with 30, and the ECO's top
+(`dcmp_top_eco`) with 31, its frozen table (0 changes), equivalence, RTL
+comparison, gate simulation and goals included, and their figures match
+`runs/signoff.csv`.
+`make handoff` (the ECO's top beside the lane of 1.0.1), `make
+handoff-compare` and `make handoff-bad` passed in the same clone, and
+`make ci` passed 13 of 13 steps at 5b92b8b in a fresh clone with an empty
+HOME (16 min 3 s). `signoff/pending` is empty ("Release 1.1: the
 runs").
 
-Release 1.1, the AHB-Lite ERROR response made as a functional ECO on the
-routed top of 1.0.1, is in progress and not released. The RTL and
-testbench changes are patches in `eco/` that make applies to copies of the
-frozen sources; the ECO stage (`flow/eco/`, `make eco-layout`) adds 18
-cells beside the register slave, removes the two tie cells and moves no
-cell; and the ECO has its own sign-off configuration
-(`signoff/dcmp_top_eco.toml`) with a frozen table and goals on the cells
-and nets that the change needs. Its state is given in the record "Aggregator
-top: release 1.1 ECO, AHB-Lite ERROR response" (sections 8 and 9) and in
-the open list below.
-
+Release 1.0.1 is commit c17858c and release 1.0 commit 2427a65; each was
+last built from a clean checkout at its commit in its own release run.
 The RTL was frozen at c6ae662 and changed once since, at c38992a (review
-row R21). The layout flow last changed at 36ec9ba, whose layouts both
-releases carry.
+row R21); release 1.1's RTL change is a patch in `eco/` on a copy. The layout flow last changed at 36ec9ba, whose
+layouts the three releases carry, the ECO's 18 cells and 36 nets aside.
 
 Open and listed:
 
-- release 1.1, which is not released: on the main checkout's build the
-  ECO's whole sign-off run ends in SIGNOFF PASS with 30 checks (frozen
-  with 0 changes, its four goals met exactly, equivalence, RTL
-  comparison, gate simulation, the twelve bench runs, DRC), its benches,
-  scan shift and power-up pass, and its hand-off views pass their checks,
-  but `make signoff` from a clean checkout with the ECO's steps, the
-  release bars of 1.1, a release run of its hand-off and its release
-  record have not been made;
-- the banks' clock offsets at FF, built at -57.7 to -53.2 ps against the
+- release 1.1's second ERROR cycle with `ahb_hready` held low: the
+  response flop `resp_second` then holds, but no testbench run holds
+  `ahb_hready` low in that cycle, so the behaviour is not exercised
+  (equivalence and the RTL comparison show the layout equal to the
+  patched RTL, not the behaviour right); on an AHB-Lite bus the slave's
+  own `ahb_hreadyout`, high in that cycle, is `ahb_hready` there, so the
+  case needs an interconnect that drives `ahb_hready` otherwise;
+- the slew margin of the ECO's two x2 response flops, which pass sign-off's
+  electrical check but whose own margin was not read out;
+- the banks' clock offsets at FF, built at -57.6 to -53.2 ps against the
   -100 ps schedule, 46.8 ps off where the tolerance of 15 ps is stated at
   SS (Kereru-DCMP integration notes, section 3);
 - the kit's clock-gate views, under which OpenSTA passes no clock edge
@@ -75,7 +76,7 @@ Open and listed:
 - the top's 13,342 repair buffers from placement, which follow from the
   bank row's width and were not reduced (the record "Both levels: hold
   repair at its cause, and the placed size", section 5), so the top's own
-  placed cells are 41,165 against the estimate of 18,000;
+  placed cells are 41,181 in 1.1 against the estimate of 18,000;
 - the flush take check, which runs in the project's own reset runs
   (`make bench-flush`) and not in the sign-off bench, and does not catch
   the take level's removal, since the release then still has 7.25 ns of
@@ -93,12 +94,15 @@ Open and listed:
 
 ## Results
 
-The targets and the measured results of release 1.0.1 are listed below.
-"Lane run" and "top run" are the two release runs of `make signoff
-SIGNOFF_RUN_ARGS=--release` at c17858c (layout of 36ec9ba), "measure" is
-`make measure-lane` or `make measure-top` in the same command, "hand-off"
-is `make handoff` and `make handoff-compare` in the same clone, and "flow"
-the flow's own clock report of that routed top.
+The targets and the measured results of release 1.1 are listed below.
+"Lane run" and "ECO run" are the lane's and the ECO top's release runs in
+`make signoff SIGNOFF_RUN_ARGS=--release` at 5b92b8b (`signoff run
+signoff/dcmp_lane.toml` and `signoff run signoff/dcmp_top_eco.toml`, both
+with `--release`, on the layout of 36ec9ba and the ECO on it), "top run"
+the release run of 1.0.1's top in the same command, "measure" is `make
+measure-lane` or the step `eco-measure` (`make measure-top` on the ECO's
+top and its run) in the same command, and "hand-off" is `make handoff` and
+`make handoff-compare` in the same clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -111,41 +115,84 @@ the flow's own clock report of that routed top.
 | Lane static IR drop | <= 1.0% | 0.82% VDD, 0.64% VSS | measure |
 | Lane utilization | 54% at RTL freeze | 54.5% placed, 57.7% routed | measure |
 | Lane outline | <= 9,946 um2 | 9,945.5 um2 | lane run |
-| Top sign-off | SIGNOFF PASS | PASS, 30 checks | top run |
-| Top setup / hold, func, SS to FF | >= 0 | +34.2 ps (SS) / +8.1 ps (FF) | top run |
-| Top setup / hold, shift | >= 0 | +3,856.2 ps (SS) / +8.1 ps (FF) | top run |
-| Top outline | <= 103,855 um2 | 103,854 um2 | top run |
+| Top sign-off, the ECO of 1.1 (`dcmp_top_eco`) | SIGNOFF PASS | PASS, 31 checks (record included) | ECO run |
+| Top sign-off, 1.0.1's top that the ECO starts from | SIGNOFF PASS | PASS, 30 checks | top run |
+| ECO frozen table: ports, pins, pin order, outline, placement, clock tree | no change outside the listed exceptions | 0 changes | ECO run |
+| ECO goals: cells moved / added / removed, nets rerouted | 0 / <= 18 / <= 2 / <= 36 | 0 / 18 / 2 / 36 | ECO run |
+| ECO equivalence, RTL comparison, gate simulation | pass | pass | ECO run |
+| `rst_fab_n` to `ahb_hreadyout` / `ahb_hresp`, func, SS | >= 0 | +348 ps / +220 ps | ECO run |
+| Top setup / hold, func, SS to FF | >= 0 | +34.2 ps (SS) / +8.1 ps (FF) | ECO run |
+| Top setup / hold, shift | >= 0 | +3,019.7 ps (SS, at `ahb_hresp`) / +8.1 ps (FF) | ECO run |
+| Top outline | <= 103,855 um2 | 103,854 um2 | ECO run |
 | clk_core insertion, block port to any clock pin, SS (FF) | <= 600 ps | 462.9 ps (290.8 ps) | measure |
 | Bank offset (scheduled -100 ps), SS | within 15 ps | -108.5 to -103.5 ps (flat, all 8 banks) | measure |
-| Bank offset at FF, against the same tolerance | within 15 ps (stated at SS) | -57.7 to -53.2 ps, 46.8 ps off: beyond | measure |
+| Bank offset at FF, against the same tolerance | within 15 ps (stated at SS) | -57.6 to -53.2 ps, 46.8 ps off: beyond | measure |
 | Skew across the hierarchy, flat timing, SS (FF) | <= 100 ps | 57.0 ps (46.1 ps) over 33,391 sinks | measure |
 | Top hold-buffer area | < 10% | 1.67% (1,905 buffers, 114.8 um2) | measure |
-| Top SLVT share | <= 35% | 6.22% (block 3.65%) | measure |
-| Top static IR drop | <= 2.0% | 1.53% VDD, 1.44% VSS | top run |
+| Top SLVT share | <= 35% | 6.21% (block 3.65%) | measure |
+| Top static IR drop | <= 2.0% | 1.53% VDD, 1.44% VSS | ECO run |
 | Lane plus top IR drop | <= 3.0% | 2.34% VDD, 2.08% VSS | measure |
 | Channels between lanes | <= 12 um | 11.88 um | measure |
 | Flat timing, both modes, SS and FF, lanes by their own SPEF | >= 0 | +22.7 ps setup (SS), +8.1 ps hold (FF) | measure |
 | `scan_en` settling in shift, SS | >= 0 | lane +4,096.5 ps, top +3,621.9 ps | measure |
-| Top power | -- | 270.6 mW at TT, four lanes at 40.89 mW and eight banks at 8 mW included | top run |
+| Top power | -- | 270.6 mW at TT, four lanes at 40.89 mW and eight banks at 8 mW included | ECO run |
 | Lane power counted by the top | >= the lane's own 40.889 mW | 40.89 mW | measure |
 | Hand-off port slacks against sign-off's reading, both levels, both modes, SS, TT, FF | within 1 ps | 0.001 ps at most, worst slacks equal | hand-off |
-| Top's model against flat timing, every port | within 2 ps | 1.8 ps at most, 2,760 figures | hand-off |
-| Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | top run |
-| One lane alone | 8 B/cycle | 8.00 B/cycle | top run |
+| Top's model against flat timing, every port | within 2 ps | 1.8 ps at most (-1.7 to +1.8), 2,768 figures | hand-off |
+| Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | ECO run |
+| One lane alone | 8 B/cycle | 8.00 B/cycle | ECO run |
 | Mutants caught, lane | >= 26/30, 14/20 control | 28/30, 20/20 | lane run |
-| Mutants caught, top | >= 26/30, 14/20 control | 29/30, 20/20 | top run |
-| Coverage, lines / branches | >= 90% | lane 97.4% / 92.8%, top 97.9% / 95.4% | lane run, top run |
-| Scan shift through every chain, final netlists | every bit | lane 12 chains, top 72 chains, 36,312 scan flops | `make scan-sim-lane`, `scan-sim-top` |
-| Four-state power-up, no unknown control output | none | 0 errors at both levels | `make xcheck` |
+| Mutants caught, top | >= 26/30, 14/20 control | 29/30, 20/20 | ECO run |
+| Coverage, lines / branches | >= 90% | lane 97.4% / 92.8%, top 97.9% / 95.4% | lane run, ECO run |
+| Scan shift through every chain, final netlists | every bit | lane 12 chains, ECO top 72 chains (chain 48 at 261 flops), 36,314 scan flops | steps `lane-scan`, `eco-scan` |
+| Four-state power-up, no unknown control output | none | 0 errors at the lane and the ECO top | steps `lane-xcheck`, `eco-xcheck` |
 | Placed cells, lane | 22,000 (estimate) | 22,190 | flow, `make census-lane` |
-| Placed cells, top's own | 18,000 (estimate) | 41,165 | flow, `make census-top` |
-| Placed cells, block | 106,000 (estimate) | 129,925 | four lanes and the top |
+| Placed cells, top's own | 18,000 (estimate) | 41,181 (1.0.1: 41,165) | measure |
+| Placed cells, block | 106,000 (estimate) | 129,941 | measure, four lanes and the top |
 
 Placed cells leave out taps, fill and decap, the macros and, at the top,
 the lanes. The top is over its estimate because its synthesized netlist is
 35% over (its registers: the packer's 12 words a lane, the ingress FIFO's
 16 beats and the reassembly datapath) and because placement buffers the
 wires of the 390 um bank row (the specification, section 12).
+
+## Release 1.1
+
+Release 1.1 is commit 5b92b8b. Since release 1.0.1 it changes the
+register slave's response and nothing else of the design:
+
+- A write to `ID`, `STATUS` or a counter register, and any access above
+  `DROP_EXCESS`, gets the AHB-Lite two-cycle ERROR response, and
+  `ahb_hreadyout` is high whenever `rst_fab_n` is low
+  ([Kereru-DCMP interface](doc/interface.rst), sections 6.1 and 6.2).
+  Releases 1.0 and 1.0.1 answered every transfer with OKAY, with both
+  ports held by tie cells.
+- The change is a functional ECO on the routed top of 1.0.1. The RTL and
+  testbench changes are patches in `eco/`, which make applies to copies
+  under `build/eco/`; the frozen RTL, testbenches and layout scripts are
+  unchanged, so make rebuilds 1.0.1's routed top first. The ECO stage
+  (`flow/eco/ahb_error.tcl`) adds 18 cells beside the register slave,
+  removes the two tie cells, stitches the two new flops into chain 48
+  (now 261 flops), routes the 36 touched nets and moves no cell.
+- The ECO has its own sign-off configuration, `signoff/dcmp_top_eco.toml`:
+  the top's locked limits, a frozen table from 1.0.1's routed top with the
+  new flops and the removed tie cells as its exceptions, no constant-output
+  allowance on `ahb_hreadyout` and `ahb_hresp`, and goals on the cells and
+  nets that the change needs.
+- `make signoff` adds the ECO's steps (layout, benches, sign-off run,
+  measurements, scan shift, power-up); `make handoff` writes the ECO's top
+  beside the lane of 1.0.1 (`HANDOFF_ECO=` writes 1.0.1's top); `make ci`
+  runs the ECO's benches, the new run `ahb_error` included, and its
+  failure on the 1.0.1 RTL.
+- `rst_fab_n` reaches both ports through gates: +348 ps of slack to
+  `ahb_hreadyout` and +220 ps to `ahb_hresp` at SS in func, and the
+  second is the top's worst shift setup path (+3,019.7 ps). The top's
+  worst func slacks, drop and clock figures are those of 1.0.1; its power
+  is 0.01 mW lower.
+
+The ECO is recorded in "Aggregator top: release 1.1 ECO, AHB-Lite ERROR
+response" and the release runs in "Release 1.1: the runs". The chip's
+changes are in the integration notes, section 8.
 
 ## Release 1.0.1
 
@@ -160,9 +207,7 @@ lane's own 40.89 mW in the top's power and drop (a check in `make
 measure-top` fails on a lower figure), drops the hand-off include's make
 warning, and writes the lane's views before the top's runs in CI. The runs
 are recorded in "Release 1.0.1: the runs", and the hand-off in "Hand-off
-views of both levels". Later commits add release 1.1's work in progress,
-the documents and the run records. The repository holds no tag for either
-release.
+views of both levels". The repository holds no tag for any release.
 
 ## Release 1.0
 
@@ -215,22 +260,22 @@ full `signoff run` of each level, the measurements of
 `flow/check/measure.mk`, the scan shift simulation on the final netlists
 and the four-state power-up runs, then release 1.1's ECO (its layout on
 the routed top, its benches, its own sign-off run, and the scan shift and
-power-up on it), and ends with a line `N passed, N failed`.
-`SIGNOFF_RUN_ARGS=--release` applies the release bars in the sign-off
-runs. At c17858c, before the ECO's steps were added, it took 2 h 38 min
-from a clean checkout on 15 cores ("Release 1.0.1: the runs"), most of it
-in the top's sign-off run.
+power-up on it, and the top's measurements on it), and ends with a line
+`N passed, N failed`. `SIGNOFF_RUN_ARGS=--release` applies the release
+bars in the sign-off runs. At 5b92b8b it took 3 h 46 min from a clean checkout
+on 15 cores ("Release 1.1: the runs"), most of it in the two tops'
+sign-off runs and measurements.
 
-The hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF, stand-alone SDC of each mode and corner, and a manifest) are
-written into `build/handoff/` by
+The hand-off views of release 1.1 (the ECO's top beside the lane of
+1.0.1: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC
+of each mode and corner, and a manifest that names the ECO) are written
+into `build/handoff/` by
 
     make handoff
 
 and `make handoff-compare` times the top's Liberty model against the
 routed top; `make handoff-bad` feeds the constraint check three bad inputs
-("Hand-off views of both levels"). `make handoff-eco` and `make
-handoff-eco-compare` do the same for the ECO's top of release 1.1, into
-`build/handoff_eco/`. Other targets are listed by
+("Hand-off views of both levels"). `make handoff HANDOFF_ECO=` writes the
+views of release 1.0.1's top into `build/handoff_1.0.1/`. Other targets are listed by
 `make help`; `make model` runs the Murphi models (Debian package rumur)
 and `make bench-flush` the flush take check, both outside CI.
