@@ -76,8 +76,9 @@ layout. The second, at aac75ae, was stopped after about fifteen minutes, in
 the lane's sign-off run, when the same step run on the main checkout's
 build failed its drop check: the step named the ECO's run ``dcmp_top``,
 and the check refuses the report of a run by another name. Commit 5b92b8b
-names the run ``dcmp_top_eco``; on the main checkout's build the other ten
-measurement steps had passed.
+names the run ``dcmp_top_eco``. The other ten measurement steps of that
+run on the main checkout's build passed (36 min in all), and the drop step
+passed there with the name given.
 
 2 Last lines
 ============
