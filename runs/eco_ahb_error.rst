@@ -583,8 +583,17 @@ results:
   the ECO netlist, since sign-off has no chain check of its own.
 * The x2 drive of the two flops rests on the earlier x1 run of the stage,
   whose reports were not kept, so the 10 ps slew miss is not reproduced
-  here. The x2 flops pass the electrical check, but their own slew margin
-  was not read out.
+  here. The slews at the 18 new cells' pins were read out after the
+  release run, on its ECO netlist and sign-off's SPEF at SS in ``func``,
+  in an OpenSTA session that loads them as the project's flat timing does
+  (``flow/check/load_timing.tcl`` with the environment of ``make
+  measure-top``'s step ``top-timing-func-SS`` on the ECO's run) and prints
+  ``get_property $pin slew_max`` for each pin. The worst is 238.6 ps, at
+  the NAND2x1 ``ahb_error_26836`` and the AO21 input it drives, against
+  the kit's 320 ps limit on every pin (81.4 ps to spare). At the flops the
+  worst is 200.3 ps at ``resp_second``'s D pin, and their outputs reach
+  103.6 and 181.5 ps. The reading was made once and is not a step of make;
+  FF and the ``shift`` mode were not read.
 * ``resp_second`` holding while ``ahb_hready`` is low in the second ERROR
   cycle is not exercised: no run of the testbench holds ``ahb_hready`` low
   there. Equivalence and the RTL check show the layout's netlist equal to

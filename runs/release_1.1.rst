@@ -175,8 +175,9 @@ one.
 
 * Release 1.1's second ERROR cycle with ``ahb_hready`` held low, in which
   ``resp_second`` holds, is not exercised by any testbench run.
-* The slew margin of the ECO's two x2 response flops was not read out;
-  they pass sign-off's electrical check.
+* The slews at the ECO's new cells were read once after the release run,
+  at SS in ``func`` only (worst 238.6 ps against 320 ps; the ECO's record,
+  section 9); the reading is not a step of make.
 * The open items of release 1.0.1 stand ("Release 1.0.1: the runs",
   section 3): the banks' offsets at FF, the kit's clock-gate views, the
   layout tool's timer and extraction, the top's placement buffers, the

@@ -62,8 +62,6 @@ Open and listed:
   patched RTL, not the behaviour right); on an AHB-Lite bus the slave's
   own `ahb_hreadyout`, high in that cycle, is `ahb_hready` there, so the
   case needs an interconnect that drives `ahb_hready` otherwise;
-- the slew margin of the ECO's two x2 response flops, which pass sign-off's
-  electrical check but whose own margin was not read out;
 - the banks' clock offsets at FF, built at -57.6 to -53.2 ps against the
   -100 ps schedule, 46.8 ps off where the tolerance of 15 ps is stated at
   SS (Kereru-DCMP integration notes, section 3);
