@@ -5,9 +5,7 @@
 .DEFAULT_GOAL := help
 
 -include tools/synth.mk
--include tools/eco.mk
 -include tools/bench.mk
--include tools/eco_bench.mk
 -include model/model.mk
 -include tools/sim.mk
 include tools/flow.mk
@@ -27,7 +25,7 @@ help:
 	@echo "models:       make model cases"
 	@echo "CI:           make ci"
 	@echo "sign-off:     make signoff (both levels from synthesis, then every check)"
-	@echo "hand-off:     make handoff handoff-compare handoff-bad (HANDOFF_SOURCE=folder of LEVEL/pnr, default build; release 1.1 hands off the ECO top, HANDOFF_ECO= the top of 1.0.1)"
+	@echo "hand-off:     make handoff handoff-compare handoff-bad (HANDOFF_SOURCE=folder of LEVEL/pnr, default build)"
 
 # ============================================================================
 # Continuous integration
@@ -45,7 +43,7 @@ CI_DIR           = build/ci
 
 CI_STEPS = bg-lane-signoff \
            lane-synth lane-place lane-equiv lane-early lane-check lane-check-turned \
-           top-synth top-place bg-top-signoff top-early top-check eco-bench
+           top-synth top-place bg-top-signoff top-early top-check
 
 ci_step = start=$$(date +%s); \
   if $(MAKE) --no-print-directory ci-$$1 > $(CI_DIR)/$$1.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
@@ -100,7 +98,6 @@ ci-top-place: top-place lane-rcx-views
 ci-top-early:
 	$(call signoff_run,dcmp_top,top-early,--early build/dcmp_top/pnr/3_place.def)
 ci-top-check: check-top
-ci-eco-bench: eco-bench eco-bench-release
 
 # ============================================================================
 # Sign-off of both levels
@@ -108,8 +105,7 @@ ci-eco-bench: eco-bench eco-bench-release
 
 # Both levels are built from synthesis to GDS and extracted as sign-off
 # extracts them, the lane's views are written on that extraction, and each
-# level's full sign-off run, measurements and simulations follow, then the
-# ECO of release 1.1 on the routed top.
+# level's full sign-off run, measurements and simulations follow.
 # One sign-off run goes at a time. A step that fails is counted and the rest
 # still run; the last line counts the steps that passed and failed. Layout
 # stages are redone only where their inputs' content changed.
@@ -117,8 +113,7 @@ SIGNOFF_LOG_DIR = build/signoff-steps
 SIGNOFF_FULL_THREADS ?= 6
 
 SIGNOFF_STEPS = lane-build lane-run lane-measure lane-scan lane-xcheck \
-                top-build top-run top-measure top-scan top-xcheck \
-                eco-build eco-bench eco-run eco-measure eco-scan eco-xcheck
+                top-build top-run top-measure top-scan top-xcheck
 
 .PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
 signoff:
@@ -160,21 +155,3 @@ signoff-top-scan:
 	  TOP_PLACED=build/dcmp_top/pnr/final.v
 signoff-top-xcheck:
 	$(MAKE) --no-print-directory xcheck-top
-
-# Release 1.1's ECO on the routed top: its layout, the patched copies'
-# benches, its own sign-off run, the top's measurements on it, and the scan
-# shift and power-up on it
-signoff-eco-build:
-	$(MAKE) --no-print-directory eco-views eco-tb
-signoff-eco-bench:
-	$(MAKE) --no-print-directory eco-bench eco-bench-release
-signoff-eco-run:
-	$(call full_signoff,dcmp_top_eco)
-signoff-eco-measure:
-	$(MAKE) --no-print-directory measure-top TOP_SIGNOFF=build/signoff/dcmp_top_eco \
-	  TOP_DEF=build/eco/pnr/final.def TOP_CONFIG=signoff/dcmp_top_eco.toml TOP_RUN=dcmp_top_eco \
-	  MEASURE_DIR=build/measure_eco
-signoff-eco-scan:
-	$(MAKE) --no-print-directory eco-scan
-signoff-eco-xcheck:
-	$(MAKE) --no-print-directory eco-xcheck

@@ -25,7 +25,8 @@
                          "+test=cases +case=x1_y1_x2,all_slots_full,merge_back_to_back,merge_two_ahead",
                          "+test=cases +case=unknown_tag,excess_bytes,late_fragment",
                          "+test=cases +case=length_1,length_8192,count_back_to_back,command_order",
-                         "+test=cases +case=crc_mismatch,format_error,offset_beyond_produced"]},
+                         "+test=cases +case=crc_mismatch,format_error,offset_beyond_produced",
+                         "+test=ahb_error +seed=8"]},
   "spec": "doc/spec.rst",
   "model": "model/dcmp_ref.py",
   "macros": ["fakeram7_256x256", "fakeregfile_128x64", "dcmp_lane"],

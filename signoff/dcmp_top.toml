@@ -271,13 +271,6 @@ sources.VSS = [
 # Structure
 # ============================================================================
 
-# The register slave has no wait states and never signals an error, as the
-# interface specification's register section states
-[[allow]]
-what   = "constant_output"
-names  = ["ahb_hreadyout", "ahb_hresp"]
-reason = "zero-wait-state AHB-Lite slave that always answers OKAY"
-
 # Command bits 63 to 22 are reserved and ignored; htrans[1] alone tells an
 # active transfer (NONSEQ, SEQ) from IDLE and BUSY
 [[allow]]

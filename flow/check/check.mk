@@ -6,7 +6,7 @@ CHECK_TOOL ?= openroad -no_splash -threads 4 -exit
 
 ifeq ($(LEVEL),)
 
-.PHONY: check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed picture-eco census-lane census-top
+.PHONY: check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed census-lane census-top
 census-lane census-top:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_$(@:census-%=%) census
 check-lane check-lane-turned:
@@ -26,14 +26,6 @@ picture-top-routed:
 picture-lane-routed:
 	$(PYTHON_EXE) flow/check/gds_picture.py build/dcmp_lane/pnr/final.gds doc/img/lane_routed.png \
 	  --lef-dir $(picture_lef_dir) --layers M4,M5 --width 560
-
-# ECO of release 1.1 in the north strip (doc/img): new cells red, the port
-# buffers that they drive cyan, each 0.5 um larger than its cell to show
-picture-eco:
-	$(PYTHON_EXE) flow/check/gds_picture.py build/eco/pnr/final.gds doc/img/eco_ahb_error.png \
-	  --lef-dir $(picture_lef_dir) --layers M4,M5 --width 1600 --window 200,200,414.9,250.3 \
-	  --def build/eco/pnr/final.def --mark 'ahb_error_*,u_regs.resp_*' --mark _40186_,_40187_ \
-	  --mark-margin 0.5
 
 else
 

@@ -6,7 +6,6 @@
 import argparse
 import datetime
 import hashlib
-import json
 import re
 import subprocess
 import sys
@@ -71,19 +70,11 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--eco", metavar="RELEASE")
-    parser.add_argument("--eco-source", type=Path)
-    parser.add_argument("--eco-config", type=Path)
-    parser.add_argument("--eco-signoff", type=Path)
     args = parser.parse_args()
-    if args.eco and not (args.eco_source and args.eco_config and args.eco_signoff):
-        fail("--eco needs --eco-source, --eco-config and --eco-signoff")
 
-    # The ECO replaces the top's layout folder. Each folder is named in the
-    # tables by its path below the source, less the final pnr.
+    # Each folder is named in the tables by its path below the source, less
+    # the final pnr
     sources = {level: args.source / level / "pnr" for level in args.levels}
-    if args.eco:
-        sources["dcmp_top"] = args.eco_source
     names = {}
     for level, source in sources.items():
         try:
@@ -93,9 +84,8 @@ def main():
 
     describe = git("describe", "--always", "--dirty")
     revision = git("rev-parse", "HEAD")
-    eco_paths = ["eco", "tools/eco.mk"] if args.eco else []
     changed = [line[3:] for line in git("status", "--porcelain", "--", *READ_FILES, "constraints",
-                                        "signoff", "flow", *eco_paths).splitlines() if line]
+                                        "signoff", "flow").splitlines() if line]
     tool = (args.handoff / args.levels[0] / "handoff.sig").read_text().splitlines()[0]
 
     # ------------------------------------------------------------------------
@@ -193,21 +183,6 @@ def main():
                       "(dcmp_top, with its four lanes) were written from the signed-off databases "
                       f"in {args.source.resolve()} on {now}. The layout tool printed its version "
                       f"as '{tool}'.")
-    if args.eco:
-        report = args.eco_signoff / "report.json"
-        if report.is_file():
-            record = json.loads(report.read_text())
-            verdict = f"That run's verdict is {record.get('verdict')}"
-            if record.get("not_run"):
-                ran = sorted(record.get("checks", {}))
-                ran = " and ".join(filter(None, [", ".join(ran[:-1]), ran[-1]])) if ran else "no check"
-                verdict += f". It ran only {ran}, and {len(record['not_run'])} checks were not run"
-        else:
-            verdict = "That run holds no report"
-        text += paragraph(f"The top is the ECO of release {args.eco} ({args.eco_config}), built from "
-                          f"{args.eco_source} on the release's routed top. Its constraints were "
-                          f"checked against the sign-off run in {args.eco_signoff.resolve()}. "
-                          f"{verdict}. The lane is that of the release.")
 
     text += ["1 Checkout", "==========", ""]
     text += paragraph(f"The checkout was at {describe} (commit {revision}). A stage signature "
@@ -217,8 +192,7 @@ def main():
     if changed:
         read = set(READ_FILES) | {f"flow/{level}/config.mk" for level in args.levels} \
             | {f"constraints/{level}.sdc" for level in args.levels} \
-            | {str(args.eco_config) if args.eco and level == "dcmp_top" else f"signoff/{level}.toml"
-               for level in args.levels}
+            | {f"signoff/{level}.toml" for level in args.levels}
         text += paragraph("The checkout held uncommitted changes to the following files. The "
                           "hand-off sessions read those marked as read, and the databases may "
                           "have been built with any of them.")
