@@ -3,14 +3,10 @@
 # ============================================================================
 
 # HANDOFF_SOURCE holds each level's signed-off results in LEVEL/pnr, and
-# HANDOFF_SIGNOFF each level's sign-off run. Release 1.1 hands off the top
-# of its ECO (HANDOFF_ECO=1, the default), from eco/pnr and its own sign-off
-# run, with the lane of release 1.0.1; HANDOFF_ECO= (empty) hands off the
-# top of release 1.0.1 into build/handoff_1.0.1.
+# HANDOFF_SIGNOFF each level's sign-off run
 HANDOFF_SOURCE  ?= build
 HANDOFF_SIGNOFF ?= $(HANDOFF_SOURCE)/signoff
-HANDOFF_ECO     ?= 1
-HANDOFF_DIR     ?= build/handoff$(if $(HANDOFF_ECO),,_1.0.1)
+HANDOFF_DIR     ?= build/handoff
 HANDOFF_JOBS    ?= 4
 HANDOFF_TOOL    ?= laypnr
 CHECK_TOOL      ?= sta
@@ -19,11 +15,6 @@ FLOW_HOME       ?= /opt/orfs/flow
 handoff_levels  = dcmp_lane dcmp_top
 handoff_corners = slow typical fast
 handoff_modes   = func shift
-
-# ECO of release 1.1
-eco_release = 1.1
-eco_source  = $(HANDOFF_SOURCE)/eco/pnr
-eco_signoff = dcmp_top_eco
 
 ifeq ($(HANDOFF_LEVEL),)
 
@@ -35,18 +26,15 @@ ifeq ($(HANDOFF_LEVEL),)
 # sessions side by side on one thread each
 handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk -j$(HANDOFF_JOBS) \
   HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_DIR=$(HANDOFF_DIR) \
-  HANDOFF_TOOL=$(HANDOFF_TOOL) CHECK_TOOL=$(CHECK_TOOL)$(if $(HANDOFF_ECO), HANDOFF_ECO=1)
+  HANDOFF_TOOL=$(HANDOFF_TOOL) CHECK_TOOL=$(CHECK_TOOL)
 
-manifest_eco = $(if $(HANDOFF_ECO), --eco $(eco_release) --eco-source $(eco_source) \
-  --eco-config signoff/$(eco_signoff).toml --eco-signoff $(HANDOFF_SIGNOFF)/$(eco_signoff))
-
-.PHONY: handoff handoff-compare handoff-bad handoff-eco handoff-eco-compare
+.PHONY: handoff handoff-compare handoff-bad
 handoff:
 	@for level in $(handoff_levels); do \
 	  $(handoff_make) HANDOFF_LEVEL=$$level views || exit 1; \
 	done
 	python3 flow/scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) \
-	  --levels $(handoff_levels) --corners $(handoff_corners) --modes $(handoff_modes)$(manifest_eco)
+	  --levels $(handoff_levels) --corners $(handoff_corners) --modes $(handoff_modes)
 
 # The comparison reads the handed-off files of both levels. The bad inputs
 # are copies of the lane's functional constraints at SS and the layout
@@ -55,13 +43,6 @@ handoff-compare:
 	@$(handoff_make) HANDOFF_LEVEL=dcmp_top $@
 handoff-bad:
 	@$(handoff_make) HANDOFF_LEVEL=dcmp_lane $@
-
-# Names kept from the release's development: the same as handoff and
-# handoff-compare with HANDOFF_ECO=1. A comparison must run with the same
-# HANDOFF_ECO as its views, because the views are first brought up to date
-# with the sources of that setting.
-handoff-eco handoff-eco-compare:
-	@$(MAKE) --no-print-directory -f tools/handoff.mk $(subst -eco,,$@) HANDOFF_ECO=1
 
 else
 
@@ -86,12 +67,9 @@ endif
 export FLOW_DIR  = $(CURDIR)/flow
 export NUM_CORES = 1
 
-# The ECO's top keeps the release's design name and settings, and takes its
-# layout and sign-off run from the ECO
-level_eco   = $(and $(HANDOFF_ECO),$(filter dcmp_top,$(HANDOFF_LEVEL)))
-source_dir  = $(if $(level_eco),$(eco_source),$(HANDOFF_SOURCE)/$(HANDOFF_LEVEL)/pnr)
+source_dir  = $(HANDOFF_SOURCE)/$(HANDOFF_LEVEL)/pnr
 rcx_dir     = $(source_dir)/rcx
-signoff_run = $(if $(level_eco),$(eco_signoff),$(HANDOFF_LEVEL))
+signoff_run = $(HANDOFF_LEVEL)
 signoff_dir = $(HANDOFF_SIGNOFF)/$(signoff_run)
 out_dir     = $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
 log_dir     = $(HANDOFF_DIR)/logs/$(HANDOFF_LEVEL)
