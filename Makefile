@@ -11,6 +11,7 @@
 include tools/flow.mk
 -include tools/handoff.mk
 include flow/check/check.mk
+include flow/check/census.mk
 -include flow/check/measure.mk
 
 .PHONY: help
@@ -19,7 +20,7 @@ help:
 	@echo "lane layout:  make lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views lane-rcx lane-rcx-views"
 	@echo "top layout:   make top-place top-cts top-grt top-route top-eco top-final top-gds top-rcx"
 	@echo "checks:       make check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed"
-	@echo "cell counts:  make census-lane census-top"
+	@echo "cell counts:  make census-lane census-top census-repair census-repair-bad"
 	@echo "simulation:   make bench-depth bench-flush-cut scan-sim-lane scan-sim-top scan-sim-cut xcheck xcheck-bad"
 	@echo "measurements: make measure-lane measure-top-placed measure-top measure-bad"
 	@echo "models:       make model cases"
