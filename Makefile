@@ -26,7 +26,7 @@ help:
 	@echo "models:       make model cases"
 	@echo "CI:           make ci"
 	@echo "sign-off:     make signoff (both levels from synthesis, then every check)"
-	@echo "hand-off:     make handoff handoff-compare handoff-bad (HANDOFF_SOURCE=folder of LEVEL/pnr, default build)"
+	@echo "hand-off:     make handoff handoff-compare handoff-compare-bad handoff-bad (HANDOFF_SOURCE=folder of LEVEL/pnr, default build)"
 
 # ============================================================================
 # Continuous integration

@@ -88,12 +88,14 @@ set_clock_uncertainty -hold 0 [all_clocks]
 # Figures
 # ============================================================================
 
-# Input setup: the time before the capturing edge by which the input must
-# have arrived at the port, on the worse of its two edges. Output delay:
-# the latest arrival at the port after the launching edge. Where the worst
-# path runs from port to port, its delay alone is given. All in ps, from
-# the worst setup path; a path that ends on a set_max_delay bound is named
-# so and given no figure.
+# Each port gets a late figure from the worst setup path and an early one
+# from the worst hold path, in ps. Input setup: the time before the
+# capturing edge by which the input must have arrived at the port. Input
+# hold: the time after the capturing edge for which it must stay. Both are
+# the worse of the input's two edges. Output delay: the latest or earliest
+# arrival at the port after the launching edge. Where the worst path runs
+# from port to port, its delay alone is given. A path that ends on a
+# set_max_delay or set_min_delay bound is named so and given no figure.
 set banks {fakeram7_256x256 fakeregfile_128x64}
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -122,57 +124,60 @@ proc reaches_bank {port direction} {
   return 0
 }
 
+# Late and early sides
+set sides {late max setup 1 early min hold -1}
+
 set file [open $figures w]
 foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
                 [concat [all_inputs] [all_outputs]]] {
   set name [get_full_name $port]
   if {$name in $clock_ports} continue
   set direction [get_property $port direction]
-  if {$direction eq "input"} {
-    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1 -sort_by_slack]
-  } else {
-    set ends [find_timing_paths -to $port -path_delay max -group_path_count 1 -sort_by_slack]
-  }
-  if {![llength $ends]} {
-    puts $file "$name $direction none - - [reaches_bank $port $direction] -"
-    continue
-  }
-  set end [lindex $ends 0]
-  set clock [expr {[$end target_clk] eq "NULL" ? "-" : [get_name [$end target_clk]]}]
-  if {[$end is_path_delay] || [$end is_unconstrained]} {
-    puts $file "$name $direction bound - $clock [reaches_bank $port $direction] -"
-    continue
-  }
-  set start [expr {[[lindex [$end points] 0] arrival] * 1e12}]
-  set arrival [expr {[$end data_arrival_time] * 1e12}]
-  if {[get_property [$end startpoint] is_port] && [get_property [$end pin] is_port]} {
-    set kind through
-    set figure [expr {$arrival - $start}]
-  } elseif {$direction eq "input"} {
-    # A rising and a falling input can set the worst slack within a few fs
-    # of each other while their driver delays differ by several ps, so the
-    # figure is the larger of the two edges' requirements
-    set kind setup
-    set figure ""
-    foreach edge {rise_from fall_from} {
-      foreach path [find_timing_paths -$edge $port -path_delay max -group_path_count 1 -sort_by_slack] {
-        if {[$path is_path_delay] || [$path is_unconstrained] || [get_property [$path pin] is_port]} continue
-        set edge_start [expr {[[lindex [$path points] 0] arrival] * 1e12}]
-        set edge_figure [expr {[$path target_clk_time] * 1e12 - $edge_start - [$path slack] * 1e12}]
-        if {$figure eq "" || $edge_figure > $figure} {
-          set figure $edge_figure
+  set bank [reaches_bank $port $direction]
+  set ends_at [expr {$direction eq "input" ? "-from" : "-to"}]
+
+  foreach {side delay check sign} $sides {
+    set ends [find_timing_paths $ends_at $port -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      puts $file "$name $direction $side none - - $bank -"
+      continue
+    }
+    set end [lindex $ends 0]
+    set clock [expr {[$end target_clk] eq "NULL" ? "-" : [get_name [$end target_clk]]}]
+    if {[$end is_path_delay] || [$end is_unconstrained]} {
+      puts $file "$name $direction $side bound - $clock $bank -"
+      continue
+    }
+    set start [expr {[[lindex [$end points] 0] arrival] * 1e12}]
+    set arrival [expr {[$end data_arrival_time] * 1e12}]
+    if {[get_property [$end startpoint] is_port] && [get_property [$end pin] is_port]} {
+      set kind through
+      set figure [expr {$arrival - $start}]
+    } elseif {$direction eq "input"} {
+      # A rising and a falling input can set the worst slack within a few
+      # fs of each other while their driver delays differ by several ps, so
+      # the figure is the larger of the two edges' requirements
+      set kind $check
+      set figure ""
+      foreach edge {rise_from fall_from} {
+        foreach path [find_timing_paths -$edge $port -path_delay $delay -group_path_count 1 -sort_by_slack] {
+          if {[$path is_path_delay] || [$path is_unconstrained] || [get_property [$path pin] is_port]} continue
+          set edge_start [expr {[[lindex [$path points] 0] arrival] * 1e12}]
+          set edge_figure [expr {$sign * ([$path target_clk_time] * 1e12 - $edge_start) - [$path slack] * 1e12}]
+          if {$figure eq "" || $edge_figure > $figure} {
+            set figure $edge_figure
+          }
         }
       }
+      if {$figure eq ""} {
+        error "handoff_compare: no $side register path from $name on either edge"
+      }
+    } else {
+      set kind output
+      set figure $arrival
     }
-    if {$figure eq ""} {
-      error "handoff_compare: no register path from $name on either edge"
-    }
-  } else {
-    set kind output
-    set figure $arrival
+    puts $file [format "%s %s %s timed %.2f %s %s %s" $name $direction $side $figure $clock $bank $kind]
   }
-  puts $file [format "%s %s timed %.2f %s %s %s" $name $direction $figure $clock \
-    [reaches_bank $port $direction] $kind]
 }
 close $file
 puts "handoff_compare: $view figures in $figures"
