@@ -28,7 +28,7 @@ handoff_make = $(MAKE) --no-print-directory -f tools/handoff.mk -j$(HANDOFF_JOBS
   HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_DIR=$(HANDOFF_DIR) \
   HANDOFF_TOOL=$(HANDOFF_TOOL) CHECK_TOOL=$(CHECK_TOOL)
 
-.PHONY: handoff handoff-compare handoff-bad
+.PHONY: handoff handoff-compare handoff-compare-bad handoff-bad
 handoff:
 	@for level in $(handoff_levels); do \
 	  $(handoff_make) HANDOFF_LEVEL=$$level views || exit 1; \
@@ -36,10 +36,11 @@ handoff:
 	python3 flow/scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --source $(HANDOFF_SOURCE) \
 	  --levels $(handoff_levels) --corners $(handoff_corners) --modes $(handoff_modes)
 
-# The comparison reads the handed-off files of both levels. The bad inputs
+# The comparison reads the handed-off files of both levels, and its bad
+# input is a copy of the top's model at SS. The bad inputs of handoff-bad
 # are copies of the lane's functional constraints at SS and the layout
 # tool's extraction of the lane.
-handoff-compare:
+handoff-compare handoff-compare-bad:
 	@$(handoff_make) HANDOFF_LEVEL=dcmp_top $@
 handoff-bad:
 	@$(handoff_make) HANDOFF_LEVEL=dcmp_lane $@
@@ -312,7 +313,7 @@ handoff-bad: $(design)_func_slow.sdc
 ifeq ($(HANDOFF_LEVEL),dcmp_top)
 
 compare_dir     = $(HANDOFF_DIR)/compare
-compare_corners = slow fast
+compare_corners = slow typical fast
 lane_out        = $(HANDOFF_DIR)/dcmp_lane/dcmp_lane
 lane_instances  = u_lane0 u_lane1 u_lane2 u_lane3
 
@@ -327,12 +328,11 @@ HANDOFF_COMPARE_PORTS ?= fin_tvalid fin_tdata[0] fin_tdata[127] fin_tlast fin_tr
 # The model must lie within this of flat timing at every compared port
 HANDOFF_MODEL_LIMIT_PS ?= 2.0
 
-kit_corner  = $(if $(filter slow,$(1)),SS,FF)
 bank_libs   = $(foreach macro,fakeram7_256x256 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-flat_env    = HANDOFF_VIEW=flat HANDOFF_LIBS="$(call corner_libs,$(call kit_corner,$(2))) $(bank_libs)" \
+flat_env    = HANDOFF_VIEW=flat HANDOFF_LIBS="$(call corner_libs,$(call corner_name,$(2))) $(bank_libs)" \
               HANDOFF_NETLISTS="$(lane_out).v $(design).v" HANDOFF_TOP_SPEF=$(design)_$(2).spef \
               HANDOFF_BLOCK_SPEF="$(foreach instance,$(lane_instances),$(instance) $(lane_out)_$(2).spef)"
-model_env   = HANDOFF_VIEW=model HANDOFF_LIBS="$(call corner_libs,$(call kit_corner,$(2))) $(bank_libs)" \
+model_env   = HANDOFF_VIEW=model HANDOFF_LIBS="$(call corner_libs,$(call corner_name,$(2))) $(bank_libs)" \
               HANDOFF_MODEL_LIB=$(design)_$(2).lib HANDOFF_TOP_NETLIST=$(design).v
 
 # $(1) view, $(2) mode, $(3) corner
@@ -361,6 +361,43 @@ handoff-compare: $(compare_files)
 	  > $(compare_dir)/table.txt \
 	  || { cat $(compare_dir)/table.txt; exit 1; }
 	@cat $(compare_dir)/table.txt
+
+# ----------------------------------------------------------------------------
+# Check of the comparison on a bad model
+# ----------------------------------------------------------------------------
+
+# A copy of the SS model with the first hold check in it raised by 5 ps at
+# every table point, timed in func against the flat figures. The comparison
+# must fail on that input's early figure.
+bad_model_dir  = $(compare_dir)/bad
+bad_model_lib  = $(bad_model_dir)/$(DESIGN_NAME)_slow.lib
+bad_model_port = $(shell awk '$$1 ~ /^pin/ { split($$0, part, "\""); name = part[2] } \
+                   /timing_type : hold_rising/ { print name; exit }' $(design)_slow.lib)
+
+.PHONY: handoff-compare-bad
+handoff-compare-bad: $(compare_dir)/flat_func_slow.txt $(design)_slow.lib $(design)_func_slow.sdc
+	@mkdir -p $(bad_model_dir)
+	awk -v raise=5 '/timing_type : hold_rising/ && !done { inside = 1 } \
+	  inside && /^ *(timing|pin|bus)\(/ { inside = 0; done = 1 } \
+	  inside && /^ *(values\()?"/ { line = ""; rest = $$0; \
+	    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) { \
+	      line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) + raise); \
+	      rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = line rest; changed++ } \
+	  { print } END { if (!changed) exit 1 }' $(design)_slow.lib > $(bad_model_lib) \
+	  || { rm -f $(bad_model_lib); echo "handoff-compare-bad: no hold check found in $(design)_slow.lib"; exit 1; }
+	cp $(compare_dir)/flat_func_slow.txt $(bad_model_dir)/flat_func_slow.txt
+	$(call session,compare_bad_model,$(call model_env,func,slow) HANDOFF_MODEL_LIB=$(bad_model_lib) \
+	  HANDOFF_SDC=$(design)_func_slow.sdc HANDOFF_WORK=$(bad_model_dir)/model_func_slow \
+	  HANDOFF_FIGURES=$(bad_model_dir)/model_func_slow.txt,flow/scripts/handoff_compare.tcl, \
+	  $(bad_model_dir)/model_func_slow.txt)
+	@if python3 flow/scripts/handoff_table.py --figures $(bad_model_dir) --modes func --corners slow \
+	    --ports '$(bad_model_port)' --limit $(HANDOFF_MODEL_LIMIT_PS) > $(bad_model_dir)/table.txt; then \
+	  cat $(bad_model_dir)/table.txt; echo "handoff-compare-bad: the comparison passed the bad model"; exit 1; fi
+	@cat $(bad_model_dir)/table.txt
+	@grep -qF 'FAIL $(bad_model_port) func slow early:' $(bad_model_dir)/table.txt \
+	  || { echo "handoff-compare-bad: the comparison failed, but not on the early figure of $(bad_model_port)"; exit 1; }
+	@echo "handoff-compare-bad: the comparison failed on the hold check of $(bad_model_port), as it must"
 
 endif
 
