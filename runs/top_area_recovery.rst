@@ -1,0 +1,338 @@
+.. ============================================================================
+.. top_area_recovery.rst : top repair buffers, their cause and targets
+.. ============================================================================
+
+=======================================================
+Aggregator top: repair buffers, their cause and targets
+=======================================================
+
+Release 1.1's top placed 41,181 cells of its own from about 24,300
+synthesized, and 13,342 of them were repair buffers from placement. Release
+1.2 recovers that area and power with a new top floorplan. This record
+gives the count of those buffers by the limit that each one mended and by
+the net that it serves, the causes found in the layout, and a target for
+each class tied to the change that shortens it. It was written before the
+first change.
+
+1 Baseline run
+==============
+
+The baseline is the top built from the RTL that holds 1.1's ERROR response
+(the synthesis of 207466b) on 1.1's floorplan and flow settings: `make
+synth-top`, `make top-place` and `make census-repair` in a clean clone at
+207466b, with the lane of release 1.0.1. Synthesis kept 24,316 cells, 10,370
+of them registers. The placed top holds 12,654 repair buffers, against the
+13,342 that the census of release 1.0.1 counted on its own synthesis. The
+release target stays at half of 1.1's count, at most 6,671.
+
+The census (flow/check/repair_census.tcl) traces each buffer up to the
+first driver that is no repair buffer and down to its tree's loads, and
+classes the net by that driver and those loads. It then takes every repair
+buffer out of a copy of the design in memory and reads which limits each
+such net breaks without them: fanout (the flow's limit of 24), capacitance,
+slew, and the longest wire that repair leaves unbuffered (174 um). A buffer
+is put down to the first of these that its net breaks. A net that breaks
+none was buffered for setup, or by slew repair for the margin that it keeps
+against routing. The buffer names do not tell the limit, because slew,
+capacitance and fanout repair also name their buffers as rebuffering.
+
+The census's count of the database is given in the following table. It
+matches the database's 49,076 instances, and the repair buffers by cell
+type add up to the same 12,654.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Kind
+     - Cells
+   * - synthesized
+     - 24,158
+   * - repair buffer
+     - 12,654
+   * - repair logic (remapped or cloned gates)
+     - 141
+   * - port buffer
+     - 408
+   * - tie cell
+     - 1
+   * - tap
+     - 11,702
+   * - macro or block
+     - 12
+   * - total
+     - 49,076
+
+Of the repair buffers, 6,382 are BUFx3 and 2,680 BUFx2. The two smallest
+sizes thus make 72% of the count.
+
+2 Count by class and limit
+==========================
+
+The repair buffers of the baseline by net class and limit are listed in the
+following table. Unit logic holds every net whose driver is a register or
+gate of one unit, or whose loads lie in one unit (cells that synthesis
+named anew are put in the unit of the registers that they feed), and the
+reset trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 9 9 9 9 9 9
+
+   * - Class
+     - Total
+     - Capaci- tance
+     - Fanout
+     - Setup
+     - Slew
+     - Slew margin
+     - Wire length
+   * - bank write data
+     - 2,373
+     - 2,366
+     - 0
+     - 0
+     - 7
+     - 0
+     - 0
+   * - bank read data
+     - 1,806
+     - 0
+     - 0
+     - 703
+     - 0
+     - 334
+     - 769
+   * - lane read bus
+     - 1,650
+     - 1,189
+     - 0
+     - 1
+     - 460
+     - 0
+     - 0
+   * - ``scan_en``
+     - 857
+     - 0
+     - 857
+     - 0
+     - 0
+     - 0
+     - 0
+   * - scan chain links
+     - 309
+     - 38
+     - 0
+     - 87
+     - 118
+     - 66
+     - 0
+   * - unit logic and resets
+     - 4,090
+     - 188
+     - 943
+     - 1,504
+     - 1,266
+     - 186
+     - 3
+   * - lane outputs
+     - 597
+     - 0
+     - 0
+     - 256
+     - 318
+     - 23
+     - 0
+   * - lane other inputs
+     - 23
+     - 0
+     - 20
+     - 1
+     - 2
+     - 0
+     - 0
+   * - input ports (``fin_`` 433, ``cmd_`` 67, ``ahb_`` 43, ``hst_`` 2)
+     - 545
+     - 0
+     - 0
+     - 186
+     - 357
+     - 2
+     - 0
+   * - output ports
+     - 336
+     - 86
+     - 0
+     - 157
+     - 89
+     - 4
+     - 0
+   * - bank address and control
+     - 68
+     - 0
+     - 0
+     - 60
+     - 8
+     - 0
+     - 0
+   * - total
+     - 12,654
+     - 3,867
+     - 1,820
+     - 2,955
+     - 2,625
+     - 615
+     - 772
+
+Within unit logic the packer has 1,553, dispatch 712, the tracker 638 and
+the ingress FIFO 479.
+
+.. figure:: ../doc/img/top_repair_1.1.png
+   :width: 100%
+
+   The baseline placed on 1.1's floorplan, with the repair buffers marked:
+   write data red, read data orange, lane read bus yellow, ``scan_en`` and
+   chains cyan, ports violet, lane outputs green and unit logic pink.
+
+3 Causes
+========
+
+The placement shows the cause of most of the count. Of the 10,370 scan
+flops, 8,100 stand in the 18 um columns between the bank pairs and at the
+row's ends, 7 in the pin channels and only 2,261 in the spine. The spine's
+ends and the north strip hold no cell. Three faults of the floorplan and
+flow put them there.
+
+1. The regions of 1.1 held only clock gates, but global placement keeps
+   every cell that is not a member out of a region. The two 120 um spine
+   ends and the whole north strip were thus closed to the registers, and
+   the spine's middle and the columns took them.
+2. A region cannot hold a unit's registers as set up, because the scan
+   stage makes each flop anew to swap it for its scan twin, and the new flop
+   is in no group. A trial with each unit's registers in a region showed
+   them outside it, with the region empty.
+3. Timing-driven global placement repairs slew and load on its way and
+   keeps what it adds. Its first repair, taken while the cells are still
+   bunched (overflow 0.3), added 1,200 um2, 23% of the cells' area, on
+   wires that the later placement no longer has. Those buffers then stay
+   and are placed like logic.
+
+The classes with the longest nets follow from the bank row's length. The
+write data register drives eight banks across 330 um, and the flop's QN
+pin may drive 46 fF, so every bit is buffered for capacitance, at 9.3
+buffers a bit with mainly BUFx2 and BUFx3. The 8-to-1 read select of 256
+bits was spread over the columns by the cells around it, and each bank's
+outputs ran to it for wire length. The bus register drives the four lanes'
+read-bus pins over 350 um. ``scan_en`` reaches all 10,370 flops and the
+clock gates, buffered to the flow's fanout limit of 24.
+
+4 Changes and class targets
+===========================
+
+The changes are the following. Each class target below names the change
+that shortens that class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Change
+     - Content
+   * - C1
+     - The scan stage moves each new scan flop into the group of the flop
+       that it replaces.
+   * - C2
+     - Regions found by query hold each unit's registers and clock gates,
+       and the logic that feeds only that unit's registers, sized at about
+       half density: the ingress FIFO at the spine's west end, the packer
+       at the east end, the bank input registers and the tracker in the
+       middle below the bank row, dispatch's bus register at the lanes'
+       edge, the command queue and register slave below the columns of
+       their pins.
+   * - C3
+     - The bank row moves to the north edge and the north strip joins the
+       spine (48.4 um). The columns between the bank pairs and at the row's
+       ends are closed to cells. The ``cmd_`` and ``ahb_`` pins move to the
+       north edge over the columns west and east of the middle one.
+   * - C4
+     - Timing-driven global placement weights the nets by slack but keeps
+       none of its repairs, and repair follows the final placement.
+   * - C5
+     - Repair of slew, load and fanout uses buffers of BUFx4 and larger,
+       which drive four times the capacitance of a BUFx2.
+   * - C6
+     - The read select is written as a module for one bank pair, instanced
+       four times and kept as a hierarchy, each instance in a region at its
+       pair's channel mouth, with a 4-input OR in the middle.
+   * - C7
+     - ``scan_en`` gets a tree of its own design, with its fanout set by
+       the slew limit at the 10 ns shift period and the settling check.
+
+The class targets are listed in the following table. Their sum, 5,403, is
+within the release target of 6,671, which leaves 1,268 for classes that
+miss their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Class
+     - Baseline
+     - Target
+     - Changes and reason
+   * - bank write data
+     - 2,373
+     - 800
+     - C2, C3, C5: register in the middle below the bank row, four channel
+       mouths within 174 um of it, about three buffers a bit
+   * - bank read data
+     - 1,806
+     - 600
+     - C6: 256 short nets a pair into the select at its mouth, and 1,024
+       from the mouths to the OR
+   * - lane read bus
+     - 1,650
+     - 800
+     - C2, C5: bus register at the lanes' edge in the middle, about three
+       buffers a bit
+   * - ``scan_en``
+     - 857
+     - 300
+     - C7
+   * - scan chain links
+     - 309
+     - 200
+     - C1, C2: chains stitched by location within compact units
+   * - unit logic and resets
+     - 4,090
+     - 1,500
+     - C1, C2, C4: each unit's registers and logic together
+   * - lane outputs
+     - 597
+     - 700
+     - none shortens it: the packer moves to the east end, so the outputs
+       of the west lanes run further
+   * - lane other inputs
+     - 23
+     - 23
+     - none
+   * - input ports
+     - 545
+     - 212
+     - C2, C3: ``fin_`` 433 to 100 with the ingress FIFO beside its pins;
+       the others keep their count
+   * - output ports
+     - 336
+     - 200
+     - C2: the packer beside the ``hst_`` pins
+   * - bank address and control
+     - 68
+     - 68
+     - none
+   * - total
+     - 12,654
+     - 5,403
+     -
+
+The targets are judged at placement by `make census-repair`, and the total
+against the release target in `make signoff`.
