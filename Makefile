@@ -16,7 +16,7 @@ include flow/check/census.mk
 
 .PHONY: help
 help:
-	@echo "synthesis:    make synth-lane synth-top equiv-lane equiv-lane-layout"
+	@echo "synthesis:    make synth-lane synth-top equiv-lane equiv-lane-layout equiv-top-rtl check-pair-select"
 	@echo "lane layout:  make lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views lane-rcx lane-rcx-views"
 	@echo "top layout:   make top-place top-cts top-grt top-route top-eco top-final top-gds top-rcx"
 	@echo "checks:       make check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed"

@@ -1,6 +1,6 @@
 {
   "top": "dcmp_top",
-  "files": ["rtl/common/dcmp_clock_gate.sv", "rtl/common/dcmp_sync.sv", "rtl/lane/dcmp_block_check.sv", "rtl/lane/dcmp_byte_window.sv", "rtl/lane/dcmp_copier.sv", "rtl/lane/dcmp_expander.sv", "rtl/lane/dcmp_hist_bank.sv", "rtl/lane/dcmp_lane.sv", "rtl/lane/dcmp_line_fifo.sv", "rtl/lane/dcmp_out_fifo.sv", "rtl/lane/dcmp_parser.sv", "rtl/lane/dcmp_seq_queue.sv", "rtl/top/dcmp_buf_bank.sv", "rtl/top/dcmp_cmd_queue.sv", "rtl/top/dcmp_counters.sv", "rtl/top/dcmp_dispatch.sv", "rtl/top/dcmp_ingress_fifo.sv", "rtl/top/dcmp_line_writer.sv", "rtl/top/dcmp_packer.sv", "rtl/top/dcmp_reasm.sv", "rtl/top/dcmp_regs.sv", "rtl/top/dcmp_reset_ctrl.sv", "rtl/top/dcmp_top.sv", "rtl/top/dcmp_tracker.sv"],
+  "files": ["rtl/common/dcmp_clock_gate.sv", "rtl/common/dcmp_sync.sv", "rtl/lane/dcmp_block_check.sv", "rtl/lane/dcmp_byte_window.sv", "rtl/lane/dcmp_copier.sv", "rtl/lane/dcmp_expander.sv", "rtl/lane/dcmp_hist_bank.sv", "rtl/lane/dcmp_lane.sv", "rtl/lane/dcmp_line_fifo.sv", "rtl/lane/dcmp_out_fifo.sv", "rtl/lane/dcmp_parser.sv", "rtl/lane/dcmp_seq_queue.sv", "rtl/top/dcmp_buf_bank.sv", "rtl/top/dcmp_cmd_queue.sv", "rtl/top/dcmp_counters.sv", "rtl/top/dcmp_dispatch.sv", "rtl/top/dcmp_ingress_fifo.sv", "rtl/top/dcmp_line_writer.sv", "rtl/top/dcmp_packer.sv", "rtl/top/dcmp_pair_select.sv", "rtl/top/dcmp_reasm.sv", "rtl/top/dcmp_regs.sv", "rtl/top/dcmp_reset_ctrl.sv", "rtl/top/dcmp_top.sv", "rtl/top/dcmp_tracker.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},

@@ -6,13 +6,15 @@ CHECK_TOOL ?= openroad -no_splash -threads 4 -exit
 
 ifeq ($(LEVEL),)
 
-.PHONY: check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed census-lane census-top
+.PHONY: check-lane check-top check-lane-turned check-pair-select pictures picture-top-routed picture-lane-routed census-lane census-top
 census-lane census-top:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_$(@:census-%=%) census
 check-lane check-lane-turned:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_lane $(@:check-lane%=check%)
 check-top:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_top check
+check-pair-select:
+	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_top pair-select
 pictures:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_lane picture
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_top picture
@@ -64,6 +66,17 @@ check-turned:
 	  echo "the settings check passed a turned bank"; exit 1; fi
 	@grep '^FAIL orientation' $(check_dir)/turned.log
 	@echo "settings check failed on the turned bank, as it must"
+
+# Read selects of the bank pairs, traced on the synthesized netlist unless
+# PAIR_SELECT_INPUT names a placed netlist or DEF
+PAIR_SELECT_INPUT  ?= $(NETLIST)
+PAIR_SELECT_REPORT ?= $(check_dir)/pair_select.rpt
+.PHONY: pair-select
+pair-select:
+	@mkdir -p $(dir $(PAIR_SELECT_REPORT))
+	@python3 flow/check/pair_select.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  $(if $(filter %.def,$(PAIR_SELECT_INPUT)),--def,--netlist) $(PAIR_SELECT_INPUT) \
+	  > $(PAIR_SELECT_REPORT); status=$$?; cat $(PAIR_SELECT_REPORT); exit $$status
 
 # A picture of a saved stage, the placement unless PICTURE_STAGE names
 # another (final), 0.1 um a pixel for the lane and 0.4 um for the top

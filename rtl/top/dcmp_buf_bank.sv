@@ -25,6 +25,7 @@ module dcmp_buf_bank (
   logic [7:0]   pick_output;
   logic [7:0]   bank_row [8];
   logic [255:0] bank_out [8];
+  logic [255:0] pair_out [4];
 
   // ==========================================================================
   // Bank input registers
@@ -153,12 +154,37 @@ module dcmp_buf_bank (
 
   // The output of a bank is valid only in the cycle after its access, so
   // the select is the read's bank delayed by two cycles. No pick gives zero.
-  always_comb begin
-    read_data = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (pick_output[k])
-        read_data = read_data | bank_out[k];
-    end
-  end
+  // Each bank pair has a select of its own, which synthesis keeps as a
+  // module, so that no gate joins two pairs and each select can be placed
+  // at the mouth of its pair's channel.
+  dcmp_pair_select u_pair0 (
+    .pick  (pick_output[1:0]),
+    .data0 (bank_out[0]),
+    .data1 (bank_out[1]),
+    .out   (pair_out[0])
+  );
+
+  dcmp_pair_select u_pair1 (
+    .pick  (pick_output[3:2]),
+    .data0 (bank_out[2]),
+    .data1 (bank_out[3]),
+    .out   (pair_out[1])
+  );
+
+  dcmp_pair_select u_pair2 (
+    .pick  (pick_output[5:4]),
+    .data0 (bank_out[4]),
+    .data1 (bank_out[5]),
+    .out   (pair_out[2])
+  );
+
+  dcmp_pair_select u_pair3 (
+    .pick  (pick_output[7:6]),
+    .data0 (bank_out[6]),
+    .data1 (bank_out[7]),
+    .out   (pair_out[3])
+  );
+
+  assign read_data = pair_out[0] | pair_out[1] | pair_out[2] | pair_out[3];
 
 endmodule
