@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # gatesyn tools/synth.tcl -top NAME -out DIR -sdc FILE [-macro LIB]..
-#         [-blackbox MODULE].. [-parameter NAME=VALUE].. [-threads N]
+#         [-blackbox MODULE].. [-keep MODULE].. [-parameter NAME=VALUE]..
+#         [-threads N] [-words FILE]
 #         [-lib_dir DIR] FILE..
 
 set top        ""
@@ -13,7 +14,9 @@ set threads    4
 set lib_dir    /opt/orfs/flow/platforms/asap7/lib/NLDM
 set macros     {}
 set blackboxes {}
+set keeps      {}
 set parameters {}
+set words      ""
 set sources    {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
@@ -25,7 +28,9 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -lib_dir   { set lib_dir [lindex $argv [incr i]] }
     -macro     { lappend macros     [lindex $argv [incr i]] }
     -blackbox  { lappend blackboxes [lindex $argv [incr i]] }
+    -keep      { lappend keeps      [lindex $argv [incr i]] }
     -parameter { lappend parameters [lindex $argv [incr i]] }
+    -words     { set words   [lindex $argv [incr i]] }
     default    { lappend sources $word }
   }
 }
@@ -69,6 +74,18 @@ foreach module $blackboxes {
 foreach assignment $parameters {
   lappend rtl_options -parameter $assignment
 }
+
+# The word-level design, a reference whose registers carry the netlist's
+# names, needs undefined values fixed as they are read. That changes the
+# netlist too, so only a run that writes the reference sets it.
+if {$words ne ""} {
+  lappend rtl_options -undefined fixed
+}
+
+# A kept module holds its own cells, and no gate is shared across its border
+if {[llength $keeps]} {
+  set_keep_hierarchy {*}$keeps
+}
 read_rtl {*}$rtl_options {*}$sources
 
 # Registers keep their names and stay, so that the sign-off RTL comparison
@@ -88,9 +105,15 @@ set_clock_latency 0 [all_clocks]
 # Synthesis and results
 # ============================================================================
 
-synthesize -stages $out/stages
+set synth_options [list -stages $out/stages]
+if {$words ne ""} {
+  lappend synth_options -words $words
+}
+synthesize {*}$synth_options
 
-write_netlist $out/$top.v
+# Flat, with the cells of a kept module named by its path (u_a.u_b._12_),
+# because the layout tools would join a kept level with a slash
+write_netlist -flat -paths $out/$top.v
 report_results          > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_cell_usage       > $out/cells.txt
