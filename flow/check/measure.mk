@@ -70,8 +70,8 @@ lane_steps       = lane-clock lane-clock-FF lane-cells lane-utilization lane-ir 
 top_placed_steps = top-placed-channels top-placed-cells
 top_steps        = top-clock top-clock-FF top-cells top-channels top-ir top-lane-power top-scan-enable \
                    $(foreach mode,func shift,$(foreach corner,SS FF,top-timing-$(mode)-$(corner)))
-bad_steps        = bad-clock bad-clock-FF bad-timing bad-spef bad-cells bad-channels bad-utilization \
-                   bad-ir bad-lane-power bad-scan-enable
+bad_steps        = bad-clock bad-clock-FF bad-timing bad-untimed bad-spef bad-cells bad-channels \
+                   bad-utilization bad-ir bad-lane-power bad-scan-enable
 
 measure_make = $(MAKE) --no-print-directory -f flow/check/measure.mk MEASURING=1
 
@@ -103,6 +103,26 @@ session_role = $(if $(filter SS,$(1)),slow,fast)
 LEFS         = $(TECH_LEF) $(SC_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(LANE_LEF)
 
+# The kit's clock gates carry a condition on their clock arc under which the
+# timer passes no clock edge once SE is held at 1, which leaves every
+# register behind a gate unclocked in shift. Flat timing reads a run-time
+# copy of the kit's sequential views without that condition, as the
+# hand-off's sessions do.
+kit_dir       = $(MEASURE_DIR)/kit
+icg_condition = when : "(ENA) + (!ENA * SE)";
+flat_libs     = $(foreach lib,$(call session_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(kit_dir)/$(notdir $(lib)),$(lib)))
+flat_kit_libs = $(sort $(foreach corner,SS FF,$(filter $(kit_dir)/%,$(call flat_libs,$(corner)))))
+
+$(kit_dir)/%.lib: $(lib_dir)/%.lib
+	@mkdir -p $(@D)
+	@awk -v condition='$(icg_condition)' '{ line = $$0; sub(/^ +/, "", line) } line == condition { removed++; next } \
+	  { print } END { if (!removed) exit 1 }' $< > $@.part \
+	  || { rm -f $@.part; echo "measure: no clock-gate condition found in $<"; exit 1; }
+	@mv $@.part $@
+
+# The kit's integrated clock gates
+CLOCK_GATE_CELLS = ICGx*_ASAP7_75t_*
+
 # A mode's SDC files and variables, as sign-off's [[mode]] entry sets them
 mode_query = $(shell python3 -c 'import sys, tomllib; \
   mode = [m for m in tomllib.load(open(sys.argv[1], "rb"))["mode"] if m["name"] == sys.argv[2]][0]; \
@@ -131,10 +151,13 @@ endef
 # ----------------------------------------------------------------------------
 
 # $(1) level, $(2) mode, $(3) corner, $(4) netlists, $(5) the level's SPEF,
-# $(6) the block's SPEF at each of its instances, as instance and file pairs
-timing_env = MEASURE_LIBS="$(call session_libs,$(3))" MEASURE_NETLISTS="$(4)" MEASURE_TOP=$(1) \
+# $(6) the block's SPEF at each of its instances, as instance and file pairs,
+# $(7) the views read, if not the kit's own
+timing_env = MEASURE_LIBS="$(or $(7),$(call session_libs,$(3)))" MEASURE_NETLISTS="$(4)" MEASURE_TOP=$(1) \
   MEASURE_SPEF=$(5) MEASURE_BLOCK_SPEF="$(6)" MEASURE_SDC="$(call mode_sdc,$(1),$(2))" MEASURE_LABEL=$(2)/$(3) \
-  MEASURE_VARS="SIGNOFF_MODE $(2) SIGNOFF_CORNER $(3) SIGNOFF_ROLE $(call session_role,$(3)) $(call mode_vars,$(1),$(2))"
+  MEASURE_VARS="SIGNOFF_MODE $(2) SIGNOFF_CORNER $(3) SIGNOFF_ROLE $(call session_role,$(3)) $(call mode_vars,$(1),$(2))" \
+  MEASURE_CLOCK_GATES="$(CLOCK_GATE_CELLS)"
+flat_env   = $(call timing_env,$(1),$(2),$(3),$(4),$(5),$(6),$(call flat_libs,$(3)))
 
 clock_env = MEASURE_CORE_CLOCK=clk_core MEASURE_BLOCK=dcmp_lane MEASURE_COPIES="$(LANE_INSTANCES)" \
   MEASURE_MACROS="fakeregfile_128x64 fakeram7_256x256" MEASURE_SCHEDULE=$(SCHEDULE) \
@@ -179,12 +202,12 @@ measure-top-scan-enable:
 # Flat timing of each mode at each corner; the lane alone is its own flat run
 step_mode   = $(word 1,$(subst -, ,$(1)))
 step_corner = $(word 2,$(subst -, ,$(1)))
-measure-lane-timing-%:
-	$(call run_step,lane-timing-$*,$(call timing_env,dcmp_lane,$(call step_mode,$*),$(call step_corner,$*),$(LANE_NETLIST),$(call lane_spef,$(call step_corner,$*))) \
+measure-lane-timing-%: $(flat_kit_libs)
+	$(call run_step,lane-timing-$*,$(call flat_env,dcmp_lane,$(call step_mode,$*),$(call step_corner,$*),$(LANE_NETLIST),$(call lane_spef,$(call step_corner,$*))) \
 	  $(STA) flow/check/flat_timing.tcl)
 
-measure-top-timing-%:
-	$(call run_step,top-timing-$*,$(call timing_env,dcmp_top,$(call step_mode,$*),$(call step_corner,$*),$(TOP_NETLISTS),$(call top_spef,$(call step_corner,$*)),$(call lane_copies,$(call step_corner,$*))) \
+measure-top-timing-%: $(flat_kit_libs)
+	$(call run_step,top-timing-$*,$(call flat_env,dcmp_top,$(call step_mode,$*),$(call step_corner,$*),$(TOP_NETLISTS),$(call top_spef,$(call step_corner,$*)),$(call lane_copies,$(call step_corner,$*))) \
 	  $(STA) flow/check/flat_timing.tcl)
 
 # ----------------------------------------------------------------------------
@@ -278,8 +301,9 @@ $(bad_dir)/skew_schedule_empty.rst: $(SCHEDULE)
 # At SS the late tree and the misbuilt bank fail. At FF, where a figure
 # beyond a limit is only reported, a schedule without offsets must still
 # fail.
-.PHONY: measure-bad-clock measure-bad-clock-FF measure-bad-timing measure-bad-spef measure-bad-cells \
-        measure-bad-channels measure-bad-utilization measure-bad-ir measure-bad-lane-power measure-bad-scan-enable
+.PHONY: measure-bad-clock measure-bad-clock-FF measure-bad-timing measure-bad-untimed measure-bad-spef \
+        measure-bad-cells measure-bad-channels measure-bad-utilization measure-bad-ir measure-bad-lane-power \
+        measure-bad-scan-enable
 measure-bad-clock: $(bad_dir)/lane_SS.spef $(bad_dir)/skew_schedule.rst
 	$(call expect_failure,bad-clock,$(call timing_env,dcmp_lane,func,SS,$(LANE_NETLIST),$(bad_dir)/lane_SS.spef) \
 	  $(clock_env) MEASURE_SCHEDULE=$(bad_dir)/skew_schedule.rst $(STA) flow/check/clock_tree.tcl, \
@@ -288,9 +312,15 @@ measure-bad-clock-FF: $(bad_dir)/skew_schedule_empty.rst
 	$(call expect_failure,bad-clock-FF,$(call timing_env_lane,FF) \
 	  $(clock_env) MEASURE_SCHEDULE=$(bad_dir)/skew_schedule_empty.rst $(STA) flow/check/clock_tree.tcl, \
 	  holds no table of offsets)
-measure-bad-timing: $(bad_dir)/lane_FF.spef
-	$(call expect_failure,bad-timing,$(call timing_env,dcmp_lane,func,FF,$(LANE_NETLIST),$(bad_dir)/lane_FF.spef) \
+measure-bad-timing: $(bad_dir)/lane_FF.spef $(flat_kit_libs)
+	$(call expect_failure,bad-timing,$(call flat_env,dcmp_lane,func,FF,$(LANE_NETLIST),$(bad_dir)/lane_FF.spef) \
 	  $(STA) flow/check/flat_timing.tcl,^FAIL hold)
+
+# The lane in shift on the kit's own sequential views, whose clock gates
+# pass no clock there
+measure-bad-untimed:
+	$(call expect_failure,bad-untimed,$(call timing_env,dcmp_lane,shift,SS,$(LANE_NETLIST),$(call lane_spef,SS)) \
+	  $(STA) flow/check/flat_timing.tcl,^FAIL untimed)
 
 # A lane whose scan_en port net has 100,000 times its resistance, so that
 # the tree behind it settles late in the shift cycle
@@ -316,11 +346,11 @@ $(bad_dir)/stray_net_%.spef: $(LANE_SIGNOFF)/parasitics/%.spef
 # $(1) corner, $(2) instance, $(3) the SPEF read at that instance
 bad_copies = $(foreach instance,$(LANE_INSTANCES),$(instance) $(if $(filter $(2),$(instance)),$(3),$(call lane_spef,$(1))))
 
-measure-bad-spef: $(bad_dir)/stray_net_FF.spef
+measure-bad-spef: $(bad_dir)/stray_net_FF.spef $(flat_kit_libs)
 	@rm -f $(bad_dir)/absent.spef
-	$(call expect_failure,bad-spef-missing,$(call timing_env,dcmp_top,func,FF,$(TOP_NETLISTS),$(call top_spef,FF), \
+	$(call expect_failure,bad-spef-missing,$(call flat_env,dcmp_top,func,FF,$(TOP_NETLISTS),$(call top_spef,FF), \
 	  $(call bad_copies,FF,u_lane2,$(bad_dir)/absent.spef)) $(STA) flow/check/flat_timing.tcl,cannot read the SPEF of u_lane2)
-	$(call expect_failure,bad-spef-stray,$(call timing_env,dcmp_top,func,FF,$(TOP_NETLISTS),$(call top_spef,FF), \
+	$(call expect_failure,bad-spef-stray,$(call flat_env,dcmp_top,func,FF,$(TOP_NETLISTS),$(call top_spef,FF), \
 	  $(call bad_copies,FF,u_lane3,$<)) $(STA) flow/check/flat_timing.tcl,^load_timing: u_lane3 has [0-9]+ loaded drivers without parasitics)
 
 # Every hold buffer made the largest buffer, and every regular threshold cell
