@@ -17,8 +17,9 @@ row below gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Test names are runs of the
 top-level testbench (``tb/top``), the lane testbench (``tb/lane``), the
 Murphi models (``model/murphi``) and the directed cases (``tests/cases``).
-The ECO's runs are made by the make targets ``eco-bench``, on the patched
-RTL and testbench, and ``eco-bench-release``, on the release RTL.
+Release 1.1's ECO runs were made by the make targets ``eco-bench`` and
+``eco-bench-release`` of its own commit; from release 1.2 the RTL and the
+top testbench hold the change, and the sign-off bench runs them.
 
 The findings are listed in the following table.
 
@@ -268,12 +269,14 @@ The findings are listed in the following table.
        response, and the identity check's write to ``ID`` and its read and
        write of 0xFF0 expect ERROR with read data 0. Every other check of
        the earlier runs is unchanged.
-     - ``make eco-bench``: all 12 runs, the eleven earlier ones and
-       ``ahb_error``, pass on the patched RTL. ``make eco-bench-release``:
-       ``ahb_error`` fails on the release 1.0.1 RTL, first at the identity
-       check's write to ``ID`` (``hreadyout 1, hresp 0`` in the first
-       ERROR cycle). Both ran as the step ``eco-bench`` of release 1.1's
-       run of ``make signoff`` at 5b92b8b, and in ``make ci``.
+     - From release 1.2 the RTL and the top testbench hold the change in
+       place, and the sign-off bench runs ``ahb_error`` with the eleven
+       earlier runs: 17 of 17 bench items pass at af65c32 (``signoff run
+       --only lock,design,bench``), and in ``make ci``. Release 1.1's run
+       of ``make signoff`` at 5b92b8b showed ``ahb_error`` failing on the
+       release 1.0.1 RTL, first at the identity check's write to ``ID``
+       (``hreadyout 1, hresp 0`` in the first ERROR cycle); that check on
+       the old RTL left the tree with the ECO's make steps.
    * - E2
      - An erroring transfer is sampled and ``rst_fab_n`` falls in the next
        cycle. The synchronous response flops still drive ``ahb_hreadyout``
@@ -285,7 +288,7 @@ The findings are listed in the following table.
        reset, and ``ahb_hresp`` is masked with the reset in the first ERROR
        cycle only. A response cut in its first cycle ends there as OKAY,
        and one cut in its second completes as ERROR.
-     - Run ``ahb_error`` (``make eco-bench``): ``rst_fab_n`` asserted in a
+     - Run ``ahb_error`` of the sign-off bench: ``rst_fab_n`` asserted in a
        first ERROR cycle, which must end as OKAY with ``ahb_hreadyout``
        high, and in a second, which must complete as ERROR, with no
        transfer taken in reset. The monitor's check of ``ahb_hreadyout``
@@ -300,11 +303,12 @@ The findings are listed in the following table.
      - The new flops are always stitched into chain 48 ahead of its scan
        output, which adds only scan-in and output nets and moves no cell.
        The chain check and the shift simulation trace the ECO netlist.
-     - The chain check and the scan shift simulation on the ECO netlist
-       (``make eco-scan``, a step of ``make signoff``): 72 chains pass,
-       chain 48 at its new length of 261 flops (the release's 259 and the
-       two response flops), in release 1.1's run of ``make signoff`` at
-       5b92b8b.
+     - Release 1.1: the chain check and the scan shift simulation on the
+       ECO netlist in its run of ``make signoff`` at 5b92b8b, 72 chains,
+       chain 48 at 261 flops. From release 1.2 the response flops are
+       stitched by the ordinary scan stage, and the step ``top-scan`` of
+       ``make signoff`` traces the top's final netlist; that step has not
+       yet run on a layout of release 1.2.
    * - E4
      - Equivalence compares the final netlist with the synthesized one, and
        gate simulation runs the bench on both. The only synthesized netlist
@@ -316,9 +320,10 @@ The findings are listed in the following table.
        configuration names the patched sources as its design and that
        netlist as its synthesized netlist, so equivalence, RTL comparison,
        gate simulation and mutants judge the patched RTL.
-     - The ECO's release run in release 1.1's run of ``make signoff`` at
-       5b92b8b (record "Release 1.1: the runs"): equivalence, RTL
-       comparison and gate simulation pass, SIGNOFF PASS with 31 checks.
+     - Release 1.1: the ECO's release run at 5b92b8b, SIGNOFF PASS with
+       31 checks. From release 1.2 the top is synthesized from its own RTL,
+       which holds the response, so the top's own sign-off run judges it;
+       that run has not yet been made on a layout of release 1.2.
    * - E5
      - The frozen table's placement keep forbids removing a start cell, and
        only the new clock sinks were excepted, so the removed tie cells
@@ -328,9 +333,10 @@ The findings are listed in the following table.
      - The ECO's sign-off configuration lists the two removed tie cells and
        the two new flops under the frozen table's exceptions, with their
        reasons, and leaves out the constant-output allowance.
-     - The frozen and structure checks of the ECO's release run at
-       5b92b8b: frozen finds 0 changes outside the listed exceptions and
-       structure passes without the allowance.
+     - Release 1.1: the frozen and structure checks of the ECO's release
+       run at 5b92b8b. From release 1.2 the top's own sign-off
+       configuration has no constant-output allowance (b9cc813); its
+       structure check has not yet run on a layout of release 1.2.
 
 The RTL of release 1.1 goes beyond the plan in one point. The second ERROR
 cycle lasts while ``ahb_hready`` is low, as the data phase of a write does.

@@ -556,7 +556,9 @@ Releases 1.0 and 1.0.1 answered every transfer with OKAY and no wait state,
 with ``ahb_hreadyout`` tied high and ``ahb_hresp`` tied low. A write to a
 read-only register was ignored, and an access to 0x028 to 0xFFF read 0 and
 wrote nothing. Release 1.1 keeps that response, with the same read data and
-register effects, for every transfer that does not get ERROR.
+register effects, for every transfer that does not get ERROR. Release 1.1
+added the ERROR response as an ECO on the routed top of 1.0.1; from release
+1.2 on it is part of the RTL, and the top is built from it.
 
 6.2 Reset during a response
 ---------------------------
