@@ -19,7 +19,7 @@ help:
 	@echo "synthesis:    make synth-lane synth-top equiv-lane equiv-lane-layout equiv-top-rtl check-pair-select"
 	@echo "lane layout:  make lane-place lane-cts lane-grt lane-route lane-eco lane-final lane-gds lane-views lane-rcx lane-rcx-views"
 	@echo "top layout:   make top-place top-cts top-grt top-route top-eco top-final top-gds top-rcx"
-	@echo "checks:       make check-lane check-top check-lane-turned pictures picture-top-routed picture-lane-routed"
+	@echo "checks:       make check-lane check-top check-top-regions-bad check-lane-turned pictures picture-top-routed picture-lane-routed"
 	@echo "cell counts:  make census-lane census-top census-repair census-repair-bad"
 	@echo "simulation:   make bench-depth bench-flush-cut scan-sim-lane scan-sim-top scan-sim-cut xcheck xcheck-bad"
 	@echo "measurements: make measure-lane measure-top-placed measure-top measure-bad"
@@ -98,7 +98,7 @@ ci-top-synth: synth-top
 ci-top-place: top-place lane-rcx-views
 ci-top-early:
 	$(call signoff_run,dcmp_top,top-early,--early build/dcmp_top/pnr/3_place.def)
-ci-top-check: check-top
+ci-top-check: check-top check-top-regions-bad
 
 # ============================================================================
 # Sign-off of both levels

@@ -6,13 +6,13 @@ CHECK_TOOL ?= openroad -no_splash -threads 4 -exit
 
 ifeq ($(LEVEL),)
 
-.PHONY: check-lane check-top check-lane-turned check-pair-select pictures picture-top-routed picture-lane-routed census-lane census-top
+.PHONY: check-lane check-top check-top-regions-bad check-lane-turned check-pair-select pictures picture-top-routed picture-lane-routed census-lane census-top
 census-lane census-top:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_$(@:census-%=%) census
 check-lane check-lane-turned:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_lane $(@:check-lane%=check%)
-check-top:
-	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_top check
+check-top check-top-regions-bad:
+	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_top $(@:check-top%=check%)
 check-pair-select:
 	@$(MAKE) --no-print-directory -f flow/check/check.mk LEVEL=dcmp_top pair-select
 pictures:
@@ -49,12 +49,36 @@ census:
 	  > $(check_dir)/cell_census.rpt || { cat $(check_dir)/cell_census.rpt; exit 1; }
 	@cat $(check_dir)/cell_census.rpt
 
-.PHONY: check check-turned
+# A level whose units have regions is judged on its first global placement
+# as well: each unit's flops inside its region, and no cell in the columns
+# between the bank pairs. check-regions-bad must fail on a copy whose
+# ingress region is moved off its flops.
+FIRST_DEF   = build/$(LEVEL)/pnr/$(PLACE_FIRST_DEF)
+check_lefs  = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+run_regions = python3 flow/check/region_check.py $(1) --lef $(check_lefs) --units $(REGION_NAMES) \
+                --share $(CHECK_REGION_SHARE) --bank fakeram7_256x256
+
+.PHONY: check check-turned check-regions-bad
 check:
 	@mkdir -p $(check_dir)
 	@$(call run_check,$(PLACED_DEF)) > $(check_dir)/check.log 2>&1 \
 	  || { grep -E '^(PASS|FAIL)|Error' $(check_dir)/check.log; exit 1; }
 	@grep -E '^(PASS|FAIL)|settings check' $(check_dir)/check.log
+ifneq ($(PLACE_FIRST_DEF),)
+	@$(call run_regions,$(FIRST_DEF)) > $(check_dir)/regions.log 2>&1 \
+	  || { cat $(check_dir)/regions.log; exit 1; }
+	@cat $(check_dir)/regions.log
+endif
+
+check-regions-bad:
+	@mkdir -p $(check_dir)
+	awk '/^REGIONS/ { inside = 1 } /^END REGIONS/ { inside = 0 } \
+	  inside && $$2 == "ingress" { $$4 += 200000; $$8 += 200000; moved = 1 } { print } \
+	  END { if (!moved) exit 1 }' $(FIRST_DEF) > $(check_dir)/regions_bad.def
+	@if $(call run_regions,$(check_dir)/regions_bad.def) > $(check_dir)/regions_bad.log 2>&1; then \
+	  echo "the region check passed an ingress region moved off its flops"; exit 1; fi
+	@grep '^FAIL region ingress' $(check_dir)/regions_bad.log
+	@echo "region check failed on the moved region, as it must"
 
 # The same check on the placed lane with its first bank turned from MY to
 # R0 must fail, and fail on orientation.

@@ -46,6 +46,6 @@ dict set targets settings {
   MAX_ROUTING_LAYER M7
   LANE_CHANNEL      12
   BANK_PIN_CHANNEL  15
-  SPINE_HEIGHT      25
+  SPINE_HEIGHT      48
 }
 dict set targets setting_limits   {SCAN_MAX_CHAIN 600}

@@ -37,6 +37,9 @@ proc cell_kind {inst} {
   if {[regexp {^(input|output)\d+$} $name]} {
     return "port buffer"
   }
+  if {[regexp {_tree\d*$|_root\d*$} $name]} {
+    return "tree buffer"
+  }
   if {[regexp {^(remap|clone|gate_clone)\d+} $name]} {
     return "repair logic"
   }
@@ -271,7 +274,8 @@ proc net_class {root_kind root root_pin loads} {
   if {$bank_write} {
     return "bank write data"
   }
-  if {$root_kind eq "inst" && [[$root getMaster] getName] eq "fakeram7_256x256"} {
+  if {$root_kind eq "inst" && ([[$root getMaster] getName] eq "fakeram7_256x256"
+                               || [string match u_reasm.u_buf.u_pair* [$root getName]])} {
     return "bank read data"
   }
   if {$bank_other} {

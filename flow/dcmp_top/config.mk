@@ -23,30 +23,63 @@ export FAST_LIB_FILES    += $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(lane
 # Floorplan
 # ============================================================================
 
-# Rows from south to north: lanes, spine, banks, north strip
+# Rows from south to north: lanes, spine and the bank row on the north
+# edge. The core keeps the height of the plan's outline (lanes, a 25 um
+# spine, banks and a 24 um north strip); the spine takes the strip's room.
 export CORE_MARGIN        = 2.16
+export CORE_HEIGHT        = 245.97
 export LANE_CHANNEL       = 12
 export LANE_EDGE_STRIP    = 12
-export SPINE_HEIGHT       = 25
-export NORTH_STRIP_HEIGHT = 24
+export SPINE_HEIGHT       = 48
 export BANK_PIN_CHANNEL   = 15
 
 # Halo free of rows around banks and lanes
 export MACRO_HALO   = 1.08
 export TAP_DISTANCE = 25
+export FLOORPLAN_FILES = flow/dcmp_top/regions.tcl
 
-# Regions: spine ends and north strip, and the clock gates that they hold
-export REGION_SPINE_END_WIDTH = 120
-export REGION_INGRESS_CELLS  ?= u_ingress.*u_icg
-export REGION_PACKER_CELLS   ?= u_packer.*u_icg
-export REGION_NORTH_CELLS    ?= u_regs.*u_icg
+# Regions of the units, found by name, with the logic that feeds only the
+# unit's registers, and their heights in um. REGION_DENSITY sizes them on
+# the cells before the scan swap, which leaves room for the scan flops and
+# repair at about half density. The ingress FIFO with its clk_flash side sits at the
+# spine's west end beside the flash pins, the packer at the east end beside
+# the host pins, the bank input registers and the tracker in the middle
+# below the bank row, dispatch's bus register on the lanes' edge, and the
+# command queue and register slave below the columns of their pins.
+export REGION_DENSITY          = 0.3
+export CHECK_REGION_SHARE      = 95
+export REGION_NAMES           ?= pair0 pair1 pair2 pair3 ingress packer centre bus command registers
+export REGION_PAIR0_CELLS      = u_reasm.u_buf.u_pair0.*
+export REGION_PAIR1_CELLS      = u_reasm.u_buf.u_pair1.*
+export REGION_PAIR2_CELLS      = u_reasm.u_buf.u_pair2.*
+export REGION_PAIR3_CELLS      = u_reasm.u_buf.u_pair3.*
+export REGION_PAIR0_HEIGHT     = 8
+export REGION_PAIR1_HEIGHT     = 8
+export REGION_PAIR2_HEIGHT     = 8
+export REGION_PAIR3_HEIGHT     = 8
+export REGION_INGRESS_CELLS    = u_ingress.*
+export REGION_INGRESS_HEIGHT   = 38
+export REGION_PACKER_CELLS     = u_packer.*
+export REGION_PACKER_HEIGHT    = 38
+export REGION_CENTRE_CELLS     = u_reasm.u_buf.* u_reasm.u_tracker.*
+export REGION_CENTRE_HEIGHT    = 24
+export REGION_BUS_CELLS        = u_reasm.u_dispatch.rbus_* u_reasm.u_dispatch.u_bus_gate.*
+export REGION_BUS_HEIGHT       = 10
+export REGION_COMMAND_CELLS    = u_reasm.u_cmd_queue.*
+export REGION_COMMAND_HEIGHT   = 8
+export REGION_REGISTERS_CELLS  = u_regs.*
+export REGION_REGISTERS_HEIGHT = 8
 
-# Pins: the side edges' span either side of the spine's middle
+# Pins: the side edges' span either side of the spine's middle, and the
+# north edge's columns (0 at the west end to 4 at the east end) that take
+# the command and register ports
 export PIN_LAYER            = M5
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_MIN_DISTANCE     = 2
-export PIN_SIDE_SPAN        = 40
+export PIN_SIDE_SPAN        = 22
 export PIN_CORNER_AVOIDANCE = 2
+export PIN_COMMAND_COLUMN   = 1
+export PIN_REGISTER_COLUMN  = 3
 
 # ============================================================================
 # Power grid
@@ -85,9 +118,48 @@ export MAX_ROUTING_LAYER     = M7
 # ============================================================================
 
 export PLACE_DENSITY      = 0.55
-export PLACE_BUFFER_PORTS = 1
 export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
+
+# The first global placement, which the settings check judges by the
+# units' flops in their regions and the cells in the columns
+export PLACE_FIRST_DEF    = 3_place_first.def
+
+# The ports are buffered before placement, so that the logic behind the
+# north ports is not drawn into the columns
+export PLACE_BUFFER_PORTS       = 1
+export PLACE_BUFFER_PORTS_FIRST = 1
+
+# Timing-driven placement repairs slew and load on its way. Its first
+# repair, taken before the cells had spread, added 23% of their area, and
+# the buffers stayed; here it only weights the nets, and repair follows
+# the final placement. Repair then uses buffers from BUFx4 up, which drive
+# four times the load of a BUFx2, and its cells join the region that they
+# stand in, so that legal placement keeps them there.
+export PLACE_KEEP_RESIZE     = 0
+export PLACE_REPAIR_DONT_USE = BUFx2_* BUFx3_*
+export PLACE_REGION_BUFFERS  = 1
+
+# Trees of the bank write data, the lane read bus and scan_en, laid before
+# repair. Write data gets a buffer at each pair's channel mouth, this far
+# below the bank row, and the read bus one at each lane, where a group of
+# loads lies further than the FAR setting from its driver (in um); each
+# such net is driven through a root buffer. The scan_en leaves take up to
+# PLACE_TREE_SCAN_FANOUT loads in tiles of PLACE_TREE_SCAN_TILE um, and the
+# trunk up to as many leaves; scan_en is held in func and has the 10 ns
+# shift period to settle, so slew and load alone set these.
+export PLACE_TREES                = flow/dcmp_top/trees.tcl
+export PLACE_FILES                = $(PLACE_TREES)
+export PLACE_TREE_WRITE_FAR       = 0
+export PLACE_TREE_BUS_FAR         = 0
+export PLACE_TREE_MOUTH_DEPTH     = 10
+export PLACE_TREE_CELL            = BUFx4f_ASAP7_75t_R
+export PLACE_TREE_ROOT_CELL       = BUFx6f_ASAP7_75t_R
+export PLACE_TREE_SCAN_FANOUT     = 40
+export PLACE_TREE_SCAN_TILE       = 12
+export PLACE_TREE_SCAN_LEAF_CELL  = BUFx4f_ASAP7_75t_R
+export PLACE_TREE_SCAN_TRUNK_CELL = BUFx8_ASAP7_75t_R
+
 export REPORT_PATH_COUNT  = 20
 # Static test inputs, held at 0 for setup repair as the func mode holds them
 export SETUP_STATIC_PORTS = scan_en

@@ -49,24 +49,28 @@ set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
 # Outline
 # ============================================================================
 
-# From south to north: the lane row, the spine, the bank row and the north
-# strip; from west to east: an edge strip, four lanes with channels between
-# them and another edge strip. The lane pitch is rounded down to the grid,
-# so no channel is wider than LANE_CHANNEL. At the plan's lane of 78 by
-# 100 um this is 348 + 2 x 12 = 372 um by 100 + 25 + 84 + 24 = 233 um.
+# From south to north: the lane row, the spine and the bank row, which
+# stands on the core's north edge; from west to east: an edge strip, four
+# lanes with channels between them and another edge strip. The lane pitch
+# is rounded down to the grid, so no channel is wider than LANE_CHANNEL.
+# The core's height is the outline's, and the spine takes what the lanes
+# and banks leave.
 set lane_pitch  [on_grid [expr {$lane_width + $::env(LANE_CHANNEL)}]]
 set edge        [on_grid $::env(LANE_EDGE_STRIP)]
 set core_width  [expr {2 * $edge + 3 * $lane_pitch + $lane_width}]
-set spine       $::env(SPINE_HEIGHT)
-set north_strip $::env(NORTH_STRIP_HEIGHT)
 
 set margin $::env(CORE_MARGIN)
 set lane_south $margin
-set bank_south [expr {$margin + [on_grid [expr {$lane_height + $spine}]]}]
+set core_north [expr {$margin + $::env(CORE_HEIGHT)}]
+set bank_south [expr {$margin + [on_grid [expr {$::env(CORE_HEIGHT) - $bank_height}]]}]
 set bank_north [expr {$bank_south + $bank_height}]
-set core_north [expr {ceil(($bank_north + $north_strip) / 0.27) * 0.27}]
+set spine_south [expr {$lane_south + $lane_height}]
+set spine       [expr {$bank_south - $spine_south}]
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_north + $margin}]
+if {$spine < $::env(SPINE_HEIGHT)} {
+  error [format "floorplan: the spine is %.3f um, less than SPINE_HEIGHT %s" $spine $::env(SPINE_HEIGHT)]
+}
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -74,8 +78,8 @@ initialize_floorplan -site $::env(PLACE_SITE) \
 source $::env(MAKE_TRACKS)
 set_flow_layers
 
-puts [format "outline: die %.2f x %.2f um, lane pitch %.3f um, channel %.3f um" \
-  $die_width $die_height $lane_pitch [expr {$lane_pitch - $lane_width}]]
+puts [format "outline: die %.2f x %.2f um, lane pitch %.3f um, channel %.3f um, spine %.3f um" \
+  $die_width $die_height $lane_pitch [expr {$lane_pitch - $lane_width}] $spine]
 
 # ============================================================================
 # Lanes and banks
@@ -133,6 +137,52 @@ for {set k 0} {$k < 3} {incr k} {
     [microns [$box xMax]] [microns [$box yMin]] [microns [$east_box xMin]] [microns [$box yMax]]]
 }
 
+# The columns between the bank pairs and at the row's ends carry the north
+# ports' wires down to the spine. Left open, they drew the registers of the
+# units that those ports feed, far from the rest of each unit, so they are
+# closed to cells.
+set column_edges [list [microns [[$block getCoreArea] xMin]]]
+for {set pair 0} {$pair < 4} {incr pair} {
+  lappend column_edges [microns [[[lindex $banks [expr {2 * $pair}]] getBBox] xMin]] \
+                       [microns [[[lindex $banks [expr {2 * $pair + 1}]] getBBox] xMax]]
+}
+lappend column_edges [microns [[$block getCoreArea] xMax]]
+set columns {}
+foreach {west east} $column_edges {
+  lappend columns [list $west $east]
+}
+
+# They form one exclusive region whose group holds only their taps, since
+# placement keeps every other cell out of a region. The north ports'
+# buffers may join it once they exist.
+set column_region [odb::dbRegion_create $block columns]
+$column_region setRegionType EXCLUSIVE
+set column_group [odb::dbGroup_create $column_region columns]
+set column_boxes {}
+foreach column $columns {
+  lassign $column west east
+  set box [list [expr {round($west * $dbu)}] [expr {round(($bank_south - 0.5) * $dbu)}] \
+                [expr {round($east * $dbu)}] [expr {round($core_north * $dbu)}]]
+  odb::dbBox_create $column_region {*}$box
+  lappend column_boxes $box
+}
+set column_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach column $column_boxes {
+    lassign $column x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      $column_group addInst $inst
+      incr column_taps
+      break
+    }
+  }
+}
+puts "columns: [llength $columns] closed, $column_taps taps in them"
+
 # The edge strips beside the outer lanes carry the side ports' and the south
 # ports' wires up to the spine. Cells spread into them crowded the strips'
 # mouths at the spine in global routing, so placement keeps out of them too.
@@ -148,43 +198,7 @@ create_blockage -soft -region [list \
 # Regions
 # ============================================================================
 
-# The clock gates of the ingress FIFO sit at the west end of the spine
-# beside the flash pins, the packer's at the east end beside the host pins,
-# and the register mirror's in the north strip. Each is an inclusive region:
-# its cells stay inside, other cells may use the room left. The registers
-# behind the gates place freely. Held in the regions as well, they took
-# about 3,400 more buffers at placement, and the tree's skew among the
-# registers grew from 22 to 53 ps.
-set spine_south [expr {$lane_south + $lane_height}]
-set core_east   [expr {$margin + $core_width}]
-set region_boxes [list \
-  ingress [list $margin $spine_south [expr {$margin + $::env(REGION_SPINE_END_WIDTH)}] $bank_south] \
-          $::env(REGION_INGRESS_CELLS) \
-  packer  [list [expr {$core_east - $::env(REGION_SPINE_END_WIDTH)}] $spine_south $core_east $bank_south] \
-          $::env(REGION_PACKER_CELLS) \
-  north   [list $margin $bank_north $core_east $core_north] \
-          $::env(REGION_NORTH_CELLS)]
-foreach {name box patterns} $region_boxes {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach pattern $patterns {
-    set matched 0
-    foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr matched
-      }
-    }
-    if {!$matched} {
-      error "floorplan: region $name pattern '$pattern' matches no cell"
-    }
-    incr members $matched
-  }
-  puts "region $name: $members cells"
-}
+source $::env(FLOW_DIR)/dcmp_top/regions.tcl
 
 # ============================================================================
 # Power grid
@@ -222,13 +236,19 @@ set centre       [expr {$die_width / 2.0}]
 set lane_east    [lmap x $lane_west {expr {$x + $lane_width}}]
 set side_region  [format "%.3f-%.3f" [expr {$spine_middle - $side_span}] [expr {$spine_middle + $side_span}]]
 
+# Commands and registers come in on the north edge, over the columns west
+# and east of the middle one
+proc column_region {column} {
+  lassign $column west east
+  format "top:%.3f-%.3f" [expr {$west + 1.0}] [expr {$east - 1.0}]
+}
 place_pin -pin_name clk_core -layer $::env(PIN_LAYER) \
   -location [list $centre 0] -force_to_die_boundary
 set_io_pin_constraint -region left:$side_region  -pin_names [ports_like fin_*]
 set_io_pin_constraint -region right:$side_region -pin_names [ports_like hst_*]
-set_io_pin_constraint -region top:[format "%.3f-%.3f" [expr {0.1 * $die_width}] [expr {0.45 * $die_width}]] \
+set_io_pin_constraint -region [column_region [lindex $columns $::env(PIN_COMMAND_COLUMN)]] \
   -pin_names [ports_like cmd_*]
-set_io_pin_constraint -region top:[format "%.3f-%.3f" [expr {0.55 * $die_width}] [expr {0.9 * $die_width}]] \
+set_io_pin_constraint -region [column_region [lindex $columns $::env(PIN_REGISTER_COLUMN)]] \
   -pin_names [ports_like ahb_*]
 # rst_core_n feeds the clk_flash synchronizer beside the ingress FIFO under
 # the 1 ns crossing bound, which counts the port's budget from the mean

@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm $pin] connect $net
   }
   [$scan_flop findITerm SE] connect $scan_enable
+
+  # The new flop stays in the old one's placement region
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   odb::dbInst_destroy $inst
   $scan_flop rename $name
   incr swapped
@@ -46,6 +52,10 @@ if {$plain} {
   error "scan: $plain flops have no scan twin"
 }
 puts "scan: $swapped flops swapped to scan flops"
+
+foreach group [$block getGroups] {
+  puts "scan: group [$group getName] holds [llength [$group getInsts]] cells"
+}
 
 global_connect
 
