@@ -114,7 +114,8 @@ gds:       $(RESULTS_DIR)/final.gds
 # ----------------------------------------------------------------------------
 
 floorplan_files = $(common_files) $(NETLIST) flow/$(LEVEL)/floorplan.tcl \
-                  flow/$(LEVEL)/pdn.tcl flow/scripts/check_macros.tcl $(LANE_VIEW_FILES)
+                  flow/$(LEVEL)/pdn.tcl flow/scripts/check_macros.tcl $(FLOORPLAN_FILES) \
+                  $(LANE_VIEW_FILES)
 
 $(RESULTS_DIR)/1_floorplan.sig: FORCE $(NETLIST) $(LANE_VIEW_FILES)
 	$(call sign,1_floorplan,$(floorplan_settings),$(floorplan_files))
@@ -137,7 +138,7 @@ $(RESULTS_DIR)/2_scan.odb: $(RESULTS_DIR)/2_scan.sig
 # ----------------------------------------------------------------------------
 
 place_files = $(common_files) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-              flow/scripts/report_placed.tcl $(RESULTS_DIR)/2_scan.sig
+              flow/scripts/report_placed.tcl $(PLACE_FILES) $(RESULTS_DIR)/2_scan.sig
 
 $(RESULTS_DIR)/3_place.sig: FORCE $(RESULTS_DIR)/2_scan.odb
 	$(call sign,3_place,$(place_settings),$(place_files))
