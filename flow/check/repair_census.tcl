@@ -51,6 +51,7 @@ proc cell_kind {inst} {
 
 set kinds       [dict create]
 set repair_cells [dict create]
+set tree_cells   [dict create]
 set buffers     {}
 foreach inst [$block getInsts] {
   set kind [cell_kind $inst]
@@ -58,6 +59,10 @@ foreach inst [$block getInsts] {
   if {$kind eq "repair buffer"} {
     lappend buffers $inst
     dict incr repair_cells [[$inst getMaster] getName]
+  }
+  if {$kind eq "tree buffer"} {
+    regexp {^(.*)_(tree|root)\d*$} [$inst getName] -> tree
+    dict incr tree_cells $tree
   }
 }
 set database_total [llength [$block getInsts]]
@@ -426,6 +431,14 @@ set sum 0
 foreach master [lsort [dict keys $repair_cells]] {
   puts $rpt [format "  %-24s %8d" $master [dict get $repair_cells $master]]
   incr sum [dict get $repair_cells $master]
+}
+puts $rpt [format "  %-24s %8d" total $sum]
+puts $rpt ""
+puts $rpt "Buffers of the level's own trees, laid before repair"
+set sum 0
+foreach tree [lsort [dict keys $tree_cells]] {
+  puts $rpt [format "  %-24s %8d" $tree [dict get $tree_cells $tree]]
+  incr sum [dict get $tree_cells $tree]
 }
 puts $rpt [format "  %-24s %8d" total $sum]
 puts $rpt ""
