@@ -21,7 +21,10 @@ levels at 2427a65 in the record "Release 1.0: the runs". The runs of
 release 1.0.1, at 8a3bf22 and c17858c, are described in "Release 1.0.1:
 the runs", those of release 1.1's ECO in "Aggregator top: release 1.1
 ECO, AHB-Lite ERROR response", and the release runs of 1.1, at 7b3f9e6,
-aac75ae (both stopped) and 5b92b8b, in "Release 1.1: the runs".
+aac75ae (both stopped) and 5b92b8b, in "Release 1.1: the runs". The
+placement runs of release 1.2's top, judged by the repair census and not
+listed below, are described in "Aggregator top: repair buffers, their
+cause and targets".
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,

@@ -336,3 +336,248 @@ miss their own.
 
 The targets are judged at placement by `make census-repair`, and the total
 against the release target in `make signoff`.
+
+5 First floorplan of release 1.2
+================================
+
+The changes C1 to C7 landed at af65c32 (C6, with its equivalence proof
+against 1.1's RTL) and 8f71219 (the rest). The figures below come from the
+top placed, routed and finished with the scripts and settings of 9cad8a8
+in a development clone (`make top-place`, `make census-repair`, `make
+top-final`), with the lane of release 1.0.1, whose layout came out of the
+changed shared scripts byte-identical. `make ci` at 9cad8a8 in a fresh
+clone placed the same top, passed its settings check (every unit's flops
+inside its region, no cell in the columns) and, with `make census-repair`
+run after it there, counted the same 6,322 repair buffers. Sign-off ran on
+the routed top only in part.
+
+The trial runs that led to it were judged at placement, each by the
+census. They are listed in the following table, in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Run
+     - Repair buffers
+     - Own tree buffers
+     - clk_core slack, ps
+   * - baseline: 1.1's floorplan and flow
+     - 12,654
+     - 0
+     - +81.6
+   * - C2, C3: new floorplan, units' regions
+     - 17,244
+     - 0
+     - +53.5
+   * - and C1: scan flops kept in their regions
+     - 16,826
+     - 0
+     - +36.5
+   * - and C4: no kept repair in global placement
+     - 11,774
+     - 0
+     - -7.7
+   * - and C5: repair from BUFx4 up
+     - 9,557
+     - 0
+     - +14.3
+   * - and C7: own trees
+     - 9,054
+     - 1,976 laid
+     - not read
+   * - and C6: pair selects at the mouths, regions at 0.3
+     - 5,319
+     - 2,895 laid
+     - -20.6
+   * - and ports buffered first, repair's cells kept in their regions
+     - 6,322
+     - 2,117
+     - +60.7
+
+The first runs with the units' regions showed them empty, with the
+registers beside them. The scan stage had dropped every flop from its
+group (cause 2 of section 3). With the regions sized at 0.45 of the cells
+before the scan swap, legal placement moved cells up to 408 um and lost
+about 250 ps, because repair's buffers inside a region were not members of it
+and had to leave. The last two rows mend that.
+
+The buffers of the last run by class, against the targets of section 4,
+are listed in the following table. The own trees' buffers are counted with
+their class, since they take the place of repair's. Setup repair took out
+some of the trees' buffers, so fewer stay than were laid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Class
+     - Baseline
+     - Target
+     - Repair
+     - Own tree
+     - Sum
+   * - bank write data
+     - 2,373
+     - 800
+     - 1,374
+     - 1,049
+     - 2,423
+   * - bank read data
+     - 1,806
+     - 600
+     - 1,358
+     - 0
+     - 1,358
+   * - lane read bus
+     - 1,650
+     - 800
+     - 678
+     - 722
+     - 1,400
+   * - ``scan_en``
+     - 857
+     - 300
+     - 13
+     - 346
+     - 359
+   * - scan chain links
+     - 309
+     - 200
+     - 232
+     - 0
+     - 232
+   * - unit logic and resets
+     - 4,090
+     - 1,500
+     - 1,525
+     - 0
+     - 1,525
+   * - lane outputs
+     - 597
+     - 700
+     - 549
+     - 0
+     - 549
+   * - lane other inputs
+     - 23
+     - 23
+     - 20
+     - 0
+     - 20
+   * - input ports
+     - 545
+     - 212
+     - 235
+     - 0
+     - 235
+   * - output ports
+     - 336
+     - 200
+     - 323
+     - 0
+     - 323
+   * - bank address and control
+     - 68
+     - 68
+     - 15
+     - 0
+     - 15
+   * - total
+     - 12,654
+     - 5,403
+     - 6,322
+     - 2,117
+     - 8,439
+
+Placement's repair alone is within the release target of 6,671, but the
+buffers that placement adds, the own trees included, are 8,439, which is
+not. The project counts the release target on the sum, so it is missed by
+1,768. Unit logic, ``scan_en``, the lane outputs and the ports met or came
+near their targets. The three long buses did not.
+
+* Bank write data: each bank's ``wd_in`` pin may see 227 ps of slew, and
+  the pins of a bit stand at one height on both sides of each pin channel,
+  up to 84 um from its mouth. The tree's buffer at the mouth is not enough,
+  and repair adds about one buffer for each pin in the channel (drawn red in
+  the picture below). A trial with the tree's buffer at the pins' height in
+  the channel, in place of the mouth, gave more (1,472 repair and 1,110
+  tree buffers).
+* Bank read data: the pair selects stand at the mouths as planned, and no
+  cell joins two pairs, but the 1,024 nets from the mouths to the OR in the
+  middle and on to the bus register at the lanes' edge still take 1,358
+  buffers, for slew and its margin.
+* Lane read bus: the tree's buffer beside each lane and the root buffer at
+  the register are 722; repair adds 678, most for slew margin.
+
+.. figure:: ../doc/img/top_repair_1.2.png
+   :width: 100%
+
+   The top placed with the first floorplan of release 1.2, with the buffers
+   marked as in section 2. The banks stand on the north edge, the units in
+   their regions along the spine, and no cell stands in the columns between
+   the pairs.
+
+The top placed and routed this way holds 37,082 cells of its own (taps,
+fill and macros left out) against 41,181 in release 1.1. The flow's timer
+gave clk_core +60.7 ps at placement, +24.8 ps at global route (6 tracks of
+overflow) and +36.3 ps after the route and its ECO stage, with hold at
++6.4 ps and 0 routing violations. The tree and hold repair added 1,073
+clock buffers and 813 hold buffers. These are the layout tool's figures.
+
+Sign-off's groups slack, electrical and clocks were run on that routed top
+(`signoff run signoff/dcmp_top.toml --only slack,electrical,clocks`, 36,
+13 and 22 items, all passed, SIGNOFF PARTIAL since the rest was not run).
+Their figures against release 1.1's are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 1.1
+     - First 1.2 floorplan
+     - Limit
+   * - setup slack, func, SS
+     - +34.2 ps
+     - +61.1 ps
+     - 0
+   * - setup slack, shift, SS
+     - +3,019.7 ps
+     - +3,365.5 ps
+     - 0
+   * - hold slack, func and shift, FF
+     - +8.1 ps
+     - +6.7 ps
+     - 0
+   * - clk_core insertion, SS
+     - see the release record
+     - 372.4 ps
+     - 600 ps
+   * - register skew
+     - see the release record
+     - 49.9 ps
+     - 80 ps
+   * - clock slew
+     - see the release record
+     - 44.0 ps
+     - per limits file
+
+The other sign-off groups (DRC, power, drop, structure and the rest) and
+the project's measurements were not run on this layout.
+
+6 Open
+======
+
+The following are open for release 1.2.
+
+* The buffer count: 8,439 against 6,671, with the three long buses as the
+  cause (section 5).
+* No full sign-off run, measurement, cell area or power figure has been
+  made on the new layout, so the area and power goals of the release are
+  not yet set, and the bank offsets, hold at FF from each pair's banks to
+  the bus register, SLVT share and drop are not yet read.
+* The specification's floorplan, clock and sizes sections, the clock
+  schedule and the integration notes still describe release 1.1's top.
+* The census bound in `make signoff` and the goals in the top's sign-off
+  configuration are not yet set.

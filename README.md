@@ -31,50 +31,55 @@ in [Runs](runs/index.rst).
 
 ## Status
 
-Release 1.1 (commit 5b92b8b) is signed off. It adds the AHB-Lite two-cycle
-ERROR response to the register slave as a functional ECO on the routed top
-of release 1.0.1. `make signoff SIGNOFF_RUN_ARGS=--release`, run as one
-command from a clean checkout at 5b92b8b, rebuilt both levels of 1.0.1
-from synthesis to GDS, made the ECO on that routed top and passed every
-step (`16 passed, 0 failed`, 3 h 46 min): the lane's release run ends in
-SIGNOFF PASS with 29 checks, 1.0.1's top with 30, and the ECO's top
-(`dcmp_top_eco`) with 31, its frozen table (0 changes), equivalence, RTL
-comparison, gate simulation and goals included, and their figures match
-`runs/signoff.csv`.
-`make handoff` (the ECO's top beside the lane of 1.0.1), `make
-handoff-compare` and `make handoff-bad` passed in the same clone, and
-`make ci` passed 13 of 13 steps at 5b92b8b in a fresh clone with an empty
-HOME (16 min 3 s). `signoff/pending` is empty ("Release 1.1: the
-runs").
+Release 1.1 (commit 5b92b8b) is the signed-off release. Release 1.2, a new
+top floorplan that recovers the area and power of the top's repair
+buffers, is in progress on this branch and is not signed off. Its state at
+the commit of this text:
 
-Release 1.0.1 is commit c17858c and release 1.0 commit 2427a65; each was
-last built from a clean checkout at its commit in its own release run.
-The RTL was frozen at c6ae662 and changed once since, at c38992a (review
-row R21); release 1.1's RTL change is a patch in `eco/` on a copy. The layout flow last changed at 36ec9ba, whose
-layouts the three releases carry, the ECO's 18 cells and 36 nets aside.
+- Release 1.1's ERROR response is in the RTL (`rtl/top/dcmp_regs.sv`) and
+  the top testbench (b9cc813); the ECO's stage, configuration and make
+  steps have left the tree, and the top's sign-off configuration has no
+  constant-output allowance on `ahb_hreadyout` and `ahb_hresp`. The
+  sign-off bench passes 17 of 17 items on this RTL, `ahb_error` included.
+- The bank read select is a module for one bank pair, instanced four times
+  and kept as a hierarchy (af65c32); `make equiv-top-rtl` proves the top's
+  netlist equal to release 1.1's RTL register by register, and
+  `make check-pair-select` finds no cell that joins two pairs.
+- The cause of 1.1's repair buffers is recorded in "Aggregator top: repair
+  buffers, their cause and targets" (runs/top_area_recovery.rst), with
+  class targets, and the first new floorplan (8f71219) in its section 5:
+  at placement 6,322 repair buffers and 2,117 buffers of the project's own
+  trees (8,439 against 12,654 on 1.1's floorplan and the release target of
+  6,671), 37,082 cells of the top's own against 41,181, routed with 0
+  violations. Sign-off's slack, electrical and clocks groups pass on it
+  (setup +61.1 ps at SS, hold +6.7 ps at FF, clk_core insertion 372 ps);
+  its full sign-off run has not been made.
+- The flat timing of `make measure-top` now times the gated registers in
+  shift (782e0e5), and `make handoff-compare` covers the model's hold arcs
+  and the TT corner (a811ac1); neither has run on a release 1.2 layout.
+
+`make ci` passes at 9cad8a8 (12 of 12, in a fresh clone with an empty
+HOME). signoff/pending is empty.
+Release 1.1 is built from its own commit: `git checkout 5b92b8b` and
+`make signoff SIGNOFF_RUN_ARGS=--release` in a clone beside the project,
+as its record says. It was signed off against the top testbench of its
+release (the 1.0 bench with its patch applied on a copy); the locked top
+testbench is now that patched bench itself, so the lock check of its
+sign-off run fails on its unpatched bench.
 
 Open and listed:
 
+- release 1.2's buffer count (8,439 against 6,671), whose three long
+  buses, the bank write data, the read data and the lane read bus, missed
+  their class targets; its sign-off run, measurements, area and power
+  goals, census bound in `make signoff`, and the specification's floorplan
+  sections, clock schedule and integration notes for the new top;
 - release 1.1's second ERROR cycle with `ahb_hready` held low: the
   response flop `resp_second` then holds, but no testbench run holds
-  `ahb_hready` low in that cycle, so the behaviour is not exercised
-  (equivalence and the RTL comparison show the layout equal to the
-  patched RTL, not the behaviour right); on an AHB-Lite bus the slave's
-  own `ahb_hreadyout`, high in that cycle, is `ahb_hready` there, so the
-  case needs an interconnect that drives `ahb_hready` otherwise;
-- the banks' clock offsets at FF, built at -57.6 to -53.2 ps against the
-  -100 ps schedule, 46.8 ps off where the tolerance of 15 ps is stated at
-  SS (Kereru-DCMP integration notes, section 3);
-- the kit's clock-gate views, under which OpenSTA passes no clock edge
-  through a gate whose SE is held at 1: the hand-off's own checks read a
-  run-time copy without that condition, as sign-off's timer does, a chip
-  team must do the same, and the project's flat timing in shift
-  (`make measure-top`) reads the views unchanged, so the gated registers
-  are untimed there, while sign-off times them;
-- the top's 13,342 repair buffers from placement, which follow from the
-  bank row's width and were not reduced (the record "Both levels: hold
-  repair at its cause, and the placed size", section 5), so the top's own
-  placed cells are 41,181 in 1.1 against the estimate of 18,000;
+  `ahb_hready` low in that cycle, so the behaviour is not exercised;
+- the banks' clock offsets at FF in release 1.1, built at -57.6 to
+  -53.2 ps against the -100 ps schedule, 46.8 ps off where the tolerance of
+  15 ps is stated at SS (Kereru-DCMP integration notes, section 3);
 - the flush take check, which runs in the project's own reset runs
   (`make bench-flush`) and not in the sign-off bench, and does not catch
   the take level's removal, since the release then still has 7.25 ns of
@@ -84,7 +89,7 @@ Open and listed:
 - the banks and register files, whose timing views are typical only, so
   every figure that rests on them is an estimate;
 - sign-off's DRC deck, which ran on 219 of the top's 1,092 windows and 36
-  of the lane's 108;
+  of the lane's 108 in release 1.1;
 - the layout tool's timer, which the flow's repair and reports use: it
   takes an output's reference arrival early for `-max`, where sign-off's
   timer takes it late, and its extraction carries 10% more capacitance
@@ -92,7 +97,8 @@ Open and listed:
 
 ## Results
 
-The targets and the measured results of release 1.1 are listed below.
+The targets and the measured results of release 1.1 are listed below;
+they are not yet measured on release 1.2's top.
 "Lane run" and "ECO run" are the lane's and the ECO top's release runs in
 `make signoff SIGNOFF_RUN_ARGS=--release` at 5b92b8b (`signoff run
 signoff/dcmp_lane.toml` and `signoff run signoff/dcmp_top_eco.toml`, both
@@ -188,8 +194,10 @@ register slave's response and nothing else of the design:
   worst func slacks, drop and clock figures are those of 1.0.1; its power
   is 0.01 mW lower.
 
-The ECO is recorded in "Aggregator top: release 1.1 ECO, AHB-Lite ERROR
-response" and the release runs in "Release 1.1: the runs". The chip's
+The ECO's patches, stage, configuration and make steps are those of commit
+5b92b8b; they left the tree when release 1.2's work folded the response
+into the RTL. The ECO is recorded in "Aggregator top: release 1.1 ECO,
+AHB-Lite ERROR response" and the release runs in "Release 1.1: the runs". The chip's
 changes are in the integration notes, section 8.
 
 ## Release 1.0.1
@@ -244,9 +252,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off groups `lock`, `design`, `bench`, `coverage` and
 `mutants` at both levels, synthesis and placement of both levels, the
 equivalence check of the placed lane against the RTL, `signoff run --early`
-at both levels, the settings check of the placed layouts, and the ECO's
-benches (the twelve runs on the patched copies, and the new run's failure
-on the release RTL), and ends with a line `N passed, N failed`.
+at both levels, and the settings check of the placed layouts, the top's
+first global placement and its failure on a moved region included, and
+ends with a line `N passed, N failed`.
 
 The sign-off of the design is
 
@@ -256,24 +264,23 @@ It builds the lane and the top from synthesis to GDS, extracts both as
 sign-off does and writes the lane's views on that extraction, runs the
 full `signoff run` of each level, the measurements of
 `flow/check/measure.mk`, the scan shift simulation on the final netlists
-and the four-state power-up runs, then release 1.1's ECO (its layout on
-the routed top, its benches, its own sign-off run, and the scan shift and
-power-up on it, and the top's measurements on it), and ends with a line
+and the four-state power-up runs, and ends with a line
 `N passed, N failed`. `SIGNOFF_RUN_ARGS=--release` applies the release
-bars in the sign-off runs. At 5b92b8b it took 3 h 46 min from a clean checkout
-on 15 cores ("Release 1.1: the runs"), most of it in the two tops'
-sign-off runs and measurements.
+bars in the sign-off runs. At 5b92b8b, with release 1.1's ECO steps, it
+took 3 h 46 min from a clean checkout on 15 cores ("Release 1.1: the
+runs"); it has not yet run at a commit of release 1.2.
 
-The hand-off views of release 1.1 (the ECO's top beside the lane of
-1.0.1: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC
-of each mode and corner, and a manifest that names the ECO) are written
-into `build/handoff/` by
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+stand-alone SDC of each mode and corner, and a manifest) of the top built
+from the RTL, beside the lane, are written into `build/handoff/` by
 
     make handoff
 
 and `make handoff-compare` times the top's Liberty model against the
-routed top; `make handoff-bad` feeds the constraint check three bad inputs
-("Hand-off views of both levels"). `make handoff HANDOFF_ECO=` writes the
-views of release 1.0.1's top into `build/handoff_1.0.1/`. Other targets are listed by
+routed top at SS, TT and FF, on its setup and hold arcs;
+`make handoff-compare-bad` feeds it a model with one hold check raised by
+5 ps, and `make handoff-bad` feeds the constraint check three bad inputs
+("Hand-off views of both levels"). The placement repair census of the top
+is `make census-repair`. Other targets are listed by
 `make help`; `make model` runs the Murphi models (Debian package rumur)
 and `make bench-flush` the flush take check, both outside CI.
