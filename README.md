@@ -58,7 +58,7 @@ the commit of this text:
   shift (782e0e5), and `make handoff-compare` covers the model's hold arcs
   and the TT corner (a811ac1); neither has run on a release 1.2 layout.
 
-`make ci` passes at 9cad8a8 (12 of 12, in a fresh clone with an empty
+`make ci` passes at 7d20521 (12 of 12 in 18 min, in a fresh clone with an empty
 HOME). signoff/pending is empty.
 Release 1.1 is built from its own commit: `git checkout 5b92b8b` and
 `make signoff SIGNOFF_RUN_ARGS=--release` in a clone beside the project,
