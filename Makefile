@@ -114,7 +114,7 @@ SIGNOFF_LOG_DIR = build/signoff-steps
 SIGNOFF_FULL_THREADS ?= 6
 
 SIGNOFF_STEPS = lane-build lane-run lane-measure lane-scan lane-xcheck \
-                top-build top-run top-measure top-scan top-xcheck
+                top-build top-census top-run top-measure top-scan top-xcheck
 
 .PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
 signoff:
@@ -147,6 +147,11 @@ signoff-lane-xcheck:
 
 signoff-top-build: synth-top
 	$(MAKE) --no-print-directory top-gds top-rcx
+# The top's placement buffers, repair's and the own trees', against the
+# release target; the census fails above it
+signoff-top-census:
+	$(MAKE) --no-print-directory census-repair REPAIR_MAX=$(REPAIR_TARGET)
+	$(MAKE) --no-print-directory census-repair-bad
 signoff-top-run:
 	$(call full_signoff,dcmp_top)
 signoff-top-measure:

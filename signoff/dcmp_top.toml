@@ -284,3 +284,20 @@ names  = ["ahb_htrans[0]",
           "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]",
           "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]"]
 reason = "reserved command bits and the low bit of htrans, which the slave does not need"
+
+# ============================================================================
+# Area and power of release 1.2
+# ============================================================================
+
+# Release 1.2 recovers the top's cell area and power with a new floorplan.
+# Release 1.1's top read 6,865.68 um2 and 270.614 mW in its release run at
+# 5b92b8b, with the same bench workload and power settings as here. Each goal
+# is that figure cut to the tenth below it, so that it passes only under 1.1
+# (the area recovery record, section 7).
+[[goal]]
+figure = "cell_area_um2"
+max = 6865.6
+
+[[goal]]
+figure = "power_mw"
+max = 270.6

@@ -4,10 +4,13 @@
 
 # The census opens a saved stage of the top (REPAIR_STAGE) and draws the
 # placed top with the buffers marked by class. REPAIR_MAX fails the count
-# above it; census-repair-bad must fail on a bound below the count.
+# of placement buffers (repair's and the own trees') above it;
+# census-repair-bad must fail on a bound below the count.
 REPAIR_STAGE ?= 3_place
 REPAIR_DIR   ?= build/dcmp_top/census
 REPAIR_MAX   ?=
+# Release 1.2's target: half of release 1.1's 13,342 repair buffers
+REPAIR_TARGET = 6671
 FLOW_HOME    ?= /opt/orfs/flow
 
 repair_lef_dir = $(FLOW_HOME)/platforms/asap7/lef
@@ -33,5 +36,5 @@ census-repair-bad:
 	@mkdir -p $(REPAIR_DIR)/bad
 	@if $(call repair_census,$(REPAIR_DIR)/bad,100) > $(REPAIR_DIR)/bad/census.log 2>&1; then \
 	  echo "census-repair-bad: the census passed a bound of 100 buffers"; exit 1; fi
-	@grep -o 'repair census: [0-9]* repair buffers, more than the 100 allowed' $(REPAIR_DIR)/bad/census.log
+	@grep -o 'repair census: [0-9]* placement buffers, more than the 100 allowed' $(REPAIR_DIR)/bad/census.log
 	@echo "census-repair-bad: the census failed on the bound, as it must"

@@ -461,9 +461,14 @@ if {$sum != [dict get $kinds "repair buffer"] || $sum != [llength $buffers]} {
   error "repair_census: $sum buffers classed, [llength $buffers] found"
 }
 puts "repair census: [llength $buffers] repair buffers in [dict size $classes] classes, report $out/repair_census.rpt"
+# The bound counts the buffers that placement adds: repair's and those of
+# the level's own trees, which take the place of repair's
+set tree_total [expr {[dict exists $kinds "tree buffer"] ? [dict get $kinds "tree buffer"] : 0}]
+set placement_buffers [expr {[llength $buffers] + $tree_total}]
+puts "repair census: $placement_buffers placement buffers ([llength $buffers] repair, $tree_total own tree)"
 if {[info exists ::env(CENSUS_MAX_REPAIR)] && $::env(CENSUS_MAX_REPAIR) ne ""} {
-  if {[llength $buffers] > $::env(CENSUS_MAX_REPAIR)} {
-    error "repair census: [llength $buffers] repair buffers, more than the $::env(CENSUS_MAX_REPAIR) allowed"
+  if {$placement_buffers > $::env(CENSUS_MAX_REPAIR)} {
+    error "repair census: $placement_buffers placement buffers, more than the $::env(CENSUS_MAX_REPAIR) allowed"
   }
   puts "repair census: within the $::env(CENSUS_MAX_REPAIR) allowed"
 }
