@@ -120,6 +120,11 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY      = 0.55
 export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
+# Setup repair at placement sizes cells and adds or takes out no buffer:
+# with buffering it rebuffered some 1,700 nets whose paths met (1,429 of
+# the first 1.2 floorplan's repair buffers served setup alone), and sizing
+# alone meets clk_core there (area recovery record, section 7)
+export PLACE_SETUP_ARGS   = -skip_buffering -skip_buffer_removal
 
 # The first global placement, which the settings check judges by the
 # units' flops in their regions and the cells in the columns
@@ -151,6 +156,10 @@ export PLACE_REGION_BUFFERS  = 1
 export PLACE_TREES                = flow/dcmp_top/trees.tcl
 export PLACE_FILES                = $(PLACE_TREES)
 export PLACE_TREE_WRITE_FAR       = 0
+# Each side of a bus tree is a chain outward from the driver: a star from
+# the driver ran its wire past the near groups to the far ones, whose
+# buffers then broke the slew limit and got a repair buffer each
+export PLACE_TREE_CHAIN           = 1
 export PLACE_TREE_BUS_FAR         = 0
 export PLACE_TREE_MOUTH_DEPTH     = 10
 export PLACE_TREE_CELL            = BUFx4f_ASAP7_75t_R

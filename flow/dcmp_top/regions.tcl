@@ -117,6 +117,20 @@ proc column_middle {column} {
   expr {($west + $east) / 2.0}
 }
 
+# The regions below the bank row end where the columns' exclusive region
+# begins, so that no tap or edge cell of a column stands in a unit's region
+set region_north $bank_south
+set column_boxes {}
+foreach region [$block getRegions] {
+  if {[$region getName] eq "columns"} {
+    foreach region_box [$region getBoundaries] {
+      lappend column_boxes [lmap value [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]] \
+        {expr {double($value) / $dbu}}]
+      set region_north [expr {min($region_north, [microns [$region_box yMin]])}]
+    }
+  }
+}
+
 set boxes [dict create]
 foreach name $::env(REGION_NAMES) {
   set height [expr {min($::env(REGION_[string toupper $name]_HEIGHT), $spine)}]
@@ -129,8 +143,8 @@ foreach name $::env(REGION_NAMES) {
       set box [list [expr {$core_east - $width}] $spine_south $core_east [expr {$spine_south + $height}]]
     }
     centre {
-      set box [list [expr {$core_middle - $width / 2}] [expr {$bank_south - $height}] \
-                    [expr {$core_middle + $width / 2}] $bank_south]
+      set box [list [expr {$core_middle - $width / 2}] [expr {$region_north - $height}] \
+                    [expr {$core_middle + $width / 2}] $region_north]
     }
     bus {
       set box [list [expr {$core_middle - $width / 2}] $spine_south \
@@ -139,8 +153,8 @@ foreach name $::env(REGION_NAMES) {
     command - registers {
       set column [lindex $columns $::env(PIN_[string toupper [string trimright $name s]]_COLUMN)]
       set middle [column_middle $column]
-      set box [list [expr {$middle - $width / 2}] [expr {$bank_south - $height}] \
-                    [expr {$middle + $width / 2}] $bank_south]
+      set box [list [expr {$middle - $width / 2}] [expr {$region_north - $height}] \
+                    [expr {$middle + $width / 2}] $region_north]
     }
     pair* {
       # at the mouth of the pair's pin channel
@@ -148,8 +162,8 @@ foreach name $::env(REGION_NAMES) {
       set west [microns [[[lindex $banks [expr {2 * $pair}]] getBBox] xMax]]
       set east [microns [[[lindex $banks [expr {2 * $pair + 1}]] getBBox] xMin]]
       set middle [expr {($west + $east) / 2.0}]
-      set box [list [expr {$middle - $width / 2}] [expr {$bank_south - $height}] \
-                    [expr {$middle + $width / 2}] $bank_south]
+      set box [list [expr {$middle - $width / 2}] [expr {$region_north - $height}] \
+                    [expr {$middle + $width / 2}] $region_north]
     }
     default {
       error "regions: no place known for region $name"
@@ -163,6 +177,12 @@ dict for {name box} $boxes {
   lassign $box x0 y0 x1 y1
   if {$x0 < $core_west - 1e-6 || $x1 > $core_east + 1e-6 || $y0 < $spine_south - 1e-6 || $y1 > $bank_south + 1e-6} {
     error [format "regions: %s (%.1f %.1f %.1f %.1f) leaves the spine" $name {*}$box]
+  }
+  foreach other_box $column_boxes {
+    lassign $other_box u0 v0 u1 v1
+    if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+      error "regions: $name overlaps the columns"
+    }
   }
   dict for {other other_box} $boxes {
     if {$other eq $name} {

@@ -88,10 +88,42 @@ proc bus_trees {kind nets group_of place_of far cell root_cell} {
         dict lappend groups $group $iterm
       }
     }
+    # With PLACE_TREE_CHAIN, the groups on each side of the driver form a
+    # chain outward: each group's buffer drives its own loads and the next
+    # group's buffer, so that no wire runs past a group to a farther one
+    set far_groups {}
     dict for {group iterms} $groups {
       set place [{*}$place_of $group $iterms]
       lassign $place gx gy
       if {abs($gx - $dx) + abs($gy - $dy) > $far} {
+        lappend far_groups [list $gx $group $iterms $place]
+      }
+    }
+    if {[info exists ::env(PLACE_TREE_CHAIN)] && $::env(PLACE_TREE_CHAIN)} {
+      set west {}
+      set east {}
+      foreach g $far_groups {
+        if {[lindex $g 0] < $dx} { lappend west $g } else { lappend east $g }
+      }
+      # outermost first
+      set west [lsort -real -index 0 -increasing $west]
+      set east [lsort -real -index 0 -decreasing $east]
+      foreach side [list $west $east] {
+        set outer {}
+        foreach g $side {
+          lassign $g gx group iterms place
+          set loads [lmap iterm $iterms {pin_name $iterm}]
+          if {$outer ne ""} {
+            lappend loads "[get_full_name $outer]/A"
+          }
+          dict incr ::tree_count $kind
+          set outer [insert_buffer -buffer_cell $cell -load_pins $loads \
+            -location $place -buffer_name ${kind}_tree -net_name ${kind}_tree]
+        }
+      }
+    } else {
+      foreach g $far_groups {
+        lassign $g gx group iterms place
         group_buffer $kind $cell $iterms $place
       }
     }

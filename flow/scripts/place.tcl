@@ -57,7 +57,9 @@ if {[info exists ::env(PLACE_REPAIR_DONT_USE)]} {
 repair_design
 set report_name $::env(STAGE_NAME)_before_repair
 source $::env(FLOW_DIR)/scripts/report_placed.tcl
-repair_setup $::env(PLACE_SETUP_MARGIN)
+# A level may narrow setup repair at placement (PLACE_SETUP_ARGS)
+set setup_args [expr {[info exists ::env(PLACE_SETUP_ARGS)] ? $::env(PLACE_SETUP_ARGS) : {}}]
+repair_setup $::env(PLACE_SETUP_MARGIN) {*}$setup_args
 
 # Buffers and cells that repair put inside a region join it, so that legal
 # placement does not move them out; only port buffers join an exclusive one
