@@ -566,18 +566,180 @@ Their figures against release 1.1's are listed in the following table.
 The other sign-off groups (DRC, power, drop, structure and the rest) and
 the project's measurements were not run on this layout.
 
-6 Open
+6 Second form of the placement
+==============================
+
+Three more attempts were made on the long buses after section 5, each judged
+at placement by the census in development clones, from the scripts of
+b507946 with the lane of release 1.0.1.
+
+1. Chained trees. The probe of one write data bit on the first form showed
+   the cause of its repair buffers: the root buffer at the register drove
+   the mouths of all four pairs as a star, its wire ran past the near pairs
+   to the far ones, the far mouth buffers' inputs saw 332 ps against the
+   cells' 320 ps limit, and repair put a buffer beside each of them, 3.5 um
+   from it. With the trees built as a chain outward on each side of the
+   driver (each group's buffer drives its own pins and the next group's
+   buffer), repair's buffers for slew on the write data fell from 893 to 6,
+   and on the read bus from 630 to 2. But setup repair then rebuffered the
+   chains, although the write data paths met by 184 ps, and the count rose
+   to 9,234 (6,277 repair, 2,957 own tree). Missed.
+2. Setup repair on failing paths alone (its ``-few_cells`` option). It
+   changed no cell, and left clk_core at -364.6 ps with 365 failing ends.
+   Rejected without a count against the target.
+3. Setup repair by sizing alone (``-skip_buffering -skip_buffer_removal``),
+   with the chained trees. Slew, load and fanout repair came before it
+   unchanged. Sizing alone met clk_core at placement: +73.2 ps, with 5,373
+   placement buffers (2,334 repair, 3,039 own tree). The same setting with
+   the star trees gave 8,229 (5,190 and 3,039), at +82.8 ps, so the chains
+   and the setting each take their part.
+
+The third attempt, with the units' regions ending 0.5 um lower (section 7),
+landed at b8fd73a. `make top-place` and `make census-repair REPAIR_MAX=6671`
+at b8fd73a in the project's build counted 5,874 placement buffers (2,827
+repair, 3,047 own tree), within the target of 6,671, with clk_core at
++59.7 ps. The settings check (`make check-top`) passed: every unit's flops
+and clock gates inside its region, and no cell but port buffers in the
+columns. The lane's layout came out byte-identical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 12 12
+
+   * - Class
+     - Baseline
+     - Target
+     - First form
+     - Second form, repair
+     - Second form, sum
+   * - bank write data
+     - 2,373
+     - 800
+     - 2,423
+     - 0
+     - 1,280
+   * - bank read data
+     - 1,806
+     - 600
+     - 1,358
+     - 1,089
+     - 1,089
+   * - lane read bus
+     - 1,650
+     - 800
+     - 1,400
+     - 281
+     - 1,694
+   * - ``scan_en``
+     - 857
+     - 300
+     - 359
+     - 13
+     - 367
+   * - scan chain links
+     - 309
+     - 200
+     - 232
+     - 90
+     - 90
+   * - unit logic and resets
+     - 4,090
+     - 1,500
+     - 1,525
+     - 810
+     - 810
+   * - lane outputs
+     - 597
+     - 700
+     - 549
+     - 386
+     - 386
+   * - lane other inputs
+     - 23
+     - 23
+     - 20
+     - 14
+     - 14
+   * - input ports
+     - 545
+     - 212
+     - 235
+     - 41
+     - 41
+   * - output ports
+     - 336
+     - 200
+     - 323
+     - 95
+     - 95
+   * - bank address and control
+     - 68
+     - 68
+     - 15
+     - 8
+     - 8
+   * - total
+     - 12,654
+     - 5,403
+     - 8,439
+     - 2,827
+     - 5,874
+
+The sum column counts the own trees' buffers with their class: 1,280 on the
+write data, 1,413 on the read bus and 354 on ``scan_en``. The write data,
+``scan_en`` and the unit logic are now within their class targets; the read
+data and the read bus are not, and the total is within the release target
+by 797.
+
+.. figure:: ../doc/img/top_repair_1.2b.png
+   :width: 100%
+
+   The top placed with the second form at b8fd73a (`make census-repair`),
+   with the buffers marked as in section 2. The pin channels hold no write
+   data repair buffer now.
+
+The flow's own figures for this layout (`make top-gds top-rcx` at b8fd73a):
+clk_core +40.7 ps after the clock tree, -5.5 ps at global route and
++17.0 ps at the end, hold +6.1 ps, detailed route with 0 violations. Hold
+repair added 2,262 buffers (542 after the tree, 1,720 at global route),
+against 813 on the first form; their share of the area is read by sign-off.
+
+7 Sign-off on the first form and its one failure
+================================================
+
+A full sign-off run of the top (`signoff run signoff/dcmp_top.toml`) was
+made on the first form at b507946, in the project's build. DRC passed (3 of
+3 items), as did the slack, electrical, clocks, routing, LVS, equivalence,
+RTL, bench, scan structure and 17 other groups; the cell area was
+6,540.9 um2. The placement group's legal check failed: 59 edge cells of the
+columns in the two rows below the bank row stood inside the centre, command
+and registers regions, whose north edge was the bank row's south edge while
+the columns begin 0.5 um below it. The units' regions now end where the
+columns begin, and the floorplan fails on a region that overlaps a column.
+The power, drop and levels groups did not run in that run, since the lane's
+sign-off report was not yet in the build, and the record check compared
+release 1.1's figures, which runs/signoff.csv still holds.
+
+8 Goals of area and power
+=========================
+
+Release 1.1's top, in its release run at 5b92b8b, read a cell area of
+6,865.68 um2 and a power of 270.614 mW, with the bench workload and the
+power settings that the top's sign-off configuration still holds. The goals
+of release 1.2 are these figures cut to the tenth below them: cell area at
+most 6,865.6 um2 and power at most 270.6 mW, so that each passes only under
+1.1's figure. They stand in the top's sign-off configuration from b507946.
+
+9 Open
 ======
 
-The following are open for release 1.2.
-
-* The buffer count: 8,439 against 6,671, with the three long buses as the
-  cause (section 5).
-* No full sign-off run, measurement, cell area or power figure has been
-  made on the new layout, so the area and power goals of the release are
-  not yet set, and the bank offsets, hold at FF from each pair's banks to
-  the bus register, SLVT share and drop are not yet read.
+* A full sign-off run of the second form, with the lane's report beside it,
+  and the measurements on it: drop, bank offsets, hold at FF from each
+  pair's banks to the bus register, SLVT share, hold buffer share, power.
+* runs/signoff.csv still holds release 1.1's figures, so the record check
+  fails until it is renewed on the release layout.
 * The specification's floorplan, clock and sizes sections, the clock
   schedule and the integration notes still describe release 1.1's top.
-* The census bound in `make signoff` and the goals in the top's sign-off
-  configuration are not yet set.
+* The before-and-after table against release 1.1 (placed cells, cell area,
+  power, wire length, slack by mode and corner, insertion and skew, drop)
+  with the routed picture.

@@ -293,7 +293,7 @@ reason = "reserved command bits and the low bit of htrans, which the slave does 
 # Release 1.1's top read 6,865.68 um2 and 270.614 mW in its release run at
 # 5b92b8b, with the same bench workload and power settings as here. Each goal
 # is that figure cut to the tenth below it, so that it passes only under 1.1
-# (the area recovery record, section 7).
+# (the area recovery record, section 8).
 [[goal]]
 figure = "cell_area_um2"
 max = 6865.6
