@@ -47,13 +47,22 @@ the commit of this text:
   `make check-pair-select` finds no cell that joins two pairs.
 - The cause of 1.1's repair buffers is recorded in "Aggregator top: repair
   buffers, their cause and targets" (runs/top_area_recovery.rst), with
-  class targets, and the first new floorplan (8f71219) in its section 5:
-  at placement 6,322 repair buffers and 2,117 buffers of the project's own
-  trees (8,439 against 12,654 on 1.1's floorplan and the release target of
-  6,671), 37,082 cells of the top's own against 41,181, routed with 0
-  violations. Sign-off's slack, electrical and clocks groups pass on it
-  (setup +61.1 ps at SS, hold +6.7 ps at FF, clk_core insertion 372 ps);
-  its full sign-off run has not been made.
+  class targets. The first new floorplan (8f71219, section 5 there) placed
+  8,439 buffers (6,322 repair and 2,117 of the project's own trees)
+  against 12,654 on 1.1's floorplan and the release target of 6,671. The
+  second form (b8fd73a, section 6) builds the bus trees as chains outward
+  from their drivers and has setup repair at placement size cells only:
+  `make census-repair` at b8fd73a counts 5,874 placement buffers (2,827
+  repair, 3,047 own tree), within the target, with clk_core at +59.7 ps
+  at placement and +17.0 ps at the end of the flow, and 0 routing
+  violations. `make signoff` checks the count against 6,671 in its step
+  top-census, which failed on the first form as it must (b507946).
+- The top's sign-off configuration holds the goals of release 1.2: cell
+  area at most 6,865.6 um2 and power at most 270.6 mW, 1.1's figures cut
+  to the tenth below (section 8 of the record). A full sign-off run on the
+  first form passed DRC and every group but the legal placement check
+  (59 edge cells of the columns inside unit regions, mended at b8fd73a)
+  and those that need the lane's report or the renewed record (section 7).
 - The flat timing of `make measure-top` now times the gated registers in
   shift (782e0e5), and `make handoff-compare` covers the model's hold arcs
   and the TT corner (a811ac1); neither has run on a release 1.2 layout.
@@ -69,11 +78,13 @@ sign-off run fails on its unpatched bench.
 
 Open and listed:
 
-- release 1.2's buffer count (8,439 against 6,671), whose three long
-  buses, the bank write data, the read data and the lane read bus, missed
-  their class targets; its sign-off run, measurements, area and power
-  goals, census bound in `make signoff`, and the specification's floorplan
-  sections, clock schedule and integration notes for the new top;
+- release 1.2's full sign-off on the second form, its measurements
+  (drop, bank offsets, hold at FF from each pair's banks to the bus
+  register, SLVT and hold buffer shares, power), the renewal of
+  runs/signoff.csv on it, the read data and lane read bus classes, which
+  stay over their class targets within the total, and the specification's
+  floorplan, clock and sizes sections, clock schedule and integration notes
+  for the new top;
 - release 1.1's second ERROR cycle with `ahb_hready` held low: the
   response flop `resp_second` then holds, but no testbench run holds
   `ahb_hready` low in that cycle, so the behaviour is not exercised;
