@@ -650,14 +650,16 @@ The lane's supply pins are its M6 straps (section 10.2).
 9.2 Top
 -------
 
-The top's outline follows from its macros. From south to north it holds
-the lane row, the spine, the bank row and a north strip, and from west to
-east an edge strip, the four lanes with a channel between each pair, and
-another edge strip. Lane and bank corners are kept on a grid of 0.432 um,
-which is 8 sites and 9 M4 or M5 tracks, so that every macro pin lies on the
-top's tracks. The lane pitch and the strips are rounded down to that grid,
-so that no channel is wider than its setting, and the north strip is
-rounded up to a whole row. The derivation is given in the following table.
+This section gives the top floorplan of release 1.2. The outline, the lane
+row, the channels, the pin channels and the orientations are those of
+release 1.1; the bank row stands on the north edge, and the north strip of
+1.1 has joined the spine. From south to north the top holds the lane row,
+the spine and the bank row, and from west to east an edge strip, the four
+lanes with a channel between each pair, and another edge strip. Lane and
+bank corners are kept on a grid of 0.432 um, which is 8 sites and 9 M4 or
+M5 tracks, so that every macro pin lies on the top's tracks. The lane
+pitch and the strips are rounded down to that grid, so that no channel is
+wider than its setting. The derivation is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -684,31 +686,32 @@ rounded up to a whole row. The derivation is given in the following table.
    * - core width, 2 x 11.664 + 3 x 99.792 + 87.912
      - 410.616
      - --
-   * - spine, lane and 25 um rounded down, less the lane
-     - --
-     - 24.678
-   * - north strip, 24 um rounded up
-     - --
-     - 24.162
-   * - core height, 113.130 + 24.678 + 84.000 + 24.162
+   * - core height, as in release 1.1
      - --
      - 245.970
+   * - bank row's south edge, core height less the bank, rounded down to the
+       grid, above the core's south edge
+     - --
+     - 161.568
+   * - spine, 161.568 less the lane
+     - --
+     - 48.438
    * - die
      - 414.936
      - 250.290
 
 The die is 103,854 um2 (1.66:1) and the core 100,999 um2. The lanes take
-39,781.9 um2 of the core and the banks 22,344.0 um2, which leaves 38,873 um2
-for the top's own 44,402 cells of 7,479.9 um2, about 19%. With 341.2 um2 of
-taps the core is 69% used.
+39,781.9 um2 of the core and the banks 22,344.0 um2. The bank row leaves
+0.402 um between its north edge and the core's.
 
 The lanes stand on the core's south edge as drawn (R0), pins up to the
-spine. A pair of banks stands above each lane, centred on it. As in the
-lane, the west bank of a pair is flipped (MY) and the east bank is placed
-as drawn (R0), so both pin edges face a pin channel that opens south into
-the spine. The channel is 15 um rounded up to the grid, 15.13 um. Between the pairs the bank row leaves 18.16 um, and
-14.69 um and 14.92 um at its west and east ends. The macros' lower-left
-corners are listed in the following table.
+spine. A pair of banks stands above each lane, centred on it, with its
+north edge 0.402 um below the core's. The west bank of a pair is flipped
+(MY) and the east bank is placed as drawn (R0), so both pin edges face a
+pin channel that opens south into the spine. The channel is 15 um rounded
+up to the grid, 15.13 um. Between the pairs the bank row leaves 18.16 um,
+and 14.69 um and 14.92 um at its west and east ends. The macros'
+lower-left corners are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -724,72 +727,88 @@ corners are listed in the following table.
      - R0
    * - ``u_reasm.u_buf.u_bank0``, 2, 4, 6
      - 16.848, 116.640, 216.432, 316.224
-     - 139.968
+     - 163.728
      - MY
    * - ``u_reasm.u_buf.u_bank1``, 3, 5, 7
      - 65.232, 165.024, 264.816, 364.608
-     - 139.968
+     - 163.728
      - R0
 
-The bank pin channels, the lane channels and the edge strips carry the
-wires of the banks, the lanes and the south and side ports. Soft placement
-blockages keep global placement out of them and leave room for the buffers
-that repair and the clock tree put there. The floorplan also defines three
-inclusive regions. They hold the clock gates of the ingress FIFO at the
-spine's west end and of the packer at its east end (each 120 um long), and
-the register mirror's gate in the north strip. The registers behind the
-gates and every other cell are placed freely. Held in the regions as well,
-the registers took about 5,400 more cells by the end of the clock tree and
-the register skew grew from 22 to 53 ps (run record *Both levels: hold
-repair at its cause, and the placed size*). ``rst_core_n`` enters in the
-west strip beside the clk_flash synchronizer that it feeds under the 1 ns
-crossing bound. Where the top's own cells stand in the layout of 1bbdca1 is
-listed in the following table.
+The columns between the bank pairs and at the row's ends, from 0.5 um
+below the bank row to the core's north edge, form one exclusive region that
+holds only their taps and the buffers of the north ports whose pins stand
+over them. The lane channels and the edge strips carry the wires of the
+lanes and of the south and side ports, and soft placement blockages keep
+global placement out of them.
+
+Each unit has an inclusive region in the spine, found by query from the
+netlist: its registers, its clock gates and the logic that feeds only
+them; logic that no query names joins the region of the registers that it
+feeds. The regions are sized at a density of 0.3 of their cells. The
+regions and their boxes in the floorplan of b8fd73a are listed in the
+following table (x and y of the lower-left and upper-right corners, in um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 22 48 30
 
-   * - Area
-     - Cells, um2
-     - Scan flops
-   * - bank row, between and beside the bank pairs
-     - 5,421.4
-     - 8,400
-   * - bank row, pin channels
-     - 223.0
-     - 10
-   * - spine
-     - 1,750.6
-     - 1,953
-   * - lane row, channels and edge strips
-     - 84.1
-     - 2
-   * - north strip
-     - 0.8
-     - 0
-   * - all
-     - 7,479.9
-     - 10,365
+   * - Region
+     - Content
+     - Box
+   * - ingress
+     - ingress FIFO and its clk_flash logic, at the spine's west end
+     - 2.2 115.3 95.1 153.3
+   * - packer
+     - packer and the ``hst_`` outputs' logic, at the spine's east end
+     - 291.2 115.3 412.8 153.3
+   * - centre
+     - bank input registers (write data, address, control) and tracker,
+       below the middle of the bank row
+     - 167.5 139.2 247.4 163.2
+   * - bus
+     - dispatch's read bus register, at the lanes' edge of the spine
+     - 193.4 115.3 221.5 125.3
+   * - command
+     - command queue, below the column that carries the ``cmd_`` pins
+     - 85.6 155.2 129.5 163.2
+   * - registers
+     - register slave, below the column that carries the ``ahb_`` pins
+     - 284.8 155.2 329.5 163.2
+   * - pair0 to pair3
+     - the read select of one bank pair, at its pin channel's mouth
+     - 12.7 um wide, 155.2 to 163.2, centred on each pin channel
 
-Most of the ingress FIFO's and the packer's registers therefore sit in the
-bank row between the pairs, and the north strip holds almost no cells.
+The regions end 0.5 um below the bank row, where the columns begin, so
+that no tap or edge cell of a column stands in a unit's region. The scan
+stage keeps each new scan flop in the group of the flop that it replaces,
+and repair's cells join the region in which they stand. The settings check
+judges the first global placement: each unit's flops and clock gates
+inside its region, and no cell but port buffers in the columns.
 
-The spine carries the read bus from the bank select to the lanes and the
-lane outputs to the packer. Its 24.678 um hold 514 M4 tracks (0.048 um
-pitch) and 385 M6 tracks (0.064 um pitch). In the routed top the busiest
-cut across the spine, near x = 250 um, is crossed by about 1,100 nets on
-M2, M4 and M6. The write data and the banks' read data run over the bank
-row on M5 to M7, above the banks' blockages, which end at M4. The top
-routes signals on M2 to M7 and the clock on M4 and M5, and leaves M8 and
-M9 to the supply.
+The buses from the middle to the bank row and to the lanes are buffered by
+trees that the placement stage builds before repair. The write data tree
+has a buffer at each pair's channel mouth, and the read bus tree one beside
+each lane's pins; on each side of the driver they form a chain outward, so
+that no wire runs past a near group to a far one. ``scan_en`` has a tree of
+leaves for tiles of 12 um with at most 40 loads each, and a trunk above
+them. How these choices follow from the count of release 1.1's repair
+buffers is given in the run record *Aggregator top: repair buffers, their
+cause and targets*.
+
+The spine carries the read bus from the pair selects to the lanes and the
+lane outputs to the packer. Its 48.438 um hold 1,009 M4 tracks (0.048 um
+pitch) and 756 M6 tracks (0.064 um pitch). The write data and the banks'
+read data leave the pin channels south into the spine. The top routes
+signals on M2 to M7 and the clock on M4 and M5, and leaves M8 and M9 to
+the supply.
 
 Pins are placed by interface edge. The flash ingress is on the west edge
-and the host egress on the east edge, both on M4 and within 40 um of the
-spine's middle. Commands and registers are on the north edge and clocks,
-resets and scan on the south edge, on M5. The south edge is free only in
-the strips and channels beside the lanes. The pin groups of the layout of
-36ec9ba are listed in the following table.
+and the host egress on the east edge, both on M4 and within the spine.
+Commands and registers are on the north edge, on M5, over the columns west
+and east of the middle one, and clocks, resets and scan are on the south
+edge, on M5. The south edge is free only in the strips and channels beside
+the lanes. The pin groups of the layout of b8fd73a are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -804,22 +823,22 @@ the strips and channels beside the lanes. The pin groups of the layout of
      - west
      - M4
      - 168
-     - y 114.3 to 167.6
+     - y 125.4 to 151.9
    * - ``hst_*``
      - east
      - M4
      - 269
-     - y 97.6 to 167.6
+     - y 117.5 to 144.2
    * - ``cmd_*``
      - north
      - M5
      - 66
-     - x 41.6 to 186.6
+     - x 99.6 to 115.6, over the column between pairs 0 and 1
    * - ``ahb_*``
      - north
      - M5
      - 86
-     - x 228.3 to 373.4
+     - x 299.1 to 313.7, over the column between pairs 2 and 3
    * - ``clk_flash``, ``rst_flash_n``, ``rst_core_n``
      - south
      - M5
