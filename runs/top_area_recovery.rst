@@ -730,16 +730,35 @@ of release 1.2 are these figures cut to the tenth below them: cell area at
 most 6,865.6 um2 and power at most 270.6 mW, so that each passes only under
 1.1's figure. They stand in the top's sign-off configuration from b507946.
 
-9 Open
-======
+9 Sign-off on the second form
+=============================
 
-* A full sign-off run of the second form, with the lane's report beside it,
-  and the measurements on it: drop, bank offsets, hold at FF from each
-  pair's banks to the bus register, SLVT share, hold buffer share, power.
+The lane's full sign-off run (`signoff run signoff/dcmp_lane.toml`) on its
+unchanged layout passed: SIGNOFF PASS, 29 checks, setup +22.7 ps, hold
++12.7 ps, power 40.889 mW. The top's full run on the second form at
+b8fd73a (`signoff run signoff/dcmp_top.toml -j 6`, 81 min, most of it
+DRC) passed 25 groups, among them placement, DRC (3 of 3), slack (36 of
+36), electrical, clocks, routing, LVS, equivalence, RTL, bench and
+mutants: setup +32.2 ps and hold +7.4 ps over the modes and corners, cell
+area 6,523.4 um2 against 1.1's 6,865.68 um2, wire length 887,410 um
+against 964,910 um. Its power, drop and levels groups ended in an error,
+because the lane's report was written while the top's run was under way,
+so its power goal had no figure; and the record check failed because
+runs/signoff.csv holds release 1.1's figures. Those groups are run again
+on their own with the lane's report in place.
+
+10 Open
+=======
+
+* The power, drop and levels groups on the second form with the lane's
+  report, and the power goal.
 * runs/signoff.csv still holds release 1.1's figures, so the record check
   fails until it is renewed on the release layout.
-* The specification's floorplan, clock and sizes sections, the clock
-  schedule and the integration notes still describe release 1.1's top.
-* The before-and-after table against release 1.1 (placed cells, cell area,
-  power, wire length, slack by mode and corner, insertion and skew, drop)
-  with the routed picture.
+* The project's measurements on the second form: bank offsets, hold at FF
+  from each pair's banks to the bus register, SLVT share, hold buffer
+  share, and the flat timing in shift.
+* The specification's clock and sizes sections, the clock schedule and the
+  integration notes still describe release 1.1's top; the floorplan
+  section describes 1.2's.
+* The before-and-after table against release 1.1 with the routed picture,
+  and the release run.

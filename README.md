@@ -59,10 +59,13 @@ the commit of this text:
   top-census, which failed on the first form as it must (b507946).
 - The top's sign-off configuration holds the goals of release 1.2: cell
   area at most 6,865.6 um2 and power at most 270.6 mW, 1.1's figures cut
-  to the tenth below (section 8 of the record). A full sign-off run on the
-  first form passed DRC and every group but the legal placement check
-  (59 edge cells of the columns inside unit regions, mended at b8fd73a)
-  and those that need the lane's report or the renewed record (section 7).
+  to the tenth below (section 8 of the record). The top's full sign-off
+  run on the second form at b8fd73a passed 25 groups, DRC, placement,
+  slack and mutants among them (setup +32.2 ps, hold +7.4 ps, cell area
+  6,523.4 um2); its power, drop and levels groups erred for want of the
+  lane's report, which was written during the run, and its record check
+  fails on the release 1.1 figures that runs/signoff.csv still holds
+  (section 9). The lane's run passes (SIGNOFF PASS, 29 checks).
 - The flat timing of `make measure-top` now times the gated registers in
   shift (782e0e5), and `make handoff-compare` covers the model's hold arcs
   and the TT corner (a811ac1); neither has run on a release 1.2 layout.
