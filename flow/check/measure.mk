@@ -68,9 +68,9 @@ ifeq ($(MEASURING),)
 lane_steps       = lane-clock lane-clock-FF lane-cells lane-utilization lane-ir lane-scan-enable \
                    $(foreach mode,func shift,$(foreach corner,SS FF,lane-timing-$(mode)-$(corner)))
 top_placed_steps = top-placed-channels top-placed-cells
-top_steps        = top-clock top-clock-FF top-cells top-channels top-ir top-lane-power top-scan-enable \
+top_steps        = top-clock top-clock-FF top-cells top-channels top-ir top-lane-power top-scan-enable top-pair-hold \
                    $(foreach mode,func shift,$(foreach corner,SS FF,top-timing-$(mode)-$(corner)))
-bad_steps        = bad-clock bad-clock-FF bad-timing bad-untimed bad-spef bad-cells bad-channels \
+bad_steps        = bad-clock bad-clock-FF bad-timing bad-untimed bad-spef bad-pair-hold bad-cells bad-channels \
                    bad-utilization bad-ir bad-lane-power bad-scan-enable
 
 measure_make = $(MAKE) --no-print-directory -f flow/check/measure.mk MEASURING=1
@@ -209,6 +209,18 @@ measure-lane-timing-%: $(flat_kit_libs)
 measure-top-timing-%: $(flat_kit_libs)
 	$(call run_step,top-timing-$*,$(call flat_env,dcmp_top,$(call step_mode,$*),$(call step_corner,$*),$(TOP_NETLISTS),$(call top_spef,$(call step_corner,$*)),$(call lane_copies,$(call step_corner,$*))) \
 	  $(STA) flow/check/flat_timing.tcl)
+
+# Hold at FF, in func, from each bank pair to dispatch's read bus register,
+# whose paths the banks' early clock shortens
+BANK_PATH      = u_reasm.u_buf.u_bank
+BANK_PAIRS     = $(foreach pair,0+1 2+3 4+5 6+7,$(BANK_PATH)$(subst +,+$(BANK_PATH),$(pair)))
+BUS_REGISTERS  = u_reasm.u_dispatch.rbus_data*
+pair_env       = MEASURE_PAIRS="$(BANK_PAIRS)" MEASURE_BUS_REGISTERS="$(BUS_REGISTERS)"
+
+.PHONY: measure-top-pair-hold
+measure-top-pair-hold: $(flat_kit_libs)
+	$(call run_step,top-pair-hold,$(call flat_env,dcmp_top,func,FF,$(TOP_NETLISTS),$(call top_spef,FF),$(call lane_copies,FF)) \
+	  $(pair_env) $(STA) flow/check/pair_hold.tcl)
 
 # ----------------------------------------------------------------------------
 # Layout figures
@@ -352,6 +364,26 @@ measure-bad-spef: $(bad_dir)/stray_net_FF.spef $(flat_kit_libs)
 	  $(call bad_copies,FF,u_lane2,$(bad_dir)/absent.spef)) $(STA) flow/check/flat_timing.tcl,cannot read the SPEF of u_lane2)
 	$(call expect_failure,bad-spef-stray,$(call flat_env,dcmp_top,func,FF,$(TOP_NETLISTS),$(call top_spef,FF), \
 	  $(call bad_copies,FF,u_lane3,$<)) $(STA) flow/check/flat_timing.tcl,^load_timing: u_lane3 has [0-9]+ loaded drivers without parasitics)
+
+# The top whose bus registers' clock nets have 200 times their resistance,
+# so that the registers are clocked late and the banks' data reaches them
+# inside their hold window
+$(bad_dir)/top_late_bus_%.spef: $(TOP_SIGNOFF)/parasitics/%.spef $(TOP_SIGNOFF)/layout/final.v
+	@mkdir -p $(@D)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  nets = set(re.findall(r"\\u_reasm\.u_dispatch\.rbus_data\[\d+\]\S* +\(\.CLK\((\S+?)\)", text)); \
+	  nets or sys.exit("no clock net of the bus registers found"); print(" ".join(sorted(nets)))' \
+	  $(TOP_SIGNOFF)/layout/final.v > $@.nets
+	awk -v nets="$$(cat $@.nets)" 'BEGIN { split(nets, list, " "); for (i in list) wanted[list[i]] = 1 } \
+	  /^\*NAME_MAP/ { names = 1 } names && ($$2 in wanted) { id[$$1] = 1 } \
+	  /^\*D_NET/ { current = $$2 } /^\*(CONN|CAP|END)/ { scaled = 0 } \
+	  scaled && NF == 4 { $$4 = $$4 * 200 } /^\*RES/ { scaled = (current in id) } { print }' $< > $@.part
+	@! cmp -s $< $@.part || { echo "no resistance of the bus registers' clock nets found"; exit 1; }
+	@mv $@.part $@
+
+measure-bad-pair-hold: $(bad_dir)/top_late_bus_FF.spef $(flat_kit_libs)
+	$(call expect_failure,bad-pair-hold,$(call flat_env,dcmp_top,func,FF,$(TOP_NETLISTS),$<,$(call lane_copies,FF)) \
+	  $(pair_env) $(STA) flow/check/pair_hold.tcl,^FAIL hold +pair)
 
 # Every hold buffer made the largest buffer, and every regular threshold cell
 # made a super low one
