@@ -16,33 +16,16 @@ dcmp_top,bench_cycles,18241
 dcmp_top,bench_egress_bytes_per_cycle,28.79
 dcmp_top,bench_format_bound_bytes_per_cycle,28.83
 dcmp_top,bench_single_lane_bytes_per_cycle,8
-dcmp_top,cell_area_um2,6863.68
+dcmp_top,cell_area_um2,6523.37
 dcmp_top,core_area_um2,100999
 dcmp_top,die_area_um2,103854
 dcmp_top,excepted_endpoints,1564
 dcmp_top,exceptions,9
-dcmp_top,hold_slack_ns,0.008114
+dcmp_top,hold_slack_ns,0.007372
 dcmp_top,max_delays_ns,11
 dcmp_top,period_ns,1
-dcmp_top,power_mw,270.628
-dcmp_top,setup_slack_ns,0.03419
-dcmp_top,synth_cells,24286
-dcmp_top,timed_endpoints,48996
-dcmp_top,wire_length_um,964907
-dcmp_top_eco,bench_cycles,18241
-dcmp_top_eco,bench_egress_bytes_per_cycle,28.79
-dcmp_top_eco,bench_format_bound_bytes_per_cycle,28.83
-dcmp_top_eco,bench_single_lane_bytes_per_cycle,8
-dcmp_top_eco,cell_area_um2,6865.68
-dcmp_top_eco,core_area_um2,100999
-dcmp_top_eco,die_area_um2,103854
-dcmp_top_eco,excepted_endpoints,1564
-dcmp_top_eco,exceptions,9
-dcmp_top_eco,hold_slack_ns,0.008114
-dcmp_top_eco,max_delays_ns,11
-dcmp_top_eco,period_ns,1
-dcmp_top_eco,power_mw,270.614
-dcmp_top_eco,setup_slack_ns,0.03419
-dcmp_top_eco,synth_cells,24304
-dcmp_top_eco,timed_endpoints,49008
-dcmp_top_eco,wire_length_um,965732
+dcmp_top,power_mw,269.003
+dcmp_top,setup_slack_ns,0.03223
+dcmp_top,synth_cells,24295
+dcmp_top,timed_endpoints,49008
+dcmp_top,wire_length_um,887410
