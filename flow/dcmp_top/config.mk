@@ -152,7 +152,8 @@ export PLACE_REGION_BUFFERS  = 1
 # such net is driven through a root buffer. The scan_en leaves take up to
 # PLACE_TREE_SCAN_FANOUT loads in tiles of PLACE_TREE_SCAN_TILE um, and the
 # trunk up to as many leaves; scan_en is held in func and has the 10 ns
-# shift period to settle, so slew and load alone set these.
+# shift period to settle, so slew and load alone set these. Each lane output
+# that runs to a port of the top gets a buffer beside the lane's pin.
 export PLACE_TREES                = flow/dcmp_top/trees.tcl
 export PLACE_FILES                = $(PLACE_TREES)
 export PLACE_TREE_WRITE_FAR       = 0
@@ -168,6 +169,7 @@ export PLACE_TREE_SCAN_FANOUT     = 40
 export PLACE_TREE_SCAN_TILE       = 12
 export PLACE_TREE_SCAN_LEAF_CELL  = BUFx4f_ASAP7_75t_R
 export PLACE_TREE_SCAN_TRUNK_CELL = BUFx8_ASAP7_75t_R
+export PLACE_TREE_LANE_OUT_CELL   = BUFx4f_ASAP7_75t_R
 
 export REPORT_PATH_COUNT  = 20
 # Static test inputs, held at 0 for setup repair as the func mode holds them

@@ -212,6 +212,40 @@ bus_trees read_bus $bus_nets lane_group lane_place $::env(PLACE_TREE_BUS_FAR) \
   $::env(PLACE_TREE_CELL) $::env(PLACE_TREE_ROOT_CELL)
 
 # ============================================================================
+# Lane outputs to the top's ports
+# ============================================================================
+
+# A lane's chain outputs leave on its north edge and run round the lane to
+# the top's south pins, a load of about 21 fF on the lane's small output
+# buffer. The lane's timing view then reads up to 4.6 ps later than the
+# lane's netlist, and the top's model strays from flat timing by more than
+# 2 ps, so each such net gets a buffer beside the lane's pin.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dcmp_lane"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set to_port [llength [$net getBTerms]]
+    foreach load [loads_of $net] {
+      if {[regexp {^output\d+$} [[$load getInst] getName]]} {
+        set to_port 1
+      }
+    }
+    if {!$to_port} {
+      continue
+    }
+    lassign [pin_place $iterm] x y
+    insert_buffer -buffer_cell $::env(PLACE_TREE_LANE_OUT_CELL) -net [$net getName] \
+      -location [list $x [expr {$y + 1.0}]] -buffer_name lane_out_root -net_name lane_out_root
+    dict incr tree_count lane_out
+  }
+}
+
+# ============================================================================
 # Scan enable
 # ============================================================================
 
