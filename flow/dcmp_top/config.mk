@@ -246,13 +246,16 @@ export DRT_END_ITERATION    = 64
 # Engineering change on the detailed route
 # ============================================================================
 
-# Setup and hold are judged again on the route's extraction. The routed
-# clk_core paths that gated and free branches skew against each other
-# missed by 12 ps on the flow's estimate. Margins are in ps. Hold margins
-# of 8 and 5 took 1,042 and 547 buffers to lift the worst hold from 4.6 ps,
-# where sign-off read 5.7 ps, so the ECO pads only ends under 2 ps.
+# Setup and hold are judged again on the route's extraction. Margins are
+# in ps. The setup margin stands for the lanes' later registers: in flat
+# timing the mean clk_core arrival that the port budgets count from takes
+# in the lanes' registers, 17 ps later than the top's own, so input paths
+# such as cmd_data to the command queue read about 14 ps less there than
+# in the flow (at 10 ps, -0.7 ps flat where the flow read +12.9). Hold
+# margins of 8 and 5 took 1,042 and 547 buffers to lift the worst hold from
+# 4.6 ps, where sign-off read 5.7 ps, so the ECO pads only ends under 2 ps.
 export ECO_SCRIPT       = flow/scripts/eco_timing.tcl
-export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN  = 2
 
 # ============================================================================
