@@ -44,14 +44,15 @@ u_reasm.u_buf.u_bank*             -100          hold at the 2,128 bank
 2 Built offsets
 ===============
 
-The offsets built in the layout of 36ec9ba were measured by the top
-measurement (``make measure-top``) of ``make signoff`` at c17858c, by the
-definition of section 1, at the slow corner and again at the fast corner.
-The measurement times the whole block flat, the lanes' netlists included,
-on sign-off's extraction, which serves both corners. Each bank's latency is
-taken against the mean of the 33,391 unscheduled clk_core sinks across the
-hierarchy, which the top's 7,415 registers and the lanes' 25,976 sinks make
-up. That mean is 397.5 ps at SS and 245.7 ps at FF.
+The offsets built in release 1.2's layout were measured by the top
+measurement (``make measure-top``) of the release run (``make signoff`` at
+7c0f8ef), by the definition of section 1, at the slow corner and again at
+the fast corner. The measurement times the whole block flat, the lanes'
+netlists included, on sign-off's extraction, which serves both corners.
+Each bank's latency is taken against the mean of the 33,391 unscheduled
+clk_core sinks across the hierarchy, which the top's registers and the
+lanes' 25,976 sinks make up. That mean is 396.8 ps at SS and 246.5 ps at
+FF.
 
 The scheduled and built offsets at each corner are listed in the following
 table, in ps.
@@ -70,39 +71,46 @@ table, in ps.
    * - ``u_reasm.u_buf.u_bank*``
      - SS
      - -100
-     - -108.5 to -103.5
+     - -110.2 to -103.4
      - hierarchy, flat
-     - -8.5 to -3.5
+     - -10.2 to -3.4
      - 15
    * - ``u_reasm.u_buf.u_bank*``
      - FF
      - -100
-     - -57.7 to -53.2
+     - -59.5 to -53.7
      - hierarchy, flat
-     - +42.3 to +46.8
+     - +40.5 to +46.3
      - 15
 
 At SS every bank is within the 15 ps tolerance and under the 120 ps limit.
-The worst is ``u_reasm.u_buf.u_bank5``, 8.5 ps earlier than the schedule.
+The worst is ``u_reasm.u_buf.u_bank7``, 10.2 ps earlier than the schedule.
 At FF every bank is beyond the tolerance. The latest are
-``u_reasm.u_buf.u_bank0`` and ``u_reasm.u_buf.u_bank1``, 46.8 ps later than
-the schedule. The tolerance is stated at SS, so the FF offsets are reported
+``u_reasm.u_buf.u_bank0``, 46.3 ps later than the schedule. The tolerance is stated at SS, so the FF offsets are reported
 and not judged. Hold at the bank inputs is checked at FF by the timing of
-the whole block, not by this figure.
+the whole block, not by this figure. The paths from the banks' outputs to
+dispatch's read bus register, which the early clock shortens, met hold at
+FF with +165.1 to +231.6 ps for the four pairs in the same measurement
+(its step ``top-pair-hold``).
+
+Release 1.1's layout built the banks at -108.5 to -103.5 ps at SS and
+-57.6 to -53.2 ps at FF.
 
 No offset is scheduled in the lane. Its four history banks are balanced
 sinks. The flow's final clock report of the build of ``make signoff`` at
-c17858c puts their clock pins at 172.8 to 178.0 ps at the slow corner,
+c17858c (the lane is unchanged since) puts their clock pins at 172.8 to
+178.0 ps at the slow corner,
 or from -3.4 to +1.8 ps off the mean of its 6,498 sinks (176.2 ps), on the
 layout tool's extraction.
 
 3 Hold buffers
 ==============
 
-The hold buffers of the layout of 36ec9ba are listed in the following
+The hold buffers of release 1.2's layout are listed in the following
 table, with their share of each level's standard-cell area, as the cell
-measurement of ``make signoff`` at c17858c gives them. Macros, taps and
-fill are left out of that area, and the top's figure leaves out the lanes.
+measurement of the release run (``make signoff`` at 7c0f8ef) gives them.
+Macros, taps and fill are left out of that area, and the top's figure
+leaves out the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +129,13 @@ fill are left out of that area, and the top's figure leaves out the lanes.
      - 1.58%
      - 8%
    * - ``dcmp_top``
-     - 1,905
-     - 114.8
-     - 6,863.7
-     - 1.67%
+     - 2,916
+     - 183.9
+     - 6,587.0
+     - 2.79%
      - 10%
+
+Release 1.1's top held 1,905 hold buffers, 1.67% of its 6,863.7 um2. The
+top's hold buffers rose with release 1.2's placement: 650 came after the
+clock tree, 2,254 at global route and 12 in the ECO stage (``make
+census-top``).

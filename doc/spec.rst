@@ -875,11 +875,11 @@ Skew is at most 80 ps within a lane and on clk_flash and clk_fab, and 100 ps
 across the hierarchy. Scheduled offsets are each at most 120 ps and built
 within 15 ps of the schedule.
 
-The clock figures of the layout of 36ec9ba were measured flat on
+The clock figures of release 1.2's layout were measured flat on
 sign-off's extraction by the top measurement (``make measure-top``) of
-``make signoff`` at c17858c, and those of the lane alone by the lane
-measurement (``make measure-lane``) of the same run. The limits hold at
-SS. At FF each figure is compared with the same limit and reported
+the release run (``make signoff`` at 7c0f8ef), and those of the lane alone
+by the lane measurement (``make measure-lane``) of the same run. The limits
+hold at SS. At FF each figure is compared with the same limit and reported
 without a verdict. The figures are listed in the following table, in ps.
 
 .. list-table::
@@ -891,12 +891,12 @@ without a verdict. The figures are listed in the following table, in ps.
      - FF
      - Limit
    * - Latest arrival from the block port
-     - 462.9
-     - 290.8
+     - 459.6
+     - 287.7
      - 600
    * - Latest arrival from a lane's port, in the block
-     - 196.8 to 198.5
-     - 119.0 to 120.1
+     - 196.8 to 200.0
+     - 119.1 to 120.9
      - 280
    * - Latest arrival from the lane's port, lane alone
      - 203.5
@@ -907,25 +907,29 @@ without a verdict. The figures are listed in the following table, in ps.
      - 16.9
      - 80
    * - Skew on clk_flash
-     - 12.6
-     - 14.3
+     - 24.0
+     - 34.2
      - 80
    * - Skew on clk_fab
-     - 1.9
-     - 3.3
+     - 2.8
+     - 4.4
      - 80
    * - Skew across the hierarchy
-     - 57.0
-     - 46.1
+     - 67.6
+     - 46.8
      - 100
    * - Banks' offset, scheduled at -100
-     - -108.5 to -103.5
-     - -57.7 to -53.2
+     - -110.2 to -103.4
+     - -59.5 to -53.7
      - within 15 of the schedule
 
 Every figure at FF is within its limit except the banks' offset, which is
-built up to 46.8 ps later than the schedule, beyond the 15 ps tolerance
-(*Kereru-DCMP clock schedule*, section 2).
+built up to 46.3 ps later than the schedule, beyond the 15 ps tolerance
+(*Kereru-DCMP clock schedule*, section 2). Against release 1.1's layout,
+the latest arrival is 3.3 ps earlier at SS, the skew across the hierarchy
+10.6 ps larger and the skew on clk_flash 11.4 ps larger, and the mean
+arrival of clk_fab (216.6 ps) is 76.6 ps earlier. These figures were not
+traced to their causes in the tree.
 
 Each of the top's 2,128 bank inputs (8 banks of 256 data, 8 address, write
 enable and chip enable) needs about 50 ps of hold. The write data and
@@ -942,7 +946,8 @@ assumed to draw 8 mW per 256x256 and 3 mW per 128x64, which is 64 mW in the
 banks and 48 mW in the lanes' history. The top's IR analysis loads each
 lane's supply pins with that lane's full power from its own analysis, cells
 and SRAMs included. The figure is 40.89 mW, the lane's own 40.889 mW
-(``make signoff`` at c17858c) rounded up, and ``make measure-top`` fails
+(``make signoff`` at c17858c, and again in release 1.2's run at 7c0f8ef)
+rounded up, and ``make measure-top`` fails
 if the top's figure is below the lane's own.
 
 Both grids have M1 and M2 rails on every row. The straps above them are
@@ -982,9 +987,9 @@ each pad centred on an M9 strap of its rail. The VSS pads are offset from
 the VDD pads by 18.9 um in x and 30 um in y. The sign-off analysis stands
 for this grid with ideal sources on the M9 straps under each pad, at three
 points 6 um apart along each strap, which gives 360 points on VDD and 351
-on VSS. The top's static drop at sign-off (``make signoff`` at c17858c,
-the layout of 36ec9ba with each lane at 40.89 mW) is listed in the
-following table.
+on VSS. The top's static drop at sign-off (the release run, ``make
+signoff`` at 7c0f8ef, on release 1.2's layout with each lane at 40.89 mW)
+is listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -995,7 +1000,7 @@ following table.
      - Limit
      - Worst point
    * - VDD
-     - 1.525% (10.7 mV)
+     - 1.521% (10.6 mV)
      - 2.0%
      - ``u_lane1``
    * - VSS
@@ -1004,8 +1009,8 @@ following table.
      - ``u_lane3``
 
 The lane's own worst drop in the same run, 0.816% on VDD and 0.638% on
-VSS, added to the top's gives 2.341% on VDD and 2.075% on VSS, within the
-3% limit. A coarser bump grid, or pads that miss the M9 straps, voids this
+VSS, added to the top's gives 2.336% on VDD and 2.076% on VSS, within the
+3% limit. Release 1.1's top dropped 1.525% on VDD and 1.437% on VSS. A coarser bump grid, or pads that miss the M9 straps, voids this
 result.
 
 11 Scan and test
@@ -1057,10 +1062,13 @@ than the plan's, and both outlines are larger than the plan's lane of 78 by
 at 87.912 by 113.130 um for the lane and 414.936 by 250.290 um for the top,
 as derived in section 9.
 
-The placed cells of the layout of 36ec9ba are listed in the following table
-beside the estimates of the requirements. They count every standard cell
-of a level's final database; taps, fill and decap, the banks, the register
-files and, at the top, the lanes are left out.
+The placed cells of release 1.2's layout are listed in the following
+table beside the estimates of the requirements, as the census of each
+level's database (``make census-lane`` and ``make census-top`` on the
+build of 3aacf8a, whose layouts the release run at 7c0f8ef repeats) counts
+them. They count every standard cell of a level's final database; taps,
+fill and decap, the banks, the register files and, at the top, the lanes
+are left out.
 
 .. list-table::
    :header-rows: 1
@@ -1077,24 +1085,30 @@ files and, at the top, the lanes are left out.
      - 22,000
      - +0.9%
    * - ``dcmp_top``, own cells
-     - 24,286
-     - 41,165
+     - 24,295
+     - 34,874
      - 18,000
-     - +129%
+     - +94%
    * - block, four lanes and the top
-     - 99,642
-     - 129,925
+     - 99,651
+     - 123,634
      - 106,000
-     - +23%
+     - +17%
 
 The lane's growth from synthesis is 1,608 repair buffers, 386 port buffers,
-928 hold buffers, 362 clock cells and 256 tie cells. The top's is 13,342
-repair buffers from placement, 1,905 hold buffers, 1,198 clock cells and
-450 port buffers. The top's repair buffers follow from the bank row's
-390 um width, since each write data bit reaches all eight banks, each read
-bit comes back from all eight, and the read bus spans the spine to four
-lanes. The top's estimate is missed by its synthesized size first (above)
-and by these buffers second.
+928 hold buffers, 362 clock cells and 256 tie cells. The top's is 3,095
+buffers of its own write data, read bus and ``scan_en`` trees and of the
+lanes' chain outputs, 2,841 repair buffers and 254 repair gates, 2,916 hold
+buffers, 1,028 clock cells and 646 port buffers, less 202 synthesized cells
+that repair removed. Release 1.1's
+top placed 41,165 cells, 13,342 of them repair buffers from placement: its
+bank row stood in the middle of the top, and each write data bit, each read
+bit and the read bus ran across the bank row's 390 um width with the units'
+registers spread through the columns between the bank pairs. Release 1.2's
+floorplan (section 9.2) and the chained trees cut that growth, as recorded
+in *Aggregator top: repair buffers, their cause and targets*. The top's
+estimate is missed by its synthesized size first (above) and by its
+buffers second.
 
 13 Verification
 ===============

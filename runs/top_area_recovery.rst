@@ -747,18 +747,239 @@ so its power goal had no figure; and the record check failed because
 runs/signoff.csv holds release 1.1's figures. Those groups are run again
 on their own with the lane's report in place.
 
-10 Open
+The power, drop and levels groups were then run with the lane's report in
+place, in a full top run with ``--record`` on the build of 149aa21 (the
+layout of b8fd73a, rebuilt from committed files), after the lane's own full
+run on the same build (SIGNOFF PASS, 29 checks). The top's run ended::
+
+    PASS  power        5 of 5 items passed, 405 s
+    PASS  ir           2 of 2 items passed, 698 s
+    PASS  drc          3 of 3 items passed, 1222 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS dcmp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The goals read a cell area of 6,523.4 um2 (at most 6,865.6) and a power of
+269.0 mW (at most 270.6). That run renewed the top's rows of
+runs/signoff.csv (d0f238e). The top's measurement on the same build (`make
+measure-top`) passed all 12 steps, among them the banks' offsets at SS,
+the hold buffer share, the SLVT share, the drop shares, the settling of
+``scan_en`` and the new step ``top-pair-hold`` (a447751), which reads hold
+at FF from each bank pair to dispatch's read bus register: +232.9, +174.0,
++167.1 and +221.9 ps for pairs 0 to 3, over 256 bus ends each.
+
+10 Two fixes before the release
+===============================
+
+The release run at d0f238e was stopped in the top's sign-off run, when the
+hand-off comparison on the same layout in the project's build failed.
+``make handoff-compare`` found 16 of 8,310 figures beyond its 2 ps limit,
+all of them late output delays on ``scan_out`` bits 11, 40, 41 and 44 to
+47 at SS and TT, where the top's model read 2.03 to 2.35 ps later than
+flat timing::
+
+    FAIL scan_out[44] func slow late: model +2.35 ps from flat, beyond 2 ps
+    late: 4152 figures, model - flat from -1.73 to +2.35 ps
+
+A timing session of the top with the lanes' views, as sign-off times it,
+read ``scan_out[44]`` 2.2 ps later than flat timing, and the model agreed
+with that session within 0.3 ps, so the error lay in the lane's view. The
+lane's chain outputs leave on its north edge and run round the lane to the
+top's south pins, a load of 20.8 fF on the lane's ``BUFx2`` output buffer.
+At that load the lane's view put the output 4.6 ps later than the lane's
+netlist with its extraction. Release 1.1's model stayed within the limit
+on these ports (+1.80 ps at most, on ``scan_out[32]``); its nets were not
+probed for the load. The top's placement now puts a ``BUFx4f`` beside each lane pin whose net
+runs to a port of the top, 48 in all (b4279ca). The comparison then
+passed::
+
+    late: 4152 figures, model - flat from -1.79 to +0.93 ps
+    early: 4158 figures, model - flat from -1.16 to +1.32 ps
+    PASS 8310 figures within 2 ps of flat timing (4152 late, 4158 early)
+
+The placement buffers rose to 5,922 (2,827 repair, 3,095 own tree). The
+clock tree and hold repair downstream changed with them: hold buffers rose
+from 2,405 to 2,916, and sign-off read setup +18.7 ps and hold +3.2 ps.
+
+The measurement of that layout (``make measure-top``) then failed its flat
+timing at SS on one end, by -0.7 ps, from ``cmd_data[3]`` to
+``u_reasm.u_cmd_queue.ready_q``, where sign-off read +18.7 ps. The port
+budgets count from the mean clk_core arrival at the block's registers. In
+flat timing that mean takes in the lanes' registers and is 396.8 ps; in
+sign-off and in the flow, where the lanes are views, it is the top's own
+mean, 380.1 ps. Input paths of clk_core therefore read about 17 ps less in
+flat timing. The ECO on the routed database now repairs setup to a margin
+of 30 ps, in place of 10 (3aacf8a). It resized cells on 48 nets and added
+none, and the flow's clk_core slack rose from +12.9 to +28.8 ps. The
+top's full sign-off run of that layout with ``--record`` passed every group
+but levels, which failed only because the lane's GDS had been written again
+from the same DEF after the lane's own run; with the lane's run repeated,
+levels passed alone. Sign-off read setup +34.7 ps and hold +3.2 ps, and
+``make measure-top`` passed all 12 steps, its flat timing at +15.3 ps of
+setup at SS and +3.2 ps of hold at FF. ``make handoff-compare`` passed
+with -1.79 to +1.32 ps.
+
+11 Before and after
+===================
+
+The figures of release 1.1 come from its release run at 5b92b8b (*Release
+1.1: the runs*). Those of release 1.2 come from the release run at 7c0f8ef
+(*Release 1.2: the runs*), whose layout equals that of the project's build
+of 3aacf8a; the repair classes come from ``make census-repair`` on that
+build. The classes of 1.1's repair buffers are those of the baseline of
+section 1, the folded RTL on 1.1's floorplan, whose total (12,654) stands
+688 under the 13,342 of 1.1's own synthesis. The figures are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - placement buffers, repair and own trees
+     - 13,342
+     - 5,922
+     - -56%
+   * - bank write data
+     - 2,373
+     - 1,280
+     - -46%
+   * - bank read data
+     - 1,806
+     - 1,089
+     - -40%
+   * - lane read bus
+     - 1,650
+     - 1,694
+     - +3%
+   * - ``scan_en``
+     - 857
+     - 367
+     - -57%
+   * - scan chain links
+     - 309
+     - 90
+     - -71%
+   * - unit logic and resets
+     - 4,090
+     - 809
+     - -80%
+   * - lane outputs
+     - 597
+     - 432
+     - -28%
+   * - lane other inputs
+     - 23
+     - 17
+     - -26%
+   * - input ports
+     - 545
+     - 41
+     - -92%
+   * - output ports
+     - 336
+     - 95
+     - -72%
+   * - bank address and control
+     - 68
+     - 8
+     - -88%
+   * - placed cells of the top's own
+     - 41,181
+     - 34,874
+     - -15%
+   * - hold buffers of the top
+     - 1,905 (1.67% of area)
+     - 2,916 (2.79%)
+     - +53%
+   * - cell area of the top, um2
+     - 6,865.68
+     - 6,587.03
+     - -4.1%
+   * - power at TT, mW (the top's own cells)
+     - 270.614 (20.01)
+     - 269.098 (18.69)
+     - -0.6% (-6.6%)
+   * - wire length, um
+     - 965,732
+     - 886,406
+     - -8.2%
+   * - SLVT share of the top's cells
+     - 6.21%
+     - 2.74%
+     - 
+   * - setup, func, SS / TT / FF, ps
+     - 34.2 / 184.1 / 217.4
+     - 34.7 / 168.0 / 221.2
+     - 
+   * - hold, func, SS / TT / FF, ps
+     - 20.2 / 12.5 / 8.1
+     - 24.6 / 13.9 / 3.2
+     - 
+   * - setup, shift, SS, ps
+     - 3,019.7
+     - 3,444.8
+     - 
+   * - clk_core latest arrival, SS / FF, ps
+     - 462.9 / 290.8
+     - 459.6 / 287.7
+     - 
+   * - clk_core skew across the hierarchy, SS / FF, ps
+     - 57.0 / 46.1
+     - 67.6 / 46.8
+     - 
+   * - skew on clk_flash, SS, ps
+     - 12.6
+     - 24.0
+     - 
+   * - banks' offset at SS, scheduled -100 ps
+     - -108.5 to -103.5
+     - -110.2 to -103.4
+     - 
+   * - drop, VDD / VSS
+     - 1.525% / 1.437%
+     - 1.521% / 1.437%
+     - 
+
+Release 1.2's count holds 2,827 repair buffers and the 3,095 buffers of the
+project's own write data, read bus and ``scan_en`` trees and of the lanes'
+chain outputs, counted with their classes as in section 6. Hold in
+``shift`` equals hold in ``func`` at each corner in both releases. The 1.2
+slacks are sign-off's (``slack`` group); its worst setup at SS is the input
+path from ``cmd_data[3]`` to ``u_reasm.u_cmd_queue.ready_q``, and its worst
+hold at FF a scan link in the packer (+3.2 ps).
+
+The power fell by 1.5 mW only, because the banks and the four lanes draw
+250.4 of the 269.1 mW, and the top's own cells 18.7 mW against 20.0 mW in
+1.1. The hold buffers rose by 1,011, most of them at global route. The read
+bus class stays over its class target (1,694 against 800) and so does the
+read data class (1,089 against 600). The read bus's buffers are now mostly
+the chained tree's own (1,413), laid along the spine from dispatch's bus
+register to the four lanes, and the total is within the release target.
+
+.. figure:: ../doc/img/top_routed_1.1.png
+   :width: 100%
+
+   Release 1.1's routed top (the layout of 36ec9ba), from its GDS, as the
+   README of that release showed it.
+
+.. figure:: ../doc/img/top_routed.png
+   :width: 100%
+
+   Release 1.2's routed top from its GDS (`make picture-top-routed` on
+   the build of 3aacf8a): cells in grey over the M5 (yellow), M6 (red)
+   and M7 (violet) wires, with the bank row on the north edge, the spine
+   below it and the four lanes in the south row outlined in white.
+
+12 Open
 =======
 
-* The power, drop and levels groups on the second form with the lane's
-  report, and the power goal.
-* runs/signoff.csv still holds release 1.1's figures, so the record check
-  fails until it is renewed on the release layout.
-* The project's measurements on the second form: bank offsets, hold at FF
-  from each pair's banks to the bus register, SLVT share, hold buffer
-  share, and the flat timing in shift.
-* The specification's clock and sizes sections, the clock schedule and the
-  integration notes still describe release 1.1's top; the floorplan
-  section describes 1.2's.
-* The before-and-after table against release 1.1 with the routed picture,
-  and the release run.
+* The read data and read bus classes stay over their class targets, within
+  the release target (section 11).
+* The banks' offsets at FF are built 40.5 to 46.3 ps later than the
+  schedule. The tolerance is stated at SS, where they are within it.
+* Hold at FF has 3.2 ps to spare in sign-off (a scan link in the packer),
+  against 8.1 ps in release 1.1.
