@@ -15,20 +15,17 @@ specification (*Kereru-DCMP interface*), and the function, floorplan and
 margins in the specification (*Kereru-DCMP inline decompression read
 aggregator*).
 
-Release 1.1 is commit 5b92b8b. It is the layout of release 1.0.1
-(c17858c, the layout of 36ec9ba) with a functional ECO of 18 cells and 36
-nets that gives the register slave the AHB-Lite ERROR response (section
-8). Every figure below comes from ``make signoff`` at 5b92b8b (the release
-run), which built both levels of 1.0.1 from synthesis in a clean checkout,
-made the ECO on that routed top and passed all sixteen of its steps, or
-from the hand-off run at 5b92b8b, which wrote the release views from that
-build (*Hand-off views of both levels*). The top's figures are those of
-the ECO's top (its sign-off run and the measurement step ``eco-measure``);
-where they differ from release 1.0.1's, section 8 says so. All three
-sign-off runs passed with the release bars (``SIGNOFF PASS dcmp_lane: 29
-passed``, ``SIGNOFF PASS dcmp_top: 30 passed`` for 1.0.1's top,
-``SIGNOFF PASS dcmp_top_eco: 31 passed``), and so did the measurements,
-the shift simulations of every chain and the power-up checks.
+Release 1.2 is commit 7c0f8ef. Its top is synthesized from RTL that holds
+the AHB-Lite ERROR response of release 1.1 and is laid out on a new
+floorplan, and its lane is that of releases 1.0.1 and 1.1, with a
+byte-identical layout (section 9). Every figure below comes from the
+release run (``make signoff`` at 7c0f8ef), which built both levels from
+synthesis in a clean checkout, or from the hand-off run at 7c0f8ef, which
+wrote the release views from that build (*Hand-off views of both levels*).
+Where a figure differs from release 1.1's, section 9 says so. Both
+sign-off runs passed (``SIGNOFF PASS dcmp_lane: 29 passed``, ``SIGNOFF
+PASS dcmp_top: 30 passed``), and so did the measurements of both levels,
+the shift simulation of every chain and the power-up checks.
 
 1 Outline and pins
 ==================
@@ -72,10 +69,10 @@ with spans measured from the block's lower-left corner.
 ================================================  =====  =====  =====  ================
 Pins                                              Edge   Layer  Count  Span, um
 ================================================  =====  =====  =====  ================
-``fin_*``                                         west   M4     168    y 114.3 to 167.6
-``hst_*``                                         east   M4     269    y 97.6 to 167.6
-``cmd_*``                                         north  M5     66     x 41.6 to 186.6
-``ahb_*``                                         north  M5     86     x 228.3 to 373.4
+``fin_*``                                         west   M4     168    y 125.4 to 151.9
+``hst_*``                                         east   M4     269    y 117.5 to 144.2
+``cmd_*``                                         north  M5     66     x 99.6 to 115.6
+``ahb_*``                                         north  M5     86     x 299.1 to 313.7
 ``clk_flash``, ``rst_flash_n``, ``rst_core_n``    south  M5     3      x 12.6 to 12.8
 ``scan_in``, ``scan_out`` 0 to 11                 south  M5     24     x 10.3 to 12.5
 ``scan_in``, ``scan_out`` 12 to 23                south  M5     24     x 110.3 to 112.5
@@ -86,8 +83,12 @@ Pins                                              Edge   Layer  Count  Span, um
 ``scan_in``, ``scan_out`` 48 to 71                south  M5     48     x 402.4 to 412.9
 ================================================  =====  =====  =====  ================
 
-``cmd_data`` bits 63 to 22 and ``ahb_htrans[0]`` are not read.
-``ahb_hreadyout`` is tied high and ``ahb_hresp`` low.
+The ``cmd_`` pins stand over the column between bank pairs 0 and 1, and
+the ``ahb_`` pins over the column between pairs 2 and 3 (specification,
+section 9.2). ``cmd_data`` bits 63 to 22 and ``ahb_htrans[0]`` are not
+read. No output is constant. The register slave drives ``ahb_hreadyout``
+and ``ahb_hresp`` with the AHB-Lite ERROR response (interface, sections
+6.1 and 6.2).
 
 2 Power
 =======
@@ -133,8 +134,8 @@ in the release run is listed in the following table.
 Level        VDD drop          VSS drop          Limit
 ===========  ================  ================  =====
 dcmp_lane    0.816% (5.7 mV)   0.638% (4.5 mV)   1.0%
-dcmp_top     1.525% (10.7 mV)  1.437% (10.1 mV)  2.0%
-both added   2.341%            2.075%            3.0%
+dcmp_top     1.521% (10.6 mV)  1.437% (10.1 mV)  2.0%
+both added   2.336%            2.076%            3.0%
 ===========  ================  ================  =====
 
 The lane's IR analysis feeds it at its own M6 supply pins. The top's loads
@@ -148,7 +149,7 @@ run is listed in the following table, in mW.
 Level        Total   Own cells  Macros
 ===========  ======  =========  =====================
 dcmp_lane    40.89   6.83       34.06, register files
-dcmp_top     270.61  20.01      87.05, banks
+dcmp_top     269.10  18.69      86.85, banks
                                 163.56, four lanes
 ===========  ======  =========  =====================
 
@@ -172,9 +173,10 @@ it needs no phase relation between them. Their insertion delays were
 measured by the release run's top measurement (``make measure-top``),
 which times the whole block flat, the lanes' netlists included, on
 sign-off's extraction at SS and at FF. One extraction serves both corners,
-so the corners differ in their cells only. The last row comes from the
-release run's lane measurement (``make measure-lane``), on the lane alone
-and counted from its own clock port.
+so the corners differ in their cells only. The last row comes from the lane
+measurement (``make measure-lane``), on the lane alone and counted from its
+own clock port. The lane's layout is unchanged since release 1.0.1, and so
+are its figures.
 
 Each figure is taken over every sink of its clock, the eight banks
 included. The earliest is the earliest early arrival at any sink and the
@@ -186,16 +188,16 @@ insertion delays are listed in the following table, in ps.
 Clock port             Sinks   Earliest  Mean   Latest  Earliest  Mean   Latest
                                SS        SS     SS      FF        FF     FF
 =====================  ======  ========  =====  ======  ========  =====  ======
-clk_core               33,399  270.0     397.4  462.9   176.3     245.7  290.8
-clk_flash              2,694   212.4     238.1  265.5   130.7     148.9  167.8
-clk_fab                261     270.4     293.2  315.4   178.4     192.8  207.9
+clk_core               33,399  267.6     396.8  459.6   175.1     246.5  287.7
+clk_flash              2,694   214.3     244.3  277.9   123.9     154.8  181.6
+clk_fab                261     198.2     216.6  234.6   124.4     136.3  148.6
 clk_core, lane alone   6,494   146.0     174.8  203.5   87.2      104.5  122.3
 =====================  ======  ========  =====  ======  ========  =====  ======
 
 The limits of the latest arrival are 600 ps from the block's port and
 280 ps from a lane's port, stated at SS. In the flat measurement a lane's
-latest arrival counts from its first clock load and is 196.8 to 198.5 ps
-at SS and 119.0 to 120.1 ps at FF.
+latest arrival counts from its first clock load and is 196.8 to 200.0 ps
+at SS and 119.1 to 120.9 ps at FF.
 
 Skew is the spread of the latencies in a group of sinks, with the
 scheduled banks left out. The skew and the mean latency of each group are
@@ -205,17 +207,17 @@ listed in the following table, in ps.
 Sinks                        Count   Mean SS   Skew   Mean FF   Skew   Limit
                                                SS               FF
 ===========================  ======  ========  =====  ========  =====  =====
-clk_core, whole hierarchy    33,391  397.5     57.0   245.7     46.1   100
-clk_core, each lane's sinks  6,494   394.3 to  23.4   243.1 to  16.9   80
-                                     405.3            252.5
-clk_flash                    2,694   238.1     12.6   148.9     14.3   80
-clk_fab                      261     293.2     2.6    192.8     3.3    80
+clk_core, whole hierarchy    33,391  396.8     67.6   246.5     46.8   100
+clk_core, each lane's sinks  6,494   390.2 to  23.4   241.9 to  16.9   80
+                                     415.6            260.3
+clk_flash                    2,694   244.3     24.0   154.8     34.2   80
+clk_fab                      261     216.6     2.8    136.3     4.4    80
 clk_core, lane alone         6,494   174.8     23.4   104.5     16.9   80
 ===========================  ======  ========  =====  ========  =====  =====
 
 Every insertion and skew figure at FF is within the limits that the
 specification states at SS. Sign-off's timing takes the mean of clk_core
-over the top's 7,415 registers alone, 388.7 ps at SS and 237.5 ps at FF,
+over the top's 7,415 registers alone, 380.1 ps at SS and 234.4 ps at FF,
 and its means of clk_flash and clk_fab are those above. Every input, the
 clock ports included, was timed with a ``BUFx2_ASAP7_75t_R`` driving it. A
 weaker driver or a slower edge at a clock port adds to every latency
@@ -243,27 +245,39 @@ in ps.
 =========  =========  ========  =========  ========
 Clock      Early SS   Late SS   Early FF   Late FF
 =========  =========  ========  =========  ========
-clk_core   359.4      417.9     221.5      253.5
-clk_flash  217.1      259.0     137.2      160.5
-clk_fab    271.7      314.7     179.4      206.2
+clk_core   351.8      408.4     216.7      252.0
+clk_flash  224.5      264.1     143.0      166.6
+clk_fab    199.4      233.9     126.2      146.4
 =========  =========  ========  =========  ========
 
 Midway between early and late, each lies within 0.1 ps of sign-off's mean
 of section 3.1.
+
+For clk_core the two means differ. Sign-off's mean, which the hand-off
+constraints use, is taken over the top's own registers (380.1 ps at SS),
+and the mean over the whole hierarchy, the lanes' registers included, is
+396.8 ps. The release run's flat timing counts the port budgets from the
+second and sign-off from the first, and both met setup and hold at every
+port, so the chip may balance the block's clk_core port to either figure.
+The worst input path, ``cmd_data`` to the command queue, has 15.3 ps of
+setup at SS in the flat reading and 34.7 ps in sign-off's.
 
 3.3 Scheduled offsets
 ---------------------
 
 Inside the block, the eight banks are clocked early against clk_core's
 other sinks by a scheduled offset of -100 ps, to give the bank inputs their
-hold time. The flat measurement of section 3.1 built them at -108.5 to
--103.5 ps at SS, within the 15 ps tolerance. At FF they are built at -57.6
-to -53.2 ps, up to 46.8 ps later than the schedule and beyond its
+hold time. The flat measurement of section 3.1 built them at -110.2 to
+-103.4 ps at SS, within the 15 ps tolerance. At FF they are built at -59.5
+to -53.7 ps, up to 46.3 ps later than the schedule and beyond its
 tolerance. The tolerance is stated at SS, and the measurement reports the
 FF offsets without judging them. Hold at the bank inputs is timed at every
-corner, and the release run's flat timing met hold at FF with +8.1 ps
-(section 6.5). The clock schedule (*Kereru-DCMP clock schedule*), sections
-1 and 2, gives the definition and the figures. The offsets need nothing of
+corner, and the release run's flat timing met hold at FF with +3.2 ps at
+its worst end (section 6.5). The paths from the banks' outputs to
+dispatch's read bus register, which the early clock shortens, met hold at
+FF with +165.1 to +231.6 ps for the four bank pairs in the same
+measurement. The clock schedule (*Kereru-DCMP clock schedule*), sections 1
+and 2, gives the definition and the figures. The offsets need nothing of
 the chip.
 
 3.4 Shift mode
@@ -342,7 +356,7 @@ No  Rule                                                Source
 The block keeps one rule itself. ``fin_tready`` is low at least two
 clk_flash cycles (2.5 ns) before the core logic enters reset
 (specification, section 6.2). The top testbench judges it on every core
-reset. In the release run, the run ``reset_core`` (seed 4) judged 11 core
+reset. In the release run, the run ``reset_core`` (seed 4) judged 16 core
 resets on the RTL and on both netlists, and the smallest lead was 3.41 ns.
 A command accepted before clk_core has seen ``rst_flash_n``, though sent
 after its release, may still complete with ingress abort.
@@ -375,12 +389,14 @@ registers shift too.
 its port within the shift budget of section 3.4 and must settle at every
 flop within the same cycle. That settling is measured by timing every path
 from ``scan_en`` in ``shift`` at SS with the mode's case lifted. Its
-figures in the release run are listed in the following table, in ps.
+figures are listed in the following table, in ps, the top's from the
+release run and the lane's from the lane measurement of its unchanged
+layout.
 
 =========  =========  ==============  =======
 Level      Ends       Latest arrival  Spare
 =========  =========  ==============  =======
-dcmp_top   36,563     6,309.8         3,621.9
+dcmp_top   36,563     4,678.5         5,594.1
 dcmp_lane  6,529      5,964.7         4,096.5
 =========  =========  ==============  =======
 
@@ -433,8 +449,8 @@ handed-off netlist, SPEF and SDC with the kit's and the macros' views, and
 compared with a reading of sign-off's own netlist and extraction under the
 signed-off constraints. In all twelve files of the two levels, every data
 port's setup and hold slack agreed within 1 ps (the largest difference was
-0.001 ps), and the worst slacks of all endpoints agreed with sign-off's
-within 0.01 ps. OpenSTA credits no common clock path between a port's
+0.001 ps), and the worst slacks of all endpoints equalled sign-off's to
+0.01 ps. OpenSTA credits no common clock path between a port's
 register and the reference pin, so that credit is 0.00 ps in both readings
 and the stand-alone files lose none of it.
 
@@ -456,19 +472,20 @@ OpenSTA must do the same. The kit's own files are left unchanged.
 
 One model serves both modes, since it was written with ``scan_en`` free.
 Its delay arcs carry no derate while its setup arcs do, so the SDC's
-``set_timing_derate`` lines must be applied to the block's instance. With
-them, the model of the hand-off run lies within 1.8 ps of flat timing on
-the handed-off SPEF at each of the 2,768 figures compared (692 ports, both
-modes, SS and FF), against a limit of 2 ps. It is optimistic by at most
-1.70 ps on an input's setup (``scan_in[60]``) and 0.35 ps on a
-port-to-port path, and pessimistic by 0.17 to 1.80 ps on every output.
-``rst_flash_n`` to ``fin_tready`` is a port-to-port path, and
-``rst_core_n`` ends on a crossing bound.
+``set_timing_derate`` lines must be applied to the block's instance. The
+model was compared with flat timing on the handed-off SPEF at 8,310
+figures, late and early, of the block's ports in both modes at SS, TT and
+FF (``make handoff-compare`` on the views of the hand-off run at 7c0f8ef).
+Every figure lies within the comparison's limit of 2 ps. The model differs
+from flat timing by -1.79 to +0.93 ps on the 4,152 late figures and by
+-1.16 to +1.32 ps on the 4,158 early ones. A copy of the SS model with one
+hold check raised by 5 ps failed the same comparison at ``ahb_hready``
+(+5.15 ps), as it must.
 
 No port arc reaches a bank or a register file, whose timing views are
 typical only, derated by 10% at every corner. The minimum period of
-clk_core in the FF model is set by a path through a bank and is therefore
-an estimate.
+clk_core in the TT and FF models is set by a path through a bank and is
+therefore an estimate.
 
 6.5 Timing of the layout
 ------------------------
@@ -480,26 +497,34 @@ their Liberty models.
 =====  ======  ===========  ==========  ============  ===========
 Mode   Corner  Top setup    Top hold    Lane setup    Lane hold
 =====  ======  ===========  ==========  ============  ===========
-func   SS      34.2         20.2        22.7          32.9
-func   TT      184.1        12.5        219.7         19.3
-func   FF      217.4        8.1         261.2         12.7
-shift  SS      3,019.7      20.2        3,737.4       32.9
+func   SS      34.7         24.6        22.7          32.9
+func   TT      168.0        13.9        219.7         19.3
+func   FF      221.2        3.2         261.2         12.7
+shift  SS      3,444.8      24.6        3,737.4       32.9
 =====  ======  ===========  ==========  ============  ===========
 
-In ``shift`` the setup slack is over 3.0 ns at every corner (the top's
-worst, at SS, is ``rst_fab_n`` to ``ahb_hresp``), and hold equals that of
-``func``. Slew and load were within their limits at every
-pin in both modes and at every corner. The release run's flat timing of
-the whole block, the lanes' netlists included, gave +22.7 ps of setup in
-``func`` at SS (inside ``u_lane1``) and +8.1 ps of hold at FF in both
-modes. That flat timing reads the kit's clock-gate views as shipped, so in
-``shift`` it leaves the gated registers untimed (section 6.3), while
-sign-off's timing above includes them.
+The top's worst setup at SS is an input path, from ``cmd_data[3]`` to the
+command queue's ``ready_q`` register. Its worst hold is a scan link at
+every corner, in the tracker's ``in_keep`` register at SS and TT and in the
+packer at FF. In ``shift`` the setup slack is over 3.4 ns at every corner
+(the top's worst, at SS, is ``rst_fab_n`` to ``ahb_hresp``), and hold
+equals that of ``func``. Slew and load were within their limits at every
+pin in both modes and at every corner.
+
+The release run's flat timing of the whole block, the lanes' netlists
+included, gave +15.3 ps of setup in ``func`` at SS, at the same command
+queue register, and +24.6 ps of hold at SS and +3.2 ps at FF in both modes.
+It counts the port budgets from the mean clock arrival over all sinks of
+section 3.1 (396.8 ps for clk_core at SS), where sign-off counts them from
+the mean over the top's registers (380.1 ps). It reads the kit's
+sequential views with the clock gates' condition removed, as the hand-off
+does (section 6.3), so every register end is timed in both modes, the
+30,883 registers behind the 249 clock gates included.
 
 The handed-off SPEF and constraints are those that sign-off timed, so a
 chip that times the block on its views reads the worst slacks of the table
 above (section 6.2). The models' worst register paths at SS leave clk_core
-22.7 ps to spare in the lane and 34.2 ps in the top.
+22.7 ps to spare in the lane and 67.8 ps in the top.
 
 7 Not checked
 =============
@@ -520,57 +545,137 @@ The following items were not run or not checked:
 * Glitch power. The activity comes from a simulation without delays.
 * Crosstalk delay and noise, which no timing run computed. Every corner
   uses the same extraction.
-* The kit's clock-gate views as shipped. The hand-off's own check reads a
-  run-time copy with the clock arc's condition removed (section 6.3).
-* The gated registers in the flat timing of ``shift``. The project's flat
-  timing (``make measure-top``) reads the kit's views unchanged, so OpenSTA
-  leaves those registers untimed there, while sign-off times them.
-* The Liberty model's hold arcs and its TT corner, which were not compared
-  with flat timing, and the sinks that set the clock pins' pulse-width
-  limits.
+* The kit's clock-gate views as shipped. The hand-off's check and the flat
+  timing read a run-time copy with the clock arc's condition removed
+  (section 6.3).
+* The sinks that set the pulse-width limits of the Liberty models' clock
+  pins.
 * A capture mode and test patterns. Only ``func`` and ``shift`` are
   constrained.
 * Any chip-level route to the block or placement beside it, and any
   orientation other than R0.
-* Release 1.1's second ERROR cycle with ``ahb_hready`` held low, in which
-  the slave holds its response; no testbench run drives that case. On an
-  AHB-Lite bus ``ahb_hready`` in that cycle is the slave's own
+* The second cycle of an ERROR response with ``ahb_hready`` held low, in
+  which the slave holds its response. No testbench run drives that case.
+  On an AHB-Lite bus ``ahb_hready`` in that cycle is the slave's own
   ``ahb_hreadyout``, which is high.
 
 8 Release 1.1
 =============
 
-Release 1.1 is commit 5b92b8b. It changes only the register slave's
-response and is made as an ECO on the routed top of release 1.0.1: the
-ECO adds 18 cells and 36 nets beside the register slave, removes two tie
-cells and moves no existing cell. The chip sees the following changes.
+Release 1.1 is commit 5b92b8b. It was the layout of release 1.0.1
+(c17858c, the layout of 36ec9ba) with a functional ECO of 18 cells and 36
+nets beside the register slave, which removed two tie cells and moved no
+existing cell. The ECO gave ``ahb_hreadyout`` and ``ahb_hresp`` the
+AHB-Lite ERROR response, where releases 1.0 and 1.0.1 held both ports
+constant and answered OKAY (interface, sections 6.1 and 6.2).
+``rst_fab_n`` reached both ports through gates alone, with +348 ps of
+slack to ``ahb_hreadyout`` and +220 ps to ``ahb_hresp`` at SS in
+``func``. Scan chain 48 grew from 259 to 261 flops. The ports, pins,
+outline, placement and clock tree were otherwise those of release 1.0.1,
+and the lane's views were unchanged.
 
-* ``ahb_hreadyout`` and ``ahb_hresp`` switch. A write to ``ID``,
-  ``STATUS`` or a counter register, and any access above ``DROP_EXCESS``,
-  gets the two-cycle ERROR response, and ``ahb_hreadyout`` is high in every
-  cycle in which ``rst_fab_n`` is low (interface, sections 6.1 and 6.2).
-  Releases 1.0 and 1.0.1 held both ports constant and answered OKAY.
-* ``rst_fab_n`` reaches both ports through gates alone. With the reset's
-  input delay of 1.2 ns, the outputs' delay of 1.6 ns and clk_fab's
-  period of 4.0 ns, the path to
-  ``ahb_hreadyout`` has +348 ps of slack and the path to ``ahb_hresp``
-  +220 ps at SS in ``func``. In ``shift`` the second is the top's worst
-  setup path, at +3,019.7 ps. These slacks rest on ``rst_fab_n``
-  arriving within 30% of clk_fab's period (section 4.1); a later reset
-  reaches the bus ports late in the same cycle.
-* Scan chain 48 holds 261 flops in place of 259 (section 5), so the block
-  holds 36,314 scan flops and clk_fab 261 sinks. Ports, pins, outline,
-  placement of every existing cell and the clock tree are those of
-  release 1.0.1.
-* The top's worst slacks (+34.2 ps setup at SS, +8.1 ps hold at FF), its
-  drop (1.525% VDD, 1.437% VSS) and the clk_flash and clk_core figures of
-  section 3 are those of release 1.0.1, but for the banks' offsets at FF,
-  which move by 0.1 ps. clk_fab's figures move by at most 0.7 ps. The
-  top's power is 270.61 mW, 0.01 mW lower.
-* ``make handoff`` writes the ECO's top beside the lane of release 1.0.1,
-  and its manifest names the ECO. The lane's views are unchanged.
+Release 1.1's figures come from ``make signoff`` and the hand-off run at
+5b92b8b (*Release 1.1: the runs*), and the ECO is recorded in *Aggregator
+top: release 1.1 ECO, AHB-Lite ERROR response*. Section 9 gives those that
+release 1.2 changes. The ECO's configuration has left the tree, and
+release 1.1 is built from its own commit.
 
-The figures come from the release run at 5b92b8b (*Release 1.1: the
-runs*), and the change is recorded in *Aggregator top: release 1.1 ECO,
-AHB-Lite ERROR response*. Release 1.0.1's views are written by ``make
-handoff HANDOFF_ECO=`` from the same build.
+9 Release 1.2
+=============
+
+Release 1.2 is commit 7c0f8ef. The top is built from RTL that holds
+release 1.1's ERROR response, on a new floorplan (specification, section
+9.2). The bank row stands on the north edge, the ``cmd_`` and ``ahb_``
+pins stand on that edge between the bank pairs, and the bank write data,
+the lanes' read bus and ``scan_en`` are driven by trees of their own. The
+outline, the supply pins, the feed points, the pins of the south edge and
+the scan chains are those of release 1.1. The lane is unchanged, and its
+layout is byte-identical to that of releases 1.0.1 and 1.1.
+
+Two features of the top's layout concern the chip's timing. Each of the 48
+lane chain outputs (``scan_out`` bits 0 to 47) is driven through a buffer
+placed beside its lane pin, and at these ports the top's Liberty model is
+within 2 ps of flat timing (section 6.4). The top's setup repair on the
+routed database works to a 30 ps margin, so that setup is met also in the
+flat timing of section 6.5, whose port budgets count from the mean over
+all clk_core sinks.
+
+9.1 Pins
+--------
+
+Four pin groups moved along their edges, with their layers and counts
+unchanged. Their spans in both releases are listed in the following table,
+in um from the block's lower-left corner.
+
+=========  =====  ================  ================
+Pins       Edge   Release 1.1       Release 1.2
+=========  =====  ================  ================
+``fin_*``  west   y 114.3 to 167.6  y 125.4 to 151.9
+``hst_*``  east   y 97.6 to 167.6   y 117.5 to 144.2
+``cmd_*``  north  x 41.6 to 186.6   x 99.6 to 115.6
+``ahb_*``  north  x 228.3 to 373.4  x 299.1 to 313.7
+=========  =====  ================  ================
+
+The chip's routes to these ports must reach the new spans, which lie over
+the columns between the bank pairs (section 1.2).
+
+9.2 Register slave response
+---------------------------
+
+The register slave drives ``ahb_hreadyout`` and ``ahb_hresp`` from the RTL,
+with the response and the reset behaviour of release 1.1 (interface,
+sections 6.1 and 6.2), and no ECO is made. The release run proved the top's
+netlist equal to the RTL at all 304 outputs and 10,370 registers with
+``scan_en`` at 0, and the top bench's ``ahb_error`` run (seed 8) passed on
+the RTL and on both netlists. Both ports keep a combinational path from
+``rst_fab_n``, and their timing rests on ``rst_fab_n`` arriving within 30%
+of clk_fab's period (section 4.1). At SS in ``func`` the worst setup slack
+is +673.6 ps at ``ahb_hreadyout`` and +644.8 ps at ``ahb_hresp``, as the
+hand-off run reads sign-off's netlist and extraction. In ``shift`` the
+path from ``rst_fab_n`` to ``ahb_hresp`` is still the top's worst setup
+path, at +3,444.8 ps against 1.1's +3,019.7 ps.
+
+9.3 Figures
+-----------
+
+The figures that changed are listed in the following table beside
+release 1.1's, in ps unless a unit is given. The clock
+schedule (*Kereru-DCMP clock schedule*), section 3, gives the area of the
+hold buffers.
+
+=======================================  ================  ================
+Figure                                   Release 1.1       Release 1.2
+=======================================  ================  ================
+Top's power at TT                        270.61 mW         269.10 mW
+Top's own cells' power                   20.01 mW          18.69 mW
+Banks' power                             87.05 mW          86.85 mW
+Top's static drop on VDD                 1.525%            1.521%
+clk_core mean latency, SS                397.4             396.8
+clk_core mean, top's registers, SS       388.7             380.1
+clk_flash mean latency, SS               238.1             244.3
+clk_fab mean latency, SS                 293.2             216.6
+clk_core latest arrival, SS              462.9             459.6
+clk_core skew across the hierarchy, SS   57.0              67.6
+clk_flash skew, SS                       12.6              24.0
+Banks' offset, SS                        -108.5 to -103.5  -110.2 to -103.4
+Banks' offset, FF                        -57.6 to -53.2    -59.5 to -53.7
+Top's hold buffers                       1,905             2,916
+Top's worst setup, sign-off, SS          +34.2             +34.7
+Top's worst hold, sign-off               +8.1 at FF        +3.2 at FF
+``scan_en`` latest arrival, SS           6,309.8           4,678.5
+=======================================  ================  ================
+
+The chip's clock tree must take the new mean latencies as the insertion
+delays of the block's clock ports (section 3.2). At SS clk_fab's mean is
+76.6 ps earlier and clk_flash's 6.2 ps later than in release 1.1. The
+VSS drop, the lane's figures and the scan chains are unchanged.
+
+9.4 Views
+---------
+
+The hand-off run at 7c0f8ef wrote every view of the top anew, and wrote
+the lane's views again from its unchanged layout. Its manifest lists the 30
+files of both levels. The top's abstract keeps the outline, the blockages
+and the supply pins of release 1.1 and carries the moved pins of
+section 9.1. The Liberty model of the top passed its comparison with flat
+timing (section 6.4).

@@ -791,8 +791,12 @@ has a buffer at each pair's channel mouth, and the read bus tree one beside
 each lane's pins; on each side of the driver they form a chain outward, so
 that no wire runs past a near group to a far one. ``scan_en`` has a tree of
 leaves for tiles of 12 um with at most 40 loads each, and a trunk above
-them. How these choices follow from the count of release 1.1's repair
-buffers is given in the run record *Aggregator top: repair buffers, their
+them. Each lane's chain outputs leave on its north edge and run round the
+lane to the top's south pins, so each of the 48 nets gets a buffer
+beside the lane's pin, placed as ``BUFx4f`` and sized later by repair. Without it the lane's small output buffer drove
+about 21 fF, where the lane's timing view reads up to 4.6 ps later than
+its netlist. How these choices follow from the count of release 1.1's
+repair buffers is given in the run record *Aggregator top: repair buffers, their
 cause and targets*.
 
 The spine carries the read bus from the pair selects to the lanes and the

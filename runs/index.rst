@@ -23,8 +23,9 @@ the runs", those of release 1.1's ECO in "Aggregator top: release 1.1
 ECO, AHB-Lite ERROR response", and the release runs of 1.1, at 7b3f9e6,
 aac75ae (both stopped) and 5b92b8b, in "Release 1.1: the runs". The
 placement runs of release 1.2's top, judged by the repair census and not
-listed below, are described in "Aggregator top: repair buffers, their
-cause and targets".
+listed below, and its sign-off runs are described in "Aggregator top:
+repair buffers, their cause and targets", and its release runs, at
+d0f238e (stopped) and 7c0f8ef, in "Release 1.2: the runs".
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,
@@ -438,3 +439,63 @@ covers only those windows.
      - 69,333
      - 2026-12-21
      - 5b92b8b, release 1.1
+   * - top of release 1.2, first form, whole sign-off
+     - sign-off, all groups but the legal check of placement (59 column edge cells in unit regions); power, drop and levels not run
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - 2026-12-22
+     - b507946
+   * - top of release 1.2, second form, whole sign-off
+     - sign-off, 25 groups pass; power, drop and levels erred without the lane's report, record on 1.1's figures
+     - 32.2
+     - 0
+     - 7.4
+     - 0
+     - 0
+     - --
+     - 2026-12-22
+     - b8fd73a
+   * - top of release 1.2, second form, sign-off record
+     - sign-off with ``--record``, all checks pass (build of 149aa21)
+     - 32.2
+     - 0
+     - 7.4
+     - 0
+     - 0
+     - --
+     - 2026-12-22
+     - 149aa21
+   * - both levels, make signoff ``--release`` from a clean checkout
+     - stopped in the top's sign-off run, when the hand-off comparison failed on the main build (16 of 8,310 figures beyond 2 ps)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-22
+     - d0f238e
+   * - top, lane chain outputs buffered, sign-off record
+     - sign-off with ``--record``, all checks pass; the flat timing of ``make measure-top`` then missed by 0.7 ps
+     - 18.7
+     - 0
+     - 3.2
+     - 0
+     - 0
+     - 69,053
+     - 2026-12-22
+     - b4279ca
+   * - top, ECO setup margin 30 ps, sign-off record
+     - sign-off with ``--record``, all checks but levels pass (the lane's GDS written again after its run; levels passed alone after the lane's run was repeated)
+     - 34.7
+     - 0
+     - 3.2
+     - 0
+     - 0
+     - 69,053
+     - 2026-12-22
+     - 3aacf8a

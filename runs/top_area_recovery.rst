@@ -789,8 +789,9 @@ top's south pins, a load of 20.8 fF on the lane's ``BUFx2`` output buffer.
 At that load the lane's view put the output 4.6 ps later than the lane's
 netlist with its extraction. Release 1.1's model stayed within the limit
 on these ports (+1.80 ps at most, on ``scan_out[32]``); its nets were not
-probed for the load. The top's placement now puts a ``BUFx4f`` beside each lane pin whose net
-runs to a port of the top, 48 in all (b4279ca). The comparison then
+probed for the load. The top's placement now puts a buffer beside each lane pin whose net runs
+to a port of the top, 48 in all, placed as ``BUFx4f`` and sized later by
+repair (b4279ca). The comparison then
 passed::
 
     late: 4152 figures, model - flat from -1.79 to +0.93 ps

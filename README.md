@@ -9,16 +9,14 @@ partition (`dcmp_lane`) placed four times, with 24 SRAM macros.
 
 ![Routed top level, cells over M5 to M7, macros outlined](doc/img/top_routed.png)
 
-The routed top of the layout of 36ec9ba, drawn from its GDS by
-`make picture-top-routed`: cells in grey over the M5 (yellow), M6 (red) and
-M7 (violet) wires, with the eight banks in the north row, the spine below
-them and the four lanes with their history banks in the south row outlined
-in white. Supply straps, fill and taps are left out. Release 1.1's ECO
-adds 18 cells and 36 nets to this layout beside the register slave, too
-few to show at this scale; its changed area is drawn in its record
-("Aggregator top: release 1.1 ECO, AHB-Lite ERROR response", section 7).
-The lane alone is drawn in its run record ("Decoder lane: clock tree to
-GDS").
+The routed top of release 1.2 (the layout of 7c0f8ef), drawn from its GDS
+by `make picture-top-routed`: cells in grey over the M5 (yellow), M6 (red)
+and M7 (violet) wires, with the eight banks in the row on the north edge,
+the spine below them and the four lanes with their history banks in the
+south row outlined in white. Supply straps, fill and taps are left out.
+Release 1.1's top is drawn beside it in "Aggregator top: repair buffers,
+their cause and targets" (section 11), and the lane alone in its run record
+("Decoder lane: clock tree to GDS").
 
 The design is described in the
 [Kereru-DCMP specification](doc/spec.rst), its ports and registers in
@@ -31,47 +29,49 @@ in [Runs](runs/index.rst).
 
 ## Status
 
-Release 1.1 (commit 5b92b8b) is the signed-off release. Release 1.2, a new
-top floorplan that recovers the area and power of the top's repair
-buffers, is in progress on this branch and is not signed off. Its state at
-the commit of this text:
+Release 1.2 (commit 7c0f8ef) is the signed-off release. `make signoff
+SIGNOFF_RUN_ARGS=--release` passed all 11 steps at that commit from a clean
+checkout, with SIGNOFF PASS at both levels ("Release 1.2: the runs").
+Since release 1.1 it gives the top a new floorplan that recovers the area
+and power of the top's placement buffers, builds the top from RTL that
+holds 1.1's ERROR response, and leaves the lane as it was:
 
-- Release 1.1's ERROR response is in the RTL (`rtl/top/dcmp_regs.sv`) and
-  the top testbench (b9cc813); the ECO's stage, configuration and make
-  steps have left the tree, and the top's sign-off configuration has no
-  constant-output allowance on `ahb_hreadyout` and `ahb_hresp`. The
-  sign-off bench passes 17 of 17 items on this RTL, `ahb_error` included.
-- The bank read select is a module for one bank pair, instanced four times
-  and kept as a hierarchy (af65c32); `make equiv-top-rtl` proves the top's
-  netlist equal to release 1.1's RTL register by register, and
-  `make check-pair-select` finds no cell that joins two pairs.
-- The cause of 1.1's repair buffers is recorded in "Aggregator top: repair
-  buffers, their cause and targets" (runs/top_area_recovery.rst), with
-  class targets. The first new floorplan (8f71219, section 5 there) placed
-  8,439 buffers (6,322 repair and 2,117 of the project's own trees)
-  against 12,654 on 1.1's floorplan and the release target of 6,671. The
-  second form (b8fd73a, section 6) builds the bus trees as chains outward
-  from their drivers and has setup repair at placement size cells only:
-  `make census-repair` at b8fd73a counts 5,874 placement buffers (2,827
-  repair, 3,047 own tree), within the target, with clk_core at +59.7 ps
-  at placement and +17.0 ps at the end of the flow, and 0 routing
-  violations. `make signoff` checks the count against 6,671 in its step
-  top-census, which failed on the first form as it must (b507946).
-- The top's sign-off configuration holds the goals of release 1.2: cell
-  area at most 6,865.6 um2 and power at most 270.6 mW, 1.1's figures cut
-  to the tenth below (section 8 of the record). The top's full sign-off
-  run on the second form at b8fd73a passed 25 groups, DRC, placement,
-  slack and mutants among them (setup +32.2 ps, hold +7.4 ps, cell area
-  6,523.4 um2); its power, drop and levels groups erred for want of the
-  lane's report, which was written during the run, and its record check
-  fails on the release 1.1 figures that runs/signoff.csv still holds
-  (section 9). The lane's run passes (SIGNOFF PASS, 29 checks).
-- The flat timing of `make measure-top` now times the gated registers in
-  shift (782e0e5), and `make handoff-compare` covers the model's hold arcs
-  and the TT corner (a811ac1); neither has run on a release 1.2 layout.
+- The bank row stands on the north edge, and the strip above it in 1.1
+  has joined the spine (48.4 um). Each unit's registers and clock gates
+  have a placement region found by query, the columns between the bank
+  pairs take only the north ports' buffers, and the `cmd_` and `ahb_` pins
+  stand on the north edge in the gaps between the pairs (specification,
+  section 9.2).
+- The bank read select is a module for one bank pair, instanced four
+  times at the pairs' channel mouths and kept as a hierarchy;
+  `make equiv-top-rtl` proves the top's netlist equal to release 1.1's RTL
+  register by register.
+- The write data, read bus and `scan_en` nets get trees of the project's
+  own design, the bus trees chained outward from their drivers, and each
+  lane's chain output gets a buffer beside the lane's pin; setup repair
+  at placement sizes cells and adds no buffer.
+- The top places 5,922 buffers at placement (2,827 repair and 3,095 of its
+  own trees) against 13,342 repair buffers in 1.1. `make signoff` counts
+  them in its step top-census and fails above 6,671, half of 1.1's count.
+  The top's own cells fall from 41,181 to 34,874, its cell area from
+  6,865.68 to 6,587.03 um2 and its power from 270.614 to 269.098 mW; both
+  are goals in the top's sign-off configuration, under 1.1's figures.
+- The ECO of release 1.1 (its patches, stage, configuration and make
+  steps) has left the tree. The RTL and the top testbench hold the ERROR
+  response, and the top's sign-off configuration has no constant-output
+  allowance on `ahb_hreadyout` and `ahb_hresp`.
+- `make measure-top` times the gated registers in `shift` with the same
+  run-time view correction as the hand-off and fails on any untimed
+  register end, and reads hold at FF from each bank pair to the read bus
+  register. `make handoff-compare` covers the model's hold arcs and the TT
+  corner.
 
-`make ci` passes at 7d20521 (12 of 12 in 18 min, in a fresh clone with an empty
-HOME). signoff/pending is empty.
+The cause, each change and a before-and-after table against 1.1 are in
+"Aggregator top: repair buffers, their cause and targets"; the chip's
+changes are in the integration notes, section 9. `make ci` passes at
+7c0f8ef (12 of 12 in 10 min 43 s, in a fresh clone with an empty HOME). signoff/pending is
+empty.
+
 Release 1.1 is built from its own commit: `git checkout 5b92b8b` and
 `make signoff SIGNOFF_RUN_ARGS=--release` in a clone beside the project,
 as its record says. It was signed off against the top testbench of its
@@ -81,19 +81,17 @@ sign-off run fails on its unpatched bench.
 
 Open and listed:
 
-- release 1.2's full sign-off on the second form, its measurements
-  (drop, bank offsets, hold at FF from each pair's banks to the bus
-  register, SLVT and hold buffer shares, power), the renewal of
-  runs/signoff.csv on it, the read data and lane read bus classes, which
-  stay over their class targets within the total, and the specification's
-  floorplan, clock and sizes sections, clock schedule and integration notes
-  for the new top;
+- the read data and lane read bus classes of the top's placement buffers,
+  which stay over their class targets (1,089 against 600 and 1,694
+  against 800) within the release total;
+- the banks' clock offsets at FF, built at -59.5 to -53.7 ps against the
+  -100 ps schedule, 46.3 ps off where the tolerance of 15 ps is stated at
+  SS (Kereru-DCMP clock schedule, section 2);
+- hold at FF, met with 3.2 ps at sign-off on a scan link in the packer,
+  against 8.1 ps in release 1.1;
 - release 1.1's second ERROR cycle with `ahb_hready` held low: the
   response flop `resp_second` then holds, but no testbench run holds
   `ahb_hready` low in that cycle, so the behaviour is not exercised;
-- the banks' clock offsets at FF in release 1.1, built at -57.6 to
-  -53.2 ps against the -100 ps schedule, 46.8 ps off where the tolerance of
-  15 ps is stated at SS (Kereru-DCMP integration notes, section 3);
 - the flush take check, which runs in the project's own reset runs
   (`make bench-flush`) and not in the sign-off bench, and does not catch
   the take level's removal, since the release then still has 7.25 ns of
@@ -103,24 +101,27 @@ Open and listed:
 - the banks and register files, whose timing views are typical only, so
   every figure that rests on them is an estimate;
 - sign-off's DRC deck, which ran on 219 of the top's 1,092 windows and 36
-  of the lane's 108 in release 1.1;
+  of the lane's 108;
 - the layout tool's timer, which the flow's repair and reports use: it
   takes an output's reference arrival early for `-max`, where sign-off's
   timer takes it late, and its extraction carries 10% more capacitance
-  than sign-off's.
+  than sign-off's;
+- the port budgets in flat timing, which count from the mean clk_core
+  arrival over the lanes' registers as well (396.8 ps at SS), where
+  sign-off and the hand-off constraints count from the top's own
+  registers (380.1 ps); the top's ECO repairs setup to 30 ps to cover
+  the difference on its input paths.
 
 ## Results
 
-The targets and the measured results of release 1.1 are listed below;
-they are not yet measured on release 1.2's top.
-"Lane run" and "ECO run" are the lane's and the ECO top's release runs in
-`make signoff SIGNOFF_RUN_ARGS=--release` at 5b92b8b (`signoff run
-signoff/dcmp_lane.toml` and `signoff run signoff/dcmp_top_eco.toml`, both
-with `--release`, on the layout of 36ec9ba and the ECO on it), "top run"
-the release run of 1.0.1's top in the same command, "measure" is `make
-measure-lane` or the step `eco-measure` (`make measure-top` on the ECO's
-top and its run) in the same command, and "hand-off" is `make handoff` and
-`make handoff-compare` in the same clone.
+The targets and the measured results of release 1.2 are listed below.
+"Lane run" and "top run" are the two levels' sign-off runs with
+`--release` in `make signoff SIGNOFF_RUN_ARGS=--release` at 7c0f8ef
+(`signoff run signoff/dcmp_lane.toml` and `signoff run
+signoff/dcmp_top.toml`), "census" its step top-census, "measure" its steps
+lane-measure and top-measure (`make measure-lane`, `make measure-top`),
+and "hand-off" `make handoff` and `make handoff-compare` in the same clone
+after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -133,46 +134,55 @@ top and its run) in the same command, and "hand-off" is `make handoff` and
 | Lane static IR drop | <= 1.0% | 0.82% VDD, 0.64% VSS | measure |
 | Lane utilization | 54% at RTL freeze | 54.5% placed, 57.7% routed | measure |
 | Lane outline | <= 9,946 um2 | 9,945.5 um2 | lane run |
-| Top sign-off, the ECO of 1.1 (`dcmp_top_eco`) | SIGNOFF PASS | PASS, 31 checks (record included) | ECO run |
-| Top sign-off, 1.0.1's top that the ECO starts from | SIGNOFF PASS | PASS, 30 checks | top run |
-| ECO frozen table: ports, pins, pin order, outline, placement, clock tree | no change outside the listed exceptions | 0 changes | ECO run |
-| ECO goals: cells moved / added / removed, nets rerouted | 0 / <= 18 / <= 2 / <= 36 | 0 / 18 / 2 / 36 | ECO run |
-| ECO equivalence, RTL comparison, gate simulation | pass | pass | ECO run |
-| `rst_fab_n` to `ahb_hreadyout` / `ahb_hresp`, func, SS | >= 0 | +348 ps / +220 ps | ECO run |
-| Top setup / hold, func, SS to FF | >= 0 | +34.2 ps (SS) / +8.1 ps (FF) | ECO run |
-| Top setup / hold, shift | >= 0 | +3,019.7 ps (SS, at `ahb_hresp`) / +8.1 ps (FF) | ECO run |
-| Top outline | <= 103,855 um2 | 103,854 um2 | ECO run |
-| clk_core insertion, block port to any clock pin, SS (FF) | <= 600 ps | 462.9 ps (290.8 ps) | measure |
-| Bank offset (scheduled -100 ps), SS | within 15 ps | -108.5 to -103.5 ps (flat, all 8 banks) | measure |
-| Bank offset at FF, against the same tolerance | within 15 ps (stated at SS) | -57.6 to -53.2 ps, 46.8 ps off: beyond | measure |
-| Skew across the hierarchy, flat timing, SS (FF) | <= 100 ps | 57.0 ps (46.1 ps) over 33,391 sinks | measure |
-| Top hold-buffer area | < 10% | 1.67% (1,905 buffers, 114.8 um2) | measure |
-| Top SLVT share | <= 35% | 6.21% (block 3.65%) | measure |
-| Top static IR drop | <= 2.0% | 1.53% VDD, 1.44% VSS | ECO run |
+| Top sign-off | SIGNOFF PASS | PASS, 30 checks, record included | top run |
+| Top placement buffers, repair and own trees | <= 6,671 | 5,922 (2,827 repair, 3,095 own trees) | census |
+| Top cell area (goal) | <= 6,865.6 um2 | 6,587.0 um2 | top run |
+| Top power at TT (goal) | <= 270.6 mW | 269.1 mW, four lanes at 40.89 mW and eight banks at 8 mW included | top run |
+| Top setup / hold, func, SS to FF | >= 0 | +34.7 ps (SS) / +3.2 ps (FF) | top run |
+| Top setup / hold, shift | >= 0 | +3,444.8 ps (SS, at `ahb_hresp`) / +3.2 ps (FF) | top run |
+| Top outline | <= 103,855 um2 | 103,854 um2 | top run |
+| clk_core insertion, block port to any clock pin, SS (FF) | <= 600 ps | 459.6 ps (287.7 ps) | measure |
+| Bank offset (scheduled -100 ps), SS | within 15 ps | -110.2 to -103.4 ps (flat, all 8 banks) | measure |
+| Bank offset at FF, against the same tolerance | within 15 ps (stated at SS) | -59.5 to -53.7 ps, 46.3 ps off: beyond | measure |
+| Skew across the hierarchy, flat timing, SS (FF) | <= 100 ps | 67.6 ps (46.8 ps) over 33,391 sinks | measure |
+| Top hold-buffer area | < 10% | 2.79% (2,916 buffers, 183.9 um2) | measure |
+| Top SLVT share | <= 35% | 2.74% (block 2.54%) | measure |
+| Top static IR drop | <= 2.0% | 1.52% VDD, 1.44% VSS | top run |
 | Lane plus top IR drop | <= 3.0% | 2.34% VDD, 2.08% VSS | measure |
 | Channels between lanes | <= 12 um | 11.88 um | measure |
-| Flat timing, both modes, SS and FF, lanes by their own SPEF | >= 0 | +22.7 ps setup (SS), +8.1 ps hold (FF) | measure |
-| `scan_en` settling in shift, SS | >= 0 | lane +4,096.5 ps, top +3,621.9 ps | measure |
-| Top power | -- | 270.6 mW at TT, four lanes at 40.89 mW and eight banks at 8 mW included | ECO run |
+| Flat timing, both modes, SS and FF, gated registers timed in shift | >= 0, no untimed register end | +15.3 ps setup (SS, at the command queue), +3.2 ps hold (FF); every register end timed, among them the 30,883 gated registers in shift (setup +6,343.5 ps, hold +3.2 ps at worst) | measure |
+| Hold at FF from each bank pair to the read bus register | >= 0 | +165.1 to +231.6 ps over 256 bus ends a pair | measure |
+| `scan_en` settling in shift, SS | >= 0 | lane +4,096.5 ps, top +5,594.1 ps | measure |
 | Lane power counted by the top | >= the lane's own 40.889 mW | 40.89 mW | measure |
 | Hand-off port slacks against sign-off's reading, both levels, both modes, SS, TT, FF | within 1 ps | 0.001 ps at most, worst slacks equal | hand-off |
-| Top's model against flat timing, every port | within 2 ps | 1.8 ps at most (-1.7 to +1.8), 2,768 figures | hand-off |
-| Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | ECO run |
-| One lane alone | 8 B/cycle | 8.00 B/cycle | ECO run |
+| Top's model against flat timing, every port, setup and hold, SS, TT, FF | within 2 ps | -1.79 to +1.32 ps over 8,310 figures | hand-off |
+| Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | top run |
+| One lane alone | 8 B/cycle | 8.00 B/cycle | top run |
 | Mutants caught, lane | >= 26/30, 14/20 control | 28/30, 20/20 | lane run |
-| Mutants caught, top | >= 26/30, 14/20 control | 29/30, 20/20 | ECO run |
-| Coverage, lines / branches | >= 90% | lane 97.4% / 92.8%, top 97.9% / 95.4% | lane run, ECO run |
-| Scan shift through every chain, final netlists | every bit | lane 12 chains, ECO top 72 chains (chain 48 at 261 flops), 36,314 scan flops | steps `lane-scan`, `eco-scan` |
-| Four-state power-up, no unknown control output | none | 0 errors at the lane and the ECO top | steps `lane-xcheck`, `eco-xcheck` |
-| Placed cells, lane | 22,000 (estimate) | 22,190 | flow, `make census-lane` |
-| Placed cells, top's own | 18,000 (estimate) | 41,181 (1.0.1: 41,165) | measure |
-| Placed cells, block | 106,000 (estimate) | 129,941 | measure, four lanes and the top |
+| Mutants caught, top | >= 26/30, 14/20 control | 29/30, 20/20 | top run |
+| Coverage, lines / branches | >= 90% | lane 97.4% / 92.8%, top 97.9% / 95.4% | lane run, top run |
+| Scan shift through every chain, final netlists | every bit | lane 12 chains, top 72 chains, 36,314 scan flops | steps `lane-scan`, `top-scan` |
+| Four-state power-up, no unknown control output | none | 0 errors at the lane and the top | steps `lane-xcheck`, `top-xcheck` |
+| Placed cells, lane | 22,000 (estimate) | 22,190 | `make census-lane` |
+| Placed cells, top's own | 18,000 (estimate) | 34,874 (1.1: 41,181) | measure |
+| Placed cells, block | 106,000 (estimate) | 123,634 (1.1: 129,941) | measure, four lanes and the top |
 
 Placed cells leave out taps, fill and decap, the macros and, at the top,
 the lanes. The top is over its estimate because its synthesized netlist is
 35% over (its registers: the packer's 12 words a lane, the ingress FIFO's
-16 beats and the reassembly datapath) and because placement buffers the
-wires of the 390 um bank row (the specification, section 12).
+16 beats and the reassembly datapath) and because of its buffers: 5,922
+at placement and 2,916 for hold (the specification, section 12).
+
+## Release 1.2
+
+Release 1.2 is commit 7c0f8ef. Its changes are listed under Status above
+and recorded in "Aggregator top: repair buffers, their cause and targets";
+its release runs are in "Release 1.2: the runs". Two faults found on the
+way to the release run were fixed at their cause: the top's model strayed
+from flat timing by up to 2.35 ps on lane chain outputs, whose long nets
+now get a buffer beside the lane pin (b4279ca), and flat timing missed
+setup by 0.7 ps on an input path of the command queue, which the top's
+ECO now repairs to 30 ps (3aacf8a).
 
 ## Release 1.1
 
@@ -280,9 +290,9 @@ full `signoff run` of each level, the measurements of
 `flow/check/measure.mk`, the scan shift simulation on the final netlists
 and the four-state power-up runs, and ends with a line
 `N passed, N failed`. `SIGNOFF_RUN_ARGS=--release` applies the release
-bars in the sign-off runs. At 5b92b8b, with release 1.1's ECO steps, it
-took 3 h 46 min from a clean checkout on 15 cores ("Release 1.1: the
-runs"); it has not yet run at a commit of release 1.2.
+bars in the sign-off runs. At 7c0f8ef it took 1 h 13 min 53 s from a
+clean checkout on 15 cores, with `make ci` running beside it for part of
+that time ("Release 1.2: the runs").
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
 stand-alone SDC of each mode and corner, and a manifest) of the top built
