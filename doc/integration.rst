@@ -616,8 +616,9 @@ Pins       Edge   Release 1.1       Release 1.2
 ``ahb_*``  north  x 228.3 to 373.4  x 299.1 to 313.7
 =========  =====  ================  ================
 
-The chip's routes to these ports must reach the new spans, which lie over
-the columns between the bank pairs (section 1.2).
+The chip's routes to these ports must reach the new spans. The ``cmd_``
+and ``ahb_`` spans lie over the columns between the bank pairs (section
+1.2).
 
 9.2 Register slave response
 ---------------------------
