@@ -334,7 +334,8 @@ No  Rule                                                Source
 3   Two ``rst_flash_n`` pulses less than 3 clk_flash    interface, section 5.1
     cycles apart, or so close that clk_core sees
     them as one, give one flash abort, and no
-    command is taken between them.
+    command is taken between them once clk_core
+    has seen the first.
 4   The read scheduler holds ``cmd_data`` while         interface, section 3.1
     ``cmd_valid`` is high and ``cmd_ready`` low.
     ``cmd_ready`` is low for a cycle after every

@@ -415,7 +415,7 @@ and is then taken. ``flash_abort`` reaches the tracker 3 to 4 clk_core cycles
 after ``rst_flash_n`` falls, and ``cmd_ready`` is low from then until it
 rises again within 7 clk_core cycles of release. Two ``rst_flash_n`` pulses less than 3
 clk_flash cycles apart count as one, and so do two pulses that clk_core sees
-as one; no command is taken between them.
+as one; no command is taken between them once clk_core has seen the first.
 
 5.2 Integration rules
 ---------------------
@@ -457,13 +457,14 @@ registers are listed in the following table.
      - ``CTRL``
      - RW
      - 0
-     - bit 0: write 1 to clear every counter; clears itself
+     - bit 0: write 1 to clear every counter; reads 1 until the cleared
+       counters can be read. Bits 31:1 read as 0.
    * - 0x008
      - ``STATUS``
      - RO
      - 0
-     - bits 7:0 slots in use, bits 11:8 lanes busy, bit 12 ingress flush
-       in progress
+     - bits 7:0 slots in use, bit S for slot S, bits 11:8 lanes busy,
+       bit 12 ingress flush in progress
    * - 0x00C
      - ``SCRATCH``
      - RW
@@ -505,14 +506,17 @@ clk_core, reset by ``rst_core_n``, and mirrored into clk_fab continuously by
 a request and acknowledge handshake, so a read never waits on another clock
 and returns a value at most a few clk_fab cycles old. A counter clear crosses
 into clk_core by the same kind of handshake. ``rst_fab_n`` returns ``CTRL``
-and ``SCRATCH`` to 0 and leaves the counters in clk_core as they are.
+and ``SCRATCH`` to 0 and leaves the counters in clk_core as they are. A
+counter clear written less than 10 clk_fab cycles before ``rst_fab_n`` falls
+may be lost.
 
 6.1 Responses
 -------------
 
 A transfer is a NONSEQ or SEQ address phase with ``ahb_hsel`` high, sampled
 in a cycle with ``ahb_hready`` high. A byte or halfword transfer is judged by
-its word offset (``ahb_haddr[11:2]``). Reads of the register map and writes
+its word offset (``ahb_haddr[11:2]``). A byte or halfword write changes only
+the bytes that it addresses. Reads of the register map and writes
 of ``CTRL`` and ``SCRATCH`` end with OKAY and no wait state. Writes of the
 read-only registers and every access outside the map get the AHB-Lite
 two-cycle ERROR response. The response to each kind of transfer is listed in

@@ -359,8 +359,8 @@ the logic behind it is in reset.
 - ``rst_flash_n`` drops ``fin_tready`` at once and is synchronized into
   clk_core. Every extent that is open but not complete then completes with
   the status ingress abort. ``cmd_ready`` is low while clk_core sees the
-  flash reset, so that no command is taken between two close pulses that
-  clk_core sees as one.
+  flash reset, so that no command is taken after clk_core has seen the first
+  of two close pulses that it sees as one.
 
 6.3 Ingress flush
 -----------------
