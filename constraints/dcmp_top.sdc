@@ -185,7 +185,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] 
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_flash]
 
-# Core to registers: counter mirrors and status, held by a handshake
+# Core to registers: counter mirrors and status, held by a handshake, and the
+# core reset notice
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # No hold check between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

@@ -304,10 +304,11 @@ Reset            Domain       Effect
 ===============  ===========  ==================================================
 ``rst_fab_n``    clk_fab      Returns ``CTRL`` and ``SCRATCH`` to 0, with
                               ``ahb_hreadyout`` high. Traffic runs on, and the
-                              counters in clk_core are kept.
+                              counters in clk_core and their mirrors are kept.
 ``rst_core_n``   clk_core     Drops ``fin_tready`` first, then resets the core
                               logic through a seven-stage pipeline.
-                              ``cmd_ready`` and ``hst_tvalid`` are low, and
+                              ``cmd_ready`` and ``hst_tvalid`` are low from
+                              the first edge that samples the reset, and
                               every open extent and partly sent block is lost.
                               ``fin_tready`` rises only after the ingress flush.
 ``rst_flash_n``  clk_flash    Drops ``fin_tready`` at once, through gates alone.
@@ -327,7 +328,9 @@ No  Rule                                                Source
 ==  ==================================================  ========================
 1   At power-up, ``rst_core_n`` and ``rst_flash_n``     interface, section 5.1
     are low together for at least 10 clk_flash
-    cycles.
+    cycles, and ``rst_fab_n`` is low for at least
+    three clk_fab cycles while ``rst_core_n`` is
+    low.
 2   ``rst_core_n`` stays low for at least two           specification,
     clk_core cycles, so that clk_flash cannot miss      section 6.3
     it.

@@ -98,7 +98,7 @@ of ``dcmp_top`` are listed in the following table.
      - out
      - 1
      - clk_core
-     - command ready; low while the core logic is in reset
+     - command ready; low through a core reset (section 5.1)
    * - ``cmd_data``
      - in
      - 64
@@ -108,7 +108,7 @@ of ``dcmp_top`` are listed in the following table.
      - out
      - 1
      - clk_core
-     - host beat valid; low while the core logic is in reset
+     - host beat valid; low through a core reset (section 5.1)
    * - ``hst_tready``
      - in
      - 1
@@ -393,8 +393,11 @@ The effect of each reset alone is listed in the following table.
    * - ``rst_core_n``
      - ``fin_tready`` low from at least two clk_flash cycles before the
        core logic is in reset;
-       ``cmd_ready`` and ``hst_tvalid`` low; every open extent and partly
-       sent block is lost, with no further host beats
+       ``cmd_ready`` and ``hst_tvalid`` low from the cycle after
+       ``rst_core_n`` is first sampled low until the core logic has left
+       reset, and a command taken at that first edge is lost with the reset;
+       every open extent and partly sent block is lost, with no further host
+       beats
      - a command offered in the first cycle with ``cmd_ready`` high is
        taken; ``fin_tready`` rises once the ingress flush has completed
    * - ``rst_flash_n``
@@ -408,7 +411,9 @@ The effect of each reset alone is listed in the following table.
 
 At power-up, ``rst_core_n`` and ``rst_flash_n`` must be low together for at
 least 10 clk_flash cycles, so that the ingress flush handshake starts from a
-known state in both domains. ``fin_tready`` rises only when the flush
+known state in both domains. ``rst_fab_n`` must be low for at least three
+clk_fab cycles while ``rst_core_n`` is low, so that the counter mirrors start
+from the counters' reset value. ``fin_tready`` rises only when the flush
 handshake has completed, about 17 clk_flash cycles after a short
 ``rst_flash_n``; a beat offered in the first cycle after release waits for it
 and is then taken. ``flash_abort`` reaches the tracker 3 to 4 clk_core cycles
@@ -506,9 +511,10 @@ clk_core, reset by ``rst_core_n``, and mirrored into clk_fab continuously by
 a request and acknowledge handshake, so a read never waits on another clock
 and returns a value at most a few clk_fab cycles old. A counter clear crosses
 into clk_core by the same kind of handshake. ``rst_fab_n`` returns ``CTRL``
-and ``SCRATCH`` to 0 and leaves the counters in clk_core as they are. A
-counter clear written less than 10 clk_fab cycles before ``rst_fab_n`` falls
-may be lost.
+and ``SCRATCH`` to 0 and leaves the counters in clk_core and their mirrors as
+they are, so a read in the first cycle after its release returns the
+counters. A counter clear written less than 10 clk_fab cycles before
+``rst_fab_n`` falls may be lost.
 
 6.1 Responses
 -------------

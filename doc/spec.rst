@@ -347,14 +347,20 @@ the logic behind it is in reset.
 - ``rst_fab_n`` resets the AHB slave and the registers directly, so an access
   in the first cycle after release is served. During reset
   ``ahb_hreadyout`` is high. Traffic keeps running with the registers at their
-  defaults, because core status is mirrored into clk_fab continuously.
+  defaults, because core status is mirrored into clk_fab continuously. The
+  counter and status mirrors keep their values through ``rst_fab_n``, so a
+  read in the first cycle after release returns the counters. They are
+  cleared only while ``rst_fab_n`` is low together with ``rst_core_n``, as at
+  power-up.
 - ``rst_core_n`` passes seven pipeline stages in clk_core before the core
   logic enters reset. It is synchronized into clk_flash, where it drops
   ``fin_tready`` and starts the ingress flush. In simulation ``fin_tready``
   must be low at least two clk_flash cycles before the core logic is in
   reset. One cycle allows for a synchronizer that resolves late, and the
-  other is margin. ``cmd_ready`` and ``hst_tvalid`` are low while the core logic is
-  in reset. Every open extent and every partly sent block is lost with no
+  other is margin. ``cmd_ready`` and ``hst_tvalid`` are low from the cycle
+  after the first clk_core edge that samples ``rst_core_n`` low until the core
+  logic has left reset, and a command taken at that first edge is lost with
+  the reset. Every open extent and every partly sent block is lost with no
   further host beats.
 - ``rst_flash_n`` drops ``fin_tready`` at once and is synchronized into
   clk_core. Every extent that is open but not complete then completes with

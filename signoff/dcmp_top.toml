@@ -66,9 +66,9 @@ fast    = "build/dcmp_lane/pnr/rcx/dcmp_lane_fast.lib"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["u_reset.u_sync_core_rst.stage1"]
+to     = ["u_reset.u_sync_core_rst.stage1", "u_regs.u_sync_core_rst.stage1"]
 modes  = ["func"]
-reason = "the core reset reaches clk_flash through a two-flop synchronizer, which drops fin_tready and starts the ingress flush"
+reason = "the core reset reaches clk_flash through a two-flop synchronizer, which drops fin_tready and starts the ingress flush, and clk_fab through another, which clears the counter mirrors while rst_fab_n is low with it"
 
 [[crossing]]
 scheme = "reset"

@@ -273,6 +273,17 @@ module powerup_top_tb;
     ahb_hwrite = 1'b0;
     ahb_hsize  = 3'd2;
     ahb_hwdata = '0;
+
+    // counter and STATUS reads in the first cycles after rst_fab_n
+    wait (rst_fab_n === 1'b1);
+    ahb_access(1'b0, 12'h020, 32'd0, read);
+    if (read !== 32'd0)
+      report($sformatf("DROP_UNKNOWN read %h after power-up, expected 0", read));
+    // the ingress flush may still be under way in bit 12
+    ahb_access(1'b0, 12'h008, 32'd0, read);
+    if ($isunknown(read) || {read[31:13], read[11:0]} != 0)
+      report($sformatf("STATUS read %h after power-up, expected no slot or lane in use", read));
+
     wait (core_cycle >= CORE_RESET_CYCLES + IDLE_CYCLES);
     @(posedge clk_fab);
     ahb_access(1'b1, 12'h00C, SCRATCH_VAL, read);

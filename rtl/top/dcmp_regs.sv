@@ -5,6 +5,7 @@
 module dcmp_regs (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_core_n,
   input  logic           scan_en,
 
   input  logic           ahb_hsel,
@@ -68,6 +69,7 @@ module dcmp_regs (
   logic                 idle;
   logic                 start;
   logic                 load;
+  logic                 core_rst_seen_n;
   logic                 mirror_clear;
   logic                 mirror_clk;
   logic [5:0][31:0]     mirror_counts;
@@ -200,11 +202,19 @@ module dcmp_regs (
     end
   end
 
-  // Mirrors, cleared after the reset and then refreshed by the next load.
-  // The clear comes from a flop so that the reset port does not fan out to
-  // every mirror bit.
+  // Mirrors, refreshed by every load. rst_n alone leaves them as they are,
+  // so that a read in the first cycle after it returns the counters. They
+  // are cleared only while rst_n meets the core reset, as at power-up, when
+  // the counters are in reset and the mirrors hold no known value. The clear
+  // comes from a flop so that no reset fans out to every mirror bit.
+  dcmp_sync #(.WIDTH(1)) u_sync_core_rst (
+    .clk (clk),
+    .d   (rst_core_n),
+    .q   (core_rst_seen_n)
+  );
+
   always_ff @(posedge clk) begin
-    mirror_clear <= !rst_n;
+    mirror_clear <= !rst_n && !core_rst_seen_n;
   end
 
   dcmp_clock_gate u_mirror_gate (

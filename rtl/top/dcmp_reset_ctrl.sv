@@ -22,13 +22,18 @@ module dcmp_reset_ctrl (
   // Seven stages let the ingress write side drop fin_tready before the core
   // logic is in reset, with more than a clk_flash cycle to spare.
   logic [6:0] core_stage;
+  logic       pipe_released;
 
+  // pipe_released equals the AND of all seven stages from the first edge on.
+  // It is low from the edge that first samples rst_core_n low until the core
+  // logic has left reset, and closes the command and host ports from a flop.
   always_ff @(posedge clk_core) begin
-    core_stage <= {core_stage[5:0], rst_core_n};
+    core_stage    <= {core_stage[5:0], rst_core_n};
+    pipe_released <= rst_core_n & (&core_stage[5:0]);
   end
 
   assign core_rst_n      = core_stage[6];
-  assign core_pipe_rst_n = &core_stage;
+  assign core_pipe_rst_n = pipe_released;
 
   // ==========================================================================
   // Flash reset in clk_core

@@ -165,7 +165,7 @@ module dcmp_top (
     .ing_tag          (ing_tag),
     .ing_offset       (ing_offset),
     .flash_abort      (flash_abort),
-    .cmd_valid        (cmd_valid && core_flash_rst_n),
+    .cmd_valid        (cmd_valid && core_pipe_rst_n && core_flash_rst_n),
     .cmd_ready        (reasm_cmd_ready),
     .cmd_data         (cmd_data),
     .rbus_valid       (rbus_valid),
@@ -181,10 +181,12 @@ module dcmp_top (
     .slots_busy       (slots_busy)
   );
 
-  // No command is taken while clk_core sees a flash reset. Two close
-  // rst_flash_n pulses merge into one abort, and a command taken between
-  // them would wait for fragments that the back end has cancelled.
-  assign cmd_ready = reasm_cmd_ready && core_rst_n && core_flash_rst_n;
+  // No command is taken from the first edge that samples rst_core_n low,
+  // because the command queue is reset with the core logic. Nor is one taken
+  // while clk_core sees a flash reset: two close rst_flash_n pulses merge into
+  // one abort, and a command taken between them would wait for fragments that
+  // the back end has cancelled.
+  assign cmd_ready = reasm_cmd_ready && core_pipe_rst_n && core_flash_rst_n;
 
   // ==========================================================================
   // Lanes
@@ -295,7 +297,7 @@ module dcmp_top (
     .lout_data   (lout_data),
     .lout_credit (lout_credit),
     .hst_tvalid  (packer_tvalid),
-    .hst_tready  (hst_tready),
+    .hst_tready  (hst_tready && core_pipe_rst_n),
     .hst_tdata   (hst_tdata),
     .hst_tlast   (hst_tlast),
     .hst_tid     (hst_tid),
@@ -305,7 +307,9 @@ module dcmp_top (
     .done_status (done_status)
   );
 
-  assign hst_tvalid = packer_tvalid && core_rst_n;
+  // No host beat from the first edge that samples rst_core_n low, since the
+  // block under way is lost with the reset
+  assign hst_tvalid = packer_tvalid && core_pipe_rst_n;
 
   // ==========================================================================
   // Counters and registers
@@ -334,6 +338,7 @@ module dcmp_top (
   dcmp_regs u_regs (
     .clk           (clk_fab),
     .rst_n         (rst_fab_n),
+    .rst_core_n    (rst_core_n),
     .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
