@@ -219,6 +219,7 @@ module dcmp_top_tb;
   int            ready_percent = 100;
   int            ready_run_left = 0;
   bit            ready_state = 1;
+  bit            host_hold = 0;
 
   // long host stalls, after which the packer holds a beat of every lane
   int            stall_period = 0;
@@ -242,6 +243,7 @@ module dcmp_top_tb;
   int            core_reset_held_beats = -1;
   bit            core_reset_held_sampled = 0;
   bit            core_reset_quiet = 0;
+  bit            commands_in_reset = 0;
 
   // The core logic is in reset from the edge on which the seventh stage of
   // the reset pipeline takes rst_core_n low until the edge on which it
@@ -261,6 +263,22 @@ module dcmp_top_tb;
   int            core_resets_driven = 1;
   int            core_entry_checks = 0;
   realtime       fin_tready_low_since = -1.0;
+
+  // cmd_ready and hst_tvalid must be exactly 0 from the cycle after the
+  // first edge that samples rst_core_n low until the core logic has left
+  // reset (interface specification, section 5.1), which is up to the edge
+  // on which the seventh pipeline stage takes the release. The bench keeps
+  // its own copy of the seven stages. It starts high, so that power-up is
+  // judged from the second clk_core edge, before host_started.
+  bit [6:0]      quiet_stages       = '1;
+  longint        quiet_first_edge   = 0;
+  longint        quiet_release_edge = -1;
+  bit            quiet_cmd_failed   = 0;
+  bit            quiet_host_failed  = 0;
+  int            quiet_resets       = 0;
+  longint        quiet_edges        = 0;
+  int            quiet_cmd_resets   = 0;
+  int            quiet_host_resets  = 0;
 
   // first grant after a core reset, lane k holding the k-th extent
   localparam int FIRST_BEATS = 8;
@@ -330,6 +348,12 @@ module dcmp_top_tb;
       $display("INFO first grant judged after %0d of %0d resets built for it", first_checks, first_armed);
     if (first_checks != first_armed)
       fail($sformatf("first grant judged after %0d of %0d resets built for it", first_checks, first_armed));
+    $display("INFO cmd_ready and hst_tvalid judged low on %0d edges of %0d core resets", quiet_edges, quiet_resets);
+    if (quiet_cmd_resets > 0 || quiet_host_resets > 0)
+      $display("INFO cmd_ready not low in %0d and hst_tvalid not low in %0d of the %0d core resets",
+               quiet_cmd_resets, quiet_host_resets, quiet_resets);
+    if (quiet_resets == 0 || quiet_edges == 0)
+      fail("cmd_ready and hst_tvalid judged through no core reset");
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -635,6 +659,24 @@ module dcmp_top_tb;
     return held;
   endfunction
 
+  // Next command; data holds while a command waits
+  task automatic offer_command();
+    if (command_current == null) begin
+      if (command_queue.size() > 0 && command_may_issue(command_queue[0])) begin
+        command_current = command_queue.pop_front();
+        if (!command_current.from_case)
+          command_current.command_length = command_current.length;
+        issued_commands.push_back(command_current);
+        tag_owner[command_current.tag] = command_current;
+        cmd_data <= {command_noise ? {rng.next(), 10'(rng.next())} : 42'd0,
+                     14'(command_current.command_length), command_current.tag};
+      end
+      else if (command_noise)
+        cmd_data <= {rng.next(), rng.next()};
+    end
+    cmd_valid <= (command_current != null);
+  endtask
+
   always @(posedge clk_core) begin
     longint release_edge;
 
@@ -721,8 +763,12 @@ module dcmp_top_tb;
       end
       rst_core_n <= 1'b0;
       core_reset_left--;
-      command_current = null;
-      cmd_valid <= 1'b0;
+      if (commands_in_reset)
+        offer_command();
+      else begin
+        command_current = null;
+        cmd_valid <= 1'b0;
+      end
     end
     else begin
       if (!rst_core_n) begin
@@ -734,23 +780,7 @@ module dcmp_top_tb;
         core_release_check = !core_reset_quiet;
       end
       rst_core_n <= 1'b1;
-
-      // next command
-      // data holds while a command waits
-      if (command_current == null) begin
-        if (command_queue.size() > 0 && command_may_issue(command_queue[0])) begin
-          command_current = command_queue.pop_front();
-          if (!command_current.from_case)
-            command_current.command_length = command_current.length;
-          issued_commands.push_back(command_current);
-          tag_owner[command_current.tag] = command_current;
-          cmd_data <= {command_noise ? {rng.next(), 10'(rng.next())} : 42'd0,
-                       14'(command_current.command_length), command_current.tag};
-        end
-        else if (command_noise)
-          cmd_data <= {rng.next(), rng.next()};
-      end
-      cmd_valid <= (command_current != null);
+      offer_command();
       if (core_release_check) begin
         core_release_check = 0;
         if (command_current == null)
@@ -868,7 +898,7 @@ module dcmp_top_tb;
       stall_left = 200;
     if (first_hold && first_lanes_filled())
       first_hold = 0;
-    if (first_hold)
+    if (first_hold || host_hold)
       hst_tready <= 1'b0;
     else if (stall_left > 0) begin
       stall_left--;
@@ -890,6 +920,63 @@ module dcmp_top_tb;
       ready_run_left--;
       hst_tready <= ready_state;
     end
+  end
+
+  // ==========================================================================
+  // Host and command ports through a core reset
+  // ==========================================================================
+
+  // Edges count from 1, the first that samples rst_core_n low
+  function automatic string quiet_where();
+    string detail;
+    if (quiet_resets == 1)
+      detail = "power-up";
+    else if (quiet_release_edge < quiet_first_edge)
+      detail = "rst_core_n low";
+    else
+      detail = $sformatf("rst_core_n high from edge %0d", quiet_release_edge - quiet_first_edge + 1);
+    return $sformatf("edge %0d of core reset %0d (%s)", core_cycle - quiet_first_edge + 1, quiet_resets, detail);
+  endfunction
+
+  // The first breach of each port fails the run. Later ones are listed
+  // and counted, one for each reset, so that the error limit does not end
+  // the run before the directed phases.
+  function automatic void quiet_breach(string message, ref int resets);
+    resets++;
+    if (resets == 1)
+      fail(message);
+    else
+      $display("INFO also %s", message);
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (quiet_stages != '1) begin
+      quiet_edges++;
+      if (cmd_ready !== 1'b0 && !quiet_cmd_failed) begin
+        quiet_cmd_failed = 1;
+        quiet_breach($sformatf("cmd_ready %b at %s, before the core logic left reset", cmd_ready, quiet_where()),
+                     quiet_cmd_resets);
+      end
+      if (hst_tvalid !== 1'b0 && !quiet_host_failed) begin
+        quiet_host_failed = 1;
+        quiet_breach($sformatf("hst_tvalid %b with hst_tready %b at %s, before the core logic left reset",
+                               hst_tvalid, hst_tready, quiet_where()), quiet_host_resets);
+      end
+    end
+
+    // rst_core_n as sampled; a fall inside the window extends it
+    if (!rst_core_n && quiet_stages[0]) begin
+      if (quiet_stages == '1) begin
+        quiet_resets++;
+        quiet_first_edge  = core_cycle;
+        quiet_cmd_failed  = 0;
+        quiet_host_failed = 0;
+      end
+      quiet_release_edge = -1;
+    end
+    if (rst_core_n && !quiet_stages[0])
+      quiet_release_edge = core_cycle;
+    quiet_stages = {quiet_stages[5:0], rst_core_n === 1'b1};
   end
 
   // ==========================================================================
@@ -2043,6 +2130,163 @@ module dcmp_top_tb;
       @(posedge clk_core);
   endtask
 
+  // Edge of a core cycle, counted from 1 at the first edge that samples
+  // rst_core_n low
+  function automatic int core_reset_edge(longint cycle);
+    return int'(cycle - core_reset_assert_cycle + 1);
+  endfunction
+
+  // Beats of four blocks in flight through a core reset. A host stall
+  // fills the packer first, so that with hst_tready high again a beat is
+  // offered at every edge around the fall; the port monitor judges the
+  // edges after the first. The phase needs a beat taken at edge 1 and a
+  // block cut by the reset, else it judged nothing.
+  task automatic host_through_reset(int cycles, bit [7:0] first_tag);
+    extent_item    items [$];
+    block_profile  profile;
+    string         where;
+    longint        last_reset_cycle;
+    int            late_beats;
+    int            cut_blocks;
+    bit            edge_one_beat;
+
+    where = $sformatf("host beats through a %0d-cycle core reset", cycles);
+    profile = new();
+    for (int index = 0; index < 4; index++)
+      items.push_back(new_extent(8'(first_tag + index), profile));
+    queue_traffic(items, 4, 256, 2048, 0);
+    wait_blocks_started(items, 4);
+
+    // packer full, then the reset two edges after hst_tready rises
+    host_hold = 1;
+    repeat (200) @(posedge clk_core);
+    @(negedge clk_core);
+    host_hold = 0;
+    repeat (2) @(posedge clk_core);
+    core_reset_quiet = 1;
+    @(negedge clk_core);
+    core_reset_left = cycles;
+    @(posedge clk_core);
+    while (core_reset_left > 0 || core_reset_window)
+      @(posedge clk_core);
+    core_reset_quiet = 0;
+
+    // what the reset met
+    last_reset_cycle = core_reset_release_cycle + CORE_RESET_STAGES - 1;
+    edge_one_beat = 0;
+    late_beats = 0;
+    foreach (beat_cycles[index]) begin
+      if (beat_cycles[index] == core_reset_assert_cycle)
+        edge_one_beat = 1;
+      if (beat_cycles[index] > core_reset_assert_cycle && beat_cycles[index] <= last_reset_cycle)
+        late_beats++;
+    end
+    cut_blocks = 0;
+    foreach (items[index])
+      if (!items[index].block_done)
+        cut_blocks++;
+    $display("INFO %s: %0d blocks cut, %0d beats taken from edge 2 to edge %0d", where, cut_blocks, late_beats,
+             core_reset_edge(last_reset_cycle));
+    if (!edge_one_beat || cut_blocks == 0)
+      fail($sformatf("%s: %s, so the host port was not judged mid-block", where,
+                     edge_one_beat ? "every block had ended" : "no beat taken at edge 1"));
+  endtask
+
+  // Commands on the port from the fall of rst_core_n, each held until
+  // taken, with the block idle. None may be taken from edge 2 until the
+  // core logic has left reset, and each one taken is served, its fragments
+  // sent at full rate once it is taken. A command taken at edge 1 is lost
+  // with the reset.
+  task automatic commands_through_reset(int cycles, bit [7:0] first_tag, int count);
+    extent_item    items [$];
+    extent_item    item;
+    block_profile  profile;
+    fragment_item  pieces [$];
+    string         where;
+    longint        last_reset_cycle;
+    int            waited;
+    int            pending;
+    int            served;
+
+    where = $sformatf("commands through a %0d-cycle core reset", cycles);
+    profile = new();
+    for (int index = 0; index < count; index++)
+      items.push_back(new_extent(8'(first_tag + index), profile));
+    wait_traffic_done(where);
+
+    // commands offered from edge 0, the edge that drives rst_core_n low
+    @(negedge clk_core);
+    foreach (items[index])
+      command_queue.push_back(items[index]);
+    commands_in_reset = 1;
+    core_reset_left = cycles;
+    @(posedge clk_core);
+    while (core_reset_left > 0 || !rst_core_n || core_loss_pending)
+      @(posedge clk_core);
+    commands_in_reset = 0;
+
+    // The loss at edge 8 marks every issued command lost. Those not taken
+    // at edge 1 are issued again, in order, and expected.
+    foreach (items[index]) begin
+      item = items[index];
+      item.lost = item.accepted && item.accepted_cycle <= core_reset_assert_cycle;
+      if (item.lost) begin
+        $display("INFO %s: tag %02h taken at edge 1, lost with the reset", where, item.tag);
+        continue;
+      end
+      if (item.accepted || item == command_current)
+        issued_commands.push_back(item);
+      expect_block(block_of_extent(item, $sformatf("extent %0d, %s", item.number, where)));
+      pieces.delete();
+      split_extent(rng, item, 256, 2048, pieces);
+      foreach (pieces[number])
+        ingress_queue.push_back(pieces[number]);
+    end
+
+    // every command taken
+    waited = 0;
+    forever begin
+      pending = 0;
+      foreach (items[index])
+        if (!items[index].accepted)
+          pending++;
+      if (pending == 0 || waited == 2000)
+        break;
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pending > 0)
+      fail($sformatf("%s: %0d of %0d commands not taken 2000 cycles after the fall", where, pending, count));
+
+    // take edges against the reset
+    last_reset_cycle = core_reset_release_cycle + CORE_RESET_STAGES - 1;
+    foreach (items[index]) begin
+      item = items[index];
+      if (!item.accepted || item.lost)
+        continue;
+      if (item.accepted_cycle <= last_reset_cycle)
+        fail($sformatf("%s: tag %02h taken at edge %0d, while rst_core_n was low or the core logic in reset (edges 2 to %0d)",
+                       where, item.tag, core_reset_edge(item.accepted_cycle), core_reset_edge(last_reset_cycle)));
+      else
+        $display("INFO %s: tag %02h, length %0d, taken at edge %0d, first edge out of reset %0d", where,
+                 item.tag, item.length, core_reset_edge(item.accepted_cycle), core_reset_edge(last_reset_cycle) + 1);
+    end
+
+    // every command taken is served
+    wait_traffic_done(where);
+    served = 0;
+    foreach (items[index])
+      if (!items[index].lost) begin
+        if (items[index].block_done)
+          served++;
+        else
+          fail($sformatf("%s: tag %02h taken but its block never left", where, items[index].tag));
+      end
+    $display("INFO %s: %0d of %0d commands served", where, served, count);
+    if (served == 0)
+      fail($sformatf("%s: no command served, so the release was not judged", where));
+  endtask
+
   // Core reset alone in mid-traffic, once with the ingress port idle after
   // a packet and once in the middle of a packet. The next commands are
   // queued during the reset, so that one is offered at its release. After
@@ -2132,6 +2376,107 @@ module dcmp_top_tb;
     end
     wait_traffic_done("reset_core");
     check_counters("reset_core");
+
+    // host port mid-block, then commands on the port, through short and
+    // long core resets
+    host_through_reset(2, 8'h10);
+    host_through_reset(12, 8'h14);
+    commands_through_reset(2, 8'hD0, 1);
+    commands_through_reset(12, 8'hD8, 4);
+    check_counters("reset_core after the directed resets");
+  endtask
+
+  // Reads of DROP_UNKNOWN and STATUS after a one-cycle rst_fab_n, with
+  // the address phase in each of the first eight clk_fab cycles after the
+  // release. Three fragments of tags with no command, two blocks and two
+  // commands whose fragments are held back give both registers a known
+  // value that nothing in clk_core changes while the reads are made.
+  task automatic fab_reset_reads();
+    extent_item    items [$];
+    extent_item    held [$];
+    block_profile  profile;
+    fragment_item  piece;
+    fragment_item  pieces [$];
+    bit [11:0]     addresses [2];
+    string         names [2];
+    string         ordinals [8];
+    bit [31:0]     expected [2];
+    bit [31:0]     value;
+    int            waited;
+    int            judged;
+
+    profile = new();
+    addresses = '{REG_DROP_UNKNOWN, REG_STATUS};
+    names = '{"DROP_UNKNOWN", "STATUS"};
+    ordinals = '{"first", "second", "third", "fourth", "fifth", "sixth", "seventh", "eighth"};
+
+    // three unknown fragments, two blocks
+    for (int index = 0; index < 3; index++) begin
+      piece = new(FRAGMENT_UNKNOWN, null, 8'(8'h5A + index), 64 * index);
+      piece.bytes = new[40 + 16 * index];
+      foreach (piece.bytes[number])
+        piece.bytes[number] = 8'(rng.next());
+      ingress_queue.push_back(piece);
+      model_drop_unknown++;
+    end
+    for (int index = 0; index < 2; index++)
+      items.push_back(new_extent(8'(8'h90 + index), profile));
+    queue_traffic(items, 2, 256, 2048, 0);
+    wait_traffic_done("reset_fab reads");
+
+    // two slots held
+    for (int index = 0; index < 2; index++) begin
+      held.push_back(new_extent(8'(8'h92 + index), profile));
+      command_queue.push_back(held[index]);
+    end
+    waited = 0;
+    while ((!held[0].accepted || !held[1].accepted) && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!held[0].accepted || !held[1].accepted) begin
+      fail("reset_fab reads: the two commands whose fragments are held back were not taken");
+      return;
+    end
+
+    // values once the mirrors have caught up
+    repeat (16) fab_cycle();
+    ahb_read(REG_DROP_UNKNOWN, expected[0]);
+    ahb_read(REG_STATUS, expected[1]);
+    $display("INFO reset_fab reads: DROP_UNKNOWN %0d, STATUS %08h before rst_fab_n", expected[0], expected[1]);
+    if (expected[0] != counter_base[4] + 32'(model_drop_unknown))
+      fail($sformatf("reset_fab reads: DROP_UNKNOWN reads %0d before rst_fab_n, expected %0d", expected[0],
+                     counter_base[4] + 32'(model_drop_unknown)));
+    if ($countones(expected[1][7:0]) != 2 || expected[1][31:8] != 24'd0)
+      fail($sformatf("reset_fab reads: STATUS reads %08h before rst_fab_n, expected two slots in use and nothing else",
+                     expected[1]));
+
+    // rst_fab_n low for one cycle, then a read
+    judged = 0;
+    for (int cycle = 0; cycle < 8; cycle++)
+      foreach (addresses[index]) begin
+        rst_fab_n = 1'b0;
+        fab_cycle();
+        rst_fab_n = 1'b1;
+        repeat (cycle) fab_cycle();
+        ahb_read(addresses[index], value);
+        judged++;
+        if (value != expected[index])
+          fail($sformatf("reset_fab reads: %s reads %08h with its address phase in the %s clk_fab cycle after rst_fab_n, expected %08h",
+                         names[index], value, ordinals[cycle], expected[index]));
+      end
+    $display("INFO reset_fab reads: %0d reads after a one-cycle rst_fab_n judged", judged);
+
+    // the held fragments
+    foreach (held[index]) begin
+      expect_block(block_of_extent(held[index], $sformatf("extent %0d, held through rst_fab_n", held[index].number)));
+      pieces.delete();
+      split_extent(rng, held[index], 256, 2048, pieces);
+      foreach (pieces[number])
+        ingress_queue.push_back(pieces[number]);
+    end
+    wait_traffic_done("reset_fab reads");
+    check_counters("reset_fab reads");
   endtask
 
   // Register reset alone in mid-traffic
@@ -2178,6 +2523,7 @@ module dcmp_top_tb;
     wait_traffic_done("reset_fab");
     check_counters("reset_fab");
     check_counter_clear("reset_fab");
+    fab_reset_reads();
   endtask
 
   // ==========================================================================
