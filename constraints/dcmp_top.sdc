@@ -83,11 +83,18 @@ set_output_delay {*}$flash -min 0       $ingress_out
 # Extent commands, north edge, clk_core
 # ----------------------------------------------------------------------------
 
+# The layout's last setup repair raises the clk_core input budgets by its
+# own margin, because flat timing counts them from a later mean arrival
+set input_margin 0
+if {[info exists ::repair_input_margin]} {
+  set input_margin $::repair_input_margin
+}
+
 set command_in  [get_ports {cmd_valid cmd_data}]
 set command_out [get_ports cmd_ready]
 set budget      [expr {$shift ? 0.30 * $core_period : 450}]
 
-set_input_delay  {*}$core -max $budget $command_in
+set_input_delay  {*}$core -max [expr {$budget + $input_margin}] $command_in
 set_input_delay  {*}$core -min 0       $command_in
 set_output_delay {*}$core -max $budget $command_out
 set_output_delay {*}$core -min 0       $command_out
@@ -100,7 +107,7 @@ set host_in  [get_ports hst_tready]
 set host_out [get_ports {hst_tvalid hst_tdata hst_tlast hst_tid hst_tuser}]
 set budget   [expr {$shift ? 0.30 * $core_period : 500}]
 
-set_input_delay  {*}$core -max $budget $host_in
+set_input_delay  {*}$core -max [expr {$budget + $input_margin}] $host_in
 set_input_delay  {*}$core -min 0       $host_in
 set_output_delay {*}$core -max $budget $host_out
 set_output_delay {*}$core -min 0       $host_out

@@ -214,8 +214,13 @@ export CTS_DELAY_BUFFER      = BUFx4f_ASAP7_75t_L
 export CTS_TRUNK_STEP        = 130
 
 # The banks are clocked early against the registers that drive them and
-# read them (the skew schedule's table)
-export CTS_BANK_OFFSET       = -100
+# read them (the skew schedule's table). On placement parasitics the tree
+# put them at -99.1 ps against the hierarchy's mean, and after routing
+# they measured -118.5 to -113.6 ps: the lanes' long branches came out
+# later than estimated and the banks' short one earlier. The allowance
+# aims the banks that much later, less 5 ps kept early for the read path.
+export CTS_BANK_OFFSET           = -100
+export CTS_BANK_ROUTE_ALLOWANCE  = 12
 
 # Setup and hold are repaired at both corners in one session from the tree
 # on. Margins are in ps. Hold repair pads every scan link short of the
@@ -254,9 +259,16 @@ export DRT_END_ITERATION    = 64
 # in the flow (at 10 ps, -0.7 ps flat where the flow read +12.9). Hold
 # margins of 8 and 5 took 1,042 and 547 buffers to lift the worst hold from
 # 4.6 ps, where sign-off read 5.7 ps, so the ECO pads only ends under 2 ps.
+# Input budgets on clk_core are raised by the input margin for setup repair
+# alone. The flow's timer takes the reference arrival of an input early,
+# where sign-off takes it late, and the lanes' registers came out 30 ps
+# later than the top's: cmd_data[6] to the command queue read +34.9 ps in
+# the flow, +14.7 ps at sign-off and -11.6 ps in flat timing.
 export ECO_SCRIPT       = flow/scripts/eco_timing.tcl
 export ECO_SETUP_MARGIN = 30
 export ECO_HOLD_MARGIN  = 2
+export ECO_INPUT_MARGIN = 30
+export ECO_SLEW_BUFFER  = BUFx4f_ASAP7_75t_R
 
 # ============================================================================
 # Fill and GDS

@@ -215,17 +215,21 @@ set_propagated_clock [all_clocks]
 # earlier is padded to the other, and the banks then to their offset from
 # the registers.
 set report [open $::env(CTS_LANE_CLOCK_REPORT)]
-if {![regexp -line {^latency, mean\s+([0-9.]+) ps} [read $report] -> lane_latency]} {
+set lane_text [read $report]
+close $report
+if {![regexp -line {^latency, mean\s+([0-9.]+) ps} $lane_text -> lane_latency]} {
   error "no mean latency in $::env(CTS_LANE_CLOCK_REPORT)"
 }
-close $report
+if {![regexp -line {^sinks\s+([0-9]+)} $lane_text -> lane_sinks]} {
+  error "no sink count in $::env(CTS_LANE_CLOCK_REPORT)"
+}
 
 # A sample of the registers stands for all of them
 set register_pins {}
-set count 0
+set register_count 0
 foreach pin [all_registers -rise_clock clk_core -clock_pins -edge_triggered] {
   if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
-  if {[incr count] % 10 == 0} {
+  if {[incr register_count] % 10 == 0} {
     lappend register_pins $pin
   }
 }
@@ -240,14 +244,24 @@ if {$register_mean < $lane_port + $lane_latency} {
   set lane_port [pad_chain lanes $lane_sta_pins [expr {$register_mean - $lane_latency}]]
 }
 set lane_target [expr {$register_mean - $lane_latency}]
-set bank_target [expr {$register_mean + $::env(CTS_BANK_OFFSET)}]
+
+# The schedule's offsets count from the mean over every sink of the
+# hierarchy, where each lane weighs with its own sinks. After routing that
+# mean has come out later, and the banks earlier, than this estimate on
+# placement parasitics, so the banks aim later by CTS_BANK_ROUTE_ALLOWANCE.
+set lane_count     [llength $lane_sta_pins]
+set hierarchy_mean [expr {($register_mean * $register_count + ($lane_port + $lane_latency) * $lane_count * $lane_sinks) /
+                          ($register_count + $lane_count * $lane_sinks)}]
+set bank_target    [expr {$hierarchy_mean + $::env(CTS_BANK_OFFSET) + $::env(CTS_BANK_ROUTE_ALLOWANCE)}]
 pad_chain banks $bank_sta_pins $bank_target
 
 detailed_placement
 estimate_parasitics -placement
-set bank_mean     [mean_latency $bank_sta_pins]
-set register_mean [mean_latency $register_pins]
-set lane_port     [mean_latency $lane_sta_pins]
+set bank_mean      [mean_latency $bank_sta_pins]
+set register_mean  [mean_latency $register_pins]
+set lane_port      [mean_latency $lane_sta_pins]
+set hierarchy_mean [expr {($register_mean * $register_count + ($lane_port + $lane_latency) * $lane_count * $lane_sinks) /
+                          ($register_count + $lane_count * $lane_sinks)}]
 set lines {}
 lappend lines [format "%-34s %8.1f ps" "lane ports, mean" $lane_port]
 foreach pin $lane_sta_pins {
@@ -256,10 +270,12 @@ foreach pin $lane_sta_pins {
 lappend lines [format "%-34s %8.1f ps" "lane latency, own report" $lane_latency]
 lappend lines [format "%-34s %8.1f ps" "registers, mean of sample" $register_mean]
 lappend lines [format "%-34s %8.1f ps" "lane ports, target" $lane_target]
+lappend lines [format "%-34s %8.1f ps, %d top and %d x %d lane sinks" "hierarchy, mean" $hierarchy_mean \
+  $register_count $lane_count $lane_sinks]
 lappend lines [format "%-34s %8.1f ps, target %.1f ps" "banks, mean" $bank_mean $bank_target]
 foreach pin $bank_sta_pins {
   lappend lines [format "  %-32s %8.1f ps, offset %6.1f ps" [get_full_name $pin] [latency $pin] \
-    [expr {[latency $pin] - $register_mean}]]
+    [expr {[latency $pin] - $hierarchy_mean}]]
 }
 set report [open $::env(REPORTS_DIR)/$::env(STAGE_NAME)_branches.rpt w]
 puts $report [join $lines \n]
