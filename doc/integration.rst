@@ -15,14 +15,15 @@ specification (*Kereru-DCMP interface*), and the function, floorplan and
 margins in the specification (*Kereru-DCMP inline decompression read
 aggregator*).
 
-Release 1.2 is commit 7c0f8ef. Its top is synthesized from RTL that holds
-the AHB-Lite ERROR response of release 1.1 and is laid out on a new
-floorplan, and its lane is that of releases 1.0.1 and 1.1, with a
-byte-identical layout (section 9). Every figure below comes from the
-release run (``make signoff`` at 7c0f8ef), which built both levels from
-synthesis in a clean checkout, or from the hand-off run at 7c0f8ef, which
-wrote the release views from that build (*Hand-off views of both levels*).
-Where a figure differs from release 1.1's, section 9 says so. Both
+Release 1.2.1 is commit d30e3a3. Its top is synthesized from RTL that
+mends the ports' behaviour through a core reset and the register reads
+after ``rst_fab_n``, and is laid out on the floorplan of release 1.2, and
+its lane is that of releases 1.0.1 to 1.2, with a byte-identical layout
+(section 10). Every figure below comes from the release run (``make
+signoff`` at d30e3a3), which built both levels from synthesis in a clean
+checkout, or from the hand-off run at d30e3a3, which wrote the release
+views from that build (*Hand-off views of both levels*). Where a figure
+differs from release 1.2's, section 10 says so. Both
 sign-off runs passed (``SIGNOFF PASS dcmp_lane: 29 passed``, ``SIGNOFF
 PASS dcmp_top: 30 passed``), and so did the measurements of both levels,
 the shift simulation of every chain and the power-up checks.
@@ -149,7 +150,7 @@ run is listed in the following table, in mW.
 Level        Total   Own cells  Macros
 ===========  ======  =========  =====================
 dcmp_lane    40.89   6.83       34.06, register files
-dcmp_top     269.10  18.69      86.85, banks
+dcmp_top     268.98  18.56      86.86, banks
                                 163.56, four lanes
 ===========  ======  =========  =====================
 
@@ -188,16 +189,16 @@ insertion delays are listed in the following table, in ps.
 Clock port             Sinks   Earliest  Mean   Latest  Earliest  Mean   Latest
                                SS        SS     SS      FF        FF     FF
 =====================  ======  ========  =====  ======  ========  =====  ======
-clk_core               33,399  267.6     396.8  459.6   175.1     246.5  287.7
-clk_flash              2,694   214.3     244.3  277.9   123.9     154.8  181.6
-clk_fab                261     198.2     216.6  234.6   124.4     136.3  148.6
+clk_core               33,400  278.2     397.9  455.5   178.3     247.2  285.6
+clk_flash              2,694   226.7     258.7  293.7   137.1     163.3  191.4
+clk_fab                263     223.0     244.8  265.9   133.6     149.1  163.6
 clk_core, lane alone   6,494   146.0     174.8  203.5   87.2      104.5  122.3
 =====================  ======  ========  =====  ======  ========  =====  ======
 
 The limits of the latest arrival are 600 ps from the block's port and
 280 ps from a lane's port, stated at SS. In the flat measurement a lane's
-latest arrival counts from its first clock load and is 196.8 to 200.0 ps
-at SS and 119.1 to 120.9 ps at FF.
+latest arrival counts from its first clock load and is 196.8 to 199.7 ps
+at SS and 119.0 to 120.7 ps at FF.
 
 Skew is the spread of the latencies in a group of sinks, with the
 scheduled banks left out. The skew and the mean latency of each group are
@@ -207,17 +208,17 @@ listed in the following table, in ps.
 Sinks                        Count   Mean SS   Skew   Mean FF   Skew   Limit
                                                SS               FF
 ===========================  ======  ========  =====  ========  =====  =====
-clk_core, whole hierarchy    33,391  396.8     67.6   246.5     46.8   100
-clk_core, each lane's sinks  6,494   390.2 to  23.4   241.9 to  16.9   80
-                                     415.6            260.3
-clk_flash                    2,694   244.3     24.0   154.8     34.2   80
-clk_fab                      261     216.6     2.8    136.3     4.4    80
+clk_core, whole hierarchy    33,392  397.9     65.8   247.2     52.5   100
+clk_core, each lane's sinks  6,494   394.7 to  23.4   245.8 to  16.9   80
+                                     411.9            258.4
+clk_flash                    2,694   258.7     25.2   163.3     30.1   80
+clk_fab                      263     244.8     5.5    149.1     8.6    80
 clk_core, lane alone         6,494   174.8     23.4   104.5     16.9   80
 ===========================  ======  ========  =====  ========  =====  =====
 
 Every insertion and skew figure at FF is within the limits that the
 specification states at SS. Sign-off's timing takes the mean of clk_core
-over the top's 7,415 registers alone, 380.1 ps at SS and 234.4 ps at FF,
+over the top's 7,416 registers alone, 376.0 ps at SS and 226.9 ps at FF,
 and its means of clk_flash and clk_fab are those above. Every input, the
 clock ports included, was timed with a ``BUFx2_ASAP7_75t_R`` driving it. A
 weaker driver or a slower edge at a clock port adds to every latency
@@ -245,37 +246,37 @@ in ps.
 =========  =========  ========  =========  ========
 Clock      Early SS   Late SS   Early FF   Late FF
 =========  =========  ========  =========  ========
-clk_core   351.8      408.4     216.7      252.0
-clk_flash  224.5      264.1     143.0      166.6
-clk_fab    199.4      233.9     126.2      146.4
+clk_core   346.4      405.6     211.0      242.8
+clk_flash  236.7      280.6     151.2      175.5
+clk_fab    226.4      263.1     138.5      159.7
 =========  =========  ========  =========  ========
 
 Midway between early and late, each lies within 0.1 ps of sign-off's mean
 of section 3.1.
 
 For clk_core the two means differ. Sign-off's mean, which the hand-off
-constraints use, is taken over the top's own registers (380.1 ps at SS),
+constraints use, is taken over the top's own registers (376.0 ps at SS),
 and the mean over the whole hierarchy, the lanes' registers included, is
-396.8 ps. The release run's flat timing counts the port budgets from the
+397.9 ps. The release run's flat timing counts the port budgets from the
 second and sign-off from the first, and both met setup and hold at every
 port, so the chip may balance the block's clk_core port to either figure.
-The worst input path, ``cmd_data`` to the command queue, has 15.3 ps of
-setup at SS in the flat reading and 34.7 ps in sign-off's.
+The flat reading's worst setup at SS, +22.7 ps, lies in a lane, and
+sign-off's, +40.4 ps, in the bank read path.
 
 3.3 Scheduled offsets
 ---------------------
 
 Inside the block, the eight banks are clocked early against clk_core's
 other sinks by a scheduled offset of -100 ps, to give the bank inputs their
-hold time. The flat measurement of section 3.1 built them at -110.2 to
--103.4 ps at SS, within the 15 ps tolerance. At FF they are built at -59.5
-to -53.7 ps, up to 46.3 ps later than the schedule and beyond its
+hold time. The flat measurement of section 3.1 built them at -100.1 to
+-94.0 ps at SS, within the 15 ps tolerance. At FF they are built at -56.8
+to -51.7 ps, up to 48.3 ps later than the schedule and beyond its
 tolerance. The tolerance is stated at SS, and the measurement reports the
 FF offsets without judging them. Hold at the bank inputs is timed at every
-corner, and the release run's flat timing met hold at FF with +3.2 ps at
+corner, and the release run's flat timing met hold at FF with +7.9 ps at
 its worst end (section 6.5). The paths from the banks' outputs to
 dispatch's read bus register, which the early clock shortens, met hold at
-FF with +165.1 to +231.6 ps for the four bank pairs in the same
+FF with +181.1 to +260.1 ps for the four bank pairs in the same
 measurement. The clock schedule (*Kereru-DCMP clock schedule*), sections 1
 and 2, gives the definition and the figures. The offsets need nothing of
 the chip.
@@ -360,8 +361,8 @@ No  Rule                                                Source
 The block keeps one rule itself. ``fin_tready`` is low at least two
 clk_flash cycles (2.5 ns) before the core logic enters reset
 (specification, section 6.2). The top testbench judges it on every core
-reset. In the release run, the run ``reset_core`` (seed 4) judged 16 core
-resets on the RTL and on both netlists, and the smallest lead was 3.41 ns.
+reset. In the release run, the run ``reset_core`` (seed 4) judged 20 core
+resets on the RTL.
 A command accepted before clk_core has seen ``rst_flash_n``, though sent
 after its release, may still complete with ingress abort.
 
@@ -377,13 +378,13 @@ the ends of chain n.
 Bits      Chains                        Count   Flops each   Clock
 ========  ============================  ======  ===========  ===============
 0 to 47   lane k on bits 12k to 12k+11  48      540 or 541   clk_core
-48        top, registers                1       261          clk_fab
+48        top, registers                1       263          clk_fab
 49 to 54  top, ingress FIFO             6       449          clk_flash
 55 to 71  top, core logic               17      436 or 437   clk_core
 ========  ============================  ======  ===========  ===============
 
 Each lane has six chains of 540 and six of 541 flops, and the top's clk_core
-chains are fourteen of 436 and three of 437, so the block holds 36,314 scan
+chains are thirteen of 436 and four of 437, so the block holds 36,317 scan
 flops. The release run shifted every chain on the final netlists of both
 levels. The test enable of every clock gate is ``scan_en``, so gated
 registers shift too.
@@ -400,7 +401,7 @@ layout.
 =========  =========  ==============  =======
 Level      Ends       Latest arrival  Spare
 =========  =========  ==============  =======
-dcmp_top   36,563     4,678.5         5,594.1
+dcmp_top   36,566     4,783.0         5,498.9
 dcmp_lane  6,529      5,964.7         4,096.5
 =========  =========  ==============  =======
 
@@ -479,12 +480,14 @@ Its delay arcs carry no derate while its setup arcs do, so the SDC's
 ``set_timing_derate`` lines must be applied to the block's instance. The
 model was compared with flat timing on the handed-off SPEF at 8,310
 figures, late and early, of the block's ports in both modes at SS, TT and
-FF (``make handoff-compare`` on the views of the hand-off run at 7c0f8ef).
-Every figure lies within the comparison's limit of 2 ps. The model differs
-from flat timing by -1.79 to +0.93 ps on the 4,152 late figures and by
--1.16 to +1.32 ps on the 4,158 early ones. A copy of the SS model with one
-hold check raised by 5 ps failed the same comparison at ``ahb_hready``
-(+5.15 ps), as it must.
+FF (``make handoff-compare`` on the views of the hand-off run at d30e3a3).
+The model differs from flat timing by -2.08 to +1.17 ps on the 4,152 late
+figures and by -1.23 to +1.22 ps on the 4,158 early ones. Two figures lie
+beyond the comparison's limit of 2 ps, the late arrival at ``scan_in[57]``
+at SS in both modes (-2.08 ps), so the comparison failed; a chip that
+times that scan input through the model reads it 2.08 ps optimistic. A
+copy of the SS model with one hold check raised by 5 ps failed the same
+comparison at ``ahb_hready`` (+5.21 ps), as it must.
 
 No port arc reaches a bank or a register file, whose timing views are
 typical only, derated by 10% at every corner. The minimum period of
@@ -501,26 +504,26 @@ their Liberty models.
 =====  ======  ===========  ==========  ============  ===========
 Mode   Corner  Top setup    Top hold    Lane setup    Lane hold
 =====  ======  ===========  ==========  ============  ===========
-func   SS      34.7         24.6        22.7          32.9
-func   TT      168.0        13.9        219.7         19.3
-func   FF      221.2        3.2         261.2         12.7
-shift  SS      3,444.8      24.6        3,737.4       32.9
+func   SS      40.4         24.9        22.7          32.9
+func   TT      191.5        14.9        219.7         19.3
+func   FF      248.4        7.9         261.2         12.7
+shift  SS      3,439.8      24.9        3,737.4       32.9
 =====  ======  ===========  ==========  ============  ===========
 
-The top's worst setup at SS is an input path, from ``cmd_data[3]`` to the
-command queue's ``ready_q`` register. Its worst hold is a scan link at
-every corner, in the tracker's ``in_keep`` register at SS and TT and in the
-packer at FF. In ``shift`` the setup slack is over 3.4 ns at every corner
-(the top's worst, at SS, is ``rst_fab_n`` to ``ahb_hresp``), and hold
-equals that of ``func``. Slew and load were within their limits at every
+The top's worst setup at SS is in the bank read path, from
+``pick_output[6]`` to ``data_q[170]``. Its worst hold is a scan link at
+every corner, in the command queue at SS and TT and in the ingress FIFO at
+FF. In ``shift`` the setup slack is over 3.4 ns at every corner (the top's
+worst, at SS, is ``rst_fab_n`` to ``ahb_hreadyout``), and hold equals that
+of ``func``. Slew and load were within their limits at every
 pin in both modes and at every corner.
 
 The release run's flat timing of the whole block, the lanes' netlists
-included, gave +15.3 ps of setup in ``func`` at SS, at the same command
-queue register, and +24.6 ps of hold at SS and +3.2 ps at FF in both modes.
-It counts the port budgets from the mean clock arrival over all sinks of
-section 3.1 (396.8 ps for clk_core at SS), where sign-off counts them from
-the mean over the top's registers (380.1 ps). It reads the kit's
+included, gave +22.7 ps of setup in ``func`` at SS, in a lane, and
++24.9 ps of hold at SS and +7.9 ps at FF in both modes. It counts the port
+budgets from the mean clock arrival over all sinks of section 3.1
+(397.9 ps for clk_core at SS), where sign-off counts them from the mean
+over the top's registers (376.0 ps). It reads the kit's
 sequential views with the clock gates' condition removed, as the hand-off
 does (section 6.3), so every register end is timed in both modes, the
 30,883 registers behind the 249 clock gates included.
@@ -684,3 +687,83 @@ files of both levels. The top's abstract keeps the outline, the blockages
 and the supply pins of release 1.1 and carries the moved pins of
 section 9.1. The Liberty model of the top passed its comparison with flat
 timing (section 6.4).
+
+10 Release 1.2.1
+================
+
+Release 1.2.1 is commit d30e3a3. The top is built from RTL that mends
+three faults of its resets, on the floorplan of release 1.2, with the
+banks' clock aimed from the whole hierarchy's mean and a routed ECO that
+also sizes for slew (*Aggregator top: command and host ports through a
+core reset, counter reads after rst_fab_n*). The outline, pins, supply
+pins and feed points are those of release 1.2. The scan chains keep their
+count and clocks; chain 48 holds 263 flops and the top's clk_core chains
+7,416. The lane is unchanged, and its layout is byte-identical to that of
+releases 1.0.1 to 1.2.
+
+10.1 Port behaviour
+-------------------
+
+The changes at the ports are listed below. Each is given in full by the
+interface specification, sections 5.1 and 6.
+
+* ``cmd_ready`` and ``hst_tvalid`` are low from the cycle after the first
+  clk_core edge that samples ``rst_core_n`` low until the core logic has
+  left reset, which is N + 6 cycles for a reset sampled low on N edges. In
+  release 1.2 they stayed open for six more cycles after that first edge,
+  and a command taken then was lost without a block. A command offered in
+  the window waits with ``cmd_ready`` low. A command taken on the first
+  edge is lost with the reset, with every other outstanding tag (rule 6 of
+  section 4.2).
+* At power-up both ports are 0 from the cycle after the first clk_core
+  edge.
+* A read of a counter or of ``STATUS`` in the first clk_fab cycle after
+  ``rst_fab_n`` returns the counters. In release 1.2 it returned 0 for up
+  to three cycles. At power-up ``rst_fab_n`` must be low for at least
+  three clk_fab cycles while ``rst_core_n`` is low (rule 1 of section 4.2).
+* ``rst_core_n`` also reaches clk_fab through a two-flop synchronizer. Its
+  input budget of 30% of clk_core's period is unchanged, and the crossing
+  into clk_fab met its 1 ns bound with +19.8 ps in the release run's flat
+  timing at SS.
+
+10.2 Figures
+------------
+
+The figures that changed are listed in the following table beside
+release 1.2's, in ps unless a unit is given.
+
+=======================================  ================  ================
+Figure                                   Release 1.2       Release 1.2.1
+=======================================  ================  ================
+Top's power at TT                        269.10 mW         268.98 mW
+Top's own cells' power                   18.69 mW          18.56 mW
+clk_core mean latency, SS                396.8             397.9
+clk_core mean, top's registers, SS       380.1             376.0
+clk_flash mean latency, SS               244.3             258.7
+clk_fab mean latency, SS                 216.6             244.8
+clk_core latest arrival, SS              459.6             455.5
+clk_core skew across the hierarchy, SS   67.6              65.8
+Banks' offset, SS                        -110.2 to -103.4  -100.1 to -94.0
+Banks' offset, FF                        -59.5 to -53.7    -56.8 to -51.7
+Top's hold buffers                       2,916             2,399
+Top's worst setup, sign-off, SS          +34.7             +40.4
+Top's worst hold, sign-off               +3.2 at FF        +7.9 at FF
+``scan_en`` latest arrival, SS           4,678.5           4,783.0
+=======================================  ================  ================
+
+The chip's clock tree must take the new mean latencies as the insertion
+delays of the block's clock ports (section 3.2). At SS clk_fab's mean is
+28.2 ps later and clk_flash's 14.4 ps later than in release 1.2. The
+static drop, the lane's figures and the pins are unchanged.
+
+10.3 Views
+----------
+
+The hand-off run at d30e3a3 wrote every view of the top anew, and the
+lane's again from its unchanged layout; its manifest lists the 30 files of
+both levels. All 12 constraint files agreed with sign-off's reading within
+0.001 ps at every port. The top's Liberty model lay within 2 ps of flat
+timing at 8,308 of 8,310 figures (-2.08 to +1.22 ps), and ``make
+handoff-compare`` failed on the two others: the late arrival at
+``scan_in[57]`` at SS, which the model reads 2.08 ps early in both modes.
+That miss is open; its cause was not traced.

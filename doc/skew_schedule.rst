@@ -44,14 +44,14 @@ u_reasm.u_buf.u_bank*             -100          hold at the 2,128 bank
 2 Built offsets
 ===============
 
-The offsets built in release 1.2's layout were measured by the top
+The offsets built in release 1.2.1's layout were measured by the top
 measurement (``make measure-top``) of the release run (``make signoff`` at
-7c0f8ef), by the definition of section 1, at the slow corner and again at
+d30e3a3), by the definition of section 1, at the slow corner and again at
 the fast corner. The measurement times the whole block flat, the lanes'
 netlists included, on sign-off's extraction, which serves both corners.
 Each bank's latency is taken against the mean of the 33,391 unscheduled
 clk_core sinks across the hierarchy, which the top's registers and the
-lanes' 25,976 sinks make up. That mean is 396.8 ps at SS and 246.5 ps at
+lanes' 25,976 sinks make up. That mean is 397.9 ps at SS and 247.2 ps at
 FF.
 
 The scheduled and built offsets at each corner are listed in the following
@@ -71,30 +71,37 @@ table, in ps.
    * - ``u_reasm.u_buf.u_bank*``
      - SS
      - -100
-     - -110.2 to -103.4
+     - -100.1 to -94.0
      - hierarchy, flat
-     - -10.2 to -3.4
+     - -0.1 to +6.0
      - 15
    * - ``u_reasm.u_buf.u_bank*``
      - FF
      - -100
-     - -59.5 to -53.7
+     - -56.8 to -51.7
      - hierarchy, flat
-     - +40.5 to +46.3
+     - +43.2 to +48.3
      - 15
 
 At SS every bank is within the 15 ps tolerance and under the 120 ps limit.
-The worst is ``u_reasm.u_buf.u_bank7``, 10.2 ps earlier than the schedule.
-At FF every bank is beyond the tolerance. The latest are
-``u_reasm.u_buf.u_bank0``, 46.3 ps later than the schedule. The tolerance is stated at SS, so the FF offsets are reported
-and not judged. Hold at the bank inputs is checked at FF by the timing of
+The worst is ``u_reasm.u_buf.u_bank0``, 6.0 ps later than the schedule.
+At FF every bank is beyond the tolerance. The latest is
+``u_reasm.u_buf.u_bank0``, 48.3 ps later than the schedule. The tolerance
+is stated at SS, so the FF offsets are reported and not judged. Hold at the bank inputs is checked at FF by the timing of
 the whole block, not by this figure. The paths from the banks' outputs to
 dispatch's read bus register, which the early clock shortens, met hold at
-FF with +165.1 to +231.6 ps for the four pairs in the same measurement
+FF with +181.1 to +260.1 ps for the four pairs in the same measurement
 (its step ``top-pair-hold``).
 
-Release 1.1's layout built the banks at -108.5 to -103.5 ps at SS and
--57.6 to -53.2 ps at FF.
+Release 1.2's layout built the banks at -110.2 to -103.4 ps at SS and
+-59.5 to -53.7 ps at FF, and release 1.1's at -108.5 to -103.5 ps and
+-57.6 to -53.2 ps. The clock tree of release 1.2.1 aims the banks at
+their offset from the mean over every sink of the hierarchy, each lane
+weighed with its sinks, and 12 ps later on placement parasitics than the
+schedule. The first layout of release 1.2.1's RTL, built as release 1.2's
+was, put them at -118.5 to -113.6 ps after routing, from -99.1 ps at the
+tree (*Aggregator top: command and host ports through a core reset,
+counter reads after rst_fab_n*, section 4).
 
 No offset is scheduled in the lane. Its four history banks are balanced
 sinks. The flow's final clock report of the build of ``make signoff`` at
@@ -106,9 +113,9 @@ layout tool's extraction.
 3 Hold buffers
 ==============
 
-The hold buffers of release 1.2's layout are listed in the following
+The hold buffers of release 1.2.1's layout are listed in the following
 table, with their share of each level's standard-cell area, as the cell
-measurement of the release run (``make signoff`` at 7c0f8ef) gives them.
+measurement of the release run (``make signoff`` at d30e3a3) gives them.
 Macros, taps and fill are left out of that area, and the top's figure
 leaves out the lanes.
 
@@ -129,13 +136,13 @@ leaves out the lanes.
      - 1.58%
      - 8%
    * - ``dcmp_top``
-     - 2,916
-     - 183.9
-     - 6,587.0
-     - 2.79%
+     - 2,399
+     - 149.6
+     - 6,535.1
+     - 2.29%
      - 10%
 
-Release 1.1's top held 1,905 hold buffers, 1.67% of its 6,863.7 um2. The
-top's hold buffers rose with release 1.2's placement: 650 came after the
-clock tree, 2,254 at global route and 12 in the ECO stage (``make
-census-top``).
+Release 1.2's top held 2,916 hold buffers, 2.79% of its 6,587.0 um2, and
+release 1.1's 1,905, 1.67% of 6,863.7 um2. In release 1.2.1, 688 came
+after the clock tree, 1,697 at global route and 14 in the ECO stage
+(``make census-top``).

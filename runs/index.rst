@@ -25,7 +25,10 @@ aac75ae (both stopped) and 5b92b8b, in "Release 1.1: the runs". The
 placement runs of release 1.2's top, judged by the repair census and not
 listed below, and its sign-off runs are described in "Aggregator top:
 repair buffers, their cause and targets", and its release runs, at
-d0f238e (stopped) and 7c0f8ef, in "Release 1.2: the runs".
+d0f238e (stopped) and 7c0f8ef, in "Release 1.2: the runs". The top's
+layouts of release 1.2.1 are described in "Aggregator top: command and
+host ports through a core reset, counter reads after rst_fab_n", and its
+release run, at d30e3a3, in "Release 1.2.1: the runs".
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,
@@ -499,3 +502,43 @@ covers only those windows.
      - 69,053
      - 2026-12-22
      - 3aacf8a
+   * - top of release 1.2.1, first layout, sign-off record
+     - sign-off with ``--record``, all checks pass; ``make measure-top`` then failed the banks' offset (18.5 ps off) and flat setup (-11.6 ps)
+     - 14.7
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - --
+     - 2026-12-23
+     - 0e0af6c
+   * - top of release 1.2.1, bank target and ECO input margin
+     - sign-off stopped after electrical failed on slew at 5 pins (372.4 ps); the measurement's clock and flat timing steps passed
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - 2026-12-23
+     - 0e0af6c, flow changed
+   * - top of release 1.2.1, slew sizing in the ECO, sign-off record
+     - sign-off with ``--record``, all checks pass; ``make measure-top`` passed all 12 steps
+     - 40.4
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 69,001
+     - 2026-12-23
+     - 91a446b
+   * - both levels, make signoff ``--release`` from a clean checkout
+     - 11 of 11 steps pass, SIGNOFF PASS at both levels; ``make handoff-compare`` after it failed on 2 of 8,310 figures
+     - 40.4
+     - 0
+     - 7.9
+     - 0
+     - 0
+     - 69,001
+     - 2026-12-23
+     - d30e3a3
