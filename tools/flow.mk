@@ -62,7 +62,7 @@ repair_settings    = CORNERS FAST_LIB_FILES SETUP_% HOLD_% REPORT_%
 cts_settings       = CTS_% $(repair_settings)
 grt_settings       = GRT_% $(repair_settings)
 route_settings     = DRT_% $(repair_settings)
-final_settings     = FILL_% RCX_RULES $(repair_settings)
+final_settings     = FILL_% RCX_RULES PLACE_INPUT_CELL_DISTANCE $(repair_settings)
 gds_settings       = GDS_% KLAYOUT_%
 view_settings      = TYPICAL_LIB_FILES FAST_LIB_FILES VIEW_% RCX_RULES
 
@@ -138,6 +138,7 @@ $(RESULTS_DIR)/2_scan.odb: $(RESULTS_DIR)/2_scan.sig
 # ----------------------------------------------------------------------------
 
 place_files = $(common_files) flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+              flow/scripts/input_cells.tcl flow/scripts/check_input_cells.tcl \
               flow/scripts/report_placed.tcl $(PLACE_FILES) $(RESULTS_DIR)/2_scan.sig
 
 $(RESULTS_DIR)/3_place.sig: FORCE $(RESULTS_DIR)/2_scan.odb
@@ -218,6 +219,7 @@ $(RESULTS_DIR)/5_3_eco.odb: $(RESULTS_DIR)/5_3_eco.sig
 FINAL_INPUT = $(if $(ECO_SCRIPT),5_3_eco,5_2_route)
 
 final_files = $(common_files) flow/scripts/final.tcl flow/scripts/report_placed.tcl \
+              flow/scripts/check_input_cells.tcl \
               $(RESULTS_DIR)/$(FINAL_INPUT).sig
 
 $(RESULTS_DIR)/final.sig: FORCE $(RESULTS_DIR)/$(FINAL_INPUT).odb
