@@ -63,6 +63,10 @@ export PLACE_DENSITY      = 0.62
 export PLACE_MAX_FANOUT   = 24
 export PLACE_SETUP_MARGIN = 0
 export PLACE_BUFFER_PORTS = 1
+# The cells of each data input must stand within this many um of its pin,
+# after placement and at the end, since the timing model reads an input's
+# slew through a longer wire as if it were not there
+export PLACE_INPUT_CELL_DISTANCE = 10
 export REPORT_PATH_COUNT  = 20
 # Static test inputs, held at 0 for setup repair as the func mode holds them
 export SETUP_STATIC_PORTS = scan_en

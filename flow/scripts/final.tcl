@@ -14,6 +14,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The cells of the data inputs still stand beside their pins after the
+# tree, the routes and any ECO
+if {[info exists ::env(PLACE_INPUT_CELL_DISTANCE)]} {
+  source $::env(FLOW_DIR)/scripts/check_input_cells.tcl
+  check_input_cells
+}
+
 # ============================================================================
 # Results
 # ============================================================================

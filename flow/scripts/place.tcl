@@ -43,6 +43,11 @@ if {[info exists ::env(PLACE_BUFFER_PORTS)] && $::env(PLACE_BUFFER_PORTS) && !$p
   buffer_ports
 }
 
+# A level may stand a buffer beside the pin of each data input
+if {[info exists ::env(PLACE_INPUT_CELLS)] && $::env(PLACE_INPUT_CELLS)} {
+  source $::env(FLOW_DIR)/scripts/input_cells.tcl
+}
+
 # A level may lay trees of its own for long nets ahead of repair
 if {[info exists ::env(PLACE_TREES)]} {
   source $::env(PLACE_TREES)
@@ -92,6 +97,9 @@ if {[info exists ::env(PLACE_REGION_BUFFERS)] && $::env(PLACE_REGION_BUFFERS)} {
 }
 detailed_placement
 check_placement -verbose
+if {[info exists ::env(PLACE_INPUT_CELLS)] && $::env(PLACE_INPUT_CELLS)} {
+  hold_input_cells
+}
 
 # ============================================================================
 # Supplies and constraints
@@ -114,6 +122,12 @@ foreach net {VDD VSS} {
 }
 
 check_constrained
+
+# A level may hold the cells of its data inputs beside their pins
+if {[info exists ::env(PLACE_INPUT_CELL_DISTANCE)]} {
+  source $::env(FLOW_DIR)/scripts/check_input_cells.tcl
+  check_input_cells
+}
 
 set report_name $::env(STAGE_NAME)
 source $::env(FLOW_DIR)/scripts/report_placed.tcl
