@@ -28,7 +28,10 @@ repair buffers, their cause and targets", and its release runs, at
 d0f238e (stopped) and 7c0f8ef, in "Release 1.2: the runs". The top's
 layouts of release 1.2.1 are described in "Aggregator top: command and
 host ports through a core reset, counter reads after rst_fab_n", and its
-release run, at d30e3a3, in "Release 1.2.1: the runs".
+release run, at d30e3a3, in "Release 1.2.1: the runs". The top's layouts
+of release 1.2.2 are described in "Aggregator top: input pin wires and
+the top's timing model", and its release run, at a8fb092, in "Release
+1.2.2: the runs".
 Setup and hold are the worst slack over the slow and fast corners, in ps,
 from sign-off where the run reached it and from the flow's last timed stage
 otherwise; placement runs give the slow corner's setup with ideal clocks,
@@ -542,3 +545,43 @@ covers only those windows.
      - 69,001
      - 2026-12-23
      - d30e3a3
+   * - top of release 1.2.2, pin buffers moved, not joined to regions
+     - placement, stopped by the input-cell check (``hst_tready``'s buffer 20.3 um from its pin)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-23
+     - 47bcd44, flow changed
+   * - top of release 1.2.2, pin buffers joined to regions, not held
+     - global route, stopped; the check on its database found 21 cells 12.9 to 22.2 um from their pins
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 2026-12-23
+     - 47bcd44, flow changed
+   * - top of release 1.2.2, pin buffers held, sign-off record
+     - sign-off with ``--record``, all checks pass but ``levels`` (the lane's GDS written again after its run), which passed alone after the lane's run was repeated
+     - 48.3
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 69,072
+     - 2026-12-23
+     - db0fdb0
+   * - both levels, make signoff ``--release`` from a clean checkout
+     - 11 of 11 steps pass, SIGNOFF PASS at both levels; ``make handoff-compare`` after it passed at all 8,310 figures
+     - 48.3
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 69,072
+     - 2026-12-23
+     - a8fb092
