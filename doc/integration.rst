@@ -15,15 +15,15 @@ specification (*Kereru-DCMP interface*), and the function, floorplan and
 margins in the specification (*Kereru-DCMP inline decompression read
 aggregator*).
 
-Release 1.2.1 is commit d30e3a3. Its top is synthesized from RTL that
-mends the ports' behaviour through a core reset and the register reads
-after ``rst_fab_n``, and is laid out on the floorplan of release 1.2, and
-its lane is that of releases 1.0.1 to 1.2, with a byte-identical layout
-(section 10). Every figure below comes from the release run (``make
-signoff`` at d30e3a3), which built both levels from synthesis in a clean
-checkout, or from the hand-off run at d30e3a3, which wrote the release
-views from that build (*Hand-off views of both levels*). Where a figure
-differs from release 1.2's, section 10 says so. Both
+Release 1.2.2 is commit a8fb092. Its top is synthesized from the RTL of
+release 1.2.1 and laid out again on the floorplan of release 1.2, with a
+buffer beside the pin of every data input (section 11), and its lane is
+that of releases 1.0.1 to 1.2.1, with a byte-identical layout. Every
+figure below comes from the release run (``make signoff`` at a8fb092),
+which built both levels from synthesis in a clean checkout, or from the
+hand-off run at a8fb092, which wrote the release views from that build
+(*Hand-off views of both levels*). Sections 10 and 11 give the changes
+of releases 1.2.1 and 1.2.2. Both
 sign-off runs passed (``SIGNOFF PASS dcmp_lane: 29 passed``, ``SIGNOFF
 PASS dcmp_top: 30 passed``), and so did the measurements of both levels,
 the shift simulation of every chain and the power-up checks.
@@ -135,7 +135,7 @@ in the release run is listed in the following table.
 Level        VDD drop          VSS drop          Limit
 ===========  ================  ================  =====
 dcmp_lane    0.816% (5.7 mV)   0.638% (4.5 mV)   1.0%
-dcmp_top     1.521% (10.6 mV)  1.437% (10.1 mV)  2.0%
+dcmp_top     1.521% (10.6 mV)  1.438% (10.1 mV)  2.0%
 both added   2.336%            2.076%            3.0%
 ===========  ================  ================  =====
 
@@ -150,7 +150,7 @@ run is listed in the following table, in mW.
 Level        Total   Own cells  Macros
 ===========  ======  =========  =====================
 dcmp_lane    40.89   6.83       34.06, register files
-dcmp_top     268.98  18.56      86.86, banks
+dcmp_top     269.45  19.04      86.85, banks
                                 163.56, four lanes
 ===========  ======  =========  =====================
 
@@ -189,16 +189,16 @@ insertion delays are listed in the following table, in ps.
 Clock port             Sinks   Earliest  Mean   Latest  Earliest  Mean   Latest
                                SS        SS     SS      FF        FF     FF
 =====================  ======  ========  =====  ======  ========  =====  ======
-clk_core               33,400  278.2     397.9  455.5   178.3     247.2  285.6
-clk_flash              2,694   226.7     258.7  293.7   137.1     163.3  191.4
-clk_fab                263     223.0     244.8  265.9   133.6     149.1  163.6
+clk_core               33,400  284.1     394.7  453.4   183.8     245.3  284.0
+clk_flash              2,694   229.3     256.9  290.3   139.7     160.1  187.1
+clk_fab                263     202.1     221.6  240.2   124.2     136.8  148.8
 clk_core, lane alone   6,494   146.0     174.8  203.5   87.2      104.5  122.3
 =====================  ======  ========  =====  ======  ========  =====  ======
 
 The limits of the latest arrival are 600 ps from the block's port and
 280 ps from a lane's port, stated at SS. In the flat measurement a lane's
-latest arrival counts from its first clock load and is 196.8 to 199.7 ps
-at SS and 119.0 to 120.7 ps at FF.
+latest arrival counts from its first clock load and is 196.8 to 199.8 ps
+at SS and 119.1 to 120.8 ps at FF.
 
 Skew is the spread of the latencies in a group of sinks, with the
 scheduled banks left out. The skew and the mean latency of each group are
@@ -208,17 +208,17 @@ listed in the following table, in ps.
 Sinks                        Count   Mean SS   Skew   Mean FF   Skew   Limit
                                                SS               FF
 ===========================  ======  ========  =====  ========  =====  =====
-clk_core, whole hierarchy    33,392  397.9     65.8   247.2     52.5   100
-clk_core, each lane's sinks  6,494   394.7 to  23.4   245.8 to  16.9   80
-                                     411.9            258.4
-clk_flash                    2,694   258.7     25.2   163.3     30.1   80
-clk_fab                      263     244.8     5.5    149.1     8.6    80
+clk_core, whole hierarchy    33,392  394.7     75.2   245.3     54.9   100
+clk_core, each lane's sinks  6,494   391.9 to  23.4   243.2 to  16.9   80
+                                     409.8            256.8
+clk_flash                    2,694   256.9     20.4   160.1     23.8   80
+clk_fab                      263     221.6     4.6    136.8     5.0    80
 clk_core, lane alone         6,494   174.8     23.4   104.5     16.9   80
 ===========================  ======  ========  =====  ========  =====  =====
 
 Every insertion and skew figure at FF is within the limits that the
 specification states at SS. Sign-off's timing takes the mean of clk_core
-over the top's 7,416 registers alone, 376.0 ps at SS and 226.9 ps at FF,
+over the top's 7,416 registers alone, 367.7 ps at SS and 223.8 ps at FF,
 and its means of clk_flash and clk_fab are those above. Every input, the
 clock ports included, was timed with a ``BUFx2_ASAP7_75t_R`` driving it. A
 weaker driver or a slower edge at a clock port adds to every latency
@@ -246,37 +246,37 @@ in ps.
 =========  =========  ========  =========  ========
 Clock      Early SS   Late SS   Early FF   Late FF
 =========  =========  ========  =========  ========
-clk_core   346.4      405.6     211.0      242.8
-clk_flash  236.7      280.6     151.2      175.5
-clk_fab    226.4      263.1     138.5      159.7
+clk_core   338.3      397.1     207.1      240.5
+clk_flash  235.6      278.2     148.3      171.9
+clk_fab    204.8      238.3     126.9      146.8
 =========  =========  ========  =========  ========
 
 Midway between early and late, each lies within 0.1 ps of sign-off's mean
 of section 3.1.
 
 For clk_core the two means differ. Sign-off's mean, which the hand-off
-constraints use, is taken over the top's own registers (376.0 ps at SS),
+constraints use, is taken over the top's own registers (367.7 ps at SS),
 and the mean over the whole hierarchy, the lanes' registers included, is
-397.9 ps. The release run's flat timing counts the port budgets from the
+394.7 ps. The release run's flat timing counts the port budgets from the
 second and sign-off from the first, and both met setup and hold at every
 port, so the chip may balance the block's clk_core port to either figure.
 The flat reading's worst setup at SS, +22.7 ps, lies in a lane, and
-sign-off's, +40.4 ps, in the bank read path.
+sign-off's, +48.3 ps, in the bank read path.
 
 3.3 Scheduled offsets
 ---------------------
 
 Inside the block, the eight banks are clocked early against clk_core's
 other sinks by a scheduled offset of -100 ps, to give the bank inputs their
-hold time. The flat measurement of section 3.1 built them at -100.1 to
--94.0 ps at SS, within the 15 ps tolerance. At FF they are built at -56.8
-to -51.7 ps, up to 48.3 ps later than the schedule and beyond its
+hold time. The flat measurement of section 3.1 built them at -90.5 to
+-87.0 ps at SS, within the 15 ps tolerance. At FF they are built at -49.1
+to -46.2 ps, up to 53.8 ps later than the schedule and beyond its
 tolerance. The tolerance is stated at SS, and the measurement reports the
 FF offsets without judging them. Hold at the bank inputs is timed at every
-corner, and the release run's flat timing met hold at FF with +7.9 ps at
+corner, and the release run's flat timing met hold at FF with +6.1 ps at
 its worst end (section 6.5). The paths from the banks' outputs to
 dispatch's read bus register, which the early clock shortens, met hold at
-FF with +181.1 to +260.1 ps for the four bank pairs in the same
+FF with +196.3 to +265.9 ps for the four bank pairs in the same
 measurement. The clock schedule (*Kereru-DCMP clock schedule*), sections 1
 and 2, gives the definition and the figures. The offsets need nothing of
 the chip.
@@ -401,7 +401,7 @@ layout.
 =========  =========  ==============  =======
 Level      Ends       Latest arrival  Spare
 =========  =========  ==============  =======
-dcmp_top   36,566     4,783.0         5,498.9
+dcmp_top   36,566     4,779.0         5,501.0
 dcmp_lane  6,529      5,964.7         4,096.5
 =========  =========  ==============  =======
 
@@ -480,12 +480,11 @@ Its delay arcs carry no derate while its setup arcs do, so the SDC's
 ``set_timing_derate`` lines must be applied to the block's instance. The
 model was compared with flat timing on the handed-off SPEF at 8,310
 figures, late and early, of the block's ports in both modes at SS, TT and
-FF (``make handoff-compare`` on the views of the hand-off run at d30e3a3).
-The model differs from flat timing by -2.08 to +1.17 ps on the 4,152 late
-figures and by -1.23 to +1.22 ps on the 4,158 early ones. Two figures lie
-beyond the comparison's limit of 2 ps, the late arrival at ``scan_in[57]``
-at SS in both modes (-2.08 ps), so the comparison failed; a chip that
-times that scan input through the model reads it 2.08 ps optimistic. A
+FF (``make handoff-compare`` on the views of the hand-off run at a8fb092).
+The model differs from flat timing by -0.38 to +1.57 ps on the 4,152 late
+figures and by -1.26 to +0.62 ps on the 4,158 early ones, all within the
+comparison's limit of 2 ps. Every data input's first cell stands within
+8.8 um of its pin, which the model needs (section 11). A
 copy of the SS model with one hold check raised by 5 ps failed the same
 comparison at ``ahb_hready`` (+5.21 ps), as it must.
 
@@ -504,26 +503,26 @@ their Liberty models.
 =====  ======  ===========  ==========  ============  ===========
 Mode   Corner  Top setup    Top hold    Lane setup    Lane hold
 =====  ======  ===========  ==========  ============  ===========
-func   SS      40.4         24.9        22.7          32.9
-func   TT      191.5        14.9        219.7         19.3
-func   FF      248.4        7.9         261.2         12.7
-shift  SS      3,439.8      24.9        3,737.4       32.9
+func   SS      48.3         10.4        22.7          32.9
+func   TT      168.8        7.1         219.7         19.3
+func   FF      191.5        6.1         261.2         12.7
+shift  SS      3,451.8      10.4        3,737.4       32.9
 =====  ======  ===========  ==========  ============  ===========
 
 The top's worst setup at SS is in the bank read path, from
-``pick_output[6]`` to ``data_q[170]``. Its worst hold is a scan link at
-every corner, in the command queue at SS and TT and in the ingress FIFO at
-FF. In ``shift`` the setup slack is over 3.4 ns at every corner (the top's
+``pick_output[7]`` to ``data_q[74]``. Its worst hold is an input path at
+every corner, from ``cmd_data[11]`` into the command queue at SS and TT
+and from ``fin_tdata[43]`` into the ingress FIFO at FF. In ``shift`` the setup slack is over 3.4 ns at every corner (the top's
 worst, at SS, is ``rst_fab_n`` to ``ahb_hreadyout``), and hold equals that
 of ``func``. Slew and load were within their limits at every
 pin in both modes and at every corner.
 
 The release run's flat timing of the whole block, the lanes' netlists
 included, gave +22.7 ps of setup in ``func`` at SS, in a lane, and
-+24.9 ps of hold at SS and +7.9 ps at FF in both modes. It counts the port
++23.6 ps of hold at SS and +6.1 ps at FF in both modes. It counts the port
 budgets from the mean clock arrival over all sinks of section 3.1
-(397.9 ps for clk_core at SS), where sign-off counts them from the mean
-over the top's registers (376.0 ps). It reads the kit's
+(394.7 ps for clk_core at SS), where sign-off counts them from the mean
+over the top's registers (367.7 ps). It reads the kit's
 sequential views with the clock gates' condition removed, as the hand-off
 does (section 6.3), so every register end is timed in both modes, the
 30,883 registers behind the 249 clock gates included.
@@ -531,7 +530,7 @@ does (section 6.3), so every register end is timed in both modes, the
 The handed-off SPEF and constraints are those that sign-off timed, so a
 chip that times the block on its views reads the worst slacks of the table
 above (section 6.2). The models' worst register paths at SS leave clk_core
-22.7 ps to spare in the lane and 67.8 ps in the top.
+22.7 ps to spare in the lane and 48.3 ps in the top.
 
 7 Not checked
 =============
@@ -763,7 +762,60 @@ The hand-off run at d30e3a3 wrote every view of the top anew, and the
 lane's again from its unchanged layout; its manifest lists the 30 files of
 both levels. All 12 constraint files agreed with sign-off's reading within
 0.001 ps at every port. The top's Liberty model lay within 2 ps of flat
-timing at 8,308 of 8,310 figures (-2.08 to +1.22 ps), and ``make
-handoff-compare`` failed on the two others: the late arrival at
-``scan_in[57]`` at SS, which the model reads 2.08 ps early in both modes.
-That miss is open; its cause was not traced.
+timing at 8,308 of 8,310 figures (-2.08 to +1.22 ps) and read the late
+arrival at ``scan_in[57]`` at SS 2.08 ps early in both modes. Release
+1.2.2 mends that (section 11).
+
+11 Release 1.2.2
+================
+
+Release 1.2.2 is commit a8fb092. The top is built from the RTL, netlist,
+floorplan, pins and settings of release 1.2.1 and laid out again with one
+change: every data input drives one buffer beside its pin, held there
+through the clock tree, the routes and the ECO, and no cell that a data
+input drives stands more than 10 um from the pin (8.8 um at most in this
+layout). The top's Liberty model reads an input's slew through a longer
+wire as if the wire were not there, by up to 3.6 ps in release 1.2.1's
+layout, where such wires reached 71.6 um (*Aggregator top: input pin
+wires and the top's timing model*). The lane is unchanged.
+
+11.1 Port behaviour
+-------------------
+
+The ports behave as in release 1.2.1. Each data input's load is its pin
+buffer and at most 1.00 fF of wire, in place of up to 10.96 fF, so a
+driver of the block's inputs sees a smaller load. The clock ports are
+unchanged.
+
+11.2 Figures
+------------
+
+The figures that changed are listed in the following table beside
+release 1.2.1's, in ps unless a unit is given.
+
+=======================================  ================  ================
+Figure                                   Release 1.2.1     Release 1.2.2
+=======================================  ================  ================
+Top's power at TT                        268.98 mW         269.45 mW
+Top's own cells' power                   18.56 mW          19.04 mW
+Top's cell area                          6,535.1 um2       6,605.6 um2
+clk_core mean latency, SS                397.9             394.7
+clk_core mean, top's registers, SS       376.0             367.7
+clk_flash mean latency, SS               258.7             256.9
+clk_fab mean latency, SS                 244.8             221.6
+clk_core latest arrival, SS              455.5             453.4
+clk_core skew across the hierarchy, SS   65.8              75.2
+Banks' offset, SS                        -100.1 to -94.0   -90.5 to -87.0
+Banks' offset, FF                        -56.8 to -51.7    -49.1 to -46.2
+Top's hold buffers                       2,399             3,656
+Top's worst setup, sign-off, SS          +40.4             +48.3
+Top's worst hold, sign-off               +7.9 at FF        +6.1 at FF
+``scan_en`` latest arrival, SS           4,783.0           4,779.0
+Model against flat timing, late          -2.08 to +1.17    -0.38 to +1.57
+Model against flat timing, early         -1.23 to +1.22    -1.26 to +0.62
+=======================================  ================  ================
+
+The chip's clock tree must take the new mean latencies as the insertion
+delays of the block's clock ports (section 3.2). At SS clk_fab's mean is
+23.2 ps earlier than in release 1.2.1. The static drop, the lane's figures
+and the pins are unchanged.

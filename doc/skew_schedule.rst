@@ -44,14 +44,14 @@ u_reasm.u_buf.u_bank*             -100          hold at the 2,128 bank
 2 Built offsets
 ===============
 
-The offsets built in release 1.2.1's layout were measured by the top
+The offsets built in release 1.2.2's layout were measured by the top
 measurement (``make measure-top``) of the release run (``make signoff`` at
-d30e3a3), by the definition of section 1, at the slow corner and again at
+a8fb092), by the definition of section 1, at the slow corner and again at
 the fast corner. The measurement times the whole block flat, the lanes'
 netlists included, on sign-off's extraction, which serves both corners.
 Each bank's latency is taken against the mean of the 33,391 unscheduled
 clk_core sinks across the hierarchy, which the top's registers and the
-lanes' 25,976 sinks make up. That mean is 397.9 ps at SS and 247.2 ps at
+lanes' 25,976 sinks make up. That mean is 394.7 ps at SS and 245.3 ps at
 FF.
 
 The scheduled and built offsets at each corner are listed in the following
@@ -71,31 +71,32 @@ table, in ps.
    * - ``u_reasm.u_buf.u_bank*``
      - SS
      - -100
-     - -100.1 to -94.0
+     - -90.5 to -87.0
      - hierarchy, flat
-     - -0.1 to +6.0
+     - +9.5 to +13.0
      - 15
    * - ``u_reasm.u_buf.u_bank*``
      - FF
      - -100
-     - -56.8 to -51.7
+     - -49.1 to -46.2
      - hierarchy, flat
-     - +43.2 to +48.3
+     - +50.9 to +53.8
      - 15
 
 At SS every bank is within the 15 ps tolerance and under the 120 ps limit.
-The worst is ``u_reasm.u_buf.u_bank0``, 6.0 ps later than the schedule.
+The worst is ``u_reasm.u_buf.u_bank0``, 13.0 ps later than the schedule.
 At FF every bank is beyond the tolerance. The latest is
-``u_reasm.u_buf.u_bank0``, 48.3 ps later than the schedule. The tolerance
+``u_reasm.u_buf.u_bank0``, 53.8 ps later than the schedule. The tolerance
 is stated at SS, so the FF offsets are reported and not judged. Hold at the bank inputs is checked at FF by the timing of
 the whole block, not by this figure. The paths from the banks' outputs to
 dispatch's read bus register, which the early clock shortens, met hold at
-FF with +181.1 to +260.1 ps for the four pairs in the same measurement
+FF with +196.3 to +265.9 ps for the four pairs in the same measurement
 (its step ``top-pair-hold``).
 
-Release 1.2's layout built the banks at -110.2 to -103.4 ps at SS and
--59.5 to -53.7 ps at FF, and release 1.1's at -108.5 to -103.5 ps and
--57.6 to -53.2 ps. The clock tree of release 1.2.1 aims the banks at
+Release 1.2.1's layout built the banks at -100.1 to -94.0 ps at SS and
+-56.8 to -51.7 ps at FF, release 1.2's at -110.2 to -103.4 ps and -59.5 to
+-53.7 ps, and release 1.1's at -108.5 to -103.5 ps and -57.6 to -53.2 ps.
+The clock tree of releases 1.2.1 and 1.2.2 aims the banks at
 their offset from the mean over every sink of the hierarchy, each lane
 weighed with its sinks, and 12 ps later on placement parasitics than the
 schedule. The first layout of release 1.2.1's RTL, built as release 1.2's
@@ -113,9 +114,9 @@ layout tool's extraction.
 3 Hold buffers
 ==============
 
-The hold buffers of release 1.2.1's layout are listed in the following
+The hold buffers of release 1.2.2's layout are listed in the following
 table, with their share of each level's standard-cell area, as the cell
-measurement of the release run (``make signoff`` at d30e3a3) gives them.
+measurement of the release run (``make signoff`` at a8fb092) gives them.
 Macros, taps and fill are left out of that area, and the top's figure
 leaves out the lanes.
 
@@ -136,13 +137,16 @@ leaves out the lanes.
      - 1.58%
      - 8%
    * - ``dcmp_top``
-     - 2,399
-     - 149.6
-     - 6,535.1
-     - 2.29%
+     - 3,656
+     - 234.5
+     - 6,605.6
+     - 3.55%
      - 10%
 
-Release 1.2's top held 2,916 hold buffers, 2.79% of its 6,587.0 um2, and
-release 1.1's 1,905, 1.67% of 6,863.7 um2. In release 1.2.1, 688 came
-after the clock tree, 1,697 at global route and 14 in the ECO stage
-(``make census-top``).
+Release 1.2.1's top held 2,399 hold buffers, 2.29% of its 6,535.1 um2,
+release 1.2's 2,916, 2.79% of 6,587.0 um2, and release 1.1's 1,905, 1.67%
+of 6,863.7 um2. In release 1.2.2, 1,242 came after the clock tree, 2,390
+at global route and 24 in the ECO stage (``make census-top``), and 1,514
+of them delay data inputs behind their pin buffers, against 684 in
+release 1.2.1, since an input's own net is no longer buffered
+(*Aggregator top: input pin wires and the top's timing model*).

@@ -656,7 +656,7 @@ The lane's supply pins are its M6 straps (section 10.2).
 9.2 Top
 -------
 
-This section gives the top floorplan of releases 1.2 and 1.2.1. The outline, the lane
+This section gives the top floorplan of releases 1.2 to 1.2.2. The outline, the lane
 row, the channels, the pin channels and the orientations are those of
 release 1.1; the bank row stands on the north edge, and the north strip of
 1.1 has joined the spine. From south to north the top holds the lane row,
@@ -801,7 +801,18 @@ them. Each lane's chain outputs leave on its north edge and run round the
 lane to the top's south pins, so each of the 48 nets gets a buffer
 beside the lane's pin, placed as ``BUFx4f`` and sized later by repair. Without it the lane's small output buffer drove
 about 21 fF, where the lane's timing view reads up to 4.6 ps later than
-its netlist. How these choices follow from the count of release 1.1's
+its netlist.
+
+Every data input of the top drives one buffer beside its pin, which joins
+the region round the pin and is held there after legal placement, and the
+input's own net is never buffered, so that hold delay goes behind the pin
+buffer. A cell that a data input drives must stand within 10 um of the
+pin after placement and at the end of the flow. Behind a longer wire the
+top's timing model reads the input's slew as if the wire were not there
+(up to 3.6 ps off flat timing at 71.6 um), as recorded in *Aggregator
+top: input pin wires and the top's timing model*. The lane buffers its
+ports after placement, and its inputs' cells stand within 4.1 um of their
+pins. How the tree choices follow from the count of release 1.1's
 repair buffers is given in the run record *Aggregator top: repair buffers, their
 cause and targets*.
 
@@ -885,9 +896,9 @@ Skew is at most 80 ps within a lane and on clk_flash and clk_fab, and 100 ps
 across the hierarchy. Scheduled offsets are each at most 120 ps and built
 within 15 ps of the schedule.
 
-The clock figures of release 1.2.1's layout were measured flat on
+The clock figures of release 1.2.2's layout were measured flat on
 sign-off's extraction by the top measurement (``make measure-top``) of
-the release run (``make signoff`` at d30e3a3), and those of the lane alone
+the release run (``make signoff`` at a8fb092), and those of the lane alone
 by the lane measurement (``make measure-lane``) of the same run. The limits
 hold at SS. At FF each figure is compared with the same limit and reported
 without a verdict. The figures are listed in the following table, in ps.
@@ -901,12 +912,12 @@ without a verdict. The figures are listed in the following table, in ps.
      - FF
      - Limit
    * - Latest arrival from the block port
-     - 455.5
-     - 285.6
+     - 453.4
+     - 284.0
      - 600
    * - Latest arrival from a lane's port, in the block
-     - 196.8 to 199.7
-     - 119.0 to 120.7
+     - 196.8 to 199.8
+     - 119.1 to 120.8
      - 280
    * - Latest arrival from the lane's port, lane alone
      - 203.5
@@ -917,32 +928,33 @@ without a verdict. The figures are listed in the following table, in ps.
      - 16.9
      - 80
    * - Skew on clk_flash
-     - 25.2
-     - 30.1
+     - 20.4
+     - 23.8
      - 80
    * - Skew on clk_fab
-     - 5.5
-     - 8.6
+     - 4.6
+     - 5.0
      - 80
    * - Skew across the hierarchy
-     - 65.8
-     - 52.5
+     - 75.2
+     - 54.9
      - 100
    * - Banks' offset, scheduled at -100
-     - -100.1 to -94.0
-     - -56.8 to -51.7
+     - -90.5 to -87.0
+     - -49.1 to -46.2
      - within 15 of the schedule
 
 Every figure at FF is within its limit except the banks' offset, which is
-built up to 48.3 ps later than the schedule, beyond the 15 ps tolerance
+built up to 53.8 ps later than the schedule, beyond the 15 ps tolerance
 (*Kereru-DCMP clock schedule*, section 2). The tree aims the banks at
 their offset from the mean over every sink of the hierarchy, each lane
 weighed with its sinks, and 12 ps later than the schedule on placement
 parasitics, because after routing that mean comes out later and the banks
-earlier than the estimate. Against release 1.2's layout, the latest
-arrival is 4.1 ps earlier at SS, the skew across the hierarchy 1.8 ps
-smaller, and the mean arrival of clk_fab (244.8 ps) 28.2 ps later. These
-figures were not traced to their causes in the tree.
+earlier than the estimate. Against release 1.2.1's layout, the latest
+arrival is 2.1 ps earlier at SS, the skew across the hierarchy 9.4 ps
+larger, the banks 9.6 to 7.0 ps later, and the mean arrival of clk_fab
+(221.6 ps) 23.2 ps earlier. These figures were not traced to their causes
+in the tree.
 
 Each of the top's 2,128 bank inputs (8 banks of 256 data, 8 address, write
 enable and chip enable) needs about 50 ps of hold. The write data and
@@ -959,7 +971,7 @@ assumed to draw 8 mW per 256x256 and 3 mW per 128x64, which is 64 mW in the
 banks and 48 mW in the lanes' history. The top's IR analysis loads each
 lane's supply pins with that lane's full power from its own analysis, cells
 and SRAMs included. The figure is 40.89 mW, the lane's own 40.889 mW
-(``make signoff`` at c17858c, and again in release 1.2.1's run at d30e3a3)
+(``make signoff`` at c17858c, and again in release 1.2.2's run at a8fb092)
 rounded up, and ``make measure-top`` fails
 if the top's figure is below the lane's own.
 
@@ -1001,7 +1013,7 @@ the VDD pads by 18.9 um in x and 30 um in y. The sign-off analysis stands
 for this grid with ideal sources on the M9 straps under each pad, at three
 points 6 um apart along each strap, which gives 360 points on VDD and 351
 on VSS. The top's static drop at sign-off (the release run, ``make
-signoff`` at d30e3a3, on release 1.2.1's layout with each lane at 40.89 mW)
+signoff`` at a8fb092, on release 1.2.2's layout with each lane at 40.89 mW)
 is listed in the following table.
 
 .. list-table::
@@ -1017,13 +1029,13 @@ is listed in the following table.
      - 2.0%
      - ``u_lane1``
    * - VSS
-     - 1.437% (10.1 mV)
+     - 1.438% (10.1 mV)
      - 2.0%
      - ``u_lane3``
 
 The lane's own worst drop in the same run, 0.816% on VDD and 0.638% on
 VSS, added to the top's gives 2.336% on VDD and 2.076% on VSS, within the
-3% limit. Release 1.2's top dropped 1.521% on VDD and 1.437% on VSS. A
+3% limit. Releases 1.2 and 1.2.1 dropped 1.521% on VDD and 1.437% on VSS. A
 coarser bump grid, or pads that miss the M9 straps, voids this result.
 
 11 Scan and test
@@ -1075,10 +1087,10 @@ than the plan's, and both outlines are larger than the plan's lane of 78 by
 at 87.912 by 113.130 um for the lane and 414.936 by 250.290 um for the top,
 as derived in section 9.
 
-The placed cells of release 1.2.1's layout are listed in the following
+The placed cells of release 1.2.2's layout are listed in the following
 table beside the estimates of the requirements, as the census of each
 level's database (``make census-lane`` and ``make census-top`` on the
-build of 91a446b, whose layouts the release run at d30e3a3 repeats) counts
+build of db0fdb0, whose layouts the release run at a8fb092 repeats) counts
 them. They count every standard cell of a level's final database; taps,
 fill and decap, the banks, the register files and, at the top, the lanes
 are left out.
@@ -1099,21 +1111,22 @@ are left out.
      - +0.9%
    * - ``dcmp_top``, own cells
      - 24,538
-     - 34,609
+     - 35,990
      - 18,000
-     - +92%
+     - +100%
    * - block, four lanes and the top
      - 99,894
-     - 123,369
+     - 124,750
      - 106,000
-     - +16%
+     - +18%
 
 The lane's growth from synthesis is 1,608 repair buffers, 386 port buffers,
 928 hold buffers, 362 clock cells and 256 tie cells. The top's is 3,098
 buffers of its own write data, read bus and ``scan_en`` trees and of the
-lanes' chain outputs, 2,916 repair buffers and 501 repair gates, 2,399 hold
-buffers, 960 clock cells, 645 port buffers, one slew buffer of the routed
-ECO and one tie cell, less 450 synthesized cells that repair removed.
+lanes' chain outputs, 2,938 repair buffers and 292 repair gates, 3,656 hold
+buffers, 1,054 clock cells, 670 port buffers (24 of them inserted beside
+scan inputs) and one tie cell, less 257 synthesized cells that repair
+removed.
 Release 1.1's
 top placed 41,165 cells, 13,342 of them repair buffers from placement: its
 bank row stood in the middle of the top, and each write data bit, each read

@@ -9,8 +9,8 @@ partition (`dcmp_lane`) placed four times, with 24 SRAM macros.
 
 ![Routed top level, cells over M5 to M7, macros outlined](doc/img/top_routed.png)
 
-The routed top of release 1.2.1 (the layout of 91a446b, released at
-d30e3a3), drawn from its GDS by `make picture-top-routed`: cells in grey over the M5 (yellow), M6 (red)
+The routed top of release 1.2.2 (the layout of db0fdb0, released at
+a8fb092), drawn from its GDS by `make picture-top-routed`: cells in grey over the M5 (yellow), M6 (red)
 and M7 (violet) wires, with the eight banks in the row on the north edge,
 the spine below them and the four lanes with their history banks in the
 south row outlined in white. Supply straps, fill and taps are left out.
@@ -29,71 +29,56 @@ in [Runs](runs/index.rst).
 
 ## Status
 
-Release 1.2.1 (commit d30e3a3) is the signed-off release. `make signoff
+Release 1.2.2 (commit a8fb092) is the signed-off release. `make signoff
 SIGNOFF_RUN_ARGS=--release` passed all 11 steps at that commit from a clean
-checkout, with SIGNOFF PASS at both levels ("Release 1.2.1: the runs").
-Since release 1.2 it mends three faults of the top's resets and lays the
-top out again from the mended RTL; the lane is unchanged:
+checkout, with SIGNOFF PASS at both levels, and `make handoff-compare`
+passed on the views of the same build ("Release 1.2.2: the runs"). Since
+release 1.2.1 it lays the top out again with one change, and the lane is
+unchanged:
 
-- `cmd_ready` and `hst_tvalid` are low from the cycle after the first
-  clk_core edge that samples `rst_core_n` low until the core logic has
-  left reset, at power-up as well. In release 1.2 they followed the last
-  of the seven reset stages, so commands taken in the six cycles before
-  the core logic entered reset were lost, also after a two-cycle reset
-  had been released, and host beats of the lost block went out
-  ([Kereru-DCMP interface](doc/interface.rst), section 5.1).
-- A read of a counter or of `STATUS` in the first clk_fab cycle after
-  `rst_fab_n` returns the counters. The mirrors are no longer cleared by
-  `rst_fab_n` alone, only while it is low together with `rst_core_n`, as
-  at power-up, where `rst_fab_n` must now be low for three clk_fab cycles
-  while `rst_core_n` is low.
-- The top testbench holds a directed phase for each fault in its
-  `reset_core` and `reset_fab` runs, and a port monitor in every run; each
-  fails on release 1.2's RTL. The four-state power-up check reads a
-  counter and `STATUS` right after `rst_fab_n`.
-- The top's clock tree aims the banks at their offset from the mean over
-  the whole hierarchy, with an allowance for the drift after routing, and
-  the routed ECO repairs input paths with a margin for the difference
-  between the flow's timer and flat timing, and sizes up the drivers of
-  nets over the slew limit. The first layout of the mended RTL missed
-  the banks' offset by 3.5 ps and flat setup by 11.6 ps without these.
-- The interface specification gives five points of the register map and
-  the reset rules that it lacked or stated wrongly (`STATUS` slot bits,
-  `CTRL` read value, narrow writes, close `rst_flash_n` pulses, a counter
-  clear meeting `rst_fab_n`).
+- Every data input of the top drives one buffer beside its pin, held
+  there through the clock tree, the routes and the ECO, and placement and
+  the final stage fail where a cell that a data input drives stands more
+  than 10 um from the pin. In release 1.2.1 such cells stood up to
+  71.6 um away, and the top's Liberty model, which reads an input's slew
+  through that wire as if it were not there, read the late arrival at
+  `scan_in[57]` 2.08 ps early against flat timing (limit 2 ps). The
+  model now lies within -0.38 to +1.57 ps (late) and -1.26 to +0.62 ps
+  (early) of flat timing at all 8,310 figures.
+- The hold delay of the inputs now goes behind the pin buffers, which
+  took the top from 2,399 to 3,656 hold buffers (3.55% of its cell area,
+  limit 10%).
 
-The faults, the runs before and after the mend and the layout runs are in
-"Aggregator top: command and host ports through a core reset, counter
-reads after rst_fab_n"; the chip's changes are in the integration notes,
-section 10. `make ci` passes at d30e3a3 (12 of 12 in 11 min 55 s, in a fresh clone with an empty HOME, beside the release run). signoff/pending is empty.
+The fault, its trace, the flow's change and the layout are in "Aggregator
+top: input pin wires and the top's timing model"; the chip's changes are
+in the integration notes, section 11. `make ci` passes at a8fb092 (12 of
+12 in 12 min 35 s, in a fresh clone with an empty HOME, beside the release
+run). signoff/pending is empty.
 
-Release 1.2 is built from its own commit: `git checkout 7c0f8ef` and
-`make signoff SIGNOFF_RUN_ARGS=--release` in a clone beside the project,
-as its record says; its top testbench lacks the phases above, and it was
-not rebuilt this release. Release 1.1 is built from 5b92b8b in the same
-way. It was signed off against the top testbench of its release (the 1.0
-bench with its patch applied on a copy), so the lock check of its
-sign-off run fails on its unpatched bench.
+Releases 1.2.1 and 1.2 are built from their own commits: `git checkout
+d30e3a3` (or 7c0f8ef) and `make signoff SIGNOFF_RUN_ARGS=--release` in a
+clone beside the project, as their records say; neither was rebuilt for
+this release. Release 1.1 is built from 5b92b8b in the same way. It was
+signed off against the top testbench of its release (the 1.0 bench with
+its patch applied on a copy), so the lock check of its sign-off run fails
+on its unpatched bench.
 
 Open and listed:
 
-- `make handoff-compare` at d30e3a3: the top's Liberty model lies within
-  2 ps of flat timing at 8,308 of 8,310 figures, but reads the late
-  arrival at `scan_in[57]` at SS 2.08 ps early in both modes (limit
-  2 ps). The cause was not traced, and no layout was made to mend it in
-  this release;
-
+- the doubled hold buffers behind the top's data inputs (1,514 against
+  684), whose cause was reasoned (an input's own net is no longer
+  buffered) and not traced;
 - the read data and lane read bus classes of the top's placement buffers,
   which stay over their class targets (1,098 against 600 and 1,694
   against 800) within the release total;
-- the banks' clock offsets at FF, built at -56.8 to -51.7 ps against the
-  -100 ps schedule, 48.3 ps off where the tolerance of 15 ps is stated at
+- the banks' clock offsets at FF, built at -49.1 to -46.2 ps against the
+  -100 ps schedule, 53.8 ps off where the tolerance of 15 ps is stated at
   SS (Kereru-DCMP clock schedule, section 2);
 - the banks' 12 ps allowance and the ECO's 30 ps input margin, each
   taken from one layout's difference between the flow's estimate and the
   routed, flat measurement, and not derived for other layouts;
-- hold at FF, met with 7.9 ps at sign-off on a scan link in the ingress
-  FIFO (3.2 ps in release 1.2, 8.1 ps in release 1.1);
+- hold at FF, met with 6.1 ps at sign-off on an input path into the
+  ingress FIFO (7.9 ps in release 1.2.1, 3.2 ps in release 1.2);
 - the host port's power-up check, which fails on release 1.2's RTL only
   from an unknown or random start (the four-state simulator, or
   sign-off's gate simulation), not from Verilator's zero start on the RTL;
@@ -119,16 +104,16 @@ Open and listed:
   timer takes it late, and its extraction carries 10% more capacitance
   than sign-off's;
 - the port budgets in flat timing, which count from the mean clk_core
-  arrival over the lanes' registers as well (397.9 ps at SS), where
+  arrival over the lanes' registers as well (394.7 ps at SS), where
   sign-off and the hand-off constraints count from the top's own
-  registers (376.0 ps); the top's ECO repairs setup to 30 ps, and
+  registers (367.7 ps); the top's ECO repairs setup to 30 ps, and
   input paths to 30 ps more, to cover the difference.
 
 ## Results
 
-The targets and the measured results of release 1.2.1 are listed below.
+The targets and the measured results of release 1.2.2 are listed below.
 "Lane run" and "top run" are the two levels' sign-off runs with
-`--release` in `make signoff SIGNOFF_RUN_ARGS=--release` at d30e3a3
+`--release` in `make signoff SIGNOFF_RUN_ARGS=--release` at a8fb092
 (`signoff run signoff/dcmp_lane.toml` and `signoff run
 signoff/dcmp_top.toml`), "census" its step top-census, "measure" its steps
 lane-measure and top-measure (`make measure-lane`, `make measure-top`),
@@ -147,27 +132,27 @@ after it.
 | Lane utilization | 54% at RTL freeze | 54.5% placed, 57.7% routed | measure |
 | Lane outline | <= 9,946 um2 | 9,945.5 um2 | lane run |
 | Top sign-off | SIGNOFF PASS | PASS, 30 checks, record included | top run |
-| Top placement buffers, repair and own trees | <= 6,671 | 6,008 (2,910 repair, 3,098 own trees) | census |
-| Top cell area (goal) | <= 6,865.6 um2 | 6,535.1 um2 | top run |
-| Top power at TT (goal) | <= 270.6 mW | 269.0 mW, four lanes at 40.89 mW and eight banks at 8 mW included | top run |
-| Top setup / hold, func, SS to FF | >= 0 | +40.4 ps (SS) / +7.9 ps (FF) | top run |
-| Top setup / hold, shift | >= 0 | +3,439.8 ps (SS, at `ahb_hreadyout`) / +7.9 ps (FF) | top run |
+| Top placement buffers, repair and own trees | <= 6,671 | 6,044 (2,946 repair, 3,098 own trees) | census |
+| Top cell area (goal) | <= 6,865.6 um2 | 6,605.6 um2 | top run |
+| Top power at TT (goal) | <= 270.6 mW | 269.5 mW, four lanes at 40.89 mW and eight banks at 8 mW included | top run |
+| Top setup / hold, func, SS to FF | >= 0 | +48.3 ps (SS) / +6.1 ps (FF) | top run |
+| Top setup / hold, shift | >= 0 | +3,451.8 ps (SS, at `ahb_hreadyout`) / +6.1 ps (FF) | top run |
 | Top outline | <= 103,855 um2 | 103,854 um2 | top run |
-| clk_core insertion, block port to any clock pin, SS (FF) | <= 600 ps | 455.5 ps (285.6 ps) | measure |
-| Bank offset (scheduled -100 ps), SS | within 15 ps | -100.1 to -94.0 ps (flat, all 8 banks) | measure |
-| Bank offset at FF, against the same tolerance | within 15 ps (stated at SS) | -56.8 to -51.7 ps, 48.3 ps off: beyond | measure |
-| Skew across the hierarchy, flat timing, SS (FF) | <= 100 ps | 65.8 ps (52.5 ps) over 33,392 sinks | measure |
-| Top hold-buffer area | < 10% | 2.29% (2,399 buffers, 149.6 um2) | measure |
-| Top SLVT share | <= 35% | 3.19% (block 2.66%) | measure |
+| clk_core insertion, block port to any clock pin, SS (FF) | <= 600 ps | 453.4 ps (284.0 ps) | measure |
+| Bank offset (scheduled -100 ps), SS | within 15 ps | -90.5 to -87.0 ps (flat, all 8 banks) | measure |
+| Bank offset at FF, against the same tolerance | within 15 ps (stated at SS) | -49.1 to -46.2 ps, 53.8 ps off: beyond | measure |
+| Skew across the hierarchy, flat timing, SS (FF) | <= 100 ps | 75.2 ps (54.9 ps) over 33,392 sinks | measure |
+| Top hold-buffer area | < 10% | 3.55% (3,656 buffers, 234.5 um2) | measure |
+| Top SLVT share | <= 35% | 2.89% (block 2.58%) | measure |
 | Top static IR drop | <= 2.0% | 1.52% VDD, 1.44% VSS | top run |
 | Lane plus top IR drop | <= 3.0% | 2.34% VDD, 2.08% VSS | measure |
 | Channels between lanes | <= 12 um | 11.88 um | measure |
-| Flat timing, both modes, SS and FF, gated registers timed in shift | >= 0, no untimed register end | +22.7 ps setup (SS, in a lane), +7.9 ps hold (FF); every register end timed, among them the 30,883 gated registers in shift (setup +6,358.2 ps, hold +7.9 ps at worst) | measure |
-| Hold at FF from each bank pair to the read bus register | >= 0 | +181.1 to +260.1 ps over 256 bus ends a pair | measure |
-| `scan_en` settling in shift, SS | >= 0 | lane +4,096.5 ps, top +5,498.9 ps | measure |
+| Flat timing, both modes, SS and FF, gated registers timed in shift | >= 0, no untimed register end | +22.7 ps setup (SS, in a lane), +6.1 ps hold (FF); every register end timed, among them the 30,883 gated registers in shift (setup +6,348.8 ps, hold +6.1 ps at worst) | measure |
+| Hold at FF from each bank pair to the read bus register | >= 0 | +196.3 to +265.9 ps over 256 bus ends a pair | measure |
+| `scan_en` settling in shift, SS | >= 0 | lane +4,096.5 ps, top +5,501.0 ps | measure |
 | Lane power counted by the top | >= the lane's own 40.889 mW | 40.89 mW | measure |
 | Hand-off port slacks against sign-off's reading, both levels, both modes, SS, TT, FF | within 1 ps | 0.001 ps at most, worst slacks equal | hand-off |
-| Top's model against flat timing, every port, setup and hold, SS, TT, FF | within 2 ps | -2.08 to +1.22 ps over 8,310 figures; 2 beyond 2 ps (`scan_in[57]`, SS, late, both modes): FAIL | hand-off |
+| Top's model against flat timing, every port, setup and hold, SS, TT, FF | within 2 ps | -1.26 to +1.57 ps over 8,310 figures | hand-off |
 | Egress while four lanes are busy | >= 26.0 B/cycle | 28.79 B/cycle (bound of the stream 28.83) | top run |
 | One lane alone | 8 B/cycle | 8.00 B/cycle | top run |
 | Mutants caught, lane | >= 26/30, 14/20 control | 28/30, 20/20 | lane run |
@@ -176,19 +161,32 @@ after it.
 | Scan shift through every chain, final netlists | every bit | lane 12 chains, top 72 chains, 36,317 scan flops | steps `lane-scan`, `top-scan` |
 | Four-state power-up, no unknown control output | none | 0 errors at the lane and the top | steps `lane-xcheck`, `top-xcheck` |
 | Placed cells, lane | 22,000 (estimate) | 22,190 | `make census-lane` |
-| Placed cells, top's own | 18,000 (estimate) | 34,609 (1.2: 34,874; 1.1: 41,181) | measure |
-| Placed cells, block | 106,000 (estimate) | 123,369 (1.2: 123,634; 1.1: 129,941) | measure, four lanes and the top |
+| Placed cells, top's own | 18,000 (estimate) | 35,990 (1.2.1: 34,609; 1.2: 34,874; 1.1: 41,181) | measure |
+| Placed cells, block | 106,000 (estimate) | 124,750 (1.2.1: 123,369; 1.2: 123,634; 1.1: 129,941) | measure, four lanes and the top |
 
 Placed cells leave out taps, fill and decap, the macros and, at the top,
 the lanes. The top is over its estimate because its synthesized netlist is
 36% over (its registers: the packer's 12 words a lane, the ingress FIFO's
-16 beats and the reassembly datapath) and because of its buffers: 6,008
-at placement and 2,399 for hold (the specification, section 12).
+16 beats and the reassembly datapath) and because of its buffers: 6,044
+at placement and 3,656 for hold (the specification, section 12).
+
+## Release 1.2.2
+
+Release 1.2.2 is commit a8fb092. Its change is listed under Status above
+and recorded in "Aggregator top: input pin wires and the top's timing
+model"; its release run is in "Release 1.2.2: the runs". The flow's change
+is db0fdb0 (with 1999540), and the sign-off record of its layout a8fb092.
+The RTL, testbenches, constraints, floorplan, pins, power grid and scan
+chains are those of release 1.2.1, and no ECO script or patch was needed.
 
 ## Release 1.2.1
 
-Release 1.2.1 is commit d30e3a3. Its changes are listed under Status
-above and recorded in "Aggregator top: command and host ports through a
+Release 1.2.1 is commit d30e3a3. It closes `cmd_ready` and `hst_tvalid`
+from the cycle after the first clk_core edge that samples `rst_core_n`
+low until the core logic has left reset, keeps the counter mirrors
+through `rst_fab_n` alone, adds a directed testbench phase for each
+fault, and lays the top out again with the banks' clock aimed from the
+whole hierarchy's mean. Its changes are recorded in "Aggregator top: command and host ports through a
 core reset, counter reads after rst_fab_n"; its release run is in
 "Release 1.2.1: the runs". The RTL mend is 5e7c782, the testbench's
 phases 0e0af6c, the flow's changes 91a446b and the interface's five
@@ -197,8 +195,9 @@ and scan chains are those of release 1.2.
 
 ## Release 1.2
 
-Release 1.2 is commit 7c0f8ef. Its changes are listed under Status above
-and recorded in "Aggregator top: repair buffers, their cause and targets";
+Release 1.2 is commit 7c0f8ef. It moves the bank row to the top's north
+edge and lays trees for the bank write data, the lane read bus and
+`scan_en`, which cut the top's repair buffers; its changes are recorded in "Aggregator top: repair buffers, their cause and targets";
 its release runs are in "Release 1.2: the runs". Two faults found on the
 way to the release run were fixed at their cause: the top's model strayed
 from flat timing by up to 2.35 ps on lane chain outputs, whose long nets
@@ -312,9 +311,9 @@ full `signoff run` of each level, the measurements of
 `flow/check/measure.mk`, the scan shift simulation on the final netlists
 and the four-state power-up runs, and ends with a line
 `N passed, N failed`. `SIGNOFF_RUN_ARGS=--release` applies the release
-bars in the sign-off runs. At d30e3a3 it took 1 h 11 min 43 s from a
+bars in the sign-off runs. At a8fb092 it took 1 h 29 min 12 s from a
 clean checkout on 15 cores, with `make ci` running beside it for part of
-that time ("Release 1.2.1: the runs").
+that time ("Release 1.2.2: the runs").
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
 stand-alone SDC of each mode and corner, and a manifest) of the top built
