@@ -135,12 +135,11 @@ export PLACE_FIRST_DEF    = 3_place_first.def
 export PLACE_BUFFER_PORTS       = 1
 export PLACE_BUFFER_PORTS_FIRST = 1
 
-# Placement then takes those buffers away from the pins, up to 71 um, and
-# the chains join their scan inputs straight to flops. The top's timing
-# model reads an input's slew through such a wire as if it were not there
-# (1.3 to 3.5 ps off flat timing), so each data input gets a buffer beside
-# its pin before repair, and its cells must stand within
-# PLACE_INPUT_CELL_DISTANCE um of the pin after placement and at the end.
+# Placement takes those buffers away from the pins, and the top's timing
+# model reads an input's slew through the wire as if it were not there, so
+# each data input gets a buffer beside its pin before repair. Its cells
+# must stand within PLACE_INPUT_CELL_DISTANCE um of the pin after placement
+# and at the end.
 export PLACE_INPUT_CELLS         = 1
 export PLACE_INPUT_CELL          = BUFx4f_ASAP7_75t_R
 export PLACE_INPUT_CELL_DISTANCE = 10

@@ -2,16 +2,12 @@
 # input_cells.tcl : a buffer beside the pin of every data input
 # ============================================================================
 
-# The timing model of a level reads an input's slew through the wire from
-# the pin to the first cell as if that wire were not there: behind 36 to
-# 71 um of wire, the model and flat timing differed by 1.3 to 3.5 ps at
-# every slew above 0, and by at most 0.15 ps where the first cell stood
-# within 3 um of the pin. The model follows the slew at a clock port, so
-# clock ports are left as the tree builds them. Each data input that
-# drives a cell therefore drives one buffer beside its pin: the port's own
-# buffer is moved there, or, where the pin drives other cells (a scan
-# input that the chains join straight to a flop), a buffer is inserted.
-# Legal placement then takes each to the nearest free site.
+# The level's timing model reads an input's slew through the wire from the
+# pin to the first cell as if that wire were not there, so each data input
+# drives one buffer beside its pin. The port's own buffer is moved there,
+# or one is inserted where the pin drives other cells (a scan input that
+# the chains join straight to a flop). The model follows the slew at a
+# clock port, so clock ports are left to the tree.
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -48,10 +44,9 @@ proc beside_pin {bterm inst} {
   list $x $y
 }
 
-# A buffer beside a pin joins the region that the pin's spot lies in, so
-# that legal placement keeps it there. Judged later by its centre, a port
-# buffer that setup repair had sized up past the core's edge was left out
-# of its region and legalized 20 um away.
+# A buffer beside a pin joins the region round the pin now, because setup
+# repair may size it past the core's edge, where its centre no longer lies
+# in the region and legal placement would move it out
 proc join_region {inst x y} {
   global block
   foreach region [$block getRegions] {
@@ -114,11 +109,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "input cells: $moved port buffers moved beside their pins, $inserted buffers inserted there"
 
-# After legal placement each of these cells is held where it stands, and
-# each input's own net is kept as it is: later legal placements moved
-# port buffers up to 22 um off for clock and hold buffers, and hold repair
-# put its buffers on the port's net up to 13 um from the pin. Held so,
-# hold buffers go behind the port buffer.
+# Later legal placements would move these cells aside for clock and hold
+# buffers, and hold repair would buffer the port's net away from the pin,
+# so after legal placement the cells are fixed and the net is kept as it
+# is. Hold buffers then go behind the pin buffer.
 proc hold_input_cells {} {
   global block clock_ports
   set held 0
