@@ -159,7 +159,7 @@ runs*).
 =========================================  ================  ================
 Figure                                     Release 1.2.1     This layout
 =========================================  ================  ================
-Sign-off, top                              PASS, 30 checks   PASS, 30 checks
+Sign-off, top                              PASS, 30 checks   PASS, 30 checks (release run)
 Worst setup, SS / hold, FF (sign-off)      +40.4 / +7.9 ps   +48.3 / +6.1 ps
 Cell area                                  6,535.1 um2       6,605.6 um2
 Power at TT                                268.98 mW         269.45 mW
