@@ -178,6 +178,9 @@ model"; its release run is in "Release 1.2.2: the runs". The flow's change
 is db0fdb0 (with 1999540), and the sign-off record of its layout a8fb092.
 The RTL, testbenches, constraints, floorplan, pins, power grid and scan
 chains are those of release 1.2.1, and no ECO script or patch was needed.
+The commits after a8fb092 change documents and the flow's comments only;
+both levels built at f6042b3 gave final DEFs byte-identical to the
+release's.
 
 ## Release 1.2.1
 
